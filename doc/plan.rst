@@ -1,0 +1,466 @@
+Whydah-OCTA specification
+=========================
+
+Whydah-OCTA is the angiography engine of the swept-source OCT processor. It
+takes the current A-line from the spectral block on the north edge and the
+matching A-line of the previous repeated B-scan from the frame-store
+controller on the south edge, one A-line period early. For every A-line we
+measure the axial shift between the two with a bank of amplitude
+correlators, resample the current A-line onto the reference at that shift,
+and emit the decorrelation and amplitude of every pixel on the south edge.
+The block is hardened flat on sky130hd at 83.2 MHz as the level ``octa``
+(revision A). Revision B (level ``octa_b``) is a hold and transition ECO on
+the routed database of A.
+
+The ports, registers, resets and every ordering rule that a user can see are
+in the interface specification (doc/interface.rst). This document gives the
+algorithm, the pipeline, the memories, the clocking and the floorplan.
+
+Cycle convention
+----------------
+
+All cycle numbers count rising edges of ``clk_pix``. A signal is "in cycle
+j" when the register that reads it samples it at edge j. A port input in
+cycle j is sampled by the input register at edge j. A register output loaded
+at edge j is in cycle j+1.
+
+A-line timing
+-------------
+
+The pixel clock runs at 83.2 MHz (12.019 ns). An A-line is 1,024 complex
+pixels on 1,024 consecutive cycles with ``cur_valid`` high, ``cur_sol`` on
+pixel 0 only. The A-line period is 1,040 cycles, so at least 16 idle cycles
+separate two A-lines. Longer gaps are legal, for example the B-scan
+fly-back.
+
+We number the A-lines of the current stream m = 0, 1, 2, ... and write k(m)
+for the cycle in which ``cur_sol`` of A-line m is at the north port. The
+reference for A-line m is the reference A-line whose ``ref_sol`` is at the
+south port in a cycle between k(m) - 1,044 and k(m) - 1,036. In back-to-back
+operation this is a window of four cycles either way around ``cur_sol`` of
+A-line m-1. After a fly-back it is one period before its own current
+A-line.
+
+During period m the engine works on three A-lines at once:
+
+=========================================================  =================  ==========================================
+work in period m                                           A-line             memory
+=========================================================  =================  ==========================================
+write current pixels, correlate them against the           current m,         current buffer m mod 2 (port 0 write),
+reference                                                  reference m        its reference buffer (port 1 read)
+write the incoming reference, stage its first window       reference m+1      next reference buffer (port 0 write,
+                                                                              port 1 read)
+warp and difference the previous A-line, emit its results  current m-1,       current buffer (m-1) mod 2 (port 0 read),
+                                                           reference m-1      its reference buffer (port 0 read)
+=========================================================  =================  ==========================================
+
+Current buffers alternate on every accepted ``cur_sol``. Reference buffers
+rotate 0, 1, 2 on every accepted ``ref_sol``.
+
+Result latency
+~~~~~~~~~~~~~~
+
+The first result pixel of A-line m is at the south port in cycle
+k(m) + 1,088, with ``res_sol`` high. Pixel x follows in cycle
+k(m) + 1,088 + x. The 16-bit shift word of A-line m is at the port in cycle
+k(m) + 1,088 + 1,024, with ``res_shift`` high and ``res_valid`` low. An
+A-line that produces no results (framing error, no complete reference)
+leaves no trace on the result port.
+
+Units and pipeline
+------------------
+
+``LAGS`` (top parameter, default 16, even values 12 to 20, checked at
+elaboration) is the number of correlator lags. Lags run from -LAGS/2 to
+LAGS/2-1, and we write H = LAGS/2.
+
+============================  =====================  =================================================================
+unit                          module                 work
+============================  =====================  =================================================================
+input stage                   ``octa_input``         port registers on both streams, framing checks, buffer writes,
+                                                     compander on the current stream
+compander                     ``octa_compander``     magnitude and 8-bit log code, two stages, three copies
+correlator bank               ``octa_correlator``    reference window, LAGS multiply-accumulates, staging of the next
+                                                     window, slide-in reads on port 1
+peak tracker                  ``octa_peak``          arg-max, centre and clamp, parabolic fit, shift word, launch of the
+                                                     result pipeline
+warp interpolator             ``octa_warp``          current-buffer reads on port 0, four-tap kernel, 16 phases,
+                                                     complex, eight multipliers
+differential unit             ``octa_differential``  reference reads on port 0, product with the conjugate reference,
+                                                     powers, five-pixel sums, decorrelation and amplitude, result port
+register port                 ``octa_regs``          request/acknowledge port on ``clk_reg``, register file, settings
+                                                     and status crossings (reg side)
+settings receiver             ``octa_settings``      settings and status crossings (pixel side)
+memories                      ``octa_sram``,         macro wrappers, MSB split, port routing
+                              ``octa_aline_buffer``,
+                              ``octa_memories``
+clock gates, synchronizers    ``octa_clock_gate``,   kit cells and two-flop chains behind wrappers
+                              ``octa_sync``,
+                              ``octa_reset_sync``
+============================  =====================  =================================================================
+
+Compander
+~~~~~~~~~
+
+The compander turns a complex pixel (I, Q as 16-bit two's complement) into
+an 8-bit log amplitude without a multiplier:
+
+1. a = max(\|I\|, \|Q\|), b = min(\|I\|, \|Q\|), M = a + (b >> 1). M fits in
+   16 bits (at most 49,152).
+2. The code is the leading-one log LG(M) = 16 e + f, where e is the position
+   of the leading one of M and f the four bits below it (zero-filled when
+   e < 4). LG(0) = 0. The code is at most 255.
+
+Stage 1 (absolute values, compare, add) and stage 2 (leading-one detect and
+shift) are registered. A pixel entering in cycle j gives its code in cycle
+j+2. The same LG function, widened, serves the differential unit.
+
+Correlator bank
+~~~~~~~~~~~~~~~
+
+For a correlated A-line with centre c, the sums are
+
+    S[i] = sum over x = 0..1023 of A_cur[x] * A_ref[x + c + i - H],  i = 0..LAGS-1,
+
+where A_cur and A_ref are companded amplitudes and A_ref[q] = 0 for q
+outside 0..1023. Each S is 26 bits unsigned and cannot overflow.
+
+We use the direct form. The window W is a LAGS-entry shift register of
+reference amplitudes. While current pixel x is multiplied, W[i] holds
+A_ref[x + c + i - H]. After each pixel the window shifts by one and takes
+A_ref[x + c + H] at the top (the slide-in). The products are registered and
+then accumulated, so the accumulators hold the last pixel two cycles after
+its amplitude.
+
+The slide-in values come from port 1 of the reference buffer through a
+prefetch queue of 8 entries: a reader issues the reads for positions
+c + H + x (x = 0..1022) as soon as the window is loaded, and the queue is
+popped once per current pixel. A read takes 6 cycles from request to code
+(3 in the memory, one transport register after the buffer select, two in
+the compander), so 8 entries sustain one read per cycle. Positions outside
+0..1023 enter the queue as 0 with the same latency and are never sent to a
+macro.
+
+Staging
+~~~~~~~
+
+The window of A-line m must be in place before pixel 0 of A-line m, and in
+back-to-back operation the centre of A-line m is known only 9 cycles after
+the last pixel of A-line m-1. We cannot read LAGS values in that time, so
+while reference m is being written we read its 2 LAGS amplitudes around a
+base b, positions b - LAGS to b + LAGS - 1, into a staging register. Each
+window that the next step p can select, positions b + p - H to
+b + p + H - 1 for p in -H..H-1, lies inside it.
+
+Staging reads a location only when the reference write of that location was
+requested at least two cycles earlier, so port 1 never reads the word that
+port 0 writes. It has its own port-1 read path and compander, because in the
+same cycles the correlator reads another reference buffer. Positions
+outside 0..1023 stage as 0.
+
+The base b of reference j is sampled at its ``ref_sol`` (in the input
+register's cycle):
+
+- b = clamp(c0, lo, hi) when reference j carries ``ref_sob`` or is the first
+  reference accepted since the pixel reset ended. The centre limits and c0
+  are sampled in the same cycle.
+- otherwise b = C, the centre register.
+
+clamp(v, lo, hi) = min(max(v, lo), hi), taken in that order, so hi wins when
+lo > hi.
+
+A new ``ref_sol`` cancels a staging that is still running or whose window
+has not been loaded. A reference that breaks (framing error) cancels its
+own staging. Its A-line then has no reference.
+
+Centre, window load and step
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The centre register C holds the centre of the A-line that is correlating or
+about to correlate. It changes only at a window load. The window load of
+staged reference j happens in the first cycle in which its staging is
+complete and one of these holds:
+
+- reference j carries ``ref_sob`` or is the first since reset: then C := b,
+  offset 0, and any step still pending is discarded,
+- the last window loaded was never used by a current A-line: C := b = C,
+  offset 0,
+- the A-line that used the last window has ended and its step p is known:
+  C := C + p, offset p (p = 0 for an A-line that broke).
+
+At the load the window takes W[i] = staged[offset + H + i], the reader is
+restarted at position C + H, and the loaded window is tagged with the
+reference buffer and the age of its ``ref_sol``.
+
+A current A-line m is correlated when, at its accepted ``cur_sol``, a loaded
+and unused window is tagged with a reference whose ``ref_sol`` age is in the
+window of the A-line timing (1,036 to 1,044 cycles) and which was received
+completely. Otherwise A-line m has no reference: it sets ``NO_REF``,
+produces no results, and C does not move.
+
+The 12-cycle loop, counted from the cycle L in which pixel 1023 of A-line
+m-1 is at the north port, in back-to-back operation:
+
+=========  ==========================================================
+cycle      step
+=========  ==========================================================
+L+1        port register
+L+2, L+3   compander
+L+4        last product
+L+5        last accumulation
+L+6, L+7   arg-max over the LAGS sums, two stages
+L+8        step clamped to the lag range and the centre limits
+L+9        window load: centre, window and reader start
+L+10-L+12  spare for transport along the strip
+=========  ==========================================================
+
+Pixel 0 of A-line m is at the port in cycle L+17 at the earliest and
+reaches the multipliers in cycle L+20. The first slide-in is needed at the
+end of cycle L+20, and the reader, started in cycle L+10, delivers it in
+cycle L+16. An RTL assertion checks that the window load comes at most 12
+cycles after L whenever the staging was complete by L.
+
+Peak tracker
+~~~~~~~~~~~~
+
+Arg-max. The best lag i* is the one with the largest S. On a tie the lag
+nearest zero wins, and of two lags at equal distance the negative one. The
+rank order is p = 0, -1, 1, -2, 2, ..., so with all sums equal p = 0. The
+arg-max is taken over all lags, p_arg = i* - H.
+
+Step. With the centre limits lo and hi sampled at the ``cur_sol`` of the
+A-line,
+
+    p_min = max(-H, min(lo - C, H-1)),  p_max = min(H-1, max(hi - C, -H)),
+    p = min(max(p_arg, p_min), p_max).
+
+The clamp acts on the step, never on the position, so a centre outside new
+limits walks back by at most H per A-line and always stays inside the
+staged span. When ``MODE.TRACK`` is 0, p = 0.
+
+Fraction. The fraction d is in 1/16 pixel. It is 0 when ``MODE.TRACK`` or
+``MODE.FRACTION`` is 0, when the clamp changed the step (p /= p_arg), when
+i* is an end lag (0 or LAGS-1), or when the curvature
+D = 2 S[i*] - S[i*-1] - S[i*+1] is not positive. Otherwise, with
+N = S[i*+1] - S[i*-1],
+
+    d = sign(N) * floor(8 |N| / D),
+
+which lies in -8..8 because S[i*] is the maximum. A restoring divider
+computes it in four steps after L+8. It is off the loop and finishes long
+before the launch.
+
+Shift word. The shift of A-line m is s = C + p + d/16 pixels, sent as the
+16-bit two's complement value 16 (C + p) + d. The centre limits keep s
+within -266 and +266 pixels.
+
+Launch. For a correlated A-line that ended well, the peak tracker issues
+the launch of the result pipeline in cycle k(m) + 1,048, with the current
+buffer, the reference buffer, the shift word and the ``cur_sob`` flag of
+A-line m. Launches are at least 1,040 cycles apart.
+
+Warp interpolator
+~~~~~~~~~~~~~~~~~
+
+The warp resamples the current A-line onto the reference grid. With shift
+word S, the phase is phi = (-S) mod 16 and the integer offset
+K = floor(-S / 16). Output pixel x is
+
+    w[x] = sat16((sum over j = -1..2 of h_j(phi) * cur[x + K + j] + 128) >> 8)
+
+for I and Q separately, with an arithmetic shift and saturation to 16 bits.
+Positions outside 0..1023 read as 0. The taps are the Catmull-Rom cubic
+(a = -1/2), scaled by 256 and rounded to the nearest integer, halves away
+from zero:
+
+=====  =====  =====  =====  =====
+phase  h_-1   h_0    h_1    h_2
+=====  =====  =====  =====  =====
+0      0      256    0      0
+1      -7     254    10     0
+2      -12    247    23     -2
+3      -16    236    39     -4
+4      -18    222    58     -6
+5      -19    205    78     -9
+6      -19    186    100    -11
+7      -18    166    122    -14
+8      -16    144    144    -16
+9      -14    122    166    -18
+10     -11    100    186    -19
+11     -9     78     205    -19
+12     -6     58     222    -18
+13     -4     39     236    -16
+14     -2     23     247    -12
+15     0      10     254    -7
+=====  =====  =====  =====  =====
+
+The warp reads positions K-1 to K+1026 in order, one per cycle, into a
+four-entry tap register, and forms each output with eight 16 x 10
+multipliers (four taps, I and Q).
+
+Differential unit
+~~~~~~~~~~~~~~~~~
+
+For each output pixel x, over the five-pixel axial window x-2..x+2 (terms
+outside 0..1023 are 0), with w the warped current and r the reference:
+
+    Cre = sum(wI rI + wQ rQ),   Cim = sum(wQ rI - wI rQ),
+    P1 = sum(wI^2 + wQ^2),      P2 = sum(rI^2 + rQ^2).
+
+These are exact (35 bits signed, 34 bits unsigned). Then:
+
+- Mag = max(\|Cre\|, \|Cim\|) + (min(\|Cre\|, \|Cim\|) >> 1)
+- if P1 = 0 or P2 = 0, the decorrelation is 0
+- otherwise, with LG as in the compander (e up to 34),
+  delta = max(0, ((LG(P1) + LG(P2)) >> 1) - LG(Mag)), a = delta >> 4,
+  b = delta mod 16, and the decorrelation is 255 when a >= 13 and
+  255 - ((255 (32 - b)) >> (a + 5)) otherwise
+- the amplitude is min(255, LG(P1 + P2) >> 1)
+
+The decorrelation approximates 255 (1 - \|C\| / sqrt(P1 P2)) in the log
+domain, with the linear approximation of 2^-f on each octave. A fully
+correlated pixel gives 0.
+
+Long arithmetic is pipelined in the RTL. At the slow corner a full adder
+takes about 1.2 ns, so a 16 x 16 product needs three stages.
+
+Memories
+--------
+
+Ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros (683.1 x 416.54 um each,
+2.845 mm2 together) form five A-line buffers. Each buffer is two macros,
+split on the pixel index MSB (``lo`` holds pixels 0 to 511). A word is
+16-bit I in [31:16] and 16-bit Q in [15:0].
+
+========================  ========  ===================================  ===================================
+buffer                    macros    port 0 (RW)                          port 1 (R)
+========================  ========  ===================================  ===================================
+reference 0, 1, 2         REFnL,    reference writes, then differential  staging read while written, then
+                          REFnH     reads                                correlator slide-in reads
+current 0, 1              CURnL,    current writes, then warp reads      unused, deselected
+                          CURnH
+========================  ========  ===================================  ===================================
+
+Every access goes through ``octa_sram``, which registers the chip select,
+write enable, address and data in front of the macro and the read data
+behind it. A read requested in cycle j returns its data in cycle j+3. A
+write requested in cycle j is done in cycle j+2. ``wmask0`` is tied high
+because every write is a full word. ``scan_mode`` deselects every macro.
+
+Port rule. Port 0 takes one read or one write in a cycle, and the rule is
+per macro: the reads of an A-line on a macro end before the next writes
+reach it. For the current buffers, the warp of A-line m reads ``lo``
+positions up to 511 by cycle k(m) + 1,048 + 512 - K + 8, and A-line m+2
+writes ``lo`` from cycle k(m) + 2,081. With K >= -267 the reads end at
+k(m) + 1,835, 246 cycles early. For the reference buffers, the differential
+reads reference m by k(m) + 1,048 + 1,023 + 20, and reference m+3 reaches
+the same ``lo`` macro at k(m) + 2,052 at the earliest and ``hi`` 512 cycles
+later. An RTL assertion checks that no port-0 read and write meet in a
+cycle.
+
+Timing figures of the macros rest on their only Liberty view (typical), so
+every SRAM timing figure is an estimate with a 10% derate. The read data
+appear after the falling edge, which leaves half a cycle (about 4.8 ns at
+the slow corner) from the macro pin to the read register, and ``dout`` may
+drive only about 130 um of wire, so that register is placed at the pin.
+The view limits the transition on ``addr0`` and ``addr1`` to 0.04 ns,
+which no cell meets at the slow corner. The flow uses a run-time copy of
+the view without that figure, drives the address pins from strong buffers
+at the pin, and holds them to the SDC's limit.
+
+Clocks, resets and modes
+------------------------
+
+===========  =======  ========  ===========================================================
+clock        port     period    use
+===========  =======  ========  ===========================================================
+``clk_pix``  clk_pix  12.019 ns pixel clock, 83.2 MHz from the 80 kHz sweep, all datapath
+                                logic and all ten macros
+``clk_reg``  clk_reg  40 ns     register port, 25 MHz, asynchronous to ``clk_pix``
+shift        both     50 ns     scan shift, 20 MHz, in mode ``shift``
+===========  =======  ========  ===========================================================
+
+There are two modes, ``func`` and ``shift``. Full scan uses mux-D flops in
+8 chains, 7 on ``clk_pix`` and 1 on ``clk_reg``, so no chain changes clock.
+Integrated clock gates (``sky130_fd_sc_hd__sdlclkp``) stop the correlator,
+warp and differential registers while they have no work, with ``scan_en``
+as their test enable. ``scan_mode`` holds the asynchronous resets inactive
+and deselects the macros during shift.
+
+Each domain has its own reset (``rst_pix_n``, ``rst_reg_n``), asserted
+asynchronously and released through a two-flop synchronizer in its domain.
+The register file lives on ``clk_reg`` and the register port depends only
+on ``rst_reg_n``, so it can be programmed while the sweep is stopped.
+
+Settings cross to the pixel domain as a whole copy of the file, sent as
+held data with a four-phase request and acknowledge through two-flop
+synchronizers. A copy is sent after every write, when ``rst_reg_n`` ends
+(the defaults), and when the pixel side asks for one as its own reset ends.
+The pixel side keeps the last copy as its shadow, and each unit samples the
+shadow at the A-line boundary that the interface specification names.
+Status crosses back the same way, with a new copy as soon as the last one
+is acknowledged. A reset on either side aborts a handshake in progress on
+both sides: each reset reaches the other domain through a synchronizer, and
+the held data is loaded only while no copy is in flight and is never reset.
+The outcome therefore never depends on how many writes came before.
+
+Floorplan
+---------
+
+The block is a strip of about 5:1 with the long axis east-west, between the
+spectral block (north) and the frame-store controller (south).
+
+Macro row. The ten macros are rotated by 90 degrees and stand in one row
+across the strip, each 416.54 um wide and 683.1 um tall, 4,165 um in all.
+Data pins then face the channels and control pins face the bands. West to
+east the order is REF0L REF0H REF1L CUR0L CUR0H CUR1L CUR1H REF1H REF2L
+REF2H, so the current buffers sit in the middle under the north pins and no
+reference macro is more than about 2.3 mm from the centre. Neighbouring
+macros are mirrored so that like sides share a channel. Port-0 channels
+carry about 140 signals and get 60 um, port-1 channels of the reference
+macros 35 um, and the unused port-1 sides of the current macros 12 um.
+
+Outline. The length follows from the macro row: 4,165 um of macros, nine
+channels (about 430 um) and the west-end space for the register port give
+about 4.6 mm. Starting utilization is the standard-cell area of the
+synthesized netlist with scan flops, over the placeable area (the core less
+the macros and their halos). With about 0.45 mm2 of cells at 45% the
+placeable area is 1.0 mm2, so the core is about 0.88 mm tall and leaves
+about 200 um of bands beside the 683 um macros. The outline is fixed from
+the measured cell area at RTL freeze.
+
+Bands. The north band (about 80 um) holds the current input stage, the
+correlator and the peak tracker. The south band (about 120 um) holds the
+reference input stage, the warp, the differential unit and the result
+registers. The register port and the synchronizers sit at the west end by
+their pins. Soft blockages keep logic out of the mouths of the channels,
+except the wrappers' own registers and hold buffers.
+
+Pins. The current stream is on the north edge over the middle of the
+strip, the reference stream and the results on the south edge, and the
+register port, clocks, resets and scan ports on the west edge. Nothing is
+on the east edge.
+
+Clock. ``clk_pix`` enters at the west edge and runs east along a buffered
+trunk in each band. The macros' clock pins hang on the trunk tap nearest
+them, balanced against the registers that drive and capture them. The tree
+is built to 0.8 ns transition at the slow corner (0.5 ns at macro pins),
+so that revision B, which cannot touch it, meets its tighter limit.
+
+Power. The grid uses met4 straps in the bands and channels and met5 straps
+across the strip, which also cross the macros' met4 pins. The rest of met5
+is left to the chip top. Static IR drop is held to 3% per rail with each
+macro at 5 mW. Signals use met1 to met4.
+
+Revision B
+----------
+
+B starts from the routed ``octa`` database. Macros, pins, the power grid
+and the clock tree do not move. At most 1,500 cells are added or resized,
+no flop is added, setup at the slow corner stays non-negative, and B is
+proved equivalent to A's netlist. The ECO script adds hold buffers for the
+60 ps hold uncertainty and resizes drivers for the 0.8 ns transition limit,
+then routes incrementally. Hold buffers stay under 8% of cell area. Because
+fast-corner hold buffers land in the same channels as the half-cycle SRAM
+paths, A leaves room in the channels, and A repairs its data nets with a
+slew margin that leaves well under 1,000 nets between 0.8 and 1.2 ns.
