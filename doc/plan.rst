@@ -350,10 +350,10 @@ because every write is a full word. ``scan_mode`` deselects every macro.
 Port rule. Port 0 takes one read or one write in a cycle, and the rule is
 per macro: the reads of an A-line on a macro end before the next writes
 reach it. For the current buffers, the warp of A-line m reads ``lo``
-positions up to 511 by cycle k(m) + 1,048 + 512 - K + 8, and A-line m+2
+positions up to 511 by cycle k(m) + 1,048 + 512 - K + 16, and A-line m+2
 writes ``lo`` from cycle k(m) + 2,081. With K >= -267 the reads end at
-k(m) + 1,835, 246 cycles early. For the reference buffers, the differential
-reads reference m by k(m) + 1,048 + 1,023 + 20, and reference m+3 reaches
+k(m) + 1,843, 238 cycles early. For the reference buffers, the differential
+reads reference m by k(m) + 1,048 + 1,023 + 22, and reference m+3 reaches
 the same ``lo`` macro at k(m) + 2,052 at the earliest and ``hi`` 512 cycles
 later. An RTL assertion checks that no port-0 read and write meet in a
 cycle.
