@@ -70,9 +70,12 @@ leaves no trace on the result port.
 Units and pipeline
 ------------------
 
-``LAGS`` (top parameter, default 16, even values 12 to 20, checked at
-elaboration) is the number of correlator lags. Lags run from -LAGS/2 to
-LAGS/2-1, and we write H = LAGS/2.
+``LAGS`` (top parameter, even values 12 to 20, checked at elaboration) is
+the number of correlator lags. Lags run from -LAGS/2 to LAGS/2-1, and we
+write H = LAGS/2. The first synthesis of the full design (flow settings of
+that run, scan flops included) gave 36,676 cells at LAGS 12, 38,232 at 14,
+39,937 at 16 and 42,281 at 18, so LAGS is 14, the nearest to the planned
+38,000 cells, and the search range is -7 to +6 pixels around the centre.
 
 ============================  =====================  =================================================================
 unit                          module                 work
@@ -111,8 +114,9 @@ an 8-bit log amplitude without a multiplier:
    of the leading one of M and f the four bits below it (zero-filled when
    e < 4). LG(0) = 0. The code is at most 255.
 
-Stage 1 (absolute values, compare, add) and stage 2 (leading-one detect and
-shift) are registered. A pixel entering in cycle j gives its code in cycle
+Stage 1 (absolute values, compare and select) and stage 2 (the add, the
+leading-one detect and the shift) are registered. With the add in stage 1
+the first stage measured 9.8 ns of logic at the slow corner. A pixel entering in cycle j gives its code in cycle
 j+2. The same LG function, widened, serves the differential unit.
 
 Correlator bank

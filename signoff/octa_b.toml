@@ -1,0 +1,37 @@
+# Revision B: the hold and transition ECO on the routed database of revision A
+include = "signoff/octa_b.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/octa/synth/octa.v"
+odb = "build/octa/final.odb"
+gds = "build/octa/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/octa_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/octa_shift.sdc"]
+
+# macros
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["model/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+# scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by placement after synthesis"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_pix_n", "rst_reg_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain"
