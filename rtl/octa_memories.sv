@@ -52,7 +52,7 @@ module octa_memories (
   logic [31:0] stage_data;
   logic [31:0] slide_data;
 
-  // port 0 of the reference buffers, the write wins
+  // port 0 of the reference buffers
   always_comb begin
     for (int b = 0; b < 3; b++) begin
       ref_write[b] = ref_wr_en & (ref_wr_buf == 2'(b));
@@ -68,7 +68,7 @@ module octa_memories (
     end
   end
 
-  // port 0 of the current buffers, the write wins
+  // port 0 of the current buffers
   assign cur_write[0] = cur_wr_en & ~cur_wr_buf;
   assign cur_write[1] = cur_wr_en & cur_wr_buf;
   assign warp_read[0] = warp_rd_en & ~warp_rd_buf;
@@ -81,10 +81,11 @@ module octa_memories (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_mode    (scan_mode),
-    .port0_enable (ref_write[0] | diff_read[0]),
-    .port0_write  (ref_write[0]),
-    .port0_addr   (ref_write[0] ? ref_wr_addr : diff_rd_addr),
-    .port0_wdata  (ref_wr_data),
+    .write_enable (ref_write[0]),
+    .write_addr   (ref_wr_addr),
+    .write_data   (ref_wr_data),
+    .read_enable  (diff_read[0]),
+    .read_addr    (diff_rd_addr),
     .port0_rdata  (ref_rdata0[0]),
     .port1_enable (stage_read[0] | slide_read[0]),
     .port1_addr   (slide_read[0] ? slide_rd_addr : stage_rd_addr),
@@ -97,10 +98,11 @@ module octa_memories (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_mode    (scan_mode),
-    .port0_enable (ref_write[1] | diff_read[1]),
-    .port0_write  (ref_write[1]),
-    .port0_addr   (ref_write[1] ? ref_wr_addr : diff_rd_addr),
-    .port0_wdata  (ref_wr_data),
+    .write_enable (ref_write[1]),
+    .write_addr   (ref_wr_addr),
+    .write_data   (ref_wr_data),
+    .read_enable  (diff_read[1]),
+    .read_addr    (diff_rd_addr),
     .port0_rdata  (ref_rdata0[1]),
     .port1_enable (stage_read[1] | slide_read[1]),
     .port1_addr   (slide_read[1] ? slide_rd_addr : stage_rd_addr),
@@ -113,10 +115,11 @@ module octa_memories (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_mode    (scan_mode),
-    .port0_enable (ref_write[2] | diff_read[2]),
-    .port0_write  (ref_write[2]),
-    .port0_addr   (ref_write[2] ? ref_wr_addr : diff_rd_addr),
-    .port0_wdata  (ref_wr_data),
+    .write_enable (ref_write[2]),
+    .write_addr   (ref_wr_addr),
+    .write_data   (ref_wr_data),
+    .read_enable  (diff_read[2]),
+    .read_addr    (diff_rd_addr),
     .port0_rdata  (ref_rdata0[2]),
     .port1_enable (stage_read[2] | slide_read[2]),
     .port1_addr   (slide_read[2] ? slide_rd_addr : stage_rd_addr),
@@ -130,10 +133,11 @@ module octa_memories (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_mode    (scan_mode),
-    .port0_enable (cur_write[0] | warp_read[0]),
-    .port0_write  (cur_write[0]),
-    .port0_addr   (cur_write[0] ? cur_wr_addr : warp_rd_addr),
-    .port0_wdata  (cur_wr_data),
+    .write_enable (cur_write[0]),
+    .write_addr   (cur_wr_addr),
+    .write_data   (cur_wr_data),
+    .read_enable  (warp_read[0]),
+    .read_addr    (warp_rd_addr),
     .port0_rdata  (cur_rdata0[0]),
     .port1_enable (1'b0),
     .port1_addr   (10'd0),
@@ -146,10 +150,11 @@ module octa_memories (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_mode    (scan_mode),
-    .port0_enable (cur_write[1] | warp_read[1]),
-    .port0_write  (cur_write[1]),
-    .port0_addr   (cur_write[1] ? cur_wr_addr : warp_rd_addr),
-    .port0_wdata  (cur_wr_data),
+    .write_enable (cur_write[1]),
+    .write_addr   (cur_wr_addr),
+    .write_data   (cur_wr_data),
+    .read_enable  (warp_read[1]),
+    .read_addr    (warp_rd_addr),
     .port0_rdata  (cur_rdata0[1]),
     .port1_enable (1'b0),
     .port1_addr   (10'd0),
