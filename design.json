@@ -76,7 +76,8 @@
       "+test=corners +seed=8",
       "+test=registers +seed=9",
       "+test=workload +seed=10",
-      "+test=minreset +seed=11"
+      "+test=minreset +seed=11",
+      "+test=boundaries +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

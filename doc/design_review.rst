@@ -5,7 +5,7 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, and a second set of cases was found later by
 reading the plan and the requirements. Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
-it. Bench runs are named by their plusargs (for example ``test=bscans``).
+it. Bench runs are named by their plusargs (for example ``test=workload``).
 
 Plan review
 -----------
@@ -28,21 +28,21 @@ Plan review
        staging being complete. A reference with ``ref_sob``, or the first
        after reset, sets the centre to clamp(c0) and staging is taken
        around it.
-     - RUN_BSCANS
+     - ``test=workload`` (three B-scans from reset, c0, fly-backs)
    * - DR-2
      - The upper limit is written as 0 while c = 20; clamping the position
        needs window offsets that were never staged.
      - serious
      - The clamp acts on the step, so the centre walks back by at most H a
        line. Limits and c0 are sampled at fixed boundaries.
-     - RUN_LIMITS
+     - ``test=limits``
    * - DR-3
      - A toggle-qualified settings crossing gives defaults or a mixed word
        after one reset alone.
      - serious
      - Whole-file copies with a four-phase handshake, aborted on both sides
        by either reset, held data never reset while in flight.
-     - RUN_RESETS, RUN_XFER
+     - ``test=resets``, ``test=sweep_reg``, ``test=sweep_pix``, ``test=minreset``
    * - DR-4
      - A clock tree built to 1.2 ns cannot meet revision B's 0.8 ns, which
        may not touch the tree.
@@ -67,8 +67,8 @@ Plan review
      - serious
      - Multiplier-free compander (max + min/2, leading-one log) in two
        stages.
-     - RTL assertion on the window load, exercised by RUN_WORKLOAD; placed
-       timing at ss
+     - RTL assertion on the window load, exercised by ``test=workload``;
+       placed timing at ss
    * - DR-8
      - Port 0 is shared across the period boundary; a reset leaves a
        partial reference that would still be emitted.
@@ -76,12 +76,12 @@ Plan review
      - Per-macro rule with the read lag and centre range bounded, framing
        errors drop their A-line, an A-line without a complete reference
        produces no results.
-     - RUN_FRAMING, RUN_RESETS, RTL assertion on port 0
+     - ``test=framing``, ``test=resets``, RTL assertion on port 0
    * - DR-9
      - Staging and the correlator need two companded words a cycle.
      - minor
      - Staging has its own port-1 path and compander.
-     - RUN_WORKLOAD with centres near 0 and mid-line
+     - ``test=workload`` and ``test=corners``
    * - DR-10
      - LAGS = 15 gives 14 lags for 15 accumulators.
      - minor
@@ -92,18 +92,18 @@ Plan review
      - minor
      - Ties go to the lag nearest zero, the fraction is 0 at an end lag or
        without negative curvature.
-     - RUN_PEAKS
+     - ``test=corners`` (blank pairs, ties, end lags +6 and -7)
    * - DR-12
      - Staging addresses below 0 wrap to an older A-line.
      - minor
      - Positions outside 0 to 1,023 read as 0 and never reach a macro.
-     - RUN_LIMITS (centre near both ends)
+     - ``test=corners`` (centre at 255 and -256)
    * - DR-13
      - The throughput figure across fly-backs reads 1,045.8 on a correct
        design.
      - minor
      - The figure is the mean spacing within B-scans.
-     - RUN_WORKLOAD
+     - ``test=workload`` (prints ``FIGURE cycles_per_aline``)
 
 Second review
 -------------
@@ -124,7 +124,7 @@ Second review
      - The centre limits and c0 are 9-bit signed fields, so the shift stays
        within 266 pixels, and the launch comes at a fixed 1,048 cycles. The
        last ``lo`` read then ends 238 cycles before the writes.
-     - RUN_LIMITS at the ends of the centre range, RTL assertion on port 0
+     - ``test=corners`` (centre at 255 and -256), RTL assertion on port 0
    * - SR-2
      - c0 is sampled at ``cur_sol``, so a c0 written before the first
        B-scan is not used by its first staging.
@@ -132,7 +132,7 @@ Second review
      - c0 and the limits are sampled at the ``ref_sol`` of a reference with
        ``ref_sob`` or the first after reset, and references are ignored
        after a pixel reset until the first settings copy arrived.
-     - RUN_RESETS (c0 written with the sweep stopped)
+     - ``test=registers`` (c0 written with ``clk_pix`` stopped), ``test=resets``
    * - SR-3
      - A broken reference leaves the window load waiting and lets a
        meaningless peak move the centre.
@@ -140,18 +140,18 @@ Second review
      - A broken reference, or a new ``ref_sol``, cancels its staging and
        pending load; the current A-line without a reference does not move
        the centre.
-     - RUN_FRAMING
+     - ``test=framing``
    * - SR-4
      - When the clamp limits the step, the fit around the clamped lag gives
        a fraction of 19.5 pixels.
      - minor
      - The fraction is 0 whenever the clamp changed the step; the warp and
        the shift word use the clamped step.
-     - RUN_LIMITS
+     - ``test=limits``
    * - SR-5
      - A good A-line after a short one is written into the buffer that the
        warp still reads.
      - serious
      - A ``cur_sol`` less than 1,040 cycles after the last accepted one is
        a framing error and is not written; references likewise at 1,032.
-     - RUN_FRAMING
+     - ``test=framing``

@@ -51,7 +51,8 @@ Streams
 
 Both streams are valid-only, because the sweep never stalls. An A-line is
 1,024 pixels on consecutive cycles with ``valid`` high, and ``sol`` high
-with pixel 0 only. ``sob`` is read only with ``sol``.
+with pixel 0 only. ``sol`` counts only with ``valid`` high, and ``sob`` is
+read only with ``sol``.
 
 Current stream framing. A ``cur_sol`` is accepted when it comes at least
 1,040 cycles after the last accepted ``cur_sol``, or is the first since the
@@ -66,7 +67,10 @@ pixel reset ended. An accepted A-line breaks when ``cur_valid`` is low, or
 Reference stream framing is the same with ``ref_*`` and ``STATUS.REF_FRAME``,
 except that a ``ref_sol`` is accepted at least 1,032 cycles after the last
 accepted one. References are ignored, without an error, from the start of a
-pixel reset until the first settings copy after it has arrived.
+pixel reset until the first settings copy after it has arrived. The
+remaining pixels of a reference that was running when that copy arrived
+set ``STATUS.REF_FRAME``, as the current stream's pixels do after a pixel
+reset.
 
 Pairing. The reference of current A-line m is the accepted reference whose
 ``ref_sol`` came 1,036 to 1,044 cycles before the ``cur_sol`` of m, was
@@ -111,8 +115,7 @@ stable, and holds them until ``reg_ack`` rises. The block samples the
 request, does the access, and raises ``reg_ack`` in the next cycle, with
 ``reg_rdata`` valid for a read. The host then drops ``reg_req``, and the
 block drops ``reg_ack`` in the cycle after it sees ``reg_req`` low. A new
-request is taken only once ``reg_ack`` is low again, so one access takes
-at least four ``clk_reg`` cycles. ``reg_rdata`` is 0 while ``reg_ack`` is
+request is taken only once ``reg_ack`` is low again. ``reg_rdata`` is 0 while ``reg_ack`` is
 low.
 
 =======  ==============  ======  =======  ====================================================

@@ -196,6 +196,16 @@ At the load the window takes W[i] = staged[offset + H + i], the reader is
 restarted at position C + H, and the loaded window is tagged with the
 reference buffer and the age of its ``ref_sol``.
 
+A load never happens while an A-line is correlating. A reference with
+``ref_sob`` that arrives during the last A-line of the previous B-scan
+therefore waits for that A-line's step (L+8), and then sets C := b and
+drops the step. In the cycle of a pairing ``cur_sol`` the pairing wins and
+the load waits a cycle. C resets to 0. The first accepted reference after
+reset clears the "first" flag even if it breaks, so the next reference
+without ``ref_sob`` is staged around C. A reference that breaks after its
+window was loaded keeps the load, but its A-line has no complete reference
+and sets ``NO_REF``.
+
 A current A-line m is correlated when, at its accepted ``cur_sol``, a loaded
 and unused window is tagged with a reference whose ``ref_sol`` age is in the
 window of the A-line timing (1,036 to 1,044 cycles) and which was received

@@ -424,10 +424,17 @@ package octa_model_pkg;
       kind = 0;
       if (!staging)
         return 0;
+      // a B-scan start waits for the step of an A-line still correlating, then drops it
       if (staging_scan) begin
         kind = 1;
+        if (window && window_used && !user_ended)
+          return 0;
         earliest = staging_min;
         latest = staging_max;
+        if (window && window_used) begin
+          earliest = staging_min > user_end + LOAD_EARLIEST ? staging_min : user_end + LOAD_EARLIEST;
+          latest = staging_max > user_end + LOAD_LATEST ? staging_max : user_end + LOAD_LATEST;
+        end
         return 1;
       end
       if (window && !window_used) begin

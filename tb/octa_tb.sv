@@ -1627,6 +1627,92 @@ module octa_tb;
     read_settings_registers();
   endtask
 
+  // rst_pix_n asserted in the cycle after edge `edge_cycle`, released clear of every clock edge
+  task automatic pixel_reset_after(input longint edge_cycle, input real length);
+    realtime asserted;
+    wait (cycle >= edge_cycle);
+    #1.0;
+    while (!clear_of_edges($realtime))
+      #0.1;
+    if (cycle != edge_cycle)
+      schedule_problem($sformatf("pixel reset meant for cycle %0d came in cycle %0d", edge_cycle + 1, cycle + 1));
+    asserted = $realtime;
+    rst_pix_n = 0;
+    pixel_reset_asserted();
+    while (!clear_of_edges(asserted + length))
+      length += 0.1;
+    #(length);
+    rst_pix_n = 1;
+    pixel_reset_released(asserted);
+  endtask
+
+  // B-scans back to back, writes that meet a settings copy in flight, and a pixel reset at a launch
+  task automatic test_boundaries();
+    longint first;
+    longint k;
+    int sources [$];
+    int starts [$];
+    int index;
+
+    reg_write(ADDR_INIT, 16'd5);
+    #(1.5 * SETTLE_NS);
+
+    // B-scans with no fly-back, so each reference with sob comes during the last A-line before it
+    first = cycle + 1100;
+    sources = '{0, 1, 2, 3, 4, 5, 6, 7, 10, 0, 1};
+    starts = '{0, 4, 7, 10};
+    index = 0;
+    for (int m = 0; m < sources.size(); m++) begin
+      bit sob = m == starts[index];
+      if (sob)
+        index++;
+      plan_aline(first + m * CUR_SPACING, sources[m], sob, random_offset());
+    end
+
+    // c0 and MODE written twice each, every second write acknowledged while the copy of the first is in flight
+    wait_cycle(first + 40);
+    traffic_write(ADDR_INIT, 16'hFFFA);
+    reg_write(ADDR_INIT, 16'hFFFD);
+    reg_write(ADDR_MODE, 16'h0000);
+    reg_write(ADDR_MODE, 16'h0001);
+    wait_cycle(first + 4 * CUR_SPACING + 40);
+    traffic_write(ADDR_INIT, 16'd2);
+    reg_write(ADDR_INIT, 16'hFFF9);
+    reg_write(ADDR_MODE, 16'h0002);
+    reg_write(ADDR_MODE, 16'h0003);
+    wait_cycle(first + 7 * CUR_SPACING + 40);
+    traffic_write(ADDR_HI, 16'd1);
+    reg_write(ADDR_HI, 16'd3);
+    reg_write(ADDR_INIT, 16'd40);
+    #(2 * SETTLE_NS);
+    read_settings_registers();
+    read_status_registers();
+    wait_idle();
+    read_status_registers();
+    status_check_and_clear();
+    reg_write(ADDR_HI, 16'd63);
+    reg_write(ADDR_INIT, 16'd0);
+    #(1.5 * SETTLE_NS);
+
+    // rst_pix_n while the launch of a correlated A-line is up, whose results must never appear
+    first = cycle + 1100;
+    sources = '{0, 1, 2, 3};
+    void'(plan_scan(first, sources));
+    k = first + CUR_SPACING;
+    pixel_reset_after(k + LAUNCH_LATENCY - 1, RESET_MIN_NS);
+    #(2 * SETTLE_NS);
+    read_status_registers();
+    wait_idle();
+    status_check_and_clear();
+
+    first = cycle + 1100;
+    sources = '{4, 5, 4};
+    void'(plan_scan(first, sources));
+    wait_idle();
+    read_status_registers();
+    read_settings_registers();
+  endtask
+
   // watchdog
   initial begin : watchdog
     #(WATCHDOG_NS);
@@ -1675,6 +1761,7 @@ module octa_tb;
       "limits": test_limits();
       "corners": test_corners();
       "registers": test_registers();
+      "boundaries": test_boundaries();
       default: fail({"unknown test ", test_name});
     endcase
 
