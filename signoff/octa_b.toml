@@ -1,4 +1,4 @@
-# Revision B: the hold and transition ECO on the routed database of revision A
+# Revision B: the hold and transition ECO of revision A; until the ECO exists it reads A's files
 include = "signoff/octa_b.limits.toml"
 design = "design.json"
 patience = 4
@@ -35,3 +35,13 @@ scheme = "reset"
 from = ["rst_pix_n", "rst_reg_n"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.copy_req", "u_regs.register_ready", "u_regs.status_ack", "u_settings.copy_ack", "u_settings.pixel_ready", "u_settings.status_req"]
+reason = "four-phase request and acknowledge of the settings and status copies, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.copy_data", "u_settings.status_data"]
+reason = "held data of a copy, loaded only while no copy is in flight and captured after the synchronized request"

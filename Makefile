@@ -1,0 +1,109 @@
+# Whydah-OCTA implementation flow: make synth | floorplan | place
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+DESIGN_JSON ?= design.json
+BUILD_DIR ?= build/octa
+THREADS := 8
+ABC_DELAY_PS ?= 9000
+
+export PDK_ROOT ?= /opt/pdk
+export TMPDIR := /tmp
+export BUILD_DIR
+
+KIT := $(PDK_ROOT)/sky130A
+CELL_LIB := $(KIT)/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+DONT_USE_FILE := $(KIT)/libs.tech/openlane/sky130_fd_sc_hd/drc_exclude.cells
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LEF_KIT := $(KIT)/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
+SRAM_LIB_KIT := $(KIT)/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
+SRAM_LEF := $(BUILD_DIR)/lib/$(SRAM).lef
+SRAM_LIB := $(BUILD_DIR)/lib/$(SRAM).lib
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+FLOW_LIB := flow/lib/kit.tcl flow/lib/report.tcl flow/octa/setup.tcl
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+
+# A stage re-runs when the content of its inputs changes, whatever the dates in the build folder say: each key
+# file holds a hash of the stage's inputs and is rewritten only when that hash changes.
+key = $(shell cat $(1) | sha256sum | cut -c1-16)-$(2)
+define stage_key
+$(BUILD_DIR)/$(1).key: FORCE
+	@mkdir -p $$(@D)
+	@echo '$(2)' | cmp -s - $$@ || echo '$(2)' > $$@
+endef
+
+TOOLS := $(shell (yosys -V; openroad -version) | sha256sum | cut -c1-12)
+$(eval $(call stage_key,lib,$(call key,$(SRAM_LEF_KIT) $(SRAM_LIB_KIT),slew-antenna)))
+$(eval $(call stage_key,synth,$(call key,$(DESIGN_JSON) $(RTL) flow/synth.tcl $(CELL_LIB),$(ABC_DELAY_PS)-$(TOOLS))))
+$(eval $(call stage_key,floorplan,$(call key,flow/octa/floorplan.tcl $(FLOW_LIB) constraints/octa_func.sdc,$(TOOLS))))
+$(eval $(call stage_key,pdn,$(call key,flow/octa/pdn.tcl $(FLOW_LIB),$(TOOLS))))
+$(eval $(call stage_key,place,$(call key,flow/octa/place.tcl flow/octa/picture.py $(FLOW_LIB) constraints/octa_func.sdc,$(TOOLS))))
+
+.PHONY: all synth floorplan pdn place congestion cts route gds signoff check_floorplan check_floorplan_self_test check_place reset_xcheck ci model clean FORCE
+all: place
+
+# Run-time copies of the macro views. The Liberty loses the 0.04 ns slew limit on address and mask pins, which no
+# cell meets, so the view's default of 0.5 ns binds them. The LEF gains a gate area on each input pin, so that
+# antenna repair protects the nets into the macro.
+$(SRAM_LIB) $(SRAM_LEF) &: $(BUILD_DIR)/lib.key
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $(SRAM_LIB_KIT) > $(SRAM_LIB)
+	awk '{ print } /DIRECTION INPUT *;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $(SRAM_LEF_KIT) > $(SRAM_LEF)
+
+synth: $(BUILD_DIR)/synth.v
+$(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.key $(SRAM_LIB)
+	@date +%s > $(BUILD_DIR)/synth.start
+	DESIGN_JSON=$(DESIGN_JSON) OUT_DIR=$(BUILD_DIR) STD_LIB=$(CELL_LIB) SRAM_LIB=$(SRAM_LIB) \
+	DONT_USE_FILE=$(DONT_USE_FILE) ABC_DELAY_PS=$(ABC_DELAY_PS) \
+	yosys -q -l $(BUILD_DIR)/synth.log -c flow/synth.tcl
+	@echo "synth: $$(( $$(date +%s) - $$(cat $(BUILD_DIR)/synth.start) )) s"
+
+floorplan: $(BUILD_DIR)/floorplan.odb
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.key $(BUILD_DIR)/synth.v $(SRAM_LEF)
+	@date +%s > $(BUILD_DIR)/floorplan.start
+	$(OPENROAD) -log $(BUILD_DIR)/floorplan.log flow/octa/floorplan.tcl
+	@echo "floorplan: $$(( $$(date +%s) - $$(cat $(BUILD_DIR)/floorplan.start) )) s"
+
+pdn: $(BUILD_DIR)/pdn.odb
+$(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.key $(BUILD_DIR)/floorplan.odb
+	@date +%s > $(BUILD_DIR)/pdn.start
+	$(OPENROAD) -log $(BUILD_DIR)/pdn.log flow/octa/pdn.tcl
+	@echo "pdn: $$(( $$(date +%s) - $$(cat $(BUILD_DIR)/pdn.start) )) s"
+
+place: $(BUILD_DIR)/place.odb
+$(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.key $(BUILD_DIR)/pdn.odb
+	@date +%s > $(BUILD_DIR)/place.start
+	$(OPENROAD) -log $(BUILD_DIR)/place.log flow/octa/place.tcl
+	klayout -zz -r flow/octa/picture.py
+	@echo "place: $$(( $$(date +%s) - $$(cat $(BUILD_DIR)/place.start) )) s"
+
+congestion: $(BUILD_DIR)/place.odb
+	$(OPENROAD) -log $(BUILD_DIR)/congestion.log flow/octa/congestion.tcl
+
+check_floorplan: $(BUILD_DIR)/place.odb
+	ODB=$(BUILD_DIR)/place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# The bad copy swaps CUR0L and CUR0H and moves a result pin to the east edge; the check must refuse it.
+check_floorplan_self_test: $(BUILD_DIR)/pdn.odb
+	$(OPENROAD) -log $(BUILD_DIR)/floorplan_bad.log scripts/make_bad_floorplan.tcl
+	! ODB=$(BUILD_DIR)/floorplan_bad.odb SYNTH_AREA=$(BUILD_DIR)/synth_area.rpt $(OPENROAD) scripts/check_floorplan.tcl
+
+check_place: $(BUILD_DIR)/place.odb
+	$(OPENROAD) -log $(BUILD_DIR)/check_place.log flow/octa/check_place.tcl
+
+reset_xcheck:
+	scripts/reset_xcheck.sh
+	scripts/reset_xcheck.sh --self-test
+
+ci:
+	scripts/ci.sh
+
+cts route gds signoff:
+	@echo "make $@: this stage is not written yet"
+	@false
+
+clean:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,87 @@
+# Whydah-OCTA, scan shift mode
+
+if {![info exists ::clock_tree_built]} {
+    set ::clock_tree_built 0
+}
+
+# clk_pix and clk_reg at shift speed
+create_clock -name clk_pix -period 50.0 [get_ports clk_pix]
+create_clock -name clk_reg -period 50.0 [get_ports clk_reg]
+
+# all clocks
+set_clock_uncertainty -setup 0.36 [all_clocks]
+set_clock_uncertainty -hold 0.04 [all_clocks]
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+
+# Shift mode selects the scan input of every flop and opens every clock gate.
+set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds the asynchronous resets inactive and deselects the macros.
+set_case_analysis 1 [get_ports scan_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 [all_inputs]
+set_load 0.020 [all_outputs]
+
+# limits
+set_max_transition 1.2 [current_design]
+
+source /opt/signoff/sdc.tcl
+set pixel_outside [at_mean_arrival clk_pix]
+set register_outside [at_mean_arrival clk_reg]
+set budget [expr {0.4 * 50.0}]
+
+# pixel-side ports
+set pixel_inputs [get_ports {cur_data[*] cur_valid cur_sol cur_sob ref_data[*] ref_valid ref_sol ref_sob}]
+set pixel_outputs [get_ports {res_data[*] res_valid res_sol res_sob res_shift}]
+set_input_delay {*}$pixel_outside -max $budget $pixel_inputs
+set_input_delay {*}$pixel_outside -min 0.0 $pixel_inputs
+set_output_delay {*}$pixel_outside -max $budget $pixel_outputs
+set_output_delay {*}$pixel_outside -min 0.0 $pixel_outputs
+
+# register port
+set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set register_outputs [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay {*}$register_outside -max $budget $register_inputs
+set_input_delay {*}$register_outside -min 0.0 $register_inputs
+set_output_delay {*}$register_outside -max $budget $register_outputs
+set_output_delay {*}$register_outside -min 0.0 $register_outputs
+
+# scan chains (chain 7 on clk_reg)
+set pixel_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set pixel_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$pixel_outside -max $budget $pixel_scan_inputs
+set_input_delay {*}$pixel_outside -min 0.0 $pixel_scan_inputs
+set_output_delay {*}$pixel_outside -max $budget $pixel_scan_outputs
+set_output_delay {*}$pixel_outside -min 0.0 $pixel_scan_outputs
+set_input_delay {*}$register_outside -max $budget [get_ports {scan_in[7]}]
+set_input_delay {*}$register_outside -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$register_outside -max $budget [get_ports {scan_out[7]}]
+set_output_delay {*}$register_outside -min 0.0 [get_ports {scan_out[7]}]
+
+# resets
+set reset_inputs [get_ports {rst_pix_n rst_reg_n}]
+# Each reset takes its own clock at the port only to be a timed start point; the bound below limits it, not a budget.
+set_input_delay {*}$pixel_outside 0.0 [get_ports rst_pix_n]
+set_input_delay {*}$register_outside 0.0 [get_ports rst_reg_n]
+# Resets assert asynchronously into both domains, so assertion is bounded to one pixel period instead of timed to a clock.
+set_max_delay 12.0 -ignore_clock_latency -from $reset_inputs
+# Release is re-timed by each domain's two-flop synchronizer, so the raw port has no hold requirement.
+set_false_path -hold -from $reset_inputs
+
+# clk_pix and clk_reg crossings
+# Chains never change clock, and the few functional crossings keep the functional bound of one pixel period.
+set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk_pix] -to [get_clocks clk_reg]
+# Same bound for the register side into the pixel side.
+set_max_delay 12.0 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_pix]
+# Crossings carry held data behind synchronizers, so they have no hold check.
+set_false_path -hold -from [get_clocks clk_pix] -to [get_clocks clk_reg]
+# Same for the register side into the pixel side.
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_pix]

@@ -1,0 +1,13 @@
+# octa: congestion estimate of the placed block by global routing
+source [file join flow octa setup.tcl]
+load_stage place
+
+set_routing_layers -signal met1-met4 -clock met3-met4
+
+# These adjustments let a flat block with SRAMs route globally; they are set here and not before placement,
+# because the placer reads them too and would inflate every cell.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+global_route -allow_congestion -congestion_report_file [file join $::build congestion.rpt]

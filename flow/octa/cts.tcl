@@ -1,0 +1,246 @@
+# octa: clock tree, post-tree timing repair
+source [file join flow octa setup.tcl]
+
+load_stage scan
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc output_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Flops on a net, also behind buffers that repair may have put on it.
+proc register_loads {net depth} {
+    set flops {}
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+            continue
+        }
+        set inst [$load getInst]
+        if {[$inst findITerm CLK] ne "NULL"} {
+            lappend flops $inst
+        } elseif {$depth > 0 && [regexp {__(buf|clkbuf|dlygate)} [[$inst getMaster] getName]]} {
+            lappend flops {*}[register_loads [[$inst findITerm X] getNet] [expr {$depth - 1}]]
+        }
+    }
+    return $flops
+}
+
+proc center {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Worst transition over a set of pins at one corner.
+proc worst_slew {pins corner} {
+    set scenes [sta::find_scenes_matching $corner]
+    set worst 0.0
+    set where ""
+    foreach pin $pins {
+        foreach vertex [$pin vertices] {
+            foreach edge {rise fall} {
+                set slew [$vertex slew_scenes_string $edge $scenes max 0 4]
+                if {$slew > $worst} {
+                    set worst $slew
+                    set where [get_full_name $pin]
+                }
+            }
+        }
+    }
+    return [list $worst $where]
+}
+
+# Macro clock pins leave the tree builder, which would give them a tree of their own
+# and clock them well ahead of their registers. They are hung back on the tree below.
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach pin {clk0 clk1} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        set driver [output_driver $net]
+        if {$driver ne "NULL" && [string match *conb* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        lappend macro_pins [list $inst $pin [$net getName]]
+        $iterm disconnect
+    }
+}
+puts "cts: [llength $macro_pins] macro clock pins held out of the tree"
+
+# tree
+repair_clock_inverters
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# The tree's own non-default rules stop later repair (ODB-0445) and global routing
+# of the clock nets (GRT-0183), so the clock nets take the default rule.
+clock_tree_synthesis \
+    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+    -root_buf sky130_fd_sc_hd__clkbuf_16 \
+    -sink_clustering_enable \
+    -distance_between_buffers 250 \
+    -apply_ndr none \
+    -repair_clock_nets
+
+# Each macro clock pin gets a buffer of its own beside the pin, driven from the same
+# net as the leaf buffer of the registers that capture its read data, so the macro
+# and its registers see the same latency.
+set macro_buffers 0
+foreach entry $macro_pins {
+    lassign $entry inst pin old_net
+    set port [string index $pin end]
+    set leaf_count [dict create]
+    foreach iterm [$inst getITerms] {
+        if {![string match "dout$port\\\[*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach flop [register_loads [$iterm getNet] 3] {
+            set clock_net [[$flop findITerm CLK] getNet]
+            if {$clock_net ne "NULL" && [$clock_net getSigType] eq "CLOCK"} {
+                dict incr leaf_count [$clock_net getName]
+            }
+        }
+    }
+    set pin_location [center [[$inst findITerm $pin] getBBox]]
+    if {[dict size $leaf_count] == 0} {
+        # no read register: the leaf net whose driver is nearest the pin
+        set best_distance -1
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK"} {
+                continue
+            }
+            set driver [output_driver $net]
+            if {$driver eq "NULL" || ![string match *clkbuf* [[[$driver getInst] getMaster] getName]]
+                || [string match clkbuf_macro_* [[$driver getInst] getName]]} {
+                continue
+            }
+            lassign [center [[$driver getInst] getBBox]] x y
+            set distance [expr {abs($x - [lindex $pin_location 0]) + abs($y - [lindex $pin_location 1])}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best_distance $distance
+                set leaf_count [dict create [$net getName] 1]
+            }
+        }
+    }
+    puts "cts: [$inst getName]/$pin read registers by leaf: $leaf_count"
+    set leaf_net [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaf_count] 0]
+    set leaf_driver [output_driver [$block findNet $leaf_net]]
+    set driver_inst [$leaf_driver getInst]
+    set feed NULL
+    foreach name {A CLK} {
+        if {[$driver_inst findITerm $name] ne "NULL"} {
+            set feed [[$driver_inst findITerm $name] getNet]
+            break
+        }
+    }
+    set name "clkbuf_macro_[incr macro_buffers]"
+    set buffer [odb::dbInst_create $block [$driver_inst getMaster] $name]
+    set net [odb::dbNet_create $block "clknet_macro_$macro_buffers"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $net
+    [$inst findITerm $pin] connect $net
+    $buffer setLocation {*}$pin_location
+    $buffer setPlacementStatus PLACED
+    puts "cts: [$inst getName]/$pin beside [$driver_inst getName] (leaf $leaf_net)"
+}
+# The SDC drives each clock port from a small buffer and the tree's root sits in the
+# middle of its sinks, so the wire from the west edge to the root becomes a trunk of
+# strong buffers, one every 400 um or less. The tree builder skips a net that already
+# has a clock buffer, hence after the tree. Buffers go in from the root back to the pin.
+set trunk_step 400.0
+foreach clock_port {clk_pix clk_reg} {
+    set bterm [$block findBTerm $clock_port]
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} {
+        puts "cts: $clock_port drives [llength $loads] pins, no trunk"
+        continue
+    }
+    lassign [center [$bterm getBBox]] x0 y0
+    lassign [center [[lindex $loads 0] getBBox]] x1 y1
+    set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    set count [expr {max(1, int(ceil($length / $trunk_step)))}]
+    for {set index [expr {$count - 1}]} {$index >= 0} {incr index -1} {
+        set fraction [expr {double($index) / $count}]
+        set x [expr {($x0 + $fraction * ($x1 - $x0)) / double($dbu)}]
+        set y [expr {($y0 + $fraction * ($y1 - $y0)) / double($dbu)}]
+        insert_buffer -net [[$bterm getNet] getName] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+            -location [list $x $y] -buffer_name ${clock_port}_trunk_$index -net_name ${clock_port}_trunk_$index
+    }
+    puts [format "cts: %s trunk of %d buffers over %.0f um" $clock_port $count $length]
+}
+foreach net [$block getNets] {
+    if {[string match *_trunk_* [$net getName]]} {
+        $net setSigType CLOCK
+    }
+}
+
+global_connect
+detailed_placement
+
+# Port budgets and latencies count from the built tree from here on.
+set ::clock_tree_built 1
+read_sdc $::sdc_file
+estimate_parasitics -placement
+
+# figures after the tree
+set typical_corner [lsearch -inline [dict keys $::corners] tt*]
+set register_clock_pins [all_registers -clock_pins]
+set macro_clock_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "is_macro==true" *] -filter "name=~clk*"]
+if {[llength $macro_clock_pins] == 0} {
+    set macro_clock_pins {}
+    foreach entry $macro_pins {
+        lappend macro_clock_pins [get_pins "[[lindex $entry 0] getName]/[lindex $entry 1]"]
+    }
+}
+proc report_tree {label} {
+    upvar register_clock_pins register_clock_pins macro_clock_pins macro_clock_pins typical_corner typical_corner
+    report_clock_skew -setup
+    report_clock_skew -hold
+    report_clock_latency
+    lassign [worst_slew $register_clock_pins $::slow_corner] slew where
+    puts [format "cts %s: worst register clock-pin slew at %s %.3f ns (%s)" $label $::slow_corner $slew $where]
+    lassign [worst_slew $register_clock_pins $typical_corner] slew where
+    puts [format "cts %s: worst register clock-pin slew at %s %.3f ns (%s)" $label $typical_corner $slew $where]
+    if {[llength $macro_clock_pins] > 0} {
+        lassign [worst_slew $macro_clock_pins $::slow_corner] slew where
+        puts [format "cts %s: worst macro clock-pin slew at %s %.3f ns (%s)" $label $::slow_corner $slew $where]
+    }
+    foreach corner [list $::slow_corner $::fast_corner] {
+        set figures {}
+        foreach side {max min} {
+            lappend figures [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
+            lappend figures [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $side]]
+        }
+        puts [format "cts %s: %s setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" $label $corner {*}$figures]
+    }
+}
+report_tree tree
+
+# Shift paths run from each Q to the next SCD and need hold repair too, so scan_en is
+# left free while timing is repaired and held low again for the reports.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 30 -cap_margin 20
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 20
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_tree repaired
+foreach corner [list $::slow_corner $::fast_corner] side {max min} {
+    report_checks -path_delay $side -scenes $corner -group_path_count 5 -fields {slew cap fanout} -digits 3 \
+        >> [file join $::build cts_timing.rpt]
+}
+
+save_stage cts

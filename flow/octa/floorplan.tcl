@@ -1,0 +1,220 @@
+# octa: outline, macro row, rows and taps, channel keep-outs, pins
+source [file join flow octa setup.tcl]
+
+read_kit_lef $::sram_lef
+read_kit_liberty $::sram_lib
+read_verilog [file join $::build synth.v]
+link_design octa
+read_constraints
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { return [expr {int(round($value * $::dbu / 5.0)) * 5}] }
+proc from_dbu {value} { return [expr {double($value) / $::dbu}] }
+
+# macro row, west to east, and the channel after each macro
+set row_order {REF0L REF0H REF1L CUR0L CUR0H CUR1L CUR1H REF1H REF2L REF2H}
+set channels {60.0 35.0 60.0 12.0 60.0 12.0 60.0 35.0 60.0}
+set west_end 40.0
+set east_end 35.0
+set halo_x 2.76
+set halo_y 2.72
+set row_height 2.72
+set site_width 0.46
+set utilization 0.45
+set north_share 0.4
+set edge_margin 5.0
+
+# Port 0 faces east on REF0L and then alternates, so that port-0 sides share the 60 um channels and port-1 sides the
+# 35 um (reference) and 12 um (current) ones.
+set port0_side {}
+foreach label $row_order index [lsearch -all $row_order *] {
+    dict set port0_side $label [expr {$index % 2 ? "west" : "east"}]
+}
+
+# macros by label
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::sram_master} continue
+    if {![regexp {u_(ref|cur)(\d)\.u_(lo|hi)\.u_macro$} [$inst getName] -> kind number half]} {
+        error "macro [$inst getName] is not in any A-line buffer"
+    }
+    dict set macros [string toupper $kind]$number[expr {$half eq "lo" ? "L" : "H"}] $inst
+}
+if {[lsort [dict keys $macros]] ne [lsort $row_order]} {
+    error "expected macros $row_order, found [dict keys $macros]"
+}
+set master [[dict get $macros REF0L] getMaster]
+set macro_width [from_dbu [$master getHeight]]
+set macro_height [from_dbu [$master getWidth]]
+
+# outline
+set cell_area [std_cell_area]
+set core_width [expr {$west_end + 10 * $macro_width + [tcl::mathop::+ {*}$channels] + $east_end}]
+set keepout [expr {10 * ($macro_width + 2 * $halo_x) * ($macro_height + 2 * $halo_y)}]
+foreach width $channels {
+    set left [expr {$width - 2 * $halo_x}]
+    if {$left < 14.0} {
+        set keepout [expr {$keepout + $left * ($macro_height + 2 * $halo_y)}]
+    }
+}
+set placeable [expr {$cell_area / $utilization}]
+set core_height [expr {($placeable + $keepout) / $core_width}]
+set bands [expr {$core_height - $macro_height}]
+if {$bands < 120.0} {
+    puts "bands of [format %.1f $bands] um are too thin for the logic and the clock trunks: using 120 um"
+    set bands 120.0
+}
+set north_band [expr {$north_share * $bands}]
+set south_band [expr {$bands - $north_band}]
+
+# The core's corner snaps to the site grid, and the row above it carries the macros. SRAM rows route cleanly with
+# each macro's top edge 0.8 um above a multiple of 6.9 um, which rarely falls on the row grid, so the macros keep to
+# the 6.9 um rule and the halo covers the partial row.
+set core_x [expr {ceil($edge_margin / $site_width) * $site_width}]
+set core_y [expr {ceil($edge_margin / $row_height) * $row_height}]
+set top_edge [expr {$core_y + $south_band + $macro_height}]
+set top_edge [expr {6.9 * round(($top_edge - 0.8) / 6.9) + 0.8}]
+set macro_y [expr {$top_edge - $macro_height}]
+set core_top [expr {$core_y + ceil(($top_edge + $north_band - $core_y) / $row_height) * $row_height}]
+set core_x_end [expr {$core_x + ceil($core_width / $site_width) * $site_width}]
+set die_width [expr {$core_x_end + $edge_margin}]
+set die_height [expr {$core_top + $edge_margin}]
+set south_band [expr {$macro_y - $core_y}]
+set north_band [expr {$core_top - $top_edge}]
+
+initialize_floorplan -site unithd \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_x $core_y $core_x_end $core_top]
+
+# tracks from the kit's own track file
+set channel [open [file join $::rc_dir sky130_fd_sc_hd tracks.info]]
+foreach line [split [read $channel] "\n"] {
+    if {[llength $line] != 4} continue
+    lassign $line layer direction offset pitch
+    dict set tracks $layer $direction [list $offset $pitch]
+}
+close $channel
+dict for {layer spec} $tracks {
+    make_tracks $layer -x_offset [lindex [dict get $spec X] 0] -x_pitch [lindex [dict get $spec X] 1] \
+        -y_offset [lindex [dict get $spec Y] 0] -y_pitch [lindex [dict get $spec Y] 1]
+}
+
+# Orientation from the macro's own pins: port 0 data (dout0) and port 0 control (clk0) sides.
+proc pin_side {inst pin} {
+    set box [$inst getBBox]
+    set shape [[$inst findITerm $pin] getBBox]
+    set x [expr {([$shape xMin] + [$shape xMax]) / 2.0}]
+    set y [expr {([$shape yMin] + [$shape yMax]) / 2.0}]
+    set distances [list \
+        west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}] \
+        south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
+    return [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+}
+
+proc orient_macro {inst data_side control_side} {
+    foreach orientation {R90 R270 MXR90 MYR90} {
+        $inst setOrient $orientation
+        $inst setLocation 0 0
+        if {[pin_side $inst dout0\[0\]] eq $data_side && [pin_side $inst clk0] eq $control_side} {
+            return $orientation
+        }
+    }
+    error "no rotated orientation of [$inst getName] puts port 0 data $data_side and control $control_side"
+}
+
+# The native macro has port 0 data on its lower edge, port 0 control on its left edge and port 1 on the upper and
+# right edges. Rotated, the data buses face the channels and the control pins face a band: the reference macros put
+# port 0 control south (reference writes and differential reads) and port 1 control north (correlator), the current
+# macros put port 0 control north (current writes and warp reads).
+set x [expr {$core_x + $west_end}]
+set placed {}
+foreach label $row_order width [concat $channels 0] {
+    set inst [dict get $macros $label]
+    set control [expr {[string match REF* $label] ? "south" : "north"}]
+    set orientation [orient_macro $inst [dict get $port0_side $label] $control]
+    set snapped [expr {$core_x + round(($x - $core_x) / $site_width) * $site_width}]
+    $inst setOrient $orientation
+    $inst setLocation [um $snapped] [um $macro_y]
+    $inst setPlacementStatus FIRM
+    lappend placed $label $inst
+    puts [format "%-6s %-26s %-6s x %8.2f y %7.2f" $label [$inst getName] $orientation $snapped $macro_y]
+    set x [expr {$x + $macro_width + $width}]
+}
+
+# rows and taps
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 14
+tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_x $halo_x -halo_width_y $halo_y
+
+# The placer fills channels with logic and global routing overflows at their mouths, so each mouth gets a soft
+# blockage that only the wrappers' registers and later buffers may use.
+set mouth_depth 25.0
+set mouths 0
+set edges [list [expr {$core_x}]]
+foreach {label inst} $placed {
+    set box [$inst getBBox]
+    lappend edges [from_dbu [$box xMin]] [from_dbu [$box xMax]]
+}
+lappend edges [from_dbu [[$block getCoreArea] xMax]]
+foreach {left right} $edges {
+    foreach {low high} [list [expr {$macro_y - $mouth_depth}] [expr {$macro_y + 1.0}] \
+                             [expr {$macro_y + $macro_height - 1.0}] [expr {$macro_y + $macro_height + $mouth_depth}]] {
+        set blockage [odb::dbBlockage_create $block [um [expr {$left - 3.0}]] [um $low] [um [expr {$right + 3.0}]] [um $high]]
+        $blockage setSoft
+        incr mouths
+    }
+}
+
+# pins: current stream north over the middle, reference stream and results south, the rest west, nothing east
+proc port_names {patterns} {
+    set names {}
+    foreach term [[ord::get_db_block] getBTerms] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$term getName]]} { lappend names [$term getName]; break }
+        }
+    }
+    return $names
+}
+set middle [expr {$die_width / 2.0}]
+set current_ports [port_names {cur_*}]
+set reference_ports [port_names {ref_*}]
+set result_ports [port_names {res_*}]
+set west_ports [port_names {reg_* clk_* rst_* scan_*}]
+set_io_pin_constraint -pin_names $current_ports -region top:[expr {$middle - 450}]-[expr {$middle + 450}]
+set_io_pin_constraint -pin_names $reference_ports -region bottom:[expr {$middle - 700}]-[expr {$middle - 50}]
+set_io_pin_constraint -pin_names $result_ports -region bottom:[expr {$middle + 50}]-[expr {$middle + 500}]
+set_io_pin_constraint -pin_names $west_ports -region left:*
+place_pins -hor_layers met3 -ver_layers met2 -min_distance 2 -exclude right:*
+
+# derivation
+set rows_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set rows_area [expr {$rows_area + [$box dx] * [$box dy] / 1e6}]
+}
+set tap_area [expr {[std_cell_area 0] - $cell_area}]
+set lines [list \
+    [format "cell_area_um2 %.1f" $cell_area] \
+    [format "macro_keepout_um2 %.1f" $keepout] \
+    [format "placeable_target_um2 %.1f" $placeable] \
+    [format "core_width_um %.2f" [expr {$core_x_end - $core_x}]] \
+    [format "core_height_um %.2f" [expr {$core_top - $core_y}]] \
+    [format "north_band_um %.2f" $north_band] \
+    [format "south_band_um %.2f" $south_band] \
+    [format "macro_y_um %.2f" $macro_y] \
+    [format "macro_top_um %.2f" [expr {$macro_y + $macro_height}]] \
+    [format "die_width_um %.2f" $die_width] \
+    [format "die_height_um %.2f" $die_height] \
+    [format "die_area_um2 %.1f" [expr {$die_width * $die_height}]] \
+    [format "placeable_um2 %.1f" $rows_area] \
+    [format "tap_area_um2 %.1f" $tap_area] \
+    [format "start_utilization_pct %.2f" [expr {100.0 * $cell_area / $rows_area}]] \
+    [format "channel_mouth_blockages %d" $mouths]]
+set channel [open [file join $::build floorplan.rpt] w]
+foreach line $lines {
+    puts $line
+    puts $channel $line
+}
+close $channel
+
+save_stage floorplan

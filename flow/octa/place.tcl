@@ -1,0 +1,57 @@
+# octa: global placement, repair, detailed placement, placed timing
+source [file join flow octa setup.tcl]
+# Placement repairs and reports at the slow corner alone: at 40,000 cells each loaded corner adds about half an
+# hour to repair_design, and hold is not judged before the clock tree.
+load_stage pdn $::slow_corner
+
+set_routing_layers -signal met1-met4 -clock met3-met4
+
+# conb_1 abutting some cells breaks npc.2
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Delay cells are left to hold repair: the resizer would otherwise take them as the smallest buffers.
+set_dont_use {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
+
+# ports
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_2
+# Case analysis hides the test controls from buffer_ports, yet they fan out to every scan flop and clock gate.
+foreach port {scan_en scan_mode} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    if {[llength [$net getITerms]] > 0} {
+        insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__buf_2 -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+    }
+}
+
+# ties next to their loads, placed with them
+repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
+
+# Density 0.6 stays above the 0.5 that cells and taps start with and the 7 to 10 points that repair adds, so
+# cells sit near their neighbours without packing the bands. The routing-layer adjustments are set only before
+# global routing: the placer reads them too and would inflate every cell. One timing-driven reweighting, late in
+# the spreading, because each runs a full virtual repair_design.
+global_placement -timing_driven -density 0.6 -timing_driven_net_reweight_overflow {30}
+
+# repair
+estimate_parasitics -placement
+# A 33% slew margin repairs data nets to 0.8 ns, the transition limit of revision B, which cannot touch most of them.
+repair_design -slew_margin 33 -cap_margin 10
+
+# legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+# repair buffers and ties join the supply nets
+global_connect
+
+save_stage place
+write_def [file join $::build place.def]
+
+# placed timing at the slow corner
+estimate_parasitics -placement
+report_stage_timing place $::slow_corner [file join $::build place_timing.rpt]
+report_design_area
+set channel [open [file join $::build place_area.rpt] w]
+puts $channel [format "std_cell_area_um2 %.1f" [std_cell_area]]
+puts $channel [format "instances %d" [llength [[ord::get_db_block] getInsts]]]
+close $channel

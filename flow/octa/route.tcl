@@ -1,0 +1,89 @@
+# octa: global route (ROUTE_STEP=global) and detailed route (ROUTE_STEP=detailed)
+source [file join flow octa setup.tcl]
+
+set ::clock_tree_built 1
+set step [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : "global"}]
+set diode sky130_fd_sc_hd__diode_2
+
+# Global route
+if {$step eq "global"} {
+    load_stage cts
+    set_routing_layers -signal met1-met4 -clock met3-met4
+
+    # Derated capacity keeps the detailed router out of the crowded pin layers. Set
+    # here only, so the placer did not see it.
+    set_global_routing_layer_adjustment met1 0.45
+    set_global_routing_layer_adjustment met2 0.35
+    set_global_routing_layer_adjustment met3 0.1
+    set_global_routing_layer_adjustment met4 0.1
+
+    set congestion_file [file join $::build congestion.rpt]
+    file delete -force $congestion_file
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    pin_access
+    # With congestion allowed, the route is kept for a look at the congestion report
+    # instead of ending the run.
+    global_route -congestion_iterations 100 -congestion_report_file $congestion_file -allow_congestion -verbose
+    if {[file exists $congestion_file] && [file size $congestion_file] > 0} {
+        save_stage grt_congested
+        utl::error FLW 201 "Global route overflows, see $congestion_file and grt_congested.odb."
+    }
+
+    # repair on routed parasitics
+    estimate_parasitics -global_routing
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin 30 -cap_margin 20
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $congestion_file
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100
+    repair_timing -hold -hold_margin 0.1 -max_buffer_percent 20
+    set_case_analysis 0 [get_ports scan_en]
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $congestion_file
+
+    # Macro pins have no antenna figures of their own in the database unless the
+    # run-time LEF gave them one, so a ratio margin covers the gates behind them.
+    repair_antennas $diode -iterations 5 -ratio_margin 30
+    global_connect
+    check_placement -verbose
+    check_antennas -report_file [file join $::build grt_antennas.rpt]
+
+    estimate_parasitics -global_routing
+    foreach corner [list $::slow_corner $::fast_corner] {
+        set figures {}
+        foreach side {max min} {
+            lappend figures [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
+            lappend figures [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $side]]
+        }
+        puts [format "grt: %s setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" $corner {*}$figures]
+    }
+    report_check_types -max_slew -max_capacitance -violators
+    save_stage grt
+}
+
+# Detailed route
+if {$step eq "detailed"} {
+    load_stage grt
+    set_routing_layers -signal met1-met4 -clock met3-met4
+    set_thread_count 8
+    set drc_file [file join $::build route_drc.rpt]
+    detailed_route \
+        -output_drc $drc_file \
+        -drc_report_iter_step 5 \
+        -verbose 1
+
+    # Rerouted nets can break the antenna rule again, so one more round of diodes.
+    if {[check_antennas -report_file [file join $::build route_antennas.rpt]] > 0} {
+        repair_antennas $diode -iterations 3 -ratio_margin 30
+        global_connect
+        detailed_route \
+            -output_drc $drc_file \
+            -verbose 1
+        check_antennas -report_file [file join $::build route_antennas.rpt]
+    }
+    puts "route: [drt::detailed_route_num_drvs] violations after detailed route"
+    save_stage route
+}

@@ -1,0 +1,31 @@
+# octa: settings and loading shared by the stages
+
+source [file join flow lib kit.tcl]
+source [file join flow lib report.tcl]
+
+set ::build $::env(BUILD_DIR)
+set ::sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set ::sram_lef [file join $::build lib $::sram_master.lef]
+set ::sram_lib [file join $::build lib $::sram_master.lib]
+set ::sdc_file constraints/octa_func.sdc
+set ::clock_tree_built 0
+
+proc read_constraints {} {
+    read_sdc $::sdc_file
+    set_kit_rc
+    set_dont_use [kit_dont_use]
+}
+
+# A stage starts from the database of the stage before it, with all corners or the ones named.
+proc load_stage {name {corners {}}} {
+    if {[llength $corners]} {
+        set ::corners [dict filter $::corners script {corner spec} { expr {$corner in $corners} }]
+    }
+    read_db [file join $::build $name.odb]
+    read_kit_liberty $::sram_lib
+    read_constraints
+}
+
+proc save_stage {name} {
+    write_db [file join $::build $name.odb]
+}

@@ -1,0 +1,14 @@
+Runs
+====
+
+One row per run that decided something. Timing is setup at ss_100C_1v60
+(WNS and TNS of ``clk_pix``, in ns), from the stage named; hold, overflow
+and DRC are blank until the stage that measures them has run.
+
+=========  ==========  =========  =========  ===========  ======  ==========  ===========  ========================
+run        commit      stage      WNS        TNS          hold    overflow    DRC          std-cell area (um2)
+=========  ==========  =========  =========  ===========  ======  ==========  ===========  ========================
+place-1    c4fb62f     placement  -8.423     -530.964                                      458,358
+=========  ==========  =========  =========  ===========  ======  ==========  ===========  ========================
+
+Records: ``place-1.rst``.

@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# Landing checks, in the order of their cost; each counts as one pass or failure
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    if "$@" > "$out/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "    pass"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "    FAIL (last lines of $out/$name.log)"
+        tail -n 15 "$out/$name.log" | sed 's/^/    /'
+    fi
+}
+
+# signoff prints OPEN or PARTIAL and exits 0 when only listed misses failed
+verdict() {
+    local log=$1
+    shift
+    "$@" | tee "$log.run"
+    grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)' "$log.run"
+}
+
+# function
+step function verdict "$out/function" signoff run signoff/octa.toml --only lock,design,bench,coverage,mutants --out "$out/signoff-function"
+
+# own checks of the RTL
+step reset_xcheck scripts/reset_xcheck.sh
+step reset_xcheck_fails scripts/reset_xcheck.sh --self-test
+
+# flow through placement, with its own checks of constraints, macros and supplies
+step place make place
+step check_place make check_place
+step check_floorplan make check_floorplan
+step check_floorplan_fails make check_floorplan_self_test
+
+# early sign-off of both levels on the placed database
+step early_octa verdict "$out/early_octa" signoff run signoff/octa.toml --early build/octa/place.odb --out "$out/signoff-early-octa"
+step early_octa_b verdict "$out/early_octa_b" signoff run signoff/octa_b.toml --early build/octa/place.odb --out "$out/signoff-early-octa_b"
+
+echo
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+((failed == 0))
