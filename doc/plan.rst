@@ -149,7 +149,7 @@ Staging
 ~~~~~~~
 
 The window of A-line m must be in place before pixel 0 of A-line m, and in
-back-to-back operation the centre of A-line m is known only 9 cycles after
+back-to-back operation the centre of A-line m is known only 10 cycles after
 the last pixel of A-line m-1. We cannot read LAGS values in that time, so
 while reference m is being written we read its 2 LAGS amplitudes around a
 base b, positions b - LAGS to b + LAGS - 1, into a staging register. Each
@@ -198,7 +198,7 @@ reference buffer and the age of its ``ref_sol``.
 
 A load never happens while an A-line is correlating. A reference with
 ``ref_sob`` that arrives during the last A-line of the previous B-scan
-therefore waits for that A-line's step (L+8), and then sets C := b and
+therefore waits for that A-line's step (L+9), and then sets C := b and
 drops the step. In the cycle of a pairing ``cur_sol`` the pairing wins and
 the load waits a cycle. C resets to 0. The first accepted reference after
 reset clears the "first" flag even if it breaks, so the next reference
@@ -222,16 +222,18 @@ L+1        port register
 L+2, L+3   compander
 L+4        last product
 L+5        last accumulation
-L+6, L+7   arg-max over the LAGS sums, two stages
-L+8        step clamped to the lag range and the centre limits
-L+9        window load: centre, window and reader start
-L+10-L+12  spare for transport along the strip
+L+6-L+8    arg-max over the LAGS sums, three stages
+L+9        step clamped to the lag range and the centre limits
+L+10       window load: centre, window and reader start
+L+11-L+12  spare for transport along the strip
 =========  ==========================================================
 
 Pixel 0 of A-line m is at the port in cycle L+17 at the earliest and
 reaches the multipliers in cycle L+20. The first slide-in is needed at the
-end of cycle L+20, and the reader, started in cycle L+10, delivers it in
-cycle L+16. An RTL assertion checks that the window load comes at most 12
+end of cycle L+20, and the reader, started in cycle L+11, delivers it in
+cycle L+17. The arg-max had two stages at first; two 26-bit
+compare-and-select levels in one stage missed the slow corner by 2.2 ns
+after placement (run place-2), so it has three. An RTL assertion checks that the window load comes at most 12
 cycles after L whenever the staging was complete by L.
 
 Peak tracker
@@ -261,7 +263,7 @@ N = S[i*+1] - S[i*-1],
     d = sign(N) * floor(8 |N| / D),
 
 which lies in -8..8 because S[i*] is the maximum. A restoring divider
-computes it in four steps after L+8. It is off the loop and finishes long
+computes it in four steps after L+9. It is off the loop and finishes long
 before the launch.
 
 Shift word. The shift of A-line m is s = C + p + d/16 pixels, sent as the

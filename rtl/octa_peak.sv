@@ -1,7 +1,7 @@
 // Peak tracker: pairing, centre, window loads, arg-max, fraction and launch
 //
 // We pair each current A-line with the loaded window at its cur_start, and
-// when its sums are final we take the arg-max in two stages, clamp the step
+// when its sums are final we take the arg-max in three stages, clamp the step
 // and let the next window load move the centre by it. The fraction runs off
 // that loop through a four-step divider, and the result pipeline is launched
 // at a fixed distance from the A-line's cur_sol.
@@ -104,6 +104,9 @@ module octa_peak #(
   logic [STEP_WIDTH-1:0]         leaf_index [LEAVES];
   logic [25:0]                   pair_value [2*CANDIDATES];
   logic [STEP_WIDTH-1:0]         pair_index [2*CANDIDATES];
+  logic [25:0]                   pair_value_q [2*CANDIDATES];
+  logic [STEP_WIDTH-1:0]         pair_index_q [2*CANDIDATES];
+  logic                          pair_valid;
   logic [25:0]                   group_value [CANDIDATES];
   logic [STEP_WIDTH-1:0]         group_index [CANDIDATES];
   logic [25:0]                   candidate_value [CANDIDATES];
@@ -283,13 +286,17 @@ module octa_peak #(
         pair_index[n] = leaf_index[2*n];
       end
     end
+  end
+
+  // arg-max, second stage: pairs of pairs
+  always_comb begin
     for (int n = 0; n < CANDIDATES; n++) begin
-      if (pair_value[2*n+1] > pair_value[2*n]) begin
-        group_value[n] = pair_value[2*n+1];
-        group_index[n] = pair_index[2*n+1];
+      if (pair_value_q[2*n+1] > pair_value_q[2*n]) begin
+        group_value[n] = pair_value_q[2*n+1];
+        group_index[n] = pair_index_q[2*n+1];
       end else begin
-        group_value[n] = pair_value[2*n];
-        group_index[n] = pair_index[2*n];
+        group_value[n] = pair_value_q[2*n];
+        group_index[n] = pair_index_q[2*n];
       end
     end
   end
@@ -297,16 +304,29 @@ module octa_peak #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done_delay      <= '0;
+      pair_valid      <= 1'b0;
       candidate_valid <= 1'b0;
     end else begin
       done_delay      <= {done_delay[2:0], cur_done && running};
-      candidate_valid <= done_delay[3];
+      pair_valid      <= done_delay[3];
+      candidate_valid <= pair_valid;
     end
   end
 
-  // No reset: candidates are read only after candidate_valid.
+  // No reset: pairs and candidates are read only after their valid flags.
+  // Two compare-and-select levels of 26 bits in one stage missed the slow
+  // corner by 2.2 ns after placement, so the pairs are registered.
   always_ff @(posedge clk) begin
     if (done_delay[3]) begin
+      for (int n = 0; n < 2 * CANDIDATES; n++) begin
+        pair_value_q[n] <= pair_value[n];
+        pair_index_q[n] <= pair_index[n];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pair_valid) begin
       for (int n = 0; n < CANDIDATES; n++) begin
         candidate_value[n] <= group_value[n];
         candidate_index[n] <= group_index[n];
@@ -314,7 +334,7 @@ module octa_peak #(
     end
   end
 
-  // arg-max, second stage
+  // arg-max, third stage
   // Every pair of groups is compared at once. A group wins when it is above
   // every group of lower rank and no group of higher rank is above it.
   always_comb begin

@@ -9,6 +9,7 @@ and DRC are blank until the stage that measures them has run.
 run        commit      stage      WNS        TNS          hold    overflow    DRC          std-cell area (um2)
 =========  ==========  =========  =========  ===========  ======  ==========  ===========  ========================
 place-1    c4fb62f     placement  -8.423     -530.964                                      458,358
+place-2    b225685     placement  -2.210     -152.522                                      462,749
 =========  ==========  =========  =========  ===========  ======  ==========  ===========  ========================
 
-Records: ``place-1.rst``.
+Records: ``place-1.rst``, ``place-2.rst``.

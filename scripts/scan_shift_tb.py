@@ -192,8 +192,8 @@ def write_bench(path, chains):
 
 
 def break_chains(chains, candidates, netlist_in, netlist_out):
-    """Swap two flops in one chain's list, drop the last flop of another from the
-    list, and cut a third chain in the netlist by tying one flop's scan input low.
+    """Swap two neighbouring flops in one chain's list, drop the last flop of another
+    from the list, and cut a third chain in the netlist by tying one flop's scan input low.
     Returns the chains that must fail.
     """
     usable = [chain for chain in candidates if len(chains[chain]) >= 4]
@@ -201,9 +201,15 @@ def break_chains(chains, candidates, netlist_in, netlist_out):
         sys.exit("scan_shift_tb: fewer than three passing chains of four flops or more to break")
     swapped, shortened, cut = usable[0], usable[len(usable) // 2], usable[-1]
 
-    names = chains[swapped]
-    names[1], names[2] = names[2], names[1]
+    # The swapped pair must expect different bits at the end of the shift, or the swap
+    # would go unseen.
     chains[shortened].pop()
+    cycles = max(len(names) for names in chains.values()) + MARGIN
+    bits = sequence(swapped, cycles)
+    names = chains[swapped]
+    first = next(position for position in range(1, len(names) - 1)
+                 if bits[cycles - 1 - position] != bits[cycles - 2 - position])
+    names[first], names[first + 1] = names[first + 1], names[first]
 
     victim = chains[cut][len(chains[cut]) // 2]
     with open(netlist_in) as source:
