@@ -7,7 +7,7 @@ SHELL := /bin/bash
 DESIGN_JSON ?= design.json
 BUILD_DIR ?= build/octa
 THREADS := 8
-ABC_DELAY_PS ?= 9000
+ABC_DELAY_PS ?= 6000
 
 export PDK_ROOT ?= /opt/pdk
 export TMPDIR := /tmp

@@ -12,7 +12,9 @@ create_clock -name clk_reg -period 40.0 [get_ports clk_reg]
 
 # all clocks
 set_clock_uncertainty -setup 0.36 [all_clocks]
-set_clock_uncertainty -hold 0.04 [all_clocks]
+# Revision B sits on a longer clock branch of the chip top and is held to a tighter transition limit.
+set revision_b [expr {[info exists ::env(OCTA_REVISION)] && $::env(OCTA_REVISION) eq "B"}]
+set_clock_uncertainty -hold [expr {$revision_b ? 0.06 : 0.04}] [all_clocks]
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
@@ -33,7 +35,7 @@ set_load 0.020 [all_outputs]
 
 # limits
 # The macros' own default of 0.5 ns binds their pins through the run-time Liberty copy.
-set_max_transition 1.2 [current_design]
+set_max_transition [expr {$revision_b ? 0.8 : 1.2}] [current_design]
 
 source /opt/signoff/sdc.tcl
 set pixel_outside [at_mean_arrival clk_pix]

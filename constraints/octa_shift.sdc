@@ -10,7 +10,9 @@ create_clock -name clk_reg -period 50.0 [get_ports clk_reg]
 
 # all clocks
 set_clock_uncertainty -setup 0.36 [all_clocks]
-set_clock_uncertainty -hold 0.04 [all_clocks]
+# Revision B sits on a longer clock branch of the chip top and is held to a tighter transition limit.
+set revision_b [expr {[info exists ::env(OCTA_REVISION)] && $::env(OCTA_REVISION) eq "B"}]
+set_clock_uncertainty -hold [expr {$revision_b ? 0.06 : 0.04}] [all_clocks]
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
@@ -31,7 +33,7 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 [all_inputs]
 set_load 0.020 [all_outputs]
 
 # limits
-set_max_transition 1.2 [current_design]
+set_max_transition [expr {$revision_b ? 0.8 : 1.2}] [current_design]
 
 source /opt/signoff/sdc.tcl
 set pixel_outside [at_mean_arrival clk_pix]

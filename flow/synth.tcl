@@ -66,9 +66,16 @@ yosys opt_clean
 set constraints [file join $output abc.constr]
 set channel [open $constraints w]
 puts $channel "set_driving_cell sky130_fd_sc_hd__buf_1"
-puts $channel "set_load 5"
+puts $channel "set_load 0.005"
 close $channel
-yosys abc -D $delay_target -liberty $cell_lib -constr $constraints {*}$dont_use
+
+# Yosys's own delay script (dc2, fraig, retime, then &nf) folds adders into ripple chains of maj3 cells: a 26-bit
+# subtraction came out at 9.3 ns at ss. Plain choice mapping against the delay target gave 4.7 ns for 45% more cells.
+set script [file join $output abc.script]
+set channel [open $script w]
+puts $channel "strash; dch; map -D $delay_target; buffer; upsize -D $delay_target; dnsize -D $delay_target; stime -p"
+close $channel
+yosys abc -script $script -liberty $cell_lib -constr $constraints {*}$dont_use
 yosys opt_clean
 
 # cells and area by module

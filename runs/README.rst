@@ -10,6 +10,7 @@ run        commit      stage      WNS        TNS          hold    overflow    DR
 =========  ==========  =========  =========  ===========  ======  ==========  ===========  ========================
 place-1    c4fb62f     placement  -8.423     -530.964                                      458,358
 place-2    b225685     placement  -2.210     -152.522                                      462,749
+place-3    c6759f5     placement  -0.449     -2.279                                        487,043
 =========  ==========  =========  =========  ===========  ======  ==========  ===========  ========================
 
-Records: ``place-1.rst``, ``place-2.rst``.
+Records: ``place-1.rst``, ``place-2.rst``, ``place-3.rst``.

@@ -12,10 +12,12 @@ gds = "build/octa/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/octa_func.sdc"]
+vars = { OCTA_REVISION = "B" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/octa_shift.sdc"]
+vars = { OCTA_REVISION = "B" }
 
 # macros
 [[macro]]

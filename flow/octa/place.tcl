@@ -6,6 +6,11 @@ load_stage pdn $::slow_corner
 
 set_routing_layers -signal met1-met4 -clock met3-met4
 
+# The functional SDC holds the test controls constant, and repair_design leaves constant nets alone, so scan_en
+# would reach 6,000 flops unbuffered. They are freed here, as they switch in shift mode.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+
 # conb_1 abutting some cells breaks npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
@@ -14,13 +19,6 @@ set_dont_use {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_
 
 # ports
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_2
-# Case analysis hides the test controls from buffer_ports, yet they fan out to every scan flop and clock gate.
-foreach port {scan_en scan_mode} {
-    set net [[[ord::get_db_block] findBTerm $port] getNet]
-    if {[llength [$net getITerms]] > 0} {
-        insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__buf_2 -buffer_name ${port}_port_buffer -net_name ${port}_buffered
-    }
-}
 
 # ties next to their loads, placed with them
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
@@ -47,7 +45,9 @@ global_connect
 save_stage place
 write_def [file join $::build place.def]
 
-# placed timing at the slow corner
+# placed timing at the slow corner, in functional mode again
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
 estimate_parasitics -placement
 report_stage_timing place $::slow_corner [file join $::build place_timing.rpt]
 report_design_area

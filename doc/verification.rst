@@ -1,0 +1,94 @@
+Verification
+============
+
+The bench and the reference model were written from the specification, apart
+from the RTL. The model (``model/octa_model_pkg.sv``) computes every
+result of an A-line pair bit-exactly and follows the centre, staging,
+window-load and pairing rules as a small state machine driven by A-line
+events. The bench (``tb/octa_tb.sv``) drives both streams and the register
+port, and checks every result pixel, every shift word, the result framing
+and latencies, and every register read against it.
+
+Bench runs
+----------
+
+==================  =============================================================================
+run                 what it covers
+==================  =============================================================================
+``workload``        three B-scans from reset with c0, fly-backs, references at ages 1,036 and
+                    1,044, status reads; prints ``FIGURE cycles_per_aline`` (seeds 1 and 10)
+``resets``          each reset alone in mid-traffic after one and two writes, an access and an
+                    A-line start in the first cycle after each reset ends
+``minreset``        160 ns resets, register, pixel and both, at random points (seeds 3 and 11)
+``sweep_reg``       ``rst_reg_n`` at 12 points across one settings copy
+``sweep_pix``       ``rst_pix_n`` at 12 points across one settings copy
+``framing``         short A-line, second sol, short gap, early sol, extra valid, broken,
+                    missing and late references, with their status bits
+``limits``          limits moved around the centre, clamped step, c0 during a B-scan, MODE,
+                    lo above hi
+``corners``         blank pairs, ties, end lags, centre at 255 and -256
+``registers``       ID, read-back, unmapped addresses, W1C, fast host, c0 with ``clk_pix``
+                    stopped
+``boundaries``      B-scans back to back without fly-back, double writes during a copy, a pixel
+                    reset in the cycle of a launch
+==================  =============================================================================
+
+The vectors in ``tests/cases/`` are speckle A-line pairs with known shifts,
+written by ``tests/cases/make_alines.py``.
+
+Reset and scan simulations
+--------------------------
+
+Two short Icarus simulations cover what sign-off does not measure: that no
+output is unknown after reset, and that every scan chain shifts. Both use
+the PDK's functional cell models and the SRAM model in ``model/``. A check
+that cannot run (a missing netlist or chain list, a compile error) fails.
+
+The reset check (``scripts/reset_xcheck.sh``) starts with every register
+unknown, runs both clocks at their functional periods with ``scan_en`` and
+``scan_mode`` low and every input idle, and holds both resets for 169 ns,
+above the 160 ns minimum.
+
+=====================================  ==================================================================
+check                                  passes when
+=====================================  ==================================================================
+outputs at 0 during reset              every output but ``scan_out`` is 0 before the first clock edge
+                                       and at every falling edge until release
+outputs known and at 0 after reset     the same holds for 1,000 ``clk_pix`` cycles, starting 10 cycles
+                                       of each clock after release
+ID read                                ``reg_ack`` rises within 8 cycles with ``reg_rdata`` at 0x0C7A,
+                                       and both are back at 0 after ``reg_req`` falls
+outputs known and at 0 after the read  the same holds for 50 more ``clk_reg`` cycles
+=====================================  ==================================================================
+
+It runs on the RTL, or on a netlist given with ``--netlist``. The netlist
+run is the one that counts, because in RTL an ``if`` on an unknown
+condition still picks a branch. ``--self-test`` removes the reset of the
+``res_valid`` register in a copy of the differential unit and passes only
+if the check reports ``res_valid`` unknown.
+
+The scan check (``scripts/scan_shift.sh``) writes a netlist from the
+stitched database and shifts with ``scan_mode`` and ``scan_en`` high and
+both clocks at 50 ns, with both resets asserted, because ``scan_mode`` must
+keep them inactive. Each chain gets 16 alternating bits, a walking one, a
+walking zero and a pseudo-random tail. Chain i of length N passes when
+``scan_out[i]`` after t shifts equals bit t - N of its sequence and every
+flop ends with the bit its place predicts. ``--self-test`` swaps two flops
+of one chain, drops one from another and ties one scan input low, and
+passes only if exactly those chains fail. The flow does not call the
+stitching yet, so this check has run only on a stitched copy of a placed
+database (8 chains of 837 x 7 and 128 flops, all passed), and it stands in
+``signoff/pending`` until ``make`` stitches the chains.
+
+Mutants
+-------
+
+The sign-off draw catches 24 of 30 mutants over all modules (bar 26) and
+19 of 20 in control logic (bar 14). The six survivors change no output
+under legal inputs, as far as the bench and a reading of the RTL show: a
+hold term of the settings copy request that only repeats copies, the hold
+path of a flag read after an even number of toggles, two registers whose
+reset value is never used, the correlator clock gate's test pin stuck at 1
+(every register behind it has its own enable), and a port-0 write and read
+meeting on one macro, which legal framing excludes. They stand in
+``signoff/pending``.
