@@ -76,6 +76,24 @@ write H = LAGS/2. The first synthesis of the full design (flow settings of
 that run, scan flops included) gave 36,676 cells at LAGS 12, 38,232 at 14,
 39,937 at 16 and 42,281 at 18, so LAGS is 14, the nearest to the planned
 38,000 cells, and the search range is -7 to +6 pixels around the centre.
+By unit, that synthesis (hierarchy kept, 10 macros in the memories) gave:
+
+=====================  ======  ========
+unit                   cells   planned
+=====================  ======  ========
+differential unit      14,375  12,700
+correlator bank        10,297  9,300
+warp interpolator      6,187   9,000
+peak tracker           4,361   2,500
+memories and glue      1,966   1,500
+input stage            546     1,500
+register port and      600     1,500
+settings receiver
+=====================  ======  ========
+
+The delay-mapped synthesis that the flow now uses (run place-3) gives
+55,617 cells for the same RTL, because ABC trades area for the 6 ns
+target.
 
 ============================  =====================  =================================================================
 unit                          module                 work
