@@ -4,7 +4,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/octa/synth/octa.v"
+synth = "build/octa/synth.v"
 odb = "build/octa/final.odb"
 gds = "build/octa/final.gds"
 
