@@ -16,7 +16,9 @@ a clock tree, routed or streamed to GDS.
 
 ## Targets and results
 
-Figures name the run that produced them; runs are recorded in `runs/`.
+Figures name the run that produced them; runs are recorded in `runs/`. The
+placement figures come from run place-3 (RTL of commit c6759f5, flow of commit
+702106b), the function figures from the sign-off runs on commit c6759f5.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
