@@ -81,4 +81,10 @@ The scan chains are inserted as mux-D flops but not stitched in the `make`
 flow, and the clock tree, routing, GDS, the sign-off of both levels and the
 revision B ECO have not been run. `flow/octa/scan.tcl`, `cts.tcl`,
 `route.tcl` and `finish.tcl` exist and were tried on a trial placement
-only. The block is flat, so no flat-timing script across levels is needed.
+only. The bands came out at 59 um (north) and 85 um (south) against the plan's
+80 and 120 um, because the cell area at the first synthesis was smaller than
+planned; a trial global route of the macro row with such bands overflowed,
+so channel widths and band split are to be revisited before the outline is
+frozen. Until the chains are stitched, about 6,100 tie cells hold the scan
+data inputs low. The block is flat, so no flat-timing script across levels
+is needed.
