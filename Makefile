@@ -1,4 +1,4 @@
-# Whydah-OCTA implementation flow: make synth | floorplan | place
+# Whydah-OCTA implementation flow: make synth | floorplan | place | scan | cts | grt | route | final | gds | views | signoff
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
@@ -7,9 +7,12 @@ SHELL := /bin/bash
 DESIGN_JSON ?= design.json
 BUILD_DIR ?= build/octa
 THREADS := 8
+# Placement results depend on the thread count; the recorded placements ran at 4.
+PLACE_THREADS := 4
 ABC_DELAY_PS ?= 6000
 
 export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
 export BUILD_DIR
 
@@ -40,10 +43,17 @@ $(eval $(call stage_key,lib,$(call key,$(SRAM_LEF_KIT) $(SRAM_LIB_KIT),slew-ante
 $(eval $(call stage_key,synth,$(call key,$(DESIGN_JSON) $(RTL) flow/synth.tcl $(CELL_LIB),$(ABC_DELAY_PS)-$(TOOLS))))
 $(eval $(call stage_key,floorplan,$(call key,flow/octa/floorplan.tcl $(FLOW_LIB) constraints/octa_func.sdc,$(TOOLS))))
 $(eval $(call stage_key,pdn,$(call key,flow/octa/pdn.tcl $(FLOW_LIB),$(TOOLS))))
-$(eval $(call stage_key,place,$(call key,flow/octa/place.tcl flow/octa/picture.py $(FLOW_LIB) constraints/octa_func.sdc,$(TOOLS))))
+$(eval $(call stage_key,place,$(call key,flow/octa/place.tcl flow/octa/anchor_flops.tcl flow/octa/picture.py $(FLOW_LIB) constraints/octa_func.sdc,$(PLACE_THREADS)-$(TOOLS))))
+$(eval $(call stage_key,scan,$(call key,flow/octa/scan.tcl $(FLOW_LIB),$(TOOLS))))
+$(eval $(call stage_key,cts,$(call key,flow/octa/cts.tcl $(FLOW_LIB) constraints/octa_func.sdc,$(TOOLS))))
+$(eval $(call stage_key,grt,$(call key,flow/octa/route.tcl $(FLOW_LIB) constraints/octa_func.sdc,global-$(TOOLS))))
+$(eval $(call stage_key,route,$(call key,flow/octa/route.tcl $(FLOW_LIB),detailed-$(TOOLS))))
+$(eval $(call stage_key,final,$(call key,flow/octa/finish.tcl $(FLOW_LIB),$(TOOLS))))
+$(eval $(call stage_key,gds,$(call key,flow/lib/stream_gds.py,$(TOOLS))))
+$(eval $(call stage_key,views,$(call key,flow/octa/views.tcl $(FLOW_LIB) constraints/octa_func.sdc,$(TOOLS))))
 
-.PHONY: all synth floorplan pdn place congestion cts route gds signoff check_floorplan check_floorplan_self_test check_place reset_xcheck ci model clean FORCE
-all: place
+.PHONY: all synth floorplan pdn place scan cts grt route final gds views signoff congestion check_floorplan check_floorplan_self_test check_place reset_xcheck reset_xcheck_final scan_shift ci model clean FORCE
+all: gds views
 
 # Run-time copies of the macro views. The Liberty loses the 0.04 ns slew limit on address and mask pins, which no
 # cell meets, so the view's default of 0.5 ns binds them. The LEF gains a gate area on each input pin, so that
@@ -76,7 +86,7 @@ $(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/pdn.key $(BUILD_DIR)/floorplan.odb
 place: $(BUILD_DIR)/place.odb
 $(BUILD_DIR)/place.odb: $(BUILD_DIR)/place.key $(BUILD_DIR)/pdn.odb
 	@date +%s > $(BUILD_DIR)/place.start
-	$(OPENROAD) -log $(BUILD_DIR)/place.log flow/octa/place.tcl
+	openroad -exit -no_init -threads $(PLACE_THREADS) -log $(BUILD_DIR)/place.log flow/octa/place.tcl
 	klayout -zz -r flow/octa/picture.py
 	@echo "place: $$(( $$(date +%s) - $$(cat $(BUILD_DIR)/place.start) )) s"
 
@@ -101,9 +111,61 @@ reset_xcheck:
 ci:
 	scripts/ci.sh
 
-cts route gds signoff:
-	@echo "make $@: this stage is not written yet"
-	@false
+# A stage's command, its log in the build folder and its run time
+define run_stage
+	@date +%s > $(BUILD_DIR)/$(1).start
+	$(2)
+	@echo "$(1): $$(( $$(date +%s) - $$(cat $(BUILD_DIR)/$(1).start) )) s"
+endef
+
+scan: $(BUILD_DIR)/scan.odb
+$(BUILD_DIR)/scan.odb $(BUILD_DIR)/scan_chains.txt &: $(BUILD_DIR)/scan.key $(BUILD_DIR)/place.odb
+	$(call run_stage,scan,$(OPENROAD) -log $(BUILD_DIR)/scan.log flow/octa/scan.tcl)
+
+cts: $(BUILD_DIR)/cts.odb
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.key $(BUILD_DIR)/scan.odb
+	$(call run_stage,cts,$(OPENROAD) -log $(BUILD_DIR)/cts.log flow/octa/cts.tcl)
+
+grt: $(BUILD_DIR)/grt.odb
+$(BUILD_DIR)/grt.odb: $(BUILD_DIR)/grt.key $(BUILD_DIR)/cts.odb
+	$(call run_stage,grt,ROUTE_STEP=global $(OPENROAD) -log $(BUILD_DIR)/grt.log flow/octa/route.tcl)
+
+route: $(BUILD_DIR)/route.odb
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.key $(BUILD_DIR)/grt.odb
+	$(call run_stage,route,ROUTE_STEP=detailed $(OPENROAD) -log $(BUILD_DIR)/route.log flow/octa/route.tcl)
+
+final: $(BUILD_DIR)/final.odb
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DIR)/final.key $(BUILD_DIR)/route.odb
+	$(call run_stage,final,$(OPENROAD) -log $(BUILD_DIR)/final.log flow/octa/finish.tcl)
+	klayout -zz -r flow/octa/picture.py -rd stage=final
+
+gds: $(BUILD_DIR)/final.gds
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.key $(BUILD_DIR)/final.def $(SRAM_LEF)
+	$(call run_stage,gds,klayout -zz -r flow/lib/stream_gds.py -rd in_def=$(BUILD_DIR)/final.def -rd out_gds=$@ -rd top=octa \
+		-rd lefs="$(KIT)/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef $(KIT)/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(SRAM_LEF)")
+
+# Hand-off views: abstract LEF, SDC and, one session a corner, Liberty and SPEF. With
+# several corners loaded, the fast view would get the slow corner's clock-to-output.
+CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+views: $(BUILD_DIR)/views/octa.lef
+$(BUILD_DIR)/views/octa.lef: $(BUILD_DIR)/views.key $(BUILD_DIR)/final.odb
+	@mkdir -p $(@D)
+	for corner in $(CORNERS); do \
+		VIEW_CORNER=$$corner $(OPENROAD) -log $(BUILD_DIR)/views_$$corner.log flow/octa/views.tcl || exit 1; \
+	done
+
+# own checks of the layout
+scan_shift: $(BUILD_DIR)/final.odb $(BUILD_DIR)/scan_chains.txt
+	scripts/scan_shift.sh --netlist $(BUILD_DIR)/final.v --chains $(BUILD_DIR)/scan_chains.txt
+	scripts/scan_shift.sh --netlist $(BUILD_DIR)/final.v --chains $(BUILD_DIR)/scan_chains.txt --self-test
+
+reset_xcheck_final: $(BUILD_DIR)/final.v
+	scripts/reset_xcheck.sh --netlist $(BUILD_DIR)/final.v
+
+# sign-off of both levels; B reads its own ECO database
+signoff: gds views
+	signoff run signoff/octa.toml --out build/signoff/octa
+	signoff run signoff/octa_b.toml --out build/signoff/octa_b
 
 clean:
 	rm -rf $(BUILD_DIR)

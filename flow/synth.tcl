@@ -47,9 +47,10 @@ yosys synth -top $top -booth -run begin:fine
 yosys opt -fast -full
 yosys memory_map
 yosys opt -full
-# Carry chains become Kogge-Stone prefix trees. The default ripple chains, which ABC keeps, gave 19.6 ns
-# for the 27-bit curvature subtract of the peak tracker at the slow corner after placement.
-yosys techmap -map +/techmap.v -map +/choices/kogge-stone.v
+# Carry chains become Han-Carlson prefix trees. The default ripple chains, which ABC keeps, gave 19.6 ns
+# for the 27-bit curvature subtract of the peak tracker at the slow corner after placement, and Kogge-Stone
+# trees cost 3,000 more cells and their long lateral wires in the bands.
+yosys techmap -map +/techmap.v -map +/choices/han-carlson.v
 yosys opt -fast
 yosys opt_clean
 

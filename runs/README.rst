@@ -11,6 +11,13 @@ run        commit      stage      WNS        TNS          hold    overflow    DR
 place-1    c4fb62f     placement  -8.423     -530.964                                      458,358
 place-2    b225685     placement  -2.210     -152.522                                      462,749
 place-3    c6759f5     placement  -0.449     -2.279                                        487,043
+grt-1      trial       global     -1.041     -19.842      0.099   260,442
+place-4    c6759f5     placement  -0.658     -2.669               192,072                  456,766
 =========  ==========  =========  =========  ===========  ======  ==========  ===========  ========================
 
-Records: ``place-1.rst``, ``place-2.rst``, ``place-3.rst``.
+grt-1      trial       global     -1.041     -19.842      0.099   260,442
+netlist is the trial one that predates the three-stage arg-max. The overflow
+of place-4 comes from the same quick global route of its placement.
+
+Records: ``place-1.rst``, ``place-2.rst``, ``place-3.rst``, ``grt-1.rst``,
+``place-4.rst``.

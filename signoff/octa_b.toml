@@ -47,3 +47,9 @@ reason = "four-phase request and acknowledge of the settings and status copies, 
 scheme = "qualified"
 from = ["u_regs.copy_data", "u_settings.status_data"]
 reason = "held data of a copy, loaded only while no copy is in flight and captured after the synchronized request"
+
+# Feed points of the chip top at the ends of every met5 strap, printed by flow/octa/feed_points.tcl from the
+# power grid database; rerun it whenever the floorplan or the grid changes.
+[power]
+sources.VPWR = [["met5", 4638.56, 45.45], ["met5", 4638.56, 767.97], ["met5", 4638.56, 799.08], ["met5", 4638.56, 96.13], ["met5", 6.06, 45.45], ["met5", 6.06, 767.97], ["met5", 6.06, 799.08], ["met5", 6.06, 96.13]]
+sources.VGND = [["met5", 4638.56, 51.85], ["met5", 4638.56, 771.37], ["met5", 4638.56, 805.48], ["met5", 4638.56, 92.73], ["met5", 6.06, 51.85], ["met5", 6.06, 771.37], ["met5", 6.06, 805.48], ["met5", 6.06, 92.73]]

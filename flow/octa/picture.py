@@ -1,8 +1,9 @@
-# Layout picture of the placed block: klayout -zz -r flow/octa/picture.py
+# Layout picture of a stage's DEF: klayout -zz -r flow/octa/picture.py [-rd stage=final]
 import os
 import pya
 
 build = os.environ["BUILD_DIR"]
+stage = globals().get("stage", "place")
 kit = os.path.join(os.environ["PDK_ROOT"], "sky130A", "libs.ref", "sky130_fd_sc_hd")
 sram = "sky130_sram_2kbyte_1rw1r_32x512_8"
 
@@ -15,7 +16,7 @@ options.lefdef_config.lef_files = [
 options.lefdef_config.read_lef_with_def = False
 
 view = pya.LayoutView()
-view.load_layout(os.path.join(build, "place.def"), options, True)
+view.load_layout(os.path.join(build, stage + ".def"), options, True)
 
 # Standard cells come as bare boxes from the DEF's components and the LEF's sizes, since their LEF views draw
 # nothing on the layers shown here.
@@ -31,7 +32,7 @@ with open(os.path.join(kit, "lef", "sky130_fd_sc_hd.lef")) as lef:
 layout = view.active_cellview().layout()
 cells_layer = layout.layer(pya.LayerInfo(255, 0, "cells"))
 top_cell = view.active_cellview().cell
-with open(os.path.join(build, "place.def")) as definition:
+with open(os.path.join(build, stage + ".def")) as definition:
     units = 1000.0
     for line in definition:
         words = line.split()
@@ -81,4 +82,4 @@ view.max_hier()
 view.zoom_fit()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-view.save_image(os.path.join(build, "place.png"), 3000, 560)
+view.save_image(os.path.join(build, stage + ".png"), 3000, 560)

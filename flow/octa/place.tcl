@@ -24,11 +24,19 @@ buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_2
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
 
-# Density 0.6 stays above the 0.5 that cells and taps start with and the 7 to 10 points that repair adds, so
-# cells sit near their neighbours without packing the bands. The routing-layer adjustments are set only before
-# global routing: the placer reads them too and would inflate every cell. One timing-driven reweighting, late in
-# the spreading, because each runs a full virtual repair_design.
-global_placement -timing_driven -density 0.6 -timing_driven_net_reweight_overflow {30}
+source [file join flow octa anchor_flops.tcl]
+
+# Density 0.7 lets each unit gather near its pins and macros instead of spreading evenly along the 4.6 mm strip.
+# The routing-layer adjustments are set only before global routing: the placer reads them too and would inflate
+# every cell. One timing-driven reweighting, late in the spreading, because each runs a full virtual repair_design.
+global_placement -timing_driven -density 0.7 -timing_driven_net_reweight_overflow {30}
+
+# The wrapper flops are held only through global placement: repair may upsize them, and legalization must then be
+# free to move them by a few sites.
+foreach flop $anchored_flops {
+    $flop setPlacementStatus PLACED
+}
+save_stage global_place
 
 # repair
 estimate_parasitics -placement

@@ -20,33 +20,46 @@ if {$step eq "global"} {
     set congestion_file [file join $::build congestion.rpt]
     file delete -force $congestion_file
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-    pin_access
-    # With congestion allowed, the route is kept for a look at the congestion report
-    # instead of ending the run.
-    global_route -congestion_iterations 100 -congestion_report_file $congestion_file -allow_congestion -verbose
+    # With congestion allowed, the route is kept for a look at the congestion report. A run with
+    # ALLOW_OVERFLOW=1 goes on from there, so that the later stages and sign-off see every class of
+    # violation once; its database is not a candidate for release.
+    set allow_overflow [expr {[info exists ::env(ALLOW_OVERFLOW)] && $::env(ALLOW_OVERFLOW)}]
+    global_route -congestion_iterations [expr {$allow_overflow ? 5 : 50}] \
+        -congestion_report_file $congestion_file -allow_congestion -verbose
     if {[file exists $congestion_file] && [file size $congestion_file] > 0} {
         save_stage grt_congested
-        utl::error FLW 201 "Global route overflows, see $congestion_file and grt_congested.odb."
+        if {!$allow_overflow} {
+            utl::error FLW 201 "Global route overflows, see $congestion_file and grt_congested.odb."
+        }
+        utl::warn FLW 202 "Global route overflows; going on because ALLOW_OVERFLOW is set."
     }
 
     # repair on routed parasitics
-    estimate_parasitics -global_routing
-    unset_case_analysis [get_ports scan_en]
-    repair_design -slew_margin 30 -cap_margin 20
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $congestion_file
-    estimate_parasitics -global_routing
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100
-    repair_timing -hold -hold_margin 0.1 -max_buffer_percent 20
-    set_case_analysis 0 [get_ports scan_en]
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $congestion_file
+    # Under overflow the routed parasitics stand for detours that detailed routing will not take, and each
+    # incremental route reruns the congested nets, so such a run keeps the repairs of the clock-tree stage.
+    if {!$allow_overflow} {
+        estimate_parasitics -global_routing
+        unset_case_analysis [get_ports scan_en]
+        repair_design -slew_margin 30 -cap_margin 20
+        global_route -start_incremental
+        detailed_placement
+        global_route -end_incremental -allow_congestion -congestion_report_file $congestion_file
+        estimate_parasitics -global_routing
+        repair_timing -setup -setup_margin 0.05 -repair_tns 100
+        repair_timing -hold -hold_margin 0.1 -max_buffer_percent 20
+        set_case_analysis 0 [get_ports scan_en]
+        global_route -start_incremental
+        detailed_placement
+        global_route -end_incremental -allow_congestion -congestion_report_file $congestion_file
+    }
 
     # Macro pins have no antenna figures of their own in the database unless the
     # run-time LEF gave them one, so a ratio margin covers the gates behind them.
-    repair_antennas $diode -iterations 5 -ratio_margin 30
+    # Under overflow, each diode round reroutes the congested nets again (it ran for over half an hour
+    # without ending), so a run that allows overflow leaves the antennas to the round after detailed routing.
+    if {!$allow_overflow} {
+        repair_antennas $diode -iterations 5 -ratio_margin 30
+    }
     global_connect
     check_placement -verbose
     check_antennas -report_file [file join $::build grt_antennas.rpt]
@@ -68,19 +81,24 @@ if {$step eq "global"} {
 if {$step eq "detailed"} {
     load_stage grt
     set_routing_layers -signal met1-met4 -clock met3-met4
-    set_thread_count 8
     set drc_file [file join $::build route_drc.rpt]
+    # DROUTE_END_ITER bounds the search and repair passes of a run that is known not to converge.
+    set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
     detailed_route \
         -output_drc $drc_file \
         -drc_report_iter_step 5 \
+        -droute_end_iter $end_iteration \
         -verbose 1
 
-    # Rerouted nets can break the antenna rule again, so one more round of diodes.
-    if {[check_antennas -report_file [file join $::build route_antennas.rpt]] > 0} {
+    # Rerouted nets can break the antenna rule again, so one more round of diodes. A run that allows
+    # overflow only reports them: its routing does not converge, and each round is another full route.
+    set allow_overflow [expr {[info exists ::env(ALLOW_OVERFLOW)] && $::env(ALLOW_OVERFLOW)}]
+    if {[check_antennas -report_file [file join $::build route_antennas.rpt]] > 0 && !$allow_overflow} {
         repair_antennas $diode -iterations 3 -ratio_margin 30
         global_connect
         detailed_route \
             -output_drc $drc_file \
+            -droute_end_iter $end_iteration \
             -verbose 1
         check_antennas -report_file [file join $::build route_antennas.rpt]
     }

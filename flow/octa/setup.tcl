@@ -21,8 +21,9 @@ proc load_stage {name {corners {}}} {
     if {[llength $corners]} {
         set ::corners [dict filter $::corners script {corner spec} { expr {$corner in $corners} }]
     }
-    read_db [file join $::build $name.odb]
+    # Liberty goes in ahead of the database: read after it, the tree builder finds no buffer cells (CTS-0118).
     read_kit_liberty $::sram_lib
+    read_db [file join $::build $name.odb]
     read_constraints
 }
 
