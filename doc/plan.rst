@@ -463,6 +463,15 @@ placeable area is 1.0 mm2, so the core is about 0.88 mm tall and leaves
 about 200 um of bands beside the 683 um macros. The outline is fixed from
 the measured cell area at RTL freeze.
 
+At RTL freeze the synthesized netlist has 52,654 cells and 399,566 um2 of
+standard-cell area, scan flops included. At 45% the floorplan script gives a
+die of 4,644.56 x 834.60 um (3,876,350 um2, about 5.6:1) with 44.73% starting
+utilization once the core is rounded to whole rows, and bands of 56 um
+(north) and 85 um (south). The channels hold a third of the placeable area,
+so the bands are much thinner than the 200 um estimated above. Global routing
+of this floorplan overflows: the horizontal layers need about 112% of their
+capacity (run place-4), so the block does not route at this outline.
+
 Bands. The north band (about 80 um) holds the current input stage, the
 correlator and the peak tracker. The south band (about 120 um) holds the
 reference input stage, the warp, the differential unit and the result
@@ -484,7 +493,9 @@ so that revision B, which cannot touch it, meets its tighter limit.
 Power. The grid uses met4 straps in the bands and channels and met5 straps
 across the strip, which also cross the macros' met4 pins. The rest of met5
 is left to the chip top. Static IR drop is held to 3% per rail with each
-macro at 5 mW. Signals use met1 to met4.
+macro at 5 mW. Signals use met1 to met4. The drop is computed with the chip
+top feeding every met5 strap at both ends, at the block's west and east
+edges, where the top's core ring runs.
 
 Revision B
 ----------

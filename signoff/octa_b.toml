@@ -31,6 +31,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by placement after synthesis"
 
+# register port
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]"]
+reason = "the register port is 16 bits wide and its widest field, the 9-bit signed centre limits, takes bits 0 to 8; the upper bits of a write are ignored"
+
 # crossings
 [[crossing]]
 scheme = "reset"
