@@ -50,9 +50,10 @@ $(eval $(call stage_key,grt,$(call key,flow/octa/route.tcl $(FLOW_LIB) constrain
 $(eval $(call stage_key,route,$(call key,flow/octa/route.tcl $(FLOW_LIB),detailed-$(TOOLS))))
 $(eval $(call stage_key,final,$(call key,flow/octa/finish.tcl $(FLOW_LIB),$(TOOLS))))
 $(eval $(call stage_key,gds,$(call key,flow/lib/stream_gds.py,$(TOOLS))))
+$(eval $(call stage_key,eco_b,$(call key,flow/octa_b/eco.tcl $(FLOW_LIB) constraints/octa_func.sdc constraints/octa_shift.sdc,$(TOOLS))))
 $(eval $(call stage_key,views,$(call key,flow/octa/views.tcl $(FLOW_LIB) constraints/octa_func.sdc,$(TOOLS))))
 
-.PHONY: all synth floorplan pdn place scan cts grt route final gds views signoff congestion check_floorplan check_floorplan_self_test check_place reset_xcheck reset_xcheck_final scan_shift ci model clean FORCE
+.PHONY: all synth floorplan pdn place scan cts grt route final gds views signoff congestion check_floorplan check_floorplan_self_test check_place reset_xcheck reset_xcheck_final scan_shift eco_b check_eco_b ci model clean FORCE
 all: gds views
 
 # Run-time copies of the macro views. The Liberty loses the 0.04 ns slew limit on address and mask pins, which no
@@ -153,6 +154,18 @@ $(BUILD_DIR)/views/octa.lef: $(BUILD_DIR)/views.key $(BUILD_DIR)/final.odb
 	for corner in $(CORNERS); do \
 		VIEW_CORNER=$$corner $(OPENROAD) -log $(BUILD_DIR)/views_$$corner.log flow/octa/views.tcl || exit 1; \
 	done
+
+# Revision B: the hold and transition ECO on A's final database. SPEF_DIR may name a folder of A's extracted
+# CORNER.spef files; without it the ECO estimates parasitics from global routing.
+ECO_DIR := build/octa_b
+eco_b: $(ECO_DIR)/final.odb
+$(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v &: $(BUILD_DIR)/eco_b.key $(BUILD_DIR)/final.odb
+	@mkdir -p $(ECO_DIR)
+	$(call run_stage,eco_b,OUT_DIR=$(ECO_DIR) $(OPENROAD) -log $(ECO_DIR)/eco.log flow/octa_b/eco.tcl)
+
+check_eco_b: $(ECO_DIR)/final.def $(BUILD_DIR)/final.def
+	scripts/check_eco_b.py --start $(BUILD_DIR)/final.def --final $(ECO_DIR)/final.def
+	scripts/check_eco_b.py --self-test --start $(BUILD_DIR)/final.def
 
 # own checks of the layout
 scan_shift: $(BUILD_DIR)/final.odb $(BUILD_DIR)/scan_chains.txt

@@ -99,6 +99,7 @@ clock_tree_synthesis \
 # net as the leaf buffer of the registers that capture its read data, so the macro
 # and its registers see the same latency.
 set macro_buffers 0
+set macro_clock_net [dict create]
 foreach entry $macro_pins {
     lassign $entry inst pin old_net
     set port [string index $pin end]
@@ -115,6 +116,12 @@ foreach entry $macro_pins {
         }
     }
     set pin_location [center [[$inst findITerm $pin] getBBox]]
+    # A port without read registers (port 1 of the current macros, deselected) gets a buffer beside the one
+    # of port 0 of its own macro, on the same feed: a gated leaf nearby would make its clock depend on a gate
+    # enable, and one buffer for both pins would drive a wire across the macro.
+    if {[dict size $leaf_count] == 0 && [dict exists $macro_clock_net [$inst getName]]} {
+        set leaf_count [dict create [[dict get $macro_clock_net [$inst getName]] getName] 1]
+    }
     if {[dict size $leaf_count] == 0} {
         # no read register: the leaf net whose driver is nearest the pin
         set best_distance -1
@@ -153,6 +160,9 @@ foreach entry $macro_pins {
     [$buffer findITerm A] connect $feed
     [$buffer findITerm X] connect $net
     [$inst findITerm $pin] connect $net
+    if {$pin eq "clk0"} {
+        dict set macro_clock_net [$inst getName] $net
+    }
     $buffer setLocation {*}$pin_location
     $buffer setPlacementStatus PLACED
     puts "cts: [$inst getName]/$pin beside [$driver_inst getName] (leaf $leaf_net)"
@@ -166,12 +176,18 @@ foreach clock_port {clk_pix clk_reg} {
     set bterm [$block findBTerm $clock_port]
     set net [$bterm getNet]
     set loads [$net getITerms]
-    if {[llength $loads] != 1} {
-        puts "cts: $clock_port drives [llength $loads] pins, no trunk"
+    if {[llength $loads] == 0} {
         continue
     }
+    # The trunk heads for the middle of the roots that the port drives (the register tree and the clock gates).
     lassign [center [$bterm getBBox]] x0 y0
-    lassign [center [[lindex $loads 0] getBBox]] x1 y1
+    set x1 0
+    set y1 0
+    foreach load $loads {
+        lassign [center [$load getBBox]] x y
+        set x1 [expr {$x1 + $x / [llength $loads]}]
+        set y1 [expr {$y1 + $y / [llength $loads]}]
+    }
     set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
     set count [expr {max(1, int(ceil($length / $trunk_step)))}]
     for {set index [expr {$count - 1}]} {$index >= 0} {incr index -1} {
@@ -188,6 +204,41 @@ foreach net [$block getNets] {
         $net setSigType CLOCK
     }
 }
+
+# The tree builder hangs some lone sinks straight on a branch net that spans hundreds of microns, where the
+# clock-pin slew reached 0.47 ns at the typical corner. Each such register gets a leaf buffer of its own.
+set lone_registers {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set buffers 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[string match *clkbuf* [$master getName]]} {
+            incr buffers
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match *clkgate* [$master getName]]
+                  && [regexp {__s?df} [$master getName]]} {
+            lappend registers $iterm
+        }
+    }
+    if {$buffers > 0} {
+        lappend lone_registers {*}$registers
+    }
+}
+set lone_leaves 0
+foreach iterm $lone_registers {
+    lassign [center [$iterm getBBox]] x y
+    insert_buffer -load_pins [get_pins "[[$iterm getInst] getName]/CLK"] -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clkbuf_lone_[incr lone_leaves] -net_name clknet_lone_$lone_leaves
+}
+foreach net [$block getNets] {
+    if {[string match clknet_lone_* [$net getName]]} {
+        $net setSigType CLOCK
+    }
+}
+puts "cts: $lone_leaves registers on branch nets given a leaf buffer"
 
 global_connect
 detailed_placement

@@ -16,7 +16,7 @@ read_spef -corner $corner [file join $views octa_$corner.spef]
 
 # Ideal edges at the clock ports: write_timing_model would count the SDC's driving cell into every arc.
 set_input_transition 0 [get_ports {clk_pix clk_reg}]
-write_timing_model -corner $corner -library_name octa_$corner [file join $views octa_$corner.lib]
+write_timing_model -library_name octa_$corner [file join $views octa_$corner.lib]
 
 # abstract, netlist and constraints once, with the slow corner
 if {$corner eq $::slow_corner} {

@@ -1,0 +1,370 @@
+# octa revision B: hold and transition ECO on the routed database of revision A
+source [file join flow octa setup.tcl]
+
+# Nets over the transition limit at one corner, as {class slew net}, from the timer's own limit check.
+proc slew_violations {corner} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -scenes $corner -digits 3 -no_line_splits
+    set text [sta::redirect_string_end]
+    set worst {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)} $line -> pin slew]} {
+            continue
+        }
+        set net [[sta::find_pin $pin] net]
+        if {$net eq "NULL"} {
+            set net [[[ord::get_db_block] findBTerm $pin] getNet]
+        } else {
+            set net [sta::sta_to_db_net $net]
+        }
+        set name [$net getName]
+        if {![dict exists $worst $name] || $slew > [lindex [dict get $worst $name] 1]} {
+            set class [expr {[$net getSigType] eq "CLOCK" ? "clock" : "data"}]
+            dict set worst $name [list $class $slew $name]
+        }
+    }
+    return [lsort -real -decreasing -index 1 [dict values $worst]]
+}
+
+# Hold misses at one corner, as {slack endpoint}.
+proc hold_misses {corner} {
+    set misses {}
+    foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 0] {
+        set slack [sta::time_sta_ui [$path slack]]
+        if {$slack < 0} {
+            lappend misses [list $slack [get_full_name [$path pin]]]
+        }
+    }
+    return [lsort -real -index 0 $misses]
+}
+
+# Shift mode is timed as the functional SDC with both test controls high. The two SDCs differ
+# otherwise only in clock periods, which a hold check does not see.
+proc limit_figures {} {
+    set figures [dict create slew [slew_violations $::slow_corner]]
+    dict set figures func [hold_misses $::fast_corner]
+    set_case_analysis 1 [get_ports {scan_en scan_mode}]
+    dict set figures shift [hold_misses $::fast_corner]
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    return $figures
+}
+
+proc count_class {violations class} {
+    return [llength [lsearch -all -exact -index 0 $violations $class]]
+}
+
+proc write_limits_report {file title figures parasitics} {
+    set channel [open $file w]
+    puts $channel $title
+    puts $channel "parasitics: $parasitics"
+    puts $channel ""
+    set slew [dict get $figures slew]
+    puts $channel "Nets over the 0.8 ns transition limit at $::slow_corner"
+    puts $channel [format "  clock nets  %6d" [count_class $slew clock]]
+    puts $channel [format "  data nets   %6d" [count_class $slew data]]
+    puts $channel ""
+    puts $channel "Hold misses at $::fast_corner with 60 ps uncertainty"
+    puts $channel [format "  %-6s %9s %10s %10s" mode endpoints "WNS (ns)" "TNS (ns)"]
+    foreach mode {func shift} {
+        set misses [dict get $figures $mode]
+        set total 0.0
+        foreach miss $misses {
+            set total [expr {$total + [lindex $miss 0]}]
+        }
+        set worst [expr {[llength $misses] ? [lindex $misses 0 0] : 0.0}]
+        puts $channel [format "  %-6s %9d %10.3f %10.3f" $mode [llength $misses] $worst $total]
+    }
+    puts $channel ""
+    puts $channel "Nets over the limit"
+    puts $channel [format "  %-6s %9s  %s" class "slew (ns)" net]
+    foreach entry $slew {
+        puts $channel [format "  %-6s %9.3f  %s" {*}$entry]
+    }
+    puts $channel ""
+    puts $channel "Hold endpoints missed"
+    puts $channel [format "  %-6s %10s  %s" mode "slack (ns)" endpoint]
+    foreach mode {func shift} {
+        foreach miss [dict get $figures $mode] {
+            puts $channel [format "  %-6s %10.3f  %s" $mode {*}$miss]
+        }
+    }
+    close $channel
+}
+
+# Connections of a net with the place and size of each cell on it. A net whose signature changes
+# loses its wires and is routed again.
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+# Cells that the ECO did not add or resize are locked while new and resized cells are legalized.
+proc lock_unchanged {start_master} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start_master $name]
+            && [dict get $start_master $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    return $locked
+}
+
+proc unlock {locked} {
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+proc instance_names {objects} {
+    set names {}
+    foreach object $objects {
+        dict set names [get_full_name $object] 1
+    }
+    return $names
+}
+
+# A's database with B's constraints
+set ::env(OCTA_REVISION) B
+set ::clock_tree_built 1
+load_stage final [list $::slow_corner $::fast_corner]
+set block [ord::get_db_block]
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set out $::env(OUT_DIR)
+file mkdir $out
+set congestion_file [file join $out eco_congestion.rpt]
+file delete -force $congestion_file
+
+# A run with ALLOW_OVERFLOW=1 goes on through an overflowing route, with few congestion
+# iterations, as the stages of A do.
+set allow_overflow [expr {[info exists ::env(ALLOW_OVERFLOW)] && $::env(ALLOW_OVERFLOW)}]
+set congestion_iterations [expr {$allow_overflow ? 5 : 50}]
+
+# parasitics
+if {[info exists ::env(SPEF_DIR)]} {
+    foreach corner [dict keys $::corners] {
+        read_spef -corner $corner [file join $::env(SPEF_DIR) $corner.spef]
+    }
+    set parasitics "extracted, from $::env(SPEF_DIR), estimated on changed nets"
+} else {
+    # The database keeps its global-route guides, so a new route is needed only without them.
+    if {![grt::have_routes]} {
+        global_route -congestion_iterations $congestion_iterations -allow_congestion
+    }
+    estimate_parasitics -global_routing
+    set parasitics "estimated from global routing"
+}
+
+# B's limits on A as it is
+set block_limits "0.8 ns transition, 60 ps hold uncertainty"
+set before [limit_figures]
+write_limits_report [file join $out before.rpt] "Revision B limits ($block_limits) on revision A" $before $parasitics
+
+# start state
+remove_fillers
+set start_master {}
+set start_location {}
+foreach inst [$block getInsts] {
+    dict set start_master [$inst getName] [[$inst getMaster] getName]
+    dict set start_location [$inst getName] [concat [$inst getLocation] [$inst getOrient]]
+}
+set start_signature {}
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL" && ![$net isSpecial]} {
+        dict set start_signature [$net getName] [net_signature $net]
+    }
+}
+set start_registers [instance_names [all_registers -cells]]
+
+# The clock tree, its gates and every register stay as they are. Clock nets are not buffered,
+# and register and clock cells have no other size to go to, so no clock net loses its wires.
+# Marking the cells dont_touch instead would stop buffering in front of their data pins (RSZ-3006).
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        $net setDoNotTouch 1
+    }
+}
+set_dont_use {sky130_fd_sc_hd__*df* sky130_fd_sc_hd__*dlclkp* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr*
+    sky130_fd_sc_hd__clkbuf* sky130_fd_sc_hd__clkinv*}
+
+# The resizer reroutes changed nets as it works, so congestion is allowed from here and judged
+# once at the end of the incremental route.
+global_route -start_incremental -allow_congestion -congestion_iterations $congestion_iterations
+
+# Transition and setup repair. Delay cells are kept for hold repair, as the resizer would
+# otherwise take them as the smallest buffers. Every net repaired costs a change out of 1,500,
+# so the slew margin is only 5% (40 ps).
+unset_case_analysis [get_ports scan_en]
+set_dont_use {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
+repair_design -slew_margin 5
+repair_timing -setup -skip_buffer_removal -repair_tns 100
+
+# Hold repair with scan_en free, so shift paths are repaired too. The SDC already holds 60 ps
+# of uncertainty; the 20 ps margin covers the gap between estimated and extracted wires.
+unset_dont_use {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
+set before_hold {}
+foreach inst [$block getInsts] {
+    dict set before_hold [$inst getName] 1
+}
+repair_timing -hold -hold_margin 0.02 -skip_buffer_removal
+set_case_analysis 0 [get_ports scan_en]
+set hold_names {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before_hold [$inst getName]]} {
+        dict set hold_names [$inst getName] 1
+    }
+}
+
+# legalize
+set locked [lock_unchanged $start_master]
+detailed_placement
+unlock $locked
+check_placement -verbose
+
+# Nets whose pins changed or moved are routed again.
+set rerouted 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getWire] ne "NULL" && [dict exists $start_signature $name]
+        && [dict get $start_signature $name] ne [net_signature $net]} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "eco: wires of $rerouted nets destroyed"
+global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations \
+    -congestion_report_file $congestion_file
+if {[file exists $congestion_file] && [file size $congestion_file] > 0} {
+    if {!$allow_overflow} {
+        utl::error FLW 203 "The ECO's global route overflows, see $congestion_file."
+    }
+    utl::warn FLW 204 "The ECO's global route overflows; going on because ALLOW_OVERFLOW is set."
+}
+
+# figures after repair
+if {![info exists ::env(SPEF_DIR)]} {
+    estimate_parasitics -global_routing
+}
+set after [limit_figures]
+write_limits_report [file join $out after.rpt] "Revision B limits ($block_limits) after the ECO" $after $parasitics
+set setup_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $::slow_corner] max]]
+
+# detailed route
+set diode sky130_fd_sc_hd__diode_2
+set drc_file [file join $out eco_drc.rpt]
+set antenna_file [file join $out eco_antennas.rpt]
+set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
+detailed_route -output_drc $drc_file -droute_end_iter $end_iteration -verbose 1
+
+# Rerouted long nets can break the antenna rule again, so diodes and another route, up to three
+# times. Under overflow each round is another full route, so antennas are only reported.
+for {set round 0} {$round < 3 && !$allow_overflow && [check_antennas -report_file $antenna_file] > 0} {incr round} {
+    set locked [lock_unchanged $start_master]
+    repair_antennas $diode -iterations 3 -ratio_margin 30
+    unlock $locked
+    global_connect
+    detailed_route -output_drc $drc_file -droute_end_iter $end_iteration -verbose 1
+}
+check_antennas -report_file $antenna_file
+puts "eco: [drt::detailed_route_num_drvs] violations after detailed route"
+
+# cell changes
+set added {}
+set diodes 0
+set resized {}
+set moved {}
+set hold_area 0.0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    if {![dict exists $start_master $name]} {
+        lappend added $name
+        if {[$master getName] eq $diode} {
+            incr diodes
+        }
+        if {[dict exists $hold_names $name]} {
+            set hold_area [expr {$hold_area + [$master getWidth] * [$master getHeight] / 1e6}]
+        }
+        continue
+    }
+    if {[dict get $start_master $name] ne [$master getName]} {
+        lappend resized $name
+    }
+    if {[dict get $start_location $name] ne [concat [$inst getLocation] [$inst getOrient]]} {
+        lappend moved $name
+    }
+}
+set removed {}
+dict for {name master} $start_master {
+    if {[$block findInst $name] eq "NULL"} {
+        lappend removed $name
+    }
+}
+set new_registers {}
+dict for {name value} [instance_names [all_registers -cells]] {
+    if {![dict exists $start_registers $name]} {
+        lappend new_registers $name
+    }
+}
+set cell_area [std_cell_area]
+
+set channel [open [file join $out eco.rpt] w]
+puts $channel "Revision B ECO on revision A ($block_limits)"
+puts $channel "parasitics: $parasitics"
+puts $channel ""
+puts $channel [format "%-44s %10s" "cells added" [llength $added]]
+puts $channel [format "%-44s %10s" "  of which hold buffers" [dict size $hold_names]]
+puts $channel [format "%-44s %10s" "  of which antenna diodes" $diodes]
+puts $channel [format "%-44s %10s" "cells resized" [llength $resized]]
+puts $channel [format "%-44s %10s" "cells added or resized (bar 1,500)" [expr {[llength $added] + [llength $resized]}]]
+puts $channel [format "%-44s %10s" "cells removed" [llength $removed]]
+puts $channel [format "%-44s %10s" "start cells moved" [llength $moved]]
+puts $channel [format "%-44s %10s" "flops added" [llength $new_registers]]
+puts $channel [format "%-44s %10.1f" "hold-buffer area added (um2)" $hold_area]
+puts $channel [format "%-44s %10.1f" "cell area (um2)" $cell_area]
+puts $channel [format "%-44s %10.2f" "hold buffers added, share of cell area (%)" [expr {100.0 * $hold_area / $cell_area}]]
+puts $channel [format "%-44s %10d" "nets rerouted" $rerouted]
+puts $channel ""
+puts $channel [format "%-40s %8s %8s" "" before after]
+foreach class {clock data} {
+    puts $channel [format "%-40s %8d %8d" "$class nets over 0.8 ns at $::slow_corner" \
+                       [count_class [dict get $before slew] $class] [count_class [dict get $after slew] $class]]
+}
+foreach mode {func shift} {
+    puts $channel [format "%-40s %8d %8d" "hold misses at $::fast_corner, $mode" \
+                       [llength [dict get $before $mode]] [llength [dict get $after $mode]]]
+}
+puts $channel [format "%-40s %8s %8.3f" "setup WNS at $::slow_corner (ns)" "" $setup_wns]
+puts $channel ""
+foreach {title names} [list "Cells added" $added "Cells resized" $resized "Cells removed" $removed \
+                           "Start cells moved" $moved "Flops added" $new_registers] {
+    puts $channel "$title"
+    foreach name [lsort $names] {
+        puts $channel "  $name"
+    }
+}
+close $channel
+
+# fill
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
+
+write_db [file join $out final.odb]
+write_def [file join $out final.def]
+write_verilog [file join $out final.v]

@@ -9,35 +9,49 @@ measures the axial shift with a bank of 14 amplitude correlators, fits the
 peak to 1/16 pixel, resamples the current A-line with a four-tap cubic
 kernel, and emits an 8-bit decorrelation and an 8-bit amplitude per pixel,
 one pixel per cycle. Ten 512x32 SRAMs hold three reference and two current
-A-lines. The block is not signed off: it has been placed, but not yet given
-a clock tree, routed or streamed to GDS.
+A-lines. The block is not signed off. It has been taken once through the
+whole flow to GDS, but its global route overflows, so the detailed route is
+far from clean and the layout is not a release candidate.
 
-![placed strip, run place-3](runs/place-3/layout.png)
+![placed strip, run place-4](runs/place-4/layout.png)
 
 ## Targets and results
 
 Figures name the run that produced them; runs are recorded in `runs/`. The
-placement figures come from run place-3 (RTL of commit c6759f5, flow of commit
-702106b), the function figures from the sign-off runs on commit c6759f5.
+RTL is that of commit c6759f5 throughout. Run full-1 is the first pass of
+the whole flow, made by `make` at commit 3180e40 from the placement of run
+place-4, with `ALLOW_OVERFLOW=1` and `DROUTE_END_ITER=1` because its global
+route overflows.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
 | throughput | 1,040 cycles per A-line | 1,040 (`bench_cycles_per_aline`) | bench at commit c6759f5 | met |
-| size | about 38,000 cells, LAGS 12 to 20 | 38,232 at LAGS 14 (first synthesis, which set LAGS); 55,617 with the present delay-mapped synthesis | first synthesis, place-3 | LAGS set; the count is an estimate |
-| setup at ss, 12.019 ns, 360 ps uncertainty, 5% OCV | WNS >= 0 at sign-off; within 0.6 ns at placement | -0.449 ns, TNS -2.279 ns, 5 endpoints | place-3 (placement, estimated parasitics) | placement target met; sign-off open |
-| hold at ss and ff, 40 ps (A), 60 ps (B) | WNS >= 0 | not measured | - | open |
-| max transition | 1.2 ns (A), 0.8 ns (B) | not measured after routing | - | open |
-| B hold buffers | under 8% of cell area | no ECO yet | - | open |
-| I/O budgets | 5.4 / 6.0 / 4.8 / 16 ns | in the SDC; the early sign-off runs of both levels pass | early runs on place-3 | constrained, not timed on a layout |
-| outline | strip about 5:1 from 45% starting utilization | 4,644.56 x 837.32 um (5.5:1), 3,888,983 um2, 45.30% | place-3 | outline not frozen |
+| size | about 38,000 cells, LAGS 12 to 20 | 38,232 at LAGS 14 (first synthesis, which set LAGS); 52,654 with the present synthesis | first synthesis, place-4 | LAGS set; the count is an estimate |
+| outline | strip about 5:1 from 45% starting utilization | 4,644.56 x 834.60 um (5.6:1), 3,876,350 um2, 44.73% of 893,223 um2 placeable | place-4 | fixed at RTL freeze |
+| routing | signals on met1 to met4, no overflow, no violation | global route 205,855 overflow (horizontal layers at about 112% of capacity); see SIGNOFF | full-1 | open |
+| setup at ss, 12.019 ns, 360 ps uncertainty, 5% OCV | WNS >= 0 at sign-off | -0.004 ns after the clock tree; -1.296 ns on global-route parasitics | full-1 | open |
+| hold at ff, 40 ps (A), 60 ps (B) | WNS >= 0 | +0.100 ns after the clock tree (A's 40 ps) | full-1 | open until sign-off |
+| clock | 0.8 ns transition at ss, 0.5 ns at macros; clock-pin slew at tt 150 ps | 0.474 ns at tt on registers hung on branch nets; 0.076 ns with the next tree script | full-1, cts-2 | open |
+| max transition | 1.2 ns (A), 0.8 ns (B) | 775 data and 5 clock nets over 0.8 ns at ss on the global-routed database | ECO trial on full-1 | open |
+| B ECO | at most 1,500 cells added or resized, no flop added, hold buffers under 8% | 1,716 changes on the global-routed database (536 added, 1,180 resized), hold buffers 1.85% | ECO trial on full-1 | open |
+| I/O budgets | 5.4 / 6.0 / 4.8 / 16 ns | in the SDC; the early sign-off of place-4 passes | early run on place-4 | constrained, not signed off |
 | pins | north current, south reference and results, west port, clocks, resets, scan; east empty | held by `scripts/check_floorplan.tcl` | CI | met at placement |
-| layers | signals met1 to met4, power met4 and met5 | set in the flow | - | not routed |
-| static IR drop | 3% per rail, SRAM at 5 mW | not measured | - | open |
+| scan | 8 chains (7 on `clk_pix`, 1 on `clk_reg`), shift through every chain | 8 of 8 chains shift | `scripts/scan_shift.sh` on full-1's global-routed netlist | met |
+| reset | no control output unknown after reset (four-state) | 4 of 4 checks pass on the netlist | `scripts/reset_xcheck.sh` on full-1's global-routed netlist | met |
+| static IR drop | 3% per rail, SRAM at 5 mW, fed at both ends of the met5 straps | see SIGNOFF | full-1 | open |
 | mutants | 26 of 30, 14 of 20 in control logic | 24 of 30, 19 of 20 | mutants at commit c6759f5 | open, survivors listed |
 | coverage | 90% lines and branches | passed | coverage at commit c6759f5 | met |
 
-Open items stand in `signoff/pending` with their figures. RTL freeze has not
-been declared.
+The block is flat, so no flat-timing script across levels is needed.
+Open items stand in `signoff/pending` with their figures.
+
+## RTL freeze
+
+RTL freeze is declared at commit c6759f5, the RTL of every run from place-3
+on. From here an RTL change needs a reason from a report, a review or a
+failing test, named in its commit. The first such change is known: the
+current compander's code register feeds all 14 correlator products, and
+those paths are the only setup misses at placement (place-3, place-4).
 
 ## Layout of the repository
 
@@ -65,26 +79,31 @@ project's sign-off; only `SIGNOFF PASS` counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make synth`, `make floorplan`, `make pdn`, `make place` | the flow through placement, a database per stage under `build/octa/` |
-| `make check_place` | the placed database is fully constrained, its macros legal and every supply pin connected |
-| `make check_floorplan` | utilization, keep-outs, pin sides, macro order and orientation, layers |
+| `make synth`, `floorplan`, `pdn`, `place` | the flow through placement, a database per stage under `build/octa/` |
+| `make scan`, `cts`, `grt`, `route`, `final` | scan stitching by placement, clock tree, global and detailed routing, fill and the final database, netlist and DEF |
+| `make gds`, `make views` | the GDS, and the hand-off views (abstract LEF, netlist, SDC, and Liberty and SPEF of each corner) |
+| `make signoff` | `signoff run` of A (`signoff/octa.toml`) and B (`signoff/octa_b.toml`) side by side |
+| `make eco_b`, `make check_eco_b` | revision B's ECO on A's final database, and the check of its cell budget and hold-buffer share |
+| `make scan_shift`, `make reset_xcheck_final` | shift through every chain, and the four-state reset check, on the final netlist |
+| `make check_place`, `make check_floorplan` | the placed database is constrained and supplied; utilization, keep-outs, pin sides, macro order and orientation, layers |
 | `make reset_xcheck` | four-state reset simulation of the RTL in Icarus, and its self-test |
 | `make ci` | the landing checks (`scripts/ci.sh`); this is the test command |
-| `signoff run signoff/octa.toml` | the sign-off of revision A |
 
 The test command is `make ci`. `build/` may be a link to a cache folder; a
-stage re-runs when the content of its inputs changes.
+stage re-runs when the content of its inputs changes. A global route that
+overflows stops the flow unless `ALLOW_OVERFLOW=1` is given, and
+`DROUTE_END_ITER` bounds the detailed router's passes; a database made so is
+for inspection only.
 
 ## Not done
 
-The scan chains are inserted as mux-D flops but not stitched in the `make`
-flow, and the clock tree, routing, GDS, the sign-off of both levels and the
-revision B ECO have not been run. `flow/octa/scan.tcl`, `cts.tcl`,
-`route.tcl` and `finish.tcl` exist and were tried on a trial placement
-only. The bands came out at 59 um (north) and 85 um (south) against the plan's
-80 and 120 um, because the cell area at the first synthesis was smaller than
-planned; a trial global route of the macro row with such bands overflowed,
-so channel widths and band split are to be revisited before the outline is
-frozen. Until the chains are stitched, about 6,100 tie cells hold the scan
-data inputs low. The block is flat, so no flat-timing script across levels
-is needed.
+The block does not route. Its horizontal layers need about 112% of their
+capacity at the outline that 45% starting utilization gives, and three
+attempts (trial placement, place-4, band regions) left the demand above the
+supply; `runs/place-4.rst` gives the figures. The detailed route of full-1 is
+therefore full of violations, and every check of the layout after it (routing,
+antenna, DRC, LVS, timing on extracted parasitics) reads a layout that is not
+a release candidate. The ECO of revision B has been tried only on full-1's
+global-routed database and is over its change budget there; B's sign-off reads
+A's database. The clock tree script of the next pass (cts-2) is not yet in a
+routed run.
