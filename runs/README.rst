@@ -13,11 +13,17 @@ place-2    b225685     placement  -2.210     -152.522                           
 place-3    c6759f5     placement  -0.449     -2.279                                        487,043
 grt-1      trial       global     -1.041     -19.842      0.099   260,442
 place-4    c6759f5     placement  -0.658     -2.669               192,072                  456,766
+full-1     3180e40     sign-off   -4.487     -1128        -0.331  205,855     699,985
 =========  ==========  =========  =========  ===========  ======  ==========  ===========  ========================
 
-grt-1      trial       global     -1.041     -19.842      0.099   260,442
+full-1's timing is sign-off's, on extracted parasitics of a detailed route
+that did not converge; its DRC column is the router's own count, and hold is
+the worst of A's corners. Run cts-2 (a tree script trial on full-1's scan
+database) is in its record only.
+
+grt-1 took its timing from the clock-tree stage before the global route; its
 netlist is the trial one that predates the three-stage arg-max. The overflow
 of place-4 comes from the same quick global route of its placement.
 
 Records: ``place-1.rst``, ``place-2.rst``, ``place-3.rst``, ``grt-1.rst``,
-``place-4.rst``.
+``place-4.rst``, ``full-1.rst``, ``cts-2.rst``.

@@ -28,17 +28,17 @@ route overflows.
 | throughput | 1,040 cycles per A-line | 1,040 (`bench_cycles_per_aline`) | bench at commit c6759f5 | met |
 | size | about 38,000 cells, LAGS 12 to 20 | 38,232 at LAGS 14 (first synthesis, which set LAGS); 52,654 with the present synthesis | first synthesis, place-4 | LAGS set; the count is an estimate |
 | outline | strip about 5:1 from 45% starting utilization | 4,644.56 x 834.60 um (5.6:1), 3,876,350 um2, 44.73% of 893,223 um2 placeable | place-4 | fixed at RTL freeze |
-| routing | signals on met1 to met4, no overflow, no violation | global route 205,855 overflow (horizontal layers at about 112% of capacity); see SIGNOFF | full-1 | open |
-| setup at ss, 12.019 ns, 360 ps uncertainty, 5% OCV | WNS >= 0 at sign-off | -0.004 ns after the clock tree; -1.296 ns on global-route parasitics | full-1 | open |
-| hold at ff, 40 ps (A), 60 ps (B) | WNS >= 0 | +0.100 ns after the clock tree (A's 40 ps) | full-1 | open until sign-off |
-| clock | 0.8 ns transition at ss, 0.5 ns at macros; clock-pin slew at tt 150 ps | 0.474 ns at tt on registers hung on branch nets; 0.076 ns with the next tree script | full-1, cts-2 | open |
-| max transition | 1.2 ns (A), 0.8 ns (B) | 775 data and 5 clock nets over 0.8 ns at ss on the global-routed database | ECO trial on full-1 | open |
+| routing | signals on met1 to met4, no overflow, no violation | global route 205,855 overflow (horizontal layers at about 112% of capacity), 699,985 router violations, 1,496 shorts in LVS, 814 antenna nets | full-1 | open: the outline does not route |
+| setup at ss, 12.019 ns, 360 ps uncertainty, 5% OCV | WNS >= 0 at sign-off | -4.487 ns at sign-off on the unconverged route (648 endpoints); -0.004 ns after the clock tree | full-1 | open |
+| hold at every corner, 40 ps (A), 60 ps (B) | WNS >= 0 | A: -0.331 ns at tt, misses at ss and tt on scan data inputs; B's 60 ps on A's database: 193 endpoints at ff, worst -0.225 ns | full-1 | open |
+| clock | 0.8 ns transition at ss, 0.5 ns at macros; clock-pin slew at tt 150 ps; port skew | 1,224 ps clock-pin slew at tt on 39 pins, port skew 0.725 ns, no trunk on `clk_pix` (5.54 ns on its port net); 76 ps at tt with the next tree script | full-1, cts-2 | open |
+| max transition | 1.2 ns (A), 0.8 ns (B) | A: 4,640 pins over 1.2 ns at ss; B's limit on A's database: 27,486 pins over 0.8 ns | full-1 | open |
 | B ECO | at most 1,500 cells added or resized, no flop added, hold buffers under 8% | 1,716 changes on the global-routed database (536 added, 1,180 resized), hold buffers 1.85% | ECO trial on full-1 | open |
 | I/O budgets | 5.4 / 6.0 / 4.8 / 16 ns | in the SDC; the early sign-off of place-4 passes | early run on place-4 | constrained, not signed off |
 | pins | north current, south reference and results, west port, clocks, resets, scan; east empty | held by `scripts/check_floorplan.tcl` | CI | met at placement |
 | scan | 8 chains (7 on `clk_pix`, 1 on `clk_reg`), shift through every chain | 8 of 8 chains shift | `scripts/scan_shift.sh` on full-1's global-routed netlist | met |
 | reset | no control output unknown after reset (four-state) | 4 of 4 checks pass on the netlist | `scripts/reset_xcheck.sh` on full-1's global-routed netlist | met |
-| static IR drop | 3% per rail, SRAM at 5 mW, fed at both ends of the met5 straps | see SIGNOFF | full-1 | open |
+| static IR drop | 3% per rail, SRAM at 5 mW, fed at both ends of the met5 straps | 6.73% (VPWR), 6.65% (VGND) | full-1 | open |
 | mutants | 26 of 30, 14 of 20 in control logic | 24 of 30, 19 of 20 | mutants at commit c6759f5 | open, survivors listed |
 | coverage | 90% lines and branches | passed | coverage at commit c6759f5 | met |
 
