@@ -39,7 +39,7 @@ What the tools said
     octa_b slack   hold/func/ff_n40C_1v95: -0.22523 ns, 193 of 12847 endpoints miss
     octa_b slack   hold/func/ss_100C_1v60: -0.26243 ns, 62 endpoints; tt: 169 endpoints
 
-Own checks on the global-routed netlist of this pass: ``scripts/scan_shift.sh``
+Own checks on the final netlist of this pass: ``scripts/scan_shift.sh``
 8 of 8 chains shift; ``scripts/reset_xcheck.sh`` 4 of 4 pass.
 
 Diagnosis

@@ -36,8 +36,8 @@ route overflows.
 | B ECO | at most 1,500 cells added or resized, no flop added, hold buffers under 8% | 1,716 changes on the global-routed database (536 added, 1,180 resized), hold buffers 1.85% | ECO trial on full-1 | open |
 | I/O budgets | 5.4 / 6.0 / 4.8 / 16 ns | in the SDC; the early sign-off of place-4 passes | early run on place-4 | constrained, not signed off |
 | pins | north current, south reference and results, west port, clocks, resets, scan; east empty | held by `scripts/check_floorplan.tcl` | CI | met at placement |
-| scan | 8 chains (7 on `clk_pix`, 1 on `clk_reg`), shift through every chain | 8 of 8 chains shift | `scripts/scan_shift.sh` on full-1's global-routed netlist | met |
-| reset | no control output unknown after reset (four-state) | 4 of 4 checks pass on the netlist | `scripts/reset_xcheck.sh` on full-1's global-routed netlist | met |
+| scan | 8 chains (7 on `clk_pix`, 1 on `clk_reg`), shift through every chain | 8 of 8 chains shift | `scripts/scan_shift.sh` on full-1's final netlist | met |
+| reset | no control output unknown after reset (four-state) | 4 of 4 checks pass on the netlist | `scripts/reset_xcheck.sh` on full-1's final netlist | met |
 | static IR drop | 3% per rail, SRAM at 5 mW, fed at both ends of the met5 straps | 6.73% (VPWR), 6.65% (VGND) | full-1 | open |
 | mutants | 26 of 30, 14 of 20 in control logic | 24 of 30, 19 of 20 | mutants at commit c6759f5 | open, survivors listed |
 | coverage | 90% lines and branches | passed | coverage at commit c6759f5 | met |
