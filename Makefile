@@ -177,8 +177,8 @@ reset_xcheck_final: $(BUILD_DIR)/final.v
 
 # Sign-off of both levels, side by side. Until its ECO exists, B is judged on A's database with B's limits.
 signoff: gds views
-	signoff run signoff/octa.toml --out build/signoff/octa > build/signoff_octa.log 2>&1 & a=$$!; \
-	signoff run signoff/octa_b.toml --out build/signoff/octa_b > build/signoff_octa_b.log 2>&1 & b=$$!; \
+	signoff run signoff/octa.toml --record --out build/signoff/octa > build/signoff_octa.log 2>&1 & a=$$!; \
+	signoff run signoff/octa_b.toml --record --out build/signoff/octa_b > build/signoff_octa_b.log 2>&1 & b=$$!; \
 	wait $$a; ra=$$?; wait $$b; rb=$$?; tail -n 3 build/signoff_octa.log build/signoff_octa_b.log; \
 	test $$ra -eq 0 -a $$rb -eq 0
 

@@ -73,9 +73,19 @@ bench passes on the same netlist and ``equiv`` proves its registers against
 the synthesized netlist. That is not explained yet and stands in the pending
 list.
 
+The first sign-off runs of both levels completed (about 63 minutes each,
+most of it DRC): 196,339 DRC violations (m1.2 spacing 121,746, m1.7 20,710,
+m2.2 19,196, m3.2 18,941 and more), 42,339 violations in sign-off's own router
+check, 174.4 mW at the typical corner (94.7 mW of it in the macros), 4.29 m of
+wire and 10.2 ns of clock latency with 2.1 ns of skew over the whole tree.
+Both verdicts were SIGNOFF FAIL: besides the open items, the pending list of
+commit 3180e40 still named checks that now pass (gatesim, structure, grid and
+others), its ``octa_b:*`` row matches no check, and ``runs/signoff.csv`` had
+no row. The pending list was rewritten by check, and both levels were run
+again with ``--record``.
+
 Not checked
 -----------
 
-DRC of both levels was still running when this record was written; its line
-in the run table is added when it ends. Nothing in this pass is a release
-candidate.
+Nothing in this pass is a release candidate, and no figure of its layout
+checks says how a routable layout of this block would fare.

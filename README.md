@@ -38,12 +38,15 @@ route overflows.
 | pins | north current, south reference and results, west port, clocks, resets, scan; east empty | held by `scripts/check_floorplan.tcl` | CI | met at placement |
 | scan | 8 chains (7 on `clk_pix`, 1 on `clk_reg`), shift through every chain | 8 of 8 chains shift | `scripts/scan_shift.sh` on full-1's final netlist | met |
 | reset | no control output unknown after reset (four-state) | 4 of 4 checks pass on the netlist | `scripts/reset_xcheck.sh` on full-1's final netlist | met |
-| static IR drop | 3% per rail, SRAM at 5 mW, fed at both ends of the met5 straps | 6.73% (VPWR), 6.65% (VGND) | full-1 | open |
+| static IR drop | 3% per rail, SRAM at 5 mW, fed at both ends of the met5 straps | 6.73% (VPWR), 6.65% (VGND) at 174.4 mW | full-1 | open |
+| DRC and LVS | clean | 196,339 DRC violations, 1,496 shorts | full-1 | open |
 | mutants | 26 of 30, 14 of 20 in control logic | 24 of 30, 19 of 20 | mutants at commit c6759f5 | open, survivors listed |
 | coverage | 90% lines and branches | passed | coverage at commit c6759f5 | met |
 
 The block is flat, so no flat-timing script across levels is needed.
-Open items stand in `signoff/pending` with their figures.
+Open items stand in `signoff/pending` with their figures. The first complete
+sign-off runs of both levels on full-1 ended in SIGNOFF FAIL; `runs/full-1.rst`
+says why, and what a second, recorded run is for.
 
 ## RTL freeze
 
