@@ -82,7 +82,9 @@ Both verdicts were SIGNOFF FAIL: besides the open items, the pending list of
 commit 3180e40 still named checks that now pass (gatesim, structure, grid and
 others), its ``octa_b:*`` row matches no check, and ``runs/signoff.csv`` had
 no row. The pending list was rewritten by check, and both levels were run
-again with ``--record``.
+again with ``--record`` (commit f83c0b6). Both ended in SIGNOFF OPEN, with 18
+checks passed and mutants, equiv, rtl, routing, antenna, ir, drc, lvs, slack,
+clocks and electrical open; ``runs/signoff.csv`` holds their figures.
 
 Not checked
 -----------

@@ -44,9 +44,12 @@ route overflows.
 | coverage | 90% lines and branches | passed | coverage at commit c6759f5 | met |
 
 The block is flat, so no flat-timing script across levels is needed.
-Open items stand in `signoff/pending` with their figures. The first complete
-sign-off runs of both levels on full-1 ended in SIGNOFF FAIL; `runs/full-1.rst`
-says why, and what a second, recorded run is for.
+Open items stand in `signoff/pending` with their figures. The recorded
+sign-off runs of both levels on full-1 (the commands of `make signoff`, with
+the pending list and configurations of commit f83c0b6) end in SIGNOFF OPEN:
+18 checks pass, and mutants, equiv, rtl, routing, antenna, ir, drc, lvs,
+slack, clocks and electrical are open. Their figures are in
+`runs/signoff.csv`.
 
 ## RTL freeze
 
