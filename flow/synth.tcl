@@ -41,6 +41,10 @@ yosys chformal -remove
 yosys delete t:\$print
 
 # coarse
+# Arrays become flops word by word ahead of synth, whose memory pass would join neighbouring words into 128-bit ones
+# and name the flops after those (staged[1][0] for word 16), so that registers no longer match the RTL by name.
+yosys proc
+yosys memory -nowiden
 yosys synth -top $top -booth -run begin:fine
 
 # fine
