@@ -60,7 +60,7 @@ Plan review
      - The outline of the plan could not hold its own floorplan.
      - serious
      - Length from the macro row, height from the measured cell area at 45%
-       of the placeable area.
+       utilization. Replaced by FR-1.
      - floorplan script report and the CI floorplan check
    * - DR-7
      - A compander with a multiplier pushes the loop to 13 or 14 cycles.
@@ -155,3 +155,65 @@ Second review
      - A ``cur_sol`` less than 1,040 cycles after the last accepted one is
        a framing error and is not written; references likewise at 1,032.
      - ``test=framing``
+
+Floorplan review
+----------------
+
+The outline was derived again after the first full pass, and the changed
+floorplan, clock and power sections of the plan were reviewed the same way,
+from the requirements and the plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - FR-1
+     - Utilization counted over the core less the macros gave a 4.6 x 0.83
+       mm strip with bands of 56 and 85 um. Its horizontal layers needed
+       112% of their capacity, and sign-off read 87% utilization.
+     - serious
+     - Starting utilization is counted as sign-off counts it (cells, taps
+       and macros over the core). At 45% and 5:1 the die is 6,102 x 1,226
+       um with bands of 213 and 320 um and channels of 297 and 173 um.
+     - floorplan script report, CI floorplan check, global route of the
+       next run
+   * - FR-2
+     - The drop estimate needs the chip top to feed the met5 straps at the
+       east edge too, where the block has no pins. Fed from the west alone,
+       the drop is about 6.8%.
+     - serious
+     - The integration notes ask for the core ring at both ends. The east
+       edge keeps no signal pins, and sign-off's IR check takes its feed
+       points at both ends of each strap.
+     - sign-off IR check (``[power]`` sources at both ends)
+   * - FR-3
+     - A clock tree built exactly to 0.8 ns leaves revision B no margin
+       when its incremental route moves clock wires.
+     - serious
+     - The tree is built far under the limit (0.117 ns at the clock pins at
+       the slow corner in run cts-2).
+     - sign-off clocks and electrical checks of B
+   * - FR-4
+     - A trunk running from the west edge to the east end puts several
+       nanoseconds of insertion between the ends of a 6.1 mm strip.
+     - minor
+     - The trunk ends at the middle of the tree's roots, and the tree is
+       built from there.
+     - sign-off port-skew check, setup and hold at every corner
+   * - FR-5
+     - The met5 share left to the chip top was counted from the strap
+       widths alone, without spacing.
+     - minor
+     - Counted in tracks: about 87% is left.
+     - plan, Power
+   * - FR-6
+     - The outline's cell area did not name the netlist that gave it, and
+       the plan also quoted 55,617 cells for the same RTL.
+     - minor
+     - The plan names run place-4 for 399,566 um2 and explains both counts.
+     - plan, Units and Outline

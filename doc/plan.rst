@@ -91,9 +91,10 @@ register port and      600     1,500
 settings receiver
 =====================  ======  ========
 
-The delay-mapped synthesis that the flow now uses (run place-3) gives
+The delay-mapped synthesis with Kogge-Stone carries (run place-3) gave
 55,617 cells for the same RTL, because ABC trades area for the 6 ns
-target.
+target. With Han-Carlson carries, the synthesis of the flow since run
+place-4, it gives 52,654 cells and 399,566 um2.
 
 ============================  =====================  =================================================================
 unit                          module                 work
@@ -446,56 +447,92 @@ spectral block (north) and the frame-store controller (south).
 
 Macro row. The ten macros are rotated by 90 degrees and stand in one row
 across the strip, each 416.54 um wide and 683.1 um tall, 4,165 um in all.
-Data pins then face the channels and control pins face the bands. West to
+Data pins then face the channels, and most control pins face the bands
+(``clk1`` and two bits of ``addr1`` sit on the port-1 data edge, two more
+bits on the port-0 data edge). West to
 east the order is REF0L REF0H REF1L CUR0L CUR0H CUR1L CUR1H REF1H REF2L
-REF2H, so the current buffers sit in the middle under the north pins and no
-reference macro is more than about 2.3 mm from the centre. Neighbouring
-macros are mirrored so that like sides share a channel. Port-0 channels
-carry about 140 signals and get 60 um, port-1 channels of the reference
-macros 35 um, and the unused port-1 sides of the current macros 12 um.
+REF2H, so the current buffers sit in the middle under the north pins.
+Neighbouring macros are mirrored so that like sides share a channel.
 
-Outline. The length follows from the macro row: 4,165 um of macros, nine
-channels (about 430 um) and the west-end space for the register port give
-about 4.6 mm. Starting utilization is the standard-cell area of the
-synthesized netlist with scan flops, over the placeable area (the core less
-the macros and their halos). With about 0.45 mm2 of cells at 45% the
-placeable area is 1.0 mm2, so the core is about 0.88 mm tall and leaves
-about 200 um of bands beside the 683 um macros. The outline is fixed from
-the measured cell area at RTL freeze.
+Outline. Starting utilization is counted as sign-off counts utilization:
+standard cells, taps and macros over the core. At RTL freeze the
+synthesized netlist (run place-4) has 52,654 cells and 399,566 um2 of standard-cell area,
+scan flops included, and the macros take 2,845,385 um2. Taps take one site
+in every 28 um of row (1.6% of the rows). At 45% the core is then 7.37 mm2,
+and a die of about 5:1 gives the following outline.
 
-At RTL freeze the synthesized netlist has 52,654 cells and 399,566 um2 of
-standard-cell area, scan flops included. At 45% the floorplan script gives a
-die of 4,644.56 x 834.60 um (3,876,350 um2, about 5.6:1) with 44.73% starting
-utilization once the core is rounded to whole rows, and bands of 56 um
-(north) and 85 um (south). The channels hold a third of the placeable area,
-so the bands are much thinner than the 200 um estimated above. Global routing
-of this floorplan overflows: the horizontal layers need about 112% of their
-capacity (run place-4), so the block does not route at this outline.
+=========================  ===================
+figure                     value
+=========================  ===================
+die                        6,102.30 x 1,226.28 um (4.98:1)
+die area                   7,483,128 um2
+core                       6,092.24 x 1,215.84 um
+starting utilization       44.83%
+north band                 213.1 um
+south band                 319.7 um
+port-0 channels            296.5 um (five)
+reference port-1 channels  172.7 um (two)
+current port-1 channels    12 um (two, no rows)
+ends                       40 um (west), 35 um (east)
+=========================  ===================
 
-Bands. The north band (about 80 um) holds the current input stage, the
-correlator and the peak tracker. The south band (about 120 um) holds the
-reference input stage, the warp, the differential unit and the result
-registers. The register port and the synchronizers sit at the west end by
-their pins. Soft blockages keep logic out of the mouths of the channels,
-except the wrappers' own registers and hold buffers.
+The macros take 68% of the length. Beyond the two unused port-1 sides of
+the current macros and the two ends, the rest of the length is shared by
+the channels in proportion to the signals they carry (about 140 for a
+port-0 channel and 80 for a reference port-1 channel, so 60:35). The
+channels are wide enough to hold logic in two dimensions, next to the
+macro that it reads.
+
+An earlier outline counted utilization over the core less the macros and
+came to 4,644.56 x 834.60 um with bands of 56 and 85 um. The channels held a
+third of the logic, and the rest ran along the bands, where met1 and met3
+are the only horizontal layers under the chip top's met5. Its global route
+needed about 112% of the horizontal capacity (runs place-4 and full-1), and
+sign-off put its utilization at 87%.
+
+Bands. The north band holds the current input stage, the correlator and
+the peak tracker. The south band holds the reference input stage, the
+warp, the differential unit and the result registers. The register port
+and the synchronizers sit at the west end by their pins. The wrapper
+registers that drive or take a macro pin are placed beside that pin before
+global placement, because read data has only half a cycle from the pin.
 
 Pins. The current stream is on the north edge over the middle of the
 strip, the reference stream and the results on the south edge, and the
 register port, clocks, resets and scan ports on the west edge. Nothing is
 on the east edge.
 
-Clock. ``clk_pix`` enters at the west edge and runs east along a buffered
-trunk in each band. The macros' clock pins hang on the trunk tap nearest
-them, balanced against the registers that drive and capture them. The tree
-is built to 0.8 ns transition at the slow corner (0.5 ns at macro pins),
-so that revision B, which cannot touch it, meets its tighter limit.
+Clock. ``clk_pix`` enters at the west edge. A trunk of ``clkbuf_16``
+buffers, one every 400 um or less, carries it to the middle of the roots
+that it drives (the register tree and the clock gates), about mid-strip, and
+the tree is built from there, so neither end of the strip is more than about
+3 mm of tree from the root. Leaves hold at most 12 sinks within 40 um on
+``clkbuf_8`` or larger. The macros' clock pins each get a buffer of their
+own beside the pin, driven from the net that feeds the leaf of the
+registers that capture the macro's read data, so the macro and those
+registers see the same latency. The tree is built well under the 0.8 ns
+transition of revision B (run cts-2 read 0.117 ns at the clock pins at the
+slow corner), because B cannot touch it and its incremental route may still
+move clock wires.
 
-Power. The grid uses met4 straps in the bands and channels and met5 straps
-across the strip, which also cross the macros' met4 pins. The rest of met5
-is left to the chip top. Static IR drop is held to 3% per rail with each
-macro at 5 mW. Signals use met1 to met4. The drop is computed with the chip
-top feeding every met5 strap at both ends, at the block's west and east
-edges, where the top's core ring runs.
+Power. The grid uses met1 rails, met4 straps (1.6 um at a 27.6 um pitch)
+over the bands and channels, and met5 straps along the strip. Met5 carries
+one pair over the macros' 1.74 um met4 supply bars, which run east-west
+along the north and south macro edges and so feed the macros, and three pairs of 8 um straps in each
+band, so each rail has 51.5 um of met5 along the strip. The rest of met5,
+about 87% of its tracks, is left to the chip top. Signals use met1 to met4.
+
+The chip top feeds every met5 strap at both ends, at the block's west and
+east edges, where its core ring runs. The east edge has no signal pins,
+but it needs the ring. Fed from the west alone, the same straps would drop
+about 6.8%, and meeting 3% that way would take about 117 um of met5 per
+rail. The drop is then set by the current
+that flows along the strip, and for a load spread along a strap fed from
+both ends it grows with the length over the width. Run full-1 read 6.73%
+with 9.9 um of met5 per rail over 4.6 mm. Scaled to 51.5 um over 6.1 mm, the
+same current gives about 1.7%, against a limit of 3% per rail with each
+macro at 5 mW. This is an estimate until the sign-off IR check reads the
+routed block.
 
 Revision B
 ----------

@@ -86,11 +86,38 @@ Mutants
 -------
 
 The sign-off draw catches 24 of 30 mutants over all modules (bar 26) and
-19 of 20 in control logic (bar 14). The six survivors change no output
-under legal inputs, as far as the bench and a reading of the RTL show: a
-hold term of the settings copy request that only repeats copies, the hold
-path of a flag read after an even number of toggles, two registers whose
-reset value is never used, the correlator clock gate's test pin stuck at 1
-(every register behind it has its own enable), and a port-0 write and read
-meeting on one macro, which legal framing excludes. They stand in
-``signoff/pending``.
+19 of 20 in control logic (bar 14). Each survivor was run through the 12
+bench runs and through directed scenarios (a pixel reset swept over the
+cycles around a launch, a reset just after a reference with ``ref_sob``,
+register writes swept across a pending copy, random minimum-length resets
+in traffic), with the mutation applied by hand and the RTL assertions on.
+Every result and register read-back matched the unmutated design, so no
+test written from the specification can catch them. The reasons, survivor
+by survivor:
+
+=============================================  =================================================================
+mutant                                         why no output changes under legal inputs
+=============================================  =================================================================
+``u_regs.copy_pending`` hold term inverted     A new copy starts as soon as the last one ends. Each copy is a
+                                               snapshot of the register file, so a write still arrives within one
+                                               round trip (about 8 register cycles), as it does when two writes
+                                               come close together in the original.
+REF0L port-0 write mask stuck at 0             It matters only if the differential unit reads REF0L in a cycle in
+                                               which the reference stream writes it. Reads of the lo half end by
+                                               ``ref_sol`` + 2,625 and of the hi half by + 3,137, and the next
+                                               writes into the same halves start at + 3,097 and + 3,609.
+``u_input.ref_sob_q`` without reset            It is read only together with ``ref_sol_q``, which is reset and loads
+                                               at the same edges, and references are ignored until the first
+                                               settings copy.
+correlator clock gate test pin stuck at 1      With ``scan_en`` low every register behind the gate has its own
+                                               load condition, which implies that the gate was already open, and the
+                                               gate's enable reaches no port. In shift mode the pin is high in both.
+``u_peak.pending_sob`` hold path inverted      It is loaded with a countdown of 23 and read 22 edges later, with no
+                                               reload in between, so it has toggled an even number of times.
+``u_peak.launch`` without reset                The countdown is reset, so ``launch`` falls at the first edge inside
+                                               the reset, while every reader is still held by the same synchronized
+                                               reset for two more edges.
+=============================================  =================================================================
+
+The sign-off's proofs of four of them reached their frame limit without a
+result. They stand in ``signoff/pending``.

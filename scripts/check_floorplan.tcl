@@ -21,13 +21,14 @@ set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set row_order {REF0L REF0H REF1L CUR0L CUR0H CUR1L CUR1H REF1H REF2L REF2H}
 set max_signal_layer 4
 
-# strip
+# strip: about 5:1
 set die_width [expr {[$die dx] / $dbu}]
 set die_height [expr {[$die dy] / $dbu}]
-if {$die_width < 4500 || $die_width > 4750} {
-    fail [format "strip is %.1f um long, outside 4,500 to 4,750 um" $die_width]
+set aspect [expr {$die_width / $die_height}]
+if {$aspect < 4.5 || $aspect > 5.5} {
+    fail [format "strip %.1f x %.1f um is %.2f:1, not about 5:1" $die_width $die_height $aspect]
 } else {
-    pass [format "strip %.1f x %.1f um" $die_width $die_height]
+    pass [format "strip %.1f x %.1f um, %.2f:1" $die_width $die_height $aspect]
 }
 
 # macros: order, orientation, grid and the 6.9 um rule
@@ -58,6 +59,7 @@ if {$labels ne $row_order} {
 }
 set previous ""
 set bottoms {}
+set wide_channels {}
 foreach entry $macros {
     lassign $entry x label inst
     set box [$inst getBBox]
@@ -81,8 +83,14 @@ foreach entry $macros {
         if {$left_port != $right_port} {
             fail "$left_label and $label are not mirrored: port $left_port faces port $right_port"
         } else {
-            set planned [expr {$left_port == 0 ? 60.0 : ([string match CUR* $label] ? 12.0 : 35.0)}]
-            if {abs($gap - $planned) > 3.0} {
+            if {$left_port == 1 && [string match CUR* $label]} {
+                set planned 12.0
+                set ok [expr {abs($gap - $planned) <= 3.0}]
+            } else {
+                lappend wide_channels [list $left_label $label $left_port $gap]
+                set ok 1
+            }
+            if {!$ok} {
                 fail [format "channel %s|%s is %.2f um, planned %.0f um for port %d" $left_label $label $gap $planned $left_port]
             } else {
                 pass [format "channel %s|%s port %d, %.2f um" $left_label $label $left_port $gap]
@@ -93,14 +101,43 @@ foreach entry $macros {
 }
 if {[llength [lsort -unique $bottoms]] != 1} { fail "macros do not stand in one row" }
 
-# starting utilization: synthesized cell area over the rows left for cells
+# Port-0 channels carry about 140 signals and reference port-1 channels about 80: their widths keep a ratio of 60:35.
+set port_widths {0 {} 1 {}}
+foreach entry $wide_channels {
+    lassign $entry left right port gap
+    dict lappend port_widths $port $gap
+}
+set port0 [dict get $port_widths 0]
+set port1 [dict get $port_widths 1]
+if {[llength $port0] != 5 || [llength $port1] != 2} {
+    fail "expected five port-0 and two reference port-1 channels, found [llength $port0] and [llength $port1]"
+} else {
+    set ratio [expr {[tcl::mathfunc::min {*}$port0] / [tcl::mathfunc::max {*}$port1]}]
+    if {abs($ratio - 60.0 / 35.0) > 0.05} {
+        fail [format "port-0 to port-1 channel width ratio %.3f, planned %.3f" $ratio [expr {60.0 / 35.0}]]
+    } else {
+        pass [format "channel widths %.1f um (port 0) and %.1f um (port 1)" [lindex $port0 0] [lindex $port1 0]]
+    }
+}
+
+# starting utilization as sign-off counts it: cells, taps and macros over the core
 set rows_area 0.0
 foreach row [$block getRows] {
     set box [$row getBBox]
     set rows_area [expr {$rows_area + [$box dx] * [$box dy] / $dbu / $dbu}]
 }
+set core_area [expr {[$core dx] * [$core dy] / $dbu / $dbu}]
 set macro_master [[ord::get_db] findMaster $sram_master]
 set macro_area [expr {[$macro_master getWidth] * [$macro_master getHeight] / $dbu / $dbu}]
+set tap_area 0.0
+set placed_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+    set placed_area [expr {$placed_area + $area}]
+    if {[$master getType] eq "CORE_WELLTAP"} { set tap_area [expr {$tap_area + $area}] }
+}
 if {![file exists $synth_report]} {
     fail "no synthesis area report $synth_report"
 } else {
@@ -110,23 +147,16 @@ if {![file exists $synth_report]} {
     if {![regexp {Chip area for module '\\octa': ([\d.]+)} $text -> chip_area]} {
         fail "no chip area in $synth_report"
     } else {
-        set cell_area [expr {$chip_area - 10 * $macro_area}]
-        set start [expr {100.0 * $cell_area / $rows_area}]
-        if {$start < 43.0 || $start > 47.0} {
-            fail [format "starting utilization %.1f%% (%.0f um2 of cells over %.0f um2 of rows), target 45%%" $start $cell_area $rows_area]
+        set start [expr {100.0 * ($chip_area + $tap_area) / $core_area}]
+        if {$start < 43.0 || $start > 46.0} {
+            fail [format "starting utilization %.1f%% (%.0f um2 of cells and macros and %.0f um2 of taps over %.0f um2 of core), target 45%%" $start $chip_area $tap_area $core_area]
         } else {
-            pass [format "starting utilization %.1f%% (%.0f um2 of cells over %.0f um2 of rows)" $start $cell_area $rows_area]
+            pass [format "starting utilization %.1f%% (%.0f um2 of cells and macros and %.0f um2 of taps over %.0f um2 of core)" $start $chip_area $tap_area $core_area]
         }
     }
 }
-set placed_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock]} {
-        set placed_area [expr {$placed_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
-    }
-}
-puts [format "info: placed utilization %.1f%% with taps, ties and repair buffers" [expr {100.0 * $placed_area / $rows_area}]]
+puts [format "info: placed utilization %.1f%% with taps, ties and repair buffers" [expr {100.0 * ($placed_area + 10 * $macro_area) / $core_area}]]
+puts [format "info: cell density %.1f%% of the rows" [expr {100.0 * $placed_area / $rows_area}]]
 
 # bands
 set macro_bottom [expr {[lindex $bottoms 0] / $dbu}]
@@ -138,36 +168,6 @@ if {$north >= $south || $north < 40.0} {
 } else {
     pass [format "bands north %.1f um, south %.1f um" $north $south]
 }
-
-# keep-outs at the channel mouths
-set gaps [list [expr {[$core xMin] / $dbu}]]
-foreach entry $macros {
-    set box [[lindex $entry 2] getBBox]
-    lappend gaps [expr {[$box xMin] / $dbu}] [expr {[$box xMax] / $dbu}]
-}
-lappend gaps [expr {[$core xMax] / $dbu}]
-set soft {}
-foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft]} continue
-    set box [$blockage getBBox]
-    lappend soft [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
-}
-set missing 0
-foreach {left right} $gaps {
-    foreach {edge outward} [list $macro_bottom -10.0 $macro_top 10.0] {
-        set covered 0
-        foreach box $soft {
-            lassign $box x0 y0 x1 y1
-            set reach [expr {$edge + $outward}]
-            if {$x0 <= $left && $x1 >= $right && $y0 <= min($edge, $reach) && $y1 >= max($edge, $reach)} { set covered 1 }
-        }
-        if {!$covered} {
-            fail [format "channel mouth %.1f..%.1f um at y %.1f um has no soft blockage" $left $right $edge]
-            incr missing
-        }
-    }
-}
-if {!$missing} { pass "soft blockages over all [expr {[llength $gaps] / 2 * 2}] channel mouths" }
 
 # pin sides and layers
 set sides {cur_* north ref_* south res_* south reg_* west clk_* west rst_* west scan_* west}

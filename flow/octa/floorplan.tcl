@@ -12,25 +12,34 @@ set dbu [$block getDbUnitsPerMicron]
 proc um {value} { return [expr {int(round($value * $::dbu / 5.0)) * 5}] }
 proc from_dbu {value} { return [expr {double($value) / $::dbu}] }
 
-# macro row, west to east, and the channel after each macro
+# macro row, west to east
 set row_order {REF0L REF0H REF1L CUR0L CUR0H CUR1L CUR1H REF1H REF2L REF2H}
-set channels {60.0 35.0 60.0 12.0 60.0 12.0 60.0 35.0 60.0}
-set west_end 40.0
-set east_end 35.0
 set halo_x 2.76
 set halo_y 2.72
 set row_height 2.72
 set site_width 0.46
-set utilization 0.45
-set north_share 0.4
 set edge_margin 5.0
 
-# Port 0 faces east on REF0L and then alternates, so that port-0 sides share the 60 um channels and port-1 sides the
-# 35 um (reference) and 12 um (current) ones.
+# The outline was fixed at RTL freeze from the synthesized cell area of that netlist (scan flops included), at 45%
+# starting utilization as sign-off counts it: cells, taps and macros over the core. Taps take one site in every
+# 28 um of row.
+set freeze_cell_area 399565.7
+set utilization 0.45
+set die_aspect 5.0
+set tap_share [expr {0.46 / 28.0}]
+
+# Port 0 faces east on REF0L and then alternates, so that port-0 sides share a channel and port-1 sides share the
+# next. The unused port-1 sides of the current macros get 12 um and no rows, the ends 40 um (west, with the register
+# port) and 35 um, and the rest of the length goes to the port-0 and reference port-1 channels in proportion to the
+# signals that they carry, about 140 and 80.
 set port0_side {}
 foreach label $row_order index [lsearch -all $row_order *] {
     dict set port0_side $label [expr {$index % 2 ? "west" : "east"}]
 }
+set west_end 40.0
+set east_end 35.0
+set current_port1_channel 12.0
+set channel_weights {60.0 35.0 60.0 0 60.0 0 60.0 35.0 60.0}
 
 # macros by label
 set macros {}
@@ -47,24 +56,21 @@ if {[lsort [dict keys $macros]] ne [lsort $row_order]} {
 set master [[dict get $macros REF0L] getMaster]
 set macro_width [from_dbu [$master getHeight]]
 set macro_height [from_dbu [$master getWidth]]
+set macro_area [expr {10 * $macro_width * $macro_height}]
 
-# outline
-set cell_area [std_cell_area]
-set core_width [expr {$west_end + 10 * $macro_width + [tcl::mathop::+ {*}$channels] + $east_end}]
+# outline: core area from the utilization, then width and height from the die's aspect
 set keepout [expr {10 * ($macro_width + 2 * $halo_x) * ($macro_height + 2 * $halo_y)}]
-foreach width $channels {
-    set left [expr {$width - 2 * $halo_x}]
-    if {$left < 14.0} {
-        set keepout [expr {$keepout + $left * ($macro_height + 2 * $halo_y)}]
-    }
-}
-set placeable [expr {$cell_area / $utilization}]
-set core_height [expr {($placeable + $keepout) / $core_width}]
+set core_area [expr {($freeze_cell_area + $macro_area - $tap_share * $keepout) / ($utilization - $tap_share)}]
+set margin [expr {2 * $edge_margin}]
+set core_height [expr {(-($die_aspect - 1.0) * $margin + sqrt(pow(($die_aspect - 1.0) * $margin, 2) + 4 * $die_aspect * $core_area)) / (2 * $die_aspect)}]
+set core_width [expr {$core_area / $core_height}]
+set channel_length [expr {$core_width - 10 * $macro_width - $west_end - $east_end - 2 * $current_port1_channel}]
+set weight_sum [tcl::mathop::+ {*}$channel_weights]
+set channels [lmap weight $channel_weights {
+    expr {$weight > 0 ? $channel_length * $weight / $weight_sum : $current_port1_channel}
+}]
 set bands [expr {$core_height - $macro_height}]
-if {$bands < 120.0} {
-    puts "bands of [format %.1f $bands] um are too thin for the logic and the clock trunks: using 120 um"
-    set bands 120.0
-}
+set north_share 0.4
 set north_band [expr {$north_share * $bands}]
 set south_band [expr {$bands - $north_band}]
 
@@ -82,6 +88,7 @@ set die_width [expr {$core_x_end + $edge_margin}]
 set die_height [expr {$core_top + $edge_margin}]
 set south_band [expr {$macro_y - $core_y}]
 set north_band [expr {$core_top - $top_edge}]
+set core_area_built [expr {($core_x_end - $core_x) * ($core_top - $core_y)}]
 
 initialize_floorplan -site unithd \
     -die_area [list 0 0 $die_width $die_height] \
@@ -146,25 +153,6 @@ foreach label $row_order width [concat $channels 0] {
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 14
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_x $halo_x -halo_width_y $halo_y
 
-# The placer fills channels with logic and global routing overflows at their mouths, so each mouth gets a soft
-# blockage that only the wrappers' registers and later buffers may use.
-set mouth_depth 25.0
-set mouths 0
-set edges [list [expr {$core_x}]]
-foreach {label inst} $placed {
-    set box [$inst getBBox]
-    lappend edges [from_dbu [$box xMin]] [from_dbu [$box xMax]]
-}
-lappend edges [from_dbu [[$block getCoreArea] xMax]]
-foreach {left right} $edges {
-    foreach {low high} [list [expr {$macro_y - $mouth_depth}] [expr {$macro_y + 1.0}] \
-                             [expr {$macro_y + $macro_height - 1.0}] [expr {$macro_y + $macro_height + $mouth_depth}]] {
-        set blockage [odb::dbBlockage_create $block [um [expr {$left - 3.0}]] [um $low] [um [expr {$right + 3.0}]] [um $high]]
-        $blockage setSoft
-        incr mouths
-    }
-}
-
 # pins: current stream north over the middle, reference stream and results south, the rest west, nothing east
 proc port_names {patterns} {
     set names {}
@@ -192,11 +180,12 @@ foreach row [$block getRows] {
     set box [$row getBBox]
     set rows_area [expr {$rows_area + [$box dx] * [$box dy] / 1e6}]
 }
+set cell_area [std_cell_area]
 set tap_area [expr {[std_cell_area 0] - $cell_area}]
 set lines [list \
     [format "cell_area_um2 %.1f" $cell_area] \
-    [format "macro_keepout_um2 %.1f" $keepout] \
-    [format "placeable_target_um2 %.1f" $placeable] \
+    [format "macro_area_um2 %.1f" $macro_area] \
+    [format "core_area_target_um2 %.1f" $core_area] \
     [format "core_width_um %.2f" [expr {$core_x_end - $core_x}]] \
     [format "core_height_um %.2f" [expr {$core_top - $core_y}]] \
     [format "north_band_um %.2f" $north_band] \
@@ -208,8 +197,7 @@ set lines [list \
     [format "die_area_um2 %.1f" [expr {$die_width * $die_height}]] \
     [format "placeable_um2 %.1f" $rows_area] \
     [format "tap_area_um2 %.1f" $tap_area] \
-    [format "start_utilization_pct %.2f" [expr {100.0 * $cell_area / $rows_area}]] \
-    [format "channel_mouth_blockages %d" $mouths]]
+    [format "start_utilization_pct %.2f" [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area_built}]]]
 set channel [open [file join $::build floorplan.rpt] w]
 foreach line $lines {
     puts $line

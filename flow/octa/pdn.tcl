@@ -57,13 +57,20 @@ foreach {lower upper} $bars {
         -starts_with [expr {$lower_pin eq "vccd1" ? "POWER" : "GROUND"}]
 }
 
-# one pair in the middle of each band
+# Three pairs of 8 um straps in each band. The chip top feeds the straps only at the block's west and east ends, so
+# over 6 mm the drop follows the met5 width in each rail.
 set macro_low [expr {double([lindex $bars 0 1] - [$core yMin]) / $dbu}]
 set macro_high [expr {double([lindex $bars end 2] - [$core yMin]) / $dbu}]
 set core_height [expr {double([$core dy]) / $dbu}]
-foreach centre [list [expr {$macro_low / 2.0}] [expr {($macro_high + $core_height) / 2.0}]] {
-    add_pdn_stripe -grid core -layer met5 -width 3.2 -spacing 3.2 -pitch $span \
-        -offset [expr {$centre - 3.2}] -starts_with POWER
+set band_strap_width 8.0
+set band_pairs 3
+foreach {bottom top} [list 0.0 $macro_low $macro_high $core_height] {
+    set pitch [expr {($top - $bottom) / $band_pairs}]
+    for {set pair 0} {$pair < $band_pairs} {incr pair} {
+        set centre [expr {round(($bottom + ($pair + 0.5) * $pitch) * 100.0) / 100.0}]
+        add_pdn_stripe -grid core -layer met5 -width $band_strap_width -spacing $band_strap_width -pitch $span \
+            -offset [expr {$centre - $band_strap_width}] -starts_with POWER
+    }
 }
 
 add_pdn_connect -grid core -layers {met1 met4}

@@ -1,0 +1,103 @@
+Integration notes
+=================
+
+Whydah-OCTA is delivered as the hardened block ``octa`` in two revisions. A
+is the signed-off block. B is A's routed database after a hold and
+transition ECO, with the same outline, pins, power grid and clock tree, so
+the chip top can take either without replanning. The ports and their
+behaviour are given in the interface specification; this note covers what
+the chip top needs to place, feed, clock and time the block.
+
+Views
+-----
+
+``make views`` writes the hand-off views of A into ``build/octa/views/``.
+The Liberty and SPEF files are written in one session per corner, because a
+session with several corners loaded gives the fast view the slow corner's
+clock-to-output and hides hold misses at the top.
+
+=====================  ===========================================  ====================================
+view                   file                                         note
+=====================  ===========================================  ====================================
+layout                 ``build/octa/final.gds``                     with the SRAM macros' own GDS
+abstract               ``views/octa.lef``                           occupied layers bloated
+netlist                ``views/octa.v``                             scan chains stitched
+constraints            ``views/octa.sdc``                           functional mode
+timing                 ``views/octa_CORNER.lib``                    one per corner
+parasitics             ``views/octa_CORNER.spef``                   one per corner
+=====================  ===========================================  ====================================
+
+The corners are ``ss_100C_1v60`` (setup and hold), ``tt_025C_1v80`` and
+``ff_n40C_1v95`` (hold). The SRAM macros have a typical view only, so
+every figure that rests on the macros' timing at the other corners is an
+estimate.
+
+Outline and pins
+----------------
+
+The die is 6,102.30 x 1,226.28 um. The block sits between the spectral
+block on the north side and the frame-store controller on the south side.
+
+=============================  ======  =======  =====================================
+pins                           edge    layer    position
+=============================  ======  =======  =====================================
+``cur_*``                      north   met2     over the middle, within 450 um of it
+``ref_*``                      south   met2     50 to 700 um west of the middle
+``res_*``                      south   met2     50 to 500 um east of the middle
+``reg_*``, clocks, resets,     west    met3     along the edge
+scan ports
+=============================  ======  =======  =====================================
+
+The east edge has no signal pins. Signals inside the block use met1 to
+met4. Over the block the chip top may route on met5 between the block's
+met5 straps, which leaves about 87% of the met5 tracks.
+
+Power
+-----
+
+``VPWR`` and ``VGND`` are met5 straps that run the whole length of the
+block: a pair over the macros' supply bars along each long side of the macro
+row, and three pairs of 8 um straps in each band. The chip top must join
+every strap at both the west and the east edge, where its core ring runs.
+The block's static IR drop is computed with feed points at exactly those
+places. Fed from the west alone the drop would be more than twice the 3%
+limit.
+
+Clocks and resets
+-----------------
+
+``clk_pix`` (83.2 MHz) and ``clk_reg`` (25 MHz) are asynchronous to each
+other. Each enters at the west edge and runs on a buffered trunk to the
+root of its tree. The insertion delay of each clock is in the Liberty
+views. In scan shift both clocks run at 20 MHz, ``scan_mode`` and
+``scan_en`` are held high, and the eight chains (seven on ``clk_pix``, one
+on ``clk_reg``) run from ``scan_in[i]`` to ``scan_out[i]``.
+
+``rst_pix_n`` and ``rst_reg_n`` are asserted asynchronously and released
+through two-flop synchronizers inside the block, so the chip top may drive
+them from any clock domain. Their minimum lengths are given in the
+interface specification.
+
+Port budgets
+------------
+
+The functional SDC holds these external delays, counted from the mean
+arrival of the clock at the port registers. In shift mode every scan port
+gets 40% of the 50 ns period.
+
+================  ==========  ==========  ==================================
+ports             clock       budget      side
+================  ==========  ==========  ==================================
+``cur_*``         clk_pix     5.4 ns      input, north
+``ref_*``         clk_pix     6.0 ns      input, south
+``res_*``         clk_pix     4.8 ns      output, south
+``reg_*``         clk_reg     16 ns       input and output, west
+================  ==========  ==========  ==================================
+
+Revision B
+----------
+
+Revision B uses 60 ps of hold uncertainty, because the chip top feeds its
+clock from a longer branch, and a transition limit of 0.8 ns on every net.
+Its ECO adds and resizes cells only inside the block, so its views replace
+A's one for one.
