@@ -14,6 +14,9 @@ CHANGE_LIMIT = 1500
 HOLD_SHARE_LIMIT_PCT = 8.0
 PHYSICAL_CLASSES = ("CORE SPACER", "CORE WELLTAP")
 
+SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
+FLOP = re.compile(r"^sky130_fd_sc_hd__(s?df|s?edf|dlx|dlr)")
+
 # The resizer names its hold buffers holdN, and only hold repair places delay cells.
 HOLD_NAME = re.compile(r"^hold\d+$")
 DELAY_CELL = re.compile(r"^sky130_fd_sc_hd__(dlygate|dlymetal|clkdlybuf4s)")
@@ -41,7 +44,7 @@ def read_lef(path):
     return cells
 
 
-def read_components(path):
+def read_components(path, places=None):
     components = {}
     inside = False
     with open(path) as def_file:
@@ -55,6 +58,8 @@ def read_components(path):
                 break
             elif inside and words[0] == "-" and len(words) >= 3:
                 components[words[1]] = words[2]
+                if places is not None:
+                    places[words[1]] = " ".join(words[3:])
     if not components:
         raise ValueError(f"{path}: no COMPONENTS section")
     return components
@@ -66,8 +71,10 @@ def is_hold_buffer(name, master):
 
 def check(start_def, final_def, lef_path):
     cells = read_lef(lef_path)
-    start = read_components(start_def)
-    final = read_components(final_def)
+    start_places = {}
+    final_places = {}
+    start = read_components(start_def, start_places)
+    final = read_components(final_def, final_places)
 
     def standard(master):
         return master in cells and cells[master][1] not in PHYSICAL_CLASSES
@@ -96,7 +103,17 @@ def check(start_def, final_def, lef_path):
     print(f"{'PASS' if share_ok else 'FAIL'} hold buffers: {share:.2f}% of {cell_area:.0f} um2 of cells "
           f"({eco_share:.2f}% added by the ECO), under {HOLD_SHARE_LIMIT_PCT:.0f}%")
 
-    return budget_ok and share_ok
+    # macros in place, no flop added
+    macros = [name for name, master in start.items() if master == SRAM]
+    moved = [name for name in macros if final.get(name) != SRAM or final_places.get(name) != start_places[name]]
+    macros_ok = len(macros) == 10 and not moved
+    print(f"{'PASS' if macros_ok else 'FAIL'} macros unchanged: {len(macros) - len(moved)} of {len(macros)} "
+          f"in their places, 10 expected{' (moved: ' + ' '.join(moved) + ')' if moved else ''}")
+    new_flops = [name for name, master in final.items() if name not in start and FLOP.match(master)]
+    flops_ok = not new_flops
+    print(f"{'PASS' if flops_ok else 'FAIL'} flops added: {len(new_flops)}, none allowed")
+
+    return budget_ok and share_ok and macros_ok and flops_ok
 
 
 # bad copies for the self-test
@@ -151,6 +168,27 @@ def self_test(start_def, lef_path):
         code, output = run_check(heavy, heavy, lef_path)
         if code == 0 or "FAIL hold buffers" not in output or "PASS cells added" not in output:
             print("self-test: a copy with hold buffers over their share passed")
+            failures += 1
+
+        print("one flop added")
+        with_flop = os.path.join(folder, "with_flop.def")
+        write_with_extra(start_def, with_flop, [("eco_extra_flop", "sky130_fd_sc_hd__dfxtp_1")])
+        code, output = run_check(start_def, with_flop, lef_path)
+        if code == 0 or "FAIL flops added" not in output:
+            print("self-test: a copy with an added flop passed")
+            failures += 1
+
+        print("one macro moved")
+        moved_macro = os.path.join(folder, "moved_macro.def")
+        with open(start_def) as def_file:
+            text = def_file.read()
+        text, count = re.subn(r"(- \S+ " + SRAM + r" \+ \w+ \( )(\d+)", lambda match: match.group(1) + str(int(match.group(2)) + 460),
+                              text, count=1)
+        with open(moved_macro, "w") as def_file:
+            def_file.write(text)
+        code, output = run_check(start_def, moved_macro, lef_path)
+        if count != 1 or code == 0 or "FAIL macros unchanged" not in output:
+            print("self-test: a copy with a moved macro passed")
             failures += 1
 
     print(f"self-test: {'PASS' if failures == 0 else 'FAIL'}")

@@ -1,12 +1,26 @@
-# Revision B: the hold and transition ECO of revision A; until the ECO exists it reads A's files
+# Revision B: the hold and transition ECO on revision A's routed database
 include = "signoff/octa_b.limits.toml"
 design = "design.json"
 patience = 4
 
+# B must be equivalent to A's final netlist, so that netlist stands in for synthesis.
 [files]
-synth = "build/octa/synth.v"
-odb = "build/octa/final.odb"
-gds = "build/octa/final.gds"
+synth = "build/octa/final.v"
+odb = "build/octa_b/final.odb"
+gds = "build/octa_b/final.gds"
+
+# macros, pins, power grid and clock tree as in A; logic changes only by sizes and buffers
+[frozen]
+start = "build/octa/final.odb"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["met5", "via4"]
+reason = "revision B is a hold and transition ECO on A's routed database, whose macros, pins, power grid and clock tree stay as they are"
+
+# at most 1,500 standard cells added or resized
+[[goal]]
+figure = "eco_changes"
+value = "cells_added + cells_resized"
+max = 1500
 
 # modes
 [[mode]]
@@ -28,8 +42,8 @@ model = ["model/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the scan chains are stitched by placement after synthesis"
+stage = "synthesis"
+reason = "the scan chains are stitched by placement in A, whose final netlist stands in for synthesis"
 
 # register port
 [[allow]]
@@ -57,5 +71,5 @@ reason = "held data of a copy, loaded only while no copy is in flight and captur
 # Feed points of the chip top at the ends of every met5 strap, printed by flow/octa/feed_points.tcl from the
 # power grid database; rerun it whenever the floorplan or the grid changes.
 [power]
-sources.VPWR = [["met5", 4638.56, 45.45], ["met5", 4638.56, 767.97], ["met5", 4638.56, 799.08], ["met5", 4638.56, 96.13], ["met5", 6.06, 45.45], ["met5", 6.06, 767.97], ["met5", 6.06, 799.08], ["met5", 6.06, 96.13]]
-sources.VGND = [["met5", 4638.56, 51.85], ["met5", 4638.56, 771.37], ["met5", 4638.56, 805.48], ["met5", 4638.56, 92.73], ["met5", 6.06, 51.85], ["met5", 6.06, 771.37], ["met5", 6.06, 805.48], ["met5", 6.06, 92.73]]
+sources.VPWR = [["met5", 6.06, 1002.57], ["met5", 6.06, 1034.58], ["met5", 6.06, 1106.06], ["met5", 6.06, 1177.54], ["met5", 6.06, 157.95], ["met5", 6.06, 264.96], ["met5", 6.06, 330.73], ["met5", 6.06, 50.94], ["met5", 6096.30, 1002.57], ["met5", 6096.30, 1034.58], ["met5", 6096.30, 1106.06], ["met5", 6096.30, 1177.54], ["met5", 6096.30, 157.95], ["met5", 6096.30, 264.96], ["met5", 6096.30, 330.73], ["met5", 6096.30, 50.94]]
+sources.VGND = [["met5", 6.06, 1005.97], ["met5", 6.06, 1050.58], ["met5", 6.06, 1122.06], ["met5", 6.06, 1193.54], ["met5", 6.06, 173.95], ["met5", 6.06, 280.96], ["met5", 6.06, 327.33], ["met5", 6.06, 66.94], ["met5", 6096.30, 1005.97], ["met5", 6096.30, 1050.58], ["met5", 6096.30, 1122.06], ["met5", 6096.30, 1193.54], ["met5", 6096.30, 173.95], ["met5", 6096.30, 280.96], ["met5", 6096.30, 327.33], ["met5", 6096.30, 66.94]]

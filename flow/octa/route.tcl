@@ -40,7 +40,7 @@ if {$step eq "global"} {
     if {!$allow_overflow} {
         estimate_parasitics -global_routing
         unset_case_analysis [get_ports scan_en]
-        repair_design -slew_margin 30 -cap_margin 20
+        repair_design -slew_margin 34 -cap_margin 20
         global_route -start_incremental
         detailed_placement
         global_route -end_incremental -allow_congestion -congestion_report_file $congestion_file
