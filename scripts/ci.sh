@@ -32,6 +32,14 @@ verdict() {
     grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)' "$log.run"
 }
 
+# a background check's status, with its output
+finish() {
+    wait "$1"
+    local status=$?
+    cat "$2"
+    return $status
+}
+
 # function
 step function verdict "$out/function" signoff run signoff/octa.toml --only lock,design,bench,coverage,mutants --out "$out/signoff-function"
 
@@ -45,9 +53,15 @@ step check_place make check_place
 step check_floorplan make check_floorplan
 step check_floorplan_fails make check_floorplan_self_test
 
-# early sign-off of both levels on the placed database
-step early_octa verdict "$out/early_octa" signoff run signoff/octa.toml --early build/octa/place.odb --out "$out/signoff-early-octa"
-step early_octa_b verdict "$out/early_octa_b" signoff run signoff/octa_b.toml --early build/octa/place.odb --out "$out/signoff-early-octa_b"
+# early sign-off of both levels on the placed database, side by side
+verdict "$out/early_octa" signoff run signoff/octa.toml --early build/octa/place.odb --out "$out/signoff-early-octa" \
+    > "$out/early_octa.run.log" 2>&1 &
+early_octa=$!
+verdict "$out/early_octa_b" signoff run signoff/octa_b.toml --early build/octa/place.odb --out "$out/signoff-early-octa_b" \
+    > "$out/early_octa_b.run.log" 2>&1 &
+early_octa_b=$!
+step early_octa finish "$early_octa" "$out/early_octa.run.log"
+step early_octa_b finish "$early_octa_b" "$out/early_octa_b.run.log"
 
 echo
 for name in "${failures[@]}"; do

@@ -240,6 +240,68 @@ foreach net [$block getNets] {
 }
 puts "cts: $lone_leaves registers on branch nets given a leaf buffer"
 
+# The tree builder gives a clock with few sinks leaf nets that can span a millimetre (clk_reg's reached from mid-strip
+# to the reset synchronizer at the west edge, at 0.24 ns of clock-pin slew at the typical corner). Registers more than
+# 100 um from their leaf driver are grouped within 60 um, and each group gets a buffer of its own at its centre.
+set clock_nets {}
+foreach inst [$block getInsts] {
+    if {![regexp {__s?df} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL"} {
+        dict set clock_nets [$net getName] $net
+    }
+}
+set far_groups {}
+foreach net [dict values $clock_nets] {
+    set driver [output_driver $net]
+    if {$driver eq "NULL"} continue
+    lassign [center [$driver getBBox]] driver_x driver_y
+    set groups {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+        if {![regexp {__s?df} [[[$iterm getInst] getMaster] getName]]} continue
+        lassign [center [$iterm getBBox]] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= 100 * $dbu} continue
+        set placed 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            lassign [lindex $groups $index] seed_x seed_y pins
+            if {abs($x - $seed_x) + abs($y - $seed_y) <= 60 * $dbu} {
+                lset groups $index 2 [concat $pins [list $iterm]]
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            lappend groups [list $x $y [list $iterm]]
+        }
+    }
+    foreach group $groups {
+        lappend far_groups [lindex $group 2]
+    }
+}
+set far_leaves 0
+foreach pins $far_groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    set loads {}
+    foreach iterm $pins {
+        lassign [center [$iterm getBBox]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend loads [get_pins "[[$iterm getInst] getName]/CLK"]
+    }
+    set count [llength $pins]
+    insert_buffer -load_pins $loads -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
+        -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] \
+        -buffer_name clkbuf_far_[incr far_leaves] -net_name clknet_far_$far_leaves
+}
+foreach net [$block getNets] {
+    if {[string match clknet_far_* [$net getName]]} {
+        $net setSigType CLOCK
+    }
+}
+puts "cts: $far_leaves groups of registers far from their leaf driver given a buffer"
+
 global_connect
 detailed_placement
 
