@@ -53,7 +53,7 @@ $(eval $(call stage_key,gds,$(call key,flow/lib/stream_gds.py,$(TOOLS))))
 $(eval $(call stage_key,eco_b,$(call key,flow/octa_b/eco.tcl $(FLOW_LIB) constraints/octa_func.sdc constraints/octa_shift.sdc,$(TOOLS))))
 $(eval $(call stage_key,views,$(call key,flow/octa/views.tcl $(FLOW_LIB) constraints/octa_func.sdc,$(TOOLS))))
 
-.PHONY: all synth floorplan pdn place scan cts grt route final gds gds_b views signoff congestion check_floorplan check_floorplan_self_test check_place reset_xcheck reset_xcheck_final scan_shift eco_b check_eco_b ci model clean FORCE
+.PHONY: all synth floorplan pdn place scan cts grt route final gds gds_b views signoff signoff_a signoff_b congestion check_floorplan check_floorplan_self_test check_place reset_xcheck reset_xcheck_final scan_shift eco_b check_eco_b ci model clean FORCE
 all: gds views gds_b
 
 # Run-time copies of the macro views. The Liberty loses the 0.04 ns slew limit on address and mask pins, which no
@@ -181,12 +181,19 @@ $(ECO_DIR)/final.gds: $(BUILD_DIR)/gds.key $(ECO_DIR)/final.def $(SRAM_LEF)
 	klayout -zz -r flow/lib/stream_gds.py -rd in_def=$(ECO_DIR)/final.def -rd out_gds=$@ -rd top=octa \
 		-rd lefs="$(KIT)/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef $(KIT)/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(SRAM_LEF)"
 
-# Sign-off of both levels side by side, then the project's own checks of both layouts.
-signoff: gds views gds_b $(BUILD_DIR)/scan_chains.txt
+# Sign-off of both levels, then the project's own checks of both layouts. With make -j, A's sign-off starts as soon as
+# A's GDS exists, while B's ECO runs.
+signoff_a: gds
 	mkdir -p build/signoff
-	signoff run signoff/octa.toml --record --out build/signoff/octa > build/signoff_octa.log 2>&1 & a=$$!; \
-	signoff run signoff/octa_b.toml --record --out build/signoff/octa_b > build/signoff_octa_b.log 2>&1 & b=$$!; \
-	wait $$a; ra=$$?; wait $$b; rb=$$?; tail -n 3 build/signoff_octa.log build/signoff_octa_b.log; \
+	signoff run signoff/octa.toml --record --out build/signoff/octa > build/signoff_octa.log 2>&1; \
+	echo $$? > build/signoff_octa.status; tail -n 3 build/signoff_octa.log
+
+signoff_b: gds_b
+	mkdir -p build/signoff
+	signoff run signoff/octa_b.toml --record --out build/signoff/octa_b > build/signoff_octa_b.log 2>&1; \
+	echo $$? > build/signoff_octa_b.status; tail -n 3 build/signoff_octa_b.log
+
+signoff: signoff_a signoff_b views $(BUILD_DIR)/scan_chains.txt
 	own=0; \
 	for netlist in $(BUILD_DIR)/final.v $(ECO_DIR)/final.v; do \
 		scripts/scan_shift.sh --netlist $$netlist --chains $(BUILD_DIR)/scan_chains.txt || own=1; \
@@ -195,7 +202,7 @@ signoff: gds views gds_b $(BUILD_DIR)/scan_chains.txt
 	scripts/check_eco_b.py --start $(BUILD_DIR)/final.def --final $(ECO_DIR)/final.def || own=1; \
 	ODB=$(BUILD_DIR)/final.odb $(OPENROAD) scripts/check_floorplan.tcl || own=1; \
 	ODB=$(ECO_DIR)/final.odb SYNTH_AREA=$(BUILD_DIR)/synth_area.rpt $(OPENROAD) scripts/check_floorplan.tcl || own=1; \
-	test $$ra -eq 0 -a $$rb -eq 0 -a $$own -eq 0
+	test "$$(cat build/signoff_octa.status)" -eq 0 -a "$$(cat build/signoff_octa_b.status)" -eq 0 -a $$own -eq 0
 
 clean:
 	rm -rf $(BUILD_DIR)

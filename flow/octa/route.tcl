@@ -72,9 +72,10 @@ if {$step eq "global"} {
 
     # Macro pins have no antenna figures of their own in the database unless the
     # run-time LEF gave them one, so a ratio margin covers the gates behind them.
-    # Under overflow, each diode round reroutes the congested nets again (it ran for over half an hour
-    # without ending), so a run that allows overflow leaves the antennas to the round after detailed routing.
-    if {!$congested} {
+    # With any overflow left, each diode round's incremental route keeps ripping up the overflowing nets (over 15
+    # minutes for one round, half an hour under heavy overflow), so such a route leaves its antennas to the round
+    # after detailed routing.
+    if {$overflow == 0} {
         repair_antennas $diode -iterations 5 -ratio_margin 30
     }
     global_connect

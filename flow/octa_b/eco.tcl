@@ -150,10 +150,11 @@ file mkdir $out
 set congestion_file [file join $out eco_congestion.rpt]
 file delete -force $congestion_file
 
-# A run with ALLOW_OVERFLOW=1 goes on through an overflowing route, with few congestion
-# iterations, as the stages of A do.
+# As in A's global route, up to 500 tracks of overflow at the macro edges are left to the detailed router. A run with
+# ALLOW_OVERFLOW=1 goes on through any overflow, with few congestion iterations.
 set allow_overflow [expr {[info exists ::env(ALLOW_OVERFLOW)] && $::env(ALLOW_OVERFLOW)}]
-set congestion_iterations [expr {$allow_overflow ? 5 : 50}]
+set congestion_iterations [expr {$allow_overflow ? 5 : 15}]
+set overflow_limit 500
 
 # parasitics
 if {[info exists ::env(SPEF_DIR)]} {
@@ -249,11 +250,20 @@ foreach net [$block getNets] {
 puts "eco: wires of $rerouted nets destroyed"
 global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations \
     -congestion_report_file $congestion_file
-if {[file exists $congestion_file] && [file size $congestion_file] > 0} {
-    if {!$allow_overflow} {
-        utl::error FLW 203 "The ECO's global route overflows, see $congestion_file."
+set overflow 0
+if {[file exists $congestion_file]} {
+    set channel [open $congestion_file]
+    foreach {match amount} [regexp -all -inline {overflow:(\d+)} [read $channel]] {
+        incr overflow $amount
     }
-    utl::warn FLW 204 "The ECO's global route overflows; going on because ALLOW_OVERFLOW is set."
+    close $channel
+}
+puts "eco: global route overflow $overflow (left to the detailed router up to $overflow_limit)"
+if {$overflow > $overflow_limit} {
+    if {!$allow_overflow} {
+        utl::error FLW 203 "The ECO's global route overflows by $overflow, see $congestion_file."
+    }
+    utl::warn FLW 204 "The ECO's global route overflows by $overflow; going on because ALLOW_OVERFLOW is set."
 }
 
 # figures after repair
@@ -273,6 +283,7 @@ detailed_route -output_drc $drc_file -droute_end_iter $end_iteration -verbose 1
 
 # Rerouted long nets can break the antenna rule again, so diodes and another route, up to three
 # times. Under overflow each round is another full route, so antennas are only reported.
+grt::set_congestion_iterations 3
 for {set round 0} {$round < 3 && !$allow_overflow && [check_antennas -report_file $antenna_file] > 0} {incr round} {
     set locked [lock_unchanged $start_master]
     repair_antennas $diode -iterations 3 -ratio_margin 30

@@ -68,10 +68,10 @@ those paths are the only setup misses at placement (place-3, place-4).
 | `tb/` | self-checking top-level bench, 12 runs |
 | `tests/cases/` | generated speckle A-line pairs and their generator |
 | `constraints/` | SDC of the modes `func` and `shift` |
-| `flow/` | Yosys synthesis and the OpenROAD stages (`flow/octa/*.tcl`), shared procedures in `flow/lib/` |
+| `flow/` | Yosys synthesis, the OpenROAD stages of A (`flow/octa/*.tcl`), B's ECO (`flow/octa_b/eco.tcl`), shared procedures in `flow/lib/` |
 | `scripts/` | the project's own checks and the CI driver |
 | `signoff/` | sign-off configurations of `octa` (A) and `octa_b` (B), the locked limits, `pending` |
-| `doc/` | specification (`plan.rst`), interface, design review, verification |
+| `doc/` | specification (`plan.rst`), interface, integration notes, design review, verification |
 | `runs/` | run table and records with layout pictures |
 
 ## Tools
@@ -88,16 +88,18 @@ project's sign-off; only `SIGNOFF PASS` counts as signed off.
 | `make synth`, `floorplan`, `pdn`, `place` | the flow through placement, a database per stage under `build/octa/` |
 | `make scan`, `cts`, `grt`, `route`, `final` | scan stitching by placement, clock tree, global and detailed routing, fill and the final database, netlist and DEF |
 | `make gds`, `make views` | the GDS, and the hand-off views (abstract LEF, netlist, SDC, and Liberty and SPEF of each corner) |
-| `make signoff` | `signoff run` of A (`signoff/octa.toml`) and B (`signoff/octa_b.toml`) side by side |
-| `make eco_b`, `make check_eco_b` | revision B's ECO on A's final database, and the check of its cell budget and hold-buffer share |
+| `make eco_b`, `make gds_b` | revision B's ECO on A's final database, and B's GDS |
+| `make -j2 signoff` | `signoff run` of A (`signoff/octa.toml`) as soon as A's GDS exists, and of B (`signoff/octa_b.toml`) after its ECO; then scan shift and the four-state reset check on both final netlists, B's cell budget, and the floorplan check of both databases |
+| `make check_eco_b` | B's cell budget, hold-buffer share, macros and flops against A |
 | `make scan_shift`, `make reset_xcheck_final` | shift through every chain, and the four-state reset check, on the final netlist |
-| `make check_place`, `make check_floorplan` | the placed database is constrained and supplied; utilization, keep-outs, pin sides, macro order and orientation, layers |
+| `make check_place`, `make check_floorplan` | the placed database is constrained and supplied; outline and utilization, macro order, orientation and channels, bands, pin sides, layers |
 | `make reset_xcheck` | four-state reset simulation of the RTL in Icarus, and its self-test |
 | `make ci` | the landing checks (`scripts/ci.sh`); this is the test command |
 
 The test command is `make ci`. `build/` may be a link to a cache folder; a
 stage re-runs when the content of its inputs changes. A global route that
-overflows stops the flow unless `ALLOW_OVERFLOW=1` is given, and
+overflows by more than 500 tracks stops the flow unless `ALLOW_OVERFLOW=1`
+is given, and
 `DROUTE_END_ITER` bounds the detailed router's passes; a database made so is
 for inspection only.
 
