@@ -155,11 +155,11 @@ $(BUILD_DIR)/views/octa.lef: $(BUILD_DIR)/views.key $(BUILD_DIR)/final.odb
 		VIEW_CORNER=$$corner $(OPENROAD) -log $(BUILD_DIR)/views_$$corner.log flow/octa/views.tcl || exit 1; \
 	done
 
-# Revision B: the hold and transition ECO on A's final database. SPEF_DIR may name a folder of A's extracted
-# CORNER.spef files; without it the ECO estimates parasitics from global routing.
+# Revision B: the hold and transition ECO on A's final database, timed with A's extracted parasitics from the views
+# (or from SPEF_DIR, a folder of CORNER.spef files).
 ECO_DIR := $(BUILD_DIR)_b
 eco_b: $(ECO_DIR)/final.odb
-$(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v &: $(BUILD_DIR)/eco_b.key $(BUILD_DIR)/final.odb
+$(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v &: $(BUILD_DIR)/eco_b.key $(BUILD_DIR)/final.odb $(BUILD_DIR)/views/octa.lef
 	@mkdir -p $(ECO_DIR)
 	$(call run_stage,eco_b,OUT_DIR=$(ECO_DIR) $(OPENROAD) -log $(ECO_DIR)/eco.log flow/octa_b/eco.tcl)
 

@@ -161,7 +161,8 @@ Floorplan review
 
 The outline was derived again after the first full pass, and the changed
 floorplan, clock and power sections of the plan were reviewed the same way,
-from the requirements and the plan alone.
+from the requirements and the plan alone. FR-7 was found by run full-2
+rather than by reading the plan.
 
 .. list-table::
    :header-rows: 1
@@ -217,3 +218,12 @@ from the requirements and the plan alone.
      - minor
      - The plan names run place-4 for 399,566 um2 and explains both counts.
      - plan, Units and Outline
+   * - FR-7
+     - Rotated by 90 degrees, every met4 pin of a macro lies across the
+       met4 tracks and every met3 pin across the met3 tracks. The detailed
+       route of run full-2 kept about 1,250 violations on the macros' long
+       edges.
+     - serious
+     - Open: the macros go back to their native orientation (or a flip of
+       it) in the next floorplan.
+     - run full-2

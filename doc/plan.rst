@@ -454,6 +454,15 @@ east the order is REF0L REF0H REF1L CUR0L CUR0H CUR1L CUR1H REF1H REF2L
 REF2H, so the current buffers sit in the middle under the north pins.
 Neighbouring macros are mirrored so that like sides share a channel.
 
+The rotation does not suit the macro's pins. Its data and most address
+pins are upright met4 stubs on its lower and upper edges, and port 0's
+clock, select and upper address pins are met3 stubs on its left edge, which
+match the kit's track directions (met4 vertical, met3 horizontal) only in
+the native orientation. Rotated, each pin lies across its layer's tracks,
+and the detailed route of run full-2 kept about 1,250 violations along the
+macros' long edges. The next floorplan keeps the macros in their native
+orientation or a flip of it.
+
 Outline. Starting utilization is counted as sign-off counts utilization:
 standard cells, taps and macros over the core. At RTL freeze the
 synthesized netlist (run place-4) has 52,654 cells and 399,566 um2 of standard-cell area,

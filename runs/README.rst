@@ -15,6 +15,7 @@ grt-1      trial       global     -1.041     -19.842      0.099   260,442
 place-4    c6759f5     placement  -0.658     -2.669               192,072                  456,766
 full-1     3180e40     sign-off   -4.487     -1128        -0.331  205,855     699,985
 place-5    3e3edba     placement  +0.857     0                    22                       439,306
+full-2     16c7dfc     sign-off   -2.906     -132.6       -0.051  372         1,410
 =========  ==========  =========  =========  ===========  ======  ==========  ===========  ========================
 
 full-1's timing is sign-off's, on extracted parasitics of a detailed route
@@ -28,7 +29,10 @@ of place-4 comes from the same quick global route of its placement.
 
 place-5 is the first placement of the outline counted as sign-off counts
 utilization (6,102 x 1,226 um); its overflow comes from the quick global
-route of ``make congestion``.
+route of ``make congestion``. full-2 takes place-5 through routing with five
+detailed-route passes; its timing is sign-off's on extracted parasitics, its
+DRC column the router's own count.
 
 Records: ``place-1.rst``, ``place-2.rst``, ``place-3.rst``, ``grt-1.rst``,
-``place-4.rst``, ``full-1.rst``, ``cts-2.rst``, ``place-5.rst``.
+``place-4.rst``, ``full-1.rst``, ``cts-2.rst``, ``place-5.rst``,
+``full-2.rst``.

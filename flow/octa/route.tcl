@@ -112,6 +112,9 @@ if {$step eq "detailed"} {
     # overflow only reports them: its routing does not converge, and each round is another full route.
     set allow_overflow [expr {[info exists ::env(ALLOW_OVERFLOW)] && $::env(ALLOW_OVERFLOW)}]
     if {[check_antennas -report_file [file join $::build route_antennas.rpt]] > 0 && !$allow_overflow} {
+        # The diodes' incremental global route would otherwise spend its 50 congestion iterations on the
+        # overflow left at the macro edges, which the detailed router clears anyway.
+        grt::set_congestion_iterations 3
         repair_antennas $diode -iterations 3 -ratio_margin 30
         global_connect
         detailed_route \

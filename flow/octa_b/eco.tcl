@@ -157,19 +157,17 @@ set congestion_iterations [expr {$allow_overflow ? 5 : 15}]
 set overflow_limit 500
 
 # parasitics
+# A's extracted parasitics, from its hand-off views unless SPEF_DIR names other CORNER.spef files. Estimates from a
+# new global route of the detailed-routed database stop repair_design (EST-0104).
 if {[info exists ::env(SPEF_DIR)]} {
-    foreach corner [dict keys $::corners] {
-        read_spef -corner $corner [file join $::env(SPEF_DIR) $corner.spef]
-    }
-    set parasitics "extracted, from $::env(SPEF_DIR), estimated on changed nets"
+    set spef_files [lmap corner [dict keys $::corners] { file join $::env(SPEF_DIR) $corner.spef }]
 } else {
-    # The database keeps its global-route guides, so a new route is needed only without them.
-    if {![grt::have_routes]} {
-        global_route -congestion_iterations $congestion_iterations -allow_congestion
-    }
-    estimate_parasitics -global_routing
-    set parasitics "estimated from global routing"
+    set spef_files [lmap corner [dict keys $::corners] { file join $::build views octa_$corner.spef }]
 }
+foreach corner [dict keys $::corners] spef $spef_files {
+    read_spef -corner $corner $spef
+}
+set parasitics "extracted ([join $spef_files {, }]), estimated on changed nets"
 
 # B's limits on A as it is
 set block_limits "0.8 ns transition, 60 ps hold uncertainty"
@@ -267,9 +265,6 @@ if {$overflow > $overflow_limit} {
 }
 
 # figures after repair
-if {![info exists ::env(SPEF_DIR)]} {
-    estimate_parasitics -global_routing
-}
 set after [limit_figures]
 write_limits_report [file join $out after.rpt] "Revision B limits ($block_limits) after the ECO" $after $parasitics
 set setup_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $::slow_corner] max]]

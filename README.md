@@ -9,47 +9,53 @@ measures the axial shift with a bank of 14 amplitude correlators, fits the
 peak to 1/16 pixel, resamples the current A-line with a four-tap cubic
 kernel, and emits an 8-bit decorrelation and an 8-bit amplitude per pixel,
 one pixel per cycle. Ten 512x32 SRAMs hold three reference and two current
-A-lines. The block is not signed off. It has been taken once through the
-whole flow to GDS, but its global route overflows, so the detailed route is
-far from clean and the layout is not a release candidate.
+A-lines. The block is not signed off. Its outline is now derived from 45%
+utilization as sign-off counts it, and on that outline the global route has
+no overflow to speak of and timing closes at the global route. The detailed
+route still ends with 1,410 violations, nearly all at the macros' data pins,
+because the macros are rotated by 90 degrees and their pins then lie across
+their layers' tracks. Revision B's ECO has not yet produced a routed
+database.
 
-![placed strip, run place-4](runs/place-4/layout.png)
+![placed strip, run place-5](runs/place-5/layout.png)
 
 ## Targets and results
 
 Figures name the run that produced them; runs are recorded in `runs/`. The
-RTL is that of commit c6759f5 throughout. Run full-1 is the first pass of
-the whole flow, made by `make` at commit 3180e40 from the placement of run
-place-4, with `ALLOW_OVERFLOW=1` and `DROUTE_END_ITER=1` because its global
-route overflows.
+RTL is that of commit c6759f5 throughout. Run full-2 took the placement of
+run place-5 through the flow with the scripts of commit 16c7dfc, its
+detailed route bounded to five passes (`DROUTE_END_ITER=5`). Its sign-off
+(`signoff run signoff/octa.toml`) ran every check but DRC, which was left
+out to end in time, so its verdict is partial. B's ECO ran once on full-2's
+database and stopped in its detailed route.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| throughput | 1,040 cycles per A-line | 1,040 (`bench_cycles_per_aline`) | bench at commit c6759f5 | met |
-| size | about 38,000 cells, LAGS 12 to 20 | 38,232 at LAGS 14 (first synthesis, which set LAGS); 52,654 with the present synthesis | first synthesis, place-4 | LAGS set; the count is an estimate |
-| outline | strip about 5:1 from 45% starting utilization | 4,644.56 x 834.60 um (5.6:1), 3,876,350 um2, 44.73% of 893,223 um2 placeable | place-4 | fixed at RTL freeze |
-| routing | signals on met1 to met4, no overflow, no violation | global route 205,855 overflow (horizontal layers at about 112% of capacity), 699,985 router violations, 1,496 shorts in LVS, 814 antenna nets | full-1 | open: the outline does not route |
-| setup at ss, 12.019 ns, 360 ps uncertainty, 5% OCV | WNS >= 0 at sign-off | -4.487 ns at sign-off on the unconverged route (648 endpoints); -0.004 ns after the clock tree | full-1 | open |
-| hold at every corner, 40 ps (A), 60 ps (B) | WNS >= 0 | A: -0.331 ns at tt, misses at ss and tt on scan data inputs; B's 60 ps on A's database: 193 endpoints at ff, worst -0.225 ns | full-1 | open |
-| clock | 0.8 ns transition at ss, 0.5 ns at macros; clock-pin slew at tt 150 ps; port skew | 1,224 ps clock-pin slew at tt on 39 pins, port skew 0.725 ns, no trunk on `clk_pix` (5.54 ns on its port net); 76 ps at tt with the next tree script | full-1, cts-2 | open |
-| max transition | 1.2 ns (A), 0.8 ns (B) | A: 4,640 pins over 1.2 ns at ss; B's limit on A's database: 27,486 pins over 0.8 ns | full-1 | open |
-| B ECO | at most 1,500 cells added or resized, no flop added, hold buffers under 8% | 1,716 changes on the global-routed database (536 added, 1,180 resized), hold buffers 1.85% | ECO trial on full-1 | open |
-| I/O budgets | 5.4 / 6.0 / 4.8 / 16 ns | in the SDC; the early sign-off of place-4 passes | early run on place-4 | constrained, not signed off |
-| pins | north current, south reference and results, west port, clocks, resets, scan; east empty | held by `scripts/check_floorplan.tcl` | CI | met at placement |
-| scan | 8 chains (7 on `clk_pix`, 1 on `clk_reg`), shift through every chain | 8 of 8 chains shift | `scripts/scan_shift.sh` on full-1's final netlist | met |
-| reset | no control output unknown after reset (four-state) | 4 of 4 checks pass on the netlist | `scripts/reset_xcheck.sh` on full-1's final netlist | met |
-| static IR drop | 3% per rail, SRAM at 5 mW, fed at both ends of the met5 straps | 6.73% (VPWR), 6.65% (VGND) at 174.4 mW | full-1 | open |
-| DRC and LVS | clean | 196,339 DRC violations, 1,496 shorts | full-1 | open |
-| mutants | 26 of 30, 14 of 20 in control logic | 24 of 30, 19 of 20 | mutants at commit c6759f5 | open, survivors listed |
-| coverage | 90% lines and branches | passed | coverage at commit c6759f5 | met |
+| throughput | 1,040 cycles per A-line | 1,040 (`bench_cycles_per_aline`) | sign-off of full-2 | met |
+| size | about 38,000 cells, LAGS 12 to 20 | 38,232 at LAGS 14 (first synthesis, which set LAGS); 52,535 with the present synthesis | first synthesis, place-5 | LAGS set; the count is an estimate |
+| outline | strip about 5:1 from 45% starting utilization | 6,102.30 x 1,226.28 um (4.98:1), 7,483,128 um2, 44.82% (cells, taps and macros over the core, as sign-off counts it) | place-5 | met |
+| routing | signals on met1 to met4, no overflow, no violation | global route 372 tracks over (at macro edges, 20.6% usage), 1,410 router violations after five passes, 11 shorts | full-2 | open: rotated macro pins |
+| setup at ss, 12.019 ns, 360 ps uncertainty, 5% OCV | WNS >= 0 at sign-off | -2.906 ns on 189 endpoints (+0.032 ns at the global route; nets between channels detour around the macros) | full-2 | open |
+| hold at every corner, 40 ps (A), 60 ps (B) | WNS >= 0 | A: -0.051 ns at tt on 4 scan-input endpoints, -0.011 ns at ff on 1 | full-2 | open |
+| clock | 0.8 ns transition at ss, 0.5 ns at macros; clock-pin slew at tt 150 ps; port skew 0.5 ns | clock-pin slew passes at every corner (103 ps at tt after the tree); port skew 0.993 ns at ss | full-2 | open: port skew |
+| max transition | 1.2 ns (A), 0.8 ns (B) | A: 916 pins over 1.2 ns at ss (worst 6.14 ns on detoured nets); B's limit on A: 2,279 data and 11 clock nets over 0.8 ns | full-2, ECO of full-2 | open |
+| B ECO | at most 1,500 cells added or resized, no flop added, hold buffers under 8% | repair before routing: 2,087 resized and 342 added (over budget); hold met at ff with 60 ps; detailed route stopped (DRT-1231) | ECO of full-2 | open |
+| I/O budgets | 5.4 / 6.0 / 4.8 / 16 ns | in the SDC; the sign-off sdc and constrained checks pass | full-2 | constrained |
+| pins | north current, south reference and results, west port, clocks, resets, scan; east empty | held by `scripts/check_floorplan.tcl` | full-2 | met |
+| scan | 8 chains (7 on `clk_pix`, 1 on `clk_reg`), shift through every chain | 8 of 8 chains shift | `scripts/scan_shift.sh` on full-2's final netlist | met |
+| reset | no control output unknown after reset (four-state) | 4 of 4 checks pass on the netlist | `scripts/reset_xcheck.sh` on full-2's final netlist | met |
+| static IR drop | 3% per rail, SRAM at 5 mW, fed at both ends of the met5 straps | 2.60% (VPWR), 2.59% (VGND) | full-2 | met |
+| DRC and LVS | clean | DRC not run on full-2 (full-1: 196,339); LVS_PLACEHOLDER | full-2 | open |
+| equivalence | final netlist equal to the synthesized one | passes | full-2 | met |
+| RTL match | final netlist matches the RTL | 14 registers differ, all behind registers that synthesis replaced by a constant 1 | full-2 | open (tool) |
+| mutants | 26 of 30, 14 of 20 in control logic | 24 of 30, 19 of 20; the six survivors change no output under legal inputs | full-2 | open, survivors argued |
+| coverage | 90% lines and branches | passed | full-2 | met |
 
 The block is flat, so no flat-timing script across levels is needed.
-Open items stand in `signoff/pending` with their figures. The recorded
-sign-off runs of both levels on full-1 (the commands of `make signoff`, with
-the pending list and configurations of commit f83c0b6) end in SIGNOFF OPEN:
-18 checks pass, and mutants, equiv, rtl, routing, antenna, ir, drc, lvs,
-slack, clocks and electrical are open. Their figures are in
-`runs/signoff.csv`.
+Open items stand in `signoff/pending` with their figures. Run full-1 (the
+old outline) is the last whole `make signoff` of both levels, recorded in
+`runs/signoff.csv`; full-2's sign-off was not recorded, because it left DRC
+out.
 
 ## RTL freeze
 
@@ -105,13 +111,23 @@ for inspection only.
 
 ## Not done
 
-The block does not route. Its horizontal layers need about 112% of their
-capacity at the outline that 45% starting utilization gives, and three
-attempts (trial placement, place-4, band regions) left the demand above the
-supply; `runs/place-4.rst` gives the figures. The detailed route of full-1 is
-therefore full of violations, and every check of the layout after it (routing,
-antenna, DRC, LVS, timing on extracted parasitics) reads a layout that is not
-a release candidate. The ECO of revision B has been tried only on full-1's
-global-routed database and is over its change budget there; B's sign-off reads
-A's database. The clock tree script of the next pass (cts-2) is not yet in a
-routed run.
+The detailed route is not clean. The macros stand rotated by 90 degrees so
+that ten of them fill one row along the strip, and rotated, their met4 data
+and address pins and met3 control pins lie across their layers' tracks.
+About 1,250 of full-2's 1,410 router violations sit on those pins, and the
+router's later passes barely reduce them (`runs/full-2.rst`). The next
+floorplan keeps the macros in their native orientation. The same run shows
+that nets between cells in two different channels are routed around the
+macros, while placement and the global route's repair estimated them across
+the macros; they give the setup and transition misses of full-2.
+
+Also open: 985 nets over the antenna ratio (the diode round after detailed
+routing was left out of full-2), port skew at the current input registers,
+the DRC deck on the new layout, and revision B. B's ECO on full-2 met hold
+with 60 ps but needed 2,429 changes against its budget of 1,500, most of
+them for A's own transition misses, and its detailed route stopped on a pin
+without an access point (DRT-1231). B's sign-off has not been run on an ECO
+layout; `signoff/octa_b.toml` now reads B's own database. The scripts of
+commit 16c7dfc made full-2. Later fixes in the flow (three congestion
+iterations for the diode round after detailed routing, and the ECO timed
+with the extracted parasitics of A's views) have not been run yet.
