@@ -105,6 +105,16 @@ partial and was not recorded. Excerpts::
             fail nets: 985 nets break an antenna rule
     OPEN  routing      4 of 14 items passed
             fail shorts: 11 shorts
+    OPEN  lvs          8 of 10 items passed
+            fail macro/sky130_sram_2kbyte_1rw1r_32x512_8: 7 faults at the macro's edge
+            fail shorts: 6 shorts: VPWR [place7702/VPB] with VGND [place7702/VNB] with net8031
+                 [u_mem.u_ref1.port0_read_q[1]$_DFF_PN0_/D (2914.33, 387.60)], ...
+    SIGNOFF FAIL octa (not signed off): 18 passed; failed: equiv, ir; open: mutants, rtl,
+        routing, antenna, lvs, slack, clocks, electrical; not run: frozen, drc, rebuilt,
+        levels, faults, record
+
+The two failures are rows of the pending list that nothing failed under
+any more; they are removed. Power on the workload is 176.1 mW.
 
 Static IR drop is 2.60% on VPWR and 2.59% on VGND with the met5 straps fed
 at both ends (46.8 mV worst of 1.8 V), so the widened straps meet

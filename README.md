@@ -44,8 +44,8 @@ database and stopped in its detailed route.
 | pins | north current, south reference and results, west port, clocks, resets, scan; east empty | held by `scripts/check_floorplan.tcl` | full-2 | met |
 | scan | 8 chains (7 on `clk_pix`, 1 on `clk_reg`), shift through every chain | 8 of 8 chains shift | `scripts/scan_shift.sh` on full-2's final netlist | met |
 | reset | no control output unknown after reset (four-state) | 4 of 4 checks pass on the netlist | `scripts/reset_xcheck.sh` on full-2's final netlist | met |
-| static IR drop | 3% per rail, SRAM at 5 mW, fed at both ends of the met5 straps | 2.60% (VPWR), 2.59% (VGND) | full-2 | met |
-| DRC and LVS | clean | DRC not run on full-2 (full-1: 196,339); LVS_PLACEHOLDER | full-2 | open |
+| static IR drop | 3% per rail, SRAM at 5 mW, fed at both ends of the met5 straps | 2.60% (VPWR), 2.59% (VGND) at 176.1 mW | full-2 | met |
+| DRC and LVS | clean | DRC not run on full-2 (full-1: 196,339); LVS: 6 shorts (one joins VPWR and VGND at a macro corner) and 7 wires touching a macro's inner met1, where the route did not converge | full-2 | open |
 | equivalence | final netlist equal to the synthesized one | passes | full-2 | met |
 | RTL match | final netlist matches the RTL | 14 registers differ, all behind registers that synthesis replaced by a constant 1 | full-2 | open (tool) |
 | mutants | 26 of 30, 14 of 20 in control logic | 24 of 30, 19 of 20; the six survivors change no output under legal inputs | full-2 | open, survivors argued |
