@@ -10,8 +10,8 @@ peak to 1/16 pixel, resamples the current A-line with a four-tap cubic
 kernel, and emits an 8-bit decorrelation and an 8-bit amplitude per pixel,
 one pixel per cycle. Ten 512x32 SRAMs hold three reference and two current
 A-lines. The block is not signed off. Its outline is now derived from 45%
-utilization as sign-off counts it, and on that outline the global route has
-no overflow to speak of and timing closes at the global route. The detailed
+utilization as sign-off counts it. On that outline the global route leaves
+372 tracks over out of 2.8 million, and timing closes at the global route. The detailed
 route still ends with 1,410 violations, nearly all at the macros' data pins,
 because the macros are rotated by 90 degrees and their pins then lie across
 their layers' tracks. Revision B's ECO has not yet produced a routed
@@ -61,9 +61,12 @@ out.
 
 RTL freeze is declared at commit c6759f5, the RTL of every run from place-3
 on. From here an RTL change needs a reason from a report, a review or a
-failing test, named in its commit. The first such change is known: the
-current compander's code register feeds all 14 correlator products, and
-those paths are the only setup misses at placement (place-3, place-4).
+failing test, named in its commit. None has been made. The current
+compander's code register, which feeds all 14 correlator products, gave the
+only setup misses at placement on the old outline (place-3, place-4); on
+the new one placement meets timing by 0.857 ns (place-5). The synthesis
+script changed after the freeze (arrays kept word by word), which leaves
+the RTL as it was.
 
 ## Layout of the repository
 
