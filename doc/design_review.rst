@@ -161,8 +161,8 @@ Floorplan review
 
 The outline was derived again after the first full pass, and the changed
 floorplan, clock and power sections of the plan were reviewed the same way,
-from the requirements and the plan alone. FR-7 was found by run full-2
-rather than by reading the plan.
+from the requirements and the plan alone. FR-7 was found by run full-2 and
+FR-8 by run place-6, rather than by reading the plan.
 
 .. list-table::
    :header-rows: 1
@@ -179,8 +179,9 @@ rather than by reading the plan.
        112% of their capacity, and sign-off read 87% utilization.
      - serious
      - Starting utilization is counted as sign-off counts it (cells, taps
-       and macros over the core). At 45% and 5:1 the die is 6,102 x 1,226
-       um with bands of 213 and 320 um and channels of 297 and 173 um.
+       and macros over the core). At 45% and 5:1 the die is 6,102 x 1,224
+       um. The bands and channels of the single row were superseded by the
+       two rows of FR-7.
      - floorplan script report, CI floorplan check, global route of the
        next run
    * - FR-2
@@ -210,7 +211,8 @@ rather than by reading the plan.
      - The met5 share left to the chip top was counted from the strap
        widths alone, without spacing.
      - minor
-     - Counted in tracks: about 87% is left.
+     - Counted in tracks, about 85% is left (87% in the superseded grid of
+       the single row).
      - plan, Power
    * - FR-6
      - The outline's cell area did not name the netlist that gave it, and
@@ -224,6 +226,23 @@ rather than by reading the plan.
        route of run full-2 kept about 1,250 violations on the macros' long
        edges.
      - serious
-     - Open: the macros go back to their native orientation (or a flip of
-       it) in the next floorplan.
-     - run full-2
+     - The macros stand unrotated in two rows. The first such floorplan
+       (run place-6) had the reference macros north as drawn and the
+       current macros south flipped about the horizontal axis, and was
+       replaced by FR-8.
+     - CI floorplan check (orientation, rows, gaps, middle-gap pins),
+       detailed route of run full-3 (pending)
+   * - FR-8
+     - With the reference row north, port 1 of the reference macros faced
+       the north band, and the placer put the correlator and staging partly
+       in the middle band. The quick global route of run place-6 (two
+       congestion iterations) left 15,442 tracks of overflow. Of these,
+       7,717 were vertical over the reference row, where port-1 read data
+       crossed between the north and middle bands, and 3,685 horizontal in
+       the middle band near x = 2,000 to 2,500 um and 3,500 to 4,000 um.
+     - serious
+     - The current row stands north and the reference row south, both as
+       drawn. Each band then holds the port sides that its units use, and
+       only the warp output, the shift word and the settings cross a macro
+       row.
+     - global route of run place-7 (pending), CI floorplan check

@@ -35,33 +35,42 @@ estimate.
 Outline and pins
 ----------------
 
-The die is 6,102.30 x 1,226.28 um. The block sits between the spectral
+The die is 6,102.30 x 1,223.56 um. The block sits between the spectral
 block on the north side and the frame-store controller on the south side.
+Inside, the SRAM macros stand in two rows whose middle gaps are centred at
+x = 3,050.95 um. The current pins sit over the north row's middle gap, and
+the reference and result pins on the south edge on either side of the same
+x.
 
 =============================  ======  =======  =====================================
 pins                           edge    layer    position
 =============================  ======  =======  =====================================
-``cur_*``                      north   met2     over the middle, within 450 um of it
-``ref_*``                      south   met2     50 to 700 um west of the middle
-``res_*``                      south   met2     50 to 500 um east of the middle
+``cur_*``                      north   met2     x = 3,020.95 to 3,080.95 um
+``ref_*``                      south   met2     x = 2,970.95 to 3,048.95 um
+``res_*``                      south   met2     x = 3,052.95 to 3,100.95 um
 ``reg_*``, clocks, resets,     west    met3     along the edge
 scan ports
 =============================  ======  =======  =====================================
 
 The east edge has no signal pins. Signals inside the block use met1 to
 met4. Over the block the chip top may route on met5 between the block's
-met5 straps, which leaves about 87% of the met5 tracks.
+met5 straps and pieces, which leaves about 85% of the met5 tracks (84%
+between x = 1,587 and 4,518 um).
 
 Power
 -----
 
-``VPWR`` and ``VGND`` are met5 straps that run the whole length of the
-block: a pair over the macros' supply bars along each long side of the macro
-row, and three pairs of 8 um straps in each band. The chip top must join
-every strap at both the west and the east edge, where its core ring runs.
+``VPWR`` and ``VGND`` are eight pairs of 8 um met5 straps that run the
+whole length of the block, evenly spaced over its height. The pairs are
+centred at y = 81.26 um and every 151.64 um above it, with ``VPWR`` the
+lower strap and 8 um between the two. The chip top must join every strap at
+both the west and the east edge, where its core ring runs.
 The block's static IR drop is computed with feed points at exactly those
 places. Fed from the west alone the drop would be more than twice the 3%
-limit.
+limit. The macro grid also leaves two short 4 um met5 pieces near the north
+edge, from x = 1,587 to 4,518 um (``VPWR`` at y = 1,203.3 to 1,207.3 um,
+``VGND`` at 1,210.1 to 1,214.1 um), which reach neither edge and are not
+fed.
 
 Clocks and resets
 -----------------

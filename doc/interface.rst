@@ -2,7 +2,7 @@ Whydah-OCTA interface
 =====================
 
 This is what a user of the block sees at its ports and registers. The
-cycle convention is that of the specification (doc/plan.rst): a signal is
+cycle convention is that of the plan, the design specification: a signal is
 in cycle j when it is sampled at rising edge j of its clock.
 
 Ports
@@ -118,20 +118,20 @@ block drops ``reg_ack`` in the cycle after it sees ``reg_req`` low. A new
 request is taken only once ``reg_ack`` is low again. ``reg_rdata`` is 0 while ``reg_ack`` is
 low.
 
-=======  ==============  ======  =======  ====================================================
-address  name            access  reset    fields
-=======  ==============  ======  =======  ====================================================
-0x00     ``ID``          R       0x0C7A   block identifier
-0x01     ``MODE``        RW      0x0003   [0] ``TRACK``: the centre follows the peak;
-                                          [1] ``FRACTION``: the shift has its 1/16 fraction
-0x02     ``CENTRE_LO``   RW      -64      [8:0] lower centre limit, two's complement
-0x03     ``CENTRE_HI``   RW      63       [8:0] upper centre limit
-0x04     ``CENTRE_INIT`` RW      0        [8:0] initial centre c0
-0x08     ``STATUS``      R/W1C   0        [0] ``CUR_FRAME``, [1] ``REF_FRAME``, [2] ``NO_REF``;
-                                          a 1 written clears the bit
-0x09     ``ALINES``      R       0        A-lines that produced results, modulo 2^16
-0x0A     ``SHIFT``       R       0        shift word of the last A-line that produced results
-=======  ==============  ======  =======  ====================================================
+=======  ===============  ======  =======  ====================================================
+address  name             access  reset    fields
+=======  ===============  ======  =======  ====================================================
+0x00     ``ID``           R       0x0C7A   block identifier
+0x01     ``MODE``         RW      0x0003   [0] ``TRACK``: the centre follows the peak;
+                                           [1] ``FRACTION``: the shift has its 1/16 fraction
+0x02     ``CENTRE_LO``    RW      -64      [8:0] lower centre limit, two's complement
+0x03     ``CENTRE_HI``    RW      63       [8:0] upper centre limit
+0x04     ``CENTRE_INIT``  RW      0        [8:0] initial centre c0
+0x08     ``STATUS``       R/W1C   0        [0] ``CUR_FRAME``, [1] ``REF_FRAME``, [2] ``NO_REF``;
+                                           a 1 written clears the bit
+0x09     ``ALINES``       R       0        A-lines that produced results, modulo 2^16
+0x0A     ``SHIFT``        R       0        shift word of the last A-line that produced results
+=======  ===============  ======  =======  ====================================================
 
 Signed fields read back sign-extended to 16 bits. Other addresses read 0,
 and writes to them or to read-only registers change nothing. Every write

@@ -13,7 +13,7 @@ The block is hardened flat on sky130hd at 83.2 MHz as the level ``octa``
 the routed database of A.
 
 The ports, registers, resets and every ordering rule that a user can see are
-in the interface specification (doc/interface.rst). This document gives the
+in the interface specification. This document gives the
 algorithm, the pipeline, the memories, the clocking and the floorplan.
 
 Cycle convention
@@ -96,30 +96,30 @@ The delay-mapped synthesis with Kogge-Stone carries (run place-3) gave
 target. With Han-Carlson carries, the synthesis of the flow since run
 place-4, it gives 52,654 cells and 399,566 um2.
 
-============================  =====================  =================================================================
-unit                          module                 work
-============================  =====================  =================================================================
-input stage                   ``octa_input``         port registers on both streams, framing checks, buffer writes,
-                                                     compander on the current stream
-compander                     ``octa_compander``     magnitude and 8-bit log code, two stages, three copies
-correlator bank               ``octa_correlator``    reference window, LAGS multiply-accumulates, staging of the next
-                                                     window, slide-in reads on port 1
-peak tracker                  ``octa_peak``          arg-max, centre and clamp, parabolic fit, shift word, launch of the
-                                                     result pipeline
-warp interpolator             ``octa_warp``          current-buffer reads on port 0, four-tap kernel, 16 phases,
-                                                     complex, eight multipliers
-differential unit             ``octa_differential``  reference reads on port 0, product with the conjugate reference,
-                                                     powers, five-pixel sums, decorrelation and amplitude, result port
-register port                 ``octa_regs``          request/acknowledge port on ``clk_reg``, register file, settings
-                                                     and status crossings (reg side)
-settings receiver             ``octa_settings``      settings and status crossings (pixel side)
-memories                      ``octa_sram``,         macro wrappers, MSB split, port routing
+============================  =======================  =================================================================
+unit                          module                   work
+============================  =======================  =================================================================
+input stage                   ``octa_input``           port registers on both streams, framing checks, buffer writes,
+                                                       compander on the current stream
+compander                     ``octa_compander``       magnitude and 8-bit log code, two stages, three copies
+correlator bank               ``octa_correlator``      reference window, LAGS multiply-accumulates, staging of the next
+                                                       window, slide-in reads on port 1
+peak tracker                  ``octa_peak``            arg-max, centre and clamp, parabolic fit, shift word, launch of the
+                                                       result pipeline
+warp interpolator             ``octa_warp``            current-buffer reads on port 0, four-tap kernel, 16 phases,
+                                                       complex, eight multipliers
+differential unit             ``octa_differential``    reference reads on port 0, product with the conjugate reference,
+                                                       powers, five-pixel sums, decorrelation and amplitude, result port
+register port                 ``octa_regs``            request/acknowledge port on ``clk_reg``, register file, settings
+                                                       and status crossings (reg side)
+settings receiver             ``octa_settings``        settings and status crossings (pixel side)
+memories                      ``octa_sram``,           macro wrappers, MSB split, port routing
                               ``octa_aline_buffer``,
                               ``octa_memories``
-clock gates, synchronizers    ``octa_clock_gate``,   kit cells and two-flop chains behind wrappers
+clock gates, synchronizers    ``octa_clock_gate``,     kit cells and two-flop chains behind wrappers
                               ``octa_sync``,
                               ``octa_reset_sync``
-============================  =====================  =================================================================
+============================  =======================  =================================================================
 
 Compander
 ~~~~~~~~~
@@ -279,6 +279,8 @@ i* is an end lag (0 or LAGS-1), or when the curvature
 D = 2 S[i*] - S[i*-1] - S[i*+1] is not positive. Otherwise, with
 N = S[i*+1] - S[i*-1],
 
+::
+
     d = sign(N) * floor(8 |N| / D),
 
 which lies in -8..8 because S[i*] is the maximum. A restoring divider
@@ -309,7 +311,7 @@ Positions outside 0..1023 read as 0. The taps are the Catmull-Rom cubic
 from zero:
 
 =====  =====  =====  =====  =====
-phase  h_-1   h_0    h_1    h_2
+phase  h(-1)  h(0)   h(1)   h(2)
 =====  =====  =====  =====  =====
 0      0      256    0      0
 1      -7     254    10     0
@@ -406,14 +408,14 @@ at the pin, and holds them to the SDC's limit.
 Clocks, resets and modes
 ------------------------
 
-===========  =======  ========  ===========================================================
-clock        port     period    use
-===========  =======  ========  ===========================================================
-``clk_pix``  clk_pix  12.019 ns pixel clock, 83.2 MHz from the 80 kHz sweep, all datapath
-                                logic and all ten macros
-``clk_reg``  clk_reg  40 ns     register port, 25 MHz, asynchronous to ``clk_pix``
-shift        both     50 ns     scan shift, 20 MHz, in mode ``shift``
-===========  =======  ========  ===========================================================
+===========  =======  ==========  ===========================================================
+clock        port     period      use
+===========  =======  ==========  ===========================================================
+``clk_pix``  clk_pix  12.019 ns   pixel clock, 83.2 MHz from the 80 kHz sweep, all datapath
+                                  logic and all ten macros
+``clk_reg``  clk_reg  40 ns       register port, 25 MHz, asynchronous to ``clk_pix``
+shift        both     50 ns       scan shift, 20 MHz, in mode ``shift``
+===========  =======  ==========  ===========================================================
 
 There are two modes, ``func`` and ``shift``. Full scan uses mux-D flops in
 8 chains, 7 on ``clk_pix`` and 1 on ``clk_reg``, so no chain changes clock.
@@ -445,103 +447,146 @@ Floorplan
 The block is a strip of about 5:1 with the long axis east-west, between the
 spectral block (north) and the frame-store controller (south).
 
-Macro row. The ten macros are rotated by 90 degrees and stand in one row
-across the strip, each 416.54 um wide and 683.1 um tall, 4,165 um in all.
-Data pins then face the channels, and most control pins face the bands
-(``clk1`` and two bits of ``addr1`` sit on the port-1 data edge, two more
-bits on the port-0 data edge). West to
-east the order is REF0L REF0H REF1L CUR0L CUR0H CUR1L CUR1H REF1H REF2L
-REF2H, so the current buffers sit in the middle under the north pins.
-Neighbouring macros are mirrored so that like sides share a channel.
+Macro rows. The ten macros keep the kit's orientation and stand in two rows.
+As drawn (R0), a macro has port 0's data and most address pins as upright
+met4 stubs on its lower edge, and port 0's clock, select and upper address
+pins as met3 stubs on its left edge. Port 1 has its read data, ``clk1`` and
+part of ``addr1`` on the upper edge and ``csb1`` with the rest of ``addr1``
+on the right edge.
 
-The rotation does not suit the macro's pins. Its data and most address
-pins are upright met4 stubs on its lower and upper edges, and port 0's
-clock, select and upper address pins are met3 stubs on its left edge, which
-match the kit's track directions (met4 vertical, met3 horizontal) only in
-the native orientation. Rotated, each pin lies across its layer's tracks,
-and the detailed route of run full-2 kept about 1,250 violations along the
-macros' long edges. The next floorplan keeps the macros in their native
-orientation or a flip of it.
+=====  ===================================  =============  =================================  ===============================
+row    macros, west to east                 orientation    port 0 faces                       port 1 faces
+=====  ===================================  =============  =================================  ===============================
+north  CUR0L CUR0H CUR1L CUR1H              as drawn (R0)  middle band (current writes,       north band (unused, tied off)
+                                                           warp reads)
+south  REF0L REF0H REF1L REF1H REF2L REF2H  as drawn (R0)  south band (reference writes,      middle band (staging,
+                                                           differential reads)                correlator slide-in reads)
+=====  ===================================  =============  =================================  ===============================
+
+The middle band therefore carries port 0 of the current macros and port 1
+of the reference macros, and the south band carries port 0 of the
+reference macros. Unrotated, a macro is 683.1 um wide, and the ten would
+need 6,831 um plus gaps in one row against a core of 6,092 um (5:1 at 45%
+starting utilization), which is why they stand in two rows.
+
+The macros of a row are 60 um apart, which leaves room for the met3 pins on
+their side edges (port-0 control and part of ``addr1``). Each row is centred
+on the core, so every current macro stands north of a reference macro
+(CUR0L north of REF0H, and so on) and the middle gaps of both rows are
+centred at x = 3,050.95 um. Every macro's x is on the 0.92 um met4 pitch,
+which puts the gaps between 59.34 and 60.26 um. Every macro's top edge is
+0.8 um above a multiple of 6.9 um, where SRAM rows route cleanly. Soft
+placement blockages cover every gap, but the wrapper flops at the side pins
+and the repair and hold buffers may still be placed there.
 
 Outline. Starting utilization is counted as sign-off counts utilization:
 standard cells, taps and macros over the core. At RTL freeze the
-synthesized netlist (run place-4) has 52,654 cells and 399,566 um2 of standard-cell area,
-scan flops included, and the macros take 2,845,385 um2. Taps take one site
-in every 28 um of row (1.6% of the rows). At 45% the core is then 7.37 mm2,
-and a die of about 5:1 gives the following outline.
+synthesized netlist (run place-4) has 52,654 cells and 399,566 um2 of
+standard-cell area, scan flops included, and the macros take 2,845,385 um2.
+Taps take one site in every 28 um of row (1.6% of the rows). At 45% the core
+is then 7.37 mm2, or 6,092 x 1,213 um at about 5:1. The two macro rows take
+833.08 um of that height and leave 380.04 um for three bands. The north band
+holds only the tie cells of the current macros' port 1 and the current
+stream on its way to the middle band, so it is kept at about 20 um. Of the
+rest, the middle band gets 60%, because it carries two port sides against
+one and more of the logic. Moving each row's top edge onto the 6.9 um rule
+(the north row's downward) then gives this outline:
 
-=========================  ===================
+=========================  ============================================
 figure                     value
-=========================  ===================
-die                        6,102.30 x 1,226.28 um (4.98:1)
-die area                   7,483,128 um2
-core                       6,092.24 x 1,215.84 um
-starting utilization       44.83%
-north band                 213.1 um
-south band                 319.7 um
-port-0 channels            296.5 um (five)
-reference port-1 channels  172.7 um (two)
-current port-1 channels    12 um (two, no rows)
-ends                       40 um (west), 35 um (east)
-=========================  ===================
+=========================  ============================================
+die                        6,102.30 x 1,223.56 um (4.99:1)
+die area                   7,466,530 um2
+core                       6,092.24 x 1,213.12 um
+starting utilization       44.91%
+north band                 24.06 um
+north row (current)        y = 777.96 um, x = 1,595.28 to 4,507.54 um
+middle band                211.36 um
+south row (reference)      y = 150.06 um, x = 851.92 to 5,250.90 um
+south band                 144.62 um
+gaps in a row              60 um (59.34 to 60.26 um)
+=========================  ============================================
 
-The macros take 68% of the length. Beyond the two unused port-1 sides of
-the current macros and the two ends, the rest of the length is shared by
-the channels in proportion to the signals they carry (about 140 for a
-port-0 channel and 80 for a reference port-1 channel, so 60:35). The
-channels are wide enough to hold logic in two dimensions, next to the
-macro that it reads.
-
-An earlier outline counted utilization over the core less the macros and
-came to 4,644.56 x 834.60 um with bands of 56 and 85 um. The channels held a
-third of the logic, and the rest ran along the bands, where met1 and met3
-are the only horizontal layers under the chip top's met5. Its global route
-needed about 112% of the horizontal capacity (runs place-4 and full-1), and
-sign-off put its utilization at 87%.
-
-Bands. The north band holds the current input stage, the correlator and
-the peak tracker. The south band holds the reference input stage, the
-warp, the differential unit and the result registers. The register port
-and the synchronizers sit at the west end by their pins. The wrapper
+Bands. The middle band holds the current input stage, the correlator, the
+staging, the peak tracker and the warp, between the ports that they use.
+The south band holds the reference input stage, the differential unit and
+the result registers, next to the reference and result pins. Few signals
+cross a macro row: the warp's output to the differential unit, the peak
+tracker's shift word, and the settings from the register port. The north
+band holds the tie cells of the current macros' port 1. The register port
+and the synchronizers sit at the west end by their pins. The ends of the
+strip beyond the rows (1,590 um on each side of the current row, 847 um on
+each side of the reference row) are free for logic too. The wrapper
 registers that drive or take a macro pin are placed beside that pin before
 global placement, because read data has only half a cycle from the pin.
 
-Pins. The current stream is on the north edge over the middle of the
-strip, the reference stream and the results on the south edge, and the
-register port, clocks, resets and scan ports on the west edge. Nothing is
-on the east edge.
+Pins. The current stream is on the north edge, within 30 um of the centre
+of the current row's middle gap, and reaches the middle band through that
+gap. Its 35 pins stand two met2 tracks apart, so all of them fit across the
+gap. The reference stream is on the south edge within 80 um west of
+x = 3,050.95 um, and the results are within 50 um east of it. The south
+band lies directly behind these pins, so they need no gap. The register
+port, clocks, resets and scan ports are on the west edge. Nothing is on the
+east edge.
+
+Earlier floorplans. The first two hardened floorplans stood the ten macros
+rotated by 90 degrees in one row, 4,165 um long. The first counted
+utilization over the core less the macros and came to 4,644.56 x 834.60 um.
+Its global route needed about 112% of the horizontal capacity (runs place-4
+and full-1), and sign-off put its utilization at 87%. The second was counted
+at 45% as above (6,102.30 x 1,226.28 um). Rotated, however, every met4 pin of
+a macro lies across the met4 tracks and every met3 pin across the met3
+tracks, and the detailed route of run full-2 kept about 1,250 violations on
+the macros' long edges. The third (run place-6) had the same die and two
+rows, but with the reference row north as drawn and the current row
+south, flipped about the horizontal axis, so that port 0 of every macro
+faced the middle band. Port 1 of the reference macros then faced the north
+band, the placer put the correlator and staging partly in the middle band,
+and more read data crossed the reference row than its global route could
+carry (design review, Floorplan review, FR-8).
 
 Clock. ``clk_pix`` enters at the west edge. A trunk of ``clkbuf_16``
 buffers, one every 400 um or less, carries it to the middle of the roots
-that it drives (the register tree and the clock gates), about mid-strip, and
-the tree is built from there, so neither end of the strip is more than about
-3 mm of tree from the root. Leaves hold at most 12 sinks within 40 um on
-``clkbuf_8`` or larger. The macros' clock pins each get a buffer of their
-own beside the pin, driven from the net that feeds the leaf of the
-registers that capture the macro's read data, so the macro and those
-registers see the same latency. The tree is built well under the 0.8 ns
-transition of revision B (run cts-2 read 0.117 ns at the clock pins at the
-slow corner), because B cannot touch it and its incremental route may still
-move clock wires.
+that it drives (the register tree and the clock gates), which lies near the
+middle gaps of the rows, and the tree is built from there, so neither end of
+the strip is more than about 3 mm of tree from the root. Leaves hold at most
+12 sinks within 40 um on ``clkbuf_8`` or larger. The macros' clock pins each
+get a buffer of their own beside the pin, driven from the net that feeds the
+leaf of the registers that capture the macro's read data, so the macro and
+those registers see the same latency. The tree is built well under the
+0.8 ns transition of revision B (run cts-2 read 0.117 ns at the clock pins
+at the slow corner), because B cannot touch it and its incremental route may
+still move clock wires.
 
 Power. The grid uses met1 rails, met4 straps (1.6 um at a 27.6 um pitch)
-over the bands and channels, and met5 straps along the strip. Met5 carries
-one pair over the macros' 1.74 um met4 supply bars, which run east-west
-along the north and south macro edges and so feed the macros, and three pairs of 8 um straps in each
-band, so each rail has 51.5 um of met5 along the strip. The rest of met5,
-about 87% of its tracks, is left to the chip top. Signals use met1 to met4.
+wherever there are rows, and eight pairs of 8 um met5 straps along the
+strip, evenly spaced over the height at one eighth of the core height
+(151.64 um). Three pairs cross each macro row. A macro carries its
+``vccd1`` and ``vssd1`` as upright 1.74 um met4 bars up both side edges,
+and the macro grid joins them to the met5 straps above with met4-met5 vias.
+Each rail has 64 um of met5 along the strip, against 51.5 um in the grid of
+the single row. Signals use met1 to met4.
+
+The rest of met5 is left to the chip top. Counted in 3.4 um met5 tracks, a
+strap takes its width plus the 1.6 um minimum spacing on either side, so an
+8 um strap takes 11.2 um or 3.3 tracks. The 16 straps take about 53 of the
+357 tracks over the core height, which leaves about 85% of met5 to the chip
+top. The macro grid also adds two short 4 um met5 pieces in the north band,
+along the current row's upper edge from x = 1,587 to 4,518 um. They take
+about four more tracks there (84% left), and the chip top does not feed
+them.
 
 The chip top feeds every met5 strap at both ends, at the block's west and
-east edges, where its core ring runs. The east edge has no signal pins,
-but it needs the ring. Fed from the west alone, the same straps would drop
-about 6.8%, and meeting 3% that way would take about 117 um of met5 per
-rail. The drop is then set by the current
-that flows along the strip, and for a load spread along a strap fed from
-both ends it grows with the length over the width. Run full-1 read 6.73%
-with 9.9 um of met5 per rail over 4.6 mm. Scaled to 51.5 um over 6.1 mm, the
-same current gives about 1.7%, against a limit of 3% per rail with each
-macro at 5 mW. This is an estimate until the sign-off IR check reads the
-routed block.
+east edges, where its core ring runs. The east edge has no signal pins, but
+it needs the ring. For a load spread along a strap fed from both ends, the
+drop is set by the current that flows along the strip and grows with the
+length over the width. The grid of the single row read 2.60% in run full-2
+with 51.5 um of met5 per rail. The strip is as long as before, so scaled to
+64 um the same current gives about 2.1%, against a limit of 3% per rail with
+each macro at 5 mW. This is an estimate until the sign-off IR
+check reads the routed block. Fed from the west alone, the drop would be
+four times as large, about 8.4%, and meeting 3% that way would take about
+180 um of met5 per rail.
 
 Revision B
 ----------
@@ -552,6 +597,7 @@ no flop is added, setup at the slow corner stays non-negative, and B is
 proved equivalent to A's netlist. The ECO script adds hold buffers for the
 60 ps hold uncertainty and resizes drivers for the 0.8 ns transition limit,
 then routes incrementally. Hold buffers stay under 8% of cell area. Because
-fast-corner hold buffers land in the same channels as the half-cycle SRAM
-paths, A leaves room in the channels, and A repairs its data nets with a
-slew margin that leaves well under 1,000 nets between 0.8 and 1.2 ns.
+fast-corner hold buffers land beside the macro pins, on the half-cycle SRAM
+paths, A leaves room in the middle and south bands and in the gaps between
+the macros, and A repairs its data nets with a slew margin that leaves well
+under 1,000 nets between 0.8 and 1.2 ns.

@@ -1,5 +1,4 @@
-# Holds a placed octa database to its floorplan: openroad -exit scripts/check_floorplan.tcl
-# Inputs by environment: ODB (default build/octa/place.odb) and SYNTH_AREA (default beside it, synth_area.rpt).
+# Holds an octa database (ODB, SYNTH_AREA from the environment) to its floorplan: openroad -exit scripts/check_floorplan.tcl
 
 set database [expr {[info exists ::env(ODB)] ? $::env(ODB) : "build/octa/place.odb"}]
 set synth_report [expr {[info exists ::env(SYNTH_AREA)] ? $::env(SYNTH_AREA) : [file join [file dirname $database] synth_area.rpt]}]
@@ -11,14 +10,25 @@ proc fail {message} {
 proc pass {message} {
     puts "ok:   $message"
 }
+proc finish {} {
+    if {[llength $::failures]} {
+        puts "FLOORPLAN CHECK FAILED: [llength $::failures] problem(s) in $::database"
+        exit 1
+    }
+    puts "FLOORPLAN CHECK PASSED: $::database"
+    exit 0
+}
 
-read_db $database
+if {![file exists $database] || [catch {read_db $database} message]} {
+    fail "cannot read $database"
+    finish
+}
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
-set row_order {REF0L REF0H REF1L CUR0L CUR0H CUR1L CUR1H REF1H REF2L REF2H}
+set rows {north {CUR0L CUR0H CUR1L CUR1H} south {REF0L REF0H REF1L REF1H REF2L REF2H}}
 set max_signal_layer 4
 
 # strip: about 5:1
@@ -30,17 +40,11 @@ if {$aspect < 4.5 || $aspect > 5.5} {
 } else {
     pass [format "strip %.1f x %.1f um, %.2f:1" $die_width $die_height $aspect]
 }
-
-# macros: order, orientation, grid and the 6.9 um rule
-proc pin_side {inst pin} {
-    set box [$inst getBBox]
-    set shape [[$inst findITerm $pin] getBBox]
-    set x [expr {([$shape xMin] + [$shape xMax]) / 2.0}]
-    set y [expr {([$shape yMin] + [$shape yMax]) / 2.0}]
-    set distances [list west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}] \
-        south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
-    return [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+if {[$die xMin] != 0 || [$die yMin] != 0} {
+    fail "die origin is at ([$die xMin], [$die yMin]) dbu, not at 0"
 }
+
+# macros by label
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} continue
@@ -48,76 +52,200 @@ foreach inst [$block getInsts] {
         fail "macro [$inst getName] belongs to no A-line buffer"
         continue
     }
-    lappend macros [list [[$inst getBBox] xMin] [string toupper $kind]$number[expr {$half eq "lo" ? "L" : "H"}] $inst]
+    dict set macros [string toupper $kind]$number[expr {$half eq "lo" ? "L" : "H"}] $inst
 }
-set macros [lsort -integer -index 0 $macros]
-set labels [lmap entry $macros {lindex $entry 1}]
-if {$labels ne $row_order} {
-    fail "macro order west to east is {$labels}, planned {$row_order}"
-} else {
-    pass "macro order $labels"
+set missing {}
+foreach label [concat {*}[dict values $rows]] {
+    if {![dict exists $macros $label]} { lappend missing $label }
 }
-set previous ""
-set bottoms {}
-set wide_channels {}
-foreach entry $macros {
-    lassign $entry x label inst
+if {[llength $missing]} {
+    fail "macros [join $missing] are missing"
+}
+
+proc pin_side {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} { return "" }
     set box [$inst getBBox]
-    set control [pin_side $inst clk0]
-    set data [pin_side $inst dout0\[0\]]
-    set wanted [expr {[string match REF* $label] ? "south" : "north"}]
-    if {$control ne $wanted} { fail "$label has its port 0 control on the $control edge, planned $wanted" }
-    if {$data ni {east west}} { fail "$label has its port 0 data on the $data edge, not facing a channel" }
-    if {[$inst getOrient] ni {R90 R270 MXR90 MYR90}} { fail "$label is not rotated ([$inst getOrient])" }
-    if {[$box xMin] % 5 || [$box yMin] % 5} { fail "$label is off the 5 nm manufacturing grid" }
-    if {([$box xMin] - [$core xMin]) % 460} { fail "$label is off the 0.46 um site grid" }
-    set top [expr {[$box yMax] / $dbu}]
-    set offset [expr {fmod($top - 0.8, 6.9)}]
-    if {$offset > 0.01 && $offset < 6.89} { fail [format "%s top edge %.2f um is not 0.8 um above a multiple of 6.9 um" $label $top] }
-    lappend bottoms [$box yMin]
-    if {$previous ne ""} {
-        lassign $previous left_label left_inst left_data
-        set gap [expr {([$box xMin] - [[$left_inst getBBox] xMax]) / $dbu}]
-        set left_port [expr {$left_data eq "east" ? 0 : 1}]
-        set right_port [expr {$data eq "west" ? 0 : 1}]
-        if {$left_port != $right_port} {
-            fail "$left_label and $label are not mirrored: port $left_port faces port $right_port"
-        } else {
-            if {$left_port == 1 && [string match CUR* $label]} {
-                set planned 12.0
-                set ok [expr {abs($gap - $planned) <= 3.0}]
-            } else {
-                lappend wide_channels [list $left_label $label $left_port $gap]
-                set ok 1
-            }
-            if {!$ok} {
-                fail [format "channel %s|%s is %.2f um, planned %.0f um for port %d" $left_label $label $gap $planned $left_port]
-            } else {
-                pass [format "channel %s|%s port %d, %.2f um" $left_label $label $left_port $gap]
-            }
+    set shape [$iterm getBBox]
+    set x [expr {([$shape xMin] + [$shape xMax]) / 2.0}]
+    set y [expr {([$shape yMin] + [$shape yMax]) / 2.0}]
+    set distances [list west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}] \
+        south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
+    return [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+}
+proc expect_side {label inst pin wanted what} {
+    set side [pin_side $inst $pin]
+    if {$side eq ""} {
+        fail "$label has no pin $pin"
+        return 0
+    }
+    if {$side ne $wanted} {
+        fail "$label has its $what on the $side edge, planned $wanted"
+        return 0
+    }
+    return 1
+}
+
+# rows: order, common bottom, orientation, pin edges, grid and the 6.9 um rule
+set row_order {}
+set row_box {}
+foreach {row planned} $rows {
+    set placed {}
+    foreach label $planned {
+        if {[dict exists $macros $label]} {
+            lappend placed [list [[[dict get $macros $label] getBBox] xMin] $label]
         }
     }
-    set previous [list $label $inst $data]
-}
-if {[llength [lsort -unique $bottoms]] != 1} { fail "macros do not stand in one row" }
-
-# Port-0 channels carry about 140 signals and reference port-1 channels about 80: their widths keep a ratio of 60:35.
-set port_widths {0 {} 1 {}}
-foreach entry $wide_channels {
-    lassign $entry left right port gap
-    dict lappend port_widths $port $gap
-}
-set port0 [dict get $port_widths 0]
-set port1 [dict get $port_widths 1]
-if {[llength $port0] != 5 || [llength $port1] != 2} {
-    fail "expected five port-0 and two reference port-1 channels, found [llength $port0] and [llength $port1]"
-} else {
-    set ratio [expr {[tcl::mathfunc::min {*}$port0] / [tcl::mathfunc::max {*}$port1]}]
-    if {abs($ratio - 60.0 / 35.0) > 0.05} {
-        fail [format "port-0 to port-1 channel width ratio %.3f, planned %.3f" $ratio [expr {60.0 / 35.0}]]
+    set labels [lmap entry [lsort -integer -index 0 $placed] {lindex $entry 1}]
+    dict set row_order $row $labels
+    if {$labels ne $planned} {
+        fail "$row row west to east is {$labels}, planned {$planned}"
     } else {
-        pass [format "channel widths %.1f um (port 0) and %.1f um (port 1)" [lindex $port0 0] [lindex $port1 0]]
+        pass "$row row $labels"
     }
+
+    set orientation R0
+    set data_side south
+    set good 0
+    set bottoms {}
+    foreach label $labels {
+        set inst [dict get $macros $label]
+        set box [$inst getBBox]
+        set ok 1
+        set orient [$inst getOrient]
+        if {$orient in {R90 R270 MXR90 MYR90}} {
+            fail "$label is rotated ($orient)"
+            set ok 0
+        } elseif {$orient ne $orientation} {
+            fail "$label stands $orient, planned $orientation"
+            set ok 0
+        }
+        set ok [expr {[expect_side $label $inst dout0\[0\] $data_side "port 0 data"] && $ok}]
+        set ok [expr {[expect_side $label $inst clk0 west "port 0 control"] && $ok}]
+        if {[string match REF* $label]} {
+            set ok [expr {[expect_side $label $inst dout1\[0\] north "port 1 data"] && $ok}]
+        }
+        if {[$box xMin] % 5 || [$box yMin] % 5} {
+            fail "$label is off the 5 nm manufacturing grid"
+            set ok 0
+        }
+        if {[$box xMin] % 920} {
+            fail [format "%s x %.3f um is off the 0.92 um met4 pitch" $label [expr {[$box xMin] / $dbu}]]
+            set ok 0
+        }
+        set top [expr {[$box yMax] / $dbu}]
+        set offset [expr {fmod($top - 0.8, 6.9)}]
+        if {$offset > 0.01 && $offset < 6.89} {
+            fail [format "%s top edge %.2f um is not 0.8 um above a multiple of 6.9 um" $label $top]
+            set ok 0
+        }
+        lappend bottoms [$box yMin]
+        incr good $ok
+    }
+    if {[llength $labels] && $good == [llength $labels]} {
+        pass "$row row stands $orientation with port 0 data $data_side, on the met4 pitch and the 6.9 um rule"
+    }
+    if {[llength [lsort -unique $bottoms]] > 1} {
+        fail "$row row macros do not share one bottom edge"
+    }
+    if {[llength $labels]} {
+        set boxes [lmap label $labels {[dict get $macros $label] getBBox}]
+        dict set row_box $row [list \
+            [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] \
+            [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]]
+    }
+}
+if {[dict exists $row_box north] && [dict exists $row_box south]} {
+    if {[lindex [dict get $row_box south] 3] > [lindex [dict get $row_box north] 1]} {
+        fail "south row does not stand below the north row"
+    }
+}
+
+# gaps within each row, and each row centred on the core
+set macro_gap 60.0
+set gaps {}
+set core_centre [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+dict for {row labels} $row_order {
+    set widths {}
+    foreach left [lrange $labels 0 end-1] right [lrange $labels 1 end] {
+        set left_box [[dict get $macros $left] getBBox]
+        set right_box [[dict get $macros $right] getBBox]
+        set x0 [$left_box xMax]
+        set x1 [$right_box xMin]
+        set gap [expr {($x1 - $x0) / $dbu}]
+        if {abs($gap - $macro_gap) > 1.0} {
+            fail [format "gap %s|%s is %.2f um, planned %.0f um" $left $right $gap $macro_gap]
+        }
+        lappend widths [format %.2f $gap]
+        dict set gaps $left|$right [list $x0 [expr {min([$left_box yMin], [$right_box yMin])}] \
+            $x1 [expr {max([$left_box yMax], [$right_box yMax])}]]
+    }
+    if {[llength $widths]} {
+        puts "info: $row row gaps [join $widths {, }] um"
+    }
+    if {[dict exists $row_box $row]} {
+        lassign [dict get $row_box $row] x0 y0 x1 y1
+        set offset [expr {($x0 + $x1) / 2.0 / $dbu - $core_centre}]
+        if {abs($offset) > $macro_gap} {
+            fail [format "%s row centre is %.1f um off the core centre, at most %.0f um" $row $offset $macro_gap]
+        } else {
+            pass [format "%s row centred on the core within %.1f um" $row $offset]
+        }
+    }
+}
+
+# The stream pins are held against the two middle gaps, so those must exist and line up.
+set middles {}
+foreach {row left right} {north CUR0H CUR1L south REF1L REF1H} {
+    if {![dict exists $gaps $left|$right]} {
+        fail "$left and $right are not neighbours in the $row row, so the $row middle gap is missing"
+        continue
+    }
+    lassign [dict get $gaps $left|$right] x0 y0 x1 y1
+    dict set middles $row [expr {($x0 + $x1) / 2.0 / $dbu}]
+}
+if {[dict size $middles] == 2} {
+    set shift [expr {[dict get $middles north] - [dict get $middles south]}]
+    if {abs($shift) > 2.0} {
+        fail [format "middle gaps CUR0H|CUR1L at %.2f um and REF1L|REF1H at %.2f um are %.2f um apart, at most 2 um" \
+            [dict get $middles north] [dict get $middles south] $shift]
+    } else {
+        pass [format "middle gaps at %.2f um and %.2f um" [dict get $middles north] [dict get $middles south]]
+    }
+}
+
+# soft blockages over the gaps
+set soft {}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend soft [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc covers {outer inner} {
+    lassign $outer ox0 oy0 ox1 oy1
+    lassign $inner ix0 iy0 ix1 iy1
+    return [expr {$ox0 <= $ix0 && $oy0 <= $iy0 && $ox1 >= $ix1 && $oy1 >= $iy1}]
+}
+set uncovered 0
+dict for {name gap} $gaps {
+    set own 0
+    foreach box $soft {
+        if {![covers $box $gap]} continue
+        set others 0
+        dict for {other other_gap} $gaps {
+            if {$other ne $name && [covers $box $other_gap]} { incr others }
+        }
+        if {!$others} { incr own }
+    }
+    if {!$own} {
+        fail "gap $name has no soft placement blockage of its own"
+        incr uncovered
+    }
+}
+if {![dict size $gaps]} {
+    fail "no gaps to hold the soft blockages against"
+} elseif {!$uncovered} {
+    pass "[dict size $gaps] gaps under soft placement blockages ([llength $soft] soft blockages)"
 }
 
 # starting utilization as sign-off counts it: cells, taps and macros over the core
@@ -155,55 +283,107 @@ if {![file exists $synth_report]} {
         }
     }
 }
-puts [format "info: placed utilization %.1f%% with taps, ties and repair buffers" [expr {100.0 * ($placed_area + 10 * $macro_area) / $core_area}]]
+puts [format "info: placed utilization %.1f%% with taps, ties and repair buffers" [expr {100.0 * ($placed_area + [dict size $macros] * $macro_area) / $core_area}]]
 puts [format "info: cell density %.1f%% of the rows" [expr {100.0 * $placed_area / $rows_area}]]
 
 # bands
-set macro_bottom [expr {[lindex $bottoms 0] / $dbu}]
-set macro_top [expr {$macro_bottom + [[[lindex $macros 0 2] getBBox] getDY] / $dbu}]
-set south [expr {$macro_bottom - [$core yMin] / $dbu}]
-set north [expr {[$core yMax] / $dbu - $macro_top}]
-if {$north >= $south || $north < 40.0} {
-    fail [format "bands north %.1f um and south %.1f um: the south band holds more logic and must be wider" $north $south]
+if {[dict exists $row_box north] && [dict exists $row_box south]} {
+    set south [expr {([lindex [dict get $row_box south] 1] - [$core yMin]) / $dbu}]
+    set middle [expr {([lindex [dict get $row_box north] 1] - [lindex [dict get $row_box south] 3]) / $dbu}]
+    set north [expr {([$core yMax] - [lindex [dict get $row_box north] 3]) / $dbu}]
+    set bands [format "bands south %.1f um, middle %.1f um, north %.1f um" $south $middle $north]
+    if {$north < 14.0} {
+        fail "$bands: the north band must be at least 14 um, or its rows get no taps"
+    } elseif {$south < 100.0} {
+        fail "$bands: the south band must be at least 100 um"
+    } elseif {$middle <= $south} {
+        fail "$bands: the middle band carries the most logic and must be wider than the south band"
+    } else {
+        pass $bands
+    }
 } else {
-    pass [format "bands north %.1f um, south %.1f um" $north $south]
+    fail "bands cannot be measured without both macro rows"
 }
 
-# pin sides and layers
+# pin sides, positions and layers
 set sides {cur_* north ref_* south res_* south reg_* west clk_* west rst_* west scan_* west}
+set near {cur_* {north 80.0} ref_* {south 100.0} res_* {south 100.0}}
+set found {}
+set stream_pins {}
 set wrong 0
 foreach term [$block getBTerms] {
     if {[[$term getNet] getSigType] in {POWER GROUND}} continue
     set name [$term getName]
+    set planned ""
+    set group ""
+    foreach {pattern side} $sides {
+        if {[string match $pattern $name]} {
+            set planned $side
+            set group $pattern
+            break
+        }
+    }
+    dict incr found $group
+    set boxes {}
     foreach pin [$term getBPins] {
-        foreach box [$pin getBoxes] {
-            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-            set edge [lindex [lsort -real -stride 2 -index 1 [list west $x east [expr {$die_width - $x}] \
-                south $y north [expr {$die_height - $y}]]] 0]
-            set layer [[$box getTechLayer] getRoutingLevel]
-            if {$layer < 1 || $layer > $max_signal_layer} {
-                fail "pin $name is on [[$box getTechLayer] getName], signals use met1 to met4"
-                incr wrong
-            }
-            set planned ""
-            foreach {pattern side} $sides {
-                if {[string match $pattern $name]} { set planned $side; break }
-            }
-            if {$edge eq "east"} {
-                fail "pin $name is on the east edge, which must stay empty"
-                incr wrong
-            } elseif {$planned ne "" && $edge ne $planned} {
-                fail "pin $name is on the $edge edge, planned $planned"
-                incr wrong
-            } elseif {[string match cur_* $name] && ($x < 0.3 * $die_width || $x > 0.7 * $die_width)} {
-                fail [format "pin %s at x %.1f um is not over the middle of the strip" $name $x]
-                incr wrong
-            }
+        lappend boxes {*}[$pin getBoxes]
+    }
+    if {![llength $boxes]} {
+        fail "pin $name is not placed"
+        incr wrong
+    }
+    foreach box $boxes {
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set edge [lindex [lsort -real -stride 2 -index 1 [list west $x east [expr {$die_width - $x}] \
+            south $y north [expr {$die_height - $y}]]] 0]
+        set layer [[$box getTechLayer] getRoutingLevel]
+        if {$layer < 1 || $layer > $max_signal_layer} {
+            fail "pin $name is on [[$box getTechLayer] getName], signals use met1 to met4"
+            incr wrong
+        }
+        if {$edge eq "east"} {
+            fail "pin $name is on the east edge, which must stay empty"
+            incr wrong
+        } elseif {$planned ne "" && $edge ne $planned} {
+            fail "pin $name is on the $edge edge, planned $planned"
+            incr wrong
+        } elseif {[dict exists $near $group]} {
+            dict lappend stream_pins $group [list $name $x]
         }
     }
 }
-if {!$wrong} { pass "signal pins on their planned edges and layers" }
+foreach {pattern side} $sides {
+    if {![dict exists $found $pattern]} {
+        fail "no $pattern pins in the block"
+        incr wrong
+    }
+}
+
+# Stream pins are counted by group, so that one misplaced gap gives one line per group.
+dict for {group spec} $near {
+    lassign $spec gap_row reach
+    if {![dict exists $stream_pins $group]} continue
+    if {![dict exists $middles $gap_row]} {
+        fail "$group pins cannot be held against the missing $gap_row middle gap"
+        incr wrong
+        continue
+    }
+    set centre [dict get $middles $gap_row]
+    set far {}
+    foreach entry [dict get $stream_pins $group] {
+        lassign $entry name x
+        set distance [expr {abs($x - $centre)}]
+        if {$distance > $reach} { lappend far [list $name $distance] }
+    }
+    if {[llength $far]} {
+        lassign [lindex [lsort -real -decreasing -index 1 $far] 0] name distance
+        fail [format "%d %s pins lie more than %.0f um from the %s middle gap at %.1f um, %s farthest at %.1f um" \
+            [llength $far] $group $reach $gap_row $centre $name $distance]
+        incr wrong
+    }
+}
+if {!$wrong} { pass "signal pins on their planned edges, by the middle gaps and on met1 to met4" }
 
 # signal wiring, where there is any, stays on met1 to met4
 set high 0
@@ -219,8 +399,4 @@ foreach net [$block getNets] {
 }
 if {$high} { fail "$high signal wire shapes above met4" } else { pass "no signal wiring above met4" }
 
-if {[llength $failures]} {
-    puts "FLOORPLAN CHECK FAILED: [llength $failures] problem(s) in $database"
-    exit 1
-}
-puts "FLOORPLAN CHECK PASSED: $database"
+finish

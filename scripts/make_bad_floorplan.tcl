@@ -2,7 +2,7 @@
 read_db $::env(BUILD_DIR)/pdn.odb
 set block [ord::get_db_block]
 
-# CUR0L and CUR0H change places
+# CUR0L and CUR0H change places in the south row
 set low [$block findInst u_mem.u_cur0.u_lo.u_macro]
 set high [$block findInst u_mem.u_cur0.u_hi.u_macro]
 lassign [$low getLocation] low_x y
@@ -11,6 +11,17 @@ $low setPlacementStatus PLACED
 $high setPlacementStatus PLACED
 $low setLocation $high_x $y
 $high setLocation $low_x $y
+
+# REF2H turns by 90 degrees about its lower left corner
+set turned [$block findInst u_mem.u_ref2.u_hi.u_macro]
+set box [$turned getBBox]
+set x [$box xMin]
+set y [$box yMin]
+$turned setPlacementStatus PLACED
+$turned setOrient R90
+$turned setLocation 0 0
+set box [$turned getBBox]
+$turned setLocation [expr {$x - [$box xMin]}] [expr {$y - [$box yMin]}]
 
 # res_valid moves to the east edge
 set term [$block findBTerm res_valid]

@@ -55,5 +55,5 @@ reason = "held data of a copy, loaded only while no copy is in flight and captur
 # Feed points of the chip top at the ends of every met5 strap, printed by flow/octa/feed_points.tcl from the
 # power grid database; rerun it whenever the floorplan or the grid changes.
 [power]
-sources.VPWR = [["met5", 6.06, 1002.57], ["met5", 6.06, 1034.58], ["met5", 6.06, 1106.06], ["met5", 6.06, 1177.54], ["met5", 6.06, 157.95], ["met5", 6.06, 264.96], ["met5", 6.06, 330.73], ["met5", 6.06, 50.94], ["met5", 6096.30, 1002.57], ["met5", 6096.30, 1034.58], ["met5", 6096.30, 1106.06], ["met5", 6096.30, 1177.54], ["met5", 6096.30, 157.95], ["met5", 6096.30, 264.96], ["met5", 6096.30, 330.73], ["met5", 6096.30, 50.94]]
-sources.VGND = [["met5", 6.06, 1005.97], ["met5", 6.06, 1050.58], ["met5", 6.06, 1122.06], ["met5", 6.06, 1193.54], ["met5", 6.06, 173.95], ["met5", 6.06, 280.96], ["met5", 6.06, 327.33], ["met5", 6.06, 66.94], ["met5", 6096.30, 1005.97], ["met5", 6096.30, 1050.58], ["met5", 6096.30, 1122.06], ["met5", 6096.30, 1193.54], ["met5", 6096.30, 173.95], ["met5", 6096.30, 280.96], ["met5", 6096.30, 327.33], ["met5", 6096.30, 66.94]]
+sources.VPWR = [["met5", 6.06, 1134.74], ["met5", 6.06, 224.90], ["met5", 6.06, 376.54], ["met5", 6.06, 528.18], ["met5", 6.06, 679.82], ["met5", 6.06, 73.26], ["met5", 6.06, 831.46], ["met5", 6.06, 983.10], ["met5", 6096.30, 1134.74], ["met5", 6096.30, 224.90], ["met5", 6096.30, 376.54], ["met5", 6096.30, 528.18], ["met5", 6096.30, 679.82], ["met5", 6096.30, 73.26], ["met5", 6096.30, 831.46], ["met5", 6096.30, 983.10]]
+sources.VGND = [["met5", 6.06, 1150.74], ["met5", 6.06, 240.90], ["met5", 6.06, 392.54], ["met5", 6.06, 544.18], ["met5", 6.06, 695.82], ["met5", 6.06, 847.46], ["met5", 6.06, 89.26], ["met5", 6.06, 999.10], ["met5", 6096.30, 1150.74], ["met5", 6096.30, 240.90], ["met5", 6096.30, 392.54], ["met5", 6096.30, 544.18], ["met5", 6096.30, 695.82], ["met5", 6096.30, 847.46], ["met5", 6096.30, 89.26], ["met5", 6096.30, 999.10]]

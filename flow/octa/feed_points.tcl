@@ -9,6 +9,9 @@ foreach name {VPWR VGND} {
     foreach swire [[$block findNet $name] getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia] || [[$box getTechLayer] getName] ne "met5" || [$box getDX] < [$box getDY]} continue
+            # The macro grid adds short met5 pieces over the current row's upper edge; the chip top reaches only the
+            # straps that run from edge to edge.
+            if {[$box xMin] > [[$block getCoreArea] xMin] || [$box xMax] < [[$block getCoreArea] xMax]} continue
             set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
             lappend points [format {["met5", %.2f, %.2f]} [expr {[$box xMin] / $dbu + 1.0}] $y]
             lappend points [format {["met5", %.2f, %.2f]} [expr {[$box xMax] / $dbu - 1.0}] $y]

@@ -1,4 +1,4 @@
-# octa: outline, macro row, rows and taps, channel keep-outs, pins
+# octa: outline, macro rows, rows and taps, gap keep-outs, pins
 source [file join flow octa setup.tcl]
 
 read_kit_lef $::sram_lef
@@ -12,8 +12,11 @@ set dbu [$block getDbUnitsPerMicron]
 proc um {value} { return [expr {int(round($value * $::dbu / 5.0)) * 5}] }
 proc from_dbu {value} { return [expr {double($value) / $::dbu}] }
 
-# macro row, west to east
-set row_order {REF0L REF0H REF1L CUR0L CUR0H CUR1L CUR1H REF1H REF2L REF2H}
+# Two macro rows, west to east. Every macro keeps the kit's track directions (no rotation): its met4 data pins stand
+# upright on the lower and upper edges and its met3 control pins lie flat on the side edges.
+set north_row {CUR0L CUR0H CUR1L CUR1H}
+set south_row {REF0L REF0H REF1L REF1H REF2L REF2H}
+set row_order [concat $north_row $south_row]
 set halo_x 2.76
 set halo_y 2.72
 set row_height 2.72
@@ -28,18 +31,13 @@ set utilization 0.45
 set die_aspect 5.0
 set tap_share [expr {0.46 / 28.0}]
 
-# Port 0 faces east on REF0L and then alternates, so that port-0 sides share a channel and port-1 sides share the
-# next. The unused port-1 sides of the current macros get 12 um and no rows, the ends 40 um (west, with the register
-# port) and 35 um, and the rest of the length goes to the port-0 and reference port-1 channels in proportion to the
-# signals that they carry, about 140 and 80.
-set port0_side {}
-foreach label $row_order index [lsearch -all $row_order *] {
-    dict set port0_side $label [expr {$index % 2 ? "west" : "east"}]
-}
-set west_end 40.0
-set east_end 35.0
-set current_port1_channel 12.0
-set channel_weights {60.0 35.0 60.0 0 60.0 0 60.0 35.0 60.0}
+# 60 um between the macros of a row. The north band only carries the current macros' unused port 1 (tie cells) and
+# the current stream's way in. Of the rest, the middle band takes the current macros' port 0 and the reference
+# macros' port 1 with the units that use them (current input, correlator, staging, peak tracker, warp), and the
+# south band the reference macros' port 0 (reference input, differential unit, results).
+set macro_gap 60.0
+set north_band_target 20.0
+set middle_share 0.6
 
 # macros by label
 set macros {}
@@ -54,8 +52,8 @@ if {[lsort [dict keys $macros]] ne [lsort $row_order]} {
     error "expected macros $row_order, found [dict keys $macros]"
 }
 set master [[dict get $macros REF0L] getMaster]
-set macro_width [from_dbu [$master getHeight]]
-set macro_height [from_dbu [$master getWidth]]
+set macro_width [from_dbu [$master getWidth]]
+set macro_height [from_dbu [$master getHeight]]
 set macro_area [expr {10 * $macro_width * $macro_height}]
 
 # outline: core area from the utilization, then width and height from the die's aspect
@@ -64,30 +62,26 @@ set core_area [expr {($freeze_cell_area + $macro_area - $tap_share * $keepout) /
 set margin [expr {2 * $edge_margin}]
 set core_height [expr {(-($die_aspect - 1.0) * $margin + sqrt(pow(($die_aspect - 1.0) * $margin, 2) + 4 * $die_aspect * $core_area)) / (2 * $die_aspect)}]
 set core_width [expr {$core_area / $core_height}]
-set channel_length [expr {$core_width - 10 * $macro_width - $west_end - $east_end - 2 * $current_port1_channel}]
-set weight_sum [tcl::mathop::+ {*}$channel_weights]
-set channels [lmap weight $channel_weights {
-    expr {$weight > 0 ? $channel_length * $weight / $weight_sum : $current_port1_channel}
-}]
-set bands [expr {$core_height - $macro_height}]
-set north_share 0.4
-set north_band [expr {$north_share * $bands}]
-set south_band [expr {$bands - $north_band}]
 
-# The core's corner snaps to the site grid, and the row above it carries the macros. SRAM rows route cleanly with
-# each macro's top edge 0.8 um above a multiple of 6.9 um, which rarely falls on the row grid, so the macros keep to
-# the 6.9 um rule and the halo covers the partial row.
+# The core's corner snaps to the site grid. SRAM rows route cleanly with each macro's top edge 0.8 um above a
+# multiple of 6.9 um, which rarely falls on the row grid, so the macros keep to the 6.9 um rule and the halo covers
+# the partial row.
+proc snap_top {top} { return [expr {6.9 * round(($top - 0.8) / 6.9) + 0.8}] }
+proc snap_top_below {top} { return [expr {6.9 * floor(($top - 0.8) / 6.9) + 0.8}] }
 set core_x [expr {ceil($edge_margin / $site_width) * $site_width}]
 set core_y [expr {ceil($edge_margin / $row_height) * $row_height}]
-set top_edge [expr {$core_y + $south_band + $macro_height}]
-set top_edge [expr {6.9 * round(($top_edge - 0.8) / 6.9) + 0.8}]
-set macro_y [expr {$top_edge - $macro_height}]
-set core_top [expr {$core_y + ceil(($top_edge + $north_band - $core_y) / $row_height) * $row_height}]
 set core_x_end [expr {$core_x + ceil($core_width / $site_width) * $site_width}]
+set core_top [expr {$core_y + ceil($core_height / $row_height) * $row_height}]
+set bands [expr {$core_top - $core_y - 2 * $macro_height - $north_band_target}]
+set north_top [snap_top_below [expr {$core_top - $north_band_target}]]
+set north_y [expr {$north_top - $macro_height}]
+set south_top [snap_top [expr {$core_y + (1.0 - $middle_share) * $bands + $macro_height}]]
+set south_y [expr {$south_top - $macro_height}]
 set die_width [expr {$core_x_end + $edge_margin}]
 set die_height [expr {$core_top + $edge_margin}]
-set south_band [expr {$macro_y - $core_y}]
-set north_band [expr {$core_top - $top_edge}]
+set south_band [expr {$south_y - $core_y}]
+set middle_band [expr {$north_y - $south_top}]
+set north_band [expr {$core_top - $north_top}]
 set core_area_built [expr {($core_x_end - $core_x) * ($core_top - $core_y)}]
 
 initialize_floorplan -site unithd \
@@ -107,7 +101,7 @@ dict for {layer spec} $tracks {
         -y_offset [lindex [dict get $spec Y] 0] -y_pitch [lindex [dict get $spec Y] 1]
 }
 
-# Orientation from the macro's own pins: port 0 data (dout0) and port 0 control (clk0) sides.
+# Side of the macro nearest to one of its pins, once placed.
 proc pin_side {inst pin} {
     set box [$inst getBBox]
     set shape [[$inst findITerm $pin] getBBox]
@@ -119,41 +113,71 @@ proc pin_side {inst pin} {
     return [lindex [lsort -real -stride 2 -index 1 $distances] 0]
 }
 
-proc orient_macro {inst data_side control_side} {
-    foreach orientation {R90 R270 MXR90 MYR90} {
+proc orient_macro {inst data_side} {
+    foreach orientation {R0 MX} {
         $inst setOrient $orientation
         $inst setLocation 0 0
-        if {[pin_side $inst dout0\[0\]] eq $data_side && [pin_side $inst clk0] eq $control_side} {
+        if {[pin_side $inst dout0\[0\]] eq $data_side} {
             return $orientation
         }
     }
-    error "no rotated orientation of [$inst getName] puts port 0 data $data_side and control $control_side"
+    error "no unrotated orientation of [$inst getName] puts port 0 data $data_side"
 }
 
-# The native macro has port 0 data on its lower edge, port 0 control on its left edge and port 1 on the upper and
-# right edges. Rotated, the data buses face the channels and the control pins face a band: the reference macros put
-# port 0 control south (reference writes and differential reads) and port 1 control north (correlator), the current
-# macros put port 0 control north (current writes and warp reads).
-set x [expr {$core_x + $west_end}]
+# Both rows stand as drawn, port 0 south and port 1 north. The current row's port 0 and the reference row's port 1
+# then face each other across the middle band, and the reference row's port 0 faces the south band by the reference
+# and result pins. Each row is centred on the strip, so that the middle gaps line up. Macros sit on the met4 track
+# pitch (0.92 um), so every macro's pins meet the tracks alike.
 set placed {}
-foreach label $row_order width [concat $channels 0] {
-    set inst [dict get $macros $label]
-    set control [expr {[string match REF* $label] ? "south" : "north"}]
-    set orientation [orient_macro $inst [dict get $port0_side $label] $control]
-    set snapped [expr {$core_x + round(($x - $core_x) / $site_width) * $site_width}]
-    $inst setOrient $orientation
-    $inst setLocation [um $snapped] [um $macro_y]
-    $inst setPlacementStatus FIRM
-    lappend placed $label $inst
-    puts [format "%-6s %-26s %-6s x %8.2f y %7.2f" $label [$inst getName] $orientation $snapped $macro_y]
-    set x [expr {$x + $macro_width + $width}]
+foreach row [list $north_row $south_row] y [list $north_y $south_y] data_side {south south} {
+    set length [expr {[llength $row] * $macro_width + ([llength $row] - 1) * $macro_gap}]
+    set x [expr {$core_x + ($core_x_end - $core_x - $length) / 2.0}]
+    foreach label $row {
+        set inst [dict get $macros $label]
+        set orientation [orient_macro $inst $data_side]
+        set snapped [expr {0.92 * round($x / 0.92)}]
+        $inst setOrient $orientation
+        $inst setLocation [um $snapped] [um $y]
+        $inst setPlacementStatus FIRM
+        lappend placed $label $inst
+        puts [format "%-6s %-26s %-3s x %8.2f y %7.2f" $label [$inst getName] $orientation $snapped $y]
+        set x [expr {$x + $macro_width + $macro_gap}]
+    }
+}
+
+# gaps between the macros of a row, west to east, as {x0 y0 x1 y1} in um
+set gaps {}
+foreach row [list $north_row $south_row] {
+    set previous ""
+    foreach label $row {
+        set box [[dict get $macros $label] getBBox]
+        if {$previous ne ""} {
+            lappend gaps [list [from_dbu [[[dict get $macros $previous] getBBox] xMax]] [from_dbu [$box yMin]] \
+                [from_dbu [$box xMin]] [from_dbu [$box yMax]]]
+        }
+        set previous $label
+    }
+}
+proc gap_centre {left right} {
+    set left_box [[dict get $::macros $left] getBBox]
+    set right_box [[dict get $::macros $right] getBBox]
+    return [expr {([from_dbu [$left_box xMax]] + [from_dbu [$right_box xMin]]) / 2.0}]
 }
 
 # rows and taps
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 14
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -halo_width_x $halo_x -halo_width_y $halo_y
 
-# pins: current stream north over the middle, reference stream and results south, the rest west, nothing east
+# Soft blockages over the gaps keep general logic out of them. The wrapper flops at the macros' side pins and the
+# repair and hold buffers may still use them.
+foreach gap $gaps {
+    lassign $gap x0 y0 x1 y1
+    set blockage [odb::dbBlockage_create $block [um $x0] [um $y0] [um $x1] [um $y1]]
+    $blockage setSoft
+}
+
+# pins: current stream north over the current row's middle gap, reference stream and results south by the middle of
+# the strip, the rest west, nothing east
 proc port_names {patterns} {
     set names {}
     foreach term [[ord::get_db_block] getBTerms] {
@@ -163,16 +187,19 @@ proc port_names {patterns} {
     }
     return $names
 }
-set middle [expr {$die_width / 2.0}]
+set north_middle [gap_centre CUR0H CUR1L]
+set south_middle [gap_centre REF1L REF1H]
 set current_ports [port_names {cur_*}]
 set reference_ports [port_names {ref_*}]
 set result_ports [port_names {res_*}]
 set west_ports [port_names {reg_* clk_* rst_* scan_*}]
-set_io_pin_constraint -pin_names $current_ports -region top:[expr {$middle - 450}]-[expr {$middle + 450}]
-set_io_pin_constraint -pin_names $reference_ports -region bottom:[expr {$middle - 700}]-[expr {$middle - 50}]
-set_io_pin_constraint -pin_names $result_ports -region bottom:[expr {$middle + 50}]-[expr {$middle + 500}]
+# The current pins stand two met2 tracks apart, so that all of them fit across their gap and none needs a jog
+# over a macro.
+set_io_pin_constraint -pin_names $current_ports -region top:[expr {$north_middle - 30}]-[expr {$north_middle + 30}]
+set_io_pin_constraint -pin_names $reference_ports -region bottom:[expr {$south_middle - 80}]-[expr {$south_middle - 2}]
+set_io_pin_constraint -pin_names $result_ports -region bottom:[expr {$south_middle + 2}]-[expr {$south_middle + 50}]
 set_io_pin_constraint -pin_names $west_ports -region left:*
-place_pins -hor_layers met3 -ver_layers met2 -min_distance 2 -exclude right:*
+place_pins -hor_layers met3 -ver_layers met2 -min_distance 0.92 -exclude right:*
 
 # derivation
 set rows_area 0.0
@@ -189,9 +216,11 @@ set lines [list \
     [format "core_width_um %.2f" [expr {$core_x_end - $core_x}]] \
     [format "core_height_um %.2f" [expr {$core_top - $core_y}]] \
     [format "north_band_um %.2f" $north_band] \
+    [format "middle_band_um %.2f" $middle_band] \
     [format "south_band_um %.2f" $south_band] \
-    [format "macro_y_um %.2f" $macro_y] \
-    [format "macro_top_um %.2f" [expr {$macro_y + $macro_height}]] \
+    [format "north_row_y_um %.2f" $north_y] \
+    [format "south_row_y_um %.2f" $south_y] \
+    [format "macro_gap_um %.2f" $macro_gap] \
     [format "die_width_um %.2f" $die_width] \
     [format "die_height_um %.2f" $die_height] \
     [format "die_area_um2 %.1f" [expr {$die_width * $die_height}]] \

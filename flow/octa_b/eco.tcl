@@ -274,7 +274,46 @@ set diode sky130_fd_sc_hd__diode_2
 set drc_file [file join $out eco_drc.rpt]
 set antenna_file [file join $out eco_antennas.rpt]
 set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
-detailed_route -output_drc $drc_file -droute_end_iter $end_iteration -verbose 1
+
+# The router can stop on a pin of an untouched cell that the wires of its own nets or its new neighbours' leave
+# without an access point (DRT-1231). The wires of every net on that cell and on the cells within 5 um of it are
+# then destroyed and the route is started again, up to eight times.
+proc free_cell_pins {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 205 "DRT-1231 names $name, which is not in the database"
+    }
+    set margin [expr {5 * [$block getDbUnitsPerMicron]}]
+    set box [$inst getBBox]
+    set freed 0
+    foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin
+            || [$other_box yMax] < [$box yMin] - $margin || [$other_box yMin] > [$box yMax] + $margin} continue
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr freed
+        }
+    }
+    return $freed
+}
+proc route_with_retries {drc_file end_iteration} {
+    for {set attempt 0} {$attempt < 8} {incr attempt} {
+        if {![catch {detailed_route -output_drc $drc_file -droute_end_iter $end_iteration -verbose 1} message]} {
+            return
+        }
+        if {![regexp {Pin (\S+)/\S+ does not have access point} $message -> pin_owner]} {
+            error $message
+        }
+        set name [string map {\\ {}} $pin_owner]
+        puts "eco: DRT-1231 on $name, wires of [free_cell_pins $name] nets around it destroyed"
+    }
+    utl::error FLW 206 "detailed route still stops on pins without access points after eight attempts"
+}
+route_with_retries $drc_file $end_iteration
 
 # Rerouted long nets can break the antenna rule again, so diodes and another route, up to three
 # times. Under overflow each round is another full route, so antennas are only reported.
@@ -284,7 +323,7 @@ for {set round 0} {$round < 3 && !$allow_overflow && [check_antennas -report_fil
     repair_antennas $diode -iterations 3 -ratio_margin 30
     unlock $locked
     global_connect
-    detailed_route -output_drc $drc_file -droute_end_iter $end_iteration -verbose 1
+    route_with_retries $drc_file $end_iteration
 }
 check_antennas -report_file $antenna_file
 puts "eco: [drt::detailed_route_num_drvs] violations after detailed route"
