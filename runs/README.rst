@@ -16,6 +16,11 @@ place-4    c6759f5     placement  -0.658     -2.669               192,072       
 full-1     3180e40     sign-off   -4.487     -1128        -0.331  205,855     699,985
 place-5    3e3edba     placement  +0.857     0                    22                       439,306
 full-2     16c7dfc     sign-off   -2.906     -132.6       -0.051  372         1,410
+place-6    trial       global     +0.281     0                    15,442 (q)
+place-7    0fee7f8     global     +0.853     0                    8,381                    447,041
+place-8    see record  global     +0.704     0                    6,223
+place-9    see record  placement  -3.664     -166.489
+place-10   see record  placement  -8.885     -778.433
 =========  ==========  =========  =========  ===========  ======  ==========  ===========  ========================
 
 full-1's timing is sign-off's, on extracted parasitics of a detailed route
@@ -33,6 +38,14 @@ route of ``make congestion``. full-2 takes place-5 through routing with five
 detailed-route passes; its timing is sign-off's on extracted parasitics, its
 DRC column the router's own count.
 
+place-6    trial       global     +0.281     0                    15,442 (q)
+placement's, their overflow that of the flow's global route, except
+place-6, whose overflow comes from a quick global route with two congestion
+iterations (marked q); place-6 ran with the first two-row script, which commit 0fee7f8
+replaced by swapping the rows. place-8 is place-7 with a 300 um opening in
+the reference row and density 0.5, the scripts of the commit that records
+it; place-9 and place-10 add fences that the flow did not keep.
+
 Records: ``place-1.rst``, ``place-2.rst``, ``place-3.rst``, ``grt-1.rst``,
 ``place-4.rst``, ``full-1.rst``, ``cts-2.rst``, ``place-5.rst``,
-``full-2.rst``.
+``full-2.rst``, ``place-6.rst`` to ``place-10.rst``.

@@ -163,6 +163,7 @@ if {[dict exists $row_box north] && [dict exists $row_box south]} {
 
 # gaps within each row, and each row centred on the core
 set macro_gap 60.0
+set reference_opening 300.0
 set gaps {}
 set core_centre [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
 dict for {row labels} $row_order {
@@ -173,8 +174,9 @@ dict for {row labels} $row_order {
         set x0 [$left_box xMax]
         set x1 [$right_box xMin]
         set gap [expr {($x1 - $x0) / $dbu}]
-        if {abs($gap - $macro_gap) > 1.0} {
-            fail [format "gap %s|%s is %.2f um, planned %.0f um" $left $right $gap $macro_gap]
+        set planned [expr {"$left|$right" eq "REF1L|REF1H" ? $reference_opening : $macro_gap}]
+        if {abs($gap - $planned) > 1.0} {
+            fail [format "gap %s|%s is %.2f um, planned %.0f um" $left $right $gap $planned]
         }
         lappend widths [format %.2f $gap]
         dict set gaps $left|$right [list $x0 [expr {min([$left_box yMin], [$right_box yMin])}] \

@@ -37,6 +37,11 @@ set tap_share [expr {0.46 / 28.0}]
 # south band the reference macros' port 0 (reference input, differential unit, results).
 set macro_gap 60.0
 set north_band_target 20.0
+
+# The reference row opens 300 um at its middle, under the reference and result pins. Every wire between the middle
+# and south bands passes there or through a 60 um gap, and the global route of the row with a 60 um middle gap
+# overflowed by about 50 tracks over the reference row beside it.
+set reference_opening 300.0
 set middle_share 0.6
 
 # macros by label
@@ -130,9 +135,13 @@ proc orient_macro {inst data_side} {
 # pitch (0.92 um), so every macro's pins meet the tracks alike.
 set placed {}
 foreach row [list $north_row $south_row] y [list $north_y $south_y] data_side {south south} {
-    set length [expr {[llength $row] * $macro_width + ([llength $row] - 1) * $macro_gap}]
+    set gaps_in_row [lrepeat [expr {[llength $row] - 1}] $macro_gap]
+    if {$row eq $south_row} {
+        lset gaps_in_row [expr {[llength $row] / 2 - 1}] $reference_opening
+    }
+    set length [expr {[llength $row] * $macro_width + [tcl::mathop::+ {*}$gaps_in_row]}]
     set x [expr {$core_x + ($core_x_end - $core_x - $length) / 2.0}]
-    foreach label $row {
+    foreach label $row gap [concat $gaps_in_row 0] {
         set inst [dict get $macros $label]
         set orientation [orient_macro $inst $data_side]
         set snapped [expr {0.92 * round($x / 0.92)}]
@@ -141,7 +150,7 @@ foreach row [list $north_row $south_row] y [list $north_y $south_y] data_side {s
         $inst setPlacementStatus FIRM
         lappend placed $label $inst
         puts [format "%-6s %-26s %-3s x %8.2f y %7.2f" $label [$inst getName] $orientation $snapped $y]
-        set x [expr {$x + $macro_width + $macro_gap}]
+        set x [expr {$x + $macro_width + $gap}]
     }
 }
 
@@ -221,6 +230,7 @@ set lines [list \
     [format "north_row_y_um %.2f" $north_y] \
     [format "south_row_y_um %.2f" $south_y] \
     [format "macro_gap_um %.2f" $macro_gap] \
+    [format "reference_opening_um %.2f" $reference_opening] \
     [format "die_width_um %.2f" $die_width] \
     [format "die_height_um %.2f" $die_height] \
     [format "die_area_um2 %.1f" [expr {$die_width * $die_height}]] \
