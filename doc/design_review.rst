@@ -161,8 +161,9 @@ Floorplan review
 
 The outline was derived again after the first full pass, and the changed
 floorplan, clock and power sections of the plan were reviewed the same way,
-from the requirements and the plan alone. FR-7 was found by run full-2 and
-FR-8 by run place-6, rather than by reading the plan.
+from the requirements and the plan alone. FR-7 was found by run full-2,
+FR-8 by run place-6 and FR-9 by run place-8, rather than by reading the
+plan.
 
 .. list-table::
    :header-rows: 1
@@ -231,7 +232,7 @@ FR-8 by run place-6, rather than by reading the plan.
        current macros south flipped about the horizontal axis, and was
        replaced by FR-8.
      - CI floorplan check (orientation, rows, gaps, middle-gap pins),
-       detailed route of run full-3 (pending)
+       detailed route of the first full run on this floorplan (pending)
    * - FR-8
      - With the reference row north, port 1 of the reference macros faced
        the north band, and the placer put the correlator and staging partly
@@ -242,7 +243,25 @@ FR-8 by run place-6, rather than by reading the plan.
        the middle band near x = 2,000 to 2,500 um and 3,500 to 4,000 um.
      - serious
      - The current row stands north and the reference row south, both as
-       drawn. Each band then holds the port sides that its units use, and
-       only the warp output, the shift word and the settings cross a macro
-       row.
-     - global route of run place-7 (pending), CI floorplan check
+       drawn, so each band holds the port sides that its units use. Every
+       wire between the middle and south bands crosses the reference row in
+       a gap, so that row opens 300 um at its middle, under the reference
+       and result pins, and 120 um between its other macros. The current
+       row keeps 60 um.
+     - global route of runs place-7, place-8 and place-11 (8,381, 6,223
+       and 3,680 tracks over), CI floorplan check. Run place-11 is still
+       above the flow's gate of 500, so FR-8 stays open. A detailed route
+       of place-8 with the overflow left to the router was stopped, not
+       converging.
+   * - FR-9
+     - The placer sees a macro row as ordinary wire and splits a unit
+       across it. In run place-8, 2,642 tracks of vertical overflow stood
+       over the reference row, from port-1 read data, addresses and unnamed
+       nets of the correlator and the differential unit.
+     - serious
+     - Fences drawn from register names in the flat netlist (runs place-9
+       and place-10) left -3.664 and -8.885 ns of placed slack and were
+       dropped. The proposed fix is a synthesis that keeps each unit as
+       hierarchy, so that a fence follows the unit's logic, with a lower
+       placement density.
+     - global route under 500 tracks of overflow (open)

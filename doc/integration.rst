@@ -37,17 +37,17 @@ Outline and pins
 
 The die is 6,102.30 x 1,223.56 um. The block sits between the spectral
 block on the north side and the frame-store controller on the south side.
-Inside, the SRAM macros stand in two rows whose middle gaps are centred at
-x = 3,050.95 um. The current pins sit over the north row's middle gap, and
-the reference and result pins on the south edge on either side of the same
-x.
+Inside, the SRAM macros stand in two rows whose middle gaps line up, at
+x = 3,050.95 um in the north row and 3,051.41 um in the south row. The
+current pins sit over the north row's middle gap, and the reference and
+result pins on the south edge on either side of the south row's middle gap.
 
 =============================  ======  =======  =====================================
 pins                           edge    layer    position
 =============================  ======  =======  =====================================
 ``cur_*``                      north   met2     x = 3,020.95 to 3,080.95 um
-``ref_*``                      south   met2     x = 2,970.95 to 3,048.95 um
-``res_*``                      south   met2     x = 3,052.95 to 3,100.95 um
+``ref_*``                      south   met2     x = 2,971.41 to 3,049.41 um
+``res_*``                      south   met2     x = 3,053.41 to 3,101.41 um
 ``reg_*``, clocks, resets,     west    met3     along the edge
 scan ports
 =============================  ======  =======  =====================================

@@ -469,15 +469,27 @@ reference macros. Unrotated, a macro is 683.1 um wide, and the ten would
 need 6,831 um plus gaps in one row against a core of 6,092 um (5:1 at 45%
 starting utilization), which is why they stand in two rows.
 
-The macros of a row are 60 um apart, which leaves room for the met3 pins on
-their side edges (port-0 control and part of ``addr1``). Each row is centred
-on the core, so every current macro stands north of a reference macro
-(CUR0L north of REF0H, and so on) and the middle gaps of both rows are
-centred at x = 3,050.95 um. Every macro's x is on the 0.92 um met4 pitch,
-which puts the gaps between 59.34 and 60.26 um. Every macro's top edge is
-0.8 um above a multiple of 6.9 um, where SRAM rows route cleanly. Soft
-placement blockages cover every gap, but the wrapper flops at the side pins
-and the repair and hold buffers may still be placed there.
+The current macros are 60 um apart, which leaves room for the met3 pins on
+their side edges (port-0 control and part of ``addr1``). The reference row
+needs wider gaps, because every wire between the middle and south bands
+crosses it in one of them. Its macros are 120 um apart, and it opens 300 um
+at its middle, between REF1L and REF1H, under the reference and result
+pins. Each row is centred on the core, so the middle gaps of the two rows
+line up, at x = 3,050.95 um in the current row and 3,051.41 um in the
+reference row. Every macro's x is on the 0.92 um met4 pitch, which moves
+each gap by less than 1 um. Every macro's top edge is 0.8 um above a
+multiple of 6.9 um, where SRAM rows route cleanly.
+
+=====================  ===========  ================================================  ==============================
+row                    y (um)       x of the macros, west to east (um)                gaps (um)
+=====================  ===========  ================================================  ==============================
+north (current)        777.96       1,595.28, 2,337.72, 3,081.08, 3,824.44            59.34 to 60.26
+south (reference)      150.06       611.80, 1,414.96, 2,218.12, 3,201.60,             119.14 to 120.06, and 300.38
+                                    4,003.84, 4,807.00                                between REF1L and REF1H
+=====================  ===========  ================================================  ==============================
+
+Soft placement blockages cover every gap, but the wrapper flops at the side
+pins and the repair and hold buffers may still be placed there.
 
 Outline. Starting utilization is counted as sign-off counts utilization:
 standard cells, taps and macros over the core. At RTL freeze the
@@ -498,13 +510,12 @@ figure                     value
 die                        6,102.30 x 1,223.56 um (4.99:1)
 die area                   7,466,530 um2
 core                       6,092.24 x 1,213.12 um
-starting utilization       44.91%
+starting utilization       44.92%
 north band                 24.06 um
-north row (current)        y = 777.96 um, x = 1,595.28 to 4,507.54 um
+north row (current)        416.54 um high, 2,912.26 um long
 middle band                211.36 um
-south row (reference)      y = 150.06 um, x = 851.92 to 5,250.90 um
+south row (reference)      416.54 um high, 4,878.30 um long
 south band                 144.62 um
-gaps in a row              60 um (59.34 to 60.26 um)
 =========================  ============================================
 
 Bands. The middle band holds the current input stage, the correlator, the
@@ -515,7 +526,7 @@ cross a macro row: the warp's output to the differential unit, the peak
 tracker's shift word, and the settings from the register port. The north
 band holds the tie cells of the current macros' port 1. The register port
 and the synchronizers sit at the west end by their pins. The ends of the
-strip beyond the rows (1,590 um on each side of the current row, 847 um on
+strip beyond the rows (1,590 um on each side of the current row, 607 um on
 each side of the reference row) are free for logic too. The wrapper
 registers that drive or take a macro pin are placed beside that pin before
 global placement, because read data has only half a cycle from the pin.
@@ -523,11 +534,36 @@ global placement, because read data has only half a cycle from the pin.
 Pins. The current stream is on the north edge, within 30 um of the centre
 of the current row's middle gap, and reaches the middle band through that
 gap. Its 35 pins stand two met2 tracks apart, so all of them fit across the
-gap. The reference stream is on the south edge within 80 um west of
-x = 3,050.95 um, and the results are within 50 um east of it. The south
-band lies directly behind these pins, so they need no gap. The register
-port, clocks, resets and scan ports are on the west edge. Nothing is on the
-east edge.
+gap. The reference stream is on the south edge within 80 um west of the
+reference row's middle gap (x = 3,051.41 um), and the results are within
+50 um east of it. The south band lies directly behind these pins, so they
+need no gap. The register port, clocks, resets and scan ports are on the
+west edge. Nothing is on the east edge.
+
+Placement. Global placement runs at a density of 0.5, so that each unit
+gathers near its pins and macros instead of spreading along the strip. At
+0.6 the clusters by the reference pins and at the current macros' port 0
+overflowed their met1 and met3 tracks. The flow's global route (15
+congestion iterations) leaves at most 500 tracks of overflow to the
+detailed router, and this floorplan does not meet that yet:
+
+=========  =========================  =======  ==================  ===================  ==============
+run        reference row gaps (um)    density  overflow (tracks)   of it, vertical      placed WNS at
+                                                                   over the reference   ss (ns)
+                                                                   row
+=========  =========================  =======  ==================  ===================  ==============
+place-7    60                         0.6      8,381               3,132                +0.853
+place-8    60, 300 at the middle      0.5      6,223               2,642                +0.704
+place-11   120, 300 at the middle     0.5      3,680               958                  +0.801
+=========  =========================  =======  ==================  ===================  ==============
+
+The placer sees the reference row as ordinary wire, so it splits units (the
+correlator's readers, the differential unit) across the row, and their
+internal wires then crowd its gaps. Fences drawn from register names in the
+flat netlist left the placed slack at -3.7 and -8.9 ns (runs place-9 and
+place-10) and were dropped. The next steps are a lower density and a
+synthesis that keeps each unit as hierarchy, so that a fence can follow the
+unit's logic (design review, Floorplan review, FR-8 and FR-9).
 
 Earlier floorplans. The first two hardened floorplans stood the ten macros
 rotated by 90 degrees in one row, 4,165 um long. The first counted

@@ -163,6 +163,7 @@ if {[dict exists $row_box north] && [dict exists $row_box south]} {
 
 # gaps within each row, and each row centred on the core
 set macro_gap 60.0
+set reference_gap 120.0
 set reference_opening 300.0
 set gaps {}
 set core_centre [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
@@ -174,7 +175,13 @@ dict for {row labels} $row_order {
         set x0 [$left_box xMax]
         set x1 [$right_box xMin]
         set gap [expr {($x1 - $x0) / $dbu}]
-        set planned [expr {"$left|$right" eq "REF1L|REF1H" ? $reference_opening : $macro_gap}]
+        if {"$left|$right" eq "REF1L|REF1H"} {
+            set planned $reference_opening
+        } elseif {$row eq "south"} {
+            set planned $reference_gap
+        } else {
+            set planned $macro_gap
+        }
         if {abs($gap - $planned) > 1.0} {
             fail [format "gap %s|%s is %.2f um, planned %.0f um" $left $right $gap $planned]
         }

@@ -38,9 +38,10 @@ set tap_share [expr {0.46 / 28.0}]
 set macro_gap 60.0
 set north_band_target 20.0
 
-# The reference row opens 300 um at its middle, under the reference and result pins. Every wire between the middle
-# and south bands passes there or through a 60 um gap, and the global route of the row with a 60 um middle gap
-# overflowed by about 50 tracks over the reference row beside it.
+# Every wire between the middle and south bands crosses the reference row in one of its gaps, so that row opens
+# 300 um at its middle, under the reference and result pins, and 120 um between its other macros. With 60 um gaps
+# the global route overflowed by about 50 tracks over the row.
+set reference_gap 120.0
 set reference_opening 300.0
 set middle_share 0.6
 
@@ -137,6 +138,7 @@ set placed {}
 foreach row [list $north_row $south_row] y [list $north_y $south_y] data_side {south south} {
     set gaps_in_row [lrepeat [expr {[llength $row] - 1}] $macro_gap]
     if {$row eq $south_row} {
+        set gaps_in_row [lrepeat [expr {[llength $row] - 1}] $reference_gap]
         lset gaps_in_row [expr {[llength $row] / 2 - 1}] $reference_opening
     }
     set length [expr {[llength $row] * $macro_width + [tcl::mathop::+ {*}$gaps_in_row]}]
@@ -230,6 +232,7 @@ set lines [list \
     [format "north_row_y_um %.2f" $north_y] \
     [format "south_row_y_um %.2f" $south_y] \
     [format "macro_gap_um %.2f" $macro_gap] \
+    [format "reference_gap_um %.2f" $reference_gap] \
     [format "reference_opening_um %.2f" $reference_opening] \
     [format "die_width_um %.2f" $die_width] \
     [format "die_height_um %.2f" $die_height] \
