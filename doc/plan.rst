@@ -540,10 +540,10 @@ reference row's middle gap (x = 3,051.41 um), and the results are within
 need no gap. The register port, clocks, resets and scan ports are on the
 west edge. Nothing is on the east edge.
 
-Placement. Global placement runs at a density of 0.5, so that each unit
+Placement. Global placement runs at a density of 0.4, so that each unit
 gathers near its pins and macros instead of spreading along the strip. At
-0.6 the clusters by the reference pins and at the current macros' port 0
-overflowed their met1 and met3 tracks. The flow's global route (15
+0.6 and 0.5 the clusters by the reference pins and at the current macros'
+port 0 overflowed their met1 and met3 tracks. The flow's global route (15
 congestion iterations) leaves at most 500 tracks of overflow to the
 detailed router, and this floorplan does not meet that yet:
 
@@ -555,15 +555,21 @@ run        reference row gaps (um)    density  overflow (tracks)   of it, vertic
 place-7    60                         0.6      8,381               3,132                +0.853
 place-8    60, 300 at the middle      0.5      6,223               2,642                +0.704
 place-11   120, 300 at the middle     0.5      3,680               958                  +0.801
+place-12   120, 300 at the middle     0.4      2,669               471                  +0.410
 =========  =========================  =======  ==================  ===================  ==============
 
 The placer sees the reference row as ordinary wire, so it splits units (the
 correlator's readers, the differential unit) across the row, and their
 internal wires then crowd its gaps. Fences drawn from register names in the
 flat netlist left the placed slack at -3.7 and -8.9 ns (runs place-9 and
-place-10) and were dropped. The next steps are a lower density and a
-synthesis that keeps each unit as hierarchy, so that a fence can follow the
-unit's logic (design review, Floorplan review, FR-8 and FR-9).
+place-10) and were dropped. What is left at density 0.4 sits in the south
+band beside the opening, where the six reference macros' port-0 buses (192
+bits of read data and 192 of write data) meet the reference input stage and
+the differential unit in a band with only met1 and met3 running east-west.
+The next steps are a taller south band, a read-data select chained beside
+the wrappers so that one 32-bit bus runs along the band, and a synthesis
+that keeps each unit as hierarchy, so that a fence can follow the unit's
+logic (design review, Floorplan review, FR-8 and FR-9).
 
 Earlier floorplans. The first two hardened floorplans stood the ten macros
 rotated by 90 degrees in one row, 4,165 um long. The first counted

@@ -26,11 +26,12 @@ repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
 
 source [file join flow octa anchor_flops.tcl]
 
-# Density 0.5 lets each unit gather near its pins and macros instead of spreading over the whole strip. At 0.6 the
-# clusters at the reference pins and at the current macros' port 0 overflowed their met1 and met3 tracks. The routing-layer adjustments are set only before global routing: the placer reads them
-# too and would inflate every cell. One timing-driven reweighting, late in the spreading, because each runs a full
-# virtual repair_design.
-global_placement -timing_driven -density 0.5 -timing_driven_net_reweight_overflow {30}
+# Density 0.4 lets each unit gather near its pins and macros instead of spreading over the whole strip. Denser
+# clusters at the reference pins and at the current macros' port 0 overflowed their met1 and met3 tracks (0.6 and
+# 0.5 left 8,381 and 3,680 tracks). The routing-layer adjustments are set only before global routing: the placer
+# reads them too and would inflate every cell. One timing-driven reweighting, late in the spreading, because each
+# runs a full virtual repair_design.
+global_placement -timing_driven -density 0.4 -timing_driven_net_reweight_overflow {30}
 
 # The wrapper flops are held only through global placement: repair may upsize them, and legalization must then be
 # free to move them by a few sites.
