@@ -248,10 +248,10 @@ plan.
        a gap, so that row opens 300 um at its middle, under the reference
        and result pins, and 120 um between its other macros. The current
        row keeps 60 um.
-     - global route of runs place-7, place-8, place-11 and place-12
-       (8,381, 6,223, 3,680 and 2,669 tracks over), CI floorplan check.
-       Run place-12 is still above the flow's gate of 500, so FR-8 stays
-       open. A detailed route
+     - global route of runs place-7, place-8, place-11, place-12 and
+       place-13 (8,381, 6,223, 3,680, 2,669 and 1,900 tracks over), CI
+       floorplan check. Run place-13 is still above the flow's gate of 500,
+       so FR-8 stays open. A detailed route
        of place-8 with the overflow left to the router was stopped, not
        converging.
    * - FR-9

@@ -484,7 +484,7 @@ multiple of 6.9 um, where SRAM rows route cleanly.
 row                    y (um)       x of the macros, west to east (um)                gaps (um)
 =====================  ===========  ================================================  ==============================
 north (current)        777.96       1,595.28, 2,337.72, 3,081.08, 3,824.44            59.34 to 60.26
-south (reference)      150.06       611.80, 1,414.96, 2,218.12, 3,201.60,             119.14 to 120.06, and 300.38
+south (reference)      184.56       611.80, 1,414.96, 2,218.12, 3,201.60,             119.14 to 120.06, and 300.38
                                     4,003.84, 4,807.00                                between REF1L and REF1H
 =====================  ===========  ================================================  ==============================
 
@@ -500,8 +500,11 @@ is then 7.37 mm2, or 6,092 x 1,213 um at about 5:1. The two macro rows take
 833.08 um of that height and leave 380.04 um for three bands. The north band
 holds only the tie cells of the current macros' port 1 and the current
 stream on its way to the middle band, so it is kept at about 20 um. Of the
-rest, the middle band gets 60%, because it carries two port sides against
-one and more of the logic. Moving each row's top edge onto the 6.9 um rule
+rest, the middle and south bands get half each. The middle band carries
+two port sides against one and more of the logic, but the south band
+carries the six reference macros' write and read buses along the strip, and
+with 60% of the height to the middle band it overflowed beside the opening
+(run place-12). Moving each row's top edge onto the 6.9 um rule
 (the north row's downward) then gives this outline:
 
 =========================  ============================================
@@ -513,9 +516,9 @@ core                       6,092.24 x 1,213.12 um
 starting utilization       44.92%
 north band                 24.06 um
 north row (current)        416.54 um high, 2,912.26 um long
-middle band                211.36 um
+middle band                176.86 um
 south row (reference)      416.54 um high, 4,878.30 um long
-south band                 144.62 um
+south band                 179.12 um
 =========================  ============================================
 
 Bands. The middle band holds the current input stage, the correlator, the
@@ -556,17 +559,19 @@ place-7    60                         0.6      8,381               3,132        
 place-8    60, 300 at the middle      0.5      6,223               2,642                +0.704
 place-11   120, 300 at the middle     0.5      3,680               958                  +0.801
 place-12   120, 300 at the middle     0.4      2,669               471                  +0.410
+place-13   as place-12, taller south  0.4      1,900               269                  +0.515
 =========  =========================  =======  ==================  ===================  ==============
 
 The placer sees the reference row as ordinary wire, so it splits units (the
 correlator's readers, the differential unit) across the row, and their
 internal wires then crowd its gaps. Fences drawn from register names in the
 flat netlist left the placed slack at -3.7 and -8.9 ns (runs place-9 and
-place-10) and were dropped. What is left at density 0.4 sits in the south
-band beside the opening, where the six reference macros' port-0 buses (192
-bits of read data and 192 of write data) meet the reference input stage and
-the differential unit in a band with only met1 and met3 running east-west.
-The next steps are a taller south band, a read-data select chained beside
+place-10) and were dropped. At density 0.4 the south band overflowed beside
+the opening, where the six reference macros' port-0 buses (192 bits of read
+data and 192 of write data) meet the reference input stage and the
+differential unit with only met1 and met3 running east-west, so the height
+beside the north band is now split evenly between the middle and south
+bands (place-13). The next steps are a read-data select chained beside
 the wrappers so that one 32-bit bus runs along the band, and a synthesis
 that keeps each unit as hierarchy, so that a fence can follow the unit's
 logic (design review, Floorplan review, FR-8 and FR-9).

@@ -24,6 +24,7 @@ place-10   see record  placement  -8.885     -778.433
 full-3     515b989     detailed   -1.380     -58.506              9,977       29,563*
 place-11   see record  global     +0.801     0                    3,680
 place-12   see record  global     +0.410     0                    2,669
+place-13   see record  global     +0.515     0                    1,900
 =========  ==========  =========  =========  ===========  ======  ==========  ===========  ========================
 
 full-1's timing is sign-off's, on extracted parasitics of a detailed route
@@ -51,9 +52,10 @@ it; place-9 and place-10 add fences that the flow did not keep. full-3
 takes place-8 through the detailed route with its overflow left to the
 router; its timing is the global route's without repair, and it was
 stopped after three passes (marked \*, the router's own count). place-11
-widens the reference row's other gaps to 120 um, and place-12 lowers the
-placement density to 0.4.
+widens the reference row's other gaps to 120 um, place-12 lowers the
+placement density to 0.4, and place-13 splits the height evenly between
+the middle and south bands.
 
 Records: ``place-1.rst``, ``place-2.rst``, ``place-3.rst``, ``grt-1.rst``,
 ``place-4.rst``, ``full-1.rst``, ``cts-2.rst``, ``place-5.rst``,
-``full-2.rst``, ``place-6.rst`` to ``place-10.rst``, ``full-3.rst``, ``place-11.rst``, ``place-12.rst``.
+``full-2.rst``, ``place-6.rst`` to ``place-10.rst``, ``full-3.rst``, ``place-11.rst``, ``place-12.rst``, ``place-13.rst``.

@@ -303,10 +303,10 @@ if {[dict exists $row_box north] && [dict exists $row_box south]} {
     set bands [format "bands south %.1f um, middle %.1f um, north %.1f um" $south $middle $north]
     if {$north < 14.0} {
         fail "$bands: the north band must be at least 14 um, or its rows get no taps"
-    } elseif {$south < 100.0} {
-        fail "$bands: the south band must be at least 100 um"
-    } elseif {$middle <= $south} {
-        fail "$bands: the middle band carries the most logic and must be wider than the south band"
+    } elseif {$south < 150.0} {
+        fail "$bands: the south band must be at least 150 um"
+    } elseif {$middle < 150.0} {
+        fail "$bands: the middle band must be at least 150 um"
     } else {
         pass $bands
     }

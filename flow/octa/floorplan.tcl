@@ -32,9 +32,11 @@ set die_aspect 5.0
 set tap_share [expr {0.46 / 28.0}]
 
 # 60 um between the macros of a row. The north band only carries the current macros' unused port 1 (tie cells) and
-# the current stream's way in. Of the rest, the middle band takes the current macros' port 0 and the reference
-# macros' port 1 with the units that use them (current input, correlator, staging, peak tracker, warp), and the
-# south band the reference macros' port 0 (reference input, differential unit, results).
+# the current stream's way in. The rest is split evenly: the middle band takes the current macros' port 0 and the
+# reference macros' port 1 with the units that use them (current input, correlator, staging, peak tracker, warp),
+# and the south band the reference macros' port 0 (reference input, differential unit, results). The south band
+# carries the six reference macros' write and read buses along the strip, and with 60% of the height to the middle
+# band it overflowed beside the opening.
 set macro_gap 60.0
 set north_band_target 20.0
 
@@ -43,7 +45,7 @@ set north_band_target 20.0
 # the global route overflowed by about 50 tracks over the row.
 set reference_gap 120.0
 set reference_opening 300.0
-set middle_share 0.6
+set middle_share 0.5
 
 # macros by label
 set macros {}

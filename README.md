@@ -12,19 +12,19 @@ one pixel per cycle. Ten 512x32 SRAMs hold three reference and two current
 A-lines. The block is not signed off. The ten macros now stand unrotated in
 two rows, the current row north and the reference row south, so that their
 pins follow the kit's track directions. The placement of that floorplan
-meets timing (+0.410 ns at the slow corner), but its global route still
-overflows by 2,669 tracks against the flow's limit of 500, mostly in the
-south band where the reference macros' port-0 buses meet. There is no routed database
+meets timing (+0.515 ns at the slow corner), but its global route still
+overflows by 1,900 tracks against the flow's limit of 500, in clusters
+where the macros' buses meet their units. There is no routed database
 on this floorplan yet, so the sign-off figures below still come from the
 last complete run, full-2, on the earlier single row of rotated macros.
 
-![placed strip, run place-12](runs/place-12/layout.png)
+![placed strip, run place-13](runs/place-13/layout.png)
 
 ## Targets and results
 
 Figures name the run that produced them; runs are recorded in `runs/`. The
-RTL is that of commit c6759f5 throughout. Runs place-6 to place-12 try the
-two-row floorplan at placement and global route; place-12 is the floorplan
+RTL is that of commit c6759f5 throughout. Runs place-6 to place-13 try the
+two-row floorplan at placement and global route; place-13 is the floorplan
 and placement of the scripts now committed. Run full-2 took the single-row
 floorplan of run place-5 through routing with the scripts of commit
 16c7dfc, its detailed route bounded to five passes, and its sign-off
@@ -36,15 +36,15 @@ longer builds.
 |---|---|---|---|---|
 | throughput | 1,040 cycles per A-line | 1,040 (`bench_cycles_per_aline`) | sign-off of full-2 | met |
 | size | about 38,000 cells, LAGS 12 to 20 | 38,232 at LAGS 14 (first synthesis, which set LAGS); 52,535 with the present synthesis | first synthesis, place-5 | LAGS set; the count is an estimate |
-| outline | strip about 5:1 from 45% starting utilization | 6,102.30 x 1,223.56 um (4.99:1), 7,466,530 um2, 44.92% (cells, taps and macros over the core, as sign-off counts it) | place-12 | met |
-| routing | signals on met1 to met4, no overflow, no violation | two-row floorplan: global route 2,669 tracks over (place-12); place-8 routed with its overflow read 29,563 router violations after three passes and was stopped (full-3); rotated row: 1,410 violations after five passes (full-2) | place-12, full-3, full-2 | open: overflow where the port-0 buses meet |
+| outline | strip about 5:1 from 45% starting utilization | 6,102.30 x 1,223.56 um (4.99:1), 7,466,530 um2, 44.92% (cells, taps and macros over the core, as sign-off counts it) | place-13 | met |
+| routing | signals on met1 to met4, no overflow, no violation | two-row floorplan: global route 1,900 tracks over (place-13); place-8 routed with its overflow read 29,563 router violations after three passes and was stopped (full-3); rotated row: 1,410 violations after five passes (full-2) | place-13, full-3, full-2 | open: overflow where the buses meet their units |
 | setup at ss, 12.019 ns, 360 ps uncertainty, 5% OCV | WNS >= 0 at sign-off | -2.906 ns on 189 endpoints (+0.032 ns at the global route; nets between channels detour around the macros) | full-2 | open |
 | hold at every corner, 40 ps (A), 60 ps (B) | WNS >= 0 | A: -0.051 ns at tt on 4 scan-input endpoints, -0.011 ns at ff on 1 | full-2 | open |
 | clock | 0.8 ns transition at ss, 0.5 ns at macros; clock-pin slew at tt 150 ps; port skew 0.5 ns | clock-pin slew passes at every corner (103 ps at tt after the tree); port skew 0.993 ns at ss | full-2 | open: port skew |
 | max transition | 1.2 ns (A), 0.8 ns (B) | A: 916 pins over 1.2 ns at ss (worst 6.14 ns on detoured nets); B's limit on A: 2,279 data and 11 clock nets over 0.8 ns | full-2, ECO of full-2 | open |
 | B ECO | at most 1,500 cells added or resized, no flop added, hold buffers under 8% | repair before routing: 2,087 resized and 342 added (over budget); hold met at ff with 60 ps; detailed route stopped (DRT-1231) | ECO of full-2 | open |
 | I/O budgets | 5.4 / 6.0 / 4.8 / 16 ns | in the SDC; the sign-off sdc and constrained checks pass | full-2 | constrained |
-| pins | north current, south reference and results, west port, clocks, resets, scan; east empty | held by `scripts/check_floorplan.tcl` | place-12 | met |
+| pins | north current, south reference and results, west port, clocks, resets, scan; east empty | held by `scripts/check_floorplan.tcl` | place-13 | met |
 | scan | 8 chains (7 on `clk_pix`, 1 on `clk_reg`), shift through every chain | 8 of 8 chains shift | `scripts/scan_shift.sh` on full-2's final netlist | met |
 | reset | no control output unknown after reset (four-state) | 4 of 4 checks pass on the netlist | `scripts/reset_xcheck.sh` on full-2's final netlist | met |
 | static IR drop | 3% per rail, SRAM at 5 mW, fed at both ends of the met5 straps | 2.60% (VPWR), 2.59% (VGND) at 176.1 mW on the single-row grid; the two-row grid (64 um of met5 per rail) is not yet measured | full-2 | met on full-2, open on the current grid |
@@ -122,15 +122,15 @@ The global route of the two-row floorplan overflows. The placer sees a
 macro row as ordinary wire and splits units (the correlator's readers, the
 differential unit) across the reference row, whose gaps then carry their
 internal wires. A 300 um opening in the reference row under its pins, 120 um
-gaps beside it and a placement density of 0.4 took the overflow from 8,381
-to 2,669 tracks (place-7 to place-12). What is left sits mostly in the
-south band beside the opening, where the six reference macros' port-0
-buses meet the reference input stage and the differential unit. Fences drawn from
+gaps beside it, a placement density of 0.4 and a south band as tall as the
+middle band took the overflow from 8,381 to 1,900 tracks (place-7 to
+place-13). What is left sits in clusters where the macros' buses meet their
+units: the middle band at the current row's west end and near the middle,
+and the south band by the gap between REF1H and REF2L. Fences drawn from
 register names in the flat netlist split the reference stream's control
 logic and lost up to 8.9 ns (place-9, place-10), so the flow does not use
-them. The next steps are a taller south band (tried in a run that had not
-finished when this was written), a read-data select chained beside the
-wrappers, and synthesis that keeps the units as hierarchy, so that fences
+them. The next steps are a read-data select chained beside the
+wrappers (an RTL change after freeze, with these runs as its reason), and synthesis that keeps the units as hierarchy, so that fences
 can follow the logic.
 
 With no routed database on this floorplan, every layout and timing figure
