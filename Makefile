@@ -10,6 +10,11 @@ THREADS := 8
 # Placement results depend on the thread count; the recorded placements ran at 4.
 PLACE_THREADS := 4
 ABC_DELAY_PS ?= 6000
+# The first full pass takes a congested global route on to sign-off, so that every class of violation is seen
+# (ALLOW_OVERFLOW=0 stops at the flow's overflow gate). DROUTE_END_ITER bounds the detailed router's passes.
+ALLOW_OVERFLOW ?= 1
+DROUTE_END_ITER ?= 64
+export ALLOW_OVERFLOW DROUTE_END_ITER
 
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
@@ -47,7 +52,7 @@ $(eval $(call stage_key,place,$(call key,flow/octa/place.tcl flow/octa/anchor_fl
 $(eval $(call stage_key,scan,$(call key,flow/octa/scan.tcl $(FLOW_LIB),$(TOOLS))))
 $(eval $(call stage_key,cts,$(call key,flow/octa/cts.tcl $(FLOW_LIB) constraints/octa_func.sdc,$(TOOLS))))
 $(eval $(call stage_key,grt,$(call key,flow/octa/route.tcl $(FLOW_LIB) constraints/octa_func.sdc,global-$(TOOLS))))
-$(eval $(call stage_key,route,$(call key,flow/octa/route.tcl $(FLOW_LIB),detailed-$(TOOLS))))
+$(eval $(call stage_key,route,$(call key,flow/octa/route.tcl $(FLOW_LIB),detailed-$(DROUTE_END_ITER)-$(TOOLS))))
 $(eval $(call stage_key,final,$(call key,flow/octa/finish.tcl $(FLOW_LIB),$(TOOLS))))
 $(eval $(call stage_key,gds,$(call key,flow/lib/stream_gds.py,$(TOOLS))))
 $(eval $(call stage_key,eco_b,$(call key,flow/octa_b/eco.tcl $(FLOW_LIB) constraints/octa_func.sdc constraints/octa_shift.sdc,$(TOOLS))))

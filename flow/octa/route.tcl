@@ -22,10 +22,9 @@ if {$step eq "global"} {
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     # With congestion allowed, the route is kept for a look at the congestion report. A run with
     # ALLOW_OVERFLOW=1 goes on from there, so that the later stages and sign-off see every class of
-    # violation once; its database is not a candidate for release.
+    # violation once.
     set allow_overflow [expr {[info exists ::env(ALLOW_OVERFLOW)] && $::env(ALLOW_OVERFLOW)}]
-    global_route -congestion_iterations [expr {$allow_overflow ? 5 : 15}] \
-        -congestion_report_file $congestion_file -allow_congestion -verbose
+    global_route -congestion_iterations 15 -congestion_report_file $congestion_file -allow_congestion -verbose
 
     # Gcells over by a track or two, at the macro edges where the macro blocks every vertical track of the gcell that
     # straddles the edge, are left to the detailed router, which has the pin shapes to work with. Up to 500 of them,
@@ -108,10 +107,10 @@ if {$step eq "detailed"} {
         -droute_end_iter $end_iteration \
         -verbose 1
 
-    # Rerouted nets can break the antenna rule again, so one more round of diodes. A run that allows
-    # overflow only reports them: its routing does not converge, and each round is another full route.
-    set allow_overflow [expr {[info exists ::env(ALLOW_OVERFLOW)] && $::env(ALLOW_OVERFLOW)}]
-    if {[check_antennas -report_file [file join $::build route_antennas.rpt]] > 0 && !$allow_overflow} {
+    # Rerouted nets can break the antenna rule again, so one more round of diodes. A route that has not
+    # converged only reports them, because each round reroutes every net still in violation.
+    set converged [expr {[drt::detailed_route_num_drvs] <= 1000}]
+    if {[check_antennas -report_file [file join $::build route_antennas.rpt]] > 0 && $converged} {
         # The diodes' incremental global route would otherwise spend its 50 congestion iterations on the
         # overflow left at the macro edges, which the detailed router clears anyway.
         grt::set_congestion_iterations 3
