@@ -51,23 +51,25 @@ if {$step eq "global"} {
     }
 
     # repair on routed parasitics
-    # Under overflow the routed parasitics stand for detours that detailed routing will not take, and each
-    # incremental route reruns the congested nets, so such a run keeps the repairs of the clock-tree stage.
-    if {!$congested} {
-        estimate_parasitics -global_routing
-        unset_case_analysis [get_ports scan_en]
-        repair_design -slew_margin 34 -cap_margin 20
-        global_route -start_incremental
-        detailed_placement
-        global_route -end_incremental -allow_congestion -congestion_report_file $congestion_file
-        estimate_parasitics -global_routing
-        repair_timing -setup -setup_margin 0.05 -repair_tns 100
-        repair_timing -hold -hold_margin 0.1 -max_buffer_percent 20
-        set_case_analysis 0 [get_ports scan_en]
-        global_route -start_incremental
-        detailed_placement
-        global_route -end_incremental -allow_congestion -congestion_report_file $congestion_file
+    # The routed parasitics see the detours around the macros that placement's estimates miss, so the repairs run
+    # under overflow too. There each incremental route reruns the congested nets, so it gets only three
+    # congestion iterations.
+    if {$congested} {
+        grt::set_congestion_iterations 3
     }
+    estimate_parasitics -global_routing
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin 34 -cap_margin 20
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -allow_congestion -congestion_report_file $congestion_file
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100
+    repair_timing -hold -hold_margin 0.1 -max_buffer_percent 20
+    set_case_analysis 0 [get_ports scan_en]
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -allow_congestion -congestion_report_file $congestion_file
 
     # Macro pins have no antenna figures of their own in the database unless the
     # run-time LEF gave them one, so a ratio margin covers the gates behind them.

@@ -316,9 +316,10 @@ proc route_with_retries {drc_file end_iteration} {
 route_with_retries $drc_file $end_iteration
 
 # Rerouted long nets can break the antenna rule again, so diodes and another route, up to three
-# times. Under overflow each round is another full route, so antennas are only reported.
+# times. A route that has not converged only reports them, because each round reroutes every net still in violation.
 grt::set_congestion_iterations 3
-for {set round 0} {$round < 3 && !$allow_overflow && [check_antennas -report_file $antenna_file] > 0} {incr round} {
+for {set round 0} {$round < 3 && [drt::detailed_route_num_drvs] <= 1000
+                   && [check_antennas -report_file $antenna_file] > 0} {incr round} {
     set locked [lock_unchanged $start_master]
     repair_antennas $diode -iterations 3 -ratio_margin 30
     unlock $locked
