@@ -25,6 +25,8 @@ full-3     515b989     detailed   -1.380     -58.506              9,977       29
 place-11   see record  global     +0.801     0                    3,680
 place-12   see record  global     +0.410     0                    2,669
 place-13   see record  global     +0.515     0                    1,900
+drt-13     7fb3c93     detailed                                   1,900       16,047*
+place-14   d5a6e63     global     -0.017     -0.046       0.101   410                      451,404
 =========  ==========  =========  =========  ===========  ======  ==========  ===========  ========================
 
 full-1's timing is sign-off's, on extracted parasitics of a detailed route
@@ -42,8 +44,8 @@ route of ``make congestion``. full-2 takes place-5 through routing with five
 detailed-route passes; its timing is sign-off's on extracted parasitics, its
 DRC column the router's own count.
 
-place-6    trial       global     +0.281     0                    15,442 (q)
-placement's, their overflow that of the flow's global route, except
+Runs place-6 to place-13 take their timing from placement and their
+overflow from the flow's global route, except
 place-6, whose overflow comes from a quick global route with two congestion
 iterations (marked q); place-6 ran with the first two-row script, which commit 0fee7f8
 replaced by swapping the rows. place-8 is place-7 with a 300 um opening in
@@ -54,8 +56,11 @@ router; its timing is the global route's without repair, and it was
 stopped after three passes (marked \*, the router's own count). place-11
 widens the reference row's other gaps to 120 um, place-12 lowers the
 placement density to 0.4, and place-13 splits the height evenly between
-the middle and south bands.
+the middle and south bands. drt-13 ran the detailed router on place-13's
+global route and was stopped after three passes (marked \*). place-14 drops
+the met4 straps inside the bands; its timing and hold are the global
+route's after repair.
 
 Records: ``place-1.rst``, ``place-2.rst``, ``place-3.rst``, ``grt-1.rst``,
 ``place-4.rst``, ``full-1.rst``, ``cts-2.rst``, ``place-5.rst``,
-``full-2.rst``, ``place-6.rst`` to ``place-10.rst``, ``full-3.rst``, ``place-11.rst``, ``place-12.rst``, ``place-13.rst``.
+``full-2.rst``, ``place-6.rst`` to ``place-10.rst``, ``full-3.rst``, ``place-11.rst``, ``place-12.rst``, ``place-13.rst``, ``place-14.rst`` (with drt-13).
