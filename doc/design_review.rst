@@ -162,8 +162,8 @@ Floorplan review
 The outline was derived again after the first full pass, and the changed
 floorplan, clock and power sections of the plan were reviewed the same way,
 from the requirements and the plan alone. FR-7 was found by run full-2,
-FR-8 by run place-6 and FR-9 by run place-8, rather than by reading the
-plan.
+FR-8 by run place-6, FR-9 by run place-8 and FR-10 by run place-13,
+rather than by reading the plan.
 
 .. list-table::
    :header-rows: 1
@@ -265,4 +265,19 @@ plan.
        dropped. The proposed fix is a synthesis that keeps each unit as
        hierarchy, so that a fence follows the unit's logic, with a lower
        placement density.
-     - global route under 500 tracks of overflow (open)
+     - global route under 500 tracks of overflow (met by place-14 through
+       FR-10, with the units still unfenced)
+   * - FR-10
+     - A met4 strap pair every 27.6 um in the bands takes about three met3
+       tracks a gcell at each pair's via stacks, and every bus along a band
+       crosses every such column. Of place-13's 834 horizontal overflows,
+       758 lay in strap columns, and the detailed router did not converge
+       on its 1,900 tracks of overflow (run drt-13).
+     - serious
+     - Between the current row's ends the bands keep no straps of their
+       own. One pair stands in each gap of either row and the open areas
+       keep the 27.6 um pitch, so the bands' rails are fed 150 to 900 um
+       apart. The global route then overflowed by 410 tracks (place-14).
+       The flow's drop analysis on the placed block put the grid about 0.4
+       points above the old one.
+     - global route of place-14, sign-off IR check on the routed block

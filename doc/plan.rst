@@ -548,7 +548,8 @@ gathers near its pins and macros instead of spreading along the strip. At
 0.6 and 0.5 the clusters by the reference pins and at the current macros'
 port 0 overflowed their met1 and met3 tracks. The flow's global route (15
 congestion iterations) leaves at most 500 tracks of overflow to the
-detailed router, and this floorplan does not meet that yet:
+detailed router. The floorplan met that only once the bands lost their own
+met4 straps (place-14, see Power):
 
 =========  =========================  =======  ==================  ===================  ==============
 run        reference row gaps (um)    density  overflow (tracks)   of it, vertical      placed WNS at
@@ -560,6 +561,8 @@ place-8    60, 300 at the middle      0.5      6,223               2,642        
 place-11   120, 300 at the middle     0.5      3,680               958                  +0.801
 place-12   120, 300 at the middle     0.4      2,669               471                  +0.410
 place-13   as place-12, taller south  0.4      1,900               269                  +0.515
+place-14   as place-13, no band       0.4      410                 not counted          +0.055 after
+           straps                                                                       the tree
 =========  =========================  =======  ==================  ===================  ==============
 
 The placer sees the reference row as ordinary wire, so it splits units (the
@@ -605,10 +608,17 @@ those registers see the same latency. The tree is built well under the
 at the slow corner), because B cannot touch it and its incremental route may
 still move clock wires.
 
-Power. The grid uses met1 rails, met4 straps (1.6 um at a 27.6 um pitch)
-wherever there are rows, and eight pairs of 8 um met5 straps along the
-strip, evenly spaced over the height at one eighth of the core height
-(151.64 um). Three pairs cross each macro row. A macro carries its
+Power. The grid uses met1 rails, met4 straps (1.6 um pairs) and eight
+pairs of 8 um met5 straps along the strip. The met4 pairs stand at a
+27.6 um pitch in the open areas beyond both ends of the current row, and
+one pair in each gap of either row. The bands between the current row's
+ends keep none of their own, because each pair's via stacks down to the
+rails take about three met3 tracks from every gcell of its column, and
+every bus along a band crosses every column. With a pair every 27.6 um the
+global route overflowed by 1,900 tracks, nearly all in those columns
+(place-13), and without them by 410 (place-14). The rails of the bands are
+then fed from pairs 150 to 900 um apart. The met5 straps are evenly spaced
+over the height at one eighth of the core height (151.64 um). Three pairs cross each macro row. A macro carries its
 ``vccd1`` and ``vssd1`` as upright 1.74 um met4 bars up both side edges,
 and the macro grid joins them to the met5 straps above with met4-met5 vias.
 Each rail has 64 um of met5 along the strip, against 51.5 um in the grid of
@@ -630,8 +640,12 @@ drop is set by the current that flows along the strip and grows with the
 length over the width. The grid of the single row read 2.60% in run full-2
 with 51.5 um of met5 per rail. The strip is as long as before, so scaled to
 64 um the same current gives about 2.1%, against a limit of 3% per rail with
-each macro at 5 mW. This is an estimate until the sign-off IR
-check reads the routed block. Fed from the west alone, the drop would be
+each macro at 5 mW. The longer rail runs in the bands add to that. The
+flow's own drop analysis on the placed block (place-14, fed at the met5
+ends) read 1.80% for this grid, 1.38% with straps every 27.6 um and 2.02%
+for the grid of the single row, so scaled to full-2's sign-off the grid
+should come to about 2.3%. Both are estimates until the sign-off IR check
+reads the routed block. Fed from the west alone, the drop would be
 four times as large, about 8.4%, and meeting 3% that way would take about
 180 um of met5 per rail.
 
