@@ -111,10 +111,9 @@ project's sign-off; only `SIGNOFF PASS` counts as signed off.
 
 The test command is `make ci`. `build/` may be a link to a cache folder; a
 stage re-runs when the content of its inputs changes. A global route that
-overflows by more than 500 tracks stops the flow unless `ALLOW_OVERFLOW=1`
-is given, and
-`DROUTE_END_ITER` bounds the detailed router's passes; a database made so is
-for inspection only.
+overflows by more than 500 tracks goes on to sign-off with a warning, so
+that every class of violation is seen (`ALLOW_OVERFLOW=0` stops it there),
+and `DROUTE_END_ITER` bounds the detailed router's passes.
 
 ## Not done
 
