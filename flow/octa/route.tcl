@@ -109,25 +109,9 @@ if {$step eq "detailed"} {
         -droute_end_iter $end_iteration \
         -verbose 1
 
-    save_stage route_drt
-
-    # Rerouted nets can break the antenna rule again, so one more round of diodes. A route that has not
-    # converged only reports them, because each round reroutes every net still in violation.
-    set converged [expr {[drt::detailed_route_num_drvs] <= 1000}]
-    if {[check_antennas -report_file [file join $::build route_antennas.rpt]] > 0 && $converged} {
-        # The diodes' incremental global route starts from guides that still hold the global route's overflow,
-        # which the detailed router has cleared, so it allows congestion (else GRT-0232) and gets only three
-        # iterations. On a detailed route the repair takes one iteration (GRT-0121).
-        grt::set_congestion_iterations 3
-        grt::set_allow_congestion 1
-        repair_antennas $diode -iterations 1 -ratio_margin 30
-        global_connect
-        detailed_route \
-            -output_drc $drc_file \
-            -droute_end_iter $end_iteration \
-            -verbose 1
-        check_antennas -report_file [file join $::build route_antennas.rpt]
-    }
+    # No diode round after detailed routing: on this floorplan repair_antennas' incremental global route stops on
+    # GRT-0232 even with congestion allowed (twice in place-14's route), so antennas are only reported here.
+    check_antennas -report_file [file join $::build route_antennas.rpt]
     puts "route: [drt::detailed_route_num_drvs] violations after detailed route"
     save_stage route
 }

@@ -315,19 +315,8 @@ proc route_with_retries {drc_file end_iteration} {
 }
 route_with_retries $drc_file $end_iteration
 
-# Rerouted long nets can break the antenna rule again, so diodes and another route, up to three
-# times. A route that has not converged only reports them, because each round reroutes every net still in violation.
-# Their incremental global route allows congestion, as A's does (else GRT-0232).
-grt::set_congestion_iterations 3
-grt::set_allow_congestion 1
-for {set round 0} {$round < 3 && [drt::detailed_route_num_drvs] <= 1000
-                   && [check_antennas -report_file $antenna_file] > 0} {incr round} {
-    set locked [lock_unchanged $start_master]
-    repair_antennas $diode -iterations 1 -ratio_margin 30
-    unlock $locked
-    global_connect
-    route_with_retries $drc_file $end_iteration
-}
+# Rerouted nets can break the antenna rule again. They are only reported, because repair_antennas' incremental
+# global route stops on GRT-0232 on this floorplan (A's route).
 check_antennas -report_file $antenna_file
 puts "eco: [drt::detailed_route_num_drvs] violations after detailed route"
 
