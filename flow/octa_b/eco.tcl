@@ -300,12 +300,21 @@ proc free_cell_pins {name} {
     }
     return $freed
 }
-proc route_with_retries {drc_file end_iteration} {
+# The Tcl error carries only the message id, so the pin is read from the last DRT-1231 line of the run's log.
+proc route_with_retries {drc_file end_iteration log} {
     for {set attempt 0} {$attempt < 8} {incr attempt} {
         if {![catch {detailed_route -output_drc $drc_file -droute_end_iter $end_iteration -verbose 1} message]} {
             return
         }
-        if {![regexp {Pin (\S+)/\S+ does not have access point} $message -> pin_owner]} {
+        set pin_owner ""
+        if {[string match *DRT-1231* $message] && [file exists $log]} {
+            set channel [open $log]
+            foreach {line owner} [regexp -all -inline {DRT-1231\] Pin (\S+)/\S+ does not have access point} [read $channel]] {
+                set pin_owner $owner
+            }
+            close $channel
+        }
+        if {$pin_owner eq ""} {
             error $message
         }
         set name [string map {\\ {}} $pin_owner]
@@ -313,7 +322,7 @@ proc route_with_retries {drc_file end_iteration} {
     }
     utl::error FLW 206 "detailed route still stops on pins without access points after eight attempts"
 }
-route_with_retries $drc_file $end_iteration
+route_with_retries $drc_file $end_iteration [file join $out eco.log]
 
 # Rerouted nets can break the antenna rule again. They are only reported, because repair_antennas' incremental
 # global route stops on GRT-0232 on this floorplan (A's route).
