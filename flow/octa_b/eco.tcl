@@ -277,7 +277,7 @@ set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_EN
 
 # The router can stop on a pin of an untouched cell that the wires of its own nets or its new neighbours' leave
 # without an access point (DRT-1231). The wires of every net on that cell and on the cells within 5 um of it are
-# then destroyed and the route is started again, up to eight times.
+# then destroyed and the route is started again. A pin named a second time takes every signal wire with it.
 proc free_cell_pins {name} {
     set block [ord::get_db_block]
     set inst [$block findInst $name]
@@ -300,29 +300,40 @@ proc free_cell_pins {name} {
     }
     return $freed
 }
-# The Tcl error carries only the message id, so the pin is read from the last DRT-1231 line of the run's log.
-proc route_with_retries {drc_file end_iteration log} {
+
+# The Tcl error carries only the message id, so the router's messages are teed into a string for the pin.
+proc route_with_retries {drc_file end_iteration} {
+    set named {}
     for {set attempt 0} {$attempt < 8} {incr attempt} {
-        if {![catch {detailed_route -output_drc $drc_file -droute_end_iter $end_iteration -verbose 1} message]} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $drc_file -droute_end_iter $end_iteration -verbose 1} message]
+        set text [utl::teeStringEnd]
+        if {!$failed} {
             return
         }
-        set pin_owner ""
-        if {[string match *DRT-1231* $message] && [file exists $log]} {
-            set channel [open $log]
-            foreach {line owner} [regexp -all -inline {DRT-1231\] Pin (\S+)/\S+ does not have access point} [read $channel]] {
-                set pin_owner $owner
-            }
-            close $channel
-        }
-        if {$pin_owner eq ""} {
+        if {![regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $text -> pin_owner]} {
             error $message
         }
         set name [string map {\\ {}} $pin_owner]
-        puts "eco: DRT-1231 on $name, wires of [free_cell_pins $name] nets around it destroyed"
+        if {$name ni $named} {
+            lappend named $name
+            puts "eco: DRT-1231 on $name, wires of [free_cell_pins $name] nets around it destroyed"
+            continue
+        }
+
+        # The same pin again: every signal wire goes and the route starts over from the guides.
+        set freed 0
+        foreach net [[ord::get_db_block] getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr freed
+            }
+        }
+        puts "eco: DRT-1231 on $name again, wires of all $freed routed nets destroyed"
     }
     utl::error FLW 206 "detailed route still stops on pins without access points after eight attempts"
 }
-route_with_retries $drc_file $end_iteration [file join $out eco.log]
+route_with_retries $drc_file $end_iteration
 
 # Rerouted nets can break the antenna rule again. They are only reported, because repair_antennas' incremental
 # global route stops on GRT-0232 on this floorplan (A's route).
