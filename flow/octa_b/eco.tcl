@@ -282,6 +282,9 @@ proc free_cell_pins {name} {
     set block [ord::get_db_block]
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
         utl::error FLW 205 "DRT-1231 names $name, which is not in the database"
     }
     set margin [expr {5 * [$block getDbUnitsPerMicron]}]
@@ -314,7 +317,7 @@ proc route_with_retries {drc_file end_iteration} {
         if {![regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $text -> pin_owner]} {
             error $message
         }
-        set name [string map {\\ {}} $pin_owner]
+        set name $pin_owner
         if {$name ni $named} {
             lappend named $name
             puts "eco: DRT-1231 on $name, wires of [free_cell_pins $name] nets around it destroyed"
