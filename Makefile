@@ -102,7 +102,8 @@ congestion: $(BUILD_DIR)/place.odb
 check_floorplan: $(BUILD_DIR)/place.odb
 	ODB=$(BUILD_DIR)/place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
-# The bad copy swaps CUR0L and CUR0H, rotates REF2H and moves a result pin to the east edge; the check must refuse it.
+# The bad copy swaps CUR0L and CUR0H, rotates REF2H, moves a result pin to the east edge and gives its net a met5 wire;
+# the check must refuse it.
 check_floorplan_self_test: $(BUILD_DIR)/pdn.odb
 	$(OPENROAD) -log $(BUILD_DIR)/floorplan_bad.log scripts/make_bad_floorplan.tcl
 	! ODB=$(BUILD_DIR)/floorplan_bad.odb SYNTH_AREA=$(BUILD_DIR)/synth_area.rpt $(OPENROAD) scripts/check_floorplan.tcl

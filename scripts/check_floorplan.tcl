@@ -29,7 +29,10 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set rows {north {CUR0L CUR0H CUR1L CUR1H} south {REF0L REF0H REF1L REF1H REF2L REF2H}}
-set max_signal_layer 4
+# Routing levels count li1 as the first, so met1 is level 2 and met4 level 5.
+set tech [ord::get_db_tech]
+set min_signal_layer [[$tech findLayer met1] getRoutingLevel]
+set max_signal_layer [[$tech findLayer met4] getRoutingLevel]
 
 # strip: about 5:1
 set die_width [expr {[$die dx] / $dbu}]
@@ -347,7 +350,7 @@ foreach term [$block getBTerms] {
         set edge [lindex [lsort -real -stride 2 -index 1 [list west $x east [expr {$die_width - $x}] \
             south $y north [expr {$die_height - $y}]]] 0]
         set layer [[$box getTechLayer] getRoutingLevel]
-        if {$layer < 1 || $layer > $max_signal_layer} {
+        if {$layer < $min_signal_layer || $layer > $max_signal_layer} {
             fail "pin $name is on [[$box getTechLayer] getName], signals use met1 to met4"
             incr wrong
         }

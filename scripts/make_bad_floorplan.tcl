@@ -32,4 +32,13 @@ foreach box [$pin getBoxes] {
 set die [$block getDieArea]
 odb::dbBox_create $pin [[ord::get_db_tech] findLayer met3] [expr {[$die xMax] - 1000}] 400000 [$die xMax] 400300
 
+# res_valid gains a 20 um wire on met5
+set net [$term getNet]
+set encoder [odb::dbWireEncoder]
+$encoder begin [odb::dbWire_create $net]
+$encoder newPath [[ord::get_db_tech] findLayer met5] ROUTED
+$encoder addPoint 3000000 600000
+$encoder addPoint 3020000 600000
+$encoder end
+
 write_db $::env(BUILD_DIR)/floorplan_bad.odb
