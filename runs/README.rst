@@ -27,6 +27,7 @@ place-12   see record  global     +0.410     0                    2,669
 place-13   see record  global     +0.515     0                    1,900
 drt-13     7fb3c93     detailed                                   1,900       16,047*
 place-14   d5a6e63     global     -0.017     -0.046       0.101   410                      451,404
+full-4     0b422c6     sign-off   -2.696     -354.5       -0.013  410         0            477,570
 =========  ==========  =========  =========  ===========  ======  ==========  ===========  ========================
 
 full-1's timing is sign-off's, on extracted parasitics of a detailed route
@@ -59,8 +60,10 @@ placement density to 0.4, and place-13 splits the height evenly between
 the middle and south bands. drt-13 ran the detailed router on place-13's
 global route and was stopped after three passes (marked \*). place-14 drops
 the met4 straps inside the bands; its timing and hold are the global
-route's after repair.
+route's after repair. full-4 takes place-14 through the detailed route
+and A's sign-off; its timing is sign-off's, its DRC column the router's own
+count (sign-off's DRC is clean too), and hold the worst of A's corners.
 
 Records: ``place-1.rst``, ``place-2.rst``, ``place-3.rst``, ``grt-1.rst``,
 ``place-4.rst``, ``full-1.rst``, ``cts-2.rst``, ``place-5.rst``,
-``full-2.rst``, ``place-6.rst`` to ``place-10.rst``, ``full-3.rst``, ``place-11.rst``, ``place-12.rst``, ``place-13.rst``, ``place-14.rst`` (with drt-13).
+``full-2.rst``, ``place-6.rst`` to ``place-10.rst``, ``full-3.rst``, ``place-11.rst``, ``place-12.rst``, ``place-13.rst``, ``place-14.rst`` (with drt-13), ``full-4.rst``.

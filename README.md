@@ -9,65 +9,61 @@ measures the axial shift with a bank of 14 amplitude correlators, fits the
 peak to 1/16 pixel, resamples the current A-line with a four-tap cubic
 kernel, and emits an 8-bit decorrelation and an 8-bit amplitude per pixel,
 one pixel per cycle. Ten 512x32 SRAMs hold three reference and two current
-A-lines. The block is not signed off. The ten macros now stand unrotated in
-two rows, the current row north and the reference row south, so that their
-pins follow the kit's track directions. The placement of that floorplan
-meets timing (+0.515 ns at the slow corner), but its global route still
-overflows by 1,900 tracks against the flow's limit of 500, in clusters
-where the macros' buses meet their units. There is no routed database
-on this floorplan yet, so the sign-off figures below still come from the
-last complete run, full-2, on the earlier single row of rotated macros.
+A-lines. The block is not signed off. The ten macros stand unrotated in
+two rows, the current row north and the reference row south, and the bands
+between them carry no met4 straps of their own. Run full-4 took this
+floorplan through a clean detailed route, and A's sign-off finds routing,
+DRC, LVS, IR drop and equivalence clean. Setup at the slow corner misses by
+2.7 ns, transitions and antennas are unrepaired, and port skew is over its
+limit, because the flow has no repair stage on the routed block yet.
 
-![placed strip, run place-13](runs/place-13/layout.png)
+![placed strip, run full-4](runs/full-4/placed.png)
 
 ## Targets and results
 
 Figures name the run that produced them; runs are recorded in `runs/`. The
-RTL is that of commit c6759f5 throughout. Runs place-6 to place-13 try the
-two-row floorplan at placement and global route; place-13 is the floorplan
-and placement of the scripts now committed. Run full-2 took the single-row
-floorplan of run place-5 through routing with the scripts of commit
-16c7dfc, its detailed route bounded to five passes, and its sign-off
-(`signoff run signoff/octa.toml`) ran every check but DRC, so its verdict is
-partial. Layout figures from full-2 describe a floorplan that the flow no
-longer builds.
+RTL is that of commit c6759f5 throughout. Run full-4 took the placement
+and global route of run place-14 (scripts of commit d5a6e63) through the
+detailed route and GDS with the route script of commit 0b422c6, and its
+sign-off of A (`signoff run signoff/octa.toml --record`, every check) came
+from `make -j2 signoff` on that build. The stages ran from a build folder
+whose earlier stages were kept; their keys match the committed scripts, but
+the run was not one `make signoff` from a clean checkout. Revision B has no routed
+database yet (see Not done).
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| throughput | 1,040 cycles per A-line | 1,040 (`bench_cycles_per_aline`) | sign-off of full-2 | met |
-| size | about 38,000 cells, LAGS 12 to 20 | 38,232 at LAGS 14 (first synthesis, which set LAGS); 52,535 with the present synthesis | first synthesis, place-5 | LAGS set; the count is an estimate |
-| outline | strip about 5:1 from 45% starting utilization | 6,102.30 x 1,223.56 um (4.99:1), 7,466,530 um2, 44.92% (cells, taps and macros over the core, as sign-off counts it) | place-13 | met |
-| routing | signals on met1 to met4, no overflow, no violation | two-row floorplan: global route 1,900 tracks over (place-13); place-8 routed with its overflow read 29,563 router violations after three passes and was stopped (full-3); rotated row: 1,410 violations after five passes (full-2) | place-13, full-3, full-2 | open: overflow where the buses meet their units |
-| setup at ss, 12.019 ns, 360 ps uncertainty, 5% OCV | WNS >= 0 at sign-off | -2.906 ns on 189 endpoints (+0.032 ns at the global route; nets between channels detour around the macros) | full-2 | open |
-| hold at every corner, 40 ps (A), 60 ps (B) | WNS >= 0 | A: -0.051 ns at tt on 4 scan-input endpoints, -0.011 ns at ff on 1 | full-2 | open |
-| clock | 0.8 ns transition at ss, 0.5 ns at macros; clock-pin slew at tt 150 ps; port skew 0.5 ns | clock-pin slew passes at every corner (103 ps at tt after the tree); port skew 0.993 ns at ss | full-2 | open: port skew |
-| max transition | 1.2 ns (A), 0.8 ns (B) | A: 916 pins over 1.2 ns at ss (worst 6.14 ns on detoured nets); B's limit on A: 2,279 data and 11 clock nets over 0.8 ns | full-2, ECO of full-2 | open |
-| B ECO | at most 1,500 cells added or resized, no flop added, hold buffers under 8% | repair before routing: 2,087 resized and 342 added (over budget); hold met at ff with 60 ps; detailed route stopped (DRT-1231) | ECO of full-2 | open |
-| I/O budgets | 5.4 / 6.0 / 4.8 / 16 ns | in the SDC; the sign-off sdc and constrained checks pass | full-2 | constrained |
-| pins | north current, south reference and results, west port, clocks, resets, scan; east empty | held by `scripts/check_floorplan.tcl` | place-13 | met |
-| scan | 8 chains (7 on `clk_pix`, 1 on `clk_reg`), shift through every chain | 8 of 8 chains shift | `scripts/scan_shift.sh` on full-2's final netlist | met |
-| reset | no control output unknown after reset (four-state) | 4 of 4 checks pass on the netlist | `scripts/reset_xcheck.sh` on full-2's final netlist | met |
-| static IR drop | 3% per rail, SRAM at 5 mW, fed at both ends of the met5 straps | 2.60% (VPWR), 2.59% (VGND) at 176.1 mW on the single-row grid; the two-row grid (64 um of met5 per rail) is not yet measured | full-2 | met on full-2, open on the current grid |
-| DRC and LVS | clean | DRC not run on full-2 (full-1: 196,339); LVS: 6 shorts (one joins VPWR and VGND at a macro corner) and 7 wires touching a macro's inner met1, where the route did not converge | full-2 | open |
-| equivalence | final netlist equal to the synthesized one | passes | full-2 | met |
-| RTL match | final netlist matches the RTL | 14 registers differ, all behind registers that synthesis replaced by a constant 1 | full-2 | open (tool) |
-| mutants | 26 of 30, 14 of 20 in control logic | 24 of 30, 19 of 20; the six survivors change no output under legal inputs | full-2 | open, survivors argued |
-| coverage | 90% lines and branches | passed | full-2 | met |
+| throughput | 1,040 cycles per A-line | 1,040 (`bench_cycles_per_aline`) | sign-off of full-4 | met |
+| size | about 38,000 cells, LAGS 12 to 20 | 38,232 at LAGS 14 (first synthesis, which set LAGS); 52,525 with the present synthesis | first synthesis, full-4 | LAGS set; the count is an estimate |
+| outline | strip about 5:1 from 45% starting utilization | 6,102.30 x 1,223.56 um (4.99:1), 7,466,530 um2, 44.92% (cells, taps and macros over the core, as sign-off counts it) | place-14 | met |
+| routing | signals on met1 to met4, no overflow, no violation | global route 410 tracks over, left to the detailed router; detailed route 0 violations in nine passes; sign-off's routing check passes | full-4 | met |
+| setup at ss, 12.019 ns, 360 ps uncertainty, 5% OCV | WNS >= 0 at sign-off | -2.696 ns on 312 endpoints (-0.017 ns at the global route's repair; long nets behind small buffers) | full-4 | open |
+| hold at every corner, 40 ps (A), 60 ps (B) | WNS >= 0 | A: -0.013 ns at tt on 2 endpoints, -0.011 ns at ff on 3 (scan inputs) | full-4 | open |
+| clock | 0.8 ns transition at ss, 0.5 ns at macros; clock-pin slew at tt 150 ps; port skew 0.5 ns | clock-pin slew passes at every corner; port skew 0.656 ns at ss (one of 104 port registers, on the correlator's gated branch) | full-4 | open: port skew |
+| max transition | 1.2 ns (A), 0.8 ns (B) | A: 1,005 pins over 1.2 ns at ss (worst 6.8 ns); B's limit on A: 2,535 data and 3 clock nets over 0.8 ns | full-4 | open |
+| B ECO | at most 1,500 cells added or resized, no flop added, hold buffers under 8% | repair before routing on full-4: over 3,000 cells resized, added or cloned (2,550 and 271 resized, 371 buffers, 36 clones), 478 data nets left over 0.8 ns; hold met at ff with 60 ps; the detailed route has not converged yet | full-4 | open |
+| I/O budgets | 5.4 / 6.0 / 4.8 / 16 ns | in the SDC; the sign-off sdc and constrained checks pass | full-4 | constrained |
+| pins | north current, south reference and results, west port, clocks, resets, scan; east empty | held by `scripts/check_floorplan.tcl` | place-14 | met |
+| scan | 8 chains (7 on `clk_pix`, 1 on `clk_reg`), shift through every chain | 8 of 8 chains shift | `scripts/scan_shift.sh` on full-4's final netlist | met |
+| reset | no control output unknown after reset (four-state) | 4 of 4 checks pass on the netlist | `scripts/reset_xcheck.sh` on full-4's final netlist | met |
+| static IR drop | 3% per rail, SRAM at 5 mW, fed at both ends of the met5 straps | 2.69% (VPWR), 2.38% (VGND) at 177.7 mW | full-4 | met |
+| antennas | none | 1,205 nets over the ratio, unrepaired | full-4 | open |
+| DRC and LVS | clean | clean | full-4 | met |
+| equivalence | final netlist equal to the synthesized one | passes | full-4 | met |
+| RTL match | final netlist matches the RTL | 14 registers differ, all behind registers that synthesis replaced by a constant 1 | full-4 | open (tool) |
+| mutants | 26 of 30, 14 of 20 in control logic | 24 of 30, 19 of 20; the six survivors change no output under legal inputs | full-4 | open, survivors argued |
+| coverage | 90% lines and branches | passed | full-4 | met |
+| CI time | about 20 minutes | 38 minutes on commit d5a6e63 (placement about 27 of them) | clean clone, `.ci/run` | open |
 
 The block is flat, so no flat-timing script across levels is needed.
-Open items stand in `signoff/pending` with their figures. Run full-1 (the
-first outline) is the last whole `make signoff` of both levels, recorded in
-`runs/signoff.csv`; full-2's sign-off was not recorded, because it left DRC
-out.
+Open items stand in `signoff/pending` with their figures. `runs/signoff.csv`
+holds A's figures from full-4 and B's from full-1 (the first outline).
 
 ## RTL freeze
 
 RTL freeze is declared at commit c6759f5, the RTL of every run from place-3
 on. From here an RTL change needs a reason from a report, a review or a
-failing test, named in its commit. None has been made. The current
-compander's code register, which feeds all 14 correlator products, gave the
-only setup misses at placement on the old outline (place-3, place-4); on
-the new one placement meets timing by 0.857 ns (place-5). The synthesis
+failing test, named in its commit. None has been made. The synthesis
 script changed after the freeze (arrays kept word by word), which leaves
 the RTL as it was.
 
@@ -117,25 +113,37 @@ and `DROUTE_END_ITER` bounds the detailed router's passes.
 
 ## Not done
 
-The global route of the two-row floorplan overflows. The placer sees a
-macro row as ordinary wire and splits units (the correlator's readers, the
-differential unit) across the reference row, whose gaps then carry their
-internal wires. A 300 um opening in the reference row under its pins, 120 um
-gaps beside it, a placement density of 0.4 and a south band as tall as the
-middle band took the overflow from 8,381 to 1,900 tracks (place-7 to
-place-13). What is left sits in clusters where the macros' buses meet their
-units: the middle band at the current row's west end and near the middle,
-and the south band by the gap between REF1H and REF2L. Fences drawn from
-register names in the flat netlist split the reference stream's control
-logic and lost up to 8.9 ns (place-9, place-10), so the flow does not use
-them. The next steps are a read-data select chained beside the
-wrappers (an RTL change after freeze, with these runs as its reason), and synthesis that keeps the units as hierarchy, so that fences
-can follow the logic.
+The routed block still misses setup by 2.7 ns at the slow corner, and
+1,005 pins exceed 1.2 ns. The last repair saw global-route parasitics, on
+which setup nearly met (-0.017 ns), and the extracted wires of a few long
+nets behind small buffers are much slower. The next step is a repair stage
+on the routed database with the extracted parasitics, ahead of fill:
+repair_design and repair_timing, legalization of the changed cells and an
+incremental route, as B's ECO already does.
 
-With no routed database on this floorplan, every layout and timing figure
-in the table above that names full-2 describes the single rotated row.
-Also open from there: antennas, port skew, DRC and LVS, and revision B. B's
-ECO script now restarts its detailed route when the router stops on a pin
-without an access point (DRT-1231), by removing the wires around the named
-cell; this has not been run. B's sign-off has not been run on an ECO
+Antennas are unrepaired (1,205 nets). The diode round after the detailed
+route stopped twice on GRT-0232 in repair_antennas' incremental global
+route, even with congestion allowed, so the flow now only reports them; the
+global route skips its own round while overflow is left (410 tracks).
+
+Port skew at `clk_pix` is 0.656 ns against 0.5 ns, from one port register
+on the correlator's gated branch. The tree's insertion is about 8.2 ns at
+ss, 3.2 ns of it in the nine-buffer trunk from the west edge.
+
+Revision B has no routed database. Its ECO on full-4 repaired hold and
+most transitions before routing, but with over 3,000 cell changes against
+its budget of 1,500, because A leaves about 2,500 nets between 0.8 and
+1.2 ns or above; A's own repair on the routed block is meant to take those
+first. The ECO's detailed route stopped on a pin without an access point
+(DRT-1231) until its retry was fixed, and then settled at 17,293
+violations, nearly all shorts, with the clock nets held do-not-touch. It
+runs again with them freed. B's sign-off has not been run on an ECO
 layout.
+
+The floorplan's remaining global-route overflow (410 tracks, at the current
+row's west end and in the south band at x = 3,800 um) is left to the
+detailed router, which clears it. The placer still splits units across the
+reference row (FR-9); synthesis that keeps the units as hierarchy, so that
+fences can follow the logic, is the proposed fix. CI takes 38 minutes
+against an aim of 20, most of it in timing-driven global placement at
+density 0.4.
