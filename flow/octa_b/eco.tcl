@@ -235,14 +235,6 @@ detailed_placement
 unlock $locked
 check_placement -verbose
 
-# The router keeps the wires of do-not-touch nets fixed, so clock wires that new and resized cells now overlap could
-# not move: the first ECO route on full-4 settled at about 17,000 shorts. The tree's cells stay as they are.
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK"} {
-        $net setDoNotTouch 0
-    }
-}
-
 # Nets whose pins changed or moved are routed again.
 set rerouted 0
 foreach net [$block getNets] {
