@@ -161,9 +161,14 @@ not yet flushed, and the database keeps the instance name's backslashes.
 With those fixed, the retry destroyed the wires of 18 nets around the
 cell and the route went on, but settled at 18,175, 17,559, 17,374 and
 17,293 violations, nearly all shorts (7,293 on met1, 4,828 on met3, 2,561
-on met2), and was stopped. The clock nets were held do-not-touch, which
-keeps their wires fixed for the router where new and resized cells now
-overlap them. The ECO frees them before its route and runs again.
+on met2), and was stopped. The clock nets are held do-not-touch in the
+ECO, which might have kept their wires fixed where new and resized cells
+now overlap them, so a further run freed them before the route. It read
+the same counts pass for pass (50,636, 24,675, 23,151, 18,175, 17,559) and
+was stopped, and the change was reverted. The cause of the shorts is not
+yet found. The router's marker file is written only at the end of a run,
+so the next step is a bounded route (``DROUTE_END_ITER``) that writes it,
+to see which nets and cells the shorts sit on.
 
 Not run or not checked
 ----------------------

@@ -135,9 +135,10 @@ most transitions before routing, but with over 3,000 cell changes against
 its budget of 1,500, because A leaves about 2,500 nets between 0.8 and
 1.2 ns or above; A's own repair on the routed block is meant to take those
 first. The ECO's detailed route stopped on a pin without an access point
-(DRT-1231) until its retry was fixed, and then settled at 17,293
-violations, nearly all shorts, with the clock nets held do-not-touch. It
-runs again with them freed. B's sign-off has not been run on an ECO
+(DRT-1231) until its retry was fixed, and then settled at about 17,300
+violations, nearly all shorts on met1 to met3. A second run with the clock
+nets free of do-not-touch read the same counts, so the cause is not yet
+found. B's sign-off has not been run on an ECO
 layout.
 
 The floorplan's remaining global-route overflow (410 tracks, at the current
