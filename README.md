@@ -53,7 +53,7 @@ database yet (see Not done).
 | RTL match | final netlist matches the RTL | 14 registers differ, all behind registers that synthesis replaced by a constant 1 | full-4 | open (tool) |
 | mutants | 26 of 30, 14 of 20 in control logic | 24 of 30, 19 of 20; the six survivors change no output under legal inputs | full-4 | open, survivors argued |
 | coverage | 90% lines and branches | passed | full-4 | met |
-| CI time | about 20 minutes | 38 minutes on commit d5a6e63 (placement about 27 of them) | clean clone, `.ci/run` | open |
+| CI time | about 20 minutes | 36 minutes on commit 96f332b, 9 of 9 steps passed (placement about 27 of them) | clean clone, `.ci/run` with an empty HOME | open |
 
 The block is flat, so no flat-timing script across levels is needed.
 Open items stand in `signoff/pending` with their figures. `runs/signoff.csv`
@@ -145,6 +145,6 @@ The floorplan's remaining global-route overflow (410 tracks, at the current
 row's west end and in the south band at x = 3,800 um) is left to the
 detailed router, which clears it. The placer still splits units across the
 reference row (FR-9); synthesis that keeps the units as hierarchy, so that
-fences can follow the logic, is the proposed fix. CI takes 38 minutes
+fences can follow the logic, is the proposed fix. CI takes 36 minutes
 against an aim of 20, most of it in timing-driven global placement at
 density 0.4.
