@@ -26,7 +26,8 @@ RTL is that of commit c6759f5 throughout. Run full-4 took the placement
 and global route of run place-14 (scripts of commit d5a6e63) through the
 detailed route and GDS with the route script of commit 0b422c6, and its
 sign-off of A (`signoff run signoff/octa.toml --record`, every check) came
-from `make -j2 signoff` on that build. The stages ran from a build folder
+from `make -j2 signoff` on that build, which then stopped on B's ECO, so
+the own checks of A's final netlist and database ran by hand. The stages ran from a build folder
 whose earlier stages were kept; their keys match the committed scripts, but
 the run was not one `make signoff` from a clean checkout. Revision B has no routed
 database yet (see Not done).
@@ -123,8 +124,9 @@ incremental route, as B's ECO already does.
 
 Antennas are unrepaired (1,205 nets). The diode round after the detailed
 route stopped twice on GRT-0232 in repair_antennas' incremental global
-route, even with congestion allowed, so the flow now only reports them; the
-global route skips its own round while overflow is left (410 tracks).
+route, even with congestion allowed, and a trial of the global route's own
+round under overflow stopped the same way after 75 minutes. The flow now
+only reports antennas.
 
 Port skew at `clk_pix` is 0.656 ns against 0.5 ns, from one port register
 on the correlator's gated branch. The tree's insertion is about 8.2 ns at
@@ -138,8 +140,7 @@ first. The ECO's detailed route stopped on a pin without an access point
 (DRT-1231) until its retry was fixed, and then settled at about 17,300
 violations, nearly all shorts on met1 to met3. A second run with the clock
 nets free of do-not-touch read the same counts, so the cause is not yet
-found. B's sign-off has not been run on an ECO
-layout.
+found. B's sign-off has not been run on an ECO layout.
 
 The floorplan's remaining global-route overflow (410 tracks, at the current
 row's west end and in the south band at x = 3,800 um) is left to the
