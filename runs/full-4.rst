@@ -173,7 +173,9 @@ to see which nets and cells the shorts sit on.
 Not run or not checked
 ----------------------
 
-- B's sign-off: B has no routed database.
+- B's sign-off: B has no routed database. A bounded ECO route (three
+  passes) that would have written the router's marker file was stopped
+  unfinished.
 - A's own checks on the final netlist (scan shift 8 of 8 chains, the
   four-state reset check 4 of 4, the floorplan check) ran by hand, not
   from ``make signoff``, which stopped on B's ECO. The floorplan check first
