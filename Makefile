@@ -1,4 +1,4 @@
-# Whydah-OCTA implementation flow: make synth | floorplan | place | scan | cts | grt | route | final | gds | views | signoff
+# Whydah-OCTA implementation flow: make synth | floorplan | place | scan | cts | grt | route | repair | final | gds | views | signoff
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
@@ -14,6 +14,8 @@ ABC_DELAY_PS ?= 6000
 # (ALLOW_OVERFLOW=0 stops at the flow's overflow gate). DROUTE_END_ITER bounds the detailed router's passes.
 ALLOW_OVERFLOW ?= 1
 DROUTE_END_ITER ?= 64
+# Rounds of repair and detailed route on the routed block, with extracted parasitics.
+REPAIR_ROUNDS ?= 1
 export ALLOW_OVERFLOW DROUTE_END_ITER
 
 export PDK_ROOT ?= /opt/pdk
@@ -32,6 +34,7 @@ SRAM_LIB := $(BUILD_DIR)/lib/$(SRAM).lib
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 FLOW_LIB := flow/lib/kit.tcl flow/lib/report.tcl flow/octa/setup.tcl
+ECO_LIB := flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/eco_route.sh
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
 # A stage re-runs when the content of its inputs changes, whatever the dates in the build folder say: each key
@@ -53,9 +56,10 @@ $(eval $(call stage_key,scan,$(call key,flow/octa/scan.tcl $(FLOW_LIB),$(TOOLS))
 $(eval $(call stage_key,cts,$(call key,flow/octa/cts.tcl $(FLOW_LIB) constraints/octa_func.sdc,$(TOOLS))))
 $(eval $(call stage_key,grt,$(call key,flow/octa/route.tcl $(FLOW_LIB) constraints/octa_func.sdc,global-$(TOOLS))))
 $(eval $(call stage_key,route,$(call key,flow/octa/route.tcl $(FLOW_LIB),detailed-$(DROUTE_END_ITER)-$(TOOLS))))
+$(eval $(call stage_key,repair,$(call key,flow/octa/extract.tcl flow/octa/repair.tcl flow/octa/repair.sh $(ECO_LIB) $(FLOW_LIB) constraints/octa_func.sdc,$(REPAIR_ROUNDS)-$(DROUTE_END_ITER)-$(TOOLS))))
 $(eval $(call stage_key,final,$(call key,flow/octa/finish.tcl $(FLOW_LIB),$(TOOLS))))
 $(eval $(call stage_key,gds,$(call key,flow/lib/stream_gds.py,$(TOOLS))))
-$(eval $(call stage_key,eco_b,$(call key,flow/octa_b/eco.tcl $(FLOW_LIB) constraints/octa_func.sdc constraints/octa_shift.sdc,$(TOOLS))))
+$(eval $(call stage_key,eco_b,$(call key,flow/octa_b/eco.tcl flow/octa_b/finish.tcl $(ECO_LIB) $(FLOW_LIB) constraints/octa_func.sdc constraints/octa_shift.sdc,$(DROUTE_END_ITER)-$(TOOLS))))
 $(eval $(call stage_key,views,$(call key,flow/octa/views.tcl $(FLOW_LIB) constraints/octa_func.sdc,$(TOOLS))))
 
 .PHONY: all synth floorplan pdn place scan cts grt route final gds gds_b views signoff signoff_a signoff_b congestion check_floorplan check_floorplan_self_test check_place reset_xcheck reset_xcheck_final scan_shift eco_b check_eco_b ci model clean FORCE
@@ -141,8 +145,13 @@ route: $(BUILD_DIR)/route.odb
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.key $(BUILD_DIR)/grt.odb
 	$(call run_stage,route,ROUTE_STEP=detailed $(OPENROAD) -log $(BUILD_DIR)/route.log flow/octa/route.tcl)
 
+# Repair with the routed block's extracted parasitics, then a detailed route of the changed nets, in rounds
+repair: $(BUILD_DIR)/repair.odb
+$(BUILD_DIR)/repair.odb: $(BUILD_DIR)/repair.key $(BUILD_DIR)/route.odb
+	$(call run_stage,repair,flow/octa/repair.sh $(REPAIR_ROUNDS) $(THREADS))
+
 final: $(BUILD_DIR)/final.odb
-$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DIR)/final.key $(BUILD_DIR)/route.odb
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DIR)/final.key $(BUILD_DIR)/repair.odb
 	$(call run_stage,final,$(OPENROAD) -log $(BUILD_DIR)/final.log flow/octa/finish.tcl)
 	klayout -zz -r flow/octa/picture.py -rd stage=final
 
@@ -167,7 +176,10 @@ ECO_DIR := $(BUILD_DIR)_b
 eco_b: $(ECO_DIR)/final.odb
 $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v &: $(BUILD_DIR)/eco_b.key $(BUILD_DIR)/final.odb $(BUILD_DIR)/views/octa.lef
 	@mkdir -p $(ECO_DIR)
-	$(call run_stage,eco_b,OUT_DIR=$(ECO_DIR) $(OPENROAD) -log $(ECO_DIR)/eco.log flow/octa_b/eco.tcl)
+	$(call run_stage,eco_b,OUT_DIR=$(ECO_DIR) $(OPENROAD) -log $(ECO_DIR)/eco.log flow/octa_b/eco.tcl && \
+		flow/lib/eco_route.sh $(ECO_DIR)/eco_placed.odb $(ECO_DIR)/eco_routed.odb $(ECO_DIR)/eco_route \
+			$(ECO_DIR)/eco_route.log $(THREADS) && \
+		OUT_DIR=$(ECO_DIR) $(OPENROAD) -log $(ECO_DIR)/finish.log flow/octa_b/finish.tcl)
 
 check_eco_b: $(ECO_DIR)/final.def $(BUILD_DIR)/final.def
 	scripts/check_eco_b.py --start $(BUILD_DIR)/final.def --final $(ECO_DIR)/final.def

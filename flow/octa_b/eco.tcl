@@ -1,5 +1,6 @@
 # octa revision B: hold and transition ECO on the routed database of revision A
 source [file join flow octa setup.tcl]
+source [file join flow lib eco.tcl]
 
 # Nets over the transition limit at one corner, as {class slew net}, from the timer's own limit check.
 proc slew_violations {corner} {
@@ -92,40 +93,6 @@ proc write_limits_report {file title figures parasitics} {
     close $channel
 }
 
-# Connections of a net with the place and size of each cell on it. A net whose signature changes
-# loses its wires and is routed again.
-proc net_signature {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
-}
-
-# Cells that the ECO did not add or resize are locked while new and resized cells are legalized.
-proc lock_unchanged {start_master} {
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start_master $name]
-            && [dict get $start_master $name] eq [[$inst getMaster] getName]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    return $locked
-}
-
-proc unlock {locked} {
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-}
-
 proc instance_names {objects} {
     set names {}
     foreach object $objects {
@@ -176,18 +143,9 @@ write_limits_report [file join $out before.rpt] "Revision B limits ($block_limit
 
 # start state
 remove_fillers
-set start_master {}
-set start_location {}
-foreach inst [$block getInsts] {
-    dict set start_master [$inst getName] [[$inst getMaster] getName]
-    dict set start_location [$inst getName] [concat [$inst getLocation] [$inst getOrient]]
-}
-set start_signature {}
-foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL" && ![$net isSpecial]} {
-        dict set start_signature [$net getName] [net_signature $net]
-    }
-}
+set snapshot [routed_snapshot]
+set start_master [dict get $snapshot master]
+set start_location [dict get $snapshot location]
 set start_registers [instance_names [all_registers -cells]]
 
 # The clock tree, its gates and every register stay as they are. Clock nets are not buffered,
@@ -230,33 +188,19 @@ foreach inst [$block getInsts] {
 }
 
 # legalize
-set locked [lock_unchanged $start_master]
-detailed_placement
-unlock $locked
+legalize_changed $snapshot
 check_placement -verbose
 
-# Nets whose pins changed or moved are routed again.
-set rerouted 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$net getWire] ne "NULL" && [dict exists $start_signature $name]
-        && [dict get $start_signature $name] ne [net_signature $net]} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-    }
-}
-puts "eco: wires of $rerouted nets destroyed"
+# The changed nets get a global route for the figures below. The detailed route runs in sessions of its own
+# (eco_route.sh), which route every data net again and keep the clock nets' wires.
 global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations \
     -congestion_report_file $congestion_file
-set overflow 0
-if {[file exists $congestion_file]} {
-    set channel [open $congestion_file]
-    foreach {match amount} [regexp -all -inline {overflow:(\d+)} [read $channel]] {
-        incr overflow $amount
-    }
-    close $channel
+set overflow [report_overflow $congestion_file]
+if {$overflow < 0} {
+    puts "eco: the incremental global route wrote no congestion report"
+} else {
+    puts "eco: global route overflow $overflow (left to the detailed router up to $overflow_limit)"
 }
-puts "eco: global route overflow $overflow (left to the detailed router up to $overflow_limit)"
 if {$overflow > $overflow_limit} {
     if {!$allow_overflow} {
         utl::error FLW 203 "The ECO's global route overflows by $overflow, see $congestion_file."
@@ -269,83 +213,8 @@ set after [limit_figures]
 write_limits_report [file join $out after.rpt] "Revision B limits ($block_limits) after the ECO" $after $parasitics
 set setup_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $::slow_corner] max]]
 
-# detailed route
-set diode sky130_fd_sc_hd__diode_2
-set drc_file [file join $out eco_drc.rpt]
-set antenna_file [file join $out eco_antennas.rpt]
-set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
-
-# The router can stop on a pin of an untouched cell that the wires of its own nets or its new neighbours' leave
-# without an access point (DRT-1231). The wires of every net on that cell and on the cells within 5 um of it are
-# then destroyed and the route is started again. A pin named a second time takes every signal wire with it.
-proc free_cell_pins {name} {
-    set block [ord::get_db_block]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $name]]
-    }
-    if {$inst eq "NULL"} {
-        utl::error FLW 205 "DRT-1231 names $name, which is not in the database"
-    }
-    set margin [expr {5 * [$block getDbUnitsPerMicron]}]
-    set box [$inst getBBox]
-    set freed 0
-    foreach other [$block getInsts] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin
-            || [$other_box yMax] < [$box yMin] - $margin || [$other_box yMin] > [$box yMax] + $margin} continue
-        foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-            odb::dbWire_destroy [$net getWire]
-            incr freed
-        }
-    }
-    return $freed
-}
-
-# The Tcl error carries only the message id, so the router's messages are teed into a string for the pin.
-proc route_with_retries {drc_file end_iteration} {
-    set named {}
-    for {set attempt 0} {$attempt < 8} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $drc_file -droute_end_iter $end_iteration -verbose 1} message]
-        set text [utl::teeStringEnd]
-        if {!$failed} {
-            return
-        }
-        if {![regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $text -> pin_owner]} {
-            error $message
-        }
-        set name $pin_owner
-        if {$name ni $named} {
-            lappend named $name
-            puts "eco: DRT-1231 on $name, wires of [free_cell_pins $name] nets around it destroyed"
-            continue
-        }
-
-        # The same pin again: every signal wire goes and the route starts over from the guides.
-        set freed 0
-        foreach net [[ord::get_db_block] getNets] {
-            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr freed
-            }
-        }
-        puts "eco: DRT-1231 on $name again, wires of all $freed routed nets destroyed"
-    }
-    utl::error FLW 206 "detailed route still stops on pins without access points after eight attempts"
-}
-route_with_retries $drc_file $end_iteration
-
-# Rerouted nets can break the antenna rule again. They are only reported, because repair_antennas' incremental
-# global route stops on GRT-0232 on this floorplan (A's route).
-check_antennas -report_file $antenna_file
-puts "eco: [drt::detailed_route_num_drvs] violations after detailed route"
-
 # cell changes
 set added {}
-set diodes 0
 set resized {}
 set moved {}
 set hold_area 0.0
@@ -354,9 +223,6 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![dict exists $start_master $name]} {
         lappend added $name
-        if {[$master getName] eq $diode} {
-            incr diodes
-        }
         if {[dict exists $hold_names $name]} {
             set hold_area [expr {$hold_area + [$master getWidth] * [$master getHeight] / 1e6}]
         }
@@ -389,7 +255,6 @@ puts $channel "parasitics: $parasitics"
 puts $channel ""
 puts $channel [format "%-44s %10s" "cells added" [llength $added]]
 puts $channel [format "%-44s %10s" "  of which hold buffers" [dict size $hold_names]]
-puts $channel [format "%-44s %10s" "  of which antenna diodes" $diodes]
 puts $channel [format "%-44s %10s" "cells resized" [llength $resized]]
 puts $channel [format "%-44s %10s" "cells added or resized (bar 1,500)" [expr {[llength $added] + [llength $resized]}]]
 puts $channel [format "%-44s %10s" "cells removed" [llength $removed]]
@@ -398,7 +263,6 @@ puts $channel [format "%-44s %10s" "flops added" [llength $new_registers]]
 puts $channel [format "%-44s %10.1f" "hold-buffer area added (um2)" $hold_area]
 puts $channel [format "%-44s %10.1f" "cell area (um2)" $cell_area]
 puts $channel [format "%-44s %10.2f" "hold buffers added, share of cell area (%)" [expr {100.0 * $hold_area / $cell_area}]]
-puts $channel [format "%-44s %10d" "nets rerouted" $rerouted]
 puts $channel ""
 puts $channel [format "%-40s %8s %8s" "" before after]
 foreach class {clock data} {
@@ -420,11 +284,4 @@ foreach {title names} [list "Cells added" $added "Cells resized" $resized "Cells
 }
 close $channel
 
-# fill
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-global_connect
-check_placement -verbose
-
-write_db [file join $out final.odb]
-write_def [file join $out final.def]
-write_verilog [file join $out final.v]
+write_db [file join $out eco_placed.odb]

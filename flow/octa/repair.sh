@@ -1,0 +1,26 @@
+#!/bin/bash
+# Repair rounds on the routed block: extraction at ss and ff, repair, detailed route of the changes.
+# usage: repair.sh ROUNDS THREADS (BUILD_DIR from the environment)
+set -eu
+rounds=$1
+threads=$2
+from=route
+for round in $(seq 1 "$rounds"); do
+    to=repair_$round
+    for corner in ss_100C_1v60 ff_n40C_1v95; do
+        EXTRACT_STAGE=$from VIEW_CORNER=$corner openroad -exit -no_init -threads "$threads" \
+            -log "$BUILD_DIR/extract_${from}_$corner.log" flow/octa/extract.tcl
+    done
+    status=0
+    REPAIR_FROM=$from REPAIR_TO=$to openroad -exit -no_init -threads "$threads" \
+        -log "$BUILD_DIR/$to.log" flow/octa/repair.tcl || status=$?
+    if [ $status -eq 4 ]; then
+        break
+    elif [ $status -ne 0 ]; then
+        exit $status
+    fi
+    flow/lib/eco_route.sh "$BUILD_DIR/${to}_placed.odb" "$BUILD_DIR/$to.odb" "$BUILD_DIR/${to}_route" \
+        "$BUILD_DIR/${to}_route.log" "$threads"
+    from=$to
+done
+cp "$BUILD_DIR/$from.odb" "$BUILD_DIR/repair.odb"

@@ -1,0 +1,143 @@
+# octa: repair on the detailed-routed database with extracted parasitics
+source [file join flow octa setup.tcl]
+source [file join flow lib eco.tcl]
+
+set ::clock_tree_built 1
+set repair_corners [list $::slow_corner $::fast_corner]
+set from $::env(REPAIR_FROM)
+set to $::env(REPAIR_TO)
+load_stage $from $repair_corners
+set block [ord::get_db_block]
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set congestion_file [file join $::build ${to}_congestion.rpt]
+file delete -force $congestion_file
+
+# Unchanged nets keep their extracted parasitics and changed ones are estimated. The routed wires detour
+# round the macros and the crowded bands, which placement and global-route estimates do not see: full-4 went
+# from -0.017 ns at the global route to -2.696 ns at sign-off, with 1,005 pins over 1.2 ns.
+foreach corner $repair_corners {
+    read_spef -corner $corner [file join $::build ${from}_spef $corner.spef]
+}
+
+proc report_repair {label} {
+    foreach corner [list $::slow_corner $::fast_corner] {
+        set figures {}
+        foreach side {max min} {
+            lappend figures [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
+            lappend figures [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] $side]]
+        }
+        puts [format "repair: %s %s setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" \
+                  $label $corner {*}$figures]
+    }
+    if {[catch {list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]} counts]} {
+        set counts {? ?}
+    }
+    puts "repair: $label [lindex $counts 0] slew and [lindex $counts 1] capacitance violations"
+}
+report_repair before
+
+# A later round that finds nothing to repair leaves the database as it is.
+set clean [expr {[sta::worst_slack_scene [sta::find_scene $::slow_corner] max] >= 0
+                 && [sta::worst_slack_scene [sta::find_scene $::fast_corner] min] >= 0
+                 && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
+if {$from ne "route" && $clean} {
+    puts "repair: $from meets setup, hold, transitions and capacitance; no further round"
+    exit 4
+}
+set snapshot [routed_snapshot]
+
+# antennas
+# repair_antennas' incremental global route stops on GRT-0232 on this floorplan, so the diodes are placed here
+# from the routed wires and routed with the other changes.
+set diodes [place_antenna_diodes [file join $::build ${to}_antennas.rpt] sky130_fd_sc_hd__diode_2]
+global_connect
+puts "repair: $diodes antenna diodes placed"
+
+# port skew
+# u_correlator.window[2][2] is the one clk_pix port register on the correlator's gated branch. Its leaf is clocked
+# 0.66 ns before the mean of the 104 port registers at ss (full-4, at most 0.5 ns), so a delay cell goes in front
+# of its clock pin in the first round.
+set late_pin [get_pins {u_correlator.window[2][2]$_DFFE_PP_/CLK}]
+if {[llength $late_pin] != 1} {
+    utl::error FLW 208 "the correlator's port register u_correlator.window\[2\]\[2\] is not in the database"
+}
+if {![string match port_skew_clock* [get_full_name [get_nets -of_objects $late_pin]]]} {
+    insert_buffer -load_pins $late_pin -buffer_cell sky130_fd_sc_hd__clkdlybuf4s25_1 -buffer_name port_skew_delay \
+        -net_name port_skew_clock
+}
+
+# clock wires
+# Some long branch nets of the tree reach over 0.8 ns at their far sinks once routed (full-4: three at 0.84 to
+# 1.1 ns), which revision B's limit and its frozen tree cannot take. Clock nets over 0.7 ns at ss are routed
+# again at double width and spacing on met3 and met4, which cuts their wire resistance by half.
+set_max_transition 0.7 [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators -scenes $::slow_corner -digits 3 -no_line_splits
+set text [sta::redirect_string_end]
+set_max_transition 1.2 [current_design]
+set wide_nets {}
+foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL" || [$pin net] eq "NULL"} continue
+    set net [sta::sta_to_db_net [$pin net]]
+    if {[$net getSigType] eq "CLOCK"} {
+        dict set wide_nets [$net getName] $net
+    }
+}
+if {[dict size $wide_nets]} {
+    if {[$block findNonDefaultRule clock_wide] eq "NULL"} {
+        create_ndr -name clock_wide -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
+    }
+    set rule [$block findNonDefaultRule clock_wide]
+    dict for {name net} $wide_nets {
+        $net setNonDefaultRule $rule
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+puts "repair: [dict size $wide_nets] clock nets at double width: [dict keys $wide_nets]"
+
+# Otherwise the clock tree and the registers stay as they are, so no other clock net loses its wires.
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        $net setDoNotTouch 1
+    }
+}
+set_dont_use {sky130_fd_sc_hd__*df* sky130_fd_sc_hd__*dlclkp* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr*
+    sky130_fd_sc_hd__clkbuf* sky130_fd_sc_hd__clkinv*}
+global_route -start_incremental -allow_congestion -congestion_iterations 3
+
+# Transitions are repaired to B's 0.8 ns (a third under A's 1.2 ns), so that B's ECO is left with its hold repair
+# and few nets. Delay cells are kept for the hold repair.
+unset_case_analysis [get_ports scan_en]
+set_dont_use {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
+repair_design -slew_margin 34 -cap_margin 20
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+unset_dont_use {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
+set_case_analysis 0 [get_ports scan_en]
+
+# legalize
+legalize_changed $snapshot
+check_placement -verbose
+
+# The changed nets get a global route for the figures below. The detailed route runs in sessions of its own
+# (eco_route.sh), which route every data net again.
+global_route -end_incremental -allow_congestion -congestion_iterations 15 -congestion_report_file $congestion_file
+set overflow [report_overflow $congestion_file]
+if {$overflow < 0} {
+    puts "repair: the incremental global route wrote no congestion report"
+} else {
+    puts "repair: global route overflow $overflow"
+}
+report_repair after
+report_check_types -max_slew -max_capacitance -violators
+
+save_stage ${to}_placed
