@@ -649,6 +649,24 @@ reads the routed block. Fed from the west alone, the drop would be
 four times as large, about 8.4%, and meeting 3% that way would take about
 180 um of met5 per rail.
 
+Repair after routing. The placer's and the global router's wire
+estimates miss the detours that the routed wires take around the macros
+and through the crowded middle band. Run full-4 met setup within 17 ps on
+global-route parasitics and missed it by 2.7 ns on the routed block, with
+1,005 pins over 1.2 ns, nearly all on long nets behind small drivers. The
+flow therefore extracts the routed block at ss and ff and repairs it once
+more on those parasitics (``flow/octa/repair.sh``, one round by default,
+``REPAIR_ROUNDS`` for more). The round places an antenna diode beside
+every gate pin that check_antennas finds over a ratio, puts a delay cell
+in front of the one ``clk_pix`` port register on the correlator's gated
+branch (0.66 ns early at ss in full-4, against 0.5 ns of port skew),
+routes clock nets slower than 0.7 ns at double width and spacing, then
+repairs transitions to 0.79 ns (B's limit less 1%), setup with 50 ps and
+hold with 50 ps of margin. Only new and resized cells move. The data nets
+are then routed again from a new global route, in a session of their own,
+because nets routed around the old wires did not converge in the middle
+band (run repair-1).
+
 Revision B
 ----------
 
@@ -657,7 +675,8 @@ and the clock tree do not move. At most 1,500 cells are added or resized,
 no flop is added, setup at the slow corner stays non-negative, and B is
 proved equivalent to A's netlist. The ECO script adds hold buffers for the
 60 ps hold uncertainty and resizes drivers for the 0.8 ns transition limit,
-then routes incrementally. Hold buffers stay under 8% of cell area. Because
+legalizes only the changed cells, and routes the data nets again while the
+clock nets keep their wires, as A's repair does. Hold buffers stay under 8% of cell area. Because
 fast-corner hold buffers land beside the macro pins, on the half-cycle SRAM
 paths, A leaves room in the middle and south bands and in the gaps between
 the macros, and A repairs its data nets with a slew margin that leaves well

@@ -8,21 +8,18 @@ set from $::env(REPAIR_FROM)
 set to $::env(REPAIR_TO)
 load_stage $from $repair_corners
 set block [ord::get_db_block]
-set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set congestion_file [file join $::build ${to}_congestion.rpt]
-file delete -force $congestion_file
 
-# Unchanged nets keep their extracted parasitics and changed ones are estimated. The routed wires detour
-# round the macros and the crowded bands, which placement and global-route estimates do not see: full-4 went
-# from -0.017 ns at the global route to -2.696 ns at sign-off, with 1,005 pins over 1.2 ns.
+# Unchanged nets keep their extracted parasitics and changed ones are estimated from placement. The routed
+# wires detour round the macros and the crowded bands, which placement and global-route estimates do not see:
+# full-4 went from -0.017 ns at the global route to -2.696 ns at sign-off, with 1,005 pins over 1.2 ns. Without
+# a parasitics source the resizer times the nets that it changes with wire-load models, and in full-5 a buf_1
+# that it put in as a repeater drove 1.8 mm at 8.4 ns. estimate_parasitics would overwrite the SPEF, and run
+# ahead of it the SPEF stops the resizer (EST-0104), so the source is set directly.
 foreach corner $repair_corners {
     read_spef -corner $corner [file join $::build ${from}_spef $corner.spef]
 }
+est::set_parasitics_src placement
 
 proc report_repair {label} {
     foreach corner [list $::slow_corner $::fast_corner] {
@@ -112,7 +109,6 @@ foreach net [$block getNets] {
 }
 set_dont_use {sky130_fd_sc_hd__*df* sky130_fd_sc_hd__*dlclkp* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr*
     sky130_fd_sc_hd__clkbuf* sky130_fd_sc_hd__clkinv*}
-global_route -start_incremental -allow_congestion -congestion_iterations 3
 
 # Transitions are repaired to B's 0.8 ns (a third under A's 1.2 ns), so that B's ECO is left with its hold repair
 # and few nets. Delay cells are kept for the hold repair.
@@ -128,15 +124,8 @@ set_case_analysis 0 [get_ports scan_en]
 legalize_changed $snapshot
 check_placement -verbose
 
-# The changed nets get a global route for the figures below. The detailed route runs in sessions of its own
-# (eco_route.sh), which route every data net again.
-global_route -end_incremental -allow_congestion -congestion_iterations 15 -congestion_report_file $congestion_file
-set overflow [report_overflow $congestion_file]
-if {$overflow < 0} {
-    puts "repair: the incremental global route wrote no congestion report"
-} else {
-    puts "repair: global route overflow $overflow"
-}
+# Figures on placement estimates of the changed nets. The detailed route runs in sessions of its own
+# (eco_route.sh), which route every data net again from a new global route.
 report_repair after
 report_check_types -max_slew -max_capacitance -violators
 

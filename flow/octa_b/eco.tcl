@@ -106,26 +106,15 @@ set ::env(OCTA_REVISION) B
 set ::clock_tree_built 1
 load_stage final [list $::slow_corner $::fast_corner]
 set block [ord::get_db_block]
-set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set out $::env(OUT_DIR)
 file mkdir $out
-set congestion_file [file join $out eco_congestion.rpt]
-file delete -force $congestion_file
-
-# As in A's global route, up to 500 tracks of overflow at the macro edges are left to the detailed router. A run with
-# ALLOW_OVERFLOW=1 goes on through any overflow, with few congestion iterations.
-set allow_overflow [expr {[info exists ::env(ALLOW_OVERFLOW)] && $::env(ALLOW_OVERFLOW)}]
-set congestion_iterations [expr {$allow_overflow ? 5 : 15}]
-set overflow_limit 500
 
 # parasitics
-# A's extracted parasitics, from its hand-off views unless SPEF_DIR names other CORNER.spef files. Estimates from a
-# new global route of the detailed-routed database stop repair_design (EST-0104).
+# A's extracted parasitics, from its hand-off views unless SPEF_DIR names other CORNER.spef files. The nets that
+# the resizer changes are estimated from placement (without a source it times them with wire-load models, which
+# made weak repeaters in A's repair of full-5). Estimates from a new global route of the detailed-routed database
+# stop repair_design (EST-0104).
 if {[info exists ::env(SPEF_DIR)]} {
     set spef_files [lmap corner [dict keys $::corners] { file join $::env(SPEF_DIR) $corner.spef }]
 } else {
@@ -134,6 +123,7 @@ if {[info exists ::env(SPEF_DIR)]} {
 foreach corner [dict keys $::corners] spef $spef_files {
     read_spef -corner $corner $spef
 }
+est::set_parasitics_src placement
 set parasitics "extracted ([join $spef_files {, }]), estimated on changed nets"
 
 # B's limits on A as it is
@@ -158,10 +148,6 @@ foreach net [$block getNets] {
 }
 set_dont_use {sky130_fd_sc_hd__*df* sky130_fd_sc_hd__*dlclkp* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr*
     sky130_fd_sc_hd__clkbuf* sky130_fd_sc_hd__clkinv*}
-
-# The resizer reroutes changed nets as it works, so congestion is allowed from here and judged
-# once at the end of the incremental route.
-global_route -start_incremental -allow_congestion -congestion_iterations $congestion_iterations
 
 # Transition and setup repair. Delay cells are kept for hold repair, as the resizer would
 # otherwise take them as the smallest buffers. Every net repaired costs a change out of 1,500,
@@ -191,22 +177,8 @@ foreach inst [$block getInsts] {
 legalize_changed $snapshot
 check_placement -verbose
 
-# The changed nets get a global route for the figures below. The detailed route runs in sessions of its own
-# (eco_route.sh), which route every data net again and keep the clock nets' wires.
-global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations \
-    -congestion_report_file $congestion_file
-set overflow [report_overflow $congestion_file]
-if {$overflow < 0} {
-    puts "eco: the incremental global route wrote no congestion report"
-} else {
-    puts "eco: global route overflow $overflow (left to the detailed router up to $overflow_limit)"
-}
-if {$overflow > $overflow_limit} {
-    if {!$allow_overflow} {
-        utl::error FLW 203 "The ECO's global route overflows by $overflow, see $congestion_file."
-    }
-    utl::warn FLW 204 "The ECO's global route overflows by $overflow; going on because ALLOW_OVERFLOW is set."
-}
+# Figures on placement estimates of the changed nets. The detailed route runs in sessions of its own
+# (eco_route.sh), which route every data net again from a new global route and keep the clock nets' wires.
 
 # figures after repair
 set after [limit_figures]

@@ -77,7 +77,7 @@ the RTL as it was.
 | `tb/` | self-checking top-level bench, 12 runs |
 | `tests/cases/` | generated speckle A-line pairs and their generator |
 | `constraints/` | SDC of the modes `func` and `shift` |
-| `flow/` | Yosys synthesis, the OpenROAD stages of A (`flow/octa/*.tcl`), B's ECO (`flow/octa_b/eco.tcl`), shared procedures in `flow/lib/` |
+| `flow/` | Yosys synthesis, the OpenROAD stages of A (`flow/octa/`), B's ECO (`flow/octa_b/`), procedures and the route of a changed database shared by both (`flow/lib/`) |
 | `scripts/` | the project's own checks and the CI driver |
 | `signoff/` | sign-off configurations of `octa` (A) and `octa_b` (B), the locked limits, `pending` |
 | `doc/` | specification (`plan.rst`), interface, integration notes, design review, verification |
@@ -95,7 +95,9 @@ project's sign-off; only `SIGNOFF PASS` counts as signed off.
 | command | what it does |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place` | the flow through placement, a database per stage under `build/octa/` |
-| `make scan`, `cts`, `grt`, `route`, `final` | scan stitching by placement, clock tree, global and detailed routing, fill and the final database, netlist and DEF |
+| `make scan`, `cts`, `grt`, `route` | scan stitching by placement, clock tree, global and detailed routing |
+| `make repair` | extraction of the routed block at ss and ff, antenna diodes, repair of transitions, setup and hold on those parasitics, and a new route of the data nets (`REPAIR_ROUNDS`, default 1) |
+| `make final` | fill and the final database, netlist and DEF |
 | `make gds`, `make views` | the GDS, and the hand-off views (abstract LEF, netlist, SDC, and Liberty and SPEF of each corner) |
 | `make eco_b`, `make gds_b` | revision B's ECO on A's final database, and B's GDS |
 | `make -j2 signoff` | `signoff run` of A (`signoff/octa.toml`) as soon as A's GDS exists, and of B (`signoff/octa_b.toml`) after its ECO; then scan shift and the four-state reset check on both final netlists, B's cell budget, and the floorplan check of both databases |
