@@ -49,7 +49,10 @@ Plan review
      - serious
      - The tree is built to 0.8 ns at ss (0.5 ns at macros), data nets get a
        slew margin.
-     - first full pass: B limits on A's routed database (pending)
+     - B's limits on A's routed database, in the ECO's own report: 3 clock
+       and 2,535 data nets over 0.8 ns on full-4 (no repair after
+       routing), 2 clock and 768 data nets on full-5 (after A's repair
+       stage). The clock nets stay open.
    * - DR-5
      - The macro view limits ``addr0`` and ``addr1`` to 0.04 ns.
      - serious

@@ -659,13 +659,17 @@ more on those parasitics (``flow/octa/repair.sh``, one round by default,
 ``REPAIR_ROUNDS`` for more). The round places an antenna diode beside
 every gate pin that check_antennas finds over a ratio, puts a delay cell
 in front of the one ``clk_pix`` port register on the correlator's gated
-branch (0.66 ns early at ss in full-4, against 0.5 ns of port skew),
-routes clock nets slower than 0.7 ns at double width and spacing, then
+branch (0.66 ns early at ss in full-4, against 0.5 ns of port skew), then
 repairs transitions to 0.79 ns (B's limit less 1%), setup with 50 ps and
 hold with 50 ps of margin. Only new and resized cells move. The data nets
 are then routed again from a new global route, in a session of their own,
 because nets routed around the old wires did not converge in the middle
-band (run repair-1).
+band (run repair-1). The clock tree is left alone. Two of its branch nets
+(``clknet_5_1_0_clk_pix_regs`` and ``clknet_5_6_0_clk_pix_regs``) reach
+1.04 and 0.96 ns at their far sinks at ss, which A's limit allows and B's
+does not. Double width on such nets (run full-5) left them as they were,
+because the global router dropped the rule under congestion, and it moved
+37 port registers out of the port-skew limit, so it was taken out again.
 
 Revision B
 ----------

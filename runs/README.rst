@@ -28,6 +28,9 @@ place-13   see record  global     +0.515     0                    1,900
 drt-13     7fb3c93     detailed                                   1,900       16,047*
 place-14   d5a6e63     global     -0.017     -0.046       0.101   410                      451,404
 full-4     0b422c6     sign-off   -2.696     -354.5       -0.013  410         0            477,570
+repair-1   see record  detailed                                   1,050       2,329*
+full-5     5a15f70     sign-off   -6.930     -284.7       -0.141  1,004       2            494,835
+repair-2   50551c8     {R2_ROW}
 =========  ==========  =========  =========  ===========  ======  ==========  ===========  ========================
 
 full-1's timing is sign-off's, on extracted parasitics of a detailed route
@@ -64,6 +67,18 @@ route's after repair. full-4 takes place-14 through the detailed route
 and A's sign-off; its timing is sign-off's, its DRC column the router's own
 count (sign-off's DRC is clean too), and hold the worst of A's corners.
 
+repair-1 is the repair stage's first trial on full-4's routed database
+(script of commit 5a15f70 before two of its steps were added); its
+overflow comes from the new global route of the data nets, and its DRC
+column is the router's own count at the sixth pass of the earlier route of
+only the changed nets, which was stopped (marked \*). full-5 builds both
+levels from a clean checkout through the repair stage; its timing is A's
+sign-off, its overflow that of the global route after repair, its DRC
+column the router's own count (sign-off's DRC is clean, its routing check
+finds the same 2 shorts), and hold the worst of A's corners. repair-2
+repeats full-5's repair stage with the parasitics source set; {R2_NOTE}
+
 Records: ``place-1.rst``, ``place-2.rst``, ``place-3.rst``, ``grt-1.rst``,
 ``place-4.rst``, ``full-1.rst``, ``cts-2.rst``, ``place-5.rst``,
-``full-2.rst``, ``place-6.rst`` to ``place-10.rst``, ``full-3.rst``, ``place-11.rst``, ``place-12.rst``, ``place-13.rst``, ``place-14.rst`` (with drt-13), ``full-4.rst``.
+``full-2.rst``, ``place-6.rst`` to ``place-10.rst``, ``full-3.rst``, ``place-11.rst``, ``place-12.rst``, ``place-13.rst``, ``place-14.rst`` (with drt-13), ``full-4.rst``, ``repair-1.rst`` (with
+B's ECO trial b-eco-2), ``full-5.rst``, ``repair-2.rst``.

@@ -68,40 +68,7 @@ if {![string match port_skew_clock* [get_full_name [get_nets -of_objects $late_p
         -net_name port_skew_clock
 }
 
-# clock wires
-# Some long branch nets of the tree reach over 0.8 ns at their far sinks once routed (full-4: three at 0.84 to
-# 1.1 ns), which revision B's limit and its frozen tree cannot take. Clock nets over 0.7 ns at ss are routed
-# again at double width and spacing on met3 and met4, which cuts their wire resistance by half.
-set_max_transition 0.7 [current_design]
-sta::redirect_string_begin
-report_check_types -max_slew -violators -scenes $::slow_corner -digits 3 -no_line_splits
-set text [sta::redirect_string_end]
-set_max_transition 1.2 [current_design]
-set wide_nets {}
-foreach line [split $text "\n"] {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
-    set pin [sta::find_pin $pin_name]
-    if {$pin eq "NULL" || [$pin net] eq "NULL"} continue
-    set net [sta::sta_to_db_net [$pin net]]
-    if {[$net getSigType] eq "CLOCK"} {
-        dict set wide_nets [$net getName] $net
-    }
-}
-if {[dict size $wide_nets]} {
-    if {[$block findNonDefaultRule clock_wide] eq "NULL"} {
-        create_ndr -name clock_wide -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
-    }
-    set rule [$block findNonDefaultRule clock_wide]
-    dict for {name net} $wide_nets {
-        $net setNonDefaultRule $rule
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-}
-puts "repair: [dict size $wide_nets] clock nets at double width: [dict keys $wide_nets]"
-
-# Otherwise the clock tree and the registers stay as they are, so no other clock net loses its wires.
+# The clock tree and the registers stay as they are otherwise.
 foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK"} {
         $net setDoNotTouch 1
