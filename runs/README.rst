@@ -30,7 +30,7 @@ place-14   d5a6e63     global     -0.017     -0.046       0.101   410           
 full-4     0b422c6     sign-off   -2.696     -354.5       -0.013  410         0            477,570
 repair-1   see record  detailed                                   1,050       2,329*
 full-5     5a15f70     sign-off   -6.930     -284.7       -0.141  1,004       2            494,835
-repair-2   50551c8     {R2_ROW}
+repair-2   50551c8     sign-off*  -3.178     -261.6       +0.015  789         0            
 =========  ==========  =========  =========  ===========  ======  ==========  ===========  ========================
 
 full-1's timing is sign-off's, on extracted parasitics of a detailed route
@@ -76,7 +76,9 @@ levels from a clean checkout through the repair stage; its timing is A's
 sign-off, its overflow that of the global route after repair, its DRC
 column the router's own count (sign-off's DRC is clean, its routing check
 finds the same 2 shorts), and hold the worst of A's corners. repair-2
-repeats full-5's repair stage with the parasitics source set; {R2_NOTE}
+repeats full-5's repair stage with the parasitics source set; its timing
+comes from five sign-off checks only (marked \*), on a database outside
+``make``.
 
 Records: ``place-1.rst``, ``place-2.rst``, ``place-3.rst``, ``grt-1.rst``,
 ``place-4.rst``, ``full-1.rst``, ``cts-2.rst``, ``place-5.rst``,

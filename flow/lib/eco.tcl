@@ -28,6 +28,29 @@ proc legalize_changed {snapshot} {
     }
 }
 
+# Clock nets keep their wires in the route of a changed database, so a clock net that gained a cell (a diode, a
+# delay cell) or whose cells moved loses them here and is routed again in full. Left in place, its old wires
+# never reached the new pin (12 open clock nets in run repair-2).
+proc destroy_changed_clock_wires {snapshot} {
+    set masters [dict get $snapshot master]
+    set locations [dict get $snapshot location]
+    set freed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set name [$inst getName]
+            if {![dict exists $masters $name]
+                || [dict get $locations $name] ne [concat [$inst getLocation] [$inst getOrient]]} {
+                odb::dbWire_destroy [$net getWire]
+                incr freed
+                break
+            }
+        }
+    }
+    return $freed
+}
+
 # Cells by 10 um square, to find a cell's neighbours without a walk over the whole block.
 proc cell_buckets {} {
     set block [ord::get_db_block]

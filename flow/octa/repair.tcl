@@ -90,6 +90,7 @@ set_case_analysis 0 [get_ports scan_en]
 # legalize
 legalize_changed $snapshot
 check_placement -verbose
+puts "repair: wires of [destroy_changed_clock_wires $snapshot] changed clock nets destroyed"
 
 # Figures on placement estimates of the changed nets. The detailed route runs in sessions of its own
 # (eco_route.sh), which route every data net again from a new global route.
