@@ -114,3 +114,52 @@ B's ECO started from this A::
 Those after-figures rest on wire-load models for the changed nets (see
 above). Its route session destroyed 54,316 data nets' wires, and the new
 global route overflowed by 1,197 tracks.
+
+The ECO's detailed route ended its 60 passes at 10 shorts, all of net
+``net10711`` against ``u_mem.u_cur0.u_lo`` at the same macro corner as A's
+two. B's sign-off (``signoff run signoff/octa_b.toml --record``)::
+
+    SIGNOFF FAIL octa_b (not signed off): 16 passed; failed: equiv, frozen, ir, parasitics, goals;
+    open: mutants, rtl, routing, antenna, drc, lvs, slack, clocks, electrical
+
+Equivalence with A's final netlist, the frozen items (ports, logic, clock
+tree, pins, outline, met5), IR drop (2.67% and 2.38%) and the ECO budget
+(``eco_changes`` 1062, at most 1500) all pass; they fail only because
+their pending rows from full-4 were still in place, and those rows are
+gone now. The real misses::
+
+    parasitics  8 of 58407 loaded nets have no or partial parasitics: clknet_4_10__leaf_u_differential.gated_clk,
+                clknet_5_30_0_clk_pix_regs, ... (the eight double-width clock nets)
+    routing     fail opens: 8 of 58542 signal nets open: clknet_5_1_0_clk_pix_regs ...
+                fail rules/Metal_Spacing/met3: 1, clknet_5_6_0_clk_pix_regs at 1994.100 772.480 um
+    drc         m3.2 1, m3.6 15, m4.4a 26
+    lvs         3 faults at the macro's edge (net10711), 8 opens
+    slack       setup/func/ss_100C_1v60: -9.3134 ns, 140 of 12853 endpoints miss
+                hold/func/ff_n40C_1v95: -0.035131 ns, 17 endpoints miss
+    electrical  slew/func/ss_100C_1v60: 1664 pins over; worst antenna_diode_739/DIODE 10.16 ns (at most 0.8)
+    clocks      port_skew/func/ss_100C_1v60/clk_pix: 0.73189 ns (at most 0.5), 24 of 104 port registers over
+    antenna     391 nets
+
+The ECO's route session kept the clock nets' wires, and on the eight
+double-width nets those wires did not survive the new route. The step is
+out of A's repair, so B's tree will carry no such rule.
+
+Own checks
+----------
+
+``make signoff`` then ran the project's scripts on both final netlists and
+databases, and all passed::
+
+    scan_shift: 8 passed, 0 failed          (A, then B)
+    reset_xcheck: 4 passed, 0 failed        (A, then B)
+    PASS cells added or resized: 1062 (116 added, 946 resized), at most 1500
+    PASS hold buffers: 1.12% of 500246 um2 of cells (0.01% added by the ECO), under 8%
+    PASS macros unchanged: 10 of 10 in their places, 10 expected
+    PASS flops added: 0, none allowed
+    FLOORPLAN CHECK PASSED: build/octa/final.odb
+    FLOORPLAN CHECK PASSED: build/octa_b/final.odb
+
+``make`` ended with an error, as it must while either sign-off fails.
+
+Layout after routing: ``full-5/layout.png``; placement: ``full-5/placed.png``
+(the same placement as full-4).

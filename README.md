@@ -10,55 +10,56 @@ peak to 1/16 pixel, resamples the current A-line with a four-tap cubic
 kernel, and emits an 8-bit decorrelation and an 8-bit amplitude per pixel,
 one pixel per cycle. Ten 512x32 SRAMs hold three reference and two current
 A-lines. The block is not signed off. The ten macros stand unrotated in
-two rows, the current row north and the reference row south, and the bands
-between them carry no met4 straps of their own. Run full-4 took this
-floorplan through a clean detailed route, and A's sign-off finds routing,
-DRC, LVS, IR drop and equivalence clean. Setup at the slow corner misses by
-2.7 ns, transitions and antennas are unrepaired, and port skew is over its
-limit, because the flow has no repair stage on the routed block yet.
+two rows, the current row north and the reference row south. Run full-5
+built both levels from a clean checkout, through a new repair stage on the
+routed block, B's ECO and both sign-offs. A's DRC, IR drop and
+equivalence hold from full-4, and one net now runs inside a macro corner.
+The repair stage of that run timed the nets it changed with wire-load
+models, so setup and transitions came out worse than before it. That is fixed in the flow since, and checked on the
+routed database with five of the sign-off checks only (run repair-2).
 
-![placed strip, run full-4](runs/full-4/placed.png)
+![placed strip, run full-5](runs/full-5/placed.png)
 
 ## Targets and results
 
 Figures name the run that produced them; runs are recorded in `runs/`. The
-RTL is that of commit c6759f5 throughout. Run full-4 took the placement
-and global route of run place-14 (scripts of commit d5a6e63) through the
-detailed route and GDS with the route script of commit 0b422c6, and its
-sign-off of A (`signoff run signoff/octa.toml --record`, every check) came
-from `make -j2 signoff` on that build, which then stopped on B's ECO, so
-the own checks of A's final netlist and database ran by hand. The stages ran from a build folder
-whose earlier stages were kept; their keys match the committed scripts, but
-the run was not one `make signoff` from a clean checkout. Revision B has no routed
-database yet (see Not done).
+RTL is that of commit c6759f5 throughout. Run full-5 built both levels from
+a fresh clone in an empty build folder: `make route` at commit c5ba572, then
+`make -j2 signoff` at commit 5a15f70, whose changes all lie after the
+detailed route, so `make` kept the first part. Its sign-offs of A and B
+(`signoff run ... --record`, every check) and the project's own checks
+come from that build. The flow has changed since (the repair's parasitics
+source, no double width on clock nets, clock nets rerouted where the repair
+changed them), and those changes are checked only on the routed database
+of run repair-2, with five sign-off checks.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| throughput | 1,040 cycles per A-line | 1,040 (`bench_cycles_per_aline`) | sign-off of full-4 | met |
-| size | about 38,000 cells, LAGS 12 to 20 | 38,232 at LAGS 14 (first synthesis, which set LAGS); 52,525 with the present synthesis | first synthesis, full-4 | LAGS set; the count is an estimate |
-| outline | strip about 5:1 from 45% starting utilization | 6,102.30 x 1,223.56 um (4.99:1), 7,466,530 um2, 44.92% (cells, taps and macros over the core, as sign-off counts it) | place-14 | met |
-| routing | signals on met1 to met4, no overflow, no violation | global route 410 tracks over, left to the detailed router; detailed route 0 violations in nine passes; sign-off's routing check passes | full-4 | met |
-| setup at ss, 12.019 ns, 360 ps uncertainty, 5% OCV | WNS >= 0 at sign-off | -2.696 ns on 312 endpoints (-0.017 ns at the global route's repair; long nets behind small buffers) | full-4 | open |
-| hold at every corner, 40 ps (A), 60 ps (B) | WNS >= 0 | A: -0.013 ns at tt on 2 endpoints, -0.011 ns at ff on 3 (scan inputs) | full-4 | open |
-| clock | 0.8 ns transition at ss, 0.5 ns at macros; clock-pin slew at tt 150 ps; port skew 0.5 ns | clock-pin slew passes at every corner; port skew 0.656 ns at ss (one of 104 port registers, on the correlator's gated branch) | full-4 | open: port skew |
-| max transition | 1.2 ns (A), 0.8 ns (B) | A: 1,005 pins over 1.2 ns at ss (worst 6.8 ns); B's limit on A: 2,535 data and 3 clock nets over 0.8 ns | full-4 | open |
-| B ECO | at most 1,500 cells added or resized, no flop added, hold buffers under 8% | repair before routing on full-4: over 3,000 cells resized, added or cloned (2,550 and 271 resized, 371 buffers, 36 clones), 478 data nets left over 0.8 ns; hold met at ff with 60 ps; the detailed route has not converged yet | full-4 | open |
-| I/O budgets | 5.4 / 6.0 / 4.8 / 16 ns | in the SDC; the sign-off sdc and constrained checks pass | full-4 | constrained |
-| pins | north current, south reference and results, west port, clocks, resets, scan; east empty | held by `scripts/check_floorplan.tcl` | place-14 | met |
-| scan | 8 chains (7 on `clk_pix`, 1 on `clk_reg`), shift through every chain | 8 of 8 chains shift | `scripts/scan_shift.sh` on full-4's final netlist | met |
-| reset | no control output unknown after reset (four-state) | 4 of 4 checks pass on the netlist | `scripts/reset_xcheck.sh` on full-4's final netlist | met |
-| static IR drop | 3% per rail, SRAM at 5 mW, fed at both ends of the met5 straps | 2.69% (VPWR), 2.38% (VGND) at 177.7 mW | full-4 | met |
-| antennas | none | 1,205 nets over the ratio, unrepaired | full-4 | open |
-| DRC and LVS | clean | clean | full-4 | met |
-| equivalence | final netlist equal to the synthesized one | passes | full-4 | met |
-| RTL match | final netlist matches the RTL | 14 registers differ, all behind registers that synthesis replaced by a constant 1 | full-4 | open (tool) |
-| mutants | 26 of 30, 14 of 20 in control logic | 24 of 30, 19 of 20; the six survivors change no output under legal inputs | full-4 | open, survivors argued |
-| coverage | 90% lines and branches | passed | full-4 | met |
-| CI time | about 20 minutes | 36 minutes on commit 96f332b, 9 of 9 steps passed (placement about 27 of them) | clean clone, `.ci/run` with an empty HOME | open |
+| throughput | 1,040 cycles per A-line | 1,040 (`bench_cycles_per_aline`) | full-5 | met |
+| size | about 38,000 cells, LAGS 12 to 20 | 38,232 at LAGS 14 (first synthesis, which set LAGS); 52,525 with the present synthesis | first synthesis, full-5 | LAGS set; the count is an estimate |
+| outline | strip about 5:1 from 45% starting utilization | 6,102.30 x 1,223.56 um (4.99:1), 7,466,530 um2, 44.92% at placement (cells, taps and macros over the core, as sign-off counts it) | place-14, full-5 | met |
+| routing | signals on met1 to met4, no overflow, no violation | A: 2 met2 shorts of one net at a macro corner after the repair's new global route (1,004 tracks over); full-4, before the repair stage existed, routed clean; B: 8 clock nets left open and 1 met3 spacing, all on A's double-width clock nets, and 10 shorts of one net at the same macro corner | full-5 | open |
+| setup at ss, 12.019 ns, 360 ps uncertainty, 5% OCV | WNS >= 0 at sign-off | A: -6.930 ns on 324 endpoints, behind a `buf_1` repeater that the repair sized on wire-load models (full-4 without repair: -2.696 ns); B: -9.313 ns on 140 endpoints, behind the same repeaters | full-5 | open |
+| hold at every corner, 40 ps (A), 60 ps (B) | WNS >= 0 | A: -0.141 ns at tt on 1 scan endpoint; B: 17 endpoints at ff (-0.035 ns) and 13 at tt (-0.040 ns) with 60 ps | full-5 | open |
+| clock | 0.8 ns transition at ss, 0.5 ns at macros; clock-pin slew at tt 150 ps; port skew 0.5 ns | clock-pin slew passes at every corner; A's port skew 0.601 ns at ss (37 of 104 port registers late, after double width on eight clock nets) | full-5 | open: port skew |
+| max transition | 1.2 ns (A), 0.8 ns (B) | A: 523 pins over 1.2 ns at ss (worst 8.35 ns, the same repeater); B: 1,664 pins over 0.8 ns at ss (worst 10.16 ns); 2 clock nets at 1.04 and 0.96 ns, which the frozen tree keeps | full-5 | open |
+| B ECO | at most 1,500 cells added or resized, no flop added, hold buffers under 8% | 116 cells added (7 hold buffers, 0.01% of cell area) and 946 resized, 1,062 against 1,500; no flop added; sign-off's frozen and goals checks and `scripts/check_eco_b.py` pass | full-5 | budget met; its repair is to be redone |
+| I/O budgets | 5.4 / 6.0 / 4.8 / 16 ns | in the SDC; the sign-off sdc and constrained checks pass | full-5 | constrained |
+| pins | north current, south reference and results, west port, clocks, resets, scan; east empty | held by `scripts/check_floorplan.tcl` | full-5 (A and B) | met |
+| scan | 8 chains (7 on `clk_pix`, 1 on `clk_reg`), shift through every chain | 8 of 8 chains shift on A and on B | `scripts/scan_shift.sh` in full-5's `make signoff` | met |
+| reset | no control output unknown after reset (four-state) | 4 of 4 checks pass on A and on B | `scripts/reset_xcheck.sh` in full-5's `make signoff` | met |
+| static IR drop | 3% per rail, SRAM at 5 mW, fed at both ends of the met5 straps | A: 2.66% (VPWR), 2.37% (VGND) at 178.8 mW; B: 2.67%, 2.38% | full-5 | met |
+| antennas | none | A: 357 nets over the ratio after 1,426 diodes (full-4: 1,205); B: 391 nets | full-5 | open |
+| DRC and LVS | clean | A: DRC clean; LVS fails on the same net's wire inside the macro edge (11 faults); B: LVS fails on the same macro corner (3 faults) and on the 8 open clock nets; DRC finds 1 met3 spacing on one of those clock nets and 41 minimum-area shapes on met3 and met4 | full-5 | open |
+| equivalence | final netlist equal to the synthesized one | A passes; B: passes against A's final netlist | full-5 | met |
+| RTL match | final netlist matches the RTL | 14 registers differ, all behind registers that synthesis replaced by a constant 1 | full-5 | open (tool) |
+| mutants | 26 of 30, 14 of 20 in control logic | 24 of 30, 19 of 20; the six survivors change no output under legal inputs | full-5 | open, survivors argued |
+| coverage | 90% lines and branches | passed | full-5 | met |
+| CI time | about 20 minutes | 37 minutes on commit 5a15f70, 9 of 9 steps passed (placement about 27 of them) | clean clone, `.ci/run` with an empty HOME | open |
 
 The block is flat, so no flat-timing script across levels is needed.
 Open items stand in `signoff/pending` with their figures. `runs/signoff.csv`
-holds A's figures from full-4 and B's from full-1 (the first outline).
+holds both levels' figures from full-5.
 
 ## RTL freeze
 
@@ -116,38 +117,52 @@ and `DROUTE_END_ITER` bounds the detailed router's passes.
 
 ## Not done
 
-The routed block still misses setup by 2.7 ns at the slow corner, and
-1,005 pins exceed 1.2 ns. The last repair saw global-route parasitics, on
-which setup nearly met (-0.017 ns), and the extracted wires of a few long
-nets behind small buffers are much slower. The next step is a repair stage
-on the routed database with the extracted parasitics, ahead of fill:
-repair_design and repair_timing, legalization of the changed cells and an
-incremental route, as B's ECO already does.
+Timing. Full-5's repair stage timed the nets it changed with wire-load
+models, because only the SPEF gave the resizer parasitics, so its long-net
+repeaters came out as `buf_1` and setup at ss fell to -6.93 ns (full-4,
+before the stage, -2.70 ns). The repair script now sets placement as the
+source for changed nets. Run repair-2 repeated the stage on the same
+routed database. Its route converged to 0 violations in 13 passes, and
+five sign-off checks on it read setup -3.18 ns on 262 endpoints, 377 pins
+over 1.2 ns and hold met at every corner, against the repair's own
+estimate of -0.24 ns: the new global route (789 tracks over) sends nets
+round the crowded middle band. A second round (`REPAIR_ROUNDS=2`) and a
+complete build with sign-off of both levels on this flow are the next
+run. The worst slew pin (`_56340_/A`, 6.4 ns) sits on a 1,067 um net
+along the south edge behind an `o21a_1` that neither repair buffered, for
+a reason not yet found.
 
-Antennas are unrepaired (1,205 nets). The diode round after the detailed
-route stopped twice on GRT-0232 in repair_antennas' incremental global
-route, even with congestion allowed, and a trial of the global route's own
-round under overflow stopped the same way after 75 minutes. The flow now
-only reports antennas.
+Port skew and B's clock nets. The delay cell in front of
+`u_correlator.window[2][2]` takes in the one early register of full-4.
+Full-5 also routed the eight slowest clock nets at double width, for B's
+0.8 ns limit on clock nets, which B cannot repair. The global router
+dropped the rule on the worst of them, which stayed at 1.04 and 0.96 ns,
+and the tree's balance moved, so that 37 of 104 port registers came out up
+to 0.6 ns late. That step is out of the repair again. The two clock nets
+need a second driver at their far end, or a tree built with more margin
+on its long branches.
 
-Port skew at `clk_pix` is 0.656 ns against 0.5 ns, from one port register
-on the correlator's gated branch. The tree's insertion is about 8.2 ns at
-ss, 3.2 ns of it in the nine-buffer trunk from the west edge.
+Antennas. 357 nets break the ratio after 1,426 diodes, because the diodes
+come from the wires before the new global route. A second round places
+diodes from the new wires. repair_antennas' own round still stops on
+GRT-0232 on this floorplan.
 
-Revision B has no routed database. Its ECO on full-4 repaired hold and
-most transitions before routing, but with over 3,000 cell changes against
-its budget of 1,500, because A leaves about 2,500 nets between 0.8 and
-1.2 ns or above; A's own repair on the routed block is meant to take those
-first. The ECO's detailed route stopped on a pin without an access point
-(DRT-1231) until its retry was fixed, and then settled at about 17,300
-violations, nearly all shorts on met1 to met3. A second run with the clock
-nets free of do-not-touch read the same counts, so the cause is not yet
-found. B's sign-off has not been run on an ECO layout.
+Routing at the current row's west end. The new global route after repair
+overflows by 789 to 1,197 tracks (410 before), most in the middle band at
+x = 1,400 to 2,100 um, where the repair's diodes and larger cells go and
+legalization moves cells up to 213 um. Full-5's one remaining short lies
+there. The placer still splits units across the reference row (FR-9);
+synthesis that keeps the units as hierarchy, so that fences can follow
+the logic, is the proposed fix.
 
-The floorplan's remaining global-route overflow (410 tracks, at the current
-row's west end and in the south band at x = 3,800 um) is left to the
-detailed router, which clears it. The placer still splits units across the
-reference row (FR-9); synthesis that keeps the units as hierarchy, so that
-fences can follow the logic, is the proposed fix. CI takes 36 minutes
-against an aim of 20, most of it in timing-driven global placement at
-density 0.4.
+Revision B. Full-5's ECO stayed within its budget (1,062 cells against
+1,500) but inherits A's problems: its repair also timed its changes on
+wire-load models, its hold repair then met 60 ps only on those estimates
+(17 endpoints miss at ff after routing), and its route left A's eight
+double-width clock nets open. Both causes are fixed in the scripts, and B
+is to be rebuilt on the next A. Two clock nets of A's tree are at 1.04 and
+0.96 ns at ss, and B may not touch the tree, so A has to bring them under
+0.8 ns.
+
+CI takes 37 minutes against an aim of 20, most of it in timing-driven
+global placement at density 0.4.
