@@ -664,7 +664,9 @@ repairs transitions to 0.79 ns (B's limit less 1%), setup with 50 ps and
 hold with 50 ps of margin. Only new and resized cells move. The data nets
 are then routed again from a new global route, in a session of their own,
 because nets routed around the old wires did not converge in the middle
-band (run repair-1). The clock tree is left alone. Two of its branch nets
+band (run repair-1). Clock nets keep their wires, except those that gained
+a diode or the delay cell, which are routed again in full. The clock tree
+is otherwise left alone. Two of its branch nets
 (``clknet_5_1_0_clk_pix_regs`` and ``clknet_5_6_0_clk_pix_regs``) reach
 1.04 and 0.96 ns at their far sinks at ss, which A's limit allows and B's
 does not. Double width on such nets (run full-5) left them as they were,
