@@ -150,8 +150,11 @@ GRT-0232 on this floorplan.
 Routing at the current row's west end. The new global route after repair
 overflows by 789 to 1,197 tracks (410 before), most in the middle band at
 x = 1,400 to 2,100 um, where the repair's diodes and larger cells go and
-legalization moves cells up to 213 um. Full-5's one remaining short lies
-there. The placer still splits units across the reference row (FR-9);
+legalization moves cells up to 213 um. Full-5's two shorts (one net, A)
+and ten (one net, B) lie there, where routes enter the corner of
+`u_mem.u_cur0.u_lo` on met1 and met2 and LVS sees them touch the macro's
+own metal. Routing obstructions over the macro outlines, clear of their
+pin strips, are the planned fix. The placer still splits units across the reference row (FR-9);
 synthesis that keeps the units as hierarchy, so that fences can follow
 the logic, is the proposed fix.
 
