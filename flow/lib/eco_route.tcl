@@ -11,6 +11,27 @@ set_global_routing_layer_adjustment met4 0.1
 set prefix $::env(ROUTE_REPORTS)
 set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
 
+# The macros' LEF obstructions on met1 and met2 stop 0.62 um inside their outline, and the router ran wires in that
+# ring where the layout has metal (full-5: met2 shorts and an LVS fault at the west corner of u_mem.u_cur0.u_lo; B:
+# met1). Their pins are on met3 and met4, so the whole outline is closed on met1 and met2 for this session and
+# opened again before the database is written.
+set macro_obstructions {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach layer_name {met1 met2} {
+        lappend macro_obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+puts "route: [llength $macro_obstructions] routing obstructions over the macro outlines on met1 and met2"
+proc open_macro_outlines {} {
+    foreach obstruction $::macro_obstructions {
+        odb::dbObstruction_destroy $obstruction
+    }
+    set ::macro_obstructions {}
+}
+
 # global route
 # Every data net is routed again from a new global route, and the clock nets keep their wires. Routed only where
 # they changed, the nets of the middle band beside the macros at x = 1,400 to 2,100 um settled at about 2,300 shorts
@@ -66,6 +87,7 @@ if {$failed} {
     set channel [open $named_file a]
     puts $channel $name
     close $channel
+    open_macro_outlines
     write_db $::env(ROUTE_IN)
     exit 3
 }
@@ -73,4 +95,5 @@ if {$failed} {
 # No diode round: repair_antennas' incremental global route stops on GRT-0232 on this floorplan.
 check_antennas -report_file $prefix.antennas.rpt
 puts "route: [drt::detailed_route_num_drvs] violations after detailed route"
+open_macro_outlines
 write_db $::env(ROUTE_OUT)
