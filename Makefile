@@ -33,7 +33,7 @@ SRAM_LEF := $(BUILD_DIR)/lib/$(SRAM).lef
 SRAM_LIB := $(BUILD_DIR)/lib/$(SRAM).lib
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
-FLOW_LIB := flow/lib/kit.tcl flow/lib/report.tcl flow/octa/setup.tcl
+FLOW_LIB := flow/lib/kit.tcl flow/lib/wire_cap.tcl flow/lib/report.tcl flow/octa/setup.tcl
 ECO_LIB := flow/lib/eco.tcl flow/lib/eco_route.tcl flow/lib/eco_route.sh
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 

@@ -95,11 +95,18 @@ proc rule_capacitance {rules} {
     return $found
 }
 
+# Capacitance per um of met1..met4 fitted to a routed block's extraction (generated, see its header). The rule
+# figures above stand for an isolated wire, and routed nets of full-5 extracted 1.5 to 1.9 times as much (vias,
+# neighbours above and below, and dense coupling), so that the estimates before detailed routing missed setup by
+# 2.7 ns less than the extraction did.
+source [file join [file dirname [info script]] wire_cap.tcl]
+
 proc set_kit_rc {} {
     dict for {corner spec} $::corners {
         set flavour [lindex $spec 1]
         set resistance [lef_resistance [file join $::cell_dir techlef sky130_fd_sc_hd__$flavour.tlef]]
-        set capacitance [rule_capacitance [file join $::rc_dir rules.openrcx.sky130A.$flavour.calibre]]
+        set capacitance [dict merge [rule_capacitance [file join $::rc_dir rules.openrcx.sky130A.$flavour.calibre]] \
+                             [dict get $::wire_capacitance $flavour]]
         dict for {layer value} $capacitance {
             set_layer_rc -corner $corner -layer $layer -resistance [dict get $resistance $layer] -capacitance $value
         }
