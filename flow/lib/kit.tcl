@@ -117,3 +117,88 @@ proc set_kit_rc {} {
         set_wire_rc -corner $corner -clock -layer met4
     }
 }
+
+# repair_design leaves a net alone when its driver's output is a logic constant (the timer propagates constants
+# from tie cells and case analysis), but sign-off still measures its transition: a 1,067 um net behind an o21a_1
+# whose output is 1 reached 6.4 ns at ss in full-4, and even an o21a_4 leaves it over 0.8 ns. Each load of such a
+# net over the limit takes a tie cell of its own beside it, of the same value, and the long net goes. The caller
+# frees the test controls first, so that only constants of the netlist itself count. Returns the loads moved.
+proc tie_constant_loads {limit} {
+    set block [ord::get_db_block]
+    set tie [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
+    set moved 0
+    set dead {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                break
+            }
+        }
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} continue
+        set pin [sta::find_pin "[$inst getName]/[[$driver getMTerm] getName]"]
+        if {$pin eq "NULL" || [get_property $pin slew_max] <= $limit} continue
+        sta::redirect_string_begin
+        sta::report_constant $pin
+        set value [lindex [string trim [sta::redirect_string_end]] end]
+        if {$value ni {0 1}} continue
+        set output [expr {$value ? "HI" : "LO"}]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {$iterm ne $driver} {
+                lappend loads $iterm
+            }
+        }
+        foreach load $loads {
+            set index [incr moved]
+            set cell [odb::dbInst_create $block $tie tie_constant_$index]
+            set tie_net [odb::dbNet_create $block tie_constant_net_$index]
+            [$cell findITerm $output] connect $tie_net
+            $load disconnect
+            $load connect $tie_net
+            $cell setLocation {*}[[$load getInst] getLocation]
+            $cell setPlacementStatus PLACED
+        }
+        puts [format "constant net %s (%s/%s = %s, %.3f ns): %d loads tied" [$net getName] [$inst getName] \
+                  [[$driver getMTerm] getName] $value [get_property $pin slew_max] [llength $loads]]
+        lappend dead $inst
+    }
+    # The gates left without loads go, and so on back through their inputs; registers stay.
+    set swept 0
+    while {[llength $dead] > 0} {
+        set inst [lindex $dead 0]
+        set dead [lrange $dead 1 end]
+        if {[$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]} continue
+        set read 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+                && ([llength [[$iterm getNet] getITerms]] > 1 || [llength [[$iterm getNet] getBTerms]] > 0)} {
+                set read 1
+            }
+        }
+        if {$read} continue
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            $iterm disconnect
+            if {[$iterm isInputSignal]} {
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal]} {
+                        lappend dead [$other getInst]
+                    }
+                }
+            } elseif {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+                odb::dbNet_destroy $net
+            }
+        }
+        odb::dbInst_destroy $inst
+        incr swept
+    }
+    puts "constant nets: $moved loads tied, $swept gates without loads removed"
+    return $moved
+}

@@ -44,6 +44,9 @@ save_stage global_place
 estimate_parasitics -placement
 # A 33% slew margin repairs data nets to 0.8 ns, the transition limit of revision B, which cannot touch most of them.
 repair_design -slew_margin 33 -cap_margin 10
+# Nets whose driver is a constant of the netlist itself are left alone by repair_design; over B's 0.8 ns their
+# loads take ties of their own (kit.tcl). The test controls are still free here.
+tie_constant_loads 0.8
 
 # legalize
 detailed_placement
