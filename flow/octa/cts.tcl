@@ -302,6 +302,105 @@ foreach net [$block getNets] {
 }
 puts "cts: $far_leaves groups of registers far from their leaf driver given a buffer"
 
+# Branch nets of the tree: the tree builder balances latency, not transition. Two of full-5's branch nets reached
+# 1.04 and 0.96 ns at ss after routing, against the 0.8 ns that B may not repair, and one gated level drives 28
+# clkbuf_16 from one. A net whose worst load pin is over the limit on placement estimates keeps its driver for the
+# loads nearest to it, and the others, split off by two-means on their places, take a second buffer of the same
+# size at their centre, fed from the driver's own input net. Passes repeat while a net is over, since the feeding
+# net grows. Routed, these nets carried twice their estimated wire capacitance, hence a limit of about half.
+proc split_slow_clock_nets {corner limit} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set split 0
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        estimate_parasitics -placement
+        sta::find_delays
+        set slow {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK"} continue
+            set driver [output_driver $net]
+            if {$driver eq "NULL"} continue
+            set master [[$driver getInst] getMaster]
+            if {![string match *clkbuf* [$master getName]] && ![string match *clkinv* [$master getName]]} continue
+            set pins {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                }
+            }
+            if {[llength $pins] < 2} continue
+            lassign [worst_slew $pins $corner] slew where
+            if {$slew > $limit} {
+                lappend slow [list $net $slew]
+            }
+        }
+        if {[llength $slow] == 0} break
+        foreach entry $slow {
+            lassign $entry net slew
+            set driver [output_driver $net]
+            set driver_inst [$driver getInst]
+            set input NULL
+            foreach input_name {A CLK} {
+                if {[$driver_inst findITerm $input_name] ne "NULL"} {
+                    set input [[$driver_inst findITerm $input_name] getNet]
+                    break
+                }
+            }
+            if {$input eq "NULL"} continue
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads [list $iterm {*}[center [$iterm getBBox]]]
+                }
+            }
+            # two-means: seeds at the load nearest to the driver and the load farthest from it
+            lassign [center [$driver getBBox]] dx dy
+            set sorted [lsort -real -index 0 [lmap load $loads {
+                list [expr {abs([lindex $load 1] - $dx) + abs([lindex $load 2] - $dy)}] {*}$load
+            }]]
+            set near [lrange [lindex $sorted 0] 2 3]
+            set far [lrange [lindex $sorted end] 2 3]
+            for {set round 0} {$round < 10} {incr round} {
+                set groups [list {} {}]
+                foreach load $loads {
+                    lassign $load iterm x y
+                    set d0 [expr {abs($x - [lindex $near 0]) + abs($y - [lindex $near 1])}]
+                    set d1 [expr {abs($x - [lindex $far 0]) + abs($y - [lindex $far 1])}]
+                    set side [expr {$d1 < $d0}]
+                    lset groups $side [concat [lindex $groups $side] [list $load]]
+                }
+                set centres {}
+                foreach group $groups {
+                    set sx 0.0; set sy 0.0
+                    foreach load $group { set sx [expr {$sx + [lindex $load 1]}]; set sy [expr {$sy + [lindex $load 2]}] }
+                    set count [expr {max(1, [llength $group])}]
+                    lappend centres [list [expr {round($sx / $count)}] [expr {round($sy / $count)}]]
+                }
+                lassign $centres near far
+            }
+            if {[llength [lindex $groups 1]] == 0 || [llength [lindex $groups 0]] == 0} continue
+            set index [incr split]
+            set buffer [odb::dbInst_create $block [$driver_inst getMaster] clkbuf_split_$index]
+            set new_net [odb::dbNet_create $block clknet_split_$index]
+            $new_net setSigType CLOCK
+            [$buffer findITerm $input_name] connect $input
+            [$buffer findITerm [[$driver getMTerm] getName]] connect $new_net
+            foreach load [lindex $groups 1] {
+                set iterm [lindex $load 0]
+                $iterm disconnect
+                $iterm connect $new_net
+            }
+            $buffer setLocation {*}$far
+            $buffer setPlacementStatus PLACED
+            puts [format "cts: %s %.3f ns at %s, %d of %d loads to clkbuf_split_%d" [$net getName] $slew $corner \
+                      [llength [lindex $groups 1]] [llength $loads] $index]
+        }
+    }
+    return $split
+}
+set split_nets [split_slow_clock_nets $::slow_corner 0.4]
+puts "cts: $split_nets clock nets split"
+
 global_connect
 detailed_placement
 
