@@ -650,28 +650,35 @@ four times as large, about 8.4%, and meeting 3% that way would take about
 180 um of met5 per rail.
 
 Repair after routing. The placer's and the global router's wire
-estimates miss the detours that the routed wires take around the macros
-and through the crowded middle band. Run full-4 met setup within 17 ps on
-global-route parasitics and missed it by 2.7 ns on the routed block, with
-1,005 pins over 1.2 ns, nearly all on long nets behind small drivers. The
-flow therefore extracts the routed block at ss and ff and repairs it once
-more on those parasitics (``flow/octa/repair.sh``, one round by default,
-``REPAIR_ROUNDS`` for more). The round places an antenna diode beside
-every gate pin that check_antennas finds over a ratio, puts a delay cell
-in front of the one ``clk_pix`` port register on the correlator's gated
-branch (0.66 ns early at ss in full-4, against 0.5 ns of port skew), then
-repairs transitions to 0.79 ns (B's limit less 1%), setup with 50 ps and
-hold with 50 ps of margin. Only new and resized cells move. The data nets
+estimates missed the routed block by 2.7 ns of setup in runs full-4 to
+full-6 (17 ps over on global-route parasitics, 2.696 ns under on the
+first extraction), with 1,005 pins over 1.2 ns. Most of that was the
+capacitance per micron: the extraction rules' isolated-wire figure is
+0.113 to 0.118 fF/um, and routed nets extracted at 0.17 to 0.22 fF/um.
+Every stage now estimates with figures fitted per layer and corner to a
+routed block's extraction (``flow/lib/wire_cap.tcl``, written by
+``scripts/fit_wire_cap.py``); with them the global route and the first
+extraction agreed within 31 ps (run rc-1). The flow still extracts the
+routed block at ss and ff and repairs it once more on those parasitics
+(``flow/octa/repair.sh``, one round by default, ``REPAIR_ROUNDS`` for
+more). The round places an antenna diode beside every gate pin that
+check_antennas finds over a ratio, puts a delay cell in front of the one
+``clk_pix`` port register on the correlator's gated branch (0.66 ns early
+at ss in full-4, against 0.5 ns of port skew), then repairs transitions to
+0.79 ns (B's limit less 1%), setup with 50 ps and hold with 50 ps of
+margin. Only new and resized cells move. All nets, clock nets included,
 are then routed again from a new global route, in a session of their own,
 because nets routed around the old wires did not converge in the middle
-band (run repair-1). Clock nets keep their wires, except those that gained
-a diode or the delay cell, which are routed again in full. The clock tree
-is otherwise left alone. Two of its branch nets
-(``clknet_5_1_0_clk_pix_regs`` and ``clknet_5_6_0_clk_pix_regs``) reach
-1.04 and 0.96 ns at their far sinks at ss, which A's limit allows and B's
-does not. Double width on such nets (run full-5) left them as they were,
-because the global router dropped the rule under congestion, and it moved
-37 port registers out of the port-skew limit, so it was taken out again.
+band (run repair-1), and a clock wire kept from the first route can run
+inside a macro's outline, which that session closes on met1 and met2 (run
+rc-1). The clock tree's cells are otherwise left alone. Its branch nets
+are held to B's 0.8 ns at the tree stage: a clock net over 0.4 ns on
+placement estimates is split in two, the far loads taking a second
+buffer fed from the same net, since routed clock nets carried twice their
+estimated wire capacitance (full-5's ``clknet_5_1_0_clk_pix_regs`` and
+``clknet_5_6_0_clk_pix_regs`` reached 1.04 and 0.96 ns at ss). Double
+width on such nets (run full-5) did not help, because the global router
+dropped the rule under congestion.
 
 Revision B
 ----------
@@ -682,7 +689,7 @@ no flop is added, setup at the slow corner stays non-negative, and B is
 proved equivalent to A's netlist. The ECO script adds hold buffers for the
 60 ps hold uncertainty and resizes drivers for the 0.8 ns transition limit,
 legalizes only the changed cells, and routes the data nets again while the
-clock nets keep their wires, as A's repair does. Hold buffers stay under 8% of cell area. Because
+clock nets keep the wires of A's repair. Hold buffers stay under 8% of cell area. Because
 fast-corner hold buffers land beside the macro pins, on the half-cycle SRAM
 paths, A leaves room in the middle and south bands and in the gaps between
 the macros, and A repairs its data nets with a slew margin that leaves well
