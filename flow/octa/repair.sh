@@ -1,5 +1,5 @@
 #!/bin/bash
-# Repair rounds on the routed block: extraction at ss and ff, repair, detailed route of the changes.
+# Repair rounds on the routed block: extraction at every corner, repair, detailed route of the changes.
 # usage: repair.sh ROUNDS THREADS (BUILD_DIR from the environment)
 set -eu
 rounds=$1
@@ -7,7 +7,7 @@ threads=$2
 from=route
 for round in $(seq 1 "$rounds"); do
     to=repair_$round
-    for corner in ss_100C_1v60 ff_n40C_1v95; do
+    for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do
         EXTRACT_STAGE=$from VIEW_CORNER=$corner openroad -exit -no_init -threads "$threads" \
             -log "$BUILD_DIR/extract_${from}_$corner.log" flow/octa/extract.tcl
     done

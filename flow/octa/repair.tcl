@@ -3,7 +3,9 @@ source [file join flow octa setup.tcl]
 source [file join flow lib eco.tcl]
 
 set ::clock_tree_built 1
-set repair_corners [list $::slow_corner $::fast_corner]
+# Hold is signed off at every corner: in run rc-1, seven endpoints repaired at ss and ff alone missed at tt after
+# the route (-0.135 ns on a scan path into u_mem.u_ref1.u_lo.dout0_q[25]).
+set repair_corners [dict keys $::corners]
 set from $::env(REPAIR_FROM)
 set to $::env(REPAIR_TO)
 load_stage $from $repair_corners

@@ -104,7 +104,9 @@ proc instance_names {objects} {
 # A's database with B's constraints
 set ::env(OCTA_REVISION) B
 set ::clock_tree_built 1
-load_stage final [list $::slow_corner $::fast_corner]
+# All three corners: hold is signed off at each, and full-5's ECO, repaired at ss and ff alone, missed 13 endpoints
+# at tt.
+load_stage final [dict keys $::corners]
 set block [ord::get_db_block]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set out $::env(OUT_DIR)
