@@ -81,6 +81,9 @@ the source to placement after the SPEF is read, so that changed nets are
 estimated and unchanged ones keep their extracted values (run repair-2).
 
 Port skew went from 1 register over to 37, now late rather than early.
+(Correction from full-6, which has no double-width clock net and the same
+0.60 ns with 38 registers late: the explanation below does not hold; see
+full-6.)
 The delay cell in front of ``u_correlator.window[2][2]`` did its part, but
 the double-width clock nets changed the tree's balance: the register tree's
 branch to the input registers is now about 0.6 ns later than the mean.
