@@ -666,12 +666,16 @@ check_antennas finds over a ratio, puts a delay cell in front of the one
 ``clk_pix`` port register on the correlator's gated branch (0.66 ns early
 at ss in full-4, against 0.5 ns of port skew), then repairs transitions to
 0.79 ns (B's limit less 1%), setup with 50 ps and hold with 50 ps of
-margin. Only new and resized cells move. All nets, clock nets included,
-are then routed again from a new global route, in a session of their own,
-because nets routed around the old wires did not converge in the middle
-band (run repair-1), and a clock wire kept from the first route can run
-inside a macro's outline, which that session closes on met1 and met2 (run
-rc-1). The clock tree's cells are otherwise left alone. Its branch nets
+margin. Only new and resized cells move. The data nets are then routed
+again from a new global route, in a session of their own, because nets
+routed around the old wires did not converge in the middle band (run
+repair-1); the clock nets keep their wires, except those that gained a
+cell, which are routed again in full. That session closes the macro
+outlines on met1 and met2. Where the channel round a macro's corner is
+full (the two congestion spots, at the west end of the middle band and in
+the south band at x = 3,780 um), the router still cuts through the corner
+and reports shorts against the closed outline (run rc-1). The clock tree's
+cells are otherwise left alone. Its branch nets
 are held to B's 0.8 ns at the tree stage: a clock net over 0.4 ns on
 placement estimates is split in two, the far loads taking a second
 buffer fed from the same net, since routed clock nets carried twice their

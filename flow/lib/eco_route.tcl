@@ -36,18 +36,14 @@ proc open_macro_outlines {} {
 # Every data net is routed again from a new global route, and the clock nets keep their wires. Routed only where
 # they changed, the nets of the middle band beside the macros at x = 1,400 to 2,100 um settled at about 2,300 shorts
 # (A's first repair) and 1,600 (B's ECO), most against the macros, while the whole block routes clean.
-# With ROUTE_CLOCK_NETS=1 (A's repair) the clock nets are routed again too: a clock wire kept from the first
-# route can run in a macro's outline, which is closed below (rc-1: 22 shorts of clknet_0_u_differential.gated_clk
-# on met1 along u_mem.u_ref1.u_hi that no pass removed). B keeps A's clock wires, which A's repair routed so.
-set clock_nets_too [expr {[info exists ::env(ROUTE_CLOCK_NETS)] && $::env(ROUTE_CLOCK_NETS) eq "1"}]
 set freed 0
 foreach net [$block getNets] {
-    if {![$net isSpecial] && ($clock_nets_too || [$net getSigType] ne "CLOCK") && [$net getWire] ne "NULL"} {
+    if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr freed
     }
 }
-puts "route: wires of $freed [expr {$clock_nets_too ? {data and clock} : {data}}] nets destroyed"
+puts "route: wires of $freed data nets destroyed"
 global_route -congestion_iterations 15 -allow_congestion -congestion_report_file $prefix.congestion.rpt
 puts "route: global route overflow [report_overflow $prefix.congestion.rpt]"
 

@@ -19,7 +19,7 @@ for round in $(seq 1 "$rounds"); do
     elif [ $status -ne 0 ]; then
         exit $status
     fi
-    ROUTE_CLOCK_NETS=1 flow/lib/eco_route.sh "$BUILD_DIR/${to}_placed.odb" "$BUILD_DIR/$to.odb" "$BUILD_DIR/${to}_route" \
+    flow/lib/eco_route.sh "$BUILD_DIR/${to}_placed.odb" "$BUILD_DIR/$to.odb" "$BUILD_DIR/${to}_route" \
         "$BUILD_DIR/${to}_route.log" "$threads"
     from=$to
 done
