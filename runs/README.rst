@@ -31,6 +31,8 @@ full-4     0b422c6     sign-off   -2.696     -354.5       -0.013  410         0 
 repair-1   see record  detailed                                   1,050       2,329*
 full-5     5a15f70     sign-off   -6.930     -284.7       -0.141  1,004       2            494,835
 repair-2   50551c8     sign-off*  -3.178     -261.6       +0.015  789         0            
+full-6     264dab0     sign-off   -2.170     -156.5       +0.037  870         0            493,226
+rc-1       0d8534a     sign-off   -0.765     -3.378       -0.135  1,159       12           526,171
 =========  ==========  =========  =========  ===========  ======  ==========  ===========  ========================
 
 full-1's timing is sign-off's, on extracted parasitics of a detailed route
@@ -80,7 +82,17 @@ repeats full-5's repair stage with the parasitics source set; its timing
 comes from five sign-off checks only (marked \*), on a database outside
 ``make``.
 
+full-6 is the first build of both levels from one ``make -j2 signoff`` on
+a clean checkout; its timing is A's sign-off, its overflow that of the
+route session after the repair, its DRC column the router's own count
+(sign-off's DRC, routing and LVS are clean on both levels), and hold the
+worst of A's corners. rc-1 runs the fitted wire capacitance and the tied
+constant nets in a worktree (two make invocations, not a clean
+checkout); its timing is A's sign-off, its DRC column the count at which
+the route session's detailed route ended (clock-wire shorts in a macro
+outline), hold the worst of A's corners.
+
 Records: ``place-1.rst``, ``place-2.rst``, ``place-3.rst``, ``grt-1.rst``,
 ``place-4.rst``, ``full-1.rst``, ``cts-2.rst``, ``place-5.rst``,
 ``full-2.rst``, ``place-6.rst`` to ``place-10.rst``, ``full-3.rst``, ``place-11.rst``, ``place-12.rst``, ``place-13.rst``, ``place-14.rst`` (with drt-13), ``full-4.rst``, ``repair-1.rst`` (with
-B's ECO trial b-eco-2), ``full-5.rst``, ``repair-2.rst``.
+B's ECO trial b-eco-2), ``full-5.rst``, ``repair-2.rst``, ``full-6.rst``, ``rc-1.rst``.

@@ -10,56 +10,59 @@ peak to 1/16 pixel, resamples the current A-line with a four-tap cubic
 kernel, and emits an 8-bit decorrelation and an 8-bit amplitude per pixel,
 one pixel per cycle. Ten 512x32 SRAMs hold three reference and two current
 A-lines. The block is not signed off. The ten macros stand unrotated in
-two rows, the current row north and the reference row south. Run full-5
-built both levels from a clean checkout, through a new repair stage on the
-routed block, B's ECO and both sign-offs. A's DRC, IR drop and
-equivalence hold from full-4, and one net now runs inside a macro corner.
-The repair stage of that run timed the nets it changed with wire-load
-models, so setup and transitions came out worse than before it. That is fixed in the flow since, and checked on the
-routed database with five of the sign-off checks only (run repair-2).
+two rows, the current row north and the reference row south. Run full-6
+built both levels with one `make -j2 signoff` on a clean checkout (commit
+264dab0). Its A routes clean and passes DRC, LVS, equivalence, IR drop
+and hold at every corner; setup at ss (-2.17 ns), transitions, antennas
+and port skew are open. The estimates before detailed routing had
+understated wire capacitance by a factor of 1.5 to 1.9, which is why
+setup fell 2.7 ns at the first extraction; run rc-1 (a trial after
+full-6, on a later commit) fits the capacitance to the extraction and
+reads -0.80 ns at that point instead.
 
-![placed strip, run full-5](runs/full-5/placed.png)
+![placed strip, run full-6](runs/full-6/placed.png)
 
 ## Targets and results
 
 Figures name the run that produced them; runs are recorded in `runs/`. The
-RTL is that of commit c6759f5 throughout. Run full-5 built both levels from
-a fresh clone in an empty build folder: `make route` at commit c5ba572, then
-`make -j2 signoff` at commit 5a15f70, whose changes all lie after the
-detailed route, so `make` kept the first part. Its sign-offs of A and B
-(`signoff run ... --record`, every check) and the project's own checks
-come from that build. The flow has changed since (the repair's parasitics
-source, no double width on clock nets, clock nets rerouted where the repair
-changed them), and those changes are checked only on the routed database
-of run repair-2, with five sign-off checks.
+RTL is that of commit c6759f5 throughout. Run full-6 is a fresh clone of
+commit 264dab0 in an empty build folder that ran one `make -j2 signoff`:
+both levels' sign-offs (`signoff run ... --record`, every check) and the
+project's own checks come from it. The flow has moved on since (commits
+609c663 to the last): the fitted wire capacitance, tied constant nets,
+split clock nets, the clock ports' nets left to the tree stage, and hold
+repair at the typical corner. Run rc-1 tried the first two of those
+through A's repair stage and sign-off, on a worktree and not from a clean
+checkout; its figures are given in the table where they are the best so
+far, marked rc-1.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| throughput | 1,040 cycles per A-line | 1,040 (`bench_cycles_per_aline`) | full-5 | met |
-| size | about 38,000 cells, LAGS 12 to 20 | 38,232 at LAGS 14 (first synthesis, which set LAGS); 52,525 with the present synthesis | first synthesis, full-5 | LAGS set; the count is an estimate |
-| outline | strip about 5:1 from 45% starting utilization | 6,102.30 x 1,223.56 um (4.99:1), 7,466,530 um2, 44.92% at placement (cells, taps and macros over the core, as sign-off counts it) | place-14, full-5 | met |
-| routing | signals on met1 to met4, no overflow, no violation | A: 2 met2 shorts of one net at a macro corner after the repair's new global route (1,004 tracks over); full-4, before the repair stage existed, routed clean; B: 8 clock nets left open and 1 met3 spacing, all on A's double-width clock nets, and 10 shorts of one net at the same macro corner | full-5 | open |
-| setup at ss, 12.019 ns, 360 ps uncertainty, 5% OCV | WNS >= 0 at sign-off | A: -6.930 ns on 324 endpoints, behind a `buf_1` repeater that the repair sized on wire-load models (full-4 without repair: -2.696 ns); B: -9.313 ns on 140 endpoints, behind the same repeaters | full-5 | open |
-| hold at every corner, 40 ps (A), 60 ps (B) | WNS >= 0 | A: -0.141 ns at tt on 1 scan endpoint; B: 17 endpoints at ff (-0.035 ns) and 13 at tt (-0.040 ns) with 60 ps | full-5 | open |
-| clock | 0.8 ns transition at ss, 0.5 ns at macros; clock-pin slew at tt 150 ps; port skew 0.5 ns | clock-pin slew passes at every corner; A's port skew 0.601 ns at ss (37 of 104 port registers late, after double width on eight clock nets) | full-5 | open: port skew |
-| max transition | 1.2 ns (A), 0.8 ns (B) | A: 523 pins over 1.2 ns at ss (worst 8.35 ns, the same repeater); B: 1,664 pins over 0.8 ns at ss (worst 10.16 ns); 2 clock nets at 1.04 and 0.96 ns, which the frozen tree keeps | full-5 | open |
-| B ECO | at most 1,500 cells added or resized, no flop added, hold buffers under 8% | 116 cells added (7 hold buffers, 0.01% of cell area) and 946 resized, 1,062 against 1,500; no flop added; sign-off's frozen and goals checks and `scripts/check_eco_b.py` pass | full-5 | budget met; its repair is to be redone |
-| I/O budgets | 5.4 / 6.0 / 4.8 / 16 ns | in the SDC; the sign-off sdc and constrained checks pass | full-5 | constrained |
-| pins | north current, south reference and results, west port, clocks, resets, scan; east empty | held by `scripts/check_floorplan.tcl` | full-5 (A and B) | met |
-| scan | 8 chains (7 on `clk_pix`, 1 on `clk_reg`), shift through every chain | 8 of 8 chains shift on A and on B | `scripts/scan_shift.sh` in full-5's `make signoff` | met |
-| reset | no control output unknown after reset (four-state) | 4 of 4 checks pass on A and on B | `scripts/reset_xcheck.sh` in full-5's `make signoff` | met |
-| static IR drop | 3% per rail, SRAM at 5 mW, fed at both ends of the met5 straps | A: 2.66% (VPWR), 2.37% (VGND) at 178.8 mW; B: 2.67%, 2.38% | full-5 | met |
-| antennas | none | A: 357 nets over the ratio after 1,426 diodes (full-4: 1,205); B: 391 nets | full-5 | open |
-| DRC and LVS | clean | A: DRC clean; LVS fails on the same net's wire inside the macro edge (11 faults); B: LVS fails on the same macro corner (3 faults) and on the 8 open clock nets; DRC finds 1 met3 spacing on one of those clock nets and 41 minimum-area shapes on met3 and met4 | full-5 | open |
-| equivalence | final netlist equal to the synthesized one | A passes; B: passes against A's final netlist | full-5 | met |
-| RTL match | final netlist matches the RTL | 14 registers differ, all behind registers that synthesis replaced by a constant 1 | full-5 | open (tool) |
-| mutants | 26 of 30, 14 of 20 in control logic | 24 of 30, 19 of 20; the six survivors change no output under legal inputs | full-5 | open, survivors argued |
-| coverage | 90% lines and branches | passed | full-5 | met |
-| CI time | about 20 minutes | 37 minutes on commit 5a15f70, 9 of 9 steps passed (placement about 27 of them) | clean clone, `.ci/run` with an empty HOME | open |
+| throughput | 1,040 cycles per A-line | 1,040 (`bench_cycles_per_aline`) | full-6 | met |
+| size | about 38,000 cells, LAGS 12 to 20 | 38,232 at LAGS 14 (first synthesis, which set LAGS); 52,525 with the present synthesis | first synthesis, full-6 | LAGS set; the count is an estimate |
+| outline | strip about 5:1 from 45% starting utilization | 6,102.30 x 1,223.56 um (4.99:1), 7,466,530 um2, 44.92% at placement (cells, taps and macros over the core, as sign-off counts it); 46.19% at sign-off | place-14, full-6 | met |
+| routing | signals on met1 to met4, no overflow, no violation | A: no violation, no open, after the repair's new global route (870 tracks over); B: no violation, no open, after its own new global route (912 tracks over) | full-6 | violations met on both levels; overflow open |
+| setup at ss, 12.019 ns, 360 ps uncertainty, 5% OCV | WNS >= 0 at sign-off | A: -2.171 ns on 244 endpoints (about 1.1 ns of it the clock tree); B: -2.017 ns on 197 endpoints, the same paths; best so far A -0.765 ns on 28 endpoints with the fitted wire capacitance | full-6; rc-1 | open after three attempts |
+| hold at every corner, 40 ps (A), 60 ps (B) | WNS >= 0 | A: met at every corner in both modes (+0.037 ns); B: 1 endpoint at ff misses by 4 ps with 60 ps (timed by the ECO on the old capacitance estimates) | full-6 | A met; B open |
+| clock | 0.8 ns transition at ss, 0.5 ns at macros; clock-pin slew at tt 150 ps; port skew 0.5 ns | clock-pin slew passes at every corner; A's port skew 0.602 ns at ss (38 of 104 port registers late); B: port skew 0.595 ns; the ECO's report counts four clock nets over 0.8 ns at ss, which B's frozen tree keeps | full-6 | open: port skew, B's clock nets |
+| max transition | 1.2 ns (A), 0.8 ns (B) | A: 389 pins over 1.2 ns at ss (worst 6.15 ns, on a constant net that placement now ties), 13 over their capacitance limit; B: 1,672 pins over 0.8 ns at ss (worst 6.69 ns, the same constant net), 2 over their capacitance limit | full-6 | open |
+| B ECO | at most 1,500 cells added or resized, no flop added, hold buffers under 8% | 229 cells added (13 hold buffers, 0.03% of cell area) and 840 resized, 1,069 against 1,500; no flop added; sign-off's frozen check passes | full-6 | budget met |
+| I/O budgets | 5.4 / 6.0 / 4.8 / 16 ns | in the SDC; the sign-off sdc and constrained checks pass | full-6 | constrained |
+| pins | north current, south reference and results, west port, clocks, resets, scan; east empty | held by `scripts/check_floorplan.tcl` | full-6 (A and B) | met |
+| scan | 8 chains (7 on `clk_pix`, 1 on `clk_reg`), shift through every chain | 8 of 8 chains shift on A and on B | `scripts/scan_shift.sh` in full-6's `make signoff` | met |
+| reset | no control output unknown after reset (four-state) | 4 of 4 checks pass on A and on B | `scripts/reset_xcheck.sh` in full-6's `make signoff` | met |
+| static IR drop | 3% per rail, SRAM at 5 mW, fed at both ends of the met5 straps | A: 2.69% at 178.8 mW; B: 2.71% at 179.2 mW | full-6 | met |
+| antennas | none | A: 393 nets over the ratio after 1,426 diodes; B: 400 nets | full-6 | open |
+| DRC and LVS | clean | A: DRC clean, LVS clean; B: DRC clean, LVS clean | full-6 | met |
+| equivalence | final netlist equal to the synthesized one | A passes; B: passes against A's final netlist | full-6 | met |
+| RTL match | final netlist matches the RTL | 14 registers differ, all behind registers that synthesis replaced by a constant 1; the same with signoff 1.6d | full-6 | open (tool) |
+| mutants | 26 of 30, 14 of 20 in control logic | 24 of 30, 19 of 20; the six survivors change no output under legal inputs | full-6 | open, survivors argued |
+| coverage | 90% lines and branches | passed | full-6 | met |
+| CI time | about 20 minutes | 40 minutes on commit 70441d2, 9 of 9 steps passed (placement about 27 of them) | clean clone, `.ci/run` with an empty HOME | open |
 
 The block is flat, so no flat-timing script across levels is needed.
 Open items stand in `signoff/pending` with their figures. `runs/signoff.csv`
-holds both levels' figures from full-5.
+holds both levels' figures from full-6.
 
 ## RTL freeze
 
@@ -117,55 +120,82 @@ and `DROUTE_END_ITER` bounds the detailed router's passes.
 
 ## Not done
 
-Timing. Full-5's repair stage timed the nets it changed with wire-load
-models, because only the SPEF gave the resizer parasitics, so its long-net
-repeaters came out as `buf_1` and setup at ss fell to -6.93 ns (full-4,
-before the stage, -2.70 ns). The repair script now sets placement as the
-source for changed nets. Run repair-2 repeated the stage on the same
-routed database. Its route converged to 0 violations in 13 passes, and
-five sign-off checks on it read setup -3.18 ns on 262 endpoints, 377 pins
-over 1.2 ns and hold met at every corner, against the repair's own
-estimate of -0.24 ns: the new global route (789 tracks over) sends nets
-round the crowded middle band. A second round (`REPAIR_ROUNDS=2`) and a
-complete build with sign-off of both levels on this flow are the next
-run. The worst slew pin (`_56340_/A`, 6.4 ns) sits on a 1,067 um net
-along the south edge behind an `o21a_1` that neither repair buffered, for
-a reason not yet found.
+Setup. In full-6, A misses setup at ss by 2.17 ns on 244 endpoints, all
+paths into the correlator's window registers. Two causes were measured:
 
-Port skew and B's clock nets. The delay cell in front of
-`u_correlator.window[2][2]` takes in the one early register of full-4.
-Full-5 also routed the eight slowest clock nets at double width, for B's
-0.8 ns limit on clock nets, which B cannot repair. The global router
-dropped the rule on the worst of them, which stayed at 1.04 and 0.96 ns,
-and the tree's balance moved, so that 37 of 104 port registers came out up
-to 0.6 ns late. That step is out of the repair again. The two clock nets
-need a second driver at their far end, or a tree built with more margin
-on its long branches.
+- The estimates before detailed routing used the extraction rules'
+  isolated-wire capacitance (0.113 to 0.118 fF/um); full-5's routed nets
+  extracted at 0.17 to 0.22 fF/um. So global route read -0.017 ns and the
+  first extraction -2.696 ns, and the repair stage after routing could not
+  make up the difference. `flow/lib/wire_cap.tcl` now holds figures fitted
+  to the extraction (`scripts/fit_wire_cap.py`, run rc-1). With them, rc-1
+  read -0.773 ns at global route and -0.804 ns at the first extraction,
+  and the repair stage's estimate was +0.028 ns; its A sign-off read
+  -0.765 ns on 28 endpoints (full-6: -2.171 ns on 244), with hold missing
+  by up to 0.135 ns at tt on 7 scan endpoints into a macro's output
+  register (the repair had loaded ss and ff only; it loads all three
+  corners now) and port skew at 1.30 ns. Its placement had also buffered
+  the `clk_pix` port net with data buffers, which placement no longer
+  does (commit e3aa146). Setup has now missed in three different
+  attempts (repair at global route, repair on the extracted block, fitted
+  capacitance); it stays open with rc-1's -0.765 ns as the best figure.
+- The clock tree. The clock enters at the west edge, crosses 3.4 mm of
+  trunk (3.2 ns at ss) and reaches the registers about 8 ns after the port.
+  The register tree and the correlator's gated tree part right after the
+  trunk, so some 4.8 ns of each is not common and pays the 5% OCV on both
+  sides, and the register tree arrives later than the gated one: about
+  1.1 ns of full-6's worst path is the clock. A tree whose branches part
+  later, or a gate placed deeper in the register tree, is the next step.
 
-Antennas. 357 nets break the ratio after 1,426 diodes, because the diodes
-come from the wires before the new global route. A second round places
-diodes from the new wires. repair_antennas' own round still stops on
-GRT-0232 on this floorplan.
+Transitions. 389 pins over 1.2 ns at ss in full-6. The worst (6.15 ns)
+is on a net whose driver is a constant, which repair_design leaves
+alone; placement now gives such nets' loads ties of their own (five nets,
+13 loads). B's ECO cannot touch A's clock tree, and full-6's tree has four
+clock nets over B's 0.8 ns; the tree script now splits every clock net
+over 0.4 ns on placement estimates in two (63 nets on full-5's placement),
+since routed clock nets carried twice their estimated wire capacitance.
+That script has only run up to the tree's own repair.
 
-Routing at the current row's west end. The new global route after repair
-overflows by 789 to 1,197 tracks (410 before), most in the middle band at
-x = 1,400 to 2,100 um, where the repair's diodes and larger cells go and
-legalization moves cells up to 213 um. Full-5's two shorts (one net, A)
-and ten (one net, B) lie there, where routes enter the corner of
-`u_mem.u_cur0.u_lo` on met1 and met2 and LVS sees them touch the macro's
-own metal. Routing obstructions over the macro outlines, clear of their
-pin strips, are the planned fix. The placer still splits units across the reference row (FR-9);
-synthesis that keeps the units as hierarchy, so that fences can follow
-the logic, is the proposed fix.
+Port skew. 38 of 104 `clk_pix` port registers are up to 0.60 ns late in
+full-6, which has no double-width clock net, so full-5's explanation was
+wrong. The latest register hangs on a leaf buffer of its own, one stage
+deeper than its neighbours; the tree script adds such buffers to
+registers left on branch nets.
 
-Revision B. Full-5's ECO stayed within its budget (1,062 cells against
-1,500) but inherits A's problems: its repair also timed its changes on
-wire-load models, its hold repair then met 60 ps only on those estimates
-(17 endpoints miss at ff after routing), and its route left A's eight
-double-width clock nets open. Both causes are fixed in the scripts, and B
-is to be rebuilt on the next A. Two clock nets of A's tree are at 1.04 and
-0.96 ns at ss, and B may not touch the tree, so A has to bring them under
-0.8 ns.
+Antennas. 393 nets break the ratio after 1,426 diodes, because the diodes
+come from the wires before the route session's new global route. A second
+round places diodes from the new wires. repair_antennas' own round still
+stops on GRT-0232 on this floorplan.
 
-CI takes 37 minutes against an aim of 20, most of it in timing-driven
+Congestion. The first global route overflows by 410 tracks (642 with
+the fitted capacitance, whose repairs add 6% of cell area), and the route
+session after the repair by 870 to 1,159. The overflow sits in two places:
+the middle band at the west end of the current row (x = 1,550 to 1,660
+um) and the south band at x = 3,770 to 3,880 um. The placer still splits
+units across the reference row (FR-9); synthesis that keeps the units as
+hierarchy, so that fences can follow the logic, is the proposed fix.
+
+Route of a changed database. Closing the macro outlines on met1 and met2
+cleared full-5's shorts and LVS faults at `u_mem.u_cur0.u_lo` (full-6).
+In rc-1, whose route session overflowed by 1,159 tracks, the detailed
+route still ended at 12 shorts against closed outlines: a clock net cuts
+through the south-east corner of `u_mem.u_ref1.u_hi` and a data net
+through the south-west corner of `u_mem.u_cur0.u_lo`, at the two
+congestion spots. Routing the clock nets from scratch did not change that
+(53 violations at the 16th pass when the trial was stopped), so the cause
+is the full channel round those corners, and congestion relief there is
+the fix.
+
+Revision B. Full-6's ECO stayed within its budget (1,069 cells against
+1,500, hold buffers 0.03% of cell area) and B routes clean and passes
+DRC, LVS, equivalence with A, the frozen items and IR drop. It inherits
+A's setup miss and port skew. It timed its changes with the rule
+capacitance, so its own estimate of 280 data nets over 0.8 ns became
+1,672 pins at sign-off, and one hold endpoint misses by 4 ps at ff; the
+fitted capacitance and the repair at tt apply to it as to A. Four of A's
+clock nets are over 0.8 ns by the ECO's count, and B may not touch the
+tree; A's tree stage now splits such nets. B is to be rebuilt on the next
+A.
+
+CI takes 40 minutes against an aim of 20, most of it in timing-driven
 global placement at density 0.4.
