@@ -120,6 +120,10 @@ and `DROUTE_END_ITER` bounds the detailed router's passes.
 
 ## Not done
 
+No build has yet run all the changes made after full-6 together (commits
+609c663 to the last): the next full build from a clean checkout is the
+next step.
+
 Setup. In full-6, A misses setup at ss by 2.17 ns on 244 endpoints, all
 paths into the correlator's window registers. Two causes were measured:
 
@@ -178,13 +182,13 @@ hierarchy, so that fences can follow the logic, is the proposed fix.
 Route of a changed database. Closing the macro outlines on met1 and met2
 cleared full-5's shorts and LVS faults at `u_mem.u_cur0.u_lo` (full-6).
 In rc-1, whose route session overflowed by 1,159 tracks, the detailed
-route still ended at 12 shorts against closed outlines: a clock net cuts
-through the south-east corner of `u_mem.u_ref1.u_hi` and a data net
-through the south-west corner of `u_mem.u_cur0.u_lo`, at the two
-congestion spots. Routing the clock nets from scratch did not change that
-(53 violations at the 16th pass when the trial was stopped), so the cause
-is the full channel round those corners, and congestion relief there is
-the fix.
+route ended at 12 violations, and sign-off found 6 met1 shorts and one
+LVS fault where a clock net cuts through the south-east corner of
+`u_mem.u_ref1.u_hi`. A trial that routed the clock nets from scratch
+left the same clock net there and a data net through the south-west
+corner of `u_mem.u_cur0.u_lo` (53 violations at its 16th pass, when it
+was stopped). Both corners are the two congestion spots, so the cause is
+the full channel round them, and congestion relief there is the fix.
 
 Revision B. Full-6's ECO stayed within its budget (1,069 cells against
 1,500, hold buffers 0.03% of cell area) and B routes clean and passes
