@@ -42,14 +42,8 @@ save_stage global_place
 
 # repair
 estimate_parasitics -placement
-# The clock ports' nets run 3.4 mm from the west edge to the tree's root, and with the fitted wire capacitance
-# repair_design buffered clk_pix with six buf_8 and buf_12 (run rc-1: one at 0.86 ns and 350 fF at ss, data cells
-# on the clock path ahead of the tree's own trunk). The tree stage builds that trunk, so the nets are left alone here.
-set clock_port_nets [get_nets {clk_pix clk_reg}]
-set_dont_touch $clock_port_nets
 # A 33% slew margin repairs data nets to 0.8 ns, the transition limit of revision B, which cannot touch most of them.
 repair_design -slew_margin 33 -cap_margin 10
-unset_dont_touch $clock_port_nets
 # Nets whose driver is a constant of the netlist itself are left alone by repair_design; over B's 0.8 ns their
 # loads take ties of their own (kit.tcl). The test controls are still free here.
 tie_constant_loads 0.8
