@@ -174,11 +174,14 @@ list still had full-5's rows for them.) Figures: cell area 526,171 um2
 (full-6: 493,226), utilization 46.64%, IR drop 2.58% at 182.3 mW.
 
 The launch clock of the worst path passes six ``buf_8`` and ``buf_12``
-(``wire15926`` to ``wire15921``) between the ``clk_pix`` port and the tree
-script's trunk, one of them at 0.86 ns and 350 fF: placement's
-repair_design had buffered the port net, which with the rule capacitance
-it had left alone. Placement now holds the clock ports' nets out of
-repair_design (commit e3aa146). Hold missed at tt, a corner the repair
+(``wire15926`` to ``wire15921``) between the ``clk_pix`` port and the
+tree's root, one of them at 0.86 ns and 350 fF. They are absent from
+rc-1's placed database and present in its tree-stage database: the tree
+builder's ``-repair_clock_nets`` put them on the 3.4 mm port net, which
+with the fitted capacitance it finds too long, and the tree script's trunk
+then had two clock buffers instead of nine. (Commit e3aa146 first blamed
+placement's repair_design and was reverted.) The tree script now removes
+such data buffers from the port nets before it builds the trunk. Hold missed at tt, a corner the repair
 stage did not load; it loads all three now (commit 0602274). Port skew
 rose to 1.30 ns (``u_input.ref_data_q[17]`` at 10.02 ns against a mean of
 8.72 ns): the tree was built on the fitted capacitance, and its insertion
@@ -196,3 +199,16 @@ The clock-net split (commit 70441d2) ran only in a scratch tree stage on
 full-5's scan database with the fitted capacitance: 63 nets split in three
 passes, register clock-pin slew at ss 0.189 ns, and the tree's repair took
 setup at ss from -2.407 to +0.031 ns and hold at ff to +0.092 ns.
+
+The tree script of commit 70441d2 plus the removal of data buffers from
+the clock ports' nets then ran on the placement of the CI clone of
+e3aa146 (whose placement script is the present one), in a scratch folder
+outside ``make``::
+
+    cts: clk_pix port net: 6 data buffers removed (wire15926 wire15925 wire15924 wire15923 wire15922 wire15921)
+    cts: clk_pix trunk of 9 buffers over 3333 um
+    cts: 56 clock nets split
+    cts tree: ss_100C_1v60 setup WNS -0.680 ns TNS -8.162 ns, hold WNS -0.788 ns TNS -30.311 ns
+    cts repaired: worst register clock-pin slew at ss_100C_1v60 0.156 ns (u_regs.reg_rdata[6]$_DFFE_PN0P_/CLK)
+    cts repaired: ss_100C_1v60 setup WNS 0.056 ns TNS 0.000 ns, hold WNS 0.282 ns TNS 0.000 ns
+    cts repaired: ff_n40C_1v95 setup WNS 4.443 ns TNS 0.000 ns, hold WNS 0.100 ns TNS 0.000 ns

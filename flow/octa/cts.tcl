@@ -95,6 +95,30 @@ clock_tree_synthesis \
     -apply_ndr none \
     -repair_clock_nets
 
+# With the fitted wire capacitance, the tree builder's -repair_clock_nets finds the 3.4 mm net from the west-edge
+# port to the root too long and buffers it with data buffers (run rc-1: six buf_8 and buf_12, one at 0.86 ns and
+# 350 fF at ss). The trunk below is built for that net with clock buffers, so those buffers come out first.
+foreach clock_port {clk_pix clk_reg} {
+    set names {}
+    set nets [list [[$block findBTerm $clock_port] getNet]]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^sky130_fd_sc_hd__buf_[0-9]+$} [[$inst getMaster] getName]]} {
+                lappend names [$inst getName]
+                lappend nets [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    if {[llength $names] > 0} {
+        remove_buffers {*}$names
+    }
+    puts "cts: $clock_port port net: [llength $names] data buffers removed ([join $names { }])"
+}
+
 # Each macro clock pin gets a buffer of its own beside the pin, driven from the same
 # net as the leaf buffer of the registers that capture its read data, so the macro
 # and its registers see the same latency.

@@ -138,9 +138,10 @@ paths into the correlator's window registers. Two causes were measured:
   -0.765 ns on 28 endpoints (full-6: -2.171 ns on 244), with hold missing
   by up to 0.135 ns at tt on 7 scan endpoints into a macro's output
   register (the repair had loaded ss and ff only; it loads all three
-  corners now) and port skew at 1.30 ns. Its placement had also buffered
-  the `clk_pix` port net with data buffers, which placement no longer
-  does (commit e3aa146). Setup has now missed in three different
+  corners now) and port skew at 1.30 ns. Its tree builder had also put six
+  data buffers on the `clk_pix` port net (`-repair_clock_nets`), which
+  the tree script now removes before it builds its trunk of clock
+  buffers. Setup has now missed in three different
   attempts (repair at global route, repair on the extracted block, fitted
   capacitance); it stays open with rc-1's -0.765 ns as the best figure.
 - The clock tree. The clock enters at the west edge, crosses 3.4 mm of
