@@ -58,7 +58,7 @@ far, marked rc-1.
 | RTL match | final netlist matches the RTL | 14 registers differ, all behind registers that synthesis replaced by a constant 1; the same with signoff 1.6d | full-6 | open (tool) |
 | mutants | 26 of 30, 14 of 20 in control logic | 24 of 30, 19 of 20; the six survivors change no output under legal inputs | full-6 | open, survivors argued |
 | coverage | 90% lines and branches | passed | full-6 | met |
-| CI time | about 20 minutes | 40 minutes on commit 70441d2, 9 of 9 steps passed (placement about 27 of them) | clean clone, `.ci/run` with an empty HOME | open |
+| CI time | about 20 minutes | 40 minutes on commits 70441d2 and e3aa146, 9 of 9 steps passed each time (placement about 27 of them); the later commits change no file that CI's steps build from except the pending list | clean clones, `.ci/run` with an empty HOME | open |
 
 The block is flat, so no flat-timing script across levels is needed.
 Open items stand in `signoff/pending` with their figures. `runs/signoff.csv`
