@@ -88,3 +88,8 @@ max = 1040
 [[goal]]
 figure = "macro_area_um2"
 min = 2845000
+
+# outline fixed at RTL freeze: 6,102.30 x 1,223.56 um, from 45% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7466531
