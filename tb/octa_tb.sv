@@ -1453,6 +1453,15 @@ module octa_tb;
     plan_ref(first + 2 * CUR_SPACING - AGE_MAX, 2, 0);
     wait_idle();
     status_check_and_clear();
+
+    // A paired reference, then three more at the shortest spacing. The fourth is written into the
+    // first one's buffer as early as framing allows, while the differential unit still reads it.
+    first = cycle + 1200;
+    plan_cur(first, 5, 1);
+    for (int r = 0; r < 4; r++)
+      plan_ref(first - AGE_MAX + r * REF_SPACING, 5 + r, r == 0);
+    wait_idle();
+    status_check_and_clear();
     read_status_registers();
   endtask
 
@@ -1627,6 +1636,38 @@ module octa_tb;
     read_settings_registers();
   endtask
 
+  // CENTRE_INIT seen by a reference with sob two cycles past the 1 us bound of its write. After the
+  // single write, each pass puts a second write `gap` register cycles behind the first, so that
+  // it is acknowledged in another phase of the first write's copy and has to wait for it.
+  task automatic test_settings_bound();
+    logic [15:0] values [2] = '{INIT_NEW, INIT_OLD};
+    longint observe;
+    realtime taken;
+    realtime first_taken;
+
+    for (int pass = 0; pass < 10; pass++) begin
+      wait_idle();
+      first_taken = 0;
+      if (pass > 0) begin
+        reg_write(ADDR_INIT, values[(pass + 1) % 2]);
+        first_taken = last_take_time;
+        repeat (pass - 1)
+          @(negedge clk_reg);
+      end
+      reg_write(ADDR_INIT, values[pass % 2]);
+      taken = last_take_time;
+      observe = cycle_at(taken + SETTLE_NS) + 2;
+      if (verbose)
+        $display("bound pass %0d: writes taken at %0.3f and %0.3f ns, reference with sob in cycle %0d", pass, first_taken,
+                 taken, observe);
+      plan_ref(observe, pass % 4, 1);
+      plan_cur(observe + CUR_SPACING, pass % 4, 1);
+    end
+    wait_idle();
+    reg_read(ADDR_INIT);
+    read_status_registers();
+  endtask
+
   // rst_pix_n asserted in the cycle after edge `edge_cycle`, released clear of every clock edge
   task automatic pixel_reset_after(input longint edge_cycle, input real length);
     realtime asserted;
@@ -1657,10 +1698,11 @@ module octa_tb;
     reg_write(ADDR_INIT, 16'd5);
     #(1.5 * SETTLE_NS);
 
-    // B-scans with no fly-back, so each reference with sob comes during the last A-line before it
+    // B-scans with no fly-back, so each reference with sob comes during the last A-line before it.
+    // A-lines 7 and 8 both carry sob, so the second comes while the first one's sob waits for its launch.
     first = cycle + 1100;
     sources = '{0, 1, 2, 3, 4, 5, 6, 7, 10, 0, 1};
-    starts = '{0, 4, 7, 10};
+    starts = '{0, 4, 7, 8, 10};
     index = 0;
     for (int m = 0; m < sources.size(); m++) begin
       bit sob = m == starts[index];
@@ -1760,7 +1802,10 @@ module octa_tb;
       "framing": test_framing();
       "limits": test_limits();
       "corners": test_corners();
-      "registers": test_registers();
+      "registers": begin
+        test_registers();
+        test_settings_bound();
+      end
       "boundaries": test_boundaries();
       default: fail({"unknown test ", test_name});
     endcase
