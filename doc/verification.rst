@@ -23,18 +23,36 @@ run                 what it covers
 ``sweep_reg``       ``rst_reg_n`` at 12 points across one settings copy
 ``sweep_pix``       ``rst_pix_n`` at 12 points across one settings copy
 ``framing``         short A-line, second sol, short gap, early sol, extra valid, broken,
-                    missing and late references, with their status bits
+                    missing and late references, with their status bits, and three references at
+                    the shortest spacing after a paired one
 ``limits``          limits moved around the centre, clamped step, c0 during a B-scan, MODE,
                     lo above hi
 ``corners``         blank pairs, ties, end lags, centre at 255 and -256
 ``registers``       ID, read-back, unmapped addresses, W1C, fast host, c0 with ``clk_pix``
-                    stopped
-``boundaries``      B-scans back to back without fly-back, double writes during a copy, a pixel
-                    reset in the cycle of a launch
+                    stopped, and the 1 us bound of a settings write (see below)
+``boundaries``      B-scans back to back without fly-back, two consecutive A-lines with sob,
+                    double writes during a copy, a pixel reset in the cycle of a launch
 ==================  =============================================================================
 
 The vectors in ``tests/cases/`` are speckle A-line pairs with known shifts,
 written by ``tests/cases/make_alines.py``.
+
+The settings bound is checked where it is tightest. A CENTRE_INIT write is
+followed by a reference with sob in the second cycle after 1 us from its
+``reg_ack``, and that reference's A-line must show the new centre. The
+first pass has the write alone. Each of nine more passes puts a first write
+to CENTRE_INIT with the other value 0 to 8 register cycles ahead of it, so
+that the second write is acknowledged in another phase of the first one's
+copy and must wait for it. In hand runs of a copy of the bench with the
+bound as a plusarg, the RTL fails the check at 120 ns and passes from
+140 ns.
+
+The references at the shortest spacing put the fourth one's first write
+472 cycles after the differential unit's last read of that half of the same
+buffer, which is the least that legal framing allows (497 in the workload).
+The RTL assertion on port 0 watches it. The margin was read by a monitor
+bound into a copy of the bench, since the bench itself must not look inside
+the design.
 
 Reset and scan simulations
 --------------------------
@@ -85,39 +103,70 @@ passed 4 of 4.
 Mutants
 -------
 
-The sign-off draw catches 24 of 30 mutants over all modules (bar 26) and
-19 of 20 in control logic (bar 14). Each survivor was run through the 12
-bench runs and through directed scenarios (a pixel reset swept over the
-cycles around a launch, a reset just after a reference with ``ref_sob``,
-register writes swept across a pending copy, random minimum-length resets
-in traffic), with the mutation applied by hand and the RTL assertions on.
-Every result and register read-back matched the unmutated design, so no
-test written from the specification can catch them. The reasons, survivor
-by survivor:
+The sign-off draw catches 24 of 30 mutants over all modules, against a bar
+of 26, and 19 of 20 in control logic (bar 14), in run tb-1 (``signoff run``
+with lock, design, bench and mutants on this bench). The six survivors are
+the same as before the additions above, which were written for them. Each
+survivor was also run by hand, on the mutated RTL that sign-off builds,
+through the changed runs, and passed. The table gives what each one changes
+and why no run that passes on the RTL can fail on it.
 
-=============================================  =================================================================
-mutant                                         why no output changes under legal inputs
-=============================================  =================================================================
-``u_regs.copy_pending`` hold term inverted     A new copy starts as soon as the last one ends. Each copy is a
-                                               snapshot of the register file, so a write still arrives within one
-                                               round trip (about 8 register cycles), as it does when two writes
-                                               come close together in the original.
-REF0L port-0 write mask stuck at 0             It matters only if the differential unit reads REF0L in a cycle in
-                                               which the reference stream writes it. Reads of the lo half end by
-                                               ``ref_sol`` + 2,625 and of the hi half by + 3,137, and the next
-                                               writes into the same halves start at + 3,097 and + 3,609.
-``u_input.ref_sob_q`` without reset            It is read only together with ``ref_sol_q``, which is reset and loads
-                                               at the same edges, and references are ignored until the first
-                                               settings copy.
-correlator clock gate test pin stuck at 1      With ``scan_en`` low every register behind the gate has its own
-                                               load condition, which implies that the gate was already open, and the
-                                               gate's enable reaches no port. In shift mode the pin is high in both.
-``u_peak.pending_sob`` hold path inverted      It is loaded with a countdown of 23 and read 22 edges later, with no
-                                               reload in between, so it has toggled an even number of times.
-``u_peak.launch`` without reset                The countdown is reset, so ``launch`` falls at the first edge inside
-                                               the reset, while every reader is still held by the same synchronized
-                                               reset for two more edges.
-=============================================  =================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
 
-The sign-off's proofs of four of them reached their frame limit without a
-result. They stand in ``signoff/pending``.
+   * - mutant, as drawn
+     - what it changes
+     - why it survives
+   * - ``u_regs.copy_pending``, hold term ``copy_pending & ~launch`` inverted
+     - ``copy_pending`` sets itself while it is clear, so a new settings
+       copy starts as soon as the last one ends, and a write waits for the
+       copy in flight.
+     - Only the time a write takes to arrive changes, and it stays inside
+       the 1 us bound. The settings bound check fails on it with the bound
+       shortened to 275 ns and passes from 300 ns.
+   * - REF0L, ``port0_write`` stuck at 0 in ``~port0_write``
+     - A port-0 read of REF0L in the cycle of a write to it is no longer
+       suppressed. The write mask is not involved (``wmask0`` is tied high).
+     - The two never meet under legal framing (472 cycles apart at the
+       least), and where they meet, the RTL assertion on port 0 fails the run
+       on the RTL too. Mutant runs leave RTL assertions out.
+   * - ``u_input.ref_sob_q`` without reset
+     - The register keeps loading ``ref_sob`` while the pixel domain is in
+       reset.
+     - It is read only together with ``ref_sol_q``, which is reset and loads
+       at the same edges, so a different value exists only while
+       ``ref_sol_q`` is 0.
+   * - correlator clock gate, test pin stuck at 1
+     - The gated clock of the window, the staging register, the products
+       and the sums runs in every cycle.
+     - Every gated register has its own load condition. A monitor bound into
+       a copy of the bench found it true on none of the 167,383 edges on
+       which the gate was closed in the twelve runs. Only the product
+       registers load more often, and nothing reads them then, so power is
+       all that changes.
+   * - ``u_peak.pending_sob``, hold path inverted
+     - The register toggles in every cycle in which it is not loaded.
+     - It is loaded at ``cur_done`` and read 22 edges later by the fixed
+       launch countdown, with no load between (accepted A-lines are 1,040
+       cycles apart), so it has toggled an even number of times. The
+       consecutive sob A-lines pass on it.
+   * - ``u_peak.launch`` without reset
+     - ``launch`` falls at the first edge inside a pixel reset, not at once.
+     - The countdown behind it is reset, and every reader of ``launch`` is
+       held by the same synchronized reset at that edge.
+
+A random start state does not change this. The mutant runs already start
+every register at 1, and the two registers without reset are written before
+any of their readers leave the reset. An assertion on the clock gate inside
+the RTL would not count either, because the mutants are simulated without
+assertions, and the bench may look only at the ports.
+
+Four of the survivors (``ref_sob_q``, the clock gate, ``pending_sob`` and
+``launch``) change no output under any input that keeps both clocks running
+through a reset, and the REF0L one changes an output only under a framing
+that the RTL assertion rejects. The first is the only one a port
+can show, through the time a write takes to arrive. The interface
+specification bounds that time at 1 us, and the RTL passes the settings
+bound check with the bound at 140 ns, so a tighter figure in the
+specification would let the same check catch it. The miss stands in ``signoff/pending``.
