@@ -1637,8 +1637,8 @@ module octa_tb;
   endtask
 
   // CENTRE_INIT seen by a reference with sob two cycles past the 1 us bound of its write. After the
-  // single write, each pass puts a second write `gap` register cycles behind the first, so that
-  // it is acknowledged in another phase of the first write's copy and has to wait for it.
+  // first pass, a write of the other value goes 0 to 8 register cycles ahead, so that the checked
+  // write is acknowledged in another phase of that write's copy and has to wait for it.
   task automatic test_settings_bound();
     logic [15:0] values [2] = '{INIT_NEW, INIT_OLD};
     longint observe;
