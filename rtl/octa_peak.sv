@@ -46,8 +46,8 @@ module octa_peak #(
 
   localparam int H            = LAGS / 2;
   localparam int STEP_WIDTH   = $clog2(LAGS);
-  localparam int CANDIDATES   = (LAGS + 3) / 4;
-  localparam int LEAVES       = 4 * CANDIDATES;
+  localparam int PAIRS        = LAGS / 2;
+  localparam int CANDIDATES   = (PAIRS + 1) / 2;
 
   // reference age window at cur_start, in cycles after its ref_sol
   localparam logic [10:0] AGE_MIN   = 11'd1036;
@@ -100,15 +100,16 @@ module octa_peak #(
   logic signed [STEP_WIDTH:0]    step_max;
 
   logic [3:0]                    done_delay;
-  logic [25:0]                   leaf_value [LEAVES];
-  logic [STEP_WIDTH-1:0]         leaf_index [LEAVES];
-  logic [25:0]                   pair_value [2*CANDIDATES];
-  logic [STEP_WIDTH-1:0]         pair_index [2*CANDIDATES];
-  logic [25:0]                   pair_value_q [2*CANDIDATES];
-  logic [STEP_WIDTH-1:0]         pair_index_q [2*CANDIDATES];
+  logic [25:0]                   leaf_value [LAGS];
+  logic [PAIRS-1:0]              pair_pick;
+  logic [25:0]                   pair_value [PAIRS];
+  logic [PAIRS-1:0]              pair_pick_q;
+  logic [25:0]                   pair_value_q [PAIRS];
   logic                          pair_valid;
+  logic [CANDIDATES-1:0]         group_pick;
   logic [25:0]                   group_value [CANDIDATES];
-  logic [STEP_WIDTH-1:0]         group_index [CANDIDATES];
+  logic [CANDIDATES-1:0]         candidate_pair;
+  logic [CANDIDATES-1:0]         candidate_pick;
   logic [25:0]                   candidate_value [CANDIDATES];
   logic [STEP_WIDTH-1:0]         candidate_index [CANDIDATES];
   logic                          candidate_valid;
@@ -266,38 +267,37 @@ module octa_peak #(
   // arg-max, first stage
   // Leaves are in rank order p = 0, -1, 1, -2, ... and a node keeps its left
   // input on a tie, so the lag nearest zero wins and the negative one of two
-  // at equal distance. Padding leaves are zero on the right and never win.
+  // at equal distance. The stages keep only which input won beside each value,
+  // and the lag of a candidate follows from those picks.
   always_comb begin
-    for (int r = 0; r < LEAVES; r++) begin
-      if (r < LAGS) begin
-        leaf_value[r] = sums[rank_lag(r)];
-        leaf_index[r] = STEP_WIDTH'(rank_lag(r));
-      end else begin
-        leaf_value[r] = '0;
-        leaf_index[r] = '0;
-      end
+    for (int r = 0; r < LAGS; r++) begin
+      leaf_value[r] = sums[rank_lag(r)];
     end
-    for (int n = 0; n < 2 * CANDIDATES; n++) begin
-      if (leaf_value[2*n+1] > leaf_value[2*n]) begin
-        pair_value[n] = leaf_value[2*n+1];
-        pair_index[n] = leaf_index[2*n+1];
-      end else begin
-        pair_value[n] = leaf_value[2*n];
-        pair_index[n] = leaf_index[2*n];
-      end
+    for (int n = 0; n < PAIRS; n++) begin
+      pair_pick[n]  = leaf_value[2*n+1] > leaf_value[2*n];
+      pair_value[n] = pair_pick[n] ? leaf_value[2*n+1] : leaf_value[2*n];
     end
   end
 
   // arg-max, second stage: pairs of pairs
-  always_comb begin
-    for (int n = 0; n < CANDIDATES; n++) begin
-      if (pair_value_q[2*n+1] > pair_value_q[2*n]) begin
-        group_value[n] = pair_value_q[2*n+1];
-        group_index[n] = pair_index_q[2*n+1];
-      end else begin
-        group_value[n] = pair_value_q[2*n];
-        group_index[n] = pair_index_q[2*n];
+  // With an odd number of pairs the last group has one pair, which passes.
+  for (genvar c = 0; c < CANDIDATES; c++) begin : g_group
+    if (2 * c + 1 < PAIRS) begin : g_two_pairs
+      logic upper;
+
+      assign upper          = pair_value_q[2*c+1] > pair_value_q[2*c];
+      assign group_value[c] = upper ? pair_value_q[2*c+1] : pair_value_q[2*c];
+      assign group_pick[c]  = upper ? pair_pick_q[2*c+1] : pair_pick_q[2*c];
+
+      always_ff @(posedge clk) begin
+        if (pair_valid) begin
+          candidate_pair[c] <= upper;
+        end
       end
+    end else begin : g_one_pair
+      assign group_value[c]    = pair_value_q[2*c];
+      assign group_pick[c]     = pair_pick_q[2*c];
+      assign candidate_pair[c] = 1'b0;
     end
   end
 
@@ -318,19 +318,31 @@ module octa_peak #(
   // corner by 2.2 ns after placement, so the pairs are registered.
   always_ff @(posedge clk) begin
     if (done_delay[3]) begin
-      for (int n = 0; n < 2 * CANDIDATES; n++) begin
+      for (int n = 0; n < PAIRS; n++) begin
         pair_value_q[n] <= pair_value[n];
-        pair_index_q[n] <= pair_index[n];
+        pair_pick_q[n]  <= pair_pick[n];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (pair_valid) begin
-      for (int n = 0; n < CANDIDATES; n++) begin
-        candidate_value[n] <= group_value[n];
-        candidate_index[n] <= group_index[n];
+      for (int c = 0; c < CANDIDATES; c++) begin
+        candidate_value[c] <= group_value[c];
+        candidate_pick[c]  <= group_pick[c];
       end
+    end
+  end
+
+  // lag of each candidate, from its leaf
+  always_comb begin
+    for (int c = 0; c < CANDIDATES; c++) begin
+      case ({candidate_pair[c], candidate_pick[c]})
+        2'b00:   candidate_index[c] = STEP_WIDTH'(rank_lag(4 * c));
+        2'b01:   candidate_index[c] = STEP_WIDTH'(rank_lag(4 * c + 1));
+        2'b10:   candidate_index[c] = STEP_WIDTH'(rank_lag(4 * c + 2));
+        default: candidate_index[c] = STEP_WIDTH'(rank_lag(4 * c + 3));
+      endcase
     end
   end
 

@@ -2,7 +2,8 @@
 // Each multiplier comes as radix-4 Booth digits, and each digit selects 0, 1 or 2 times its
 // multiplicand, inverted for a negative digit. The rows, their +1 bits and one constant for
 // the sign extensions and the addend go through 3:2 levels, registered after FIRST_LEVELS levels
-// and again at two rows, so the caller adds the two rows in its own third stage.
+// and again at two rows, so the caller adds the two rows in its own third stage. Bits that the
+// row layout fixes at 0 or 1 are carried as constants and get no register.
 module octa_product_tree #(
   parameter int                   TERMS        = 2,
   parameter int                   A_WIDTH      = 16,
@@ -55,6 +56,75 @@ module octa_product_tree #(
 
   localparam int                   LEVELS   = levels_to_two(ROWS);
   localparam logic [SUM_WIDTH-1:0] CONSTANT = constant_row();
+
+  // Constant bits of the rows after some levels: the mask, or their values with want_value set.
+  // Product and +1 bits are never constant, and the constant row always is.
+  function automatic logic [ROWS-1:0][SUM_WIDTH-1:0] level_fixed(int levels, bit want_value);
+    logic [ROWS-1:0][SUM_WIDTH-1:0] fixed;
+    logic [ROWS-1:0][SUM_WIDTH-1:0] value;
+    logic [ROWS-1:0][SUM_WIDTH-1:0] next_fixed;
+    logic [ROWS-1:0][SUM_WIDTH-1:0] next_value;
+    int count;
+    int groups;
+    int ones;
+    int zeros;
+    fixed = '1;
+    value = '0;
+    for (int term = 0; term < TERMS; term++) begin
+      for (int digit = 0; digit < DIGITS; digit++) begin
+        for (int b = 0; b <= A_WIDTH; b++) begin
+          if (2 * digit + b < SUM_WIDTH) begin
+            fixed[term*DIGITS+digit][2*digit+b] = 1'b0;
+          end
+        end
+        if (digit > 0) begin
+          fixed[term*DIGITS+digit][2*digit-2] = 1'b0;
+        end
+      end
+      fixed[TERMS*DIGITS+term][2*DIGITS-2] = 1'b0;
+    end
+    value[ROWS-1] = CONSTANT;
+    count = ROWS;
+    for (int level = 0; level < levels; level++) begin
+      groups = count / 3;
+      next_fixed = '1;
+      next_value = '0;
+      for (int group = 0; group < groups; group++) begin
+        for (int b = 0; b < SUM_WIDTH; b++) begin
+          next_fixed[2*group][b] = fixed[3*group][b] & fixed[3*group+1][b] & fixed[3*group+2][b];
+          next_value[2*group][b] = value[3*group][b] ^ value[3*group+1][b] ^ value[3*group+2][b];
+          if (b + 1 < SUM_WIDTH) begin
+            ones  = 0;
+            zeros = 0;
+            for (int k = 0; k < 3; k++) begin
+              if (fixed[3*group+k][b]) begin
+                if (value[3*group+k][b]) begin
+                  ones++;
+                end else begin
+                  zeros++;
+                end
+              end
+            end
+            next_fixed[2*group+1][b+1] = (ones >= 2) || (zeros >= 2);
+            next_value[2*group+1][b+1] = ones >= 2;
+          end
+        end
+      end
+      for (int index = 3 * groups; index < count; index++) begin
+        next_fixed[index-groups] = fixed[index];
+        next_value[index-groups] = value[index];
+      end
+      fixed = next_fixed;
+      value = next_value;
+      count = count - groups;
+    end
+    return want_value ? value : fixed;
+  endfunction
+
+  localparam logic [ROWS-1:0][SUM_WIDTH-1:0] STAGE_FIXED = level_fixed(FIRST_LEVELS, 1'b0);
+  localparam logic [ROWS-1:0][SUM_WIDTH-1:0] STAGE_VALUE = level_fixed(FIRST_LEVELS, 1'b1);
+  localparam logic [ROWS-1:0][SUM_WIDTH-1:0] LAST_FIXED  = level_fixed(LEVELS, 1'b0);
+  localparam logic [ROWS-1:0][SUM_WIDTH-1:0] LAST_VALUE  = level_fixed(LEVELS, 1'b1);
 
   logic [ROWS-1:0][SUM_WIDTH-1:0] partial;
 
@@ -118,17 +188,43 @@ module octa_product_tree #(
     end
 
     if (level == FIRST_LEVELS) begin : g_stage
-      always_ff @(posedge clk) begin
-        source <= rows;
+      for (genvar row = 0; row < COUNT; row++) begin : g_row
+        for (genvar b = 0; b < SUM_WIDTH; b++) begin : g_bit
+          if (STAGE_FIXED[row][b]) begin : g_fixed
+            assign source[row][b] = STAGE_VALUE[row][b];
+          end else begin : g_register
+            logic staged;
+
+            always_ff @(posedge clk) begin
+              staged <= rows[row][b];
+            end
+
+            assign source[row][b] = staged;
+          end
+        end
       end
     end else begin : g_wire
       assign source = rows;
     end
   end
 
-  always_ff @(posedge clk) begin
-    sum_row   <= g_level[LEVELS].source[0];
-    carry_row <= g_level[LEVELS].source[1];
+  // two rows out
+  for (genvar b = 0; b < SUM_WIDTH; b++) begin : g_out
+    if (LAST_FIXED[0][b]) begin : g_sum_fixed
+      assign sum_row[b] = LAST_VALUE[0][b];
+    end else begin : g_sum
+      always_ff @(posedge clk) begin
+        sum_row[b] <= g_level[LEVELS].source[0][b];
+      end
+    end
+
+    if (LAST_FIXED[1][b]) begin : g_carry_fixed
+      assign carry_row[b] = LAST_VALUE[1][b];
+    end else begin : g_carry
+      always_ff @(posedge clk) begin
+        carry_row[b] <= g_level[LEVELS].source[1][b];
+      end
+    end
   end
 
 endmodule

@@ -45,9 +45,23 @@ module octa_window_sum #(
   assign third_sum    = second_sum ^ second_carry ^ extended[4];
   assign third_carry  = carries(second_sum, second_carry, extended[4]);
 
+  // The carry row's bit 0 is always 0, and so is the sum row's top bit for unsigned terms.
   always_ff @(posedge clk) begin
-    sum_row   <= third_sum;
-    carry_row <= third_carry;
+    carry_row[WIDTH+1:1] <= third_carry[WIDTH+1:1];
+  end
+
+  assign carry_row[0] = 1'b0;
+
+  if (SIGNED) begin : g_signed_row
+    always_ff @(posedge clk) begin
+      sum_row <= third_sum;
+    end
+  end else begin : g_unsigned_row
+    always_ff @(posedge clk) begin
+      sum_row[WIDTH:0] <= third_sum[WIDTH:0];
+    end
+
+    assign sum_row[WIDTH+1] = 1'b0;
   end
 
   always_ff @(posedge clk) begin
