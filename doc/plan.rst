@@ -101,9 +101,9 @@ unit                          module                   work
 ============================  =======================  =================================================================
 input stage                   ``octa_input``           port registers on both streams, framing checks, buffer writes,
                                                        compander on the current stream
-compander                     ``octa_compander``       magnitude and 8-bit log code, two stages, three copies
-correlator bank               ``octa_correlator``      reference window, LAGS multiply-accumulates, staging of the next
-                                                       window, slide-in reads on port 1
+compander                     ``octa_compander``       magnitude and 8-bit log code of the current stream, two stages
+correlator bank               ``octa_correlator``,     reference window, LAGS multiply-accumulates, staging of the next
+                              ``octa_port_reader``     window, slide-in reads on port 1 with their own compander stages
 peak tracker                  ``octa_peak``            arg-max, centre and clamp, parabolic fit, shift word, launch of the
                                                        result pipeline
 warp interpolator             ``octa_warp``            current-buffer reads on port 0, four-tap kernel, 16 phases,
@@ -137,6 +137,15 @@ Stage 1 (absolute values, compare and select) and stage 2 (the add, the
 leading-one detect and the shift) are registered. With the add in stage 1
 the first stage measured 9.8 ns of logic at the slow corner. A pixel entering in cycle j gives its code in cycle
 j+2. The same LG function, widened, serves the differential unit.
+
+The two port-1 readers of the correlator apply the same law with the work
+split differently. Their transport register after the buffer select takes
+\|I\| and \|Q\|, stage 1 forms both a + (b >> 1) candidates beside the
+compare and selects one, and stage 2 takes LG. The add then runs beside the
+compare instead of after it. The stage 2 of the plain split was the worst
+setup path of run rc-1 after routing, and had 1.59 ns of slack on rc-1's
+placed database, where the readers' transport stage had several ns to spare.
+The read latency stays the same.
 
 Correlator bank
 ~~~~~~~~~~~~~~~
