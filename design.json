@@ -14,6 +14,7 @@
     "rtl/octa_input.sv",
     "rtl/octa_slide_queue.sv",
     "rtl/octa_port_reader.sv",
+    "rtl/octa_lag_products.sv",
     "rtl/octa_correlator.sv",
     "rtl/octa_fraction_divider.sv",
     "rtl/octa_peak.sv",

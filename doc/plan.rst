@@ -102,8 +102,9 @@ unit                          module                   work
 input stage                   ``octa_input``           port registers on both streams, framing checks, buffer writes,
                                                        compander on the current stream
 compander                     ``octa_compander``       magnitude and 8-bit log code of the current stream, two stages
-correlator bank               ``octa_correlator``,     reference window, LAGS multiply-accumulates, staging of the next
-                              ``octa_port_reader``     window, slide-in reads on port 1 with their own compander stages
+correlator bank               ``octa_correlator``,     reference window, LAGS multiply-accumulates in groups of two lags,
+                              ``octa_lag_products``,   staging of the next window, slide-in reads on port 1 with their own
+                              ``octa_port_reader``     compander stages
 peak tracker                  ``octa_peak``            arg-max, centre and clamp, parabolic fit, shift word, launch of the
                                                        result pipeline
 warp interpolator             ``octa_warp``            current-buffer reads on port 0, four-tap kernel, 16 phases,
@@ -160,9 +161,15 @@ outside 0..1023. Each S is 26 bits unsigned and cannot overflow.
 We use the direct form. The window W is a LAGS-entry shift register of
 reference amplitudes. While current pixel x is multiplied, W[i] holds
 A_ref[x + c + i - H]. After each pixel the window shifts by one and takes
-A_ref[x + c + H] at the top (the slide-in). The products are registered and
-then accumulated, so the accumulators hold the last pixel two cycles after
-its amplitude.
+A_ref[x + c + H] at the top (the slide-in). Each group of two lags
+(``octa_lag_products``) registers its own copy of the current amplitude, and
+the window shifts in the cycle after the amplitude arrives. The broadcast of
+one amplitude register to all LAGS multipliers and the 8 x 8 multiply left
+7 ps of setup slack on rc-1's placed database at the slow corner (11.16 ns of
+data, 3.5 ns of it in the fanout buffers), so each now has its own cycle. The
+copies sit in separate instances so that synthesis does not merge them. The
+products are registered and then accumulated, so the accumulators hold the
+last pixel three cycles after its amplitude.
 
 The slide-in values come from port 1 of the reference buffer through a
 prefetch queue of 8 entries: a reader issues the reads for positions
@@ -177,7 +184,7 @@ Staging
 ~~~~~~~
 
 The window of A-line m must be in place before pixel 0 of A-line m, and in
-back-to-back operation the centre of A-line m is known only 10 cycles after
+back-to-back operation the centre of A-line m is known only 11 cycles after
 the last pixel of A-line m-1. We cannot read LAGS values in that time, so
 while reference m is being written we read its 2 LAGS amplitudes around a
 base b, positions b - LAGS to b + LAGS - 1, into a staging register. Each
@@ -226,7 +233,7 @@ reference buffer and the age of its ``ref_sol``.
 
 A load never happens while an A-line is correlating. A reference with
 ``ref_sob`` that arrives during the last A-line of the previous B-scan
-therefore waits for that A-line's step (L+9), and then sets C := b and
+therefore waits for that A-line's step (L+10), and then sets C := b and
 drops the step. In the cycle of a pairing ``cur_sol`` the pairing wins and
 the load waits a cycle. C resets to 0. The first accepted reference after
 reset clears the "first" flag even if it breaks, so the next reference
@@ -248,21 +255,32 @@ cycle      step
 =========  ==========================================================
 L+1        port register
 L+2, L+3   compander
-L+4        last product
-L+5        last accumulation
-L+6-L+8    arg-max over the LAGS sums, three stages
-L+9        step clamped to the lag range and the centre limits
-L+10       window load: centre, window and reader start
-L+11-L+12  spare for transport along the strip
+L+4        amplitude copy in each lag group
+L+5        last product
+L+6        last accumulation
+L+7-L+9    arg-max over the LAGS sums, three stages
+L+10       step clamped to the lag range and the centre limits
+L+11       centre, window tag and load register
+L+12       window and reader start
 =========  ==========================================================
 
 Pixel 0 of A-line m is at the port in cycle L+17 at the earliest and
-reaches the multipliers in cycle L+20. The first slide-in is needed at the
-end of cycle L+20, and the reader, started in cycle L+11, delivers it in
-cycle L+17. The arg-max had two stages at first; two 26-bit
+reaches the multipliers in cycle L+21. The first slide-in is needed at the
+end of cycle L+21, and the reader, started in cycle L+13, delivers it in
+cycle L+19. The arg-max had two stages at first; two 26-bit
 compare-and-select levels in one stage missed the slow corner by 2.2 ns
-after placement (run place-2), so it has three. An RTL assertion checks that the window load comes at most 12
-cycles after L whenever the staging was complete by L.
+after placement (run place-2), so it has three.
+
+The load is decided in the peak tracker and reaches the correlator through
+a register, because on rc-1's placed database the decision and its fanout
+of some 170 flops (the LAGS x 8 window bits, the reader restart and the
+centre) left 1.25 ns of the period. The centre, the window tag and the
+staging flag change with the decision, and the window and the reader a
+cycle later, from the offset and reader position registered with it. The
+loop has no spare cycle left. An RTL assertion checks that the load strobe
+is raised by L+10, so that the window is in place by L+12, whenever the
+staging was complete by L. With the limit set to L+9 the assertion fails in
+ten of the twelve bench runs.
 
 Peak tracker
 ~~~~~~~~~~~~
@@ -293,7 +311,7 @@ N = S[i*+1] - S[i*-1],
     d = sign(N) * floor(8 |N| / D),
 
 which lies in -8..8 because S[i*] is the maximum. A restoring divider
-computes it in four steps after L+9. It is off the loop and finishes long
+computes it in four steps after L+10. It is off the loop and finishes long
 before the launch.
 
 Shift word. The shift of A-line m is s = C + p + d/16 pixels, sent as the

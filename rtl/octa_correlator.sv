@@ -5,7 +5,8 @@
 // the next reference amplitude from a prefetch queue, which a port-1 reader
 // fills from the window's reference buffer. While a reference is written, a
 // second reader stages its 2 LAGS amplitudes around the base, and a window load
-// copies the LAGS of them that the next step selects into W.
+// copies the LAGS of them that the next step selects into W. The load is
+// decided by the peak tracker and carried out here a cycle later.
 module octa_correlator #(
   parameter int LAGS = 16
 ) (
@@ -49,6 +50,7 @@ module octa_correlator #(
   localparam int LEFT_WIDTH  = $clog2(SPAN + 1);
   localparam int QUEUE_DEPTH = 8;
   localparam int SLIDE_READS = 1023;
+  localparam int GROUP       = 2;
 
   if (!((LAGS % 2 == 0) && (LAGS >= 12) && (LAGS <= 20))) begin : g_lags_check
     // an unknown module stops elaboration for an illegal LAGS
@@ -76,6 +78,9 @@ module octa_correlator #(
   logic [7:0]                staged [SPAN];
 
   logic [SHIFT_WIDTH-1:0]    shift_amount;
+  logic                      load_q;
+  logic [SHIFT_WIDTH-1:0]    load_shift_q;
+  logic signed [11:0]        slide_start_q;
   logic [7:0]                selected [SHIFT_WIDTH+1][SPAN];
   logic [7:0]                window [LAGS];
 
@@ -94,7 +99,8 @@ module octa_correlator #(
 
   logic                      active;
   logic                      first_pending;
-  logic [1:0]                done_delay;
+  logic [2:0]                done_delay;
+  logic                      amplitude_valid;
   logic                      shift;
   logic                      product_valid;
   logic                      product_first;
@@ -209,13 +215,32 @@ module octa_correlator #(
   // window select, W[i] = staged[offset + H + i]
   assign shift_amount = SHIFT_WIDTH'(load_offset + SHIFT_WIDTH'(H));
 
+  // The load reaches the window and the slide-in reader through registers, so
+  // that the decision and its fanout to the window bits each get a cycle. The
+  // staged values stay put meanwhile, since a new staging reads nothing for
+  // several cycles after its ref_start.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_q <= 1'b0;
+    end else begin
+      load_q <= load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      load_shift_q  <= shift_amount;
+      slide_start_q <= 12'(load_centre) + 12'(H);
+    end
+  end
+
   always_comb begin
     for (int j = 0; j < SPAN; j++) begin
       selected[0][j] = staged[j];
     end
     for (int b = 0; b < SHIFT_WIDTH; b++) begin
       for (int j = 0; j < SPAN; j++) begin
-        if (!shift_amount[b]) begin
+        if (!load_shift_q[b]) begin
           selected[b+1][j] = selected[b][j];
         end else if (j + (1 << b) < SPAN) begin
           selected[b+1][j] = selected[b][j + (1 << b)];
@@ -229,7 +254,7 @@ module octa_correlator #(
   // window register
   // No reset: a current A-line is correlated only against a loaded window.
   always_ff @(posedge gated_clk) begin
-    if (load) begin
+    if (load_q) begin
       for (int i = 0; i < LAGS; i++) begin
         window[i] <= selected[SHIFT_WIDTH][i];
       end
@@ -246,25 +271,32 @@ module octa_correlator #(
   // the write progress like staging does.
   assign slide_allowed = (slide_position[11:10] != 2'b00) || !window_latest || ({1'b0, slide_position[9:0]} < written);
   assign pop           = shift && !queue_empty;
-  assign slide_issue   = !load && (slide_left != '0) && ((outstanding < 4'(QUEUE_DEPTH)) || pop) && slide_allowed;
+  assign slide_issue   = !load && !load_q && (slide_left != '0) && ((outstanding < 4'(QUEUE_DEPTH)) || pop) && slide_allowed;
 
+  // window tag, in the cycle of the load decision
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_buf     <= '0;
-      window_latest  <= 1'b0;
+      window_buf    <= '0;
+      window_latest <= 1'b0;
+    end else if (load) begin
+      window_buf    <= stage_buf;
+      window_latest <= !ref_start;
+    end else if (ref_start) begin
+      window_latest <= 1'b0;
+    end
+  end
+
+  // reader restart, with the window
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       slide_position <= '0;
       slide_left     <= '0;
       outstanding    <= '0;
-    end else if (load) begin
-      window_buf     <= stage_buf;
-      window_latest  <= !ref_start;
-      slide_position <= 12'(load_centre) + 12'(H);
+    end else if (load_q) begin
+      slide_position <= slide_start_q;
       slide_left     <= 10'(SLIDE_READS);
       outstanding    <= '0;
     end else begin
-      if (ref_start) begin
-        window_latest <= 1'b0;
-      end
       if (slide_issue) begin
         slide_position <= slide_position + 12'sd1;
         slide_left     <= slide_left - 1'b1;
@@ -276,7 +308,7 @@ module octa_correlator #(
   octa_port_reader u_slide_reader (
     .clk       (clk),
     .rst_n     (rst_n),
-    .flush     (load),
+    .flush     (load_q),
     .issue     (slide_issue),
     .buffer    (window_buf),
     .position  (slide_position),
@@ -294,7 +326,7 @@ module octa_correlator #(
   ) u_queue (
     .clk      (clk),
     .rst_n    (rst_n),
-    .flush    (load),
+    .flush    (load_q),
     .push     (slide_code_valid),
     .push_code(slide_code),
     .pop      (pop),
@@ -303,18 +335,22 @@ module octa_correlator #(
   );
 
   // multiply-accumulate control
-  assign shift = active && cur_amp_valid;
+  // The lag groups take their own copies of each amplitude, so the window
+  // shifts a cycle after the amplitude arrives.
+  assign shift = active && amplitude_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      active        <= 1'b0;
-      first_pending <= 1'b0;
-      done_delay    <= '0;
-      product_valid <= 1'b0;
-      product_first <= 1'b0;
+      active          <= 1'b0;
+      first_pending   <= 1'b0;
+      done_delay      <= '0;
+      amplitude_valid <= 1'b0;
+      product_valid   <= 1'b0;
+      product_first   <= 1'b0;
     end else begin
-      done_delay <= {done_delay[0], cur_done};
-      if (cur_broken || done_delay[1]) begin
+      done_delay      <= {done_delay[1:0], cur_done};
+      amplitude_valid <= cur_amp_valid;
+      if (cur_broken || done_delay[2]) begin
         active <= 1'b0;
       end else if (correlate) begin
         active <= 1'b1;
@@ -339,10 +375,23 @@ module octa_correlator #(
 
   // products and sums
   // No reset: a sum starts from the first product of its A-line.
-  always_ff @(posedge gated_clk) begin
-    for (int i = 0; i < LAGS; i++) begin
-      product[i] <= window[i] * cur_amp;
+  for (genvar g = 0; g < LAGS / GROUP; g++) begin : g_group
+    logic [7:0]  group_window [GROUP];
+    logic [15:0] group_product [GROUP];
+
+    for (genvar j = 0; j < GROUP; j++) begin : g_lag
+      assign group_window[j]     = window[g*GROUP+j];
+      assign product[g*GROUP+j] = group_product[j];
     end
+
+    octa_lag_products #(
+      .WIDTH (GROUP)
+    ) u_products (
+      .clk       (gated_clk),
+      .amplitude (cur_amp),
+      .window    (group_window),
+      .product   (group_product)
+    );
   end
 
   always_ff @(posedge gated_clk) begin

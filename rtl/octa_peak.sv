@@ -57,8 +57,9 @@ module octa_peak #(
   // cur_done is in cycle k+1024 and launch must be in cycle k+1048
   localparam logic [4:0]  LAUNCH_DELAY = 5'd23;
 
-  // window load at the latest 11 cycles after L, new window in L+12
-  localparam logic [3:0]  WATCH_LIMIT = 4'd11;
+  // window load decided at the latest 10 cycles after L, and the correlator
+  // takes it a cycle later, so the new window is in place in L+12
+  localparam logic [3:0]  WATCH_LIMIT = 4'd10;
 
   localparam logic signed [STEP_WIDTH:0] STEP_LOW  = (STEP_WIDTH + 1)'(-H);
   localparam logic signed [STEP_WIDTH:0] STEP_HIGH = (STEP_WIDTH + 1)'(H - 1);
@@ -99,7 +100,7 @@ module octa_peak #(
   logic signed [STEP_WIDTH:0]    step_min;
   logic signed [STEP_WIDTH:0]    step_max;
 
-  logic [3:0]                    done_delay;
+  logic [4:0]                    done_delay;
   logic [25:0]                   leaf_value [LAGS];
   logic [PAIRS-1:0]              pair_pick;
   logic [25:0]                   pair_value [PAIRS];
@@ -307,8 +308,8 @@ module octa_peak #(
       pair_valid      <= 1'b0;
       candidate_valid <= 1'b0;
     end else begin
-      done_delay      <= {done_delay[2:0], cur_done && running};
-      pair_valid      <= done_delay[3];
+      done_delay      <= {done_delay[3:0], cur_done && running};
+      pair_valid      <= done_delay[4];
       candidate_valid <= pair_valid;
     end
   end
@@ -317,7 +318,7 @@ module octa_peak #(
   // Two compare-and-select levels of 26 bits in one stage missed the slow
   // corner by 2.2 ns after placement, so the pairs are registered.
   always_ff @(posedge clk) begin
-    if (done_delay[3]) begin
+    if (done_delay[4]) begin
       for (int n = 0; n < PAIRS; n++) begin
         pair_value_q[n] <= pair_value[n];
         pair_pick_q[n]  <= pair_pick[n];
