@@ -80,7 +80,7 @@ module octa_correlator #(
   logic [SHIFT_WIDTH-1:0]    shift_amount;
   logic                      load_q;
   logic [SHIFT_WIDTH-1:0]    load_shift_q;
-  logic signed [11:0]        slide_start_q;
+  logic signed [9:0]         slide_start_q;
   logic [7:0]                selected [SHIFT_WIDTH+1][SPAN];
   logic [7:0]                window [LAGS];
 
@@ -230,7 +230,7 @@ module octa_correlator #(
   always_ff @(posedge clk) begin
     if (load) begin
       load_shift_q  <= shift_amount;
-      slide_start_q <= 12'(load_centre) + 12'(H);
+      slide_start_q <= 10'(load_centre) + 10'(H);
     end
   end
 
@@ -293,7 +293,7 @@ module octa_correlator #(
       slide_left     <= '0;
       outstanding    <= '0;
     end else if (load_q) begin
-      slide_position <= slide_start_q;
+      slide_position <= 12'(slide_start_q);
       slide_left     <= 10'(SLIDE_READS);
       outstanding    <= '0;
     end else begin

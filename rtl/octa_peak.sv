@@ -285,6 +285,7 @@ module octa_peak #(
   for (genvar c = 0; c < CANDIDATES; c++) begin : g_group
     if (2 * c + 1 < PAIRS) begin : g_two_pairs
       logic upper;
+      logic upper_q;
 
       assign upper          = pair_value_q[2*c+1] > pair_value_q[2*c];
       assign group_value[c] = upper ? pair_value_q[2*c+1] : pair_value_q[2*c];
@@ -292,9 +293,11 @@ module octa_peak #(
 
       always_ff @(posedge clk) begin
         if (pair_valid) begin
-          candidate_pair[c] <= upper;
+          upper_q <= upper;
         end
       end
+
+      assign candidate_pair[c] = upper_q;
     end else begin : g_one_pair
       assign group_value[c]    = pair_value_q[2*c];
       assign group_pick[c]     = pair_pick_q[2*c];

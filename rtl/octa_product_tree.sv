@@ -57,33 +57,38 @@ module octa_product_tree #(
   localparam int                   LEVELS   = levels_to_two(ROWS);
   localparam logic [SUM_WIDTH-1:0] CONSTANT = constant_row();
 
-  // Constant bits of the rows after some levels: the mask, or their values with want_value set.
-  // Product and +1 bits are never constant, and the constant row always is.
-  function automatic logic [ROWS-1:0][SUM_WIDTH-1:0] level_fixed(int levels, bit want_value);
-    logic [ROWS-1:0][SUM_WIDTH-1:0] fixed;
-    logic [ROWS-1:0][SUM_WIDTH-1:0] value;
-    logic [ROWS-1:0][SUM_WIDTH-1:0] next_fixed;
-    logic [ROWS-1:0][SUM_WIDTH-1:0] next_value;
+  // Constant bits of the rows after some levels: the mask, or their values with want_value set,
+  // bit b of row r at r * SUM_WIDTH + b. Product and +1 bits are never constant, and the
+  // constant row always is.
+  function automatic logic [ROWS*SUM_WIDTH-1:0] level_fixed(int levels, bit want_value);
+    logic [ROWS*SUM_WIDTH-1:0] fixed;
+    logic [ROWS*SUM_WIDTH-1:0] value;
+    logic [ROWS*SUM_WIDTH-1:0] next_fixed;
+    logic [ROWS*SUM_WIDTH-1:0] next_value;
     int count;
     int groups;
     int ones;
     int zeros;
+    int row;
     fixed = '1;
     value = '0;
     for (int term = 0; term < TERMS; term++) begin
       for (int digit = 0; digit < DIGITS; digit++) begin
+        row = term * DIGITS + digit;
         for (int b = 0; b <= A_WIDTH; b++) begin
           if (2 * digit + b < SUM_WIDTH) begin
-            fixed[term*DIGITS+digit][2*digit+b] = 1'b0;
+            fixed[row*SUM_WIDTH+2*digit+b] = 1'b0;
           end
         end
         if (digit > 0) begin
-          fixed[term*DIGITS+digit][2*digit-2] = 1'b0;
+          fixed[row*SUM_WIDTH+2*digit-2] = 1'b0;
         end
       end
-      fixed[TERMS*DIGITS+term][2*DIGITS-2] = 1'b0;
+      fixed[(TERMS*DIGITS+term)*SUM_WIDTH+2*DIGITS-2] = 1'b0;
     end
-    value[ROWS-1] = CONSTANT;
+    for (int b = 0; b < SUM_WIDTH; b++) begin
+      value[(ROWS-1)*SUM_WIDTH+b] = CONSTANT[b];
+    end
     count = ROWS;
     for (int level = 0; level < levels; level++) begin
       groups = count / 3;
@@ -91,28 +96,32 @@ module octa_product_tree #(
       next_value = '0;
       for (int group = 0; group < groups; group++) begin
         for (int b = 0; b < SUM_WIDTH; b++) begin
-          next_fixed[2*group][b] = fixed[3*group][b] & fixed[3*group+1][b] & fixed[3*group+2][b];
-          next_value[2*group][b] = value[3*group][b] ^ value[3*group+1][b] ^ value[3*group+2][b];
+          next_fixed[2*group*SUM_WIDTH+b] = fixed[3*group*SUM_WIDTH+b] & fixed[(3*group+1)*SUM_WIDTH+b]
+                                          & fixed[(3*group+2)*SUM_WIDTH+b];
+          next_value[2*group*SUM_WIDTH+b] = value[3*group*SUM_WIDTH+b] ^ value[(3*group+1)*SUM_WIDTH+b]
+                                          ^ value[(3*group+2)*SUM_WIDTH+b];
           if (b + 1 < SUM_WIDTH) begin
             ones  = 0;
             zeros = 0;
             for (int k = 0; k < 3; k++) begin
-              if (fixed[3*group+k][b]) begin
-                if (value[3*group+k][b]) begin
-                  ones++;
+              if (fixed[(3*group+k)*SUM_WIDTH+b]) begin
+                if (value[(3*group+k)*SUM_WIDTH+b]) begin
+                  ones = ones + 1;
                 end else begin
-                  zeros++;
+                  zeros = zeros + 1;
                 end
               end
             end
-            next_fixed[2*group+1][b+1] = (ones >= 2) || (zeros >= 2);
-            next_value[2*group+1][b+1] = ones >= 2;
+            next_fixed[(2*group+1)*SUM_WIDTH+b+1] = (ones >= 2) || (zeros >= 2);
+            next_value[(2*group+1)*SUM_WIDTH+b+1] = ones >= 2;
           end
         end
       end
       for (int index = 3 * groups; index < count; index++) begin
-        next_fixed[index-groups] = fixed[index];
-        next_value[index-groups] = value[index];
+        for (int b = 0; b < SUM_WIDTH; b++) begin
+          next_fixed[(index-groups)*SUM_WIDTH+b] = fixed[index*SUM_WIDTH+b];
+          next_value[(index-groups)*SUM_WIDTH+b] = value[index*SUM_WIDTH+b];
+        end
       end
       fixed = next_fixed;
       value = next_value;
@@ -121,10 +130,10 @@ module octa_product_tree #(
     return want_value ? value : fixed;
   endfunction
 
-  localparam logic [ROWS-1:0][SUM_WIDTH-1:0] STAGE_FIXED = level_fixed(FIRST_LEVELS, 1'b0);
-  localparam logic [ROWS-1:0][SUM_WIDTH-1:0] STAGE_VALUE = level_fixed(FIRST_LEVELS, 1'b1);
-  localparam logic [ROWS-1:0][SUM_WIDTH-1:0] LAST_FIXED  = level_fixed(LEVELS, 1'b0);
-  localparam logic [ROWS-1:0][SUM_WIDTH-1:0] LAST_VALUE  = level_fixed(LEVELS, 1'b1);
+  localparam logic [ROWS*SUM_WIDTH-1:0] STAGE_FIXED = level_fixed(FIRST_LEVELS, 1'b0);
+  localparam logic [ROWS*SUM_WIDTH-1:0] STAGE_VALUE = level_fixed(FIRST_LEVELS, 1'b1);
+  localparam logic [ROWS*SUM_WIDTH-1:0] LAST_FIXED  = level_fixed(LEVELS, 1'b0);
+  localparam logic [ROWS*SUM_WIDTH-1:0] LAST_VALUE  = level_fixed(LEVELS, 1'b1);
 
   logic [ROWS-1:0][SUM_WIDTH-1:0] partial;
 
@@ -190,8 +199,8 @@ module octa_product_tree #(
     if (level == FIRST_LEVELS) begin : g_stage
       for (genvar row = 0; row < COUNT; row++) begin : g_row
         for (genvar b = 0; b < SUM_WIDTH; b++) begin : g_bit
-          if (STAGE_FIXED[row][b]) begin : g_fixed
-            assign source[row][b] = STAGE_VALUE[row][b];
+          if (STAGE_FIXED[row*SUM_WIDTH+b]) begin : g_fixed
+            assign source[row][b] = STAGE_VALUE[row*SUM_WIDTH+b];
           end else begin : g_register
             logic staged;
 
@@ -210,20 +219,28 @@ module octa_product_tree #(
 
   // two rows out
   for (genvar b = 0; b < SUM_WIDTH; b++) begin : g_out
-    if (LAST_FIXED[0][b]) begin : g_sum_fixed
-      assign sum_row[b] = LAST_VALUE[0][b];
+    if (LAST_FIXED[b]) begin : g_sum_fixed
+      assign sum_row[b] = LAST_VALUE[b];
     end else begin : g_sum
+      logic sum_bit;
+
       always_ff @(posedge clk) begin
-        sum_row[b] <= g_level[LEVELS].source[0][b];
+        sum_bit <= g_level[LEVELS].source[0][b];
       end
+
+      assign sum_row[b] = sum_bit;
     end
 
-    if (LAST_FIXED[1][b]) begin : g_carry_fixed
-      assign carry_row[b] = LAST_VALUE[1][b];
+    if (LAST_FIXED[SUM_WIDTH+b]) begin : g_carry_fixed
+      assign carry_row[b] = LAST_VALUE[SUM_WIDTH+b];
     end else begin : g_carry
+      logic carry_bit;
+
       always_ff @(posedge clk) begin
-        carry_row[b] <= g_level[LEVELS].source[1][b];
+        carry_bit <= g_level[LEVELS].source[1][b];
       end
+
+      assign carry_row[b] = carry_bit;
     end
   end
 

@@ -8,16 +8,18 @@ module octa_window_sum #(
   output logic [WIDTH+1:0] sum
 );
 
-  logic [3:0][WIDTH-1:0] older;
-  logic [4:0][WIDTH+1:0] extended;
-  logic [WIDTH+1:0]      first_sum;
-  logic [WIDTH+1:0]      first_carry;
-  logic [WIDTH+1:0]      second_sum;
-  logic [WIDTH+1:0]      second_carry;
-  logic [WIDTH+1:0]      third_sum;
-  logic [WIDTH+1:0]      third_carry;
-  logic [WIDTH+1:0]      sum_row;
-  logic [WIDTH+1:0]      carry_row;
+  localparam int ROW_WIDTH = SIGNED ? WIDTH + 2 : WIDTH + 1;
+
+  logic [3:0][WIDTH-1:0]  older;
+  logic [4:0][WIDTH+1:0]  extended;
+  logic [WIDTH+1:0]       first_sum;
+  logic [WIDTH+1:0]       first_carry;
+  logic [WIDTH+1:0]       second_sum;
+  logic [WIDTH+1:0]       second_carry;
+  logic [WIDTH+1:0]       third_sum;
+  logic [WIDTH+1:0]       third_carry;
+  logic [ROW_WIDTH-1:0]   sum_row;
+  logic [WIDTH+1:1]       carry_row;
 
   function automatic logic [WIDTH+1:0] carries(logic [WIDTH+1:0] a, logic [WIDTH+1:0] b, logic [WIDTH+1:0] c);
     return ((a & b) | (a & c) | (b & c)) << 1;
@@ -47,25 +49,12 @@ module octa_window_sum #(
 
   // The carry row's bit 0 is always 0, and so is the sum row's top bit for unsigned terms.
   always_ff @(posedge clk) begin
-    carry_row[WIDTH+1:1] <= third_carry[WIDTH+1:1];
-  end
-
-  assign carry_row[0] = 1'b0;
-
-  if (SIGNED) begin : g_signed_row
-    always_ff @(posedge clk) begin
-      sum_row <= third_sum;
-    end
-  end else begin : g_unsigned_row
-    always_ff @(posedge clk) begin
-      sum_row[WIDTH:0] <= third_sum[WIDTH:0];
-    end
-
-    assign sum_row[WIDTH+1] = 1'b0;
+    sum_row   <= ROW_WIDTH'(third_sum);
+    carry_row <= third_carry[WIDTH+1:1];
   end
 
   always_ff @(posedge clk) begin
-    sum <= sum_row + carry_row;
+    sum <= (WIDTH + 2)'(sum_row) + {carry_row, 1'b0};
   end
 
 endmodule
