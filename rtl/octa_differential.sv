@@ -48,6 +48,9 @@ module octa_differential (
   logic [15:0]          reference_q;
   logic [1:0][7:0][2:0] warped_digits;
   logic [1:0][7:0][2:0] reference_digits;
+  logic [1:0][7:0][2:0] read_digits;
+  logic [1:0][7:0][1:0] read_selects;
+  logic [1:0][7:0][1:0] reference_selects;
 
   logic [32:0]          real_sum;
   logic [32:0]          real_carry;
@@ -143,9 +146,34 @@ module octa_differential (
     .gated_clk   (gated_clk)
   );
 
-  // reference operand, loaded at the far end of the strip
+  // Reference operand and its Booth digits, loaded at the far end of the strip. The digits
+  // are recoded ahead of the register, because recoding behind it left the first stage of
+  // the conjugate product about 10% of the period after placement. The sign of a digit is
+  // a bit of the operand itself, so only the one and two selects get registers.
+  octa_booth_digits #(
+    .WIDTH (16)
+  ) u_reference_i_digits (
+    .value  (diff_rd_data[31:16]),
+    .digits (read_digits[0])
+  );
+
+  octa_booth_digits #(
+    .WIDTH (16)
+  ) u_reference_q_digits (
+    .value  (diff_rd_data[15:0]),
+    .digits (read_digits[1])
+  );
+
+  for (genvar digit = 0; digit < 8; digit++) begin : g_reference_digit
+    assign read_selects[0][digit]     = read_digits[0][digit][1:0];
+    assign read_selects[1][digit]     = read_digits[1][digit][1:0];
+    assign reference_digits[0][digit] = {reference_i[2*digit+1], reference_selects[0][digit]};
+    assign reference_digits[1][digit] = {reference_q[2*digit+1], reference_selects[1][digit]};
+  end
+
   always_ff @(posedge gated_clk) begin
-    reference <= in_flight[3] ? diff_rd_data : '0;
+    reference         <= in_flight[3] ? diff_rd_data : '0;
+    reference_selects <= in_flight[3] ? read_selects : '0;
   end
 
   assign warped_i    = warped[31:16];
@@ -166,20 +194,6 @@ module octa_differential (
   ) u_warped_q_digits (
     .value  (warped_q),
     .digits (warped_digits[1])
-  );
-
-  octa_booth_digits #(
-    .WIDTH (16)
-  ) u_reference_i_digits (
-    .value  (reference_i),
-    .digits (reference_digits[0])
-  );
-
-  octa_booth_digits #(
-    .WIDTH (16)
-  ) u_reference_q_digits (
-    .value  (reference_q),
-    .digits (reference_digits[1])
   );
 
   octa_product_tree #(
