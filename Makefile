@@ -137,6 +137,15 @@ cts: $(BUILD_DIR)/cts.odb
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.key $(BUILD_DIR)/scan.odb
 	$(call run_stage,cts,$(OPENROAD) -log $(BUILD_DIR)/cts.log flow/octa/cts.tcl)
 
+# Clock figures at one corner, of the tree stage on placement estimates by default, or of a routed database
+# with its SPEF (CLOCK_DB=... CLOCK_SPEF=...).
+CLOCK_CORNER ?= ss_100C_1v60
+CLOCK_DB ?= $(BUILD_DIR)/cts.odb
+CLOCK_SPEF ?=
+clock_report: FORCE
+	DATABASE=$(CLOCK_DB) CORNER=$(CLOCK_CORNER) SPEF=$(CLOCK_SPEF) \
+		$(OPENROAD) -log $(BUILD_DIR)/clock_report_$(CLOCK_CORNER).log flow/octa/clock_report.tcl
+
 grt: $(BUILD_DIR)/grt.odb
 $(BUILD_DIR)/grt.odb: $(BUILD_DIR)/grt.key $(BUILD_DIR)/cts.odb
 	$(call run_stage,grt,ROUTE_STEP=global $(OPENROAD) -log $(BUILD_DIR)/grt.log flow/octa/route.tcl)
