@@ -15,25 +15,12 @@ proc output_driver {net} {
     return NULL
 }
 
-# Flops on a net, also behind buffers that repair may have put on it.
-proc register_loads {net depth} {
-    set flops {}
-    foreach load [$net getITerms] {
-        if {![$load isInputSignal]} {
-            continue
-        }
-        set inst [$load getInst]
-        if {[$inst findITerm CLK] ne "NULL"} {
-            lappend flops $inst
-        } elseif {$depth > 0 && [regexp {__(buf|clkbuf|dlygate)} [[$inst getMaster] getName]]} {
-            lappend flops {*}[register_loads [[$inst findITerm X] getNet] [expr {$depth - 1}]]
-        }
-    }
-    return $flops
-}
-
 proc center {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc is_clock_gate {inst} {
+    return [string match *__sdlclkp_* [[$inst getMaster] getName]]
 }
 
 # Worst transition over a set of pins at one corner.
@@ -55,406 +42,459 @@ proc worst_slew {pins corner} {
     return [list $worst $where]
 }
 
-# Macro clock pins leave the tree builder, which would give them a tree of their own
-# and clock them well ahead of their registers. They are hung back on the tree below.
-set macro_pins {}
+# Cell and wire figures of the tree
+set node_buffer sky130_fd_sc_hd__clkbuf_16
+set leaf_buffer sky130_fd_sc_hd__clkbuf_16
+set leaf_size 24
+set leaf_span 200.0
+set bottom_fanout 16
+# Every clkbuf_16 stage costs about 0.3 ns at ss whatever it drives, so stages are few and long. A stage drives
+# at most 1,200 um of wire (about 0.2 pF on placement estimates, 0.3 ns of slew at ss), which leaves room for the
+# routed nets' extra capacitance under 0.8 ns.
+set segment_length 1200.0
+
+# Buffers are kept out of the macros and their halos. A point inside one moves to the nearest free edge.
+set macro_boxes {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    foreach pin {clk0 clk1} {
-        set iterm [$inst findITerm $pin]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            continue
-        }
-        set net [$iterm getNet]
-        set driver [output_driver $net]
-        if {$driver ne "NULL" && [string match *conb* [[[$driver getInst] getMaster] getName]]} {
-            continue
-        }
-        lappend macro_pins [list $inst $pin [$net getName]]
-        $iterm disconnect
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set margin [expr {5 * $dbu}]
+        lappend macro_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                                 [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
     }
 }
-puts "cts: [llength $macro_pins] macro clock pins held out of the tree"
+# Macro rows: the extent of the macros that share a lower edge.
+set rows {}
+foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {[dict exists $rows $y0]} {
+        lassign [dict get $rows $y0] row_x0 row_y0 row_x1 row_y1
+        dict set rows $y0 [list [expr {min($row_x0, $x0)}] $y0 [expr {max($row_x1, $x1)}] [expr {max($row_y1, $y1)}]]
+    } else {
+        dict set rows $y0 $box
+    }
+}
+set macro_rows [dict values $rows]
 
-# tree
-repair_clock_inverters
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-# The tree's own non-default rules stop later repair (ODB-0445) and global routing
-# of the clock nets (GRT-0183), so the clock nets take the default rule.
-# Leaves of at most 12 sinks within 40 um, driven by clkbuf_8 or larger, keep the clock-pin slew under the
-# 150 ps sign-off limit at the typical corner: clusters of 20 on clkbuf_4 reached 206 ps.
-clock_tree_synthesis \
-    -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-    -root_buf sky130_fd_sc_hd__clkbuf_16 \
-    -sink_clustering_enable \
-    -sink_clustering_size 12 \
-    -sink_clustering_max_diameter 40 \
-    -distance_between_buffers 250 \
-    -apply_ndr none \
-    -repair_clock_nets
+set core [$block getCoreArea]
+set core_box [list [expr {[$core xMin] + 2 * $dbu}] [expr {[$core yMin] + 2 * $dbu}] \
+                  [expr {[$core xMax] - 10 * $dbu}] [expr {[$core yMax] - 4 * $dbu}]]
+proc clear_of_macros {x y} {
+    lassign $::core_box x0 y0 x1 y1
+    set x [expr {min(max($x, $x0), $x1)}]
+    set y [expr {min(max($y, $y0), $y1)}]
+    foreach box $::macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+        set moves [list [list [expr {$x0 - $x}] 0] [list [expr {$x1 - $x}] 0] [list 0 [expr {$y0 - $y}]] [list 0 [expr {$y1 - $y}]]]
+        set best [lindex [lsort -integer -index 0 [lmap move $moves {
+            list [expr {abs([lindex $move 0]) + abs([lindex $move 1])}] {*}$move
+        }]] 0]
+        set x [expr {$x + [lindex $best 1]}]
+        set y [expr {$y + [lindex $best 2]}]
+    }
+    return [list $x $y]
+}
 
-# With the fitted wire capacitance, the tree builder's -repair_clock_nets finds the 3.4 mm net from the west-edge
-# port to the root too long and buffers it with data buffers (run rc-1: six buf_8 and buf_12, one at 0.86 ns and
-# 350 fF at ss). The trunk below is built for that net with clock buffers, so those buffers come out first.
+# Point at a distance along a path of corner points.
+proc point_along {points distance} {
+    foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
+        if {$x1 eq ""} break
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$distance <= $length && $length > 0} {
+            set fraction [expr {double($distance) / $length}]
+            return [list [expr {round($x0 + $fraction * ($x1 - $x0))}] [expr {round($y0 + $fraction * ($y1 - $y0))}]]
+        }
+        set distance [expr {$distance - $length}]
+    }
+    return [lrange $points end-1 end]
+}
+
+proc path_length {points} {
+    set length 0
+    foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
+        if {$x1 eq ""} break
+        set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    return $length
+}
+
+# Clock buffer at a point, fed from a net; returns its output net. Clock nets keep the default routing rule:
+# a non-default rule stopped the later repair (ODB-0445) and the global route of the clock nets (GRT-0183).
+proc add_buffer {master name x y input} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $net
+    $inst setLocation {*}[clear_of_macros $x $y]
+    $inst setPlacementStatus PLACED
+    return $net
+}
+
+# Recursive bisection of {x y payload} items into count groups of about equal size, each cut across the longer
+# side of its items.
+proc split_items {items count} {
+    if {$count <= 1 || [llength $items] <= 1} {
+        return [list $items]
+    }
+    set xs [lmap item $items { lindex $item 0 }]
+    set ys [lmap item $items { lindex $item 1 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+    set first [expr {$count / 2}]
+    set cut [expr {min([llength $sorted] - 1, max(1, round([llength $sorted] * $first / double($count))))}]
+    # Items on both sides of a macro row part at that row, so that no branch below crosses it.
+    foreach row $::macro_rows {
+        lassign $row x0 y0 x1 y1
+        set below 0
+        set above 0
+        foreach item $items {
+            lassign $item x y
+            if {$x < $x0 || $x > $x1} continue
+            if {$y < $y0} { incr below } elseif {$y > $y1} { incr above }
+        }
+        if {min($below, $above) < 0.1 * [llength $items]} continue
+        set sorted [lsort -integer -index 1 $items]
+        set cut 0
+        while {[lindex $sorted $cut 1] < $y0} {
+            incr cut
+        }
+        set first [expr {min($count - 1, max(1, round($count * $cut / double([llength $items]))))}]
+        break
+    }
+    return [concat [split_items [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+                [split_items [lrange $sorted $cut end] [expr {$count - $first}]]]
+}
+
+proc span {items} {
+    set xs [lmap item $items { lindex $item 0 }]
+    set ys [lmap item $items { lindex $item 1 }]
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Sinks in groups of at most leaf_size, and a group that still spans more than leaf_span is halved again, so
+# that no leaf net reaches across a macro row.
+proc leaf_groups {sinks {count 0}} {
+    if {$count == 0} {
+        set count [expr {int(ceil([llength $sinks] / double($::leaf_size)))}]
+    }
+    set groups {}
+    foreach group [split_items $sinks $count] {
+        if {[llength $group] > 1 && [span $group] > $::leaf_span * $::dbu} {
+            lappend groups {*}[leaf_groups $group 2]
+        } else {
+            lappend groups $group
+        }
+    }
+    return $groups
+}
+
+proc centroid {items} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach item $items {
+        set sum_x [expr {$sum_x + [lindex $item 0]}]
+        set sum_y [expr {$sum_y + [lindex $item 1]}]
+    }
+    return [list [expr {round($sum_x / [llength $items])}] [expr {round($sum_y / [llength $items])}]]
+}
+
+# Plan of the distribution over the leaf drivers: at each level the leaves of a node split into fanout groups
+# of equal count, and a node stands at the middle of its children, so that the branches of a node carry about
+# the same wire. Node: {x y children}, where the children of a bottom node are its leaves.
+proc plan_node {leaves fanouts} {
+    if {[llength $fanouts] == 0} {
+        return [list {*}[centroid $leaves] [list leaves $leaves]]
+    }
+    set children [lmap part [split_items $leaves [lindex $fanouts 0]] { plan_node $part [lrange $fanouts 1 end] }]
+    return [list {*}[centroid $children] [list nodes $children]]
+}
+
+# Largest wire that one node of each level drives to its children, as the sum of its edges.
+proc node_wires {plan level} {
+    lassign $plan x y children
+    lassign $children kind items
+    if {$kind ne "nodes"} return
+    set wire 0
+    foreach child $items {
+        lassign $child cx cy
+        incr wire [expr {abs($cx - $x) + abs($cy - $y)}]
+        node_wires $child [expr {$level + 1}]
+    }
+    if {![dict exists $::node_wire $level] || [dict get $::node_wire $level] < $wire} {
+        dict set ::node_wire $level $wire
+    }
+}
+
+# Where a node of a level drives more than segment_length of wire, every edge of that level gets the same number
+# of repeaters, spaced along an L (across first, then up or down), so that every path from the root passes the
+# same number of stages.
+proc build_node {plan level input clock} {
+    lassign $plan x y children
+    lassign $children kind items
+    # A bottom node whose leaves would take more than segment_length of wire becomes several buffers side by side,
+    # each at the middle of its share of the leaves.
+    if {$kind eq "leaves"} {
+        set wire 0
+        foreach leaf $items {
+            lassign $leaf leaf_x leaf_y
+            incr wire [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        }
+        foreach part [split_items $items [expr {max(1, int(ceil($wire / ($::segment_length * $::dbu))))}]] {
+            set net [add_buffer $::node_buffer ${clock}_node_${level}_[incr ::node_count] {*}[centroid $part] $input]
+            foreach leaf $part {
+                [lindex $leaf 2] connect $net
+            }
+        }
+        return
+    }
+    set net [add_buffer $::node_buffer ${clock}_node_${level}_[incr ::node_count] $x $y $input]
+    foreach child $items {
+        lassign $child cx cy
+        set feed $net
+        set repeaters [expr {max(0, int(ceil([dict get $::node_wire $level] / ($::segment_length * $::dbu))) - 1)}]
+        set route [list $x $y $cx $y $cx $cy]
+        for {set index 1} {$index <= $repeaters} {incr index} {
+            lassign [point_along $route [expr {[path_length $route] * $index / ($repeaters + 1.0)}]] px py
+            set feed [add_buffer $::node_buffer ${clock}_repeater_${level}_[incr ::repeater_count] $px $py $feed]
+        }
+        build_node $child [expr {$level + 1}] $feed $clock
+    }
+}
+
+# Data buffers that placement left on a clock port's net come out first, so that the tree below sees every sink.
 foreach clock_port {clk_pix clk_reg} {
     set names {}
-    set nets [list [[$block findBTerm $clock_port] getNet]]
-    while {[llength $nets] > 0} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {[regexp {^sky130_fd_sc_hd__buf_[0-9]+$} [[$inst getMaster] getName]]} {
-                lappend names [$inst getName]
-                lappend nets [[$inst findITerm X] getNet]
-            }
+    foreach iterm [[[$block findBTerm $clock_port] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^sky130_fd_sc_hd__buf_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} {
+            lappend names [[$iterm getInst] getName]
         }
     }
     if {[llength $names] > 0} {
         remove_buffers {*}$names
     }
-    puts "cts: $clock_port port net: [llength $names] data buffers removed ([join $names { }])"
+    puts "cts: $clock_port port net: [llength $names] data buffers removed"
 }
 
-# Each macro clock pin gets a buffer of its own beside the pin, driven from the same
-# net as the leaf buffer of the registers that capture its read data, so the macro
-# and its registers see the same latency.
-set macro_buffers 0
-set macro_clock_net [dict create]
-foreach entry $macro_pins {
-    lassign $entry inst pin old_net
-    set port [string index $pin end]
-    set leaf_count [dict create]
-    foreach iterm [$inst getITerms] {
-        if {![string match "dout$port\\\[*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
-            continue
-        }
-        foreach flop [register_loads [$iterm getNet] 3] {
-            set clock_net [[$flop findITerm CLK] getNet]
-            if {$clock_net ne "NULL" && [$clock_net getSigType] eq "CLOCK"} {
-                dict incr leaf_count [$clock_net getName]
-            }
-        }
-    }
-    set pin_location [center [[$inst findITerm $pin] getBBox]]
-    # A port without read registers (port 1 of the current macros, deselected) gets a buffer beside the one
-    # of port 0 of its own macro, on the same feed: a gated leaf nearby would make its clock depend on a gate
-    # enable, and one buffer for both pins would drive a wire across the macro.
-    if {[dict size $leaf_count] == 0 && [dict exists $macro_clock_net [$inst getName]]} {
-        set leaf_count [dict create [[dict get $macro_clock_net [$inst getName]] getName] 1]
-    }
-    if {[dict size $leaf_count] == 0} {
-        # no read register: the leaf net whose driver is nearest the pin
-        set best_distance -1
-        foreach net [$block getNets] {
-            if {[$net getSigType] ne "CLOCK"} {
-                continue
-            }
-            set driver [output_driver $net]
-            if {$driver eq "NULL" || ![string match *clkbuf* [[[$driver getInst] getMaster] getName]]
-                || [string match clkbuf_macro_* [[$driver getInst] getName]]} {
-                continue
-            }
-            lassign [center [[$driver getInst] getBBox]] x y
-            set distance [expr {abs($x - [lindex $pin_location 0]) + abs($y - [lindex $pin_location 1])}]
-            if {$best_distance < 0 || $distance < $best_distance} {
-                set best_distance $distance
-                set leaf_count [dict create [$net getName] 1]
-            }
-        }
-    }
-    puts "cts: [$inst getName]/$pin read registers by leaf: $leaf_count"
-    set leaf_net [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaf_count] 0]
-    set leaf_driver [output_driver [$block findNet $leaf_net]]
-    set driver_inst [$leaf_driver getInst]
-    set feed NULL
-    foreach name {A CLK} {
-        if {[$driver_inst findITerm $name] ne "NULL"} {
-            set feed [[$driver_inst findITerm $name] getNet]
-            break
-        }
-    }
-    set name "clkbuf_macro_[incr macro_buffers]"
-    set buffer [odb::dbInst_create $block [$driver_inst getMaster] $name]
-    set net [odb::dbNet_create $block "clknet_macro_$macro_buffers"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm X] connect $net
-    [$inst findITerm $pin] connect $net
-    if {$pin eq "clk0"} {
-        dict set macro_clock_net [$inst getName] $net
-    }
-    $buffer setLocation {*}$pin_location
-    $buffer setPlacementStatus PLACED
-    puts "cts: [$inst getName]/$pin beside [$driver_inst getName] (leaf $leaf_net)"
-}
-# The SDC drives each clock port from a small buffer and the tree's root sits in the
-# middle of its sinks, so the wire from the west edge to the root becomes a trunk of
-# strong buffers, one every 400 um or less. The tree builder skips a net that already
-# has a clock buffer, hence after the tree. Buffers go in from the root back to the pin.
-set trunk_step 400.0
+# Each clock's tree: leaves, distribution, trunk
+set ::node_count 0
+set ::repeater_count 0
+set leaf_count 0
+set gate_count 0
+set balanced {}
 foreach clock_port {clk_pix clk_reg} {
     set bterm [$block findBTerm $clock_port]
-    set net [$bterm getNet]
-    set loads [$net getITerms]
-    if {[llength $loads] == 0} {
-        continue
-    }
-    # The trunk heads for the middle of the roots that the port drives (the register tree and the clock gates).
-    lassign [center [$bterm getBBox]] x0 y0
-    set x1 0
-    set y1 0
-    foreach load $loads {
-        lassign [center [$load getBBox]] x y
-        set x1 [expr {$x1 + $x / [llength $loads]}]
-        set y1 [expr {$y1 + $y / [llength $loads]}]
-    }
-    set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
-    set count [expr {max(1, int(ceil($length / $trunk_step)))}]
-    for {set index [expr {$count - 1}]} {$index >= 0} {incr index -1} {
-        set fraction [expr {double($index) / $count}]
-        set x [expr {($x0 + $fraction * ($x1 - $x0)) / double($dbu)}]
-        set y [expr {($y0 + $fraction * ($y1 - $y0)) / double($dbu)}]
-        insert_buffer -net [[$bterm getNet] getName] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
-            -location [list $x $y] -buffer_name ${clock_port}_trunk_$index -net_name ${clock_port}_trunk_$index
-    }
-    puts [format "cts: %s trunk of %d buffers over %.0f um" $clock_port $count $length]
-}
-foreach net [$block getNets] {
-    if {[string match *_trunk_* [$net getName]]} {
-        $net setSigType CLOCK
-    }
-}
+    set port_net [$bterm getNet]
 
-# The tree builder hangs some lone sinks straight on a branch net that spans hundreds of microns, where the
-# clock-pin slew reached 0.47 ns at the typical corner. Each such register gets a leaf buffer of its own.
-set lone_registers {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set buffers 0
-    set registers {}
-    foreach iterm [$net getITerms] {
+    # sinks by query: registers and macro clock pins on the port net, and the registers behind each clock gate
+    set free {}
+    set gates {}
+    set macro_pins {}
+    foreach iterm [$port_net getITerms] {
         if {![$iterm isInputSignal]} continue
-        set master [[$iterm getInst] getMaster]
-        if {[string match *clkbuf* [$master getName]]} {
-            incr buffers
-        } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match *clkgate* [$master getName]]
-                  && [regexp {__s?df} [$master getName]]} {
-            lappend registers $iterm
+        set inst [$iterm getInst]
+        if {[is_clock_gate $inst]} {
+            lappend gates $inst
+        } elseif {[[$inst getMaster] isBlock]} {
+            lappend macro_pins $iterm
+        } else {
+            lappend free [list {*}[center [$iterm getBBox]] $iterm]
         }
     }
-    if {$buffers > 0} {
-        lappend lone_registers {*}$registers
-    }
-}
-set lone_leaves 0
-foreach iterm $lone_registers {
-    lassign [center [$iterm getBBox]] x y
-    insert_buffer -load_pins [get_pins "[[$iterm getInst] getName]/CLK"] -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name clkbuf_lone_[incr lone_leaves] -net_name clknet_lone_$lone_leaves
-}
-foreach net [$block getNets] {
-    if {[string match clknet_lone_* [$net getName]]} {
-        $net setSigType CLOCK
-    }
-}
-puts "cts: $lone_leaves registers on branch nets given a leaf buffer"
 
-# The tree builder gives a clock with few sinks leaf nets that can span a millimetre (clk_reg's reached from mid-strip
-# to the reset synchronizer at the west edge, at 0.24 ns of clock-pin slew at the typical corner). Registers more than
-# 100 um from their leaf driver are grouped within 60 um, and each group gets a buffer of its own at its centre.
-set clock_nets {}
-foreach inst [$block getInsts] {
-    if {![regexp {__s?df} [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm CLK] getNet]
-    if {$net ne "NULL"} {
-        dict set clock_nets [$net getName] $net
-    }
-}
-set far_groups {}
-foreach net [dict values $clock_nets] {
-    set driver [output_driver $net]
-    if {$driver eq "NULL"} continue
-    lassign [center [$driver getBBox]] driver_x driver_y
-    set groups {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
-        if {![regexp {__s?df} [[[$iterm getInst] getMaster] getName]]} continue
+    # Free-running leaves: a clkbuf_16 at the middle of each group of at most leaf_size sinks. Every macro clock pin
+    # has a clkbuf_8 of its own beside it, since a wire to the pin across the macro's halo would miss the clock-pin
+    # slew limit. The balance below brings both to the latency of the registers.
+    set leaves {}
+    foreach iterm $macro_pins {
         lassign [center [$iterm getBBox]] x y
-        if {abs($x - $driver_x) + abs($y - $driver_y) <= 100 * $dbu} continue
-        set placed 0
-        for {set index 0} {$index < [llength $groups]} {incr index} {
-            lassign [lindex $groups $index] seed_x seed_y pins
-            if {abs($x - $seed_x) + abs($y - $seed_y) <= 60 * $dbu} {
-                lset groups $index 2 [concat $pins [list $iterm]]
-                set placed 1
-                break
-            }
+        set net [add_buffer sky130_fd_sc_hd__clkbuf_8 ${clock_port}_macro_[incr leaf_count] $x $y $port_net]
+        $iterm disconnect
+        $iterm connect $net
+        set inst [[output_driver $net] getInst]
+        lappend leaves [list {*}[center [$inst getBBox]] [$inst findITerm A]]
+        lappend balanced [list $clock_port [$inst findITerm A] [output_driver $net]]
+    }
+    foreach group [leaf_groups $free] {
+        lassign [centroid $group] x y
+        set net [add_buffer $leaf_buffer ${clock_port}_leaf_[incr leaf_count] $x $y $port_net]
+        foreach sink $group {
+            set iterm [lindex $sink 2]
+            $iterm disconnect
+            $iterm connect $net
         }
-        if {!$placed} {
-            lappend groups [list $x $y [list $iterm]]
-        }
+        set inst [[output_driver $net] getInst]
+        lappend leaves [list {*}[center [$inst getBBox]] [$inst findITerm A]]
+        lappend balanced [list $clock_port [$inst findITerm A] [output_driver $net]]
     }
-    foreach group $groups {
-        lappend far_groups [lindex $group 2]
-    }
-}
-set far_leaves 0
-foreach pins $far_groups {
-    set sum_x 0.0
-    set sum_y 0.0
-    set loads {}
-    foreach iterm $pins {
-        lassign [center [$iterm getBBox]] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        lappend loads [get_pins "[[$iterm getInst] getName]/CLK"]
-    }
-    set count [llength $pins]
-    insert_buffer -load_pins $loads -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
-        -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] \
-        -buffer_name clkbuf_far_[incr far_leaves] -net_name clknet_far_$far_leaves
-}
-foreach net [$block getNets] {
-    if {[string match clknet_far_* [$net getName]]} {
-        $net setSigType CLOCK
-    }
-}
-puts "cts: $far_leaves groups of registers far from their leaf driver given a buffer"
 
-# Branch nets of the tree: the tree builder balances latency, not transition. Two of full-5's branch nets reached
-# 1.04 and 0.96 ns at ss after routing, against the 0.8 ns that B may not repair, and one gated level drives 28
-# clkbuf_16 from one. A net whose worst load pin is over the limit on placement estimates keeps its driver for the
-# loads nearest to it, and the others, split off by two-means on their places, take a second buffer of the same
-# size at their centre, fed from the driver's own input net. Passes repeat while a net is over, since the feeding
-# net grows. Routed, these nets carried twice their estimated wire capacitance, hence a limit of about half.
-proc split_slow_clock_nets {corner limit} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set split 0
-    for {set pass 1} {$pass <= 3} {incr pass} {
-        estimate_parasitics -placement
-        sta::find_delays
-        set slow {}
-        foreach net [$block getNets] {
-            if {[$net getSigType] ne "CLOCK"} continue
-            set driver [output_driver $net]
-            if {$driver eq "NULL"} continue
-            set master [[$driver getInst] getMaster]
-            if {![string match *clkbuf* [$master getName]] && ![string match *clkinv* [$master getName]]} continue
-            set pins {}
-            foreach iterm [$net getITerms] {
-                if {[$iterm isInputSignal]} {
-                    lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-                }
-            }
-            if {[llength $pins] < 2} continue
-            lassign [worst_slew $pins $corner] slew where
-            if {$slew > $limit} {
-                lappend slow [list $net $slew]
+    # Gated leaves: each clock gate is cloned once for each group of its registers, and the clone stands at the
+    # group's middle and drives a leaf buffer there, so that gated registers part from the free-running ones only
+    # at the last levels. A clock gate cannot drive a whole group within the clock-pin slew limit itself. Clones
+    # share the gate's enable and test enable.
+    foreach gate $gates {
+        set gated_net [[$gate findITerm GCLK] getNet]
+        set sinks {}
+        foreach iterm [$gated_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend sinks [list {*}[center [$iterm getBBox]] $iterm]
             }
         }
-        if {[llength $slow] == 0} break
-        foreach entry $slow {
-            lassign $entry net slew
-            set driver [output_driver $net]
-            set driver_inst [$driver getInst]
-            set input NULL
-            foreach input_name {A CLK} {
-                if {[$driver_inst findITerm $input_name] ne "NULL"} {
-                    set input [[$driver_inst findITerm $input_name] getNet]
-                    break
+        set groups [leaf_groups $sinks]
+        foreach group $groups index [lsearch -all $groups *] {
+            lassign [centroid $group] x y
+            if {$index == 0} {
+                set clone $gate
+            } else {
+                set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_$index]
+                foreach pin {GATE SCE} {
+                    [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
                 }
+                incr gate_count
             }
-            if {$input eq "NULL"} continue
-            set loads {}
-            foreach iterm [$net getITerms] {
-                if {[$iterm isInputSignal]} {
-                    lappend loads [list $iterm {*}[center [$iterm getBBox]]]
-                }
+            if {$index == 0} {
+                set clone_net $gated_net
+            } else {
+                set clone_net [odb::dbNet_create $block [$gated_net getName]_$index]
+                [$clone findITerm GCLK] connect $clone_net
             }
-            # two-means: seeds at the load nearest to the driver and the load farthest from it
-            lassign [center [$driver getBBox]] dx dy
-            set sorted [lsort -real -index 0 [lmap load $loads {
-                list [expr {abs([lindex $load 1] - $dx) + abs([lindex $load 2] - $dy)}] {*}$load
-            }]]
-            set near [lrange [lindex $sorted 0] 2 3]
-            set far [lrange [lindex $sorted end] 2 3]
-            for {set round 0} {$round < 10} {incr round} {
-                set groups [list {} {}]
-                foreach load $loads {
-                    lassign $load iterm x y
-                    set d0 [expr {abs($x - [lindex $near 0]) + abs($y - [lindex $near 1])}]
-                    set d1 [expr {abs($x - [lindex $far 0]) + abs($y - [lindex $far 1])}]
-                    set side [expr {$d1 < $d0}]
-                    lset groups $side [concat [lindex $groups $side] [list $load]]
-                }
-                set centres {}
-                foreach group $groups {
-                    set sx 0.0; set sy 0.0
-                    foreach load $group { set sx [expr {$sx + [lindex $load 1]}]; set sy [expr {$sy + [lindex $load 2]}] }
-                    set count [expr {max(1, [llength $group])}]
-                    lappend centres [list [expr {round($sx / $count)}] [expr {round($sy / $count)}]]
-                }
-                lassign $centres near far
-            }
-            if {[llength [lindex $groups 1]] == 0 || [llength [lindex $groups 0]] == 0} continue
-            set index [incr split]
-            set buffer [odb::dbInst_create $block [$driver_inst getMaster] clkbuf_split_$index]
-            set new_net [odb::dbNet_create $block clknet_split_$index]
-            $new_net setSigType CLOCK
-            [$buffer findITerm $input_name] connect $input
-            [$buffer findITerm [[$driver getMTerm] getName]] connect $new_net
-            foreach load [lindex $groups 1] {
-                set iterm [lindex $load 0]
+            $clone_net setSigType CLOCK
+            $clone setLocation {*}[clear_of_macros $x $y]
+            $clone setPlacementStatus PLACED
+            set net [add_buffer $leaf_buffer ${clock_port}_leaf_[incr leaf_count] $x $y $clone_net]
+            foreach sink $group {
+                set iterm [lindex $sink 2]
                 $iterm disconnect
-                $iterm connect $new_net
+                $iterm connect $net
             }
-            $buffer setLocation {*}$far
-            $buffer setPlacementStatus PLACED
-            puts [format "cts: %s %.3f ns at %s, %d of %d loads to clkbuf_split_%d" [$net getName] $slew $corner \
-                      [llength [lindex $groups 1]] [llength $loads] $index]
+            lappend leaves [list {*}[center [$clone getBBox]] [$clone findITerm CLK]]
+            lappend balanced [list $clock_port [$clone findITerm CLK] [output_driver $net]]
+        }
+        puts "cts: [$gate getName] cloned into [llength $groups] gates"
+    }
+    foreach leaf $leaves {
+        [lindex $leaf 2] disconnect
+    }
+
+    # distribution
+    # Two-way splits in the top three levels, where the wires are long, four-way below, until a bottom node drives
+    # at most bottom_fanout leaves.
+    set fanouts {}
+    set groups 1
+    while {[llength $leaves] > $groups * $bottom_fanout} {
+        set fanout [expr {$groups < 8 ? 2 : 4}]
+        lappend fanouts $fanout
+        set groups [expr {$groups * $fanout}]
+    }
+    set plan [plan_node $leaves $fanouts]
+    set ::node_wire {}
+    node_wires $plan 0
+    lassign $plan root_x root_y
+    lassign [clear_of_macros $root_x $root_y] root_x root_y
+
+    # The trunk runs from the port to the root along the middle of the free band between macro rows that lies
+    # nearest to the root's height, with a buffer at the port and one every segment_length.
+    lassign [center [$bterm getBBox]] port_x port_y
+    set bands [list [list [lindex $::core_box 1] [lindex $::core_box 3]]]
+    foreach box $::macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x1 < min($port_x, $root_x) || $x0 > max($port_x, $root_x)} continue
+        set cut {}
+        foreach band $bands {
+            lassign $band low high
+            if {$y0 > $low} { lappend cut [list $low [expr {min($high, $y0)}]] }
+            if {$y1 < $high} { lappend cut [list [expr {max($low, $y1)}] $high] }
+        }
+        set bands {}
+        foreach band $cut {
+            if {[lindex $band 1] > [lindex $band 0]} { lappend bands $band }
         }
     }
-    return $split
+    set band_y [lindex [lsort -integer -index 0 [lmap band $bands {
+        set middle [expr {([lindex $band 0] + [lindex $band 1]) / 2}]
+        list [expr {abs($middle - $root_y)}] $middle
+    }]] 0 1]
+    set route [list $port_x $port_y $port_x $band_y $root_x $band_y $root_x $root_y]
+    set stages [expr {int(ceil([path_length $route] / ($segment_length * $dbu)))}]
+    set feed $port_net
+    for {set index 0} {$index < $stages} {incr index} {
+        lassign [point_along $route [expr {[path_length $route] * $index / double($stages)}]] x y
+        set feed [add_buffer $node_buffer ${clock_port}_trunk_$index $x $y $feed]
+    }
+    build_node [lreplace $plan 0 1 $root_x $root_y] 0 $feed $clock_port
+    puts [format "cts: %s tree: %d free-running sinks, %d leaves, fanouts %s under the root, %d trunk buffers, root at (%.0f, %.0f)" \
+              $clock_port [llength $free] [llength $leaves] $fanouts $stages \
+              [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
+    puts "cts: $clock_port largest node wire by level (um): [dict map {level length} $::node_wire { expr {round($length / double($dbu))} }]"
 }
-set split_nets [split_slow_clock_nets $::slow_corner 0.4]
-puts "cts: $split_nets clock nets split"
+puts "cts: $leaf_count leaf buffers, $::node_count node buffers, $::repeater_count repeaters, $gate_count clock gates added"
 
 global_connect
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
+check_placement -verbose
 
 # Port budgets and latencies count from the built tree from here on.
 set ::clock_tree_built 1
 read_sdc $::sdc_file
 estimate_parasitics -placement
 
+# latency balance
+# Node loads and wires differ from branch to branch and a clock gate adds a stage, so the leaves come out of the
+# distribution up to about a nanosecond apart at ss. Each leaf that is early by more than half a delay stage on
+# the latest leaf of its clock gets clkbuf_2 stages in front of it, one for each delay_stage, beside it.
+set delay_buffer sky130_fd_sc_hd__clkbuf_2
+set delay_stage 0.25
+sta::find_requireds
+set latest {}
+set arrivals {}
+foreach entry $balanced {
+    lassign $entry clock input output
+    set pin [sta::find_pin "[[$output getInst] getName]/[[$output getMTerm] getName]"]
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} {
+        error "no clock arrives at [get_full_name $pin]"
+    }
+    set arrival [sta::time_sta_ui [$path arrival]]
+    lappend arrivals $arrival
+    if {![dict exists $latest $clock] || [dict get $latest $clock] < $arrival} {
+        dict set latest $clock $arrival
+    }
+}
+set delay_count 0
+foreach entry $balanced arrival $arrivals {
+    lassign $entry clock input output
+    set stages [expr {int(round(([dict get $latest $clock] - $arrival) / $delay_stage))}]
+    if {$stages == 0} continue
+    set net [$input getNet]
+    $input disconnect
+    lassign [[$input getInst] getLocation] x y
+    for {set index 0} {$index < $stages} {incr index} {
+        set net [add_buffer $delay_buffer ${clock}_delay_[incr delay_count] $x $y $net]
+    }
+    $input connect $net
+}
+puts "cts: $delay_count delay stages in front of leaves (latest leaf: $latest)"
+detailed_placement
+estimate_parasitics -placement
+
 # figures after the tree
-set typical_corner [lsearch -inline [dict keys $::corners] tt*]
-set register_clock_pins [all_registers -clock_pins]
-set macro_clock_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "is_macro==true" *] -filter "name=~clk*"]
-if {[llength $macro_clock_pins] == 0} {
-    set macro_clock_pins {}
-    foreach entry $macro_pins {
-        lappend macro_clock_pins [get_pins "[[lindex $entry 0] getName]/[lindex $entry 1]"]
+set clock_pins {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        lappend clock_pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
 }
 proc report_tree {label} {
-    upvar register_clock_pins register_clock_pins macro_clock_pins macro_clock_pins typical_corner typical_corner
-    report_clock_skew -setup
-    report_clock_skew -hold
-    report_clock_latency
-    lassign [worst_slew $register_clock_pins $::slow_corner] slew where
-    puts [format "cts %s: worst register clock-pin slew at %s %.3f ns (%s)" $label $::slow_corner $slew $where]
-    lassign [worst_slew $register_clock_pins $typical_corner] slew where
-    puts [format "cts %s: worst register clock-pin slew at %s %.3f ns (%s)" $label $typical_corner $slew $where]
-    if {[llength $macro_clock_pins] > 0} {
-        lassign [worst_slew $macro_clock_pins $::slow_corner] slew where
-        puts [format "cts %s: worst macro clock-pin slew at %s %.3f ns (%s)" $label $::slow_corner $slew $where]
+    lassign [worst_slew $::clock_pins $::slow_corner] slew where
+    puts [format "cts %s: worst clock-net slew at %s %.3f ns (%s)" $label $::slow_corner $slew $where]
+    # B may not touch the tree, so a tree over its transition limit on estimates stops the flow here.
+    if {$slew > 0.8} {
+        error "clock-net slew $slew ns at $where over 0.8 ns"
     }
     foreach corner [list $::slow_corner $::fast_corner] {
         set figures {}
