@@ -45,9 +45,11 @@ proc worst_slew {pins corner} {
 # Cell and wire figures of the tree
 set node_buffer sky130_fd_sc_hd__clkbuf_16
 set leaf_buffer sky130_fd_sc_hd__clkbuf_16
-set leaf_size 24
-set leaf_span 200.0
-set bottom_fanout 16
+# Leaves of 16 registers keep the clock-pin slew at tt under the sign-off's 150 ps with room for the routed wire,
+# which leaves of 24 did not.
+set leaf_size 16
+set leaf_span 160.0
+set bottom_fanout 24
 # Every clkbuf_16 stage costs about 0.3 ns at ss whatever it drives, so stages are few and long. A stage drives
 # at most 1,200 um of wire (about 0.2 pF on placement estimates, 0.3 ns of slew at ss), which leaves room for the
 # routed nets' extra capacitance under 0.8 ns.
@@ -236,7 +238,7 @@ proc build_node {plan level input clock} {
     lassign $plan x y children
     lassign $children kind items
     # A bottom node whose leaves would take more than segment_length of wire becomes several buffers side by side,
-    # each at the middle of its share of the leaves.
+    # each driving its share of the leaves, so that the net above it does not grow.
     if {$kind eq "leaves"} {
         set wire 0
         foreach leaf $items {
@@ -244,7 +246,7 @@ proc build_node {plan level input clock} {
             incr wire [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         }
         foreach part [split_items $items [expr {max(1, int(ceil($wire / ($::segment_length * $::dbu))))}]] {
-            set net [add_buffer $::node_buffer ${clock}_node_${level}_[incr ::node_count] {*}[centroid $part] $input]
+            set net [add_buffer $::node_buffer ${clock}_node_${level}_[incr ::node_count] $x $y $input]
             foreach leaf $part {
                 [lindex $leaf 2] connect $net
             }
