@@ -622,18 +622,36 @@ band, the placer put the correlator and staging partly in the middle band,
 and more read data crossed the reference row than its global route could
 carry (design review, Floorplan review, FR-8).
 
-Clock. ``clk_pix`` enters at the west edge. A trunk of ``clkbuf_16``
-buffers, one every 400 um or less, carries it to the middle of the roots
-that it drives (the register tree and the clock gates), which lies near the
-middle gaps of the rows, and the tree is built from there, so neither end of
-the strip is more than about 3 mm of tree from the root. Leaves hold at most
-12 sinks within 40 um on ``clkbuf_8`` or larger. The macros' clock pins each
-get a buffer of their own beside the pin, driven from the net that feeds the
-leaf of the registers that capture the macro's read data, so the macro and
-those registers see the same latency. The tree is built well under the
-0.8 ns transition of revision B (run cts-2 read 0.117 ns at the clock pins
-at the slow corner), because B cannot touch it and its incremental route may
-still move clock wires.
+Clock. ``clk_pix`` enters at the west edge, and a trunk of ``clkbuf_16``
+buffers, one about every 1,000 um, carries it along the middle band to a
+root in the reference row's middle opening, near x = 3,000 um. From the
+root the sinks are split into groups of equal count, two ways at the upper
+levels and four ways near the bottom, and a split always parts the sinks at
+a macro row first, so no branch below it crosses that row. Every path from
+the root passes the same number of stages. A stage drives at most 1,200 um
+of wire, about 0.3 ns of slew at ss on placement estimates, which leaves
+room under B's 0.8 ns for routed clock nets, which carry about twice their
+estimated wire capacitance. Leaves hold at most 16 registers.
+
+The three clock gates (``sdlclkp``) are cloned once for every group of up to
+16 of their registers, and each clone drives a leaf beside its group. Gated
+and free-running registers then share every stage down to the last two,
+so the non-common part of a path between them, which pays the 5% OCV, is
+short. Each of the 20 macro clock pins gets a ``clkbuf_8`` beside it at
+the leaf level, so a macro sees the latency of the registers around it
+that capture its read data. Leaves that come out early get ``clkbuf_2``
+stages ahead of them, one for each 0.25 ns, up to the latest leaf. The
+tree is built from queries on the netlist (registers, gates and macro pins
+are told apart by cell type), so the script names no instance.
+
+At the tree stage on placement estimates the tree gives 6.6 to 7.0 ns of
+insertion at ss (7.5 to 8.6 ns before), 0.43 ns of skew (1.15 ns), 0.29 ns
+of spread over the ``clk_pix`` port registers (0.87 ns) and 4.5 ns of
+non-common delay, launch plus capture, over the 100 worst setup paths
+(9.5 ns). The balance is set on placement estimates, and a global route of
+the same tree reopened the register arrivals to 0.96 ns (1.67 ns before).
+``make clock_report`` prints these figures for the tree stage or, with
+``CLOCK_DB`` and ``CLOCK_SPEF``, for a routed block.
 
 Power. The grid uses met1 rails, met4 straps (1.6 um pairs) and eight
 pairs of 8 um met5 straps along the strip. The met4 pairs stand at a
