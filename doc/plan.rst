@@ -648,8 +648,9 @@ At the tree stage on placement estimates the tree gives 6.6 to 7.0 ns of
 insertion at ss (7.5 to 8.6 ns before), 0.43 ns of skew (1.15 ns), 0.29 ns
 of spread over the ``clk_pix`` port registers (0.87 ns) and 4.5 ns of
 non-common delay, launch plus capture, over the 100 worst setup paths
-(9.5 ns). The balance is set on placement estimates, and a global route of
-the same tree reopened the register arrivals to 0.96 ns (1.67 ns before).
+(9.5 ns), all in run cts-3. The balance is set on placement estimates, and
+a global route of the same tree reopened the register arrivals to 0.96 ns
+(1.67 ns before).
 ``make clock_report`` prints these figures for the tree stage or, with
 ``CLOCK_DB`` and ``CLOCK_SPEF``, for a routed block.
 
