@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks, in the order of their cost; each counts as one pass or failure
+# Landing checks; each counts as one pass or failure
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -40,26 +40,31 @@ finish() {
     return $status
 }
 
-# function
-step function verdict "$out/function" signoff run signoff/octa.toml --only lock,design,bench,coverage,mutants --out "$out/signoff-function"
+# The function checks need no layout, so they run beside the flow, which is the longest step.
+verdict "$out/function" signoff run signoff/octa.toml --only lock,design,bench,coverage,mutants --out "$out/signoff-function" \
+    > "$out/function.run.log" 2>&1 &
+function_job=$!
 
-# own checks of the RTL
-step reset_xcheck scripts/reset_xcheck.sh
-step reset_xcheck_fails scripts/reset_xcheck.sh --self-test
-
-# flow through placement, with its own checks of constraints, macros and supplies
+# flow through placement
 step place make place
-step check_place make check_place
-step check_floorplan make check_floorplan
-step check_floorplan_fails make check_floorplan_self_test
 
-# early sign-off of both levels on the placed database, side by side
+# Early sign-off of both levels on the placed database runs beside the project's own checks of the placement
+# (constraints, macros, supplies, floorplan) and of the RTL.
 verdict "$out/early_octa" signoff run signoff/octa.toml --early build/octa/place.odb --out "$out/signoff-early-octa" \
     > "$out/early_octa.run.log" 2>&1 &
 early_octa=$!
 verdict "$out/early_octa_b" signoff run signoff/octa_b.toml --early build/octa/place.odb --out "$out/signoff-early-octa_b" \
     > "$out/early_octa_b.run.log" 2>&1 &
 early_octa_b=$!
+step check_place make check_place
+step check_floorplan make check_floorplan
+step check_floorplan_fails make check_floorplan_self_test
+
+# own checks of the RTL
+step reset_xcheck scripts/reset_xcheck.sh
+step reset_xcheck_fails scripts/reset_xcheck.sh --self-test
+
+step function finish "$function_job" "$out/function.run.log"
 step early_octa finish "$early_octa" "$out/early_octa.run.log"
 step early_octa_b finish "$early_octa_b" "$out/early_octa_b.run.log"
 
