@@ -10,7 +10,8 @@ set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
-# CONGESTION_ITERATIONS=2 gives a quick first look, which overstates overflow against the flow's global route.
-set iterations [expr {[info exists ::env(CONGESTION_ITERATIONS)] ? $::env(CONGESTION_ITERATIONS) : 50}]
+# 15 congestion iterations, as in the flow's global route, so that the figure compares with that stage's gate.
+# CONGESTION_ITERATIONS=2 gives a quick first look, which overstates overflow.
+set iterations [expr {[info exists ::env(CONGESTION_ITERATIONS)] ? $::env(CONGESTION_ITERATIONS) : 15}]
 global_route -allow_congestion -congestion_iterations $iterations -verbose \
     -congestion_report_file [file join $::build congestion.rpt]

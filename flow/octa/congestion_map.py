@@ -44,3 +44,14 @@ with open(out, "wb") as image:
     image.write(chunk(b"IEND", b""))
 total = sum(map(sum, overflow))
 print(f"congestion_map: {out}, {width} x {height} pixels, summed overflow {total}")
+
+# worst 250 um stretches, each pixel's overflow counted once
+window = 250.0
+stretches = {}
+for y in range(height):
+    for x in range(width):
+        if overflow[y][x]:
+            key = int(x * scale // window)
+            stretches[key] = stretches.get(key, 0) + overflow[y][x]
+for key, amount in sorted(stretches.items(), key=lambda item: -item[1])[:5]:
+    print(f"congestion_map: x {key * window:6.0f} to {(key + 1) * window:6.0f} um: {amount}")
