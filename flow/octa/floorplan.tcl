@@ -189,6 +189,51 @@ foreach gap $gaps {
     $blockage setSoft
 }
 
+# Soft blockages at the two corners where the bands' traffic turns: the middle band beside the south-west corner of
+# CUR0L, where the band meets the open area west of the current row, and the south band beside the south-east
+# corner of REF1H, at the mouth of the gap to REF2L. Logic packed there left the placed block's global route over by
+# 34 and 47 tracks.
+proc box_of {label} {
+    set box [[dict get $::macros $label] getBBox]
+    return [list [from_dbu [$box xMin]] [from_dbu [$box yMin]] [from_dbu [$box xMax]] [from_dbu [$box yMax]]]
+}
+lassign [box_of CUR0L] cur0l_x0 cur0l_y0
+lassign [box_of REF1H] - ref1h_y0 ref1h_x1
+set south_top_edge [lindex [box_of REF0L] 3]
+set corner_keepouts [list \
+    [list [expr {$cur0l_x0 - 60}] $south_top_edge [expr {$cur0l_x0 + 50}] $cur0l_y0] \
+    [list [expr {$ref1h_x1 - 110}] $core_y [expr {$ref1h_x1 + 20}] $ref1h_y0]]
+foreach keepout $corner_keepouts {
+    lassign $keepout x0 y0 x1 y1
+    set blockage [odb::dbBlockage_create $block [um $x0] [um $y0] [um $x1] [um $y1]]
+    $blockage setSoft
+}
+
+# Unit regions, following the data flow. The correlator and the peak tracker take the open area west of the current
+# row, above port 1 of the first reference macros and next to the register port, so that the sums between them
+# never pass the corner of CUR0L. The warp takes the middle band east of the current stream's gap, under the
+# current macros' port 0, and the differential unit the south band east of the reference and result pins. Each
+# region leaves two rows along the macro edges to the wrappers' own logic, and the middle band west of the gap and
+# the south band west of the pins to the input stage. Global placement starts each unit inside its region.
+set strip [expr {2 * $row_height}]
+set middle_y0 [expr {$south_top_edge + $halo_y + $strip}]
+set middle_y1 [expr {$cur0l_y0 - $halo_y - $strip}]
+set south_y1 [expr {$ref1h_y0 - $halo_y - $strip}]
+lassign [box_of REF0L] ref0l_x0
+lassign [box_of CUR1L] cur1l_x0
+lassign [box_of CUR1H] - - cur1h_x1
+lassign [box_of REF1H] ref1h_x0
+set unit_regions [dict create \
+    correlator [list $ref0l_x0 $middle_y0 [expr {$cur0l_x0 - 60}] 1150.0] \
+    warp [list [expr {$cur1l_x0 + 70}] $middle_y0 $cur1h_x1 $middle_y1] \
+    differential [list $ref1h_x0 $core_y [expr {$core_x_end - 5}] $south_y1]]
+dict for {name box} $unit_regions {
+    lassign $box x0 y0 x1 y1
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region [um $x0] [um $y0] [um $x1] [um $y1]
+    puts [format "region %-12s x %7.2f to %7.2f, y %7.2f to %7.2f" $name $x0 $x1 $y0 $y1]
+}
+
 # pins: current stream north over the current row's middle gap, reference stream and results south by the middle of
 # the strip, the rest west, nothing east
 proc port_names {patterns} {
