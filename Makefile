@@ -10,9 +10,9 @@ THREADS := 8
 # Placement results depend on the thread count; the recorded placements ran at 4.
 PLACE_THREADS := 4
 ABC_DELAY_PS ?= 6000
-# The first full pass takes a congested global route on to sign-off, so that every class of violation is seen
-# (ALLOW_OVERFLOW=0 stops at the flow's overflow gate). DROUTE_END_ITER bounds the detailed router's passes.
-ALLOW_OVERFLOW ?= 1
+# The detailed route starts only from a global route without overflow. ALLOW_OVERFLOW=1 lets it start anyway, to
+# see where the router leaves its violations. DROUTE_END_ITER bounds the detailed router's passes.
+ALLOW_OVERFLOW ?= 0
 DROUTE_END_ITER ?= 64
 # Rounds of repair and detailed route on the routed block, with extracted parasitics.
 REPAIR_ROUNDS ?= 1
@@ -54,8 +54,8 @@ $(eval $(call stage_key,pdn,$(call key,flow/octa/pdn.tcl $(FLOW_LIB),$(TOOLS))))
 $(eval $(call stage_key,place,$(call key,flow/octa/place.tcl flow/octa/anchor_flops.tcl flow/octa/picture.py $(FLOW_LIB) constraints/octa_func.sdc,$(PLACE_THREADS)-$(TOOLS))))
 $(eval $(call stage_key,scan,$(call key,flow/octa/scan.tcl $(FLOW_LIB),$(TOOLS))))
 $(eval $(call stage_key,cts,$(call key,flow/octa/cts.tcl $(FLOW_LIB) constraints/octa_func.sdc,$(TOOLS))))
-$(eval $(call stage_key,grt,$(call key,flow/octa/route.tcl $(FLOW_LIB) constraints/octa_func.sdc,global-$(TOOLS))))
-$(eval $(call stage_key,route,$(call key,flow/octa/route.tcl $(FLOW_LIB),detailed-$(DROUTE_END_ITER)-$(TOOLS))))
+$(eval $(call stage_key,grt,$(call key,flow/octa/route.tcl flow/lib/eco.tcl $(FLOW_LIB) constraints/octa_func.sdc,global-$(TOOLS))))
+$(eval $(call stage_key,route,$(call key,flow/octa/route.tcl flow/lib/eco.tcl $(FLOW_LIB),detailed-$(DROUTE_END_ITER)-$(TOOLS))))
 $(eval $(call stage_key,repair,$(call key,flow/octa/extract.tcl flow/octa/repair.tcl flow/octa/repair.sh $(ECO_LIB) $(FLOW_LIB) constraints/octa_func.sdc,$(REPAIR_ROUNDS)-$(DROUTE_END_ITER)-$(TOOLS))))
 $(eval $(call stage_key,final,$(call key,flow/octa/finish.tcl $(FLOW_LIB),$(TOOLS))))
 $(eval $(call stage_key,gds,$(call key,flow/lib/stream_gds.py,$(TOOLS))))
