@@ -222,6 +222,7 @@ proc report_route_figures {label sdc_limit} {
     }
     puts [format "%s %d slew and %d capacitance violations" $label \
               [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    if {$::slow_corner ni [dict keys $::corners]} return
     set band {data 0 clock 0}
     set worst_clock 0.0
     foreach entry [slew_violations $::slow_corner 0.8 $sdc_limit] {

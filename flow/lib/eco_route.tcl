@@ -1,13 +1,10 @@
-# Detailed route of a changed database (ROUTE_IN to ROUTE_OUT), one attempt a session
+# Detailed route of a changed database (ROUTE_IN to ROUTE_OUT) and its antenna diodes, one attempt a session
 source [file join flow lib eco.tcl]
 
 read_db $::env(ROUTE_IN)
 set block [ord::get_db_block]
-set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+set_route_layers
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set prefix $::env(ROUTE_REPORTS)
 set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
 
@@ -24,7 +21,6 @@ foreach inst [$block getInsts] {
             [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 }
-puts "route: [llength $macro_obstructions] routing obstructions over the macro outlines on met1 and met2"
 proc open_macro_outlines {} {
     foreach obstruction $::macro_obstructions {
         odb::dbObstruction_destroy $obstruction
@@ -32,32 +28,22 @@ proc open_macro_outlines {} {
     set ::macro_obstructions {}
 }
 
-# global route
-# Every data net is routed again from a new global route, and the clock nets keep their wires. Routed only where
-# they changed, the nets of the middle band beside the macros at x = 1,400 to 2,100 um settled at about 2,300 shorts
-# (A's first repair) and 1,600 (B's ECO), most against the macros, while the whole block routes clean.
-set freed 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr freed
+# The router takes the nets without wires, along their guides, and keeps every other wire. A pin without an
+# access point (DRT-1231) stops it: the wires around that cell are then destroyed, the database is written back
+# and the caller starts a new session (exit code 3), because a second detailed_route in the session that failed
+# starts from the first one's state. A cell named a second time takes every signal wire.
+proc route_or_restart {} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::prefix.drc.rpt -drc_report_iter_step 5 \
+                           -droute_end_iter $::end_iteration -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+        return
     }
-}
-puts "route: wires of $freed data nets destroyed"
-global_route -congestion_iterations 15 -allow_congestion -congestion_report_file $prefix.congestion.rpt
-puts "route: global route overflow [report_overflow $prefix.congestion.rpt]"
-
-# A pin without an access point (DRT-1231) stops the router. The wires around its cell are then destroyed, the
-# database is written back and the caller starts a new session (exit code 3), because a second detailed_route in
-# the session that failed starts from the first one's state. A cell named a second time takes every signal wire.
-utl::teeStringBegin
-set failed [catch {detailed_route -output_drc $prefix.drc.rpt -drc_report_iter_step 5 -droute_end_iter $end_iteration \
-                       -verbose 1} message]
-set text [utl::teeStringEnd]
-if {$failed} {
     if {![regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $text -> name]} {
         error $message
     }
+    set block [ord::get_db_block]
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         set inst [$block findInst [string map {\\ {}} $name]]
@@ -65,7 +51,7 @@ if {$failed} {
     if {$inst eq "NULL"} {
         utl::error FLW 205 "DRT-1231 names $name, which is not in the database"
     }
-    set named_file $prefix.access.txt
+    set named_file $::prefix.access.txt
     set named {}
     if {[file exists $named_file]} {
         set channel [open $named_file]
@@ -92,8 +78,40 @@ if {$failed} {
     exit 3
 }
 
-# No diode round: repair_antennas' incremental global route stops on GRT-0232 on this floorplan.
-check_antennas -report_file $prefix.antennas.rpt
+set wireless 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr wireless
+    }
+}
+puts "route: $wireless nets to route"
+route_or_restart
 puts "route: [drt::detailed_route_num_drvs] violations after detailed route"
+
+# antenna diodes
+# A diode goes beside every gate pin over a ratio, and only the nets that gained one are routed again. Rerouted
+# nets can break the rule elsewhere, so the rounds go on until check_antennas finds none. repair_antennas is not
+# used: its own incremental global route stops on GRT-0232 wherever overflow is left.
+set diode_total 0
+for {set round 1} {$round <= 6} {incr round} {
+    set violations [check_antennas]
+    puts "route: antenna round $round, $violations nets over the ratio"
+    if {$violations == 0} break
+    set snapshot [routed_snapshot]
+    set connections [net_connections]
+    global_route -start_incremental
+    set diodes [place_antenna_diodes $prefix.antennas_$round.rpt sky130_fd_sc_hd__diode_2]
+    legalize_changed $snapshot
+    global_connect
+    set changed [destroy_changed_wires $snapshot $connections]
+    global_route -end_incremental -allow_congestion
+    incr diode_total $diodes
+    puts "route: antenna round $round, $diodes diodes, wires of [llength $changed] nets destroyed"
+    route_or_restart
+    puts "route: [drt::detailed_route_num_drvs] violations after detailed route"
+}
+global_connect
+set violations [check_antennas -report_file $prefix.antennas.rpt]
+puts "route: $diode_total diodes in this session, $violations antenna nets left"
 open_macro_outlines
 write_db $::env(ROUTE_OUT)

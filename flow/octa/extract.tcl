@@ -1,5 +1,6 @@
-# octa: parasitics of a detailed-routed stage (EXTRACT_STAGE) at one corner (VIEW_CORNER), for the repair after routing
+# octa: parasitics of a detailed-routed stage (EXTRACT_STAGE) at one corner (VIEW_CORNER), and its figures there
 source [file join flow octa setup.tcl]
+source [file join flow lib eco.tcl]
 
 set ::clock_tree_built 1
 set corner $::env(VIEW_CORNER)
@@ -12,3 +13,6 @@ set flavour [lindex [dict get $::corners $corner] 1]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file [file join $::rc_dir rules.openrcx.sky130A.$flavour.calibre]
 write_spef [file join $folder $corner.spef]
+
+read_spef -corner $corner [file join $folder $corner.spef]
+report_route_figures "$stage:extracted" 1.2
