@@ -2,31 +2,6 @@
 source [file join flow octa setup.tcl]
 source [file join flow lib eco.tcl]
 
-# Nets over the transition limit at one corner, as {class slew net}, from the timer's own limit check.
-proc slew_violations {corner} {
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators -scenes $corner -digits 3 -no_line_splits
-    set text [sta::redirect_string_end]
-    set worst {}
-    foreach line [split $text "\n"] {
-        if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)} $line -> pin slew]} {
-            continue
-        }
-        set net [[sta::find_pin $pin] net]
-        if {$net eq "NULL"} {
-            set net [[[ord::get_db_block] findBTerm $pin] getNet]
-        } else {
-            set net [sta::sta_to_db_net $net]
-        }
-        set name [$net getName]
-        if {![dict exists $worst $name] || $slew > [lindex [dict get $worst $name] 1]} {
-            set class [expr {[$net getSigType] eq "CLOCK" ? "clock" : "data"}]
-            dict set worst $name [list $class $slew $name]
-        }
-    }
-    return [lsort -real -decreasing -index 1 [dict values $worst]]
-}
-
 # Hold misses at one corner, as {slack endpoint}.
 proc hold_misses {corner} {
     set misses {}
@@ -43,12 +18,26 @@ proc hold_misses {corner} {
 # Shift mode is timed as the functional SDC with both test controls high. The two SDCs differ
 # otherwise only in clock periods, which a hold check does not see.
 proc limit_figures {} {
-    set figures [dict create slew [slew_violations $::slow_corner]]
-    dict set figures func [hold_misses $::fast_corner]
+    set figures [dict create slew [slew_violations $::slow_corner 0.8 0.8]]
+    foreach corner [dict keys $::corners] {
+        dict set figures func:$corner [hold_misses $corner]
+    }
     set_case_analysis 1 [get_ports {scan_en scan_mode}]
-    dict set figures shift [hold_misses $::fast_corner]
+    foreach corner [dict keys $::corners] {
+        dict set figures shift:$corner [hold_misses $corner]
+    }
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
     return $figures
+}
+
+proc hold_modes {} {
+    set modes {}
+    foreach mode {func shift} {
+        foreach corner [dict keys $::corners] {
+            lappend modes $mode:$corner
+        }
+    }
+    return $modes
 }
 
 proc count_class {violations class} {
@@ -65,16 +54,16 @@ proc write_limits_report {file title figures parasitics} {
     puts $channel [format "  clock nets  %6d" [count_class $slew clock]]
     puts $channel [format "  data nets   %6d" [count_class $slew data]]
     puts $channel ""
-    puts $channel "Hold misses at $::fast_corner with 60 ps uncertainty"
-    puts $channel [format "  %-6s %9s %10s %10s" mode endpoints "WNS (ns)" "TNS (ns)"]
-    foreach mode {func shift} {
+    puts $channel "Hold misses with 60 ps uncertainty"
+    puts $channel [format "  %-20s %9s %10s %10s" mode endpoints "WNS (ns)" "TNS (ns)"]
+    foreach mode [hold_modes] {
         set misses [dict get $figures $mode]
         set total 0.0
         foreach miss $misses {
             set total [expr {$total + [lindex $miss 0]}]
         }
         set worst [expr {[llength $misses] ? [lindex $misses 0 0] : 0.0}]
-        puts $channel [format "  %-6s %9d %10.3f %10.3f" $mode [llength $misses] $worst $total]
+        puts $channel [format "  %-20s %9d %10.3f %10.3f" $mode [llength $misses] $worst $total]
     }
     puts $channel ""
     puts $channel "Nets over the limit"
@@ -84,10 +73,10 @@ proc write_limits_report {file title figures parasitics} {
     }
     puts $channel ""
     puts $channel "Hold endpoints missed"
-    puts $channel [format "  %-6s %10s  %s" mode "slack (ns)" endpoint]
-    foreach mode {func shift} {
+    puts $channel [format "  %-20s %10s  %s" mode "slack (ns)" endpoint]
+    foreach mode [hold_modes] {
         foreach miss [dict get $figures $mode] {
-            puts $channel [format "  %-6s %10.3f  %s" $mode {*}$miss]
+            puts $channel [format "  %-20s %10.3f  %s" $mode {*}$miss]
         }
     }
     close $channel
@@ -134,8 +123,12 @@ set before [limit_figures]
 write_limits_report [file join $out before.rpt] "Revision B limits ($block_limits) on revision A" $before $parasitics
 
 # start state
+# The incremental global route starts ahead of every edit, so that it sees each net that changes.
 remove_fillers
+set_route_layers
 set snapshot [routed_snapshot]
+set connections [net_connections]
+global_route -start_incremental
 set start_master [dict get $snapshot master]
 set start_location [dict get $snapshot location]
 set start_registers [instance_names [all_registers -cells]]
@@ -175,12 +168,15 @@ foreach inst [$block getInsts] {
     }
 }
 
-# legalize
+# legalize and route the changed nets
 legalize_changed $snapshot
 check_placement -verbose
+set changed [destroy_changed_wires $snapshot $connections]
+global_route -end_incremental -allow_congestion
+puts "eco: wires of [llength $changed] nets destroyed and routed again globally"
 
 # Figures on placement estimates of the changed nets. The detailed route runs in sessions of its own
-# (eco_route.sh), which route every data net again from a new global route and keep the clock nets' wires.
+# (eco_route.sh), which route only the nets without wires.
 
 # figures after repair
 set after [limit_figures]
@@ -243,8 +239,8 @@ foreach class {clock data} {
     puts $channel [format "%-40s %8d %8d" "$class nets over 0.8 ns at $::slow_corner" \
                        [count_class [dict get $before slew] $class] [count_class [dict get $after slew] $class]]
 }
-foreach mode {func shift} {
-    puts $channel [format "%-40s %8d %8d" "hold misses at $::fast_corner, $mode" \
+foreach mode [hold_modes] {
+    puts $channel [format "%-40s %8d %8d" "hold misses, $mode" \
                        [llength [dict get $before $mode]] [llength [dict get $after $mode]]]
 }
 puts $channel [format "%-40s %8s %8.3f" "setup WNS at $::slow_corner (ns)" "" $setup_wns]
@@ -257,5 +253,13 @@ foreach {title names} [list "Cells added" $added "Cells resized" $resized "Cells
     }
 }
 close $channel
+
+set changes [expr {[llength $added] + [llength $resized]}]
+set hold_share [expr {100.0 * $hold_area / $cell_area}]
+puts [format "eco: %d cells added or resized (bar 1,500), %d flops added, hold buffers %.2f%% of cell area (bar 8%%)" \
+          $changes [llength $new_registers] $hold_share]
+if {$changes > 1500 || [llength $new_registers] > 0 || $hold_share >= 8.0} {
+    utl::warn FLW 211 "the ECO is over its budget of cells, flops or hold-buffer area, see eco.rpt"
+}
 
 write_db [file join $out eco_placed.odb]
