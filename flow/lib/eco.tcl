@@ -285,7 +285,11 @@ proc place_antenna_diodes {report_file diode_name} {
         $diode setLocation {*}[$inst getLocation]
         $diode setOrient [$inst getOrient]
         $diode setPlacementStatus PLACED
+        # Clock nets are held do-not-touch by the repairs, which also stops a diode joining them.
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
         [$diode findITerm DIODE] connect $net
+        $net setDoNotTouch $held
         incr count
     }
     return $count
