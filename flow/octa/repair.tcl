@@ -40,19 +40,6 @@ set snapshot [routed_snapshot]
 set connections [net_connections]
 global_route -start_incremental
 
-# port skew
-# u_correlator.window[2][2] is the one clk_pix port register on the correlator's gated branch. Its leaf is clocked
-# 0.66 ns before the mean of the 104 port registers at ss (full-4, at most 0.5 ns), so a delay cell goes in front
-# of its clock pin.
-set late_pin [get_pins {u_correlator.window[2][2]$_DFFE_PP_/CLK}]
-if {[llength $late_pin] != 1} {
-    utl::error FLW 208 "the correlator's port register u_correlator.window\[2\]\[2\] is not in the database"
-}
-if {![string match port_skew_clock* [get_full_name [get_nets -of_objects $late_pin]]]} {
-    insert_buffer -load_pins $late_pin -buffer_cell sky130_fd_sc_hd__clkdlybuf4s25_1 -buffer_name port_skew_delay \
-        -net_name port_skew_clock
-}
-
 # The clock tree and the registers stay as they are otherwise.
 foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK"} {
