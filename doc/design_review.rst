@@ -284,3 +284,93 @@ rather than by reading the plan.
        The flow's drop analysis on the placed block put the grid about 0.4
        points above the old one.
      - global route of place-14, sign-off IR check on the routed block
+
+Closure review
+--------------
+
+After run full-6 and the trial rc-1 the repository was read again for the
+causes of each class of violation. Each row gives the finding, the change
+that answers it and the run or test that shows the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CR-1
+     - The clock enters at the west edge and reaches the registers after
+       8 to 10 ns at ss. The register tree and the correlator's gated tree
+       part right after the trunk, so about 4.8 ns of each pays the 5%
+       OCV, and the port registers spread 0.6 to 1.3 ns. The tree was the
+       stock builder with patches.
+     - serious
+     - A tree built from queries: a trunk to a root in the reference
+       row's middle opening, groups of equal count with the same number of
+       stages, the clock gates cloned at the leaves, a buffer at each macro
+       clock pin, and balance stages for early leaves.
+     - runs cts-3 (tree stage) and full-7 (routed, sign-off)
+   * - CR-2
+     - With the fitted capacitance, paths into the correlator left less
+       than 10% of the period: the amplitude spread to 14 multipliers, the
+       window load from the framing counter and the peak tracker, and the
+       compander inside each port-1 reader.
+     - serious
+     - Amplitude copies per lag pair, the window load decided a cycle
+       early and registered, the port-1 readers' sums formed beside the
+       compare, and the differential unit's Booth selects recoded ahead of
+       the register.
+     - run rtl-1 (placed setup +0.007 to +1.233 ns), bench 16 of 16 with
+       the 12-cycle loop assertion (DR-7)
+   * - CR-3
+     - The repair stage destroyed the wires of 57,000 to 60,000 data nets
+       and routed them again from a new global route, which overflowed,
+       undid its own diodes and lost the estimate's slack.
+     - serious
+     - Setup, hold and transitions are repaired at the global route; the
+       detailed route runs once; the repair after it routes only the nets
+       that it changed, incrementally, and places antenna diodes after the
+       final detailed route in rounds until none is left.
+     - run eco-1 (276 cells, 709 nets routed again on rc-1's database),
+       run full-7
+   * - CR-4
+     - Global-route overflow at two macro corners, while the open areas
+       beyond the current row stayed nearly empty.
+     - serious
+     - Soft blockages at both corners, and each unit starts in a region
+       that follows the data flow.
+     - run place-15 (291 to 90 tracks), run full-7
+   * - CR-5
+     - B's ECO cannot touch the clock tree and has 1,500 cells, while A
+       left clock nets over 0.8 ns and 1,600 data nets between 0.8 and
+       1.2 ns.
+     - serious
+     - Data nets are repaired to 0.79 ns at the global route and after
+       the detailed route, and every stage counts the nets in the 0.8 to
+       1.2 ns band. The tree limits each stage's wire.
+     - run full-7 (band count at each stage, B's ECO)
+   * - CR-6
+     - The ``rtl`` check failed on registers behind 8 registers with a
+       constant 1 at D, and 207 more had a constant 0.
+     - minor
+     - The registers with a constant input are removed from the RTL.
+     - run rtl-1 (the check passes on the synthesized netlist), run
+       full-7
+   * - CR-7
+     - Six mutants survive the bench (24 of 30 against 26).
+     - serious
+     - Better tests: the settings bound at its edge, consecutive A-lines
+       with ``sob``, references at the shortest spacing, and idle and
+       post-reset values of the outputs where the specification states
+       them.
+     - runs tb-1 and tb-2
+   * - CR-8
+     - CI took 40 minutes, most of it in placement.
+     - minor
+     - Placement without the timing-driven reweighting and with the two
+       largest nets split before its repair; the function checks run
+       beside the flow.
+     - run place-15 (1,545 to 299 s), CI of the landing commit
