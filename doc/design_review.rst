@@ -374,3 +374,89 @@ that answers it and the run or test that shows the result.
        largest nets split before its repair; the function checks run
        beside the flow.
      - run place-15 (1,545 to 299 s), CI of the landing commit
+
+Clock plan review
+-----------------
+
+The new clock paragraph of the plan was read by one reader with only the
+requirements and the plan. The rows are its findings, most serious first,
+with what the flow does about each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CK-1
+     - A stage may reach about 0.3 ns on placement estimates, and routed
+       clock nets carry more wire than estimated, so a frozen clock net
+       can land near B's 0.8 ns with nothing in B to repair it.
+     - serious
+     - Each stage drives at most 1,200 um, and every stage of the flow
+       counts the clock nets over 0.8 ns. Open: a check on A's routed block
+       that splits or upsizes any clock stage over 0.65 ns at ss while A
+       can still change its tree.
+     - run full-7 (clock nets over 0.8 ns at global route and at
+       sign-off)
+   * - CK-2
+     - The port registers are balanced on estimates only. The current
+       stream's and the reference stream's port registers lie on opposite
+       sides of the root's first split, and the global route of the same
+       tree reopened the register arrivals to 0.96 ns.
+     - serious
+     - Open: the port registers as one branch of their own off the root,
+       padded once to the tree's latency, and balance from a global route
+       of the clock nets.
+     - sign-off port skew at ss and tt (run full-7)
+   * - CK-3
+     - The repair stage still put full-4's fixed delay cell in front of a
+       correlator port register, which the new tree no longer clocks early.
+     - serious
+     - The cell is gone.
+     - run full-7
+   * - CK-4
+     - The netlist carries a few hundred clones of the three clock gates
+       that the RTL has, which the equivalence and RTL checks must match.
+     - serious
+     - Sign-off's equivalence handles cloned registers and clock gates
+       (proved as enables); to be shown on the routed block.
+     - sign-off ``equiv`` and ``rtl`` of run full-7
+   * - CK-5
+     - A small clone driving its registers over a long wire could exceed
+       0.8 ns once routed; splitting a gated net with a plain buffer fed
+       from the clone's input would leave registers ungated.
+     - serious
+     - Each clone keeps the gate's own cell and drives one ``clkbuf_16``
+       leaf beside its group, and gated nets are never split from the
+       clone's input.
+     - tree-stage log of run full-7, sign-off ``equiv``
+   * - CK-6
+     - About 1,900 clock cells, many of them balance stages near the root
+       in the middle of the strip, add switching current where the bands
+       keep no met4 straps, and congestion.
+     - serious (estimate)
+     - Open: one balance stage at the highest node whose subtree is early,
+       with delay cells, instead of stages at every leaf.
+     - sign-off IR check of run full-7
+   * - CK-7
+     - The clock gates' enables reach a few hundred clones along a band,
+       and their setup is checked at the clones, one stage earlier than
+       the registers.
+     - minor
+     - Timed by sign-off; a local enable register per band if it fails.
+     - sign-off setup of run full-7
+   * - CK-8
+     - The plan gave ``clk_reg`` no tree of its own.
+     - minor
+     - The script builds ``clk_reg``'s tree from the clock's own fanout
+       at the west end (13 leaves, 0.10 ns of skew on estimates).
+     - run cts-3, sign-off of run full-7
+   * - CK-9
+     - The current macros' unused port-1 clock pins are clocked too.
+     - minor
+     - Open: the RTL ties those pins; the tree then has 16 macro sinks.
+     - tree-stage log
