@@ -660,6 +660,25 @@ module octa_tb;
     end
   end
 
+  // Both resets clear their ports at once. Every reset edge that the tests make is at least 0.5 ns from
+  // any clock edge, so the ports are looked at 0.2 ns after it, before a clock could have cleared them.
+  always @(negedge rst_pix_n) begin
+    if ($realtime > 0.0) begin
+      #0.2;
+      if ({res_data, res_valid, res_sol, res_sob, res_shift} !== 20'h00000)
+        fail($sformatf("result outputs %h/%b%b%b%b just after rst_pix_n fell", res_data, res_valid, res_sol, res_sob,
+                       res_shift));
+    end
+  end
+
+  always @(negedge rst_reg_n) begin
+    if ($realtime > 0.0) begin
+      #0.2;
+      if ({reg_ack, reg_rdata} !== 17'h00000)
+        fail($sformatf("reg_ack %b, reg_rdata %h just after rst_reg_n fell", reg_ack, reg_rdata));
+    end
+  end
+
   // register port: protocol check and register model
   int reg_run = 0;
   bit reg_reset_seen = 0;
@@ -1255,6 +1274,19 @@ module octa_tb;
     wait_idle();
     status_check_and_clear();
 
+    // rst_reg_n while reg_ack is up with the ID on reg_rdata, the request dropped as the reset ends
+    @(negedge clk_reg);
+    reg_req = 1;
+    reg_we = 0;
+    reg_addr = ADDR_ID;
+    do
+      @(negedge clk_reg);
+    while (!reg_ack);
+    pulse_resets(0, 1, RESET_MIN_NS);
+    reg_req = 0;
+    read_settings_registers();
+    reg_read(ADDR_ID);
+
     // rst_pix_n with pixels during reset and an A-line starting in the first cycle after it
     asserted = 0;
     wait_reset_slot(300.0);
@@ -1577,6 +1609,57 @@ module octa_tb;
     read_status_registers();
   endtask
 
+  // Compander probes, one per bit k of min(|I|, |Q|) >> 1. The current A-line holds a ruler at pixel 500
+  // and a probe at pixel 520 with |I| = |Q| = 2^(k+1), whose code is one step above the ruler's. The
+  // reference matches the ruler at lag 0 and the probe at lag +2, so the shift word is +2 pixels only
+  // while the probe's code is exact, and a probe that loses bit k ties with the ruler and gives 0.
+  function automatic int add_compander_probe(int k);
+    aline_t current_line;
+    aline_t reference_line;
+    int b;
+    int ruler;
+    for (int x = 0; x < PIXELS; x++) begin
+      current_line[x] = 0;
+      reference_line[x] = 0;
+    end
+    if (k < 14) begin
+      b = 2 ** (k + 1);
+      ruler = 3 * 2 ** k - 1;
+      current_line[520] = pixel_word(k % 2 == 1 ? -b : b, k % 3 == 0 ? -b : b);
+      current_line[500] = k % 2 == 1 ? pixel_word(0, -ruler) : pixel_word(ruler, 0);
+    end else begin
+      current_line[520] = pixel_word(-32768, -32768);
+      current_line[500] = pixel_word(-32768, 32767);
+    end
+    reference_line[500] = pixel_word(20000, 1000);
+    reference_line[522] = pixel_word(20000, 1000);
+    void'(cur_driver.add_source(current_line));
+    return ref_driver.add_source(reference_line);
+  endfunction
+
+  task automatic test_compander();
+    longint first;
+    int source;
+
+    first = cycle + 1100;
+    for (int k = 0; k < 15; k++) begin
+      aline_t current_line;
+      aline_t reference_line;
+      peak_t peak;
+      source = add_compander_probe(k);
+      for (int x = 0; x < PIXELS; x++) begin
+        current_line[x] = cur_driver.word(source, x);
+        reference_line[x] = ref_driver.word(source, x);
+      end
+      peak = correlate_and_track(current_line, reference_line, 0, default_settings());
+      if (peak.shift !== 16'd32)
+        fail($sformatf("model self-check: compander probe %0d gives shift %0d, expected 32", k, int'(signed'(peak.shift))));
+      plan_aline(first + k * CUR_SPACING, source, 1, random_offset());
+    end
+    wait_idle();
+    read_status_registers();
+  endtask
+
   // register port, and c0 programmed with the pixel clock stopped before the first B-scan
   task automatic test_registers();
     longint first;
@@ -1801,7 +1884,10 @@ module octa_tb;
       "sweep_pix": test_sweep(1, 12, 0.75 * REG_PERIOD + 0.9);
       "framing": test_framing();
       "limits": test_limits();
-      "corners": test_corners();
+      "corners": begin
+        test_compander();
+        test_corners();
+      end
       "registers": begin
         test_registers();
         test_settings_bound();
