@@ -641,7 +641,8 @@ module octa_tb;
     word_t value;
     longint now;
     now = cycle + 1;
-    if (now > 2)
+    // from the first falling edge after the reset has acted at the first rising edge
+    if (cycle > 0)
       check_results(now);
     cur_driver.step(now, valid, sol, sob, value);
     cur_valid = valid;
