@@ -17,8 +17,9 @@ run                 what it covers
 ==================  =============================================================================
 ``workload``        three B-scans from reset with c0, fly-backs, references at ages 1,036 and
                     1,044, status reads; prints ``FIGURE cycles_per_aline`` (seeds 1 and 10)
-``resets``          each reset alone in mid-traffic after one and two writes, an access and an
-                    A-line start in the first cycle after each reset ends
+``resets``          each reset alone in mid-traffic after one and two writes, a register reset
+                    while ``reg_ack`` is up with read data, an access and an A-line start in the
+                    first cycle after each reset ends
 ``minreset``        160 ns resets, register, pixel and both, at random points (seeds 3 and 11)
 ``sweep_reg``       ``rst_reg_n`` at 12 points across one settings copy
 ``sweep_pix``       ``rst_pix_n`` at 12 points across one settings copy
@@ -27,15 +28,40 @@ run                 what it covers
                     the shortest spacing after a paired one
 ``limits``          limits moved around the centre, clamped step, c0 during a B-scan, MODE,
                     lo above hi
-``corners``         blank pairs, ties, end lags, centre at 255 and -256
+``corners``         compander probes, blank pairs, ties, end lags, centre at 255 and -256
 ``registers``       ID, read-back, unmapped addresses, W1C, fast host, c0 with ``clk_pix``
                     stopped, and the 1 us bound of a settings write (see below)
 ``boundaries``      B-scans back to back without fly-back, two consecutive A-lines with sob,
                     double writes during a copy, a pixel reset in the cycle of a launch
 ==================  =============================================================================
 
+The twelve runs took 8.6 s together in run tb-3 (8.9 s in run tb-2), against
+the 40 s that sign-off allows for all of them.
+
 The vectors in ``tests/cases/`` are speckle A-line pairs with known shifts,
 written by ``tests/cases/make_alines.py``.
+
+Every output is checked in every cycle, not only while something is present.
+The result port is compared with the model at each falling edge of
+``clk_pix`` from the first one after the reset has acted, and must be 0
+whenever no pixel or shift word is due, through both resets and the cycles
+after them. ``reg_ack`` follows the handshake model and ``reg_rdata`` must
+be 0 whenever ``reg_ack`` is low, at each falling edge of ``clk_reg``.
+Because both resets act asynchronously, the bench also looks at both ports
+0.2 ns after every reset edge that it makes, before any clock edge could
+clear them. ``scan_out`` is not checked, because the chains are stitched
+after placement and the specification gives no functional value for it.
+
+The compander probes cover the law of the current stream's compander bit by
+bit. For each bit k of min(\|I\|, \|Q\|) >> 1 (k = 0 to 14) a one-line
+B-scan carries a probe pixel with \|I\| = \|Q\| = 2^(k+1) at pixel 520
+and a ruler pixel one code step below it at pixel 500. The reference
+matches the ruler at lag 0 and the probe at lag +2, so the shift word is
++2 pixels (32) only while the probe's code is exact. A probe that loses bit
+k falls to or below the ruler's code, and lag 0 wins (a tie goes to the lag
+nearest 0). The model is checked to give 32 on every probe before the run
+starts. The speckle vectors alone did not catch bit 4 stuck at 0 (run
+tb-2).
 
 The settings bound is checked where it is tightest. A CENTRE_INIT write is
 followed by a reference with sob in the second cycle after 1 us from its
@@ -103,13 +129,18 @@ passed 4 of 4.
 Mutants
 -------
 
-The sign-off draw catches 24 of 30 mutants over all modules, against a bar
-of 26, and 19 of 20 in control logic (bar 14), in run tb-1 (``signoff run``
-with lock, design, bench and mutants on this bench). The six survivors are
-the same as before the additions above, which were written for them. Each
-survivor was also run by hand, on the mutated RTL that sign-off builds,
-through the changed runs, and passed. The table gives what each one changes
-and why no run that passes on the RTL can fail on it.
+The sign-off draw on the current RTL catches 24 of 30 mutants over all
+modules, against a bar of 26, and 19 of 20 in control logic (bar 14), in run
+tb-3 (``signoff run`` with lock, design, bench and mutants on this bench).
+Run tb-2, the same command with the bench as it was before the compander
+probes and the reset-edge checks, caught 23. The survivor that the probes
+added to the catch is ``u_input.u_compander.half_q[4]`` stuck at 0, which
+fails the corners run at the bit-4 probe. The other six are the survivors of
+run tb-1 on the earlier RTL. Each of them was run by hand on the mutated RTL
+that sign-off builds, through all twelve runs of this bench, and passed. The
+table gives what each one changes and why no run that passes on the RTL can
+fail on it. Revision B has the same RTL and bench, and its own run tb-4
+gives the same figures and survivors.
 
 .. list-table::
    :header-rows: 1
@@ -162,11 +193,32 @@ any of their readers leave the reset. An assertion on the clock gate inside
 the RTL would not count either, because the mutants are simulated without
 assertions, and the bench may look only at the ports.
 
+We also went through the survivors with the rule that an output counts in
+every cycle, valid or not. None of them moves an idle output, and none acts
+in the first cycles after a reset ends. ``ref_sob_q`` and ``launch`` differ
+from the RTL only from a reset edge to the next clock edge inside that reset,
+while every register that reads them is held by the same synchronized reset,
+and both hold the RTL's value when the reset is released. ``pending_sob``
+and the clock gate change no register that feeds an output in any cycle,
+and the REF0L and ``copy_pending`` mutants act only through the cases in
+the table. The bench's every-cycle checks, including the new ones just
+after each reset edge, pass on all six.
+
+The reset-edge checks were seen to fail on two copies of the RTL edited by
+hand outside the repository, because no drawn mutant touches those resets.
+With ``res_valid`` reset synchronously instead of asynchronously, the
+resets, minreset (both seeds) and boundaries runs fail with "result outputs
+0000/1000 just after rst_pix_n fell". With ``reg_ack`` reset
+synchronously, the resets and sweep_reg runs fail with "reg_ack 1, reg_rdata
+0000 just after rst_reg_n fell". Both copies pass the other runs, and the
+RTL passes all twelve.
+
 Four of the survivors (``ref_sob_q``, the clock gate, ``pending_sob`` and
 ``launch``) change no output under any input that keeps both clocks running
 through a reset, and the REF0L one changes an output only under a framing
-that the RTL assertion rejects. The first is the only one a port
-can show, through the time a write takes to arrive. The interface
+that the RTL assertion rejects. The ``copy_pending`` one is the only one a
+port can show, through the time a write takes to arrive. The interface
 specification bounds that time at 1 us, and the RTL passes the settings
 bound check with the bound at 140 ns, so a tighter figure in the
-specification would let the same check catch it. The miss stands in ``signoff/pending``.
+specification would let the same check catch it. The miss stands in
+``signoff/pending``.
