@@ -211,7 +211,12 @@ resets, minreset (both seeds) and boundaries runs fail with "result outputs
 0000/1000 just after rst_pix_n fell". With ``reg_ack`` reset
 synchronously, the resets and sweep_reg runs fail with "reg_ack 1, reg_rdata
 0000 just after rst_reg_n fell". Both copies pass the other runs, and the
-RTL passes all twelve.
+RTL passes all twelve. A third copy, with the reset of ``res_valid``
+removed, fails every run from an all-ones start (as in the mutant runs, and
+built without RTL assertions like them) with "cycle 2: valid/sol/sob/shift
+1000, expected 0000" at 11 ns. That is the first falling edge after the
+reset has acted, which the result check now includes. The bench used to
+start one cycle later, when that register has already loaded 0.
 
 Four of the survivors (``ref_sob_q``, the clock gate, ``pending_sob`` and
 ``launch``) change no output under any input that keeps both clocks running
