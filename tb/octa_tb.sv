@@ -1613,7 +1613,7 @@ module octa_tb;
   // Compander probes, one per bit k of min(|I|, |Q|) >> 1. The current A-line holds a ruler at pixel 500
   // and a probe at pixel 520 with |I| = |Q| = 2^(k+1), whose code is one step above the ruler's. The
   // reference matches the ruler at lag 0 and the probe at lag +2, so the shift word is +2 pixels only
-  // while the probe's code is exact, and a probe that loses bit k ties with the ruler and gives 0.
+  // while the probe's code is exact. A probe that loses bit k falls to or below the ruler, and lag 0 wins.
   function automatic int add_compander_probe(int k);
     aline_t current_line;
     aline_t reference_line;
