@@ -66,11 +66,21 @@ holds both levels' figures from full-6.
 
 ## RTL freeze
 
-RTL freeze is declared at commit c6759f5, the RTL of every run from place-3
-on. From here an RTL change needs a reason from a report, a review or a
-failing test, named in its commit. None has been made. The synthesis
-script changed after the freeze (arrays kept word by word), which leaves
-the RTL as it was.
+RTL freeze was declared at commit c6759f5, the RTL of every run from
+place-3 to full-6 and rc-1. Since then an RTL change needs a reason from a
+report, a review or a failing test, named in its commit. Four such changes
+were made, all in run rtl-1 and all through the bench (16 of 16 runs,
+1,040 cycles per A-line, the 12-cycle loop assertion of DR-7):
+
+| commit | reason | change |
+|---|---|---|
+| 1e4d7e9, 40190d2 | sign-off's `rtl` check (registers behind 8 registers with a constant 1 at D) | no register for a bit with a constant input (214 before) |
+| 07d5358 | rc-1's worst routed path, the port-1 readers' compander | absolute values in the transport stage, both candidate sums beside the compare |
+| dcc6fb1 | full-6's worst path (11.6 ns of data into the correlator's window) | an amplitude copy per lag pair, the window load decided a cycle early |
+| c814934 | the worst remaining family on rc-1's placement | the differential unit's reference Booth selects recoded ahead of the register |
+
+The outline stays the one fixed at freeze (die area at most
+7,466,531 um2, a goal in both limits files).
 
 ## Layout of the repository
 
@@ -100,7 +110,8 @@ project's sign-off; only `SIGNOFF PASS` counts as signed off.
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place` | the flow through placement, a database per stage under `build/octa/` |
 | `make scan`, `cts`, `grt`, `route` | scan stitching by placement, clock tree, global and detailed routing |
-| `make repair` | extraction of the routed block at ss and ff, antenna diodes, repair of transitions, setup and hold on those parasitics, and a new route of the data nets (`REPAIR_ROUNDS`, default 1) |
+| `make repair` | extraction of the routed block at every corner, repair of transitions, setup and hold on those parasitics, an incremental route of the changed nets only, then antenna diodes in rounds until none is left (`REPAIR_ROUNDS`, default 1) |
+| `make clock_report` | insertion, skew, port-register spread and the non-common clock delay of the 100 worst setup paths, on the tree stage or, with `CLOCK_DB` and `CLOCK_SPEF`, on a routed block (`CLOCK_CORNER`) |
 | `make final` | fill and the final database, netlist and DEF |
 | `make gds`, `make views` | the GDS, and the hand-off views (abstract LEF, netlist, SDC, and Liberty and SPEF of each corner) |
 | `make eco_b`, `make gds_b` | revision B's ECO on A's final database, and B's GDS |
@@ -108,15 +119,15 @@ project's sign-off; only `SIGNOFF PASS` counts as signed off.
 | `make check_eco_b` | B's cell budget, hold-buffer share, macros and flops against A |
 | `make scan_shift`, `make reset_xcheck_final` | shift through every chain, and the four-state reset check, on the final netlist |
 | `make check_place`, `make check_floorplan` | the placed database is constrained and supplied; outline and utilization, macro rows, orientation, gaps and their blockages, bands, pin sides, layers |
-| `make congestion` | a global route of the placed database with its congestion report (`CONGESTION_ITERATIONS=2` for a quick look) |
+| `make congestion` | a global route of the placed database with its congestion report, 15 congestion iterations as in the flow (`CONGESTION_ITERATIONS=2` for a quick look) |
 | `make reset_xcheck` | four-state reset simulation of the RTL in Icarus, and its self-test |
 | `make ci` | the landing checks (`scripts/ci.sh`); this is the test command |
 
 The test command is `make ci`. `build/` may be a link to a cache folder; a
-stage re-runs when the content of its inputs changes. A global route that
-overflows by more than 500 tracks goes on to sign-off with a warning, so
-that every class of violation is seen (`ALLOW_OVERFLOW=0` stops it there),
-and `DROUTE_END_ITER` bounds the detailed router's passes.
+stage re-runs when the content of its inputs changes. The detailed route
+starts only from a global route without overflow; `ALLOW_OVERFLOW=1` lets
+it start anyway, for a look at where the router leaves its violations.
+`DROUTE_END_ITER` bounds the detailed router's passes.
 
 ## Not done
 
