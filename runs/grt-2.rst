@@ -35,3 +35,18 @@ the placement's, at the two macro corners (run place-15 treats them).
 
 Stage time: 3,264 s at 4 threads, most of it in the repairs at three
 corners on a congested route.
+
+Trial: a touch-up after the full route
+--------------------------------------
+
+On run full-7's tree database, a trial of the stage added a setup and hold
+repair after the full route, routed incrementally. The full route left the
+same figures as full-7's stage (-0.417 ns at ss, 118 tracks over), and the
+incremental route of the touch-up stopped::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+So an incremental route at this stage needs the overflow gone first; the
+trial was not kept. Run full-7 also showed that its global-route
+estimate (-0.417 ns) was 0.8 ns pessimistic against the first extraction
+(+0.400 ns).
