@@ -123,10 +123,12 @@ proc path_length {points} {
 
 # Clock buffer at a point, fed from a net; returns its output net. Clock nets keep the default routing rule:
 # a non-default rule stopped the later repair (ODB-0445) and the global route of the clock nets (GRT-0183).
+# A net must not share its buffer's name: SPEF names a net's inner nodes NET:N, which the timer then reads as pin
+# N of that instance and drops (STA-1652 on every clock net of run full-7).
 proc add_buffer {master name x y input} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_clock]
     $net setSigType CLOCK
     [$inst findITerm A] connect $input
     [$inst findITerm X] connect $net
