@@ -51,6 +51,11 @@ what = "unread_input"
 names = ["reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]"]
 reason = "the register port is 16 bits wide and its widest field, the 9-bit signed centre limits, takes bits 0 to 8; the upper bits of a write are ignored"
 
+# macro pins
+[[timing.macro_pin]]
+name = ["u_mem.*.u_macro/addr0*", "u_mem.*.u_macro/addr1*", "u_mem.*.u_macro/wmask0*"]
+reason = "the SRAM's view limits its address and mask pins to 0.04 ns, which no cell of the library meets; they are held to the SDC's transition limit, and the flow repairs them to the 0.5 ns default of its run-time copy of the view"
+
 # crossings
 [[crossing]]
 scheme = "reset"
