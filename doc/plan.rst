@@ -628,7 +628,8 @@ root in the reference row's middle opening, near x = 3,000 um. From the
 root the sinks are split into groups of equal count, two ways at the upper
 levels and four ways near the bottom, and a split always parts the sinks at
 a macro row first, so no branch below it crosses that row. Every path from
-the root passes the same number of stages. A stage drives at most 1,200 um
+the root passes the same number of tree stages, ahead of any balance
+stages. A stage drives at most 1,200 um
 of wire, about 0.3 ns of slew at ss on placement estimates, which leaves
 room under B's 0.8 ns for routed clock nets, which carry about twice their
 estimated wire capacitance. Leaves hold at most 16 registers.
@@ -650,7 +651,9 @@ of spread over the ``clk_pix`` port registers (0.87 ns) and 4.5 ns of
 non-common delay, launch plus capture, over the 100 worst setup paths
 (9.5 ns), all in run cts-3. The balance is set on placement estimates, and
 a global route of the same tree reopened the register arrivals to 0.96 ns
-(1.67 ns before).
+(1.67 ns before). On run full-7's routed and extracted block they spread
+1.05 ns at ss, with 7.3 to 8.4 ns of insertion, which is the next thing
+to fix (design review, Clock plan review).
 ``make clock_report`` prints these figures for the tree stage or, with
 ``CLOCK_DB`` and ``CLOCK_SPEF``, for a routed block.
 
@@ -697,38 +700,26 @@ four times as large, about 8.4%, and meeting 3% that way would take about
 
 Repair after routing. The placer's and the global router's wire
 estimates missed the routed block by 2.7 ns of setup in runs full-4 to
-full-6 (17 ps over on global-route parasitics, 2.696 ns under on the
-first extraction), with 1,005 pins over 1.2 ns. Most of that was the
-capacitance per micron: the extraction rules' isolated-wire figure is
-0.113 to 0.118 fF/um, and routed nets extracted at 0.17 to 0.22 fF/um.
-Every stage now estimates with figures fitted per layer and corner to a
-routed block's extraction (``flow/lib/wire_cap.tcl``, written by
-``scripts/fit_wire_cap.py``); with them the global route and the first
-extraction agreed within 31 ps (run rc-1). The flow still extracts the
-routed block at ss and ff and repairs it once more on those parasitics
-(``flow/octa/repair.sh``, one round by default, ``REPAIR_ROUNDS`` for
-more). The round places an antenna diode beside every gate pin that
-check_antennas finds over a ratio, puts a delay cell in front of the one
-``clk_pix`` port register on the correlator's gated branch (0.66 ns early
-at ss in full-4, against 0.5 ns of port skew), then repairs transitions to
-0.79 ns (B's limit less 1%), setup with 50 ps and hold with 50 ps of
-margin. Only new and resized cells move. The data nets are then routed
-again from a new global route, in a session of their own, because nets
-routed around the old wires did not converge in the middle band (run
-repair-1); the clock nets keep their wires, except those that gained a
-cell, which are routed again in full. That session closes the macro
-outlines on met1 and met2. Where the channel round a macro's corner is
-full (the two congestion spots, at the west end of the middle band and in
-the south band at x = 3,780 um), the router still cuts through the corner
-and reports shorts against the closed outline (run rc-1). The clock tree's
-cells are otherwise left alone. Its branch nets
-are held to B's 0.8 ns at the tree stage: a clock net over 0.4 ns on
-placement estimates is split in two, the far loads taking a second
-buffer fed from the same net, since routed clock nets carried twice their
-estimated wire capacitance (full-5's ``clknet_5_1_0_clk_pix_regs`` and
-``clknet_5_6_0_clk_pix_regs`` reached 1.04 and 0.96 ns at ss). Double
-width on such nets (run full-5) did not help, because the global router
-dropped the rule under congestion.
+full-6, most of it the capacitance per micron: the extraction rules'
+isolated-wire figure is 0.113 to 0.118 fF/um, and routed nets extracted
+at 0.17 to 0.22 fF/um. Every stage now estimates with figures fitted per
+layer and corner to a routed block's extraction (``flow/lib/wire_cap.tcl``,
+written by ``scripts/fit_wire_cap.py``). Those figures came from full-5's
+crowded route, and on run full-7's placement they are pessimistic: its
+global route read -0.417 ns at ss and its first extraction +0.400 ns.
+
+Setup, hold and transitions are closed at the global route, at all three
+corners, with data nets repaired to 0.79 ns (B's limit less 1%) so that B
+is left few nets between 0.8 and 1.2 ns. The detailed route then runs
+once. The repair stage after it extracts each corner, repairs what is
+left with few cells, and routes again only the nets that gained or lost a
+pin or reach a changed cell, from an incremental global route started
+ahead of every edit (run full-7: 166 cells, 553 nets). Antenna diodes go
+in after that detailed route, beside each gate pin that check_antennas
+finds over a ratio, in rounds with their own incremental routes until
+none is left or six rounds have run (full-7: 718 nets, then 31, 5 and 3,
+ending with 2). The route sessions close the macro outlines on met1 and
+met2, where the macros' own obstructions stop short of the outline.
 
 Revision B
 ----------
@@ -738,8 +729,8 @@ and the clock tree do not move. At most 1,500 cells are added or resized,
 no flop is added, setup at the slow corner stays non-negative, and B is
 proved equivalent to A's netlist. The ECO script adds hold buffers for the
 60 ps hold uncertainty and resizes drivers for the 0.8 ns transition limit,
-legalizes only the changed cells, and routes the data nets again while the
-clock nets keep the wires of A's repair. Hold buffers stay under 8% of cell area. Because
+legalizes only the changed cells, and routes only the nets that it
+changed, incrementally, as A's repair stage does. Hold buffers stay under 8% of cell area. Because
 fast-corner hold buffers land beside the macro pins, on the half-cycle SRAM
 paths, A leaves room in the middle and south bands and in the gaps between
 the macros, and A repairs its data nets with a slew margin that leaves well

@@ -33,6 +33,11 @@ full-5     5a15f70     sign-off   -6.930     -284.7       -0.141  1,004       2 
 repair-2   50551c8     sign-off*  -3.178     -261.6       +0.015  789         0            
 full-6     264dab0     sign-off   -2.170     -156.5       +0.037  870         0            493,226
 rc-1       0d8534a     sign-off   -0.765     -3.378       -0.135  1,159       12           526,171
+place-15   2e2acb7     placement  +0.158     0                    90                       485,538
+rtl-1      dcc6fb1     placement  +1.233     0                                             469,439
+grt-2      8814cf7     global     -0.825     -9.505       -0.028  943
+eco-1      6a64cc6     detailed*  +0.028     0            +0.052              12           
+full-7     21bb2a7     sign-off*  +0.939     0            -0.071  118         0            515,957
 =========  ==========  =========  =========  ===========  ======  ==========  ===========  ========================
 
 full-1's timing is sign-off's, on extracted parasitics of a detailed route
@@ -92,7 +97,24 @@ checkout); its timing is A's sign-off, its DRC column the count at which
 the route session's detailed route ended (clock-wire shorts in a macro
 outline), hold the worst of A's corners.
 
+place-15 and rtl-1 take their timing from placement, place-15 its
+overflow from ``make congestion`` on the placed block (before the scan,
+tree and repair cells). rtl-1 places the RTL of dcc6fb1 with the placement
+script of rc-1. grt-2 is the global-route stage on rc-1's placement with
+the new tree; its hold is the worst corner (tt), its overflow that of the
+stage's last global route. eco-1 is the repair stage on a copy of rc-1's
+routed database; its timing is the repair's estimate on placement
+parasitics for the changed nets (marked \*), its DRC column the router's
+count after the incremental route. full-7 builds the present flow through
+both sign-offs in a worktree (three make invocations, global route held
+with ``ALLOW_OVERFLOW=1``); its setup and hold come from the final
+database extracted again with the clock nets renamed (marked \*), since
+sign-off's parasitics dropped the inner nodes of about 800 clock nets; its
+overflow is the global route's after repair and its DRC column the
+router's count.
+
 Records: ``place-1.rst``, ``place-2.rst``, ``place-3.rst``, ``grt-1.rst``,
 ``place-4.rst``, ``full-1.rst``, ``cts-2.rst``, ``place-5.rst``,
 ``full-2.rst``, ``place-6.rst`` to ``place-10.rst``, ``full-3.rst``, ``place-11.rst``, ``place-12.rst``, ``place-13.rst``, ``place-14.rst`` (with drt-13), ``full-4.rst``, ``repair-1.rst`` (with
-B's ECO trial b-eco-2), ``full-5.rst``, ``repair-2.rst``, ``full-6.rst``, ``rc-1.rst``.
+B's ECO trial b-eco-2), ``full-5.rst``, ``repair-2.rst``, ``full-6.rst``, ``rc-1.rst``, ``cts-3.rst``, ``place-15.rst``, ``rtl-1.rst``,
+``grt-2.rst``, ``eco-1.rst``, ``full-7.rst``.

@@ -1,18 +1,17 @@
 name,figure,value
 octa,bench_cycles_per_aline,1040
-octa,cell_area_um2,493226
+octa,cell_area_um2,515957
 octa,core_area_um2,7.39062e+06
 octa,die_area_um2,7.46653e+06
 octa,excepted_endpoints,304
 octa,exceptions,16
-octa,hold_slack_ns,0.036834
+octa,hold_slack_ns,0.030389
 octa,max_delays_ns,12
 octa,period_ns,12.019
-octa,power_mw,178.778
-octa,setup_slack_ns,-2.17049
-octa,synth_cells,52525
-octa,timed_endpoints,26534
-octa,wire_length_um,4.05368e+06
+octa,setup_slack_ns,0.669365
+octa,synth_cells,53206
+octa,timed_endpoints,27366
+octa,wire_length_um,3.5269e+06
 octa_b,bench_cycles_per_aline,1040
 octa_b,cell_area_um2,500070
 octa_b,core_area_um2,7.39062e+06

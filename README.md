@@ -10,59 +10,64 @@ peak to 1/16 pixel, resamples the current A-line with a four-tap cubic
 kernel, and emits an 8-bit decorrelation and an 8-bit amplitude per pixel,
 one pixel per cycle. Ten 512x32 SRAMs hold three reference and two current
 A-lines. The block is not signed off. The ten macros stand unrotated in
-two rows, the current row north and the reference row south. Run full-6
-built both levels with one `make -j2 signoff` on a clean checkout (commit
-264dab0). Its A routes clean and passes DRC, LVS, equivalence, IR drop
-and hold at every corner; setup at ss (-2.17 ns), transitions, antennas
-and port skew are open. The estimates before detailed routing had
-understated wire capacitance by a factor of 1.5 to 1.9, which is why
-setup fell 2.7 ns at the first extraction; run rc-1 (a trial after
-full-6, on a later commit) fits the capacitance to the extraction and
-reads -0.80 ns at that point instead.
+two rows, the current row north and the reference row south.
 
-![placed strip, run full-6](runs/full-6/placed.png)
+Run full-7 built the present RTL, placement, clock tree and route flow
+through both levels' sign-offs (commit 21bb2a7, in a worktree with an
+empty build folder and three `make` invocations, not yet one `make
+signoff` on a clean clone). A routes with one detailed route and no
+violation, repairs only 166 cells afterwards, ends with 2 antenna nets
+(393 in full-6) and passes routing, DRC and LVS. Extracted with the whole
+clock wire it meets setup at ss by +0.939 ns (-2.171 ns in full-6) and
+misses hold by up to 71 ps at ff. Most of its sign-off did not run,
+because the clock tree script gave each buffer's output net the buffer's
+own name, which the netlist reader refuses and SPEF cannot express; that
+is fixed (commit cf3d2ac) and needs the next full build.
+
+![placed strip, run full-7](runs/full-7/placed.png)
 
 ## Targets and results
 
-Figures name the run that produced them; runs are recorded in `runs/`. The
-RTL is that of commit c6759f5 throughout. Run full-6 is a fresh clone of
-commit 264dab0 in an empty build folder that ran one `make -j2 signoff`:
-both levels' sign-offs (`signoff run ... --record`, every check) and the
-project's own checks come from it. The flow has moved on since (commits
-609c663 to the last): the fitted wire capacitance, tied constant nets,
-split clock nets, the clock ports' nets left to the tree stage, and hold
-repair at the typical corner. Run rc-1 tried the first two of those
-through A's repair stage and sign-off, on a worktree and not from a clean
-checkout; its figures are given in the table where they are the best so
-far, marked rc-1.
+Figures name the run that produced them; runs are recorded in `runs/`.
+Run full-7 ran the RTL, flow and bench of commit 21bb2a7 (the RTL changes
+below, regions and keep-outs in placement, the tree built from queries,
+repair at global route, one detailed route, an incremental repair and
+antenna rounds after it). Later commits change the clock tree's net
+names, list the SRAMs' address and mask pins as macro pins for sign-off,
+and the documents; they have not run through a full build. Where full-7's
+sign-off could not judge an item because of the net names, the figure
+comes from the same final database extracted again with the clock nets
+renamed (marked "renamed"), which is the project's own reading and not a
+sign-off. Run full-6 (commit 264dab0, one `make -j2 signoff` on a clean
+clone) is the last complete sign-off of both levels.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| throughput | 1,040 cycles per A-line | 1,040 (`bench_cycles_per_aline`) | full-6 | met |
-| size | about 38,000 cells, LAGS 12 to 20 | 38,232 at LAGS 14 (first synthesis, which set LAGS); 52,525 with the present synthesis | first synthesis, full-6 | LAGS set; the count is an estimate |
-| outline | strip about 5:1 from 45% starting utilization | 6,102.30 x 1,223.56 um (4.99:1), 7,466,530 um2, 44.92% at placement (cells, taps and macros over the core, as sign-off counts it); 46.19% at sign-off | place-14, full-6 | met |
-| routing | signals on met1 to met4, no overflow, no violation | A: no violation, no open, after the repair's new global route (870 tracks over); B: no violation, no open, after its own new global route (912 tracks over) | full-6 | violations met on both levels; overflow open |
-| setup at ss, 12.019 ns, 360 ps uncertainty, 5% OCV | WNS >= 0 at sign-off | A: -2.171 ns on 244 endpoints (about 1.1 ns of it the clock tree); B: -2.017 ns on 197 endpoints, the same paths; best so far A -0.765 ns on 28 endpoints with the fitted wire capacitance | full-6; rc-1 | open after three attempts |
-| hold at every corner, 40 ps (A), 60 ps (B) | WNS >= 0 | A: met at every corner in both modes (+0.037 ns); B: 1 endpoint at ff misses by 4 ps with 60 ps (timed by the ECO on the old capacitance estimates) | full-6 | A met; B open |
-| clock | 0.8 ns transition at ss, 0.5 ns at macros; clock-pin slew at tt 150 ps; port skew 0.5 ns | clock-pin slew passes at every corner; A's port skew 0.602 ns at ss (38 of 104 port registers late); B: port skew 0.595 ns; the ECO's report counts four clock nets over 0.8 ns at ss, which B's frozen tree keeps | full-6 | open: port skew, B's clock nets |
-| max transition | 1.2 ns (A), 0.8 ns (B) | A: 389 pins over 1.2 ns at ss (worst 6.15 ns, on a constant net that placement now ties), 13 over their capacitance limit; B: 1,672 pins over 0.8 ns at ss (worst 6.69 ns, the same constant net), 2 over their capacitance limit | full-6 | open |
-| B ECO | at most 1,500 cells added or resized, no flop added, hold buffers under 8% | 229 cells added (13 hold buffers, 0.03% of cell area) and 840 resized, 1,069 against 1,500; no flop added; sign-off's frozen check passes | full-6 | budget met |
-| I/O budgets | 5.4 / 6.0 / 4.8 / 16 ns | in the SDC; the sign-off sdc and constrained checks pass | full-6 | constrained |
-| pins | north current, south reference and results, west port, clocks, resets, scan; east empty | held by `scripts/check_floorplan.tcl` | full-6 (A and B) | met |
-| scan | 8 chains (7 on `clk_pix`, 1 on `clk_reg`), shift through every chain | 8 of 8 chains shift on A and on B | `scripts/scan_shift.sh` in full-6's `make signoff` | met |
-| reset | no control output unknown after reset (four-state) | 4 of 4 checks pass on A and on B | `scripts/reset_xcheck.sh` in full-6's `make signoff` | met |
-| static IR drop | 3% per rail, SRAM at 5 mW, fed at both ends of the met5 straps | A: 2.69% at 178.8 mW; B: 2.71% at 179.2 mW | full-6 | met |
-| antennas | none | A: 393 nets over the ratio after 1,426 diodes; B: 400 nets | full-6 | open |
-| DRC and LVS | clean | A: DRC clean, LVS clean; B: DRC clean, LVS clean | full-6 | met |
-| equivalence | final netlist equal to the synthesized one | A passes; B: passes against A's final netlist | full-6 | met |
-| RTL match | final netlist matches the RTL | 14 registers differ, all behind registers that synthesis replaced by a constant 1; the same with signoff 1.6d | full-6 | open (tool) |
-| mutants | 26 of 30, 14 of 20 in control logic | 24 of 30, 19 of 20; the six survivors change no output under legal inputs | full-6 | open, survivors argued |
-| coverage | 90% lines and branches | passed | full-6 | met |
-| CI time | about 20 minutes | 40 minutes on commits 70441d2 and e3aa146, 9 of 9 steps passed each time (placement about 27 of them); the later commits change no file that CI's steps build from except the pending list | clean clones, `.ci/run` with an empty HOME | open |
+| throughput | 1,040 cycles per A-line | 1,040 (`bench_cycles_per_aline`) | full-7 | met |
+| size | about 38,000 cells, LAGS 12 to 20 | 38,232 at LAGS 14 (first synthesis, which set LAGS); 53,216 with the present synthesis | first synthesis, rtl-1 | LAGS set; the count is an estimate |
+| outline | strip about 5:1 from 45% starting utilization; die area at most 7,466,531 um2 | 6,102.30 x 1,223.56 um (4.99:1), 7,466,530 um2; 46.1% at placement as sign-off counts it | place-14, full-7 | met |
+| routing | signals on met1 to met4, no overflow, no violation | A: no violation, no open; global route 118 tracks over (gcells at the reference macros' upper edges), so the detailed route started with `ALLOW_OVERFLOW=1` | full-7 | violations met; overflow open |
+| setup at ss, 12.019 ns, 360 ps uncertainty, 5% OCV | WNS >= 0 at sign-off | A: +0.939 ns (renamed); sign-off's own figure rests on dropped clock nodes | full-7 | met on the project's reading; sign-off open |
+| hold at every corner, 40 ps (A), 60 ps (B) | WNS >= 0 | A: -0.009 / -0.061 / -0.071 ns at ss / tt / ff (renamed) | full-7 | open |
+| clock | 0.8 ns transition at ss, 0.5 ns at macros; clock-pin slew at tt 150 ps; port skew 0.5 ns | worst clock net 0.599 ns at ss, clock pins 0.150 ns at ss; port registers spread 0.913 ns at ss (renamed) | full-7 | open: port skew |
+| max transition | 1.2 ns (A), 0.8 ns (B) | A: 207 pins over 1.2 ns at ss (worst 2.11 ns), 2 over their capacitance limit; 144 to 146 at tt and ff, nearly all the SRAMs' address pins against the view's 0.04 ns, now listed as macro pins | full-7 | open |
+| B ECO | at most 1,500 cells added or resized, no flop added, hold buffers under 8% | 157 cells added or resized by the repair, no flop, no hold buffer, then 8 antenna diodes; B's sign-off of full-7 had not finished at this commit | full-7 | budget met by the ECO's count |
+| I/O budgets | 5.4 / 6.0 / 4.8 / 16 ns | in the SDC; the sign-off sdc and constrained checks pass | full-7 | constrained |
+| pins | north current, south reference and results, west port, clocks, resets, scan; east empty | held by `scripts/check_floorplan.tcl` | full-7 (A) | met on A |
+| scan | 8 chains (7 on `clk_pix`, 1 on `clk_reg`), shift through every chain | A: 0 of 8, the simulator refuses the final netlist (`clk_pix_delay_1006` declared as a net and as a cell); full-6 shifted 8 of 8 | `scripts/scan_shift.sh` on full-7 | open on the new layout |
+| reset | no control output unknown after reset (four-state) | A: 0 of 4, the same compile error; 4 of 4 on the RTL in CI | `scripts/reset_xcheck.sh` on full-7 | open on the new layout |
+| static IR drop | 3% per rail, SRAM at 5 mW, fed at both ends of the met5 straps | not run on full-7 (the netlist reader stopped on the net names); full-6 read 2.69% | full-6 | open on the new layout |
+| antennas | none | A: 2 nets (ratio 463 and 505 against 400, met1) after 897 diodes in six rounds | full-7 | open |
+| DRC and LVS | clean | A: DRC clean, LVS clean | full-7 | met on A |
+| equivalence | final netlist equal to the synthesized one | not run on full-7 (net names); full-6 passed | full-7 | open on the new layout |
+| RTL match | final netlist matches the RTL | the check passed on the synthesized netlist of the present RTL (run rtl-1); not run on full-7's layout (net names) | rtl-1 | open on the layout |
+| mutants | 26 of 30, 14 of 20 in control logic | 24 of 30, 19 of 20; six survivors argued in the verification notes | full-7 (tb-3) | open |
+| coverage | 90% lines and branches | passed | full-7 | met |
+| CI time | about 20 minutes | 9 of 9 steps passed in 767 s (commit e9f66b6) and in 1,122 s (commit fc8b965, with two full-build stages running beside it), clean clones, empty HOME | CI | met |
 
 The block is flat, so no flat-timing script across levels is needed.
 Open items stand in `signoff/pending` with their figures. `runs/signoff.csv`
-holds both levels' figures from full-6.
+holds A's figures from full-7's sign-off and B's from full-6's.
 
 ## RTL freeze
 
@@ -131,87 +136,51 @@ it start anyway, for a look at where the router leaves its violations.
 
 ## Not done
 
-No build has yet run all the changes made after full-6 together (commits
-609c663 to the last): the next full build from a clean checkout is the
-next step.
+The design is not signed off. The next step is one `make -j2 signoff` on
+a clean clone of the present commit, which carries the clock net names
+(commit cf3d2ac) and the SRAM macro-pin list (commit fc8b965) that run
+full-7 lacked.
 
-Setup. In full-6, A misses setup at ss by 2.17 ns on 244 endpoints, all
-paths into the correlator's window registers. Two causes were measured:
+Clock balance after routing. The tree is balanced on placement estimates
+(0.43 ns of register arrival spread at the tree stage), and the routed
+wire reopens it to 1.05 ns at ss, so full-7 misses hold by up to 71 ps at
+ff and port skew by 0.41 ns (0.913 ns of spread). Its worst setup path
+parts at the root, with 9.2 ns of non-common clock. The design review of
+the clock plan (CK-1 to CK-9) proposes the port registers as one branch
+of their own off the root, balance from a global route of the clock nets,
+and fewer, higher balance stages.
 
-- The estimates before detailed routing used the extraction rules'
-  isolated-wire capacitance (0.113 to 0.118 fF/um); full-5's routed nets
-  extracted at 0.17 to 0.22 fF/um. So global route read -0.017 ns and the
-  first extraction -2.696 ns, and the repair stage after routing could not
-  make up the difference. `flow/lib/wire_cap.tcl` now holds figures fitted
-  to the extraction (`scripts/fit_wire_cap.py`, run rc-1). With them, rc-1
-  read -0.773 ns at global route and -0.804 ns at the first extraction,
-  and the repair stage's estimate was +0.028 ns; its A sign-off read
-  -0.765 ns on 28 endpoints (full-6: -2.171 ns on 244), with hold missing
-  by up to 0.135 ns at tt on 7 scan endpoints into a macro's output
-  register (the repair had loaded ss and ff only; it loads all three
-  corners now) and port skew at 1.30 ns. Its tree builder had also put six
-  data buffers on the `clk_pix` port net (`-repair_clock_nets`), which
-  the tree script now removes before it builds its trunk of clock
-  buffers. Setup has now missed in three different
-  attempts (repair at global route, repair on the extracted block, fitted
-  capacitance); it stays open with rc-1's -0.765 ns as the best figure.
-- The clock tree. The clock enters at the west edge, crosses 3.4 mm of
-  trunk (3.2 ns at ss) and reaches the registers about 8 ns after the port.
-  The register tree and the correlator's gated tree part right after the
-  trunk, so some 4.8 ns of each is not common and pays the 5% OCV on both
-  sides, and the register tree arrives later than the gated one: about
-  1.1 ns of full-6's worst path is the clock. A tree whose branches part
-  later, or a gate placed deeper in the register tree, is the next step.
+Congestion. The global route overflows by 118 tracks after repair, all in
+the gcells along the reference macros' upper edges, at their port-1 pins,
+where a gcell keeps 0 or 1 vertical track. The detailed router routes them
+clean, but the flow's gate wants zero overflow, so full-7 started its
+detailed route with `ALLOW_OVERFLOW=1`. A touch-up repair after the
+stage's last full global route stopped on GRT-0232 while that overflow
+remained (run grt-2).
 
-Transitions. 389 pins over 1.2 ns at ss in full-6. The worst (6.15 ns)
-is on a net whose driver is a constant, which repair_design leaves
-alone; placement now gives such nets' loads ties of their own (five nets,
-13 loads). B's ECO cannot touch A's clock tree, and full-6's tree has four
-clock nets over B's 0.8 ns; the tree script now splits every clock net
-over 0.4 ns on placement estimates in two (63 nets on full-5's placement),
-since routed clock nets carried twice their estimated wire capacitance.
-That script has only run up to the tree's own repair.
+Estimates. The global route read -0.417 ns at ss and the first extraction
++0.400 ns: the wire capacitance in `flow/lib/wire_cap.tcl` was fitted to
+full-5's congested route, and the present placement routes shorter and
+less crowded. A fit to full-7's extraction is the next step once its clock
+nets extract whole.
 
-Port skew. 38 of 104 `clk_pix` port registers are up to 0.60 ns late in
-full-6, which has no double-width clock net, so full-5's explanation was
-wrong. The latest register hangs on a leaf buffer of its own, one stage
-deeper than its neighbours; the tree script adds such buffers to
-registers left on branch nets.
+Transitions. Sign-off counts 207 pins over 1.2 ns at ss; the flow's
+extraction counted 7 after the detailed route and 63 after the antenna
+rounds, so the diode rounds, or the nets they reroute, add them. B's ECO
+(157 cells) left 20 data nets over 0.8 ns by its own count.
 
-Antennas. 393 nets break the ratio after 1,426 diodes, because the diodes
-come from the wires before the route session's new global route. A second
-round places diodes from the new wires. repair_antennas' own round still
-stops on GRT-0232 on this floorplan.
+Antennas. 2 nets keep a met1 side-area ratio over 400 after six diode
+rounds.
 
-Congestion. The first global route overflows by 410 tracks (642 with
-the fitted capacitance, whose repairs add 6% of cell area), and the route
-session after the repair by 870 to 1,159. The overflow sits in two places:
-the middle band at the west end of the current row (x = 1,550 to 1,660
-um) and the south band at x = 3,770 to 3,880 um. The placer still splits
-units across the reference row (FR-9); synthesis that keeps the units as
-hierarchy, so that fences can follow the logic, is the proposed fix.
+Mutants. 24 of 30 against 26. The six survivors have had two rounds of
+better tests (runs tb-1 and tb-3): a settings write timed at its 1 us
+bound, consecutive `sob` A-lines, references at the shortest spacing,
+compander probes, and the outputs checked right after each reset edge.
+Five change no port under legal inputs and the sixth only delays a
+settings copy within the specification's bound; the reasons stand in
+the verification notes. Sign-off's proof did not decide them.
 
-Route of a changed database. Closing the macro outlines on met1 and met2
-cleared full-5's shorts and LVS faults at `u_mem.u_cur0.u_lo` (full-6).
-In rc-1, whose route session overflowed by 1,159 tracks, the detailed
-route ended at 12 violations, and sign-off found 6 met1 shorts and one
-LVS fault where a clock net cuts through the south-east corner of
-`u_mem.u_ref1.u_hi`. A trial that routed the clock nets from scratch
-left the same clock net there and a data net through the south-west
-corner of `u_mem.u_cur0.u_lo` (53 violations at its 16th pass, when it
-was stopped). Both corners are the two congestion spots, so the cause is
-the full channel round them, and congestion relief there is the fix.
-
-Revision B. Full-6's ECO stayed within its budget (1,069 cells against
-1,500, hold buffers 0.03% of cell area) and B routes clean and passes
-DRC, LVS, equivalence with A, the frozen items and IR drop. It inherits
-A's setup miss and port skew. It timed its changes with the rule
-capacitance, so its own estimate of 280 data nets over 0.8 ns became
-1,672 pins at sign-off, and one hold endpoint misses by 4 ps at ff; the
-fitted capacitance and the repair at tt apply to it as to A. Four of A's
-clock nets are over 0.8 ns by the ECO's count, and B may not touch the
-tree; A's tree stage now splits such nets. B is to be rebuilt on the next
-A.
-
-CI takes 40 minutes against an aim of 20, most of it in timing-driven
-global placement at density 0.4.
+Revision B. Full-7's ECO changed 157 cells (no flop, no hold buffer
+needed with 60 ps on A's extraction, which dropped the clock nets' inner
+nodes), routed its 477 nets incrementally and placed its own antenna
+diodes. Its sign-off had not finished when this commit landed.
