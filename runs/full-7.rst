@@ -70,7 +70,10 @@ clock nets were timed with little of their wire. The flow's own extraction
 and sign-off's both did so, and sign-off's netlist reader refused the
 netlist outright, so equivalence, the RTL match, structure, crossings,
 gate-level simulation, power and IR drop did not run. The tree script now
-names each net apart from its buffer (commit cf3d2ac).
+names each net apart from its buffer (commit cf3d2ac). Its tree stage on
+full-7's scan database builds the same tree (the same log figures), with
+no net sharing an instance's name against 2,156 before, and Yosys reads
+its netlist, where the old tree stage's stops on ``clk_pix_delay_1``.
 
 To see the real figures, the final database was extracted again at each
 corner with the clock nets renamed (a session outside the flow, nothing
