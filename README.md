@@ -51,7 +51,7 @@ clone) is the last complete sign-off of both levels.
 | hold at every corner, 40 ps (A), 60 ps (B) | WNS >= 0 | A: -0.009 / -0.061 / -0.071 ns at ss / tt / ff (renamed) | full-7 | open |
 | clock | 0.8 ns transition at ss, 0.5 ns at macros; clock-pin slew at tt 150 ps; port skew 0.5 ns | worst clock net 0.599 ns at ss, clock pins 0.150 ns at ss; port registers spread 0.913 ns at ss (renamed) | full-7 | open: port skew |
 | max transition | 1.2 ns (A), 0.8 ns (B) | A: 207 pins over 1.2 ns at ss (worst 2.11 ns), 2 over their capacitance limit; 144 to 146 at tt and ff, nearly all the SRAMs' address pins against the view's 0.04 ns, now listed as macro pins | full-7 | open |
-| B ECO | at most 1,500 cells added or resized, no flop added, hold buffers under 8% | 157 cells added or resized by the repair, no flop, no hold buffer, then 8 antenna diodes; B's sign-off of full-7 had not finished at this commit | full-7 | budget met by the ECO's count |
+| B ECO | at most 1,500 cells added or resized, no flop added, hold buffers under 8% | 157 cells added or resized by the repair, no flop, no hold buffer, then 8 antenna diodes; sign-off's frozen check did not run (net names) | full-7 | budget met by the ECO's own count |
 | I/O budgets | 5.4 / 6.0 / 4.8 / 16 ns | in the SDC; the sign-off sdc and constrained checks pass | full-7 | constrained |
 | pins | north current, south reference and results, west port, clocks, resets, scan; east empty | held by `scripts/check_floorplan.tcl` | full-7 (A) | met on A |
 | scan | 8 chains (7 on `clk_pix`, 1 on `clk_reg`), shift through every chain | A: 0 of 8, the simulator refuses the final netlist (`clk_pix_delay_1006` declared as a net and as a cell); full-6 shifted 8 of 8 | `scripts/scan_shift.sh` on full-7 | open on the new layout |
@@ -183,4 +183,9 @@ the verification notes. Sign-off's proof did not decide them.
 Revision B. Full-7's ECO changed 157 cells (no flop, no hold buffer
 needed with 60 ps on A's extraction, which dropped the clock nets' inner
 nodes), routed its 477 nets incrementally and placed its own antenna
-diodes. Its sign-off had not finished when this commit landed.
+diodes. Its sign-off passes routing, LVS, placement, the grid and
+antennas (none left, against 400 in full-6's B), and counts 207 pins over
+0.8 ns at ss (worst 1.77 ns). Its frozen, equivalence, size and
+gate-level checks did not run, for the same net names as A's. The ECO
+repaired hold on the parasitics that dropped the clock nets' inner nodes,
+so B's hold with 60 ps is not shown.
