@@ -51,6 +51,17 @@ A's sign-off::
     PASS  routing      6 of 6 items passed
     PASS  lvs          10 of 10 items passed
 
+B's sign-off::
+
+    PASS  routing      6 of 6 items passed
+    PASS  lvs          10 of 10 items passed
+    FAIL  antenna      1 of 2 items passed
+            fail pending/*: nothing fails under the pending row octa_b:antenna: remove the row
+    OPEN  electrical   13 of 19 items passed
+            fail slew/func/ss_100C_1v60: 207 pins over; worst u_mem.u_cur1.u_hi.din0_q[8]$_DFF_P_/D 1.77 ns (at most 0.8)
+    ERROR frozen       0 of 1 items passed
+            error run: yosys exited with 1: .../frozen/start.v:779932: ERROR: Cannot add cell `\clk_pix_delay_1' ...
+
 Diagnosis
 ---------
 
