@@ -39,6 +39,7 @@ What the tools said
     repair_1:extracted ss_100C_1v60 setup WNS 0.669 TNS 0.000, hold WNS 0.217 TNS 0.000 (ns)
     repair_1:extracted ff_n40C_1v95 setup WNS 3.874 TNS 0.000, hold WNS 0.030 TNS 0.000 (ns)
     eco: 157 cells added or resized (bar 1,500), 0 flops added, hold buffers 0.00% of cell area (bar 8%)
+    PASS cells added or resized: 165 (56 added, 109 resized), at most 1500
 
 A's sign-off::
 
@@ -55,6 +56,7 @@ B's sign-off::
 
     PASS  routing      6 of 6 items passed
     PASS  lvs          10 of 10 items passed
+    PASS  drc          3 of 3 items passed
     FAIL  antenna      1 of 2 items passed
             fail pending/*: nothing fails under the pending row octa_b:antenna: remove the row
     OPEN  electrical   13 of 19 items passed
@@ -130,7 +132,7 @@ detailed-route violations at sign-off         0                  0
 LVS                                           clean              clean
 pins over 1.2 ns at ss (sign-off)             389                207
 data nets 0.8 to 1.2 ns at ss (flow)          not counted        38
-B's ECO cells (of 1,500)                      1,069              157
+B's ECO cells (of 1,500)                      1,069              165
 ============================================  =================  ======================
 
 Not checked

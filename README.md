@@ -51,14 +51,14 @@ clone) is the last complete sign-off of both levels.
 | hold at every corner, 40 ps (A), 60 ps (B) | WNS >= 0 | A: -0.009 / -0.061 / -0.071 ns at ss / tt / ff (renamed) | full-7 | open |
 | clock | 0.8 ns transition at ss, 0.5 ns at macros; clock-pin slew at tt 150 ps; port skew 0.5 ns | worst clock net 0.599 ns at ss, clock pins 0.150 ns at ss; port registers spread 0.913 ns at ss (renamed) | full-7 | open: port skew |
 | max transition | 1.2 ns (A), 0.8 ns (B) | A: 207 pins over 1.2 ns at ss (worst 2.11 ns), 2 over their capacitance limit; 144 to 146 at tt and ff, nearly all the SRAMs' address pins against the view's 0.04 ns, now listed as macro pins | full-7 | open |
-| B ECO | at most 1,500 cells added or resized, no flop added, hold buffers under 8% | 157 cells added or resized by the repair, no flop, no hold buffer, then 8 antenna diodes; sign-off's frozen check did not run (net names) | full-7 | budget met by the ECO's own count |
+| B ECO | at most 1,500 cells added or resized, no flop added, hold buffers under 8% | 165 cells added or resized (56 added, 109 resized, 8 of them antenna diodes), no flop added, hold buffers 0.63% of cell area (none added by the ECO), by `scripts/check_eco_b.py`; sign-off's frozen check did not run (net names) | full-7 | budget met by the project's count |
 | I/O budgets | 5.4 / 6.0 / 4.8 / 16 ns | in the SDC; the sign-off sdc and constrained checks pass | full-7 | constrained |
-| pins | north current, south reference and results, west port, clocks, resets, scan; east empty | held by `scripts/check_floorplan.tcl` | full-7 (A) | met on A |
-| scan | 8 chains (7 on `clk_pix`, 1 on `clk_reg`), shift through every chain | A: 0 of 8, the simulator refuses the final netlist (`clk_pix_delay_1006` declared as a net and as a cell); full-6 shifted 8 of 8 | `scripts/scan_shift.sh` on full-7 | open on the new layout |
-| reset | no control output unknown after reset (four-state) | A: 0 of 4, the same compile error; 4 of 4 on the RTL in CI | `scripts/reset_xcheck.sh` on full-7 | open on the new layout |
+| pins | north current, south reference and results, west port, clocks, resets, scan; east empty | held by `scripts/check_floorplan.tcl` | full-7 (A and B) | met |
+| scan | 8 chains (7 on `clk_pix`, 1 on `clk_reg`), shift through every chain | A and B: 0 of 8, the simulator refuses the final netlists (`clk_pix_delay_1006` declared as a net and as a cell); full-6 shifted 8 of 8 | `scripts/scan_shift.sh` on full-7 | open on the new layout |
+| reset | no control output unknown after reset (four-state) | A and B: 0 of 4, the same compile error; 4 of 4 on the RTL in CI | `scripts/reset_xcheck.sh` on full-7 | open on the new layout |
 | static IR drop | 3% per rail, SRAM at 5 mW, fed at both ends of the met5 straps | not run on full-7 (the netlist reader stopped on the net names); full-6 read 2.69% | full-6 | open on the new layout |
 | antennas | none | A: 2 nets (ratio 463 and 505 against 400, met1) after 897 diodes in six rounds | full-7 | open |
-| DRC and LVS | clean | A: DRC clean, LVS clean | full-7 | met on A |
+| DRC and LVS | clean | A and B: DRC clean, LVS clean | full-7 | met |
 | equivalence | final netlist equal to the synthesized one | not run on full-7 (net names); full-6 passed | full-7 | open on the new layout |
 | RTL match | final netlist matches the RTL | the check passed on the synthesized netlist of the present RTL (run rtl-1); not run on full-7's layout (net names) | rtl-1 | open on the layout |
 | mutants | 26 of 30, 14 of 20 in control logic | 24 of 30, 19 of 20; six survivors argued in the verification notes | full-7 (tb-3) | open |
@@ -67,7 +67,7 @@ clone) is the last complete sign-off of both levels.
 
 The block is flat, so no flat-timing script across levels is needed.
 Open items stand in `signoff/pending` with their figures. `runs/signoff.csv`
-holds A's figures from full-7's sign-off and B's from full-6's.
+holds both levels' figures from full-7's sign-offs.
 
 ## RTL freeze
 
@@ -183,7 +183,7 @@ the verification notes. Sign-off's proof did not decide them.
 Revision B. Full-7's ECO changed 157 cells (no flop, no hold buffer
 needed with 60 ps on A's extraction, which dropped the clock nets' inner
 nodes), routed its 477 nets incrementally and placed its own antenna
-diodes. Its sign-off passes routing, LVS, placement, the grid and
+diodes. Its sign-off passes routing, DRC, LVS, placement, the grid and
 antennas (none left, against 400 in full-6's B), and counts 207 pins over
 0.8 ns at ss (worst 1.77 ns). Its frozen, equivalence, size and
 gate-level checks did not run, for the same net names as A's. The ECO
