@@ -167,7 +167,7 @@ nets extract whole.
 Transitions. Sign-off counts 207 pins over 1.2 ns at ss; the flow's
 extraction counted 7 after the detailed route and 63 after the antenna
 rounds, so the diode rounds, or the nets they reroute, add them. B's ECO
-(157 cells) left 20 data nets over 0.8 ns by its own count.
+left 20 data nets over 0.8 ns by its own count.
 
 Antennas. 2 nets keep a met1 side-area ratio over 400 after six diode
 rounds.
@@ -180,10 +180,11 @@ Five change no port under legal inputs and the sixth only delays a
 settings copy within the specification's bound; the reasons stand in
 the verification notes. Sign-off's proof did not decide them.
 
-Revision B. Full-7's ECO changed 157 cells (no flop, no hold buffer
-needed with 60 ps on A's extraction, which dropped the clock nets' inner
-nodes), routed its 477 nets incrementally and placed its own antenna
-diodes. Its sign-off passes routing, DRC, LVS, placement, the grid and
+Revision B. Full-7's ECO changed 157 cells and added 8 antenna diodes
+(165 changes by `scripts/check_eco_b.py`, no flop), and routed its 477
+changed nets incrementally. It added no hold buffer, because on A's
+extraction, which dropped the clock nets' inner nodes, hold met 60 ps.
+Its sign-off passes routing, DRC, LVS, placement, the grid and
 antennas (none left, against 400 in full-6's B), and counts 207 pins over
 0.8 ns at ss (worst 1.77 ns). Its frozen, equivalence, size and
 gate-level checks did not run, for the same net names as A's. The ECO
