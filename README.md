@@ -63,7 +63,7 @@ clone) is the last complete sign-off of both levels.
 | RTL match | final netlist matches the RTL | the check passed on the synthesized netlist of the present RTL (run rtl-1); not run on full-7's layout (net names) | rtl-1 | open on the layout |
 | mutants | 26 of 30, 14 of 20 in control logic | 24 of 30, 19 of 20; six survivors argued in the verification notes | full-7 (tb-3) | open |
 | coverage | 90% lines and branches | passed | full-7 | met |
-| CI time | about 20 minutes | 9 of 9 steps passed in 767 s (commit e9f66b6) and in 1,122 s (commit fc8b965, with two full-build stages running beside it), clean clones, empty HOME | CI | met |
+| CI time | about 20 minutes | 9 of 9 steps passed in 767 s (commit e9f66b6), 1,122 s (commit fc8b965, with two full-build stages running beside it) and 963 s (commit bfe7991, with one beside it), clean clones, empty HOME | CI | met |
 
 The block is flat, so no flat-timing script across levels is needed.
 Open items stand in `signoff/pending` with their figures. `runs/signoff.csv`
