@@ -14,8 +14,10 @@ ABC_DELAY_PS ?= 6000
 # see where the router leaves its violations. DROUTE_END_ITER bounds the detailed router's passes.
 ALLOW_OVERFLOW ?= 0
 DROUTE_END_ITER ?= 64
-# Rounds of repair and detailed route on the routed block, with extracted parasitics.
-REPAIR_ROUNDS ?= 1
+# Rounds of repair and detailed route on the routed block, with extracted parasitics. The antenna diodes and
+# reroutes of one round leave new transition misses (63 pins at ss in run full-7), which the next round repairs. A
+# round that finds nothing to repair ends the stage.
+REPAIR_ROUNDS ?= 3
 export ALLOW_OVERFLOW DROUTE_END_ITER
 
 export PDK_ROOT ?= /opt/pdk
