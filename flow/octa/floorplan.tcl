@@ -71,11 +71,14 @@ set margin [expr {2 * $edge_margin}]
 set core_height [expr {(-($die_aspect - 1.0) * $margin + sqrt(pow(($die_aspect - 1.0) * $margin, 2) + 4 * $die_aspect * $core_area)) / (2 * $die_aspect)}]
 set core_width [expr {$core_area / $core_height}]
 
-# The core's corner snaps to the site grid. SRAM rows route cleanly with each macro's top edge 0.8 um above a
-# multiple of 6.9 um, which rarely falls on the row grid, so the macros keep to the 6.9 um rule and the halo covers
-# the partial row.
-proc snap_top {top} { return [expr {6.9 * round(($top - 0.8) / 6.9) + 0.8}] }
-proc snap_top_below {top} { return [expr {6.9 * floor(($top - 0.8) / 6.9) + 0.8}] }
+# The core's corner snaps to the site grid. Each macro's top edge stands 0.6 um above a multiple of 6.9 um, the
+# global router's gcell, so that the macro's obstruction, which stops 0.62 um under that edge, ends just below a
+# gcell boundary. The router takes a gcell's vertical tracks wherever an obstruction enters it at all. With the edge
+# 0.8 um above the boundary, 0.18 um of obstruction left the gcell row of the port-1 pins and their flops one
+# vertical track at most along each reference macro (run grt-3). The edge rarely falls on the row grid, so the halo
+# covers the partial row.
+proc snap_top {top} { return [expr {6.9 * round(($top - 0.6) / 6.9) + 0.6}] }
+proc snap_top_below {top} { return [expr {6.9 * floor(($top - 0.6) / 6.9) + 0.6}] }
 set core_x [expr {ceil($edge_margin / $site_width) * $site_width}]
 set core_y [expr {ceil($edge_margin / $row_height) * $row_height}]
 set core_x_end [expr {$core_x + ceil($core_width / $site_width) * $site_width}]
