@@ -38,6 +38,7 @@ rtl-1      dcc6fb1     placement  +1.233     0                                  
 grt-2      8814cf7     global     -0.825     -9.505       -0.028  943
 eco-1      6a64cc6     detailed*  +0.028     0            +0.052              12           
 full-7     21bb2a7     sign-off*  +0.939     0            -0.071  118         0            515,957
+grt-3      c229ad3     global     +0.049     0            +0.083  0                        508,564
 =========  ==========  =========  =========  ===========  ======  ==========  ===========  ========================
 
 full-1's timing is sign-off's, on extracted parasitics of a detailed route
