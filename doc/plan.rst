@@ -504,14 +504,18 @@ at its middle, between REF1L and REF1H, under the reference and result
 pins. Each row is centred on the core, so the middle gaps of the two rows
 line up, at x = 3,050.95 um in the current row and 3,051.41 um in the
 reference row. Every macro's x is on the 0.92 um met4 pitch, which moves
-each gap by less than 1 um. Every macro's top edge is 0.8 um above a
-multiple of 6.9 um, where SRAM rows route cleanly.
+each gap by less than 1 um. Every macro's top edge is 0.6 um above a
+multiple of 6.9 um, the global router's gcell. The macro's obstruction stops
+0.62 um under its top edge, so it then ends just below a gcell boundary, and
+the gcell row above keeps its vertical tracks for the port-1 pins (run
+grt-3; at 0.8 um it lost them, and the global route overflowed by 118
+tracks along the reference row).
 
 =====================  ===========  ================================================  ==============================
 row                    y (um)       x of the macros, west to east (um)                gaps (um)
 =====================  ===========  ================================================  ==============================
-north (current)        777.96       1,595.28, 2,337.72, 3,081.08, 3,824.44            59.34 to 60.26
-south (reference)      184.56       611.80, 1,414.96, 2,218.12, 3,201.60,             119.14 to 120.06, and 300.38
+north (current)        777.76       1,595.28, 2,337.72, 3,081.08, 3,824.44            59.34 to 60.26
+south (reference)      184.36       611.80, 1,414.96, 2,218.12, 3,201.60,             119.14 to 120.06, and 300.38
                                     4,003.84, 4,807.00                                between REF1L and REF1H
 =====================  ===========  ================================================  ==============================
 
@@ -541,11 +545,11 @@ die                        6,102.30 x 1,223.56 um (4.99:1)
 die area                   7,466,530 um2
 core                       6,092.24 x 1,213.12 um
 starting utilization       44.92%
-north band                 24.06 um
+north band                 24.26 um
 north row (current)        416.54 um high, 2,912.26 um long
 middle band                176.86 um
 south row (reference)      416.54 um high, 4,878.30 um long
-south band                 179.12 um
+south band                 178.92 um
 =========================  ============================================
 
 Bands. The middle band holds the current input stage, the correlator, the

@@ -137,9 +137,9 @@ foreach {row planned} $rows {
             set ok 0
         }
         set top [expr {[$box yMax] / $dbu}]
-        set offset [expr {fmod($top - 0.8, 6.9)}]
+        set offset [expr {fmod($top - 0.6, 6.9)}]
         if {$offset > 0.01 && $offset < 6.89} {
-            fail [format "%s top edge %.2f um is not 0.8 um above a multiple of 6.9 um" $label $top]
+            fail [format "%s top edge %.2f um is not 0.6 um above a multiple of 6.9 um" $label $top]
             set ok 0
         }
         lappend bottoms [$box yMin]
