@@ -1,4 +1,4 @@
-# Whydah-OCTA implementation flow: make synth | floorplan | place | scan | cts | grt | route | repair | final | gds | views | signoff
+# Whydah-OCTA implementation flow: make synth | floorplan | place | scan | cts | grt | route | repair | final | gds | views | views_check | signoff
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
@@ -62,9 +62,11 @@ $(eval $(call stage_key,repair,$(call key,flow/octa/extract.tcl flow/octa/repair
 $(eval $(call stage_key,final,$(call key,flow/octa/finish.tcl $(FLOW_LIB),$(TOOLS))))
 $(eval $(call stage_key,gds,$(call key,flow/lib/stream_gds.py,$(TOOLS))))
 $(eval $(call stage_key,eco_b,$(call key,flow/octa_b/eco.tcl flow/octa_b/finish.tcl $(ECO_LIB) $(FLOW_LIB) constraints/octa_func.sdc constraints/octa_shift.sdc,$(DROUTE_END_ITER)-$(TOOLS))))
-$(eval $(call stage_key,views,$(call key,flow/octa/views.tcl $(FLOW_LIB) constraints/octa_func.sdc,$(TOOLS))))
+VIEW_INPUTS := flow/octa/views.tcl $(FLOW_LIB) constraints/octa_func.sdc constraints/octa_shift.sdc /opt/signoff/sdc.tcl
+$(eval $(call stage_key,views,$(call key,$(VIEW_INPUTS),A-$(TOOLS))))
+$(eval $(call stage_key,views_b,$(call key,$(VIEW_INPUTS),B-$(TOOLS))))
 
-.PHONY: all synth floorplan pdn place scan cts grt route final gds gds_b views signoff signoff_a signoff_b congestion check_floorplan check_floorplan_self_test check_place reset_xcheck reset_xcheck_final scan_shift eco_b check_eco_b ci model clean FORCE
+.PHONY: all synth floorplan pdn place scan cts grt route final gds gds_b views views_a views_b views_check signoff signoff_a signoff_b congestion check_floorplan check_floorplan_self_test check_place reset_xcheck reset_xcheck_final scan_shift eco_b check_eco_b ci model clean FORCE
 all: gds views gds_b
 
 # Run-time copies of the macro views. The Liberty loses the 0.04 ns slew limit on address and mask pins, which no
@@ -171,15 +173,25 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.key $(BUILD_DIR)/final.def $(SRAM_LEF)
 	$(call run_stage,gds,klayout -zz -r flow/lib/stream_gds.py -rd in_def=$(BUILD_DIR)/final.def -rd out_gds=$@ -rd top=octa \
 		-rd lefs="$(KIT)/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef $(KIT)/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(SRAM_LEF)")
 
-# Hand-off views: abstract LEF, SDC and, one session a corner, Liberty and SPEF. With
-# several corners loaded, the fast view would get the slow corner's clock-to-output.
+# Hand-off views of both levels: abstract LEF, netlist, the SDC of each mode and, one session a corner, Liberty and
+# SPEF. With several corners loaded, the fast view would get the slow corner's clock-to-output. The shift session
+# reads the slow corner's SPEF, so it runs last.
 CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-views: $(BUILD_DIR)/views/octa.lef
-$(BUILD_DIR)/views/octa.lef: $(BUILD_DIR)/views.key $(BUILD_DIR)/final.odb
-	@mkdir -p $(@D)
-	for corner in $(CORNERS); do \
-		VIEW_CORNER=$$corner $(OPENROAD) -log $(BUILD_DIR)/views_$$corner.log flow/octa/views.tcl || exit 1; \
+VIEW_SESSIONS := $(foreach corner,$(CORNERS),func:$(corner)) shift:ss_100C_1v60
+view_files = $(addprefix $(1)/views/,octa.lef octa.v octa_func.sdc octa_shift.sdc \
+	$(foreach corner,$(CORNERS),octa_$(corner).lib octa_$(corner).spef))
+define make_views
+	@mkdir -p $(1)/views
+	for session in $(VIEW_SESSIONS); do \
+		VIEW_MODE=$${session%%:*} VIEW_CORNER=$${session#*:} VIEW_DATABASE=$(1)/final.odb VIEW_DIR=$(1)/views $(2) \
+			$(OPENROAD) -log $(1)/views_$${session/:/_}.log flow/octa/views.tcl || exit 1; \
 	done
+endef
+
+views: views_a views_b
+views_a: $(call view_files,$(BUILD_DIR))
+$(call view_files,$(BUILD_DIR)) &: $(BUILD_DIR)/views.key $(BUILD_DIR)/final.odb
+	$(call make_views,$(BUILD_DIR),OCTA_REVISION=A)
 
 # Revision B: the hold and transition ECO on A's final database, timed with A's extracted parasitics from the views
 # (or from SPEF_DIR, a folder of CORNER.spef files).
@@ -210,6 +222,18 @@ $(ECO_DIR)/final.gds: $(BUILD_DIR)/gds.key $(ECO_DIR)/final.def $(SRAM_LEF)
 	klayout -zz -r flow/lib/stream_gds.py -rd in_def=$(ECO_DIR)/final.def -rd out_gds=$@ -rd top=octa \
 		-rd lefs="$(KIT)/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef $(KIT)/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(SRAM_LEF)"
 
+views_b: $(call view_files,$(ECO_DIR))
+$(call view_files,$(ECO_DIR)) &: $(BUILD_DIR)/views_b.key $(ECO_DIR)/final.odb
+	$(call make_views,$(ECO_DIR),OCTA_REVISION=B)
+
+# Each view read back by the tool that uses it: LEF and Liberty in a chip top (OpenROAD), netlist, SPEF and SDC at
+# each corner and in each mode (OpenSTA), GDS against the LEF's size (KLayout)
+views_check: views gds gds_b
+	status=0; \
+	scripts/check_views.sh $(BUILD_DIR) A || status=1; \
+	scripts/check_views.sh $(ECO_DIR) B || status=1; \
+	exit $$status
+
 # Sign-off of both levels, then the project's own checks of both layouts. With make -j, A's sign-off starts as soon as
 # A's GDS exists, while B's ECO runs.
 signoff_a: gds
@@ -224,6 +248,8 @@ signoff_b: gds_b
 
 signoff: signoff_a signoff_b views $(BUILD_DIR)/scan_chains.txt
 	own=0; \
+	scripts/check_views.sh $(BUILD_DIR) A || own=1; \
+	scripts/check_views.sh $(ECO_DIR) B || own=1; \
 	for netlist in $(BUILD_DIR)/final.v $(ECO_DIR)/final.v; do \
 		scripts/scan_shift.sh --netlist $$netlist --chains $(BUILD_DIR)/scan_chains.txt || own=1; \
 		scripts/reset_xcheck.sh --netlist $$netlist || own=1; \
