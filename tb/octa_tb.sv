@@ -872,6 +872,17 @@ module octa_tb;
     end
   endtask
 
+  // a write from the same host, asked for at the falling edge where the call starts
+  task automatic reg_write_fast(input logic [7:0] addr, input logic [15:0] data);
+    reg_req = 1;
+    reg_we = 1;
+    reg_addr = addr;
+    reg_wdata = data;
+    do @(negedge clk_reg); while (!reg_ack);
+    reg_req = 0;
+    do @(negedge clk_reg); while (reg_ack);
+  endtask
+
   // resets
   function automatic void pixel_reset_asserted();
     pix_reset_seen = 1;
@@ -1722,23 +1733,34 @@ module octa_tb;
 
   // CENTRE_INIT seen by a reference with sob two cycles past the 1 us bound of its write. After the
   // first pass, a write of the other value goes 0 to 8 register cycles ahead, so that the checked
-  // write is acknowledged in another phase of that write's copy and has to wait for it.
+  // write is acknowledged in another phase of that write's copy and has to wait for it. The last
+  // eight passes use the fast host of reg_burst, so that the checked write can be taken in the cycle
+  // after the first one's copy was launched and waits for nearly all of it.
   task automatic test_settings_bound();
     logic [15:0] values [2] = '{INIT_NEW, INIT_OLD};
     longint observe;
     realtime taken;
     realtime first_taken;
 
-    for (int pass = 0; pass < 10; pass++) begin
+    for (int pass = 0; pass < 18; pass++) begin
       wait_idle();
       first_taken = 0;
-      if (pass > 0) begin
-        reg_write(ADDR_INIT, values[(pass + 1) % 2]);
+      if (pass >= 10) begin
+        @(negedge clk_reg);
+        reg_write_fast(ADDR_INIT, values[(pass + 1) % 2]);
         first_taken = last_take_time;
-        repeat (pass - 1)
+        repeat (pass - 10)
           @(negedge clk_reg);
+        reg_write_fast(ADDR_INIT, values[pass % 2]);
+      end else begin
+        if (pass > 0) begin
+          reg_write(ADDR_INIT, values[(pass + 1) % 2]);
+          first_taken = last_take_time;
+          repeat (pass - 1)
+            @(negedge clk_reg);
+        end
+        reg_write(ADDR_INIT, values[pass % 2]);
       end
-      reg_write(ADDR_INIT, values[pass % 2]);
       taken = last_take_time;
       observe = cycle_at(taken + SETTLE_NS) + 2;
       if (verbose)
