@@ -29,8 +29,11 @@ module octa_tb;
   // ports
   logic clk_pix = 0;
   logic clk_reg = 0;
-  logic rst_pix_n = 0;
-  logic rst_reg_n = 0;
+  // Both resets start high and fall at time 0 in start_up. A reset that is low from the start makes
+  // no edge, so with every register starting at 1 the reset synchronizers would let the first
+  // rising edge of each clock run the whole domain from that state.
+  logic rst_pix_n = 1;
+  logic rst_reg_n = 1;
   logic [31:0] cur_data = 0;
   logic cur_valid = 0;
   logic cur_sol = 0;
