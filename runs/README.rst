@@ -38,6 +38,7 @@ rtl-1      dcc6fb1     placement  +1.233     0                                  
 grt-2      8814cf7     global     -0.825     -9.505       -0.028  943
 eco-1      6a64cc6     detailed*  +0.028     0            +0.052              12           
 full-7     21bb2a7     sign-off*  +0.939     0            -0.071  118         0            515,957
+tb-5       8cf935c     mutants
 =========  ==========  =========  =========  ===========  ======  ==========  ===========  ========================
 
 full-1's timing is sign-off's, on extracted parasitics of a detailed route
@@ -113,8 +114,13 @@ sign-off's parasitics dropped the inner nodes of about 800 clock nets; its
 overflow is the global route's after repair and its DRC column the
 router's count.
 
+tb-5 runs only sign-off's lock, design, bench, coverage and mutants checks
+on the bench of commit 8cf935c, so it has no timing or layout figures. It
+catches 24 of 30 mutants over all modules and 19 of 20 in control logic,
+as before it.
+
 Records: ``place-1.rst``, ``place-2.rst``, ``place-3.rst``, ``grt-1.rst``,
 ``place-4.rst``, ``full-1.rst``, ``cts-2.rst``, ``place-5.rst``,
 ``full-2.rst``, ``place-6.rst`` to ``place-10.rst``, ``full-3.rst``, ``place-11.rst``, ``place-12.rst``, ``place-13.rst``, ``place-14.rst`` (with drt-13), ``full-4.rst``, ``repair-1.rst`` (with
 B's ECO trial b-eco-2), ``full-5.rst``, ``repair-2.rst``, ``full-6.rst``, ``rc-1.rst``, ``cts-3.rst``, ``place-15.rst``, ``rtl-1.rst``,
-``grt-2.rst``, ``eco-1.rst``, ``full-7.rst``.
+``grt-2.rst``, ``eco-1.rst``, ``full-7.rst``, ``tb-5.rst``.
