@@ -129,18 +129,17 @@ passed 4 of 4.
 Mutants
 -------
 
-The sign-off draw on the current RTL catches 24 of 30 mutants over all
-modules, against a bar of 26, and 19 of 20 in control logic (bar 14), in run
-tb-3 (``signoff run`` with lock, design, bench and mutants on this bench).
-Run tb-2, the same command with the bench as it was before the compander
-probes and the reset-edge checks, caught 23. The survivor that the probes
-added to the catch is ``u_input.u_compander.half_q[4]`` stuck at 0, which
-fails the corners run at the bit-4 probe. The other six are the survivors of
-run tb-1 on the earlier RTL. Each of them was run by hand on the mutated RTL
-that sign-off builds, through all twelve runs of this bench, and passed. The
-table gives what each one changes and why no run that passes on the RTL can
-fail on it. Revision B has the same RTL and bench, and its own run tb-4
-gives the same figures and survivors.
+Run tb-5 (``signoff run`` with lock, design, bench, coverage and mutants on
+this bench) catches 24 of 30 mutants over all modules, against a bar of 26,
+and 19 of 20 in control logic (bar 14). The six survivors are those of
+runs tb-1 to tb-4, and revision B, with the same RTL and bench, had the
+same figures in run tb-4. The mutant runs simulate the design as Yosys
+writes it, without the RTL assertions, start every register at 1
+(``+verilator+rand+reset+1``) and stop a run after 17 s of CPU time.
+Sign-off's own proof ended without a verdict on five of the survivors. The
+table gives what each one changes and why no test at the ports can see it.
+In hand runs of tb-5 all six also passed the twelve runs from random
+starts (``+verilator+rand+reset+2``).
 
 .. list-table::
    :header-rows: 1
@@ -148,61 +147,79 @@ gives the same figures and survivors.
 
    * - mutant, as drawn
      - what it changes
-     - why it survives
+     - why no test at the ports sees it
    * - ``u_regs.copy_pending``, hold term ``copy_pending & ~launch`` inverted
-     - ``copy_pending`` sets itself while it is clear, so a new settings
-       copy starts as soon as the last one ends, and a write waits for the
-       copy in flight.
-     - Only the time a write takes to arrive changes, and it stays inside
-       the 1 us bound. The settings bound check fails on it with the bound
-       shortened to 275 ns and passes from 300 ns.
+     - ``copy_pending`` toggles while a copy is in flight and is set again
+       as soon as the copy ends, so copies follow each other without a
+       break and every write waits for the copy in flight.
+     - Only the time a write takes to arrive changes, and it stays under a
+       third of the specification's 1 us (see below).
    * - REF0L, ``port0_write`` stuck at 0 in ``~port0_write``
      - A port-0 read of REF0L in the cycle of a write to it is no longer
        suppressed. The write mask is not involved (``wmask0`` is tied high).
-     - The two never meet under legal framing (472 cycles apart at the
-       least), and where they meet, the RTL assertion on port 0 fails the run
-       on the RTL too. Mutant runs leave RTL assertions out.
+     - A read and a write of one macro never meet, for any input. The
+       differential unit reads reference pixel x in cycle k + 1,070 + x,
+       where k is the cycle of the A-line's ``cur_sol``. The next reference
+       in that buffer is the third one accepted after the paired one, so
+       with 1,032 cycles between accepted references and the paired one at
+       most 1,044 cycles before k, each half is written at least 472 cycles
+       after its last read. The framing run sends a reference at exactly
+       that spacing.
    * - ``u_input.ref_sob_q`` without reset
      - The register keeps loading ``ref_sob`` while the pixel domain is in
        reset.
-     - It is read only together with ``ref_sol_q``, which is reset and loads
-       at the same edges, so a different value exists only while
-       ``ref_sol_q`` is 0.
+     - The framing reads it only together with ``ref_sol_q``, which is
+       reset. Both load at the same edges, so they differ only inside the
+       reset, while ``ref_sol_q`` is 0.
    * - correlator clock gate, test pin stuck at 1
      - The gated clock of the window, the staging register, the products
        and the sums runs in every cycle.
-     - Every gated register has its own load condition. A monitor bound into
-       a copy of the bench found it true on none of the 167,383 edges on
-       which the gate was closed in the twelve runs. Only the product
-       registers load more often, and nothing reads them then, so power is
-       all that changes.
+     - The gate opens a cycle after the unit becomes busy, and the load
+       condition of every gated register implies that it was busy in the
+       cycle before. The products load at every gated edge, but the sums
+       take them only under ``product_valid``, whose edges were open in the
+       RTL too, so only power changes. At the ports the test pin is
+       ``scan_en``, which is 0 in functional mode.
    * - ``u_peak.pending_sob``, hold path inverted
      - The register toggles in every cycle in which it is not loaded.
-     - It is loaded at ``cur_done`` and read 22 edges later by the fixed
-       launch countdown, with no load between (accepted A-lines are 1,040
-       cycles apart), so it has toggled an even number of times. The
-       consecutive sob A-lines pass on it.
+     - It is loaded at ``cur_done`` and read by the launch 22 edges later,
+       with no load between (accepted A-lines are at least 1,040 cycles
+       apart), so it has toggled an even number of times.
    * - ``u_peak.launch`` without reset
      - ``launch`` falls at the first edge inside a pixel reset, not at once.
-     - The countdown behind it is reset, and every reader of ``launch`` is
-       held by the same synchronized reset at that edge.
+     - Its readers (warp, differential unit and A-line count) are held by
+       the same synchronized reset, which lasts two edges beyond
+       ``rst_pix_n``, and ``launch`` has loaded 0 at the first edge inside
+       the reset.
 
-A random start state does not change this. The mutant runs already start
-every register at 1, and the two registers without reset are written before
-any of their readers leave the reset. An assertion on the clock gate inside
-the RTL would not count either, because the mutants are simulated without
-assertions, and the bench may look only at the ports.
+The settings bound check holds every write to the specification's 1 us.
+Its last eight passes, added in run tb-5, use the fast host of
+``reg_burst``, whose second write can be taken in the cycle after the first
+one's copy was launched and waits for nearly all of it. They were seen to
+fail on a copy of the register side that drops a write taken while
+``copy_req`` is high. In a copy of the bench with the bound as a plusarg
+(hand runs of tb-5), the shortest bound that passes, in steps of 20 ns, is:
 
-We also went through the survivors with the rule that an output counts in
-every cycle, valid or not. None of them moves an idle output, and none acts
-in the first cycles after a reset ends. ``ref_sob_q`` and ``launch`` differ
-from the RTL only from a reset edge to the next clock edge inside that reset,
-while every register that reads them is held by the same synchronized reset,
-and both hold the RTL's value when the reset is released. ``pending_sob``
-and the clock gate change no register that feeds an output in any cycle,
-and the REF0L and ``copy_pending`` mutants act only through the cases in
-the table. The bench's every-cycle checks, including the new ones just
-after each reset edge, pass on all six.
+=================================================  =======  =====================
+passes                                             RTL      ``copy_pending``
+                                                            mutant
+=================================================  =======  =====================
+single write, and pairs from the slower host       140 ns   300 ns
+single write, and pairs from the fast host         220 ns   260 ns
+=================================================  =======  =====================
+
+Only a bound from 220 to 260 ns would tell the two apart, and the
+interface specification gives 1 us, so the mutant survives.
+
+A plain simulation of the bench with the RTL assertions, started from all
+ones, used to stop at 5 ns on the correlator's slide-in assertion. The
+bench held both resets low from their declarations, which makes no edge,
+so the reset synchronizers started released and the first rising edge of
+each clock ran its domain once from the all-ones state. The assertion is
+right for every state after a reset. Gated by the reset it still fails,
+because the synchronized reset is itself 1 at that edge. The bench now
+starts both resets high and lowers them at time 0, and all twelve runs
+pass from all ones and from random starts with the assertions in.
 
 The reset-edge checks were seen to fail on two copies of the RTL edited by
 hand outside the repository, because no drawn mutant touches those resets.
@@ -214,16 +231,8 @@ synchronously, the resets and sweep_reg runs fail with "reg_ack 1, reg_rdata
 RTL passes all twelve. A third copy, with the reset of ``res_valid``
 removed, fails every run from an all-ones start (as in the mutant runs, and
 built without RTL assertions like them) with "cycle 2: valid/sol/sob/shift
-1000, expected 0000" at 11 ns. That is the first falling edge after the
-reset has acted, which the result check now includes. The bench used to
-start one cycle later, when that register has already loaded 0.
+1000, expected 0000" at 11 ns, also on the bench of run tb-5. That is the
+first falling edge after the reset has acted, which the result check
+includes.
 
-Four of the survivors (``ref_sob_q``, the clock gate, ``pending_sob`` and
-``launch``) change no output under any input that keeps both clocks running
-through a reset, and the REF0L one changes an output only under a framing
-that the RTL assertion rejects. The ``copy_pending`` one is the only one a
-port can show, through the time a write takes to arrive. The interface
-specification bounds that time at 1 us, and the RTL passes the settings
-bound check with the bound at 140 ns, so a tighter figure in the
-specification would let the same check catch it. The miss stands in
-``signoff/pending``.
+The miss stands in ``signoff/pending``, with the reasons above.
