@@ -164,7 +164,10 @@ cycles_per_aline                                      1,040           1,040
 runs passing from all ones with the RTL assertions    0 of 12         12 of 12
 ====================================================  ==============  ==============
 
-Not checked: revision B's mutant draw (same RTL and bench), and the
-gate-level runs, whose start also changes with commit 8cf935c. The six
-mutants survive this third attempt, so the miss stays on the pending list
-with these reasons.
+Because commit 8cf935c also changes how the gate-level runs start, the
+bench of commit 8cf935c went through ``signoff run ... --only gatesim``
+too. On the synthesized netlist all twelve runs passed from three random
+starts and from all ones. The final netlist's runs were not built, since
+this build folder has no routed database, and revision B's mutant draw
+(same RTL and bench) was not run. The six mutants survive this third
+attempt, so the miss stays on the pending list with these reasons.
