@@ -29,8 +29,11 @@ module octa_tb;
   // ports
   logic clk_pix = 0;
   logic clk_reg = 0;
-  logic rst_pix_n = 0;
-  logic rst_reg_n = 0;
+  // Both resets start high and fall at time 0 in start_up. A reset that is low from the start makes
+  // no edge, so with every register starting at 1 the reset synchronizers would let the first
+  // rising edge of each clock run the whole domain from that state.
+  logic rst_pix_n = 1;
+  logic rst_reg_n = 1;
   logic [31:0] cur_data = 0;
   logic cur_valid = 0;
   logic cur_sol = 0;
@@ -870,6 +873,17 @@ module octa_tb;
       reg_req = 0;
       do @(negedge clk_reg); while (reg_ack);
     end
+  endtask
+
+  // a write from the same host, asked for at the falling edge where the call starts
+  task automatic reg_write_fast(input logic [7:0] addr, input logic [15:0] data);
+    reg_req = 1;
+    reg_we = 1;
+    reg_addr = addr;
+    reg_wdata = data;
+    do @(negedge clk_reg); while (!reg_ack);
+    reg_req = 0;
+    do @(negedge clk_reg); while (reg_ack);
   endtask
 
   // resets
@@ -1722,23 +1736,34 @@ module octa_tb;
 
   // CENTRE_INIT seen by a reference with sob two cycles past the 1 us bound of its write. After the
   // first pass, a write of the other value goes 0 to 8 register cycles ahead, so that the checked
-  // write is acknowledged in another phase of that write's copy and has to wait for it.
+  // write is acknowledged in another phase of that write's copy and has to wait for it. The last
+  // eight passes use the fast host of reg_burst, so that the checked write can be taken in the cycle
+  // after the first one's copy was launched and waits for nearly all of it.
   task automatic test_settings_bound();
     logic [15:0] values [2] = '{INIT_NEW, INIT_OLD};
     longint observe;
     realtime taken;
     realtime first_taken;
 
-    for (int pass = 0; pass < 10; pass++) begin
+    for (int pass = 0; pass < 18; pass++) begin
       wait_idle();
       first_taken = 0;
-      if (pass > 0) begin
-        reg_write(ADDR_INIT, values[(pass + 1) % 2]);
+      if (pass >= 10) begin
+        @(negedge clk_reg);
+        reg_write_fast(ADDR_INIT, values[(pass + 1) % 2]);
         first_taken = last_take_time;
-        repeat (pass - 1)
+        repeat (pass - 10)
           @(negedge clk_reg);
+        reg_write_fast(ADDR_INIT, values[pass % 2]);
+      end else begin
+        if (pass > 0) begin
+          reg_write(ADDR_INIT, values[(pass + 1) % 2]);
+          first_taken = last_take_time;
+          repeat (pass - 1)
+            @(negedge clk_reg);
+        end
+        reg_write(ADDR_INIT, values[pass % 2]);
       end
-      reg_write(ADDR_INIT, values[pass % 2]);
       taken = last_take_time;
       observe = cycle_at(taken + SETTLE_NS) + 2;
       if (verbose)
