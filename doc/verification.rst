@@ -35,7 +35,7 @@ run                 what it covers
                     double writes during a copy, a pixel reset in the cycle of a launch
 ==================  =============================================================================
 
-The twelve runs took 8.6 s together in run tb-3 (8.9 s in run tb-2), against
+The twelve runs took 9.4 s together in run tb-5 (8.6 s in run tb-3), against
 the 40 s that sign-off allows for all of them.
 
 The vectors in ``tests/cases/`` are speckle A-line pairs with known shifts,
@@ -69,9 +69,12 @@ followed by a reference with sob in the second cycle after 1 us from its
 first pass has the write alone. Each of nine more passes puts a first write
 to CENTRE_INIT with the other value 0 to 8 register cycles ahead of it, so
 that the second write is acknowledged in another phase of the first one's
-copy and must wait for it. In hand runs of a copy of the bench with the
-bound as a plusarg, the RTL fails the check at 120 ns and passes from
-140 ns.
+copy and must wait for it. Eight last passes do the same from the fast host
+of ``reg_burst``, so that the second write can be taken in the cycle after
+the first one's copy was launched, the longest wait the RTL allows. In hand
+runs of a copy of the bench with the bound as a plusarg (run tb-5), the RTL
+passes from 140 ns on the first ten passes and from 220 ns on the fast
+host's.
 
 The references at the shortest spacing put the fourth one's first write
 472 cycles after the differential unit's last read of that half of the same
