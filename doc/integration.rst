@@ -114,11 +114,12 @@ A           2.58%       2.39%       182.3 mW     rc-1, sign-off's IR check
 B           2.71%       2.43%       179.2 mW     full-6, sign-off's IR check
 ==========  ==========  ==========  ===========  ==================================
 
-These are the newest sign-off figures of the static drop. The sign-off of
-run full-7 stopped before its IR check, and the layouts of full-7 and
-later have not been measured. The grid has not changed since run place-14,
-but the cells and their currents have. Each SRAM is taken at 5 mW, so the
-figures are estimates.
+These are the newest sign-off figures of the static drop. Block power is
+sign-off's figure at tt with the activity of the bench's workload. The
+sign-off of run full-7 stopped before its IR check, and the layouts of
+full-7 and later have not been measured. The grid has not changed since
+run place-14, but the cells and their currents have. Each SRAM is taken at
+5 mW, so the figures are estimates.
 
 Clocks and resets
 -----------------
@@ -138,7 +139,8 @@ clk_reg     1.00 to 1.13 ns       0.57 to 0.65 ns       0.38 to 0.44 ns
 ==========  ====================  ====================  ====================
 
 The figures are the minimum and maximum clock tree paths of revision A's
-Liberty views in run views-1, over rise and fall. B's tree is A's.
+Liberty views in run views-1 (full-8's detailed route), over rise and
+fall. B's tree is A's.
 
 In scan shift both clocks run at 20 MHz, ``scan_mode`` and ``scan_en`` are
 held high, and the eight chains (seven on ``clk_pix``, one on ``clk_reg``)

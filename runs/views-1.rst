@@ -15,7 +15,11 @@ and netlist in the slow one, and a fourth that writes the shift SDC on the
 slow corner's SPEF. The constraints are read after the parasitics, so the
 port budgets take their reference register from the extracted tree. B's
 sessions run with ``OCTA_REVISION=B``. Four sessions took 6 min 14 s for B
-(1 min 38 s for the slow corner of A).
+(1 min 38 s for the slow corner of A). A later ``make views_check`` with
+both databases and GDS held (``-o``) made A's views again, because their
+stage key was new, left B's alone, whose key had not changed, wrote the
+same A figures as before, and ended in 11 min 8 s with ``make: ***
+[Makefile:232: views_check] Error 1`` from B's read-back.
 
 What the tools said
 -------------------
