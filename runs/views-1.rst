@@ -116,7 +116,8 @@ Not checked
 -----------
 
 A's views were not made from full-8's final database, nor B's from
-full-8's B, and A's GDS is full-7's, so the LEF size check compares
+full-8's B, because full-8 was still in its third repair round when this
+run ended, and A's GDS is full-7's, so the LEF size check compares
 full-8's LEF with full-7's layout (the outline is the same). Full-8's
 final database adds the repair cells, antenna diodes and fillers, which
 change neither the outline nor the pins. The chip-top trial places
