@@ -14,9 +14,9 @@ ABC_DELAY_PS ?= 6000
 # see where the router leaves its violations. DROUTE_END_ITER bounds the detailed router's passes.
 ALLOW_OVERFLOW ?= 0
 DROUTE_END_ITER ?= 64
-# Rounds of repair and detailed route on the routed block, with extracted parasitics. The antenna diodes and
-# reroutes of one round leave new transition misses (63 pins at ss in run full-7), which the next round repairs. A
-# round that finds nothing to repair ends the stage.
+# Rounds of repair and detailed route on the routed block, with extracted parasitics. The nets that the antenna
+# rounds route again leave new transition misses (63 pins at ss in runs full-7 and full-8, some of them detoured
+# several times their length), which the next round repairs. A round that finds nothing to repair ends the stage.
 REPAIR_ROUNDS ?= 3
 export ALLOW_OVERFLOW DROUTE_END_ITER
 

@@ -61,10 +61,6 @@ unset_dont_use {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_f
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5 -skip_buffer_removal
 set_case_analysis 0 [get_ports scan_en]
 
-# The setup repair sizes gates up without checking the pins that drive them. In run full-7 an o21ai_1 was left
-# driving an a221oi_4 at 69 fF and 2.1 ns, so transitions and capacitance are repaired once more.
-repair_design -slew_margin 34 -cap_margin 20
-
 # legalize and route the changed nets
 legalize_changed $snapshot
 check_placement -verbose
