@@ -1,4 +1,4 @@
-# Whydah-OCTA implementation flow: make synth | floorplan | place | scan | cts | grt | route | repair | final | gds | views | views_check | signoff
+# Whydah-OCTA implementation flow: make synth | floorplan | place | scan | cts | grt | route | repair | fix | final | gds | views | views_check | signoff
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
@@ -59,6 +59,7 @@ $(eval $(call stage_key,cts,$(call key,flow/octa/cts.tcl $(FLOW_LIB) constraints
 $(eval $(call stage_key,grt,$(call key,flow/octa/route.tcl flow/lib/eco.tcl $(FLOW_LIB) constraints/octa_func.sdc,global-$(TOOLS))))
 $(eval $(call stage_key,route,$(call key,flow/octa/route.tcl flow/lib/eco.tcl $(FLOW_LIB),detailed-$(DROUTE_END_ITER)-$(TOOLS))))
 $(eval $(call stage_key,repair,$(call key,flow/octa/extract.tcl flow/octa/repair.tcl flow/octa/repair.sh $(ECO_LIB) $(FLOW_LIB) constraints/octa_func.sdc,$(REPAIR_ROUNDS)-$(DROUTE_END_ITER)-$(TOOLS))))
+$(eval $(call stage_key,fix,$(call key,flow/octa/extract.tcl flow/octa/fix.tcl flow/octa/fix.sh $(ECO_LIB) $(FLOW_LIB) constraints/octa_func.sdc,$(DROUTE_END_ITER)-$(TOOLS))))
 $(eval $(call stage_key,final,$(call key,flow/octa/finish.tcl $(FLOW_LIB),$(TOOLS))))
 $(eval $(call stage_key,gds,$(call key,flow/lib/stream_gds.py,$(TOOLS))))
 $(eval $(call stage_key,eco_b,$(call key,flow/octa_b/eco.tcl flow/octa_b/finish.tcl $(ECO_LIB) $(FLOW_LIB) constraints/octa_func.sdc constraints/octa_shift.sdc,$(DROUTE_END_ITER)-$(TOOLS))))
@@ -66,7 +67,7 @@ VIEW_INPUTS := flow/octa/views.tcl $(FLOW_LIB) constraints/octa_func.sdc constra
 $(eval $(call stage_key,views,$(call key,$(VIEW_INPUTS),A-$(TOOLS))))
 $(eval $(call stage_key,views_b,$(call key,$(VIEW_INPUTS),B-$(TOOLS))))
 
-.PHONY: all synth floorplan pdn place scan cts grt route final gds gds_b views views_a views_b views_check signoff signoff_a signoff_b congestion check_floorplan check_floorplan_self_test check_place reset_xcheck reset_xcheck_final scan_shift eco_b check_eco_b ci model clean FORCE
+.PHONY: all synth floorplan pdn place scan cts grt route repair fix final gds gds_b views views_a views_b views_check signoff signoff_a signoff_b congestion check_floorplan check_floorplan_self_test check_place reset_xcheck reset_xcheck_final scan_shift eco_b check_eco_b ci model clean FORCE
 all: gds views gds_b
 
 # Run-time copies of the macro views. The Liberty loses the 0.04 ns slew limit on address and mask pins, which no
@@ -163,8 +164,14 @@ repair: $(BUILD_DIR)/repair.odb
 $(BUILD_DIR)/repair.odb: $(BUILD_DIR)/repair.key $(BUILD_DIR)/route.odb
 	$(call run_stage,repair,flow/octa/repair.sh $(REPAIR_ROUNDS) $(THREADS))
 
+# A buffer halfway along each data net that the repair rounds leave over the transition limit, and a detailed route
+# of the changed nets
+fix: $(BUILD_DIR)/fix.odb
+$(BUILD_DIR)/fix.odb: $(BUILD_DIR)/fix.key $(BUILD_DIR)/repair.odb
+	$(call run_stage,fix,flow/octa/fix.sh $(THREADS))
+
 final: $(BUILD_DIR)/final.odb
-$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DIR)/final.key $(BUILD_DIR)/repair.odb
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DIR)/final.key $(BUILD_DIR)/fix.odb
 	$(call run_stage,final,$(OPENROAD) -log $(BUILD_DIR)/final.log flow/octa/finish.tcl)
 	klayout -zz -r flow/octa/picture.py -rd stage=final
 
