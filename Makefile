@@ -59,10 +59,10 @@ $(eval $(call stage_key,cts,$(call key,flow/octa/cts.tcl $(FLOW_LIB) constraints
 $(eval $(call stage_key,grt,$(call key,flow/octa/route.tcl flow/lib/eco.tcl $(FLOW_LIB) constraints/octa_func.sdc,global-$(TOOLS))))
 $(eval $(call stage_key,route,$(call key,flow/octa/route.tcl flow/lib/eco.tcl $(FLOW_LIB),detailed-$(DROUTE_END_ITER)-$(TOOLS))))
 $(eval $(call stage_key,repair,$(call key,flow/octa/extract.tcl flow/octa/repair.tcl flow/octa/repair.sh $(ECO_LIB) $(FLOW_LIB) constraints/octa_func.sdc,$(REPAIR_ROUNDS)-$(DROUTE_END_ITER)-$(TOOLS))))
-$(eval $(call stage_key,fix,$(call key,flow/octa/extract.tcl flow/octa/fix.tcl flow/octa/fix.sh $(ECO_LIB) $(FLOW_LIB) constraints/octa_func.sdc,$(DROUTE_END_ITER)-$(TOOLS))))
+$(eval $(call stage_key,fix,$(call key,flow/octa/extract.tcl flow/octa/fix.tcl flow/octa/fix.sh flow/lib/split.tcl $(ECO_LIB) $(FLOW_LIB) constraints/octa_func.sdc,$(DROUTE_END_ITER)-$(TOOLS))))
 $(eval $(call stage_key,final,$(call key,flow/octa/finish.tcl $(FLOW_LIB),$(TOOLS))))
 $(eval $(call stage_key,gds,$(call key,flow/lib/stream_gds.py,$(TOOLS))))
-$(eval $(call stage_key,eco_b,$(call key,flow/octa_b/eco.tcl flow/octa_b/finish.tcl $(ECO_LIB) $(FLOW_LIB) constraints/octa_func.sdc constraints/octa_shift.sdc,$(DROUTE_END_ITER)-$(TOOLS))))
+$(eval $(call stage_key,eco_b,$(call key,flow/octa_b/eco.tcl flow/octa_b/finish.tcl flow/lib/split.tcl $(ECO_LIB) $(FLOW_LIB) constraints/octa_func.sdc constraints/octa_shift.sdc,$(DROUTE_END_ITER)-$(TOOLS))))
 VIEW_INPUTS := flow/octa/views.tcl $(FLOW_LIB) constraints/octa_func.sdc constraints/octa_shift.sdc /opt/signoff/sdc.tcl
 $(eval $(call stage_key,views,$(call key,$(VIEW_INPUTS),A-$(TOOLS))))
 $(eval $(call stage_key,views_b,$(call key,$(VIEW_INPUTS),B-$(TOOLS))))
