@@ -1,4 +1,5 @@
-# octa: a buffer halfway along each data net that still misses the transition limit after the repair rounds
+# octa: a buffer halfway along each data net that still misses the transition limit or an antenna ratio after the
+# repair rounds
 source [file join flow octa setup.tcl]
 source [file join flow lib eco.tcl]
 source [file join flow lib split.tcl]
@@ -13,14 +14,16 @@ est::set_parasitics_src placement
 set limit 1.2
 report_route_figures fix:start $limit
 
-# Data nets still over the limit after the repair rounds (run fix-1)
+# Data nets still over the limit after the repair rounds (run fix-1), and nets still over an antenna ratio
+set nets [dict merge [slow_nets $::slow_corner $limit] [antenna_nets [file join $::build fix_antennas.rpt]]]
+if {![dict size $nets]} {
+    puts "fix: no data net over $limit ns at $::slow_corner and no antenna net"
+    exit 4
+}
 set snapshot [routed_snapshot]
 set connections [net_connections]
 global_route -start_incremental
-if {![llength [split_slow_nets $::slow_corner $limit sky130_fd_sc_hd__buf_8 fix]]} {
-    puts "fix: no data net over $limit ns at $::slow_corner"
-    exit 4
-}
+split_nets $nets sky130_fd_sc_hd__buf_8 fix
 
 # legalize and route the changed nets
 legalize_changed $snapshot

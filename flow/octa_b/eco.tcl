@@ -151,7 +151,7 @@ set_dont_use {sky130_fd_sc_hd__*df* sky130_fd_sc_hd__*dlclkp* sky130_fd_sc_hd__d
 unset_case_analysis [get_ports scan_en]
 set_dont_use {sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}
 repair_design -slew_margin 5
-split_slow_nets $::slow_corner 0.8 sky130_fd_sc_hd__buf_8 eco
+split_nets [slow_nets $::slow_corner 0.8] sky130_fd_sc_hd__buf_8 eco
 repair_timing -setup -skip_buffer_removal -repair_tns 100
 
 # Hold repair with scan_en free, so shift paths are repaired too. The SDC already holds 60 ps
