@@ -41,6 +41,8 @@ full-7     21bb2a7     sign-off*  +0.939     0            -0.071  118         0 
 grt-3      c229ad3     global     +0.049     0            +0.083  0                        508,564
 views-1    20b1a93     views      +0.561     0            -0.013
 tb-5       8cf935c     mutants
+full-8     2edf14c     sign-off*  +0.879     0            +0.066  118         0            516,155
+fix-1      66c7973     detailed*  +0.864     0            +0.022              0            
 =========  ==========  =========  =========  ===========  ======  ==========  ===========  ========================
 
 full-1's timing is sign-off's, on extracted parasitics of a detailed route
@@ -122,6 +124,14 @@ a copy of full-8's detailed-routed database before the repair stage, and
 its hold is the worst corner (tt). B's views, made from full-7's B
 database, fail the read-back on that run's clock net names.
 
+full-8 is the first full build with the clock net names apart from their
+buffers; its timing and hold are sign-off's (hold the worst corner of A, ff,
+with 40 ps). Its stages up to the detailed route come from a clean clone of
+747d168, its repair stage stopped in round 3 and round 2's database was
+carried on by hand, so it is marked as not one ``make signoff``. fix-1 is the
+fix stage run by hand on a copy of full-8's repair database; its figures are
+the flow's extraction.
+
 tb-5 runs only sign-off's lock, design, bench, coverage and mutants checks
 on the bench of commit 8cf935c, so it has no timing or layout figures. It
 catches 24 of 30 mutants over all modules and 19 of 20 in control logic,
@@ -132,4 +142,4 @@ Records: ``place-1.rst``, ``place-2.rst``, ``place-3.rst``, ``grt-1.rst``,
 ``full-2.rst``, ``place-6.rst`` to ``place-10.rst``, ``full-3.rst``, ``place-11.rst``, ``place-12.rst``, ``place-13.rst``, ``place-14.rst`` (with drt-13), ``full-4.rst``, ``repair-1.rst`` (with
 B's ECO trial b-eco-2), ``full-5.rst``, ``repair-2.rst``, ``full-6.rst``, ``rc-1.rst``, ``cts-3.rst``, ``place-15.rst``, ``rtl-1.rst``,
 ``grt-2.rst``, ``eco-1.rst``, ``full-7.rst``, ``grt-3.rst``, ``views-1.rst``,
-``tb-5.rst``.
+``tb-5.rst``, ``full-8.rst``, ``fix-1.rst``.

@@ -56,7 +56,24 @@ which nothing failed any more.
 
 B's sign-off::
 
-SIGNOFF_B
+    PASS  routing      6 of 6 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  lvs          10 of 10 items passed
+    OPEN  electrical   13 of 19 items passed
+            fail slew/func/ss_100C_1v60: 39 pins over; worst u_mem.u_cur1.u_hi.din0_q[9]$_DFF_P_/D 1.707 ns (at most 0.8)
+            fail slew/func/tt_025C_1v80: 8 pins over; worst u_mem.u_cur1.u_hi.din0_q[9]$_DFF_P_/D 1.182 ns (at most 0.8)
+            fail slew/func/ff_n40C_1v95: 2 pins over; worst u_mem.u_cur1.u_hi.din0_q[9]$_DFF_P_/D 0.811 ns (at most 0.8)
+    figures: setup_slack_ns=0.886 hold_slack_ns=0.0446 eco_changes=110 port_skew_ns=0.412 ir_drop_pct=2.10
+    SIGNOFF FAIL octa_b (not signed off): 15 passed; failed: gatesim, size, equiv, rtl, structure, crossings,
+             frozen, power, ir, parasitics, slack, clocks, goals; open: mutants, electrical
+
+As on A, every failed check failed only on its stale pending row. B's ECO
+changed 110 cells (37 added, 73 resized, no flop, no hold buffer) and
+counted 16 data nets still over 0.8 ns on its own parasitics; sign-off
+counts 39 pins on them. The project's own checks passed: scan shift
+through all 8 chains (875, six of 874 and 128 flops) and the four-state
+reset check on both final netlists, B's cell budget, and the floorplan
+check of both databases.
 
 Diagnosis
 ---------
@@ -95,7 +112,23 @@ with none left.
 Before and after
 ----------------
 
-BEFORE_AFTER
+=============================================  ======================  ============
+figure                                         full-7                  full-8
+=============================================  ======================  ============
+global-route overflow after repair             118                     118
+setup at ss, sign-off (WNS, ns)                +0.939 (renamed)        +0.879
+hold, worst corner, sign-off (ns, with 40 ps)  -0.071 at ff (renamed)  +0.066 at ff
+port-register spread from the mean at ss (ns)  0.570 (renamed)         0.404
+worst clock pin slew (ps)                      150 (renamed)           95
+pins over 1.2 ns at ss (A)                     207                     11
+antenna nets (A)                               2                       0
+static IR drop (%)                             not run                 2.10
+power (mW)                                     not run                 175.1
+checks that could not run on the net names     10                      0
+B: cells changed (of 1,500)                    165                     110
+B: pins over 0.8 ns at ss                      207                     39
+B: hold, worst corner (ns, with 60 ps)         not shown               +0.045
+=============================================  ======================  ============
 
 Not checked
 -----------
