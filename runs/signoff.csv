@@ -1,26 +1,30 @@
 name,figure,value
 octa,bench_cycles_per_aline,1040
-octa,cell_area_um2,515957
+octa,cell_area_um2,516155
 octa,core_area_um2,7.39062e+06
 octa,die_area_um2,7.46653e+06
 octa,excepted_endpoints,304
 octa,exceptions,16
-octa,hold_slack_ns,0.030389
+octa,hold_slack_ns,0.065754
 octa,max_delays_ns,12
 octa,period_ns,12.019
-octa,setup_slack_ns,0.669365
+octa,power_mw,175.099
+octa,setup_slack_ns,0.879018
 octa,synth_cells,53206
 octa,timed_endpoints,27366
-octa,wire_length_um,3.5269e+06
+octa,wire_length_um,3.52871e+06
 octa_b,bench_cycles_per_aline,1040
-octa_b,cell_area_um2,517032
+octa_b,cell_area_um2,516903
 octa_b,core_area_um2,7.39062e+06
 octa_b,die_area_um2,7.46653e+06
+octa_b,eco_changes,110
 octa_b,excepted_endpoints,304
 octa_b,exceptions,16
-octa_b,hold_slack_ns,0.034442
+octa_b,hold_slack_ns,0.044612
 octa_b,max_delays_ns,12
 octa_b,period_ns,12.019
-octa_b,setup_slack_ns,0.672241
+octa_b,power_mw,175.141
+octa_b,setup_slack_ns,0.886171
+octa_b,synth_cells,59608
 octa_b,timed_endpoints,27366
-octa_b,wire_length_um,3.52563e+06
+octa_b,wire_length_um,3.52932e+06

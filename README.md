@@ -12,62 +12,61 @@ one pixel per cycle. Ten 512x32 SRAMs hold three reference and two current
 A-lines. The block is not signed off. The ten macros stand unrotated in
 two rows, the current row north and the reference row south.
 
-Run full-7 built the present RTL, placement, clock tree and route flow
-through both levels' sign-offs (commit 21bb2a7, in a worktree with an
-empty build folder and three `make` invocations, not yet one `make
-signoff` on a clean clone). A routes with one detailed route and no
-violation, repairs only 166 cells afterwards, ends with 2 antenna nets
-(393 in full-6) and passes routing, DRC and LVS. Extracted with the whole
-clock wire it meets setup at ss by +0.939 ns (-2.171 ns in full-6) and
-misses hold by up to 71 ps at ff. Most of its sign-off did not run,
-because the clock tree script gave each buffer's output net the buffer's
-own name, which the netlist reader refuses and SPEF cannot express; that
-is fixed (commit cf3d2ac) and needs the next full build.
+Run full-8 took the clock net names fixed after full-7 through both
+levels' sign-offs. Every check that full-7 could not run now runs and
+passes: equivalence, the RTL match, structure, crossings, gate-level
+simulation, parasitics, power and IR drop, and with them setup, hold and
+the clock checks on the whole clock wire. A fails only transitions (11
+pins over 1.2 ns at ss) and the mutant bar (24 of 30 against 26), and B
+only transitions (39 pins over 0.8 ns) and the same mutant bar. Full-8 is
+a trial and not one `make signoff` on a clean clone (its repair stage
+stopped in round 3 and round 2's database was carried on by hand, and its
+global route overflowed by 118 tracks).
 
-![placed strip, run full-7](runs/full-7/placed.png)
+The causes of what full-8 left are fixed in later commits: the floorplan
+now clears the global-route overflow (run grt-3), a fix stage after the
+repair rounds splits the nets that stay over the transition limit or an
+antenna ratio (run fix-1), and B's ECO splits its slow nets the same way.
+Run full-9 takes all of them through both levels on a clean clone; it had
+not finished when this was written.
+
+![final layout, run full-8](runs/full-8/layout.png)
 
 ## Targets and results
 
 Figures name the run that produced them; runs are recorded in `runs/`.
-Run full-7 ran the RTL, flow and bench of commit 21bb2a7 (the RTL changes
-below, regions and keep-outs in placement, the tree built from queries,
-repair at global route, one detailed route, an incremental repair and
-antenna rounds after it). Later commits change the clock tree's net
-names, list the SRAMs' address and mask pins as macro pins for sign-off,
-and the documents; they have not run through a full build. Where full-7's
-sign-off could not judge an item because of the net names, the figure
-comes from the same final database extracted again with the clock nets
-renamed (marked "renamed"), which is the project's own reading and not a
-sign-off. Run full-6 (commit 264dab0, one `make -j2 signoff` on a clean
-clone) is the last complete sign-off of both levels.
+Full-8 is the clean build of commit 747d168 up to the detailed route, the
+repair stage of commit 2edf14c up to its second round, and the final
+database, B's ECO and both sign-offs after it (commit 2edf14c's flow). Its
+sign-off verdicts read FAIL, because the pending rows written for full-7
+still stood; the states below are each check's own items.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| throughput | 1,040 cycles per A-line | 1,040 (`bench_cycles_per_aline`) | full-7 | met |
-| size | about 38,000 cells, LAGS 12 to 20 | 38,232 at LAGS 14 (first synthesis, which set LAGS); 53,216 with the present synthesis | first synthesis, rtl-1 | LAGS set; the count is an estimate |
-| outline | strip about 5:1 from 45% starting utilization; die area at most 7,466,531 um2 | 6,102.30 x 1,223.56 um (4.99:1), 7,466,530 um2; 46.1% at placement as sign-off counts it | place-14, full-7 | met |
-| routing | signals on met1 to met4, no overflow, no violation | A: no violation, no open; global route 118 tracks over (gcells at the reference macros' upper edges), so the detailed route started with `ALLOW_OVERFLOW=1` | full-7 | violations met; overflow open |
-| setup at ss, 12.019 ns, 360 ps uncertainty, 5% OCV | WNS >= 0 at sign-off | A: +0.939 ns (renamed); sign-off's own figure rests on dropped clock nodes | full-7 | met on the project's reading; sign-off open |
-| hold at every corner, 40 ps (A), 60 ps (B) | WNS >= 0 | A: -0.009 / -0.061 / -0.071 ns at ss / tt / ff (renamed) | full-7 | open |
-| clock | 0.8 ns transition at ss, 0.5 ns at macros; clock-pin slew at tt 150 ps; port skew 0.5 ns | worst clock net 0.599 ns at ss, clock pins 0.150 ns at ss; port registers spread 0.913 ns at ss (renamed) | full-7 | open: port skew |
-| max transition | 1.2 ns (A), 0.8 ns (B) | A: 207 pins over 1.2 ns at ss (worst 2.11 ns), 2 over their capacitance limit; 144 to 146 at tt and ff, nearly all the SRAMs' address pins against the view's 0.04 ns, now listed as macro pins | full-7 | open |
-| B ECO | at most 1,500 cells added or resized, no flop added, hold buffers under 8% | 165 cells added or resized (56 added, 109 resized, 8 of them antenna diodes), no flop added, hold buffers 0.63% of cell area (none added by the ECO), by `scripts/check_eco_b.py`; sign-off's frozen check did not run (net names) | full-7 | budget met by the project's count |
-| I/O budgets | 5.4 / 6.0 / 4.8 / 16 ns | in the SDC; the sign-off sdc and constrained checks pass | full-7 | constrained |
-| pins | north current, south reference and results, west port, clocks, resets, scan; east empty | held by `scripts/check_floorplan.tcl` | full-7 (A and B) | met |
-| scan | 8 chains (7 on `clk_pix`, 1 on `clk_reg`), shift through every chain | A and B: 0 of 8, the simulator refuses the final netlists (`clk_pix_delay_1006` declared as a net and as a cell); full-6 shifted 8 of 8 | `scripts/scan_shift.sh` on full-7 | open on the new layout |
-| reset | no control output unknown after reset (four-state) | A and B: 0 of 4, the same compile error; 4 of 4 on the RTL in CI | `scripts/reset_xcheck.sh` on full-7 | open on the new layout |
-| static IR drop | 3% per rail, SRAM at 5 mW, fed at both ends of the met5 straps | not run on full-7 (the netlist reader stopped on the net names); full-6 read 2.69% | full-6 | open on the new layout |
-| antennas | none | A: 2 nets (ratio 463 and 505 against 400, met1) after 897 diodes in six rounds | full-7 | open |
-| DRC and LVS | clean | A and B: DRC clean, LVS clean | full-7 | met |
-| equivalence | final netlist equal to the synthesized one | not run on full-7 (net names); full-6 passed | full-7 | open on the new layout |
-| RTL match | final netlist matches the RTL | the check passed on the synthesized netlist of the present RTL (run rtl-1); not run on full-7's layout (net names) | rtl-1 | open on the layout |
-| mutants | 26 of 30, 14 of 20 in control logic | 24 of 30, 19 of 20; six survivors argued in the verification notes | full-7 (tb-3) | open |
-| coverage | 90% lines and branches | passed | full-7 | met |
-| CI time | about 20 minutes | 9 of 9 steps passed in 767 s (commit e9f66b6), 1,122 s (commit fc8b965, with two full-build stages running beside it) and 963 s (commit bfe7991, with one beside it), clean clones, empty HOME | CI | met |
+| throughput | 1,040 cycles per A-line | 1,040 (`bench_cycles_per_aline`) | full-8 | met |
+| size | about 38,000 cells, LAGS 12 to 20 | 38,232 at LAGS 14 (first synthesis, which set LAGS); 53,206 with the present synthesis | first synthesis, full-8 | LAGS set; the count is an estimate |
+| outline | strip about 5:1 from 45% starting utilization; die area at most 7,466,531 um2 | 6,102.30 x 1,223.56 um (4.99:1), 7,466,530 um2; 46.5% utilization at sign-off | full-8 | met |
+| routing | signals on met1 to met4, no overflow, no violation | A and B: no violation, no open; global route 118 tracks over in full-8, 0 since run grt-3 (floorplan of commit c229ad3) | full-8, grt-3 | met at global route in grt-3; not yet through a full build |
+| setup at ss, 12.019 ns, 360 ps uncertainty, 5% OCV | WNS >= 0 | A +0.879 ns, B +0.886 ns | full-8 | met |
+| hold at every corner, 40 ps (A), 60 ps (B) | WNS >= 0 | A +0.066 ns, B +0.045 ns (worst corner, ff) | full-8 | met |
+| clock | 0.8 ns transition at ss, 0.5 ns at macros; clock-pin slew at tt 150 ps; port registers within 0.5 ns of the mean | clock pins 95 ps; port registers 0.404 ns (A), 0.412 ns (B) from the mean; register arrivals spread 0.82 ns | full-8 | met |
+| max transition | 1.2 ns (A), 0.8 ns (B) | A: 11 pins over at ss (worst 1.707 ns); B: 39 over at ss, 8 at tt, 2 at ff. The fix stage took A's 11 to 0 on full-8's database (run fix-1) | full-8, fix-1 | open |
+| B ECO | at most 1,500 cells added or resized, no flop added, hold buffers under 8% | 110 cells added or resized, no flop, no hold buffer; sign-off's frozen and size checks pass | full-8 | met |
+| I/O budgets | 5.4 / 6.0 / 4.8 / 16 ns | in the SDC; the sdc and constrained checks pass | full-8 | met |
+| pins | north current, south reference and results, west port, clocks, resets, scan; east empty | `scripts/check_floorplan.tcl` passes on A and B | full-8 | met |
+| scan | 8 chains (7 on `clk_pix`, 1 on `clk_reg`), shift through every chain | A and B: 8 of 8 chains (875, six of 874 and 128 flops) | `scripts/scan_shift.sh` on full-8 | met |
+| reset | no control output unknown after reset (four-state) | A and B: 4 of 4 | `scripts/reset_xcheck.sh` on full-8 | met |
+| static IR drop | 3% per rail, SRAM at 5 mW, fed at both ends of the met5 straps | 2.10% (A and B); power 175.1 mW on the workload | full-8 | met |
+| antennas | none | A and B: none (A's last 2 nets cleared in its second repair round) | full-8 | met |
+| DRC and LVS | clean | A and B: clean | full-8 | met |
+| equivalence, RTL match | final netlist equal to the synthesized one, and matching the RTL | pass on A and B (155 of 19,402 compare points by 20,000 random cycles) | full-8 | met |
+| mutants | 26 of 30, 14 of 20 in control logic | 24 of 30, 19 of 20, after three attempts (tb-1, tb-3, tb-5); six survivors argued in the verification notes | full-8, tb-5 | open (listed miss) |
+| coverage | 90% lines and branches | 98.8% lines, 96.8% branches | full-8 | met |
+| CI time | about 20 minutes | 9 of 9 steps passed in 767 s (commit e9f66b6) and 963 s (commit bfe7991), clean clones, empty HOME | CI | met |
 
 The block is flat, so no flat-timing script across levels is needed.
 Open items stand in `signoff/pending` with their figures. `runs/signoff.csv`
-holds both levels' figures from full-7's sign-offs.
+holds both levels' figures from full-8's sign-offs.
 
 ## RTL freeze
 
@@ -115,12 +114,14 @@ project's sign-off; only `SIGNOFF PASS` counts as signed off.
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place` | the flow through placement, a database per stage under `build/octa/` |
 | `make scan`, `cts`, `grt`, `route` | scan stitching by placement, clock tree, global and detailed routing |
-| `make repair` | extraction of the routed block at every corner, repair of transitions, setup and hold on those parasitics, an incremental route of the changed nets only, then antenna diodes in rounds until none is left (`REPAIR_ROUNDS`, default 1) |
+| `make repair` | extraction of the routed block at every corner, repair of transitions, setup and hold on those parasitics, an incremental route of the changed nets only, then antenna diodes in rounds until none is left; up to `REPAIR_ROUNDS` rounds (default 3), ending at the first round that finds nothing to repair |
+| `make fix` | a buffer halfway along each data net that the repair rounds leave over the transition limit or an antenna ratio, and a detailed route of the changed nets |
 | `make clock_report` | insertion, skew, port-register spread and the non-common clock delay of the 100 worst setup paths, on the tree stage or, with `CLOCK_DB` and `CLOCK_SPEF`, on a routed block (`CLOCK_CORNER`) |
 | `make final` | fill and the final database, netlist and DEF |
-| `make gds`, `make views` | the GDS, and the hand-off views (abstract LEF, netlist, SDC, and Liberty and SPEF of each corner) |
+| `make gds`, `make views` | the GDS, and the hand-off views of both levels (abstract LEF, netlist, the SDC of each mode, and Liberty and SPEF of each corner) |
+| `make views_check` | each view read back by the tool that uses it: LEF and Liberty in a chip top in OpenROAD, netlist, SPEF and SDC in OpenSTA, GDS in KLayout |
 | `make eco_b`, `make gds_b` | revision B's ECO on A's final database, and B's GDS |
-| `make -j2 signoff` | `signoff run` of A (`signoff/octa.toml`) as soon as A's GDS exists, and of B (`signoff/octa_b.toml`) after its ECO; then scan shift and the four-state reset check on both final netlists, B's cell budget, and the floorplan check of both databases |
+| `make -j2 signoff` | `signoff run` of A (`signoff/octa.toml`) as soon as A's GDS exists, and of B (`signoff/octa_b.toml`) after its ECO; then the views' read-back, scan shift and the four-state reset check on both final netlists, B's cell budget, and the floorplan check of both databases |
 | `make check_eco_b` | B's cell budget, hold-buffer share, macros and flops against A |
 | `make scan_shift`, `make reset_xcheck_final` | shift through every chain, and the four-state reset check, on the final netlist |
 | `make check_place`, `make check_floorplan` | the placed database is constrained and supplied; outline and utilization, macro rows, orientation, gaps and their blockages, bands, pin sides, layers |
@@ -136,57 +137,46 @@ it start anyway, for a look at where the router leaves its violations.
 
 ## Not done
 
-The design is not signed off. The next step is one `make -j2 signoff` on
-a clean clone of the present commit, which carries the clock net names
-(commit cf3d2ac) and the SRAM macro-pin list (commit fc8b965) that run
-full-7 lacked.
+The design is not signed off, and release 1.0 is not named. Full-8's
+sign-offs leave transitions on both levels and the mutant bar. Run full-9
+(a clean clone, the floorplan of run grt-3, the fix stage and B's split)
+is the next reading of both; until it lands, every figure above is
+full-8's.
 
-Clock balance after routing. The tree is balanced on placement estimates
-(0.43 ns of register arrival spread at the tree stage), and the routed
-wire reopens it to 1.05 ns at ss, so full-7 misses hold by up to 71 ps at
-ff and port skew by 0.41 ns (0.913 ns of spread). Its worst setup path
-parts at the root, with 9.2 ns of non-common clock. The design review of
-the clock plan (CK-1 to CK-9) proposes the port registers as one branch
-of their own off the root, balance from a global route of the clock nets,
-and fewer, higher balance stages.
+Transitions. The repair rounds time the nets that they change on
+placement estimates, so a net that the router takes far around its span
+looks met to them. In full-8 four repeaters on the current macros' write
+data ran along the north row's pin edge at four times their 615 um span
+(1.7 ns). The fix stage splits such nets after the repair rounds (A's 11
+pins to 0 on full-8's database, run fix-1), and B's ECO now splits its
+own at 0.8 ns (its count 16 to 0 on full-8's A, not yet routed and
+signed off). The detour itself (met1 and met2 along the macros' pin edge)
+is not removed.
 
-Congestion. The global route overflows by 118 tracks after repair, all in
-the gcells along the reference macros' upper edges, at their port-1 pins,
-where a gcell keeps 0 or 1 vertical track. The detailed router routes them
-clean, but the flow's gate wants zero overflow, so full-7 started its
-detailed route with `ALLOW_OVERFLOW=1`. A touch-up repair after the
-stage's last full global route stopped on GRT-0232 while that overflow
-remained (run grt-2).
+Antennas. The detailed route leaves 650 to 720 nets over a ratio, and
+each antenna round reroutes its nets, which is where the repair rounds'
+new transition misses come from. A diode beside the gate does not clear a
+net whose met1 run into the gate joins the diode only through met2 (full-8,
+463 against 400); the fix stage splits such nets. Antenna repair at the
+global route is possible now that it has no overflow, and is the next
+step.
 
-Estimates. The global route read -0.417 ns at ss and the first extraction
-+0.400 ns: the wire capacitance in `flow/lib/wire_cap.tcl` was fitted to
-full-5's congested route, and the present placement routes shorter and
-less crowded. A fit to full-7's extraction is the next step once its clock
-nets extract whole.
+Mutants. 24 of 30 against 26, after three attempts (runs tb-1, tb-3 and
+tb-5): a settings write timed at its 1 us bound from a slow and a fast
+host, consecutive `sob` A-lines, references at the shortest spacing,
+compander probes, outputs checked right after each reset edge, and random
+start states. Five survivors change no port under legal inputs and the
+sixth only delays a settings copy within the specification's bound; the
+reasons stand in the verification notes. It stays a listed miss.
 
-Transitions. Sign-off counts 207 pins over 1.2 ns at ss; the flow's
-extraction counted 7 after the detailed route and 63 after the antenna
-rounds, so the diode rounds, or the nets they reroute, add them. B's ECO
-left 20 data nets over 0.8 ns by its own count.
+Clock balance. Register arrivals spread 0.82 ns at ss after routing
+(0.43 ns on the tree stage's estimates). Port registers stay within
+0.404 ns of the mean, and the repair rounds mend the hold misses that the
+spread makes, but the design review's proposals (CK-1 to CK-9) for a
+port-register branch off the root and balance from a global route of the
+clock nets are not done.
 
-Antennas. 2 nets keep a met1 side-area ratio over 400 after six diode
-rounds.
-
-Mutants. 24 of 30 against 26. The six survivors have had two rounds of
-better tests (runs tb-1 and tb-3): a settings write timed at its 1 us
-bound, consecutive `sob` A-lines, references at the shortest spacing,
-compander probes, and the outputs checked right after each reset edge.
-Five change no port under legal inputs and the sixth only delays a
-settings copy within the specification's bound; the reasons stand in
-the verification notes. Sign-off's proof did not decide them.
-
-Revision B. Full-7's ECO changed 157 cells and added 8 antenna diodes
-(165 changes by `scripts/check_eco_b.py`, no flop), and routed its 477
-changed nets incrementally. It added no hold buffer, because on A's
-extraction, which dropped the clock nets' inner nodes, hold met 60 ps.
-Its sign-off passes routing, DRC, LVS, placement, the grid and
-antennas (none left, against 400 in full-6's B), and counts 207 pins over
-0.8 ns at ss (worst 1.77 ns). Its frozen, equivalence, size and
-gate-level checks did not run, for the same net names as A's. The ECO
-repaired hold on the parasitics that dropped the clock nets' inner nodes,
-so B's hold with 60 ps is not shown.
+Estimates. The global route reads setup about 0.9 ns worse at ss than the
+extraction after the detailed route (full-8: -0.417 against +0.561 ns).
+The wire capacitance in `flow/lib/wire_cap.tcl` has not been fitted again
+to a routed block with whole clock nets.
