@@ -374,6 +374,26 @@ that answers it and the run or test that shows the result.
        largest nets split before its repair; the function checks run
        beside the flow.
      - run place-15 (1,545 to 299 s), CI of the landing commit
+   * - CR-9
+     - The global route still overflowed by 118 tracks, all in the gcell
+       row just above the reference macros, because their obstruction
+       reached 0.18 um into it and the router then took every vertical
+       track of that row.
+     - serious
+     - Each macro's top edge 0.6 um above a multiple of the 6.9 um gcell,
+       so the obstruction ends just below a gcell boundary.
+     - run grt-3 (120 and 118 to 0 and 0 tracks), run full-9
+   * - CR-10
+     - After the repair rounds, nets routed far around their span (615 um
+       repeaters along the north row's pin edge at four times that) stayed
+       over the transition limit, because the repairs time the nets they
+       change on placement estimates. Two nets kept a met1 run into a gate
+       over the antenna ratio whatever diode went beside it.
+     - serious
+     - A fix stage after the repair rounds splits every data net still
+       over the limit or an antenna ratio at the middle of its span; B's
+       ECO splits its slow nets the same way.
+     - run fix-1 (11 pins to 0 on full-8's database), run full-9
 
 Clock plan review
 -----------------
