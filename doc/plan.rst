@@ -723,7 +723,18 @@ in after that detailed route, beside each gate pin that check_antennas
 finds over a ratio, in rounds with their own incremental routes until
 none is left or six rounds have run (full-7: 718 nets, then 31, 5 and 3,
 ending with 2). The route sessions close the macro outlines on met1 and
-met2, where the macros' own obstructions stop short of the outline.
+met2, where the macros' own obstructions stop short of the outline. The
+antenna rounds reroute their nets and leave new transition misses, so the
+repair runs up to three rounds and stops at the first that finds nothing
+to do (run full-8: 63 pins over 1.2 ns after round 1, 11 after round 2).
+
+A last fix stage handles what the repairs cannot see. They time the nets
+that they change on placement estimates, so a net that the router takes
+far around its span looks met to them (full-8: repeaters routed along the
+north row's pin edge at four times their 615 um span, 1.7 ns). The stage
+splits every data net that the extraction still shows over the limit, and
+every net still over an antenna ratio, with a buffer halfway between the
+driver and its loads, and routes the changed nets again (run fix-1).
 
 Revision B
 ----------
