@@ -62,7 +62,7 @@ still stood; the states below are each check's own items.
 | equivalence, RTL match | final netlist equal to the synthesized one, and matching the RTL | pass on A and B (155 of 19,402 compare points by 20,000 random cycles) | full-8 | met |
 | mutants | 26 of 30, 14 of 20 in control logic | 24 of 30, 19 of 20, after three attempts (tb-1, tb-3, tb-5); six survivors argued in the verification notes | full-8, tb-5 | open (listed miss) |
 | coverage | 90% lines and branches | 98.8% lines, 96.8% branches | full-8 | met |
-| CI time | about 20 minutes | 9 of 9 steps passed in 767 s (commit e9f66b6) and 963 s (commit bfe7991), clean clones, empty HOME | CI | met |
+| CI time | about 20 minutes | 9 of 9 steps passed in 767 s (commit e9f66b6), 963 s (commit bfe7991) and 1,434 s (commit d4f0bda, with run full-9 and a routing trial beside it), clean clones, empty HOME | CI | met |
 
 The block is flat, so no flat-timing script across levels is needed.
 Open items stand in `signoff/pending` with their figures. `runs/signoff.csv`
@@ -159,7 +159,8 @@ new transition misses come from. A diode beside the gate does not clear a
 net whose met1 run into the gate joins the diode only through met2 (full-8,
 463 against 400); the fix stage splits such nets. Antenna repair at the
 global route is possible now that it has no overflow, and is the next
-step.
+step; a trial left 83 nets for the rounds instead of 648, at the cost of
+3,696 diodes placed after the last timing repair (run ant-1).
 
 Mutants. 24 of 30 against 26, after three attempts (runs tb-1, tb-3 and
 tb-5): a settings write timed at its 1 us bound from a slow and a fast
