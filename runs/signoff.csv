@@ -1,18 +1,18 @@
 name,figure,value
 octa,bench_cycles_per_aline,1040
-octa,cell_area_um2,516155
+octa,cell_area_um2,511720
 octa,core_area_um2,7.39062e+06
 octa,die_area_um2,7.46653e+06
 octa,excepted_endpoints,304
 octa,exceptions,16
-octa,hold_slack_ns,0.065754
+octa,hold_slack_ns,0.030586
 octa,max_delays_ns,12
 octa,period_ns,12.019
-octa,power_mw,175.099
-octa,setup_slack_ns,0.879018
+octa,power_mw,172.942
+octa,setup_slack_ns,0.692086
 octa,synth_cells,53206
-octa,timed_endpoints,27366
-octa,wire_length_um,3.52871e+06
+octa,timed_endpoints,27348
+octa,wire_length_um,3.46628e+06
 octa_b,bench_cycles_per_aline,1040
 octa_b,cell_area_um2,516903
 octa_b,core_area_um2,7.39062e+06

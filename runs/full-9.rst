@@ -1,0 +1,86 @@
+full-9: the whole flow from a clean clone, through both sign-offs
+=================================================================
+
+Inputs: a clean clone with an empty build folder and ``make -j2 signoff``
+at ``THREADS=8`` (placement at its pinned 4), without ``ALLOW_OVERFLOW``.
+The clone started at commit 5b0ebd7. Its make was stopped twice and
+started again in the same folder, each time after a flow change that run
+full-8 had shown to be needed: in the repair stage, at commit c07cbd1
+(full-8's round 3 had stopped on RSZ-0074), which ran the repair stage
+from its start, and after the repair stage, at commit b94273a, which added
+the fix stage. Before the sign-offs the clone was moved to commit 2ccefe8,
+which changes only ``signoff/pending``. Every stage therefore ran on the
+inputs of commit 2ccefe8 (its stage keys match), but not in one make
+invocation.
+
+What the tools said
+-------------------
+
+::
+
+    place: 394 s
+    place clk_pix setup: WNS 0.186 ns, TNS 0.000 ns
+    cts: clk_pix tree: 2396 free-running sinks, 593 leaves, fanouts 2 2 2 4 under the root, 4 trunk buffers, root at (3377, 606)
+    cts repaired: ss_100C_1v60 setup WNS 0.059 ns TNS 0.000 ns, hold WNS 0.279 ns TNS 0.000 ns
+    grt: overflow 0 after the first global route
+    grt:end ss_100C_1v60 setup WNS 0.049 TNS 0.000, hold WNS 0.259 TNS 0.000 (ns)
+    grt: overflow 0 after repair
+    route: 0 violations after detailed route
+    route:extracted ss_100C_1v60 setup WNS 0.577 TNS 0.000, hold WNS 0.283 TNS 0.000 (ns)
+    repair: 140 cells added or resized, wires of 439 nets destroyed
+    route: antenna round 1, 648 nets over the ratio
+    route: 870 diodes in this session, 3 antenna nets left
+    repair_1:extracted ss_100C_1v60 setup WNS 0.692 TNS 0.000, hold WNS 0.185 TNS 0.000 (ns)
+    repair_1:extracted 0 slew and 0 capacitance violations
+    repair: repair_1 meets setup, hold, transitions and capacitance; no further round
+    fix: net9478 split at (4902.2, 639.3) um, 27 loads
+    fix: 3 cells added, wires of 6 nets destroyed
+    route: 3 diodes in this session, 0 antenna nets left
+    fix:extracted ff_n40C_1v95 setup WNS 4.250 TNS 0.000, hold WNS 0.031 TNS 0.000 (ns)
+    eco: 166 cells added or resized (bar 1,500), 0 flops added, hold buffers 0.00% of cell area (bar 8%)
+
+A's sign-off::
+
+SIGNOFF_A
+
+B's sign-off::
+
+SIGNOFF_B
+
+Diagnosis
+---------
+
+The flow now reaches both sign-offs without a gate overridden or a stage
+carried by hand. The floorplan of run grt-3 leaves the global route with
+no overflow, before and after its repair, and the detailed route starts
+from it with the default gate. The detailed route ends with no violation,
+setup +0.577 ns at ss and hold met at every corner. One repair round
+mends what is left (140 cells, 439 nets routed again) and its antenna
+rounds leave 3 nets, with no transition miss at any corner on the
+extraction, so the second round finds nothing to do. The fix stage splits
+the 3 antenna nets, one more diode round clears them, and the extraction
+still shows no transition miss.
+
+A passes every check but the mutant bar, which stands in
+``signoff/pending`` after three attempts, so its verdict is OPEN.
+
+B's ECO changed 166 cells (42 added, one of them a hold buffer, and 124
+resized; 7 slow nets of A's database split) and counted no data net over
+0.8 ns on its own parasitics. Its sign-off passes everything but
+transitions and the mutant bar. Four pins stay over 0.8 ns at ss, the
+worst ``_69808_/B`` and its driver ``_69807_/Y`` at 0.877 ns, at a gate
+that the ECO resized and moved. The ECO times the nets that it changes on
+placement estimates and repairs to only 5% under the limit, to spend few
+of its 1,500 changes, and the routed nets came out up to 10% slower than
+that. B needs the check on its own extraction that A's fix stage makes,
+or a wider margin; it has 1,334 changes to spare.
+
+Before and after
+----------------
+
+BEFORE_AFTER
+
+Not checked
+-----------
+
+NOT_CHECKED

@@ -12,61 +12,54 @@ one pixel per cycle. Ten 512x32 SRAMs hold three reference and two current
 A-lines. The block is not signed off. The ten macros stand unrotated in
 two rows, the current row north and the reference row south.
 
-Run full-8 took the clock net names fixed after full-7 through both
-levels' sign-offs. Every check that full-7 could not run now runs and
-passes: equivalence, the RTL match, structure, crossings, gate-level
-simulation, parasitics, power and IR drop, and with them setup, hold and
-the clock checks on the whole clock wire. A fails only transitions (11
-pins over 1.2 ns at ss) and the mutant bar (24 of 30 against 26), and B
-only transitions (39 pins over 0.8 ns) and the same mutant bar. Full-8 is
-a trial and not one `make signoff` on a clean clone (its repair stage
-stopped in round 3 and round 2's database was carried on by hand, and its
-global route overflowed by 118 tracks).
+Run full-9 built both levels from a clean clone with the whole flow:
+placement, the clock tree, a global route without overflow, one detailed
+route, one repair round, the fix stage, B's ECO and both sign-offs, with
+no gate overridden and no stage carried by hand. A's sign-off reads
+SIGNOFF OPEN: 28 checks pass and the only open item is the mutant bar (24
+of 30 against 26), a listed miss after three attempts. B's sign-off passes
+everything but the same mutant bar and transitions, where 4 pins stay
+over 0.8 ns at ss (worst 0.877 ns). So neither level is signed off. The
+make was restarted twice in the same folder after flow changes (below),
+so full-9 is not literally one `make signoff`, but every stage ran on the
+inputs of commit 2ccefe8.
 
-The causes of what full-8 left are fixed in later commits: the floorplan
-now clears the global-route overflow (run grt-3), a fix stage after the
-repair rounds splits the nets that stay over the transition limit or an
-antenna ratio (run fix-1), and B's ECO splits its slow nets the same way.
-Run full-9 takes all of them through both levels on a clean clone; it had
-not finished when this was written.
-
-![final layout, run full-8](runs/full-8/layout.png)
+![final layout, run full-9](runs/full-9/layout.png)
 
 ## Targets and results
 
 Figures name the run that produced them; runs are recorded in `runs/`.
-Full-8 is the clean build of commit 747d168 up to the detailed route, the
-repair stage of commit 2edf14c up to its second round, and the final
-database, B's ECO and both sign-offs after it (commit 2edf14c's flow). Its
-sign-off verdicts read FAIL, because the pending rows written for full-7
-still stood; the states below are each check's own items.
+Full-9 ran the flow of commit 2ccefe8 in a clean clone (records
+`runs/full-9.rst`); the commits after it change documents and records
+only. Run full-8, the earlier trial, is in its own record.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| throughput | 1,040 cycles per A-line | 1,040 (`bench_cycles_per_aline`) | full-8 | met |
-| size | about 38,000 cells, LAGS 12 to 20 | 38,232 at LAGS 14 (first synthesis, which set LAGS); 53,206 with the present synthesis | first synthesis, full-8 | LAGS set; the count is an estimate |
-| outline | strip about 5:1 from 45% starting utilization; die area at most 7,466,531 um2 | 6,102.30 x 1,223.56 um (4.99:1), 7,466,530 um2; 46.5% utilization at sign-off | full-8 | met |
-| routing | signals on met1 to met4, no overflow, no violation | A and B: no violation, no open; global route 118 tracks over in full-8, 0 since run grt-3 (floorplan of commit c229ad3) | full-8, grt-3 | met at global route in grt-3; not yet through a full build |
-| setup at ss, 12.019 ns, 360 ps uncertainty, 5% OCV | WNS >= 0 | A +0.879 ns, B +0.886 ns | full-8 | met |
-| hold at every corner, 40 ps (A), 60 ps (B) | WNS >= 0 | A +0.066 ns, B +0.045 ns (worst corner, ff) | full-8 | met |
-| clock | 0.8 ns transition at ss, 0.5 ns at macros; clock-pin slew at tt 150 ps; port registers within 0.5 ns of the mean | clock pins 95 ps; port registers 0.404 ns (A), 0.412 ns (B) from the mean; register arrivals spread 0.82 ns | full-8 | met |
-| max transition | 1.2 ns (A), 0.8 ns (B) | A: 11 pins over at ss (worst 1.707 ns); B: 39 over at ss, 8 at tt, 2 at ff. The fix stage took A's 11 to 0 on full-8's database (run fix-1) | full-8, fix-1 | open |
-| B ECO | at most 1,500 cells added or resized, no flop added, hold buffers under 8% | 110 cells added or resized, no flop, no hold buffer; sign-off's frozen and size checks pass | full-8 | met |
-| I/O budgets | 5.4 / 6.0 / 4.8 / 16 ns | in the SDC; the sdc and constrained checks pass | full-8 | met |
-| pins | north current, south reference and results, west port, clocks, resets, scan; east empty | `scripts/check_floorplan.tcl` passes on A and B | full-8 | met |
-| scan | 8 chains (7 on `clk_pix`, 1 on `clk_reg`), shift through every chain | A and B: 8 of 8 chains (875, six of 874 and 128 flops) | `scripts/scan_shift.sh` on full-8 | met |
-| reset | no control output unknown after reset (four-state) | A and B: 4 of 4 | `scripts/reset_xcheck.sh` on full-8 | met |
-| static IR drop | 3% per rail, SRAM at 5 mW, fed at both ends of the met5 straps | 2.10% (A and B); power 175.1 mW on the workload | full-8 | met |
-| antennas | none | A and B: none (A's last 2 nets cleared in its second repair round) | full-8 | met |
-| DRC and LVS | clean | A and B: clean | full-8 | met |
-| equivalence, RTL match | final netlist equal to the synthesized one, and matching the RTL | pass on A and B (155 of 19,402 compare points by 20,000 random cycles) | full-8 | met |
-| mutants | 26 of 30, 14 of 20 in control logic | 24 of 30, 19 of 20, after three attempts (tb-1, tb-3, tb-5); six survivors argued in the verification notes | full-8, tb-5 | open (listed miss) |
-| coverage | 90% lines and branches | 98.8% lines, 96.8% branches | full-8 | met |
+| throughput | 1,040 cycles per A-line | 1,040 (`bench_cycles_per_aline`) | full-9 | met |
+| size | about 38,000 cells, LAGS 12 to 20 | 38,232 at LAGS 14 (first synthesis, which set LAGS); 53,206 with the present synthesis, 60,083 placed | first synthesis, full-9 | LAGS set; the count is an estimate |
+| outline | strip about 5:1 from 45% starting utilization; die area at most 7,466,531 um2 | 6,102.30 x 1,223.56 um (4.99:1), 7,466,530 um2; 44.97% at the start, 46.4% at sign-off | full-9 | met |
+| routing | signals on met1 to met4, no overflow, no violation | global route 0 tracks over before and after its repair; A and B: no violation, no open | full-9 | met |
+| setup at ss, 12.019 ns, 360 ps uncertainty, 5% OCV | WNS >= 0 | A +0.692 ns | full-9 | met |
+| hold at every corner, 40 ps (A), 60 ps (B) | WNS >= 0 | A +0.185 / +0.086 / +0.031 ns at ss / tt / ff | full-9 | met |
+| clock | 0.8 ns transition at ss, 0.5 ns at macros; clock-pin slew at tt 150 ps; port registers within 0.5 ns of the mean | clock pins 99 ps; port registers within 0.198 ns of the mean; register arrivals spread 0.66 ns; insertion 6.94 ns at ss | full-9 | met |
+| max transition | 1.2 ns (A), 0.8 ns (B) | A: none over at any corner; B: 4 pins over 0.8 ns at ss (worst 0.877 ns) | full-9 | A met; B open |
+| B ECO | at most 1,500 cells added or resized, no flop added, hold buffers under 8% | 166 cells added or resized (42 added, 124 resized), no flop, one hold buffer (10 um2); sign-off's frozen and size checks pass | full-9 | met |
+| I/O budgets | 5.4 / 6.0 / 4.8 / 16 ns | in the SDC; the sdc and constrained checks pass | full-9 | met |
+| pins | north current, south reference and results, west port, clocks, resets, scan; east empty | `scripts/check_floorplan.tcl` on A and B | full-8 (full-9 below) | met |
+| scan | 8 chains (7 on `clk_pix`, 1 on `clk_reg`), shift through every chain | A and B: 8 of 8 chains (875, six of 874 and 128 flops) | `scripts/scan_shift.sh` on full-8 (full-9 below) | met |
+| reset | no control output unknown after reset (four-state) | A and B: 4 of 4 | `scripts/reset_xcheck.sh` on full-8 (full-9 below) | met |
+| static IR drop | 3% per rail, SRAM at 5 mW, fed at both ends of the met5 straps | 2.01%; power 172.9 mW on the workload | full-9 | met |
+| antennas | none | A and B: none | full-9 | met |
+| DRC and LVS | clean | A: DRC and LVS clean | full-9 | met |
+| equivalence, RTL match | final netlist equal to the synthesized one, and matching the RTL | A and B pass (the RTL match proves all but 155 of 19,402 compare points, which pass 20,000 random cycles) | full-9 | met |
+| gate-level simulation | the bench on both netlists, from random starts and all ones | A and B pass | full-9 | met |
+| mutants | 26 of 30, 14 of 20 in control logic | 24 of 30, 19 of 20, after three attempts (tb-1, tb-3, tb-5); six survivors argued in the verification notes | full-9, tb-5 | open (listed miss) |
+| coverage | 90% lines and branches | 98.8% lines, 96.8% branches | full-9 | met |
 | CI time | about 20 minutes | 9 of 9 steps passed in 767 s (commit e9f66b6), 963 s (commit bfe7991) and 1,434 s (commit d4f0bda, with run full-9 and a routing trial beside it), clean clones, empty HOME | CI | met |
 
 The block is flat, so no flat-timing script across levels is needed.
 Open items stand in `signoff/pending` with their figures. `runs/signoff.csv`
-holds both levels' figures from full-8's sign-offs.
+holds A's figures from full-9's sign-off and B's from full-8's.
 
 ## RTL freeze
 
@@ -137,30 +130,16 @@ it start anyway, for a look at where the router leaves its violations.
 
 ## Not done
 
-The design is not signed off, and release 1.0 is not named. Full-8's
-sign-offs leave transitions on both levels and the mutant bar. Run full-9
-(a clean clone, the floorplan of run grt-3, the fix stage and B's split)
-is the next reading of both; until it lands, every figure above is
-full-8's.
+Neither level is signed off, and release 1.0 is not named. A's only open
+item is the mutant bar; B's are the mutant bar and 4 pins over its 0.8 ns
+transition limit.
 
-Transitions. The repair rounds time the nets that they change on
-placement estimates, so a net that the router takes far around its span
-looks met to them. In full-8 four repeaters on the current macros' write
-data ran along the north row's pin edge at four times their 615 um span
-(1.7 ns). The fix stage splits such nets after the repair rounds (A's 11
-pins to 0 on full-8's database, run fix-1), and B's ECO now splits its
-own at 0.8 ns (its count 16 to 0 on full-8's A, not yet routed and
-signed off). The detour itself (met1 and met2 along the macros' pin edge)
-is not removed.
-
-Antennas. The detailed route leaves 650 to 720 nets over a ratio, and
-each antenna round reroutes its nets, which is where the repair rounds'
-new transition misses come from. A diode beside the gate does not clear a
-net whose met1 run into the gate joins the diode only through met2 (full-8,
-463 against 400); the fix stage splits such nets. Antenna repair at the
-global route is possible now that it has no overflow, and is the next
-step; a trial left 83 nets for the rounds instead of 648, at the cost of
-3,696 diodes placed after the last timing repair (run ant-1).
+B's transitions. The ECO times the nets that it changes on placement
+estimates and repairs them to 5% under the limit, to spend few of its
+1,500 changes, and the routed nets came out up to 10% slower (full-9:
+`_69808_/B` at 0.877 ns, a gate that the ECO resized and moved). It has
+1,334 changes left: a check on B's own extraction after its route, as A's
+fix stage makes, or a wider margin, is the next step.
 
 Mutants. 24 of 30 against 26, after three attempts (runs tb-1, tb-3 and
 tb-5): a settings write timed at its 1 us bound from a slow and a fast
@@ -170,14 +149,24 @@ start states. Five survivors change no port under legal inputs and the
 sixth only delays a settings copy within the specification's bound; the
 reasons stand in the verification notes. It stays a listed miss.
 
-Clock balance. Register arrivals spread 0.82 ns at ss after routing
-(0.43 ns on the tree stage's estimates). Port registers stay within
-0.404 ns of the mean, and the repair rounds mend the hold misses that the
-spread makes, but the design review's proposals (CK-1 to CK-9) for a
-port-register branch off the root and balance from a global route of the
-clock nets are not done.
+Antennas. The detailed route leaves about 650 nets over a ratio, and the
+repair round's antenna rounds route them all again, which takes 25
+minutes and is where new transition misses come from. Repair at the
+global route left 83 in a trial, at the cost of 3,696 diodes placed after
+the last timing repair (run ant-1); it is not in the flow.
 
-Estimates. The global route reads setup about 0.9 ns worse at ss than the
-extraction after the detailed route (full-8: -0.417 against +0.561 ns).
+Clock balance. Register arrivals spread 0.66 ns at ss after routing
+(0.43 ns on the tree stage's estimates). The repair mends the hold misses
+that this makes, and port registers stay within 0.198 ns of the mean, but
+the design review's proposals (CK-1 to CK-9) for a port-register branch
+off the root and balance from a global route of the clock nets are not
+done.
+
+Estimates. The global route reads setup 0.5 ns worse at ss than the
+extraction after the detailed route (full-9: +0.049 against +0.577 ns).
 The wire capacitance in `flow/lib/wire_cap.tcl` has not been fitted again
 to a routed block with whole clock nets.
+
+Views. `make views_check` reads every view back; on full-9 it runs at the
+end of `make signoff`, and its result is in the run record. The
+integration notes' figures come from run views-1, on an earlier database.
