@@ -41,11 +41,31 @@ What the tools said
 
 A's sign-off::
 
-SIGNOFF_A
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  drc          3 of 3 items passed, 3600 s
+    PASS  lvs          10 of 10 items passed, 1925 s
+    OPEN  mutants      1 of 2 items passed
+            fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+    figures: setup_slack_ns=0.692 hold_slack_ns=0.0306 port_skew_ns=0.198 clock_skew_ns=0.657
+             clock_slew_ps=98.9 ir_drop_pct=2.01 power_mw=172.9 cell_area_um2=511,720 utilisation_pct=46.4
+    SIGNOFF OPEN octa (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
 
 B's sign-off::
 
-SIGNOFF_B
+    PASS  frozen       8 of 8 items passed
+    PASS  size         2 of 2 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  antenna      1 of 1 items passed
+    FAIL  electrical   17 of 19 items passed
+            fail slew/func/ss_100C_1v60: 4 pins over; worst _69808_/B 0.8769 ns (at most 0.8), _69807_/Y 0.8769 ns (at most 0.8)
+            fail slew/shift/ss_100C_1v60: 4 pins over; worst _69808_/B 0.8769 ns (at most 0.8), _69807_/Y 0.8769 ns (at most 0.8)
+    OPEN  mutants      1 of 2 items passed
+
+B_TAIL
 
 Diagnosis
 ---------
@@ -78,9 +98,29 @@ or a wider margin; it has 1,334 changes to spare.
 Before and after
 ----------------
 
-BEFORE_AFTER
+===============================================  ===================  ============
+figure                                           full-8               full-9
+===============================================  ===================  ============
+global-route overflow, first / after repair      120 / 118            0 / 0
+detailed route started with ALLOW_OVERFLOW       yes                  no
+repair rounds run                                3 (round 3 stopped)  1
+setup at ss, sign-off (A, WNS, ns)               +0.879               +0.692
+hold, worst corner, sign-off (A, ns)             +0.066 at ff         +0.031 at ff
+port registers from the mean at ss (A, ns)       0.404                0.198
+register arrival spread at ss (A, ns)            0.820                0.657
+pins over 1.2 ns (A)                             11                   0
+antenna nets (A)                                 0                    0
+static IR drop (A, %)                            2.10                 2.01
+std-cell area (A, um2)                           516,155              511,720
+A's sign-off, checks failing on their own items  electrical, mutants  mutants
+B: cells changed (of 1,500)                      110                  166
+B: pins over 0.8 ns at ss                        39                   4
+===============================================  ===================  ============
 
 Not checked
 -----------
 
-NOT_CHECKED
+Full-9 is not one make invocation (see Inputs). The record check is not
+applicable with ``--record``. The project's own checks and the views'
+read-back run after B's sign-off at the end of ``make signoff``; their
+result is given below once the run ended.
