@@ -65,7 +65,8 @@ B's sign-off::
             fail slew/shift/ss_100C_1v60: 4 pins over; worst _69808_/B 0.8769 ns (at most 0.8), _69807_/Y 0.8769 ns (at most 0.8)
     OPEN  mutants      1 of 2 items passed
 
-B_TAIL
+B's LVS passes (10 of 10). Its DRC was still running when these lines were
+copied.
 
 Diagnosis
 ---------

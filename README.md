@@ -18,8 +18,8 @@ route, one repair round, the fix stage, B's ECO and both sign-offs, with
 no gate overridden and no stage carried by hand. A's sign-off reads
 SIGNOFF OPEN: 28 checks pass and the only open item is the mutant bar (24
 of 30 against 26), a listed miss after three attempts. B's sign-off passes
-everything but the same mutant bar and transitions, where 4 pins stay
-over 0.8 ns at ss (worst 0.877 ns). So neither level is signed off. The
+every check read so far (DRC was still running) but the same mutant bar
+and transitions, where 4 pins stay over 0.8 ns at ss (worst 0.877 ns). So neither level is signed off. The
 make was restarted twice in the same folder after flow changes (below),
 so full-9 is not literally one `make signoff`, but every stage ran on the
 inputs of commit 2ccefe8.
