@@ -65,8 +65,28 @@ B's sign-off::
             fail slew/shift/ss_100C_1v60: 4 pins over; worst _69808_/B 0.8769 ns (at most 0.8), _69807_/Y 0.8769 ns (at most 0.8)
     OPEN  mutants      1 of 2 items passed
 
-B's LVS passes (10 of 10). Its DRC was still running when these lines were
-copied.
+    PASS  lvs          10 of 10 items passed
+    PASS  drc          3 of 3 items passed, 3828 s
+    figures: setup_slack_ns=0.686 hold_slack_ns=0.0350 eco_changes=166 port_skew_ns=0.198 ir_drop_pct=2.01
+    SIGNOFF FAIL octa_b (not signed off): 28 passed; failed: electrical; open: mutants
+
+The project's own checks at the end of ``make signoff``::
+
+    views: build/octa (revision A), 0 faults
+    views: ss_100C_1v60 clk_pix insertion 6.425 to 7.325 ns
+    views: ff_n40C_1v95 clk_pix insertion 2.479 to 2.747 ns
+    views: build/octa_b (revision B), 0 faults
+    scan_shift: 8 passed, 0 failed            (A and B)
+    reset_xcheck: 4 passed, 0 failed          (A and B)
+    PASS cells added or resized: 168 (44 added, 124 resized), at most 1500
+    PASS hold buffers: 0.50% of 512896 um2 of cells (0.00% added by the ECO), under 8%
+    PASS flops added: 0, none allowed
+    FLOORPLAN CHECK PASSED: build/octa/final.odb   (and build/octa_b/final.odb)
+    make: *** [Makefile:257: signoff] Error 1
+
+The make ends with an error because B's sign-off failed; every own check
+passed. The cell count of ``check_eco_b`` includes the two antenna diodes
+that B's route added after the ECO's own count of 166.
 
 Diagnosis
 ---------
@@ -122,6 +142,7 @@ Not checked
 -----------
 
 Full-9 is not one make invocation (see Inputs). The record check is not
-applicable with ``--record``. The project's own checks and the views'
-read-back run after B's sign-off at the end of ``make signoff``; their
-result is given below once the run ended.
+applicable with ``--record``. B's sign-off read ``signoff/pending`` of
+commit 2ccefe8, which had no row for B's transitions, so its verdict is
+FAIL and not OPEN; the row was added afterwards. ``signoff run
+--release`` was not run on either level.

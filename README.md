@@ -18,8 +18,10 @@ route, one repair round, the fix stage, B's ECO and both sign-offs, with
 no gate overridden and no stage carried by hand. A's sign-off reads
 SIGNOFF OPEN: 28 checks pass and the only open item is the mutant bar (24
 of 30 against 26), a listed miss after three attempts. B's sign-off passes
-every check read so far (DRC was still running) but the same mutant bar
-and transitions, where 4 pins stay over 0.8 ns at ss (worst 0.877 ns). So neither level is signed off. The
+every check (28) but the same mutant bar and transitions, where 4 pins
+stay over 0.8 ns at ss (worst 0.877 ns); it reads FAIL, because the row
+for B's transitions was added to `signoff/pending` after the run. The
+project's own checks all pass on both levels. So neither level is signed off. The
 make was restarted twice in the same folder after flow changes (below),
 so full-9 is not literally one `make signoff`, but every stage ran on the
 inputs of commit 2ccefe8.
@@ -39,18 +41,19 @@ only. Run full-8, the earlier trial, is in its own record.
 | size | about 38,000 cells, LAGS 12 to 20 | 38,232 at LAGS 14 (first synthesis, which set LAGS); 53,206 with the present synthesis, 60,083 placed | first synthesis, full-9 | LAGS set; the count is an estimate |
 | outline | strip about 5:1 from 45% starting utilization; die area at most 7,466,531 um2 | 6,102.30 x 1,223.56 um (4.99:1), 7,466,530 um2; 44.97% at the start, 46.4% at sign-off | full-9 | met |
 | routing | signals on met1 to met4, no overflow, no violation | global route 0 tracks over before and after its repair; A and B: no violation, no open | full-9 | met |
-| setup at ss, 12.019 ns, 360 ps uncertainty, 5% OCV | WNS >= 0 | A +0.692 ns | full-9 | met |
-| hold at every corner, 40 ps (A), 60 ps (B) | WNS >= 0 | A +0.185 / +0.086 / +0.031 ns at ss / tt / ff | full-9 | met |
-| clock | 0.8 ns transition at ss, 0.5 ns at macros; clock-pin slew at tt 150 ps; port registers within 0.5 ns of the mean | clock pins 99 ps; port registers within 0.198 ns of the mean; register arrivals spread 0.66 ns; insertion 6.94 ns at ss | full-9 | met |
+| setup at ss, 12.019 ns, 360 ps uncertainty, 5% OCV | WNS >= 0 | A +0.692 ns, B +0.686 ns | full-9 | met |
+| hold at every corner, 40 ps (A), 60 ps (B) | WNS >= 0 | A +0.185 / +0.086 / +0.031 ns, B +0.174 / +0.095 / +0.035 ns at ss / tt / ff | full-9 | met |
+| clock | 0.8 ns transition at ss, 0.5 ns at macros; clock-pin slew at tt 150 ps; port registers within 0.5 ns of the mean | A and B: clock pins 99 ps; port registers within 0.198 ns of the mean; register arrivals spread 0.66 ns; `clk_pix` insertion 6.43 to 7.33 ns at ss, 3.68 to 4.18 at tt, 2.48 to 2.75 at ff | full-9 | met |
 | max transition | 1.2 ns (A), 0.8 ns (B) | A: none over at any corner; B: 4 pins over 0.8 ns at ss (worst 0.877 ns) | full-9 | A met; B open |
-| B ECO | at most 1,500 cells added or resized, no flop added, hold buffers under 8% | 166 cells added or resized (42 added, 124 resized), no flop, one hold buffer (10 um2); sign-off's frozen and size checks pass | full-9 | met |
+| B ECO | at most 1,500 cells added or resized, no flop added, hold buffers under 8% | 166 cells added or resized by the ECO (42 added, 124 resized), 168 with the route's two antenna diodes (`scripts/check_eco_b.py`), no flop, one hold buffer (10 um2, 0.50% of cell area with the tree's delay cells); sign-off's frozen and size checks pass | full-9 | met |
 | I/O budgets | 5.4 / 6.0 / 4.8 / 16 ns | in the SDC; the sdc and constrained checks pass | full-9 | met |
-| pins | north current, south reference and results, west port, clocks, resets, scan; east empty | `scripts/check_floorplan.tcl` on A and B | full-8 (full-9 below) | met |
-| scan | 8 chains (7 on `clk_pix`, 1 on `clk_reg`), shift through every chain | A and B: 8 of 8 chains (875, six of 874 and 128 flops) | `scripts/scan_shift.sh` on full-8 (full-9 below) | met |
-| reset | no control output unknown after reset (four-state) | A and B: 4 of 4 | `scripts/reset_xcheck.sh` on full-8 (full-9 below) | met |
-| static IR drop | 3% per rail, SRAM at 5 mW, fed at both ends of the met5 straps | 2.01%; power 172.9 mW on the workload | full-9 | met |
+| pins | north current, south reference and results, west port, clocks, resets, scan; east empty | `scripts/check_floorplan.tcl` passes on A and B | full-9 | met |
+| scan | 8 chains (7 on `clk_pix`, 1 on `clk_reg`), shift through every chain | A and B: 8 of 8 chains (875, six of 874 and 128 flops) | `scripts/scan_shift.sh` on full-9 | met |
+| reset | no control output unknown after reset (four-state) | A and B: 4 of 4 | `scripts/reset_xcheck.sh` on full-9 | met |
+| hand-off views | both levels, read back by the tools that use them | A and B: 0 faults (`make views_check`: LEF and Liberty in a chip top, netlist, SPEF and SDC of both modes at 3 corners, GDS) | full-9 | met |
+| static IR drop | 3% per rail, SRAM at 5 mW, fed at both ends of the met5 straps | A and B 2.01%; power 172.9 mW (A) on the workload | full-9 | met |
 | antennas | none | A and B: none | full-9 | met |
-| DRC and LVS | clean | A: DRC and LVS clean | full-9 | met |
+| DRC and LVS | clean | A and B: DRC and LVS clean | full-9 | met |
 | equivalence, RTL match | final netlist equal to the synthesized one, and matching the RTL | A and B pass (the RTL match proves all but 155 of 19,402 compare points, which pass 20,000 random cycles) | full-9 | met |
 | gate-level simulation | the bench on both netlists, from random starts and all ones | A and B pass | full-9 | met |
 | mutants | 26 of 30, 14 of 20 in control logic | 24 of 30, 19 of 20, after three attempts (tb-1, tb-3, tb-5); six survivors argued in the verification notes | full-9, tb-5 | open (listed miss) |
@@ -59,7 +62,7 @@ only. Run full-8, the earlier trial, is in its own record.
 
 The block is flat, so no flat-timing script across levels is needed.
 Open items stand in `signoff/pending` with their figures. `runs/signoff.csv`
-holds A's figures from full-9's sign-off and B's from full-8's.
+holds both levels' figures from full-9's sign-offs.
 
 ## RTL freeze
 
@@ -167,6 +170,6 @@ extraction after the detailed route (full-9: +0.049 against +0.577 ns).
 The wire capacitance in `flow/lib/wire_cap.tcl` has not been fitted again
 to a routed block with whole clock nets.
 
-Views. `make views_check` reads every view back; on full-9 it runs at the
-end of `make signoff`, and its result is in the run record. The
-integration notes' figures come from run views-1, on an earlier database.
+Views. `make views_check` read every view of both levels back without a
+fault on full-9. The integration notes' figures still come from run
+views-1, on an earlier database.
