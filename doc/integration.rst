@@ -107,19 +107,16 @@ from x = 1,587 to 4,518 um (``VPWR`` at y = 1,203.3 to 1,207.3 um,
 ``VGND`` at 1,210.1 to 1,214.1 um), which reach neither edge and are not
 fed.
 
-==========  ==========  ==========  ===========  ==================================
-revision    VPWR        VGND        block power  run
-==========  ==========  ==========  ===========  ==================================
-A           2.58%       2.39%       182.3 mW     rc-1, sign-off's IR check
-B           2.71%       2.43%       179.2 mW     full-6, sign-off's IR check
-==========  ==========  ==========  ===========  ==================================
+==========  ============  ===========  ==================================
+revision    static drop   block power  run
+==========  ============  ===========  ==================================
+A           2.01%         172.9 mW     full-9, sign-off's IR check
+B           2.01%         173.0 mW     full-9, sign-off's IR check
+==========  ============  ===========  ==================================
 
-These are the newest sign-off figures of the static drop. Block power is
-sign-off's figure at tt with the activity of the bench's workload. The
-sign-off of run full-7 stopped before its IR check, and the layouts of
-full-7 and later have not been measured. The grid has not changed since
-run place-14, but the cells and their currents have. Each SRAM is taken at
-5 mW, so the figures are estimates.
+The drop is sign-off's worst figure over both supplies. Block power is
+sign-off's figure at tt with the activity of the bench's workload. Each
+SRAM is taken at 5 mW, so the figures are estimates.
 
 Clocks and resets
 -----------------
@@ -134,13 +131,13 @@ latency the chip top must balance against.
 ==========  ====================  ====================  ====================
 clock       ss_100C_1v60          tt_025C_1v80          ff_n40C_1v95
 ==========  ====================  ====================  ====================
-clk_pix     6.65 to 7.78 ns       3.80 to 4.44 ns       2.56 to 2.92 ns
-clk_reg     1.00 to 1.13 ns       0.57 to 0.65 ns       0.38 to 0.44 ns
+clk_pix     6.43 to 7.33 ns       3.68 to 4.18 ns       2.48 to 2.75 ns
+clk_reg     1.04 to 1.22 ns       0.59 to 0.69 ns       0.40 to 0.47 ns
 ==========  ====================  ====================  ====================
 
 The figures are the minimum and maximum clock tree paths of revision A's
-Liberty views in run views-1 (full-8's detailed route), over rise and
-fall. B's tree is A's.
+Liberty views in run full-9, read back by ``make views_check``. B's tree
+is A's, and its views give the same figures within 1 ps.
 
 In scan shift both clocks run at 20 MHz, ``scan_mode`` and ``scan_en`` are
 held high, and the eight chains (seven on ``clk_pix``, one on ``clk_reg``)
