@@ -140,9 +140,11 @@ transition limit.
 B's transitions. The ECO times the nets that it changes on placement
 estimates and repairs them to 5% under the limit, to spend few of its
 1,500 changes, and the routed nets came out up to 10% slower (full-9:
-`_69808_/B` at 0.877 ns, a gate that the ECO resized and moved). It has
-1,334 changes left: a check on B's own extraction after its route, as A's
-fix stage makes, or a wider margin, is the next step.
+`_69808_/B` at 0.877 ns, a gate that the ECO resized and moved). A 20%
+margin would take 1,337 of the 1,500 changes (probe b-eco-3), because A
+leaves more than a thousand data nets between 0.64 and 0.8 ns, so the
+next step is a check on B's own extraction after its route that splits
+the few nets still over, as A's fix stage does.
 
 Mutants. 24 of 30 against 26, after three attempts (runs tb-1, tb-3 and
 tb-5): a settings write timed at its 1 us bound from a slow and a fast
