@@ -46,6 +46,7 @@ fix-1      66c7973     detailed*  +0.864     0            +0.022              0
 ant-1      c07cbd1     global*    -0.107     -0.133       +0.093  0           0            
 full-9     2ccefe8     sign-off*  +0.692     0            +0.031  0           0            511,720
 b-eco-3    750257b     eco*       +0.692
+b-fix-1    45349cf     detailed*  +0.686     0            +0.035              0            
 =========  ==========  =========  =========  ===========  ======  ==========  ===========  ========================
 
 full-1's timing is sign-off's, on extracted parasitics of a detailed route
@@ -141,7 +142,9 @@ full-9 ran every stage on the inputs of commit 2ccefe8 from a clean clone,
 but its make was restarted twice in the same folder (see its record); its
 figures are A's sign-off, hold the worst corner (ff, with 40 ps). b-eco-3
 is a probe of B's ECO with a wider transition margin; its figures are the
-ECO's own, on A's extraction and estimates.
+ECO's own, on A's extraction and estimates. b-fix-1 is the fix stage's
+split tried by hand on full-9's routed B; its figures are the flow's
+extraction of B, hold at ff with 60 ps.
 
 tb-5 runs only sign-off's lock, design, bench, coverage and mutants checks
 on the bench of commit 8cf935c, so it has no timing or layout figures. It
@@ -153,4 +156,4 @@ Records: ``place-1.rst``, ``place-2.rst``, ``place-3.rst``, ``grt-1.rst``,
 ``full-2.rst``, ``place-6.rst`` to ``place-10.rst``, ``full-3.rst``, ``place-11.rst``, ``place-12.rst``, ``place-13.rst``, ``place-14.rst`` (with drt-13), ``full-4.rst``, ``repair-1.rst`` (with
 B's ECO trial b-eco-2), ``full-5.rst``, ``repair-2.rst``, ``full-6.rst``, ``rc-1.rst``, ``cts-3.rst``, ``place-15.rst``, ``rtl-1.rst``,
 ``grt-2.rst``, ``eco-1.rst``, ``full-7.rst``, ``grt-3.rst``, ``views-1.rst``,
-``tb-5.rst``, ``full-8.rst``, ``fix-1.rst``, ``ant-1.rst``, ``full-9.rst``, ``b-eco-3.rst``.
+``tb-5.rst``, ``full-8.rst``, ``fix-1.rst``, ``ant-1.rst``, ``full-9.rst``, ``b-eco-3.rst``, ``b-fix-1.rst``.

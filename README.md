@@ -144,7 +144,10 @@ estimates and repairs them to 5% under the limit, to spend few of its
 margin would take 1,337 of the 1,500 changes (probe b-eco-3), because A
 leaves more than a thousand data nets between 0.64 and 0.8 ns, so the
 next step is a check on B's own extraction after its route that splits
-the few nets still over, as A's fix stage does.
+the few nets still over, as A's fix stage does. Tried by hand on
+full-9's routed B (run b-fix-1), it split 2 nets, routed 4, and left no
+pin over 0.8 ns at any corner on the flow's extraction, which had counted
+the same 4 pins as sign-off; it is not yet in B's stage or signed off.
 
 Mutants. 24 of 30 against 26, after three attempts (runs tb-1, tb-3 and
 tb-5): a settings write timed at its 1 us bound from a slow and a fast
