@@ -62,7 +62,7 @@ $(eval $(call stage_key,repair,$(call key,flow/octa/extract.tcl flow/octa/repair
 $(eval $(call stage_key,fix,$(call key,flow/octa/extract.tcl flow/octa/fix.tcl flow/octa/fix.sh flow/lib/split.tcl $(ECO_LIB) $(FLOW_LIB) constraints/octa_func.sdc,$(DROUTE_END_ITER)-$(TOOLS))))
 $(eval $(call stage_key,final,$(call key,flow/octa/finish.tcl $(FLOW_LIB),$(TOOLS))))
 $(eval $(call stage_key,gds,$(call key,flow/lib/stream_gds.py,$(TOOLS))))
-$(eval $(call stage_key,eco_b,$(call key,flow/octa_b/eco.tcl flow/octa_b/finish.tcl flow/lib/split.tcl $(ECO_LIB) $(FLOW_LIB) constraints/octa_func.sdc constraints/octa_shift.sdc,$(DROUTE_END_ITER)-$(TOOLS))))
+$(eval $(call stage_key,eco_b,$(call key,flow/octa_b/eco.tcl flow/octa_b/finish.tcl flow/lib/split.tcl flow/octa/extract.tcl flow/octa/fix.tcl flow/octa/fix.sh $(ECO_LIB) $(FLOW_LIB) constraints/octa_func.sdc constraints/octa_shift.sdc,$(DROUTE_END_ITER)-$(TOOLS))))
 VIEW_INPUTS := flow/octa/views.tcl $(FLOW_LIB) constraints/octa_func.sdc constraints/octa_shift.sdc /opt/signoff/sdc.tcl
 $(eval $(call stage_key,views,$(call key,$(VIEW_INPUTS),A-$(TOOLS))))
 $(eval $(call stage_key,views_b,$(call key,$(VIEW_INPUTS),B-$(TOOLS))))
@@ -168,7 +168,7 @@ $(BUILD_DIR)/repair.odb: $(BUILD_DIR)/repair.key $(BUILD_DIR)/route.odb
 # of the changed nets
 fix: $(BUILD_DIR)/fix.odb
 $(BUILD_DIR)/fix.odb: $(BUILD_DIR)/fix.key $(BUILD_DIR)/repair.odb
-	$(call run_stage,fix,flow/octa/fix.sh $(THREADS))
+	$(call run_stage,fix,flow/octa/fix.sh $(THREADS) repair 1.2)
 
 final: $(BUILD_DIR)/final.odb
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DIR)/final.key $(BUILD_DIR)/fix.odb
@@ -202,6 +202,8 @@ $(call view_files,$(BUILD_DIR)) &: $(BUILD_DIR)/views.key $(BUILD_DIR)/final.odb
 
 # Revision B: the hold and transition ECO on A's final database, timed with A's extracted parasitics from the views
 # (or from SPEF_DIR, a folder of CORNER.spef files).
+# Its routed result gets the fix step of A's flow at B's 0.8 ns limit, on B's own extraction: the ECO times the nets
+# that it changes on placement estimates, and routed nets came out up to 10% slower (run full-9, 4 pins).
 ECO_DIR := $(BUILD_DIR)_b
 eco_b: $(ECO_DIR)/final.odb
 $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v &: $(BUILD_DIR)/eco_b.key $(BUILD_DIR)/final.odb $(BUILD_DIR)/views/octa.lef
@@ -209,6 +211,7 @@ $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v &: $(BUILD_DIR)/eco
 	$(call run_stage,eco_b,OUT_DIR=$(ECO_DIR) $(OPENROAD) -log $(ECO_DIR)/eco.log flow/octa_b/eco.tcl && \
 		flow/lib/eco_route.sh $(ECO_DIR)/eco_placed.odb $(ECO_DIR)/eco_routed.odb $(ECO_DIR)/eco_route \
 			$(ECO_DIR)/eco_route.log $(THREADS) && \
+		OCTA_REVISION=B STAGE_DIR=$(ECO_DIR) flow/octa/fix.sh $(THREADS) eco_routed 0.8 && \
 		OUT_DIR=$(ECO_DIR) $(OPENROAD) -log $(ECO_DIR)/finish.log flow/octa_b/finish.tcl)
 
 check_eco_b: $(ECO_DIR)/final.def $(BUILD_DIR)/final.def

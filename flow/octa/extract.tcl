@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 set corner $::env(VIEW_CORNER)
 set stage $::env(EXTRACT_STAGE)
 load_stage $stage [list $corner]
-set folder [file join $::build ${stage}_spef]
+set folder [file join $::stage_dir ${stage}_spef]
 file mkdir $folder
 
 set flavour [lindex [dict get $::corners $corner] 1]
@@ -15,4 +15,4 @@ extract_parasitics -ext_model_file [file join $::rc_dir rules.openrcx.sky130A.$f
 write_spef [file join $folder $corner.spef]
 
 read_spef -corner $corner [file join $folder $corner.spef]
-report_route_figures "$stage:extracted" 1.2
+report_route_figures "$stage:extracted" [expr {[info exists ::env(SLEW_LIMIT)] ? $::env(SLEW_LIMIT) : 1.2}]

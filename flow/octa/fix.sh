@@ -1,26 +1,28 @@
 #!/bin/bash
-# Split of the data nets that still miss the transition limit after the repair rounds, a detailed route of the
-# changed nets, and extraction of the result.
-# usage: fix.sh THREADS (BUILD_DIR from the environment)
+# Split of the data nets that still miss the transition limit on a routed stage's extracted parasitics, a detailed
+# route of the changed nets, and extraction of the result. The stage's databases are in STAGE_DIR (default
+# BUILD_DIR); the result is fix.odb there.
+# usage: fix.sh THREADS FROM_STAGE LIMIT_NS
 set -eu
-threads=$1
+threads=$1 from=$2 limit=$3
+dir=${STAGE_DIR:-$BUILD_DIR}
 corners="ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95"
 extract() {
     for corner in $2; do
-        EXTRACT_STAGE=$1 VIEW_CORNER=$corner openroad -exit -no_init -threads "$threads" \
-            -log "$BUILD_DIR/extract_${1}_$corner.log" flow/octa/extract.tcl
+        EXTRACT_STAGE=$1 VIEW_CORNER=$corner SLEW_LIMIT=$limit openroad -exit -no_init -threads "$threads" \
+            -log "$dir/extract_${1}_$corner.log" flow/octa/extract.tcl
     done
 }
 
-extract repair ss_100C_1v60
+extract "$from" ss_100C_1v60
 status=0
-openroad -exit -no_init -threads "$threads" -log "$BUILD_DIR/fix.log" flow/octa/fix.tcl || status=$?
+FIX_FROM=$from FIX_LIMIT=$limit openroad -exit -no_init -threads "$threads" -log "$dir/fix.log" flow/octa/fix.tcl \
+    || status=$?
 if [ $status -eq 4 ]; then
-    cp "$BUILD_DIR/repair.odb" "$BUILD_DIR/fix.odb"
+    cp "$dir/$from.odb" "$dir/fix.odb"
     exit 0
 elif [ $status -ne 0 ]; then
     exit $status
 fi
-flow/lib/eco_route.sh "$BUILD_DIR/fix_placed.odb" "$BUILD_DIR/fix.odb" "$BUILD_DIR/fix_route" \
-    "$BUILD_DIR/fix_route.log" "$threads"
+flow/lib/eco_route.sh "$dir/fix_placed.odb" "$dir/fix.odb" "$dir/fix_route" "$dir/fix_route.log" "$threads"
 extract fix "$corners"
