@@ -392,8 +392,10 @@ that answers it and the run or test that shows the result.
      - serious
      - A fix stage after the repair rounds splits every data net still
        over the limit or an antenna ratio at the middle of its span; B's
-       ECO splits its slow nets the same way.
-     - run fix-1 (11 pins to 0 on full-8's database), run full-9
+       ECO splits its slow nets the same way, and B's stage ends with the
+       same step at 0.8 ns on its own extraction.
+     - run fix-1 (11 pins to 0 on full-8's database), run full-9; for B,
+       run b-fix-2 (4 pins to 0 at sign-off on full-9's B)
 
 Clock plan review
 -----------------

@@ -745,7 +745,12 @@ no flop is added, setup at the slow corner stays non-negative, and B is
 proved equivalent to A's netlist. The ECO script adds hold buffers for the
 60 ps hold uncertainty and resizes drivers for the 0.8 ns transition limit,
 legalizes only the changed cells, and routes only the nets that it
-changed, incrementally, as A's repair stage does. Hold buffers stay under 8% of cell area. Because
+changed, incrementally, as A's repair stage does. Hold buffers stay under 8% of cell area.
+The ECO times the nets that it changes on placement estimates, and the
+routed nets came out up to 10% slower (run full-9: 4 pins at 0.877 ns), so
+B's stage ends with A's fix step at B's 0.8 ns limit on B's own
+extraction: each data net still over is split at the middle of its span
+and routed again (run b-fix-2: 2 nets, no pin over 0.8 ns at sign-off). Because
 fast-corner hold buffers land beside the macro pins, on the half-cycle SRAM
 paths, A leaves room in the middle and south bands and in the gaps between
 the macros, and A repairs its data nets with a slew margin that leaves well

@@ -47,6 +47,7 @@ ant-1      c07cbd1     global*    -0.107     -0.133       +0.093  0           0
 full-9     2ccefe8     sign-off*  +0.692     0            +0.031  0           0            511,720
 b-eco-3    750257b     eco*       +0.692
 b-fix-1    45349cf     detailed*  +0.686     0            +0.035              0            
+b-fix-2    8f61d9c     sign-off*  +0.686     0            +0.035              0            512,930
 =========  ==========  =========  =========  ===========  ======  ==========  ===========  ========================
 
 full-1's timing is sign-off's, on extracted parasitics of a detailed route

@@ -111,12 +111,12 @@ project's sign-off; only `SIGNOFF PASS` counts as signed off.
 | `make synth`, `floorplan`, `pdn`, `place` | the flow through placement, a database per stage under `build/octa/` |
 | `make scan`, `cts`, `grt`, `route` | scan stitching by placement, clock tree, global and detailed routing |
 | `make repair` | extraction of the routed block at every corner, repair of transitions, setup and hold on those parasitics, an incremental route of the changed nets only, then antenna diodes in rounds until none is left; up to `REPAIR_ROUNDS` rounds (default 3), ending at the first round that finds nothing to repair |
-| `make fix` | a buffer halfway along each data net that the repair rounds leave over the transition limit or an antenna ratio, and a detailed route of the changed nets |
+| `make fix` | a buffer halfway along each data net that the repair rounds leave over the 1.2 ns transition limit or an antenna ratio on the extraction, and a detailed route of the changed nets (`flow/octa/fix.sh`, which B's stage runs too at 0.8 ns) |
 | `make clock_report` | insertion, skew, port-register spread and the non-common clock delay of the 100 worst setup paths, on the tree stage or, with `CLOCK_DB` and `CLOCK_SPEF`, on a routed block (`CLOCK_CORNER`) |
 | `make final` | fill and the final database, netlist and DEF |
 | `make gds`, `make views` | the GDS, and the hand-off views of both levels (abstract LEF, netlist, the SDC of each mode, and Liberty and SPEF of each corner) |
 | `make views_check` | each view read back by the tool that uses it: LEF and Liberty in a chip top in OpenROAD, netlist, SPEF and SDC in OpenSTA, GDS in KLayout |
-| `make eco_b`, `make gds_b` | revision B's ECO on A's final database, and B's GDS |
+| `make eco_b`, `make gds_b` | revision B's ECO on A's final database, its incremental route, the fix step at B's 0.8 ns limit on B's own extraction, and B's GDS |
 | `make -j2 signoff` | `signoff run` of A (`signoff/octa.toml`) as soon as A's GDS exists, and of B (`signoff/octa_b.toml`) after its ECO; then the views' read-back, scan shift and the four-state reset check on both final netlists, B's cell budget, and the floorplan check of both databases |
 | `make check_eco_b` | B's cell budget, hold-buffer share, macros and flops against A |
 | `make scan_shift`, `make reset_xcheck_final` | shift through every chain, and the four-state reset check, on the final netlist |
