@@ -145,7 +145,10 @@ figures are A's sign-off, hold the worst corner (ff, with 40 ps). b-eco-3
 is a probe of B's ECO with a wider transition margin; its figures are the
 ECO's own, on A's extraction and estimates. b-fix-1 is the fix stage's
 split tried by hand on full-9's routed B; its figures are the flow's
-extraction of B, hold at ff with 60 ps.
+extraction of B, hold at ff with 60 ps. b-fix-2 is the same step as
+``make eco_b`` now runs it, on full-9's routed B, with B's sign-off (not
+recorded in ``runs/signoff.csv``); its figures are that sign-off's, area
+the cell area.
 
 tb-5 runs only sign-off's lock, design, bench, coverage and mutants checks
 on the bench of commit 8cf935c, so it has no timing or layout figures. It
@@ -157,4 +160,4 @@ Records: ``place-1.rst``, ``place-2.rst``, ``place-3.rst``, ``grt-1.rst``,
 ``full-2.rst``, ``place-6.rst`` to ``place-10.rst``, ``full-3.rst``, ``place-11.rst``, ``place-12.rst``, ``place-13.rst``, ``place-14.rst`` (with drt-13), ``full-4.rst``, ``repair-1.rst`` (with
 B's ECO trial b-eco-2), ``full-5.rst``, ``repair-2.rst``, ``full-6.rst``, ``rc-1.rst``, ``cts-3.rst``, ``place-15.rst``, ``rtl-1.rst``,
 ``grt-2.rst``, ``eco-1.rst``, ``full-7.rst``, ``grt-3.rst``, ``views-1.rst``,
-``tb-5.rst``, ``full-8.rst``, ``fix-1.rst``, ``ant-1.rst``, ``full-9.rst``, ``b-eco-3.rst``, ``b-fix-1.rst``.
+``tb-5.rst``, ``full-8.rst``, ``fix-1.rst``, ``ant-1.rst``, ``full-9.rst``, ``b-eco-3.rst``, ``b-fix-1.rst``, ``b-fix-2.rst``.
