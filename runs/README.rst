@@ -48,6 +48,7 @@ full-9     2ccefe8     sign-off*  +0.692     0            +0.031  0           0 
 b-eco-3    750257b     eco*       +0.692
 b-fix-1    45349cf     detailed*  +0.686     0            +0.035              0            
 b-fix-2    8f61d9c     sign-off*  +0.686     0            +0.035              0            512,930
+full-10    49d63f2     sign-off   +0.692     0            +0.031  0           0            511,720
 =========  ==========  =========  =========  ===========  ======  ==========  ===========  ========================
 
 full-1's timing is sign-off's, on extracted parasitics of a detailed route
@@ -150,6 +151,12 @@ extraction of B, hold at ff with 60 ps. b-fix-2 is the same step as
 recorded in ``runs/signoff.csv``); its figures are that sign-off's, area
 the cell area.
 
+full-10 is release 1.0: one make from a clean clone of commit 49d63f2,
+with A's sign-off run again by hand after the kernel killed it for lack
+of memory (see its record). Its figures are A's sign-off, hold the worst
+corner (ff, with 40 ps); B's are setup +0.686, hold +0.035 ns and 512,930
+um2. ``release-1.0.rst`` holds the release bars' runs on its databases.
+
 tb-5 runs only sign-off's lock, design, bench, coverage and mutants checks
 on the bench of commit 8cf935c, so it has no timing or layout figures. It
 catches 24 of 30 mutants over all modules and 19 of 20 in control logic,
@@ -160,4 +167,4 @@ Records: ``place-1.rst``, ``place-2.rst``, ``place-3.rst``, ``grt-1.rst``,
 ``full-2.rst``, ``place-6.rst`` to ``place-10.rst``, ``full-3.rst``, ``place-11.rst``, ``place-12.rst``, ``place-13.rst``, ``place-14.rst`` (with drt-13), ``full-4.rst``, ``repair-1.rst`` (with
 B's ECO trial b-eco-2), ``full-5.rst``, ``repair-2.rst``, ``full-6.rst``, ``rc-1.rst``, ``cts-3.rst``, ``place-15.rst``, ``rtl-1.rst``,
 ``grt-2.rst``, ``eco-1.rst``, ``full-7.rst``, ``grt-3.rst``, ``views-1.rst``,
-``tb-5.rst``, ``full-8.rst``, ``fix-1.rst``, ``ant-1.rst``, ``full-9.rst``, ``b-eco-3.rst``, ``b-fix-1.rst``, ``b-fix-2.rst``.
+``tb-5.rst``, ``full-8.rst``, ``fix-1.rst``, ``ant-1.rst``, ``full-9.rst``, ``b-eco-3.rst``, ``b-fix-1.rst``, ``b-fix-2.rst``, ``full-10.rst``, ``release-1.0.rst``.
