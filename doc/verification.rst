@@ -125,9 +125,9 @@ of one chain, drops one from another and ties one scan input low, and
 passes only if exactly those chains fail. ``make scan_shift`` runs it and
 its self-test on the final netlist.
 
-Both checks ran on the final netlist of run full-1: the scan check shifted all 8 chains
-(865, 865, 865, 864, 865, 865, 864 and 128 flops) and the reset check
-passed 4 of 4.
+Both checks ran on the final netlists of A and B in run full-10 (release
+1.0): the scan check shifted all 8 chains (875, six of 874 and 128 flops)
+and the reset check passed 4 of 4 on each.
 
 Mutants
 -------
