@@ -24,9 +24,8 @@ make's own command. Both levels read SIGNOFF OPEN: every check passes
 but the mutant bar (24 of 30 against 26), a listed miss after three
 attempts. The project's own checks all pass on both levels. So release
 1.0 is not signed off. It ships from full-10's routed databases with the
-mutant bar as its one open item. `signoff run --release` fails on that
-bar alone on A; B's release run was started again after an
-out-of-memory kill (record `runs/release-1.0.rst`).
+mutant bar as its one open item, and `signoff run --release` fails on
+that bar alone on both levels (record `runs/release-1.0.rst`).
 
 ![final layout of A, run full-10](runs/full-10/layout.png)
 
