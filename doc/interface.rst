@@ -139,7 +139,13 @@ that is acknowledged, to any address, sends a settings copy.
 
 Settings in force. A write is in force on the pixel side at the latest
 1 us after its ``reg_ack`` rises, provided that neither reset is asserted
-in that time. ``MODE`` and the centre limits are sampled at each accepted
+in that time. A write to a quiet port, one that is acknowledged at least
+1 us after the previous acknowledged write and after the end of both
+resets, is in force within two cycles of ``clk_reg`` and four of
+``clk_pix`` after its ``reg_ack`` rises (128 ns at the nominal clocks).
+Its copy is then launched in the cycle after ``reg_ack`` and needs only the
+pixel side's synchronizer, so a host can set up the next B-scan that
+late. Otherwise the copy may wait for one still under way. ``MODE`` and the centre limits are sampled at each accepted
 ``cur_sol``, and the centre limits and ``CENTRE_INIT`` also at each
 accepted ``ref_sol`` that carries ``ref_sob`` or is the first since the
 pixel reset. A write that lands in the same cycle as such a boundary is

@@ -373,6 +373,7 @@ module octa_tb;
   int alines_count = 0;
   realtime reg_copy_reset_from = -1.0;
   realtime reg_copy_reset_until = -1.0;
+  realtime copy_quiet_from = 1.0e12;
 
   function automatic void status_set(int bit_index);
     if (!status_bits[bit_index].surely_one())
@@ -699,6 +700,11 @@ module octa_tb;
     return 16'(value);
   endfunction
 
+  // bound of a write to a quiet port, from the edge that raises reg_ack
+  function automatic real quiet_write_ns();
+    return 2 * REG_PERIOD + 4 * pix_period;
+  endfunction
+
   function automatic void write_register(logic [7:0] addr, logic [15:0] data);
     realtime t = $realtime;
     case (addr)
@@ -715,7 +721,8 @@ module octa_tb;
             status_bits[b].change(t, t + SETTLE_NS, 0, 0);
       default: ;
     endcase
-    add_copy(reg_file, 0, t, t + SETTLE_NS);
+    add_copy(reg_file, 0, t, t + (t >= copy_quiet_from ? quiet_write_ns() : SETTLE_NS));
+    copy_quiet_from = t + SETTLE_NS;
   endfunction
 
   function automatic bit copy_reset_window(realtime t);
@@ -898,6 +905,7 @@ module octa_tb;
     scan_open = 0;
     alines_count = 0;
     ref_open_time = 1.0e12;
+    copy_quiet_from = 1.0e12;
     add_copy(default_settings(), 1, $realtime, $realtime);
   endfunction
 
@@ -908,6 +916,8 @@ module octa_tb;
     alines_history.change(asserted, t, 0, 0);
     shift_history.change(asserted, t, 0, 0);
     add_copy(reg_file, 0, t, t + SETTLE_NS);
+    if (rst_reg_n)
+      copy_quiet_from = t + SETTLE_NS;
     ref_open_time = t + SETTLE_NS + 4 * REG_PERIOD;
     ref_driver.drop_before(cycle_at(ref_open_time) + 2);
   endfunction
@@ -923,12 +933,15 @@ module octa_tb;
         copies[i].may_abort = 1;
     reg_copy_reset_from = $realtime;
     reg_copy_reset_until = 1.0e12;
+    copy_quiet_from = 1.0e12;
   endfunction
 
   function automatic void register_reset_released();
     realtime t = $realtime;
     add_copy(default_settings(), 0, t, t + SETTLE_NS + 3 * REG_PERIOD);
     reg_copy_reset_until = t + SETTLE_NS + 3 * REG_PERIOD;
+    if (rst_pix_n)
+      copy_quiet_from = t + SETTLE_NS + 3 * REG_PERIOD;
   endfunction
 
   // wait for a moment from which both reset edges, `length` apart, keep clear of every clock edge
@@ -1771,6 +1784,27 @@ module octa_tb;
                  taken, observe);
       plan_ref(observe, pass % 4, 1);
       plan_cur(observe + CUR_SPACING, pass % 4, 1);
+    end
+
+    // writes to a quiet port, each seen by a reference with sob two cycles past the quiet-port bound, in eight
+    // phases of the register clock
+    for (int pass = 0; pass < 8; pass++) begin
+      wait_idle();
+      repeat (pass)
+        @(negedge clk_reg);
+      fork
+        reg_write(ADDR_INIT, values[pass % 2]);
+        begin
+          int earlier = takes;
+          wait (takes != earlier);
+          taken = last_take_time;
+          observe = cycle_at(taken + quiet_write_ns()) + 2;
+          if (verbose)
+            $display("quiet pass %0d: write taken at %0.3f ns, reference with sob in cycle %0d", pass, taken, observe);
+          plan_ref(observe, pass % 4, 1);
+          plan_cur(observe + CUR_SPACING, pass % 4, 1);
+        end
+      join
     end
     wait_idle();
     reg_read(ADDR_INIT);
