@@ -271,10 +271,15 @@ set macro_master [[ord::get_db] findMaster $sram_master]
 set macro_area [expr {[$macro_master getWidth] * [$macro_master getHeight] / $dbu / $dbu}]
 set tap_area 0.0
 set placed_area 0.0
+set fill_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
     set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+    if {[regexp {^sky130_fd_sc_hd__(fill|decap)_} [$master getName]]} {
+        set fill_area [expr {$fill_area + $area}]
+        continue
+    }
     set placed_area [expr {$placed_area + $area}]
     if {[$master getType] eq "CORE_WELLTAP"} { set tap_area [expr {$tap_area + $area}] }
 }
@@ -295,8 +300,13 @@ if {![file exists $synth_report]} {
         }
     }
 }
-puts [format "info: placed utilization %.1f%% with taps, ties and repair buffers" [expr {100.0 * ($placed_area + [dict size $macros] * $macro_area) / $core_area}]]
-puts [format "info: cell density %.1f%% of the rows" [expr {100.0 * $placed_area / $rows_area}]]
+puts [format "info: placed utilization %.1f%% with taps, ties and repair buffers, without fill" \
+    [expr {100.0 * ($placed_area + [dict size $macros] * $macro_area) / $core_area}]]
+puts [format "info: cell density %.1f%% of the rows, without fill" [expr {100.0 * $placed_area / $rows_area}]]
+if {$fill_area > 0} {
+    puts [format "info: fill and decap cells %.0f um2, %.1f%% of the core and %.1f%% of the rows" \
+        $fill_area [expr {100.0 * $fill_area / $core_area}] [expr {100.0 * $fill_area / $rows_area}]]
+}
 
 # bands
 if {[dict exists $row_box north] && [dict exists $row_box south]} {
