@@ -67,7 +67,7 @@ VIEW_INPUTS := flow/octa/views.tcl $(FLOW_LIB) constraints/octa_func.sdc constra
 $(eval $(call stage_key,views,$(call key,$(VIEW_INPUTS),A-$(TOOLS))))
 $(eval $(call stage_key,views_b,$(call key,$(VIEW_INPUTS),B-$(TOOLS))))
 
-.PHONY: all synth floorplan pdn place scan cts grt route repair fix final gds gds_b views views_a views_b views_check signoff signoff_a signoff_b congestion check_floorplan check_floorplan_self_test check_place reset_xcheck reset_xcheck_final scan_shift eco_b check_eco_b ci model clean FORCE
+.PHONY: all synth floorplan pdn place scan cts grt route repair fix final gds gds_b views views_a views_b views_check signoff signoff_a signoff_b congestion check_floorplan check_floorplan_self_test check_place reset_xcheck reset_xcheck_final mutant_proofs scan_shift eco_b check_eco_b ci model clean FORCE
 all: gds views gds_b
 
 # Run-time copies of the macro views. The Liberty loses the 0.04 ns slew limit on address and mask pins, which no
@@ -123,6 +123,11 @@ check_place: $(BUILD_DIR)/place.odb
 reset_xcheck:
 	scripts/reset_xcheck.sh
 	scripts/reset_xcheck.sh --self-test
+
+# Proofs of the mutant survivors that sign-off's analysis leaves undecided, outside CI (up to 900 s each)
+mutant_proofs:
+	tests/mutants/prove.sh --self-test $(BUILD_DIR)/mutant_proofs_self_test
+	tests/mutants/prove.sh $(BUILD_DIR)/mutant_proofs
 
 ci:
 	scripts/ci.sh

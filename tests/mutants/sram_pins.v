@@ -1,0 +1,16 @@
+// Pins of the kit's sky130_sram_2kbyte_1rw1r_32x512_8, a box for the proofs
+(* blackbox *)
+module sky130_sram_2kbyte_1rw1r_32x512_8 (
+  input         clk0,
+  input         csb0,
+  input         web0,
+  input  [3:0]  wmask0,
+  input  [8:0]  addr0,
+  input  [31:0] din0,
+  output [31:0] dout0,
+  input         clk1,
+  input         csb1,
+  input  [8:0]  addr1,
+  output [31:0] dout1
+);
+endmodule
