@@ -30,7 +30,8 @@ run                 what it covers
                     lo above hi
 ``corners``         compander probes, blank pairs, ties, end lags, centre at 255 and -256
 ``registers``       ID, read-back, unmapped addresses, W1C, fast host, c0 with ``clk_pix``
-                    stopped, and the 1 us bound of a settings write (see below)
+                    stopped, the 1 us bound of a settings write and the bound of a write to a
+                    quiet port (see below)
 ``boundaries``      B-scans back to back without fly-back, two consecutive A-lines with sob,
                     double writes during a copy, a pixel reset in the cycle of a launch
 ==================  =============================================================================
@@ -74,7 +75,10 @@ of ``reg_burst``, so that the second write can be taken in the cycle after
 the first one's copy was launched, the longest wait the RTL allows. In hand
 runs of a copy of the bench with the bound as a plusarg (run tb-5), the RTL
 passes from 140 ns on the first ten passes and from 220 ns on the fast
-host's.
+host's. Eight more passes write to a quiet port, each a register cycle
+later in phase, and hold the write to two cycles of ``clk_reg`` and four of
+``clk_pix`` (128 ns), with the reference planned in the cycle the write is
+taken.
 
 The references at the shortest spacing put the fourth one's first write
 472 cycles after the differential unit's last read of that half of the same
@@ -132,32 +136,62 @@ and the reset check passed 4 of 4 on each.
 Mutants
 -------
 
-Run tb-5 (``signoff run`` with lock, design, bench, coverage and mutants on
-this bench) catches 24 of 30 mutants over all modules, against a bar of 26,
-and 19 of 20 in control logic (bar 14). The six survivors are those of
-runs tb-1 to tb-4, and revision B, with the same RTL and bench, had the
-same figures in run tb-4. The mutant runs simulate the design as Yosys
-writes it, without the RTL assertions, start every register at 1
-(``+verilator+rand+reset+1``) and stop a run after 17 s of CPU time.
-Sign-off's own proof ended without a verdict on five of the survivors. The
-table gives what each one changes and why no test at the ports can see it.
-In hand runs of tb-5 all six also passed the twelve runs from random
-starts (``+verilator+rand+reset+2``).
+Sign-off's mutants check catches 25 of 30 mutants over all modules on this
+bench, against a bar of 26, and 19 of 20 in control logic (bar 14), in run
+mut-11 (``signoff run --only mutants`` on the bench of commit b09f950). The
+mutant runs simulate the design as Yosys writes it, without the RTL
+assertions, start every register at 1 (``+verilator+rand+reset+1``) and
+stop a run after 17 s of CPU time.
+
+The ``copy_pending`` mutant, a survivor up to release 1.0, is caught by the
+registers run. With its hold term ``copy_pending & ~launch`` inverted,
+``copy_pending`` is set again at every launch and toggles while a copy is
+under way, so copies follow each other without a break and every write
+waits for the copy under way, up to one round trip of the handshake (six to
+seven cycles of ``clk_reg``). The interface specification's 1 us covers
+that wait. It now also bounds a write to a quiet port, at two cycles of
+``clk_reg`` and four of ``clk_pix`` after its ``reg_ack`` rises, because a
+host can then set up a B-scan that late. The settings bound check ends with
+eight such writes, each one register cycle later in phase than the last and
+seen by a reference with sob two pixel cycles past the bound. The mutant
+fails the third of them (A-line 22 of the registers run), and the RTL passes
+all twelve runs, also on both netlists (sign-off's gatesim, 24 of 24, on
+run full-10's netlists with this bench). In a copy of the bench with the
+bound at 240 ns the mutant passes, and a bound under 128 ns cannot be
+tested, because the bench then plans the reference too late.
+
+Sign-off's proofs of the release-1.0 survivors were read in run full-10 and
+again in mut-11. Its bounded equivalence proof (``dprove`` with a frame
+limit of 2, under ``prlimit --cpu=20``) stopped at its frame limit after
+0.01 s on survivors 26 and 27 in full-10 and left an empty log on the
+others.
+Its set-aside analysis (``pdr`` under ``prlimit --cpu=15``) found a
+counterexample in frame 18 for ``copy_pending`` and was cut off after 7 to
+13 s on the other five. Sign-off removes its models after the run, so that
+counterexample could not be replayed. The same 15 s limit stood in a copy
+of the configuration with ``patience = 40`` (run mut-11p), although
+patience scales every tool's time-out elsewhere, so sign-off's analysis
+cannot decide these five, and ``signoff/pending`` holds a ``tool:`` row.
+
+``tests/mutants/prove.sh`` (``make mutant_proofs``) stands in. It applies
+each survivor's mutation to a copy of the RTL as a patch and proves with
+ABC's ``dprove`` that the outputs of a scope never differ from the
+original's, with both copies on the same free inputs, the reset asserted in
+the first cycle and free after that, and every register but the mutated one
+starting from a common free state. No input is constrained, so a proof at a
+scope holds at the top. Each proof runs under a time limit and 4 GB. Its
+self-test runs the ``copy_pending`` mutation at the register file's scope
+and passes only on a counterexample, which comes in frame 3.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 34 44
+   :widths: 20 30 30 20
 
-   * - mutant, as drawn
+   * - survivor, as drawn
      - what it changes
      - why no test at the ports sees it
-   * - ``u_regs.copy_pending``, hold term ``copy_pending & ~launch`` inverted
-     - ``copy_pending`` toggles while a copy is in flight and is set again
-       as soon as the copy ends, so copies follow each other without a
-       break and every write waits for the copy in flight.
-     - Only the time a write takes to arrive changes, and it stays under a
-       third of the specification's 1 us (see below).
-   * - REF0L, ``port0_write`` stuck at 0 in ``~port0_write``
+     - own proof (run proof-1)
+   * - 12: REF0L, ``port0_write`` stuck at 0 in ``~port0_write``
      - A port-0 read of REF0L in the cycle of a write to it is no longer
        suppressed. The write mask is not involved (``wmask0`` is tied high).
      - A read and a write of one macro never meet, for any input. The
@@ -168,13 +202,19 @@ starts (``+verilator+rand+reset+2``).
        most 1,044 cycles before k, each half is written at least 472 cycles
        after its last read. The framing run sends a reference at exactly
        that spacing.
-   * - ``u_input.ref_sob_q`` without reset
+     - Fails at the A-line buffers' scope in 3 s: with free inputs a read
+       and a write meet in the first cycle. The claim rests on the framing
+       and the read schedule, which would need the input stage, the peak
+       tracker and the differential unit over about 1,000 cycles. Listed
+       miss.
+   * - 20: ``u_input.ref_sob_q`` without reset
      - The register keeps loading ``ref_sob`` while the pixel domain is in
        reset.
      - The framing reads it only together with ``ref_sol_q``, which is
        reset. Both load at the same edges, so they differ only inside the
        reset, while ``ref_sol_q`` is 0.
-   * - correlator clock gate, test pin stuck at 1
+     - Proved at the input stage's scope in 3 to 4 s.
+   * - 23: correlator clock gate, test pin stuck at 1
      - The gated clock of the window, the staging register, the products
        and the sums runs in every cycle.
      - The gate opens a cycle after the unit becomes busy, and the load
@@ -183,36 +223,34 @@ starts (``+verilator+rand+reset+2``).
        take them only under ``product_valid``, whose edges were open in the
        RTL too, so only power changes. At the ports the test pin is
        ``scan_en``, which is 0 in functional mode.
-   * - ``u_peak.pending_sob``, hold path inverted
+     - Undecided after 1,820 s at the scope of the input stage, correlator
+       and peak tracker (PDR at frame 48). At the correlator's own scope it
+       fails: if ``correlate`` and ``cur_amp_valid`` rise in the first cycle
+       after reset, the amplitude copies load while the gate is still
+       closed. The input stage starts ``correlate`` a cycle after
+       ``cur_start`` and the first amplitude a cycle later, but that order
+       is not proved. Listed miss.
+   * - 26: ``u_peak.pending_sob``, hold path inverted
      - The register toggles in every cycle in which it is not loaded.
      - It is loaded at ``cur_done`` and read by the launch 22 edges later,
        with no load between (accepted A-lines are at least 1,040 cycles
        apart), so it has toggled an even number of times.
-   * - ``u_peak.launch`` without reset
+     - Proved at the peak tracker's scope in 28 to 38 s.
+   * - 27: ``u_peak.launch`` without reset
      - ``launch`` falls at the first edge inside a pixel reset, not at once.
      - Its readers (warp, differential unit and A-line count) are held by
        the same synchronized reset, which lasts two edges beyond
        ``rst_pix_n``, and ``launch`` has loaded 0 at the first edge inside
        the reset.
+     - Undecided after 1,837 s at the scope of the peak tracker and every
+       reader of ``launch`` (18,253 latches with one step per clock phase).
+       Listed miss.
 
-The settings bound check holds every write to the specification's 1 us.
-Its last eight passes, added in run tb-5, use the fast host of
-``reg_burst``, whose second write can be taken in the cycle after the first
-one's copy was launched and waits for nearly all of it. They were seen to
-fail on a copy of the register side that drops a write taken while
-``copy_req`` is high. In a copy of the bench with the bound as a plusarg
-(hand runs of tb-5), the shortest bound that passes, in steps of 20 ns, is:
-
-=================================================  =======  =====================
-passes                                             RTL      ``copy_pending``
-                                                            mutant
-=================================================  =======  =====================
-single write, and pairs from the slower host       140 ns   300 ns
-single write, and pairs from the fast host         220 ns   260 ns
-=================================================  =======  =====================
-
-Only a bound from 220 to 260 ns would tell the two apart, and the
-interface specification gives 1 us, so the mutant survives.
+Survivor 27's and 23's scopes release the reset only at a rising edge after
+at least one edge in reset, as the reset synchronizer does. Constants that
+the RTL leaves unknown (out-of-range selects) are taken as 0 in both
+copies. Proof-1 ran on the RTL of commit f1d7ae2, with 900 s limits for 12,
+20 and 26 and 1,800 s for 23 and 27.
 
 A plain simulation of the bench with the RTL assertions, started from all
 ones, used to stop at 5 ns on the correlator's slide-in assertion. The
