@@ -49,6 +49,9 @@ b-eco-3    750257b     eco*       +0.692
 b-fix-1    45349cf     detailed*  +0.686     0            +0.035              0            
 b-fix-2    8f61d9c     sign-off*  +0.686     0            +0.035              0            512,930
 full-10    49d63f2     sign-off   +0.692     0            +0.031  0           0            511,720
+mut-11     b09f950     mutants
+proof-1    f1d7ae2     proofs
+full-11    f1d7ae2     sign-off   +0.692     0            +0.031  0           0            511,720
 =========  ==========  =========  =========  ===========  ======  ==========  ===========  ========================
 
 full-1's timing is sign-off's, on extracted parasitics of a detailed route
@@ -167,4 +170,5 @@ Records: ``place-1.rst``, ``place-2.rst``, ``place-3.rst``, ``grt-1.rst``,
 ``full-2.rst``, ``place-6.rst`` to ``place-10.rst``, ``full-3.rst``, ``place-11.rst``, ``place-12.rst``, ``place-13.rst``, ``place-14.rst`` (with drt-13), ``full-4.rst``, ``repair-1.rst`` (with
 B's ECO trial b-eco-2), ``full-5.rst``, ``repair-2.rst``, ``full-6.rst``, ``rc-1.rst``, ``cts-3.rst``, ``place-15.rst``, ``rtl-1.rst``,
 ``grt-2.rst``, ``eco-1.rst``, ``full-7.rst``, ``grt-3.rst``, ``views-1.rst``,
-``tb-5.rst``, ``full-8.rst``, ``fix-1.rst``, ``ant-1.rst``, ``full-9.rst``, ``b-eco-3.rst``, ``b-fix-1.rst``, ``b-fix-2.rst``, ``full-10.rst``, ``release-1.0.rst``.
+``tb-5.rst``, ``full-8.rst``, ``fix-1.rst``, ``ant-1.rst``, ``full-9.rst``, ``b-eco-3.rst``, ``b-fix-1.rst``, ``b-fix-2.rst``, ``full-10.rst``, ``release-1.0.rst``,
+``mut-11.rst``, ``proof-1.rst``, ``full-11.rst``, ``release-1.1.rst``.

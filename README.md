@@ -12,59 +12,66 @@ one pixel per cycle. Ten 512x32 SRAMs hold three reference and two current
 A-lines. The block is not signed off. The ten macros stand unrotated in
 two rows, the current row north and the reference row south.
 
-Release 1.0 is commit 49d63f2. Run full-10 built both levels from a
-clean clone of it with one `make -j2 signoff`, with no stage stopped or
-restarted, no gate overridden and nothing carried by hand: placement, the
-clock tree, a global route without overflow, one detailed route, one
-repair round, the fix stage, B's ECO with its own fix step, both
-sign-offs and the project's own checks. A's sign-off inside the make was
-killed by the kernel for lack of memory, because the release runs had
-been started beside it, and was run again in the same checkout with the
-make's own command. Both levels read SIGNOFF OPEN: every check passes
-but the mutant bar (24 of 30 against 26), a listed miss after three
-attempts. The project's own checks all pass on both levels. So release
-1.0 is not signed off. It ships from full-10's routed databases with the
-mutant bar as its one open item, and `signoff run --release` fails on
-that bar alone on both levels (record `runs/release-1.0.rst`).
+Release 1.1 is commit f1d7ae2. Run full-11 built both levels from a
+clean clone of it with one `make -j2 signoff`, with nothing else running
+on the machine, and the make ended with status 0 in 4 h 27 min. Both
+levels read SIGNOFF OPEN: every check passes but the mutant bar, where 25
+of 30 mutants are caught against 26. Sign-off's analysis of the five
+survivors runs under a fixed 15 s CPU limit that patience does not reach,
+so the bar is a `tool:` row in `signoff/pending`, and the project's own
+proofs stand in (`make mutant_proofs`): survivors 20 and 26 are proved,
+and 12, 23 and 27 stay listed misses. The project's own checks all pass on
+both levels. After the make, `signoff run --release` runs on A and then
+on B (record `runs/release-1.1.rst`); it can fail only on the mutant bar.
+So release 1.1 is not signed off. Its layout, constraints and RTL are
+those of release 1.0.
 
-![final layout of A, run full-10](runs/full-10/layout.png)
+| final layout of A, without fill (run full-11) | placed A (run full-11) |
+|---|---|
+| ![final layout of A, run full-11](runs/full-11/layout.png) | ![placed A, run full-11](runs/full-11/placed.png) |
+
+The final picture leaves out fill and taps, the met1 rails and signal
+met1 and met2. It shows the rows, the ten macros, the cells, signal met3
+and met4, the met4 and met5 straps, and the clock nets of `clk_pix` (trunk
+dark, leaves light) and `clk_reg` in their own colours.
 
 ## Targets and results
 
 Figures name the run that produced them; runs are recorded in `runs/`.
-Full-10 ran the flow of commit 49d63f2 (release 1.0) in a clean clone
-(record `runs/full-10.rst`); the commits after it change documents and
-records only. A's databases in full-10 are byte for byte those of the
-earlier run full-9.
+Full-11 ran the flow of commit f1d7ae2 (release 1.1) in a clean clone
+(record `runs/full-11.rst`); the commits after it change documents and
+records only. Both levels' databases, netlists and DEFs in full-11 are
+byte for byte those of run full-10 (release 1.0), and the GDS differ only
+in their time stamps.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| throughput | 1,040 cycles per A-line | 1,040 (`bench_cycles_per_aline`) | full-10 | met |
+| throughput | 1,040 cycles per A-line | 1,040 (`bench_cycles_per_aline`) | full-11 | met |
 | size | about 38,000 cells, LAGS 12 to 20 | 38,232 at LAGS 14 (first synthesis, which set LAGS); 53,206 with the present synthesis, 60,083 placed | first synthesis, full-10 | LAGS set; the count is an estimate |
-| outline | strip about 5:1 from 45% starting utilization; die area at most 7,466,531 um2 | 6,102.30 x 1,223.56 um (4.99:1), 7,466,530 um2; 44.97% at the start, 46.4% at sign-off | full-10 | met |
-| routing | signals on met1 to met4, no overflow, no violation | global route 0 tracks over before and after its repair; A and B: no violation, no open | full-10 | met |
-| setup at ss, 12.019 ns, 360 ps uncertainty, 5% OCV | WNS >= 0 | A +0.692 ns, B +0.686 ns | full-10 | met |
-| hold at every corner, 40 ps (A), 60 ps (B) | WNS >= 0 | A +0.185 / +0.086 / +0.031 ns, B +0.174 / +0.095 / +0.035 ns at ss / tt / ff | full-10 | met |
-| clock | 0.8 ns transition at ss, 0.5 ns at macros; clock-pin slew at tt 150 ps; port registers within 0.5 ns of the mean | A and B: clock pins 99 ps; port registers within 0.198 ns of the mean; register arrivals spread 0.66 ns; `clk_pix` insertion 6.43 to 7.33 ns at ss, 3.68 to 4.18 at tt, 2.48 to 2.75 at ff | full-10 | met |
-| max transition | 1.2 ns (A), 0.8 ns (B) | A and B: none over at any corner (B after its fix step split 2 nets) | full-10 | met |
-| B ECO | at most 1,500 cells added or resized, no flop added, hold buffers under 8% | 166 cells added or resized by the ECO (42 added, 124 resized), 168 by sign-off with the fix step's two buffers, 170 with the route's two antenna diodes (`scripts/check_eco_b.py`), no flop, one hold buffer (10 um2; 0.50% of cell area with the tree's delay cells); sign-off's frozen and size checks pass | full-10 | met |
-| I/O budgets | 5.4 / 6.0 / 4.8 / 16 ns | in the SDC; the sdc and constrained checks pass | full-10 | met |
-| pins | north current, south reference and results, west port, clocks, resets, scan; east empty | `scripts/check_floorplan.tcl` passes on A and B | full-10 | met |
-| scan | 8 chains (7 on `clk_pix`, 1 on `clk_reg`), shift through every chain | A and B: 8 of 8 chains (875, six of 874 and 128 flops) | `scripts/scan_shift.sh` on full-10 | met |
-| reset | no control output unknown after reset (four-state) | A and B: 4 of 4 | `scripts/reset_xcheck.sh` on full-10 | met |
-| hand-off views | both levels, read back by the tools that use them | A and B: 0 faults (`make views_check`: LEF and Liberty in a chip top, netlist, SPEF and SDC of both modes at 3 corners, GDS) | full-10 | met |
-| static IR drop | 3% per rail, SRAM at 5 mW, fed at both ends of the met5 straps | A and B 2.01%; power 172.9 mW (A) on the workload | full-10 | met |
-| antennas | none | A and B: none | full-10 | met |
-| DRC and LVS | clean | A and B: DRC and LVS clean | full-10 | met |
-| equivalence, RTL match | final netlist equal to the synthesized one, and matching the RTL | A and B pass (the RTL match proves all but 155 of 19,402 compare points, which pass 20,000 random cycles) | full-10 | met |
-| gate-level simulation | the bench on both netlists, from random starts and all ones | A and B pass | full-10 | met |
-| mutants | 26 of 30, 14 of 20 in control logic | 24 of 30, 19 of 20, after three attempts (tb-1, tb-3, tb-5); six survivors argued in the verification notes | full-10, tb-5 | open (listed miss) |
-| coverage | 90% lines and branches | 98.8% lines, 96.8% branches | full-10 | met |
+| outline | strip about 5:1 from 45% starting utilization; die area at most 7,466,531 um2 | 6,102.30 x 1,223.56 um (4.99:1), 7,466,530 um2; 44.97% at the start, 46.4% at sign-off | full-11 | met |
+| routing | signals on met1 to met4, no overflow, no violation | global route 0 tracks over before and after its repair; A and B: no violation, no open | full-11 | met |
+| setup at ss, 12.019 ns, 360 ps uncertainty, 5% OCV | WNS >= 0 | A +0.692 ns, B +0.686 ns | full-11 | met |
+| hold at every corner, 40 ps (A), 60 ps (B) | WNS >= 0 | A +0.185 / +0.086 / +0.031 ns, B +0.174 / +0.095 / +0.035 ns at ss / tt / ff | full-11 | met |
+| clock | 0.8 ns transition at ss, 0.5 ns at macros; clock-pin slew at tt 150 ps; port registers within 0.5 ns of the mean | A and B: clock pins 99 ps; port registers within 0.198 ns of the mean; register arrivals spread 0.66 ns; `clk_pix` insertion 6.43 to 7.33 ns at ss, 3.68 to 4.18 at tt, 2.48 to 2.75 at ff | full-11 | met |
+| max transition | 1.2 ns (A), 0.8 ns (B) | A and B: none over at any corner (B after its fix step split 2 nets) | full-11 | met |
+| B ECO | at most 1,500 cells added or resized, no flop added, hold buffers under 8% | 166 cells added or resized by the ECO (42 added, 124 resized), 168 by sign-off with the fix step's two buffers, 170 with the route's two antenna diodes (`scripts/check_eco_b.py`), no flop, one hold buffer (10 um2; 0.50% of cell area with the tree's delay cells); sign-off's frozen and size checks pass | full-11 | met |
+| I/O budgets | 5.4 / 6.0 / 4.8 / 16 ns | in the SDC; the sdc and constrained checks pass | full-11 | met |
+| pins | north current, south reference and results, west port, clocks, resets, scan; east empty | `scripts/check_floorplan.tcl` passes on A and B | full-11 | met |
+| scan | 8 chains (7 on `clk_pix`, 1 on `clk_reg`), shift through every chain | A and B: 8 of 8 chains (875, six of 874 and 128 flops) | `scripts/scan_shift.sh` on full-11 | met |
+| reset | no control output unknown after reset (four-state) | A and B: 4 of 4 | `scripts/reset_xcheck.sh` on full-11 | met |
+| hand-off views | both levels, read back by the tools that use them | A and B: 0 faults (`make views_check`: LEF and Liberty in a chip top, netlist, SPEF and SDC of both modes at 3 corners, GDS) | full-11 | met |
+| static IR drop | 3% per rail, SRAM at 5 mW, fed at both ends of the met5 straps | A and B 2.01%; power 172.9 mW (A) on the workload | full-11 | met |
+| antennas | none | A and B: none | full-11 | met |
+| DRC and LVS | clean | A and B: DRC and LVS clean | full-11 | met |
+| equivalence, RTL match | final netlist equal to the synthesized one, and matching the RTL | A and B pass (the RTL match proves all but 155 of 19,402 compare points, which pass 20,000 random cycles) | full-11 | met |
+| gate-level simulation | the bench on both netlists, from random starts and all ones | A and B pass | full-11 | met |
+| mutants | 26 of 30, 14 of 20 in control logic | 25 of 30, 19 of 20; of the five survivors, 20 and 26 proved by the own check, 12, 23 and 27 listed misses | full-11, proof-1 | open (tool: row) |
+| coverage | 90% lines and branches | 98.8% lines, 96.8% branches | full-11 | met |
 | CI time | about 20 minutes | 9 of 9 steps passed in 767 s (commit e9f66b6), 963 s (commit bfe7991) 1,434 s (commit d4f0bda, with run full-9 and a routing trial beside it) and 956 s (commit faec69e, with run full-10 beside it), clean clones, empty HOME | CI | met |
 
 The block is flat, so no flat-timing script across levels is needed.
 Open items stand in `signoff/pending` with their figures. `runs/signoff.csv`
-holds both levels' figures from full-10's sign-offs.
+holds both levels' figures from full-11's sign-offs.
 
 ## RTL freeze
 
@@ -92,6 +99,7 @@ The outline stays the one fixed at freeze (die area at most
 | `model/` | reference model (`octa_model_pkg`) and a print-free model of the SRAM macro |
 | `tb/` | self-checking top-level bench, 12 runs |
 | `tests/cases/` | generated speckle A-line pairs and their generator |
+| `tests/mutants/` | proofs of the mutant survivors: one patch per mutation, the proof script, its models and scopes |
 | `constraints/` | SDC of the modes `func` and `shift` |
 | `flow/` | Yosys synthesis, the OpenROAD stages of A (`flow/octa/`), B's ECO (`flow/octa_b/`), procedures and the route of a changed database shared by both (`flow/lib/`) |
 | `scripts/` | the project's own checks and the CI driver |
@@ -125,6 +133,7 @@ project's sign-off; only `SIGNOFF PASS` counts as signed off.
 | `make check_place`, `make check_floorplan` | the placed database is constrained and supplied; outline and utilization, macro rows, orientation, gaps and their blockages, bands, pin sides, layers |
 | `make congestion` | a global route of the placed database with its congestion report, 15 congestion iterations as in the flow (`CONGESTION_ITERATIONS=2` for a quick look) |
 | `make reset_xcheck` | four-state reset simulation of the RTL in Icarus, and its self-test |
+| `make mutant_proofs` | the survivor proofs and their self-test (outside CI; up to 900 s a survivor, `PROOF_SECONDS` to change it) |
 | `make ci` | the landing checks (`scripts/ci.sh`); this is the test command |
 
 The test command is `make ci`. `build/` may be a link to a cache folder; a
@@ -135,17 +144,30 @@ it start anyway, for a look at where the router leaves its violations.
 
 ## Not done
 
-Neither level is signed off. Release 1.0 (commit 49d63f2, run full-10)
-ships from the best routed databases with one open item on both levels,
-the mutant bar.
+Neither level is signed off. Release 1.1 (commit f1d7ae2, run full-11)
+ships from the same routed databases as release 1.0, with one open item on
+both levels, the mutant bar.
 
-Mutants. 24 of 30 against 26, after three attempts (runs tb-1, tb-3 and
-tb-5): a settings write timed at its 1 us bound from a slow and a fast
-host, consecutive `sob` A-lines, references at the shortest spacing,
-compander probes, outputs checked right after each reset edge, and random
-start states. Five survivors change no port under legal inputs and the
-sixth only delays a settings copy within the specification's bound; the
-reasons stand in the verification notes. It stays a listed miss.
+Mutants. 25 of 30 against 26 (sign-off's mutants check in run full-11).
+The `copy_pending` survivor of release 1.0 is caught since the interface
+specification bounds a write to a quiet port and the registers run holds
+eight such writes to it (record `runs/mut-11.rst`). Sign-off's set-aside
+analysis of the other five runs `pdr` under `prlimit --cpu=15`, also with
+`patience = 40`, and is cut off after 5 to 13 s on each, so they count as
+survivors and `signoff/pending` holds a `tool:` row. The project's own
+proofs stand in (`tests/mutants/prove.sh`, record `runs/proof-1.rst`):
+
+| survivor | status |
+|---|---|
+| 0, `u_regs.copy_pending` hold term | caught by the bench (registers run) |
+| 12, REF0L read not suppressed under a write | listed miss: the proof fails at the A-line buffers' scope, whose free inputs let a read and a write meet; the framing argument is not proved |
+| 20, `u_input.ref_sob_q` without reset | proved at the input stage's scope |
+| 23, correlator clock gate test pin at 1 | listed miss: undecided after 1,800 s at the scope of input stage, correlator and peak tracker, and false at the correlator's own scope |
+| 26, `u_peak.pending_sob` hold path inverted | proved at the peak tracker's scope |
+| 27, `u_peak.launch` without reset | listed miss: undecided after 1,800 s at the scope of the peak tracker and its readers |
+
+Even with 20 and 26 set aside the bar is decided only by sign-off, which
+would draw new mutants for them, so both levels stay SIGNOFF OPEN.
 
 Antennas. The detailed route leaves about 650 nets over a ratio, and the
 repair round's antenna rounds route them all again, which takes 25
