@@ -110,8 +110,8 @@ fed.
 ==========  ============  ===========  ==================================
 revision    static drop   block power  run
 ==========  ============  ===========  ==================================
-A           2.01%         172.9 mW     full-10, sign-off's IR check
-B           2.01%         173.0 mW     full-10, sign-off's IR check
+A           2.01%         172.9 mW     full-11, sign-off's IR check
+B           2.01%         173.0 mW     full-11, sign-off's IR check
 ==========  ============  ===========  ==================================
 
 The drop is sign-off's worst figure over both supplies. Block power is
@@ -136,7 +136,7 @@ clk_reg     1.04 to 1.22 ns       0.59 to 0.69 ns       0.40 to 0.47 ns
 ==========  ====================  ====================  ====================
 
 The figures are the minimum and maximum clock tree paths of revision A's
-Liberty views in run full-10 (release 1.0), read back by ``make views_check``. B's tree
+Liberty views in run full-11 (release 1.1), read back by ``make views_check``. B's tree
 is A's, and its views give the same figures within 1 ps.
 
 In scan shift both clocks run at 20 MHz, ``scan_mode`` and ``scan_en`` are

@@ -36,8 +36,9 @@ run                 what it covers
                     double writes during a copy, a pixel reset in the cycle of a launch
 ==================  =============================================================================
 
-The twelve runs took 9.4 s together in run tb-5 (8.6 s in run tb-3), against
-the 40 s that sign-off allows for all of them.
+The twelve runs took 11.6 s together in run full-11 (9.4 s in run tb-5,
+before the quiet-port passes), against the 40 s that sign-off allows for
+all of them.
 
 The vectors in ``tests/cases/`` are speckle A-line pairs with known shifts,
 written by ``tests/cases/make_alines.py``.
@@ -129,8 +130,8 @@ of one chain, drops one from another and ties one scan input low, and
 passes only if exactly those chains fail. ``make scan_shift`` runs it and
 its self-test on the final netlist.
 
-Both checks ran on the final netlists of A and B in run full-10 (release
-1.0): the scan check shifted all 8 chains (875, six of 874 and 128 flops)
+Both checks ran on the final netlists of A and B in run full-11 (release
+1.1): the scan check shifted all 8 chains (875, six of 874 and 128 flops)
 and the reset check passed 4 of 4 on each.
 
 Mutants
