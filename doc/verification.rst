@@ -165,7 +165,7 @@ Sign-off's proofs of the release-1.0 survivors were read in run full-10 and
 again in mut-11. Its bounded equivalence proof (``dprove`` with a frame
 limit of 2, under ``prlimit --cpu=20``) stopped at its frame limit after
 0.01 s on survivors 26 and 27 in full-10 and left an empty log on the
-others.
+others, and on all five in full-11.
 Its set-aside analysis (``pdr`` under ``prlimit --cpu=15``) found a
 counterexample in frame 18 for ``copy_pending`` and was cut off after 7 to
 13 s on the other five. Sign-off removes its models after the run, so that
