@@ -21,8 +21,9 @@ survivors runs under a fixed 15 s CPU limit that patience does not reach,
 so the bar is a `tool:` row in `signoff/pending`, and the project's own
 proofs stand in (`make mutant_proofs`): survivors 20 and 26 are proved,
 and 12, 23 and 27 stay listed misses. The project's own checks all pass on
-both levels. After the make, `signoff run --release` runs on A and then
-on B (record `runs/release-1.1.rst`); it can fail only on the mutant bar.
+both levels. After the make, `signoff run --release` ran on A and fails
+on the mutant bar alone (29 checks pass); B's release run followed it and
+had not ended when this README landed (record `runs/release-1.1.rst`).
 So release 1.1 is not signed off. Its layout, constraints and RTL are
 those of release 1.0.
 
@@ -67,7 +68,7 @@ in their time stamps.
 | gate-level simulation | the bench on both netlists, from random starts and all ones | A and B pass | full-11 | met |
 | mutants | 26 of 30, 14 of 20 in control logic | 25 of 30, 19 of 20; of the five survivors, 20 and 26 proved by the own check, 12, 23 and 27 listed misses | full-11, proof-1 | open (tool: row) |
 | coverage | 90% lines and branches | 98.8% lines, 96.8% branches | full-11 | met |
-| CI time | about 20 minutes | 9 of 9 steps passed in 767 s (commit e9f66b6), 963 s (commit bfe7991) 1,434 s (commit d4f0bda, with run full-9 and a routing trial beside it) and 956 s (commit faec69e, with run full-10 beside it), clean clones, empty HOME | CI | met |
+| CI time | about 20 minutes | 9 of 9 steps passed in 767 s (commit e9f66b6), 963 s (commit bfe7991) 1,434 s (commit d4f0bda, with run full-9 and a routing trial beside it) 956 s (commit faec69e, with run full-10 beside it) and 837 s (commit 342ed53, beside A's release run of full-11), clean clones, empty HOME | CI | met |
 
 The block is flat, so no flat-timing script across levels is needed.
 Open items stand in `signoff/pending` with their figures. `runs/signoff.csv`
