@@ -9,14 +9,14 @@ the floorplan check that leave fill out.
 
 ``signoff run --release`` ran on full-11's build from full-11's checkout,
 after the make had ended, on A and then on B, each into its own folder and
-with nothing else beside it but the landing checks (``make ci`` in another
+with nothing else beside them but the landing checks (``make ci`` in another
 clone, which reads none of the build).
 
 =======  =====================  =====================  ==========================================
 level    start (UTC)            end (UTC)              verdict
 =======  =====================  =====================  ==========================================
 A        2026-12-27 20:58:14    2026-12-27 21:52:59    SIGNOFF FAIL, 29 passed, failed: mutants
-B        2026-12-27 21:52:59    under way at landing
+B        2026-12-27 21:52:59    2026-12-27 22:42:06    SIGNOFF FAIL, 30 passed, failed: mutants
 =======  =====================  =====================  ==========================================
 
 A's release run::
@@ -29,9 +29,11 @@ The release bars fail on the mutant bar alone, with the same five
 survivors as the make's sign-off. The landing checks (``make ci``) ran
 beside A's release run, 9 of 9 in 837 s on commit 342ed53.
 
-B's release run started when A's ended and was still running when this
-record landed. If the session ends before it does, it has to be run again
-on full-11's build, which stays in the cache, with the same command.
+B's release run::
+
+    FAIL  mutants      1 of 2 items passed, 241 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+    SIGNOFF FAIL octa_b (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
 
 The make's own sign-offs read SIGNOFF OPEN on both levels with the
 mutant bar as the one open item (25 of 30 against 26, a ``tool:`` row),

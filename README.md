@@ -21,9 +21,9 @@ survivors runs under a fixed 15 s CPU limit that patience does not reach,
 so the bar is a `tool:` row in `signoff/pending`, and the project's own
 proofs stand in (`make mutant_proofs`): survivors 20 and 26 are proved,
 and 12, 23 and 27 stay listed misses. The project's own checks all pass on
-both levels. After the make, `signoff run --release` ran on A and fails
-on the mutant bar alone (29 checks pass); B's release run followed it and
-had not ended when this README landed (record `runs/release-1.1.rst`).
+both levels. After the make, `signoff run --release` ran on A and then
+on B, and each fails on the mutant bar alone (29 and 30 checks pass,
+record `runs/release-1.1.rst`).
 So release 1.1 is not signed off. Its layout, constraints and RTL are
 those of release 1.0.
 
