@@ -172,7 +172,7 @@ counterexample in frame 18 for ``copy_pending`` and was cut off after 7 to
 counterexample could not be replayed. The same 15 s limit stood in a copy
 of the configuration with ``patience = 40`` (run mut-11p), although
 patience scales every tool's time-out elsewhere, so sign-off's analysis
-cannot decide these five, and ``signoff/pending`` holds a ``tool:`` row.
+cannot decide these five, and the README's open items hold a ``tool:`` row.
 
 ``tests/mutants/prove.sh`` (``make mutant_proofs``) stands in. It applies
 each survivor's mutation to a copy of the RTL as a patch and proves with
@@ -277,4 +277,4 @@ built without RTL assertions like them) with "cycle 2: valid/sol/sob/shift
 first falling edge after the reset has acted, which the result check
 includes.
 
-The miss stands in ``signoff/pending``, with the reasons above.
+The miss stands in the README's open items, with the reasons above.

@@ -93,3 +93,11 @@ min = 2845000
 [[goal]]
 figure = "die_area_um2"
 max = 7466531
+
+# power and cell area, at least 10% under the release 1.1 figures of revision A (172.94 mW, 511,720 um2)
+[[goal]]
+figure = "power_mw"
+max = 155.0
+[[goal]]
+figure = "cell_area_um2"
+max = 460000

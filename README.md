@@ -18,7 +18,7 @@ on the machine, and the make ended with status 0 in 4 h 27 min. Both
 levels read SIGNOFF OPEN: every check passes but the mutant bar, where 25
 of 30 mutants are caught against 26. Sign-off's analysis of the five
 survivors runs under a fixed 15 s CPU limit that patience does not reach,
-so the bar is a `tool:` row in `signoff/pending`, and the project's own
+so the bar was a `tool:` row in release 1.1's `signoff/pending`, and the project's own
 proofs stand in (`make mutant_proofs`): survivors 20 and 26 are proved,
 and 12, 23 and 27 stay listed misses. The project's own checks all pass on
 both levels. After the make, `signoff run --release` ran on A and then
@@ -71,8 +71,23 @@ in their time stamps.
 | CI time | about 20 minutes | 9 of 9 steps passed in 767 s (commit e9f66b6), 963 s (commit bfe7991) 1,434 s (commit d4f0bda, with run full-9 and a routing trial beside it) 956 s (commit faec69e, with run full-10 beside it) and 837 s (commit 342ed53, beside A's release run of full-11), clean clones, empty HOME | CI | met |
 
 The block is flat, so no flat-timing script across levels is needed.
-Open items stand in `signoff/pending` with their figures. `runs/signoff.csv`
-holds both levels' figures from full-11's sign-offs.
+`runs/signoff.csv` holds both levels' figures from full-11's sign-offs.
+
+## Open items
+
+Both limits files now carry two goals, power at most 155.0 mW and cell
+area at most 460,000 um2, about 10% under release 1.1's A. The bench,
+model, SRAM model and test cases are locked as they were in release 1.1,
+and so is the list of open items, `tb/pending`, whose one row `*` lets any
+item of either level stand open. Sign-off takes one list only, so
+`signoff/pending` is gone and the open items with their figures stand
+here.
+
+| key | figure or reason |
+|---|---|
+| `octa:goals:power_mw`, `octa_b:goals:power_mw` | 172.94 mW (A) and 172.99 mW (B) in run full-11, against 155.0 |
+| `octa:goals:cell_area_um2`, `octa_b:goals:cell_area_um2` | 511,720 um2 (A) and 512,930 um2 (B) in run full-11, against 460,000 |
+| `octa:mutants`, `octa_b:mutants` | tool: 25 of 30 caught (bar 26). Sign-off's set-aside analysis of survivors 12, 20, 23, 26 and 27 runs pdr under a fixed 15 s CPU limit that patience does not scale, so all five count as survivors. The own check `make mutant_proofs` stands in: 20 and 26 are proved, 12 fails at the A-line buffers' scope and 23 and 27 are undecided after 1,800 s, so those three stay listed misses |
 
 ## RTL freeze
 
@@ -98,13 +113,13 @@ The outline stays the one fixed at freeze (die area at most
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; top `octa` |
 | `model/` | reference model (`octa_model_pkg`) and a print-free model of the SRAM macro |
-| `tb/` | self-checking top-level bench, 12 runs |
+| `tb/` | self-checking top-level bench, 12 runs, and the locked list of open items (`pending`) |
 | `tests/cases/` | generated speckle A-line pairs and their generator |
 | `tests/mutants/` | proofs of the mutant survivors: one patch per mutation, the proof script, its models and scopes |
 | `constraints/` | SDC of the modes `func` and `shift` |
 | `flow/` | Yosys synthesis, the OpenROAD stages of A (`flow/octa/`), B's ECO (`flow/octa_b/`), procedures and the route of a changed database shared by both (`flow/lib/`) |
 | `scripts/` | the project's own checks and the CI driver |
-| `signoff/` | sign-off configurations of `octa` (A) and `octa_b` (B), the locked limits, `pending` |
+| `signoff/` | sign-off configurations of `octa` (A) and `octa_b` (B) and the locked limits |
 | `doc/` | specification (`plan.rst`), interface, integration notes, design review, verification |
 | `runs/` | run table and records with layout pictures |
 
@@ -155,7 +170,7 @@ specification bounds a write to a quiet port and the registers run holds
 eight such writes to it (record `runs/mut-11.rst`). Sign-off's set-aside
 analysis of the other five runs `pdr` under `prlimit --cpu=15`, also with
 `patience = 40`, and is cut off after 5 to 13 s on each, so they count as
-survivors and `signoff/pending` holds a `tool:` row. The project's own
+survivors and the open items above hold a `tool:` row. The project's own
 proofs stand in (`tests/mutants/prove.sh`, record `runs/proof-1.rst`):
 
 | survivor | status |
