@@ -67,7 +67,7 @@ VIEW_INPUTS := flow/octa/views.tcl $(FLOW_LIB) constraints/octa_func.sdc constra
 $(eval $(call stage_key,views,$(call key,$(VIEW_INPUTS),A-$(TOOLS))))
 $(eval $(call stage_key,views_b,$(call key,$(VIEW_INPUTS),B-$(TOOLS))))
 
-.PHONY: all synth floorplan pdn place scan cts grt route repair fix final gds gds_b views views_a views_b views_check signoff signoff_a signoff_b congestion check_floorplan check_floorplan_self_test check_place reset_xcheck reset_xcheck_final mutant_proofs scan_shift eco_b check_eco_b ci model clean FORCE
+.PHONY: breakdown all synth floorplan pdn place scan cts grt route repair fix final gds gds_b views views_a views_b views_check signoff signoff_a signoff_b congestion check_floorplan check_floorplan_self_test check_place reset_xcheck reset_xcheck_final mutant_proofs scan_shift eco_b check_eco_b ci model clean FORCE
 all: gds views gds_b
 
 # Run-time copies of the macro views. The Liberty loses the 0.04 ns slew limit on address and mask pins, which no
@@ -131,6 +131,10 @@ mutant_proofs:
 
 ci:
 	scripts/ci.sh
+
+# power and cell area of A by group, unit, class and stage, from the stage databases and sign-off's power report
+breakdown:
+	python3 scripts/breakdown.py --build $(BUILD_DIR) --signoff build/signoff/octa --out $(BUILD_DIR)/breakdown
 
 # A stage's command, its log in the build folder and its run time
 define run_stage

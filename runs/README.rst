@@ -52,6 +52,7 @@ full-10    49d63f2     sign-off   +0.692     0            +0.031  0           0 
 mut-11     b09f950     mutants
 proof-1    f1d7ae2     proofs
 full-11    f1d7ae2     sign-off   +0.692     0            +0.031  0           0            511,720
+bd-1       see record  breakdown                                                           511,720
 =========  ==========  =========  =========  ===========  ======  ==========  ===========  ========================
 
 full-1's timing is sign-off's, on extracted parasitics of a detailed route
