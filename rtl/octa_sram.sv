@@ -25,6 +25,8 @@ module octa_sram #(
   logic [31:0] macro_dout0;
   logic [31:0] macro_dout1;
   logic [31:0] dout0_q;
+  logic        macro_clk0;
+  logic        macro_clk1;
 
   // input registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -63,6 +65,13 @@ module octa_sram #(
     assign macro_csb1  = csb1_q | scan_mode;
     assign macro_addr1 = addr1_q;
     assign port1_rdata = dout1_q;
+
+    octa_clock_gate u_gate1 (
+      .clk         (clk),
+      .enable      (~macro_csb1),
+      .test_enable (1'b0),
+      .gated_clk   (macro_clk1)
+    );
   end else begin : g_no_read_port
     // verilator lint_off UNUSEDSIGNAL
     logic unused_port1;
@@ -72,19 +81,30 @@ module octa_sram #(
     assign macro_csb1   = 1'b1;
     assign macro_addr1  = '0;
     assign port1_rdata  = '0;
+    assign macro_clk1   = macro_clk0;
   end
 
   assign macro_csb0 = csb0_q | scan_mode;
 
+  // Each macro clock pin draws the same charge at every rising edge, selected or not, so a port's clock runs
+  // only in the cycles that access it. Its outputs then hold where they used to go unknown, in cycles that the
+  // readers mask.
+  octa_clock_gate u_gate0 (
+    .clk         (clk),
+    .enable      (~macro_csb0),
+    .test_enable (1'b0),
+    .gated_clk   (macro_clk0)
+  );
+
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
-    .clk0   (clk),
+    .clk0   (macro_clk0),
     .csb0   (macro_csb0),
     .web0   (web0_q),
     .wmask0 (4'b1111),
     .addr0  (addr0_q),
     .din0   (din0_q),
     .dout0  (macro_dout0),
-    .clk1   (clk),
+    .clk1   (macro_clk1),
     .csb1   (macro_csb1),
     .addr1  (macro_addr1),
     .dout1  (macro_dout1)

@@ -310,8 +310,9 @@ foreach clock_port {clk_pix clk_reg} {
     }
 
     # Free-running leaves: a clkbuf_16 at the middle of each group of at most leaf_size sinks. Every macro clock pin
-    # has a clkbuf_8 of its own beside it, since a wire to the pin across the macro's halo would miss the clock-pin
-    # slew limit. The balance below brings both to the latency of the registers.
+    # has a clkbuf_8 of its own beside it, behind its clock gate or straight from the port, since a wire to the pin
+    # across the macro's halo would miss the clock-pin slew limit. The balance below brings both to the latency of
+    # the registers.
     set leaves {}
     foreach iterm $macro_pins {
         lassign [center [$iterm getBBox]] x y
@@ -368,7 +369,15 @@ foreach clock_port {clk_pix clk_reg} {
             $clone_net setSigType CLOCK
             $clone setLocation {*}[clear_of_macros $x $y]
             $clone setPlacementStatus PLACED
-            set net [add_buffer $leaf_buffer ${clock_port}_leaf_[incr leaf_count] $x $y $clone_net]
+            set buffer $leaf_buffer
+            set role leaf
+            foreach sink $group {
+                if {[[[[lindex $sink 2] getInst] getMaster] isBlock]} {
+                    set buffer sky130_fd_sc_hd__clkbuf_8
+                    set role macro
+                }
+            }
+            set net [add_buffer $buffer ${clock_port}_${role}_[incr leaf_count] $x $y $clone_net]
             foreach sink $group {
                 set iterm [lindex $sink 2]
                 $iterm disconnect
