@@ -448,8 +448,14 @@ There are two modes, ``func`` and ``shift``. Full scan uses mux-D flops in
 8 chains, 7 on ``clk_pix`` and 1 on ``clk_reg``, so no chain changes clock.
 Integrated clock gates (``sky130_fd_sc_hd__sdlclkp``) stop the correlator,
 warp and differential registers while they have no work, with ``scan_en``
-as their test enable. ``scan_mode`` holds the asynchronous resets inactive
-and deselects the macros during shift.
+as their test enable. Each macro port has a gate of its own, enabled by the
+port's registered chip select, so a macro is clocked only in the cycles
+that access it. The macro's Liberty charges the same 13.8 pJ at every clock
+edge whether the port is selected or not, and the ports are selected 0 to
+38% of the time in the workload. The current macros' port 1 is never read
+and follows port 0's gated clock. The macro gates have no test enable.
+``scan_mode`` holds the asynchronous resets inactive and deselects the
+macros during shift, so their clocks stop then.
 
 Each domain has its own reset (``rst_pix_n``, ``rst_reg_n``), asserted
 asynchronously and released through a two-flop synchronizer in its domain.
@@ -643,8 +649,8 @@ The three clock gates (``sdlclkp``) are cloned once for every group of up to
 and free-running registers then share every stage down to the last two,
 so the non-common part of a path between them, which pays the 5% OCV, is
 short. Each of the 20 macro clock pins gets a ``clkbuf_8`` beside it at
-the leaf level, so a macro sees the latency of the registers around it
-that capture its read data. Leaves that come out early get ``clkbuf_2``
+the leaf level, behind its port's gate, so a macro sees the latency of the
+registers around it that capture its read data. Leaves that come out early get ``clkbuf_2``
 stages ahead of them, one for each 0.25 ns, up to the latest leaf. The
 tree is built from queries on the netlist (registers, gates and macro pins
 are told apart by cell type), so the script names no instance.

@@ -53,6 +53,7 @@ mut-11     b09f950     mutants
 proof-1    f1d7ae2     proofs
 full-11    f1d7ae2     sign-off   +0.692     0            +0.031  0           0            511,720
 bd-1       see record  breakdown                                                           511,720
+place-16   08d49f1     global     +0.191     0            +0.074  0                        510,349
 =========  ==========  =========  =========  ===========  ======  ==========  ===========  ========================
 
 full-1's timing is sign-off's, on extracted parasitics of a detailed route
