@@ -67,7 +67,7 @@ yosys dfflegalize -cell {$_DFF_P_} 01 -cell {$_DFF_PN0_} 01 -cell {$_DFF_PN1_} 0
 yosys dfflibmap -liberty $cell_lib {*}$flop_dont_use {*}$dont_use
 yosys opt_clean
 
-# logic, mapped for delay at the slow corner
+# logic, mapped at the slow corner
 set constraints [file join $output abc.constr]
 set channel [open $constraints w]
 puts $channel "set_driving_cell sky130_fd_sc_hd__buf_1"
@@ -80,7 +80,22 @@ set script [file join $output abc.script]
 set channel [open $script w]
 puts $channel "strash; dch; map -D $delay_target; buffer; upsize -D $delay_target; dnsize -D $delay_target; stime -p"
 close $channel
-yosys abc -script $script -liberty $cell_lib -constr $constraints {*}$dont_use
+
+# The arithmetic arrays (product trees, lag products, window sums, logarithms) and the register files are mapped for
+# area and then sized to 9 ns. Their prefix trees above already set the depth, and the delay mapping gave them
+# 22,000 um2 more logic for slack they did not need. The correlator, the peak tracker and the input and memory
+# paths keep the delay mapping: mapped for area, the paths from the framing counters across the strip into the
+# correlator missed by 1 ns at the global route.
+set area_target 9000
+set area_script [file join $output abc_area.script]
+set channel [open $area_script w]
+puts $channel "strash; dch; amap; upsize -D $area_target; dnsize -D $area_target; stime -p"
+close $channel
+set area_modules {octa_product_tree* octa_lag_products* octa_window_sum* octa_log_code* octa_wide_log* octa_booth_digits*
+    octa_differential* octa_warp* octa_decorrelation* octa_regs* octa_settings*}
+yosys abc -script $area_script -liberty $cell_lib -constr $constraints {*}$dont_use {*}$area_modules
+set others [concat $area_modules [lrepeat [expr {[llength $area_modules] - 1}] %u] %n]
+yosys abc -script $script -liberty $cell_lib -constr $constraints {*}$dont_use {*}$others
 yosys opt_clean
 
 # cells and area by module

@@ -202,7 +202,11 @@ step_time split
 # repair
 estimate_parasitics -placement
 # A 33% slew margin repairs data nets to 0.8 ns, the transition limit of revision B, which cannot touch most of them.
+# The long buses along the macro rows get buf_8 repeaters at most: with buf_12 allowed they took 1,108 of them
+# (22,000 um2 in run full-11), and smaller ones at a closer spacing meet the same limit in less area.
+set_dont_use {sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__clkbuf_16}
 repair_design -slew_margin 33 -cap_margin 10
+unset_dont_use {sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__clkbuf_16}
 step_time repair_design
 # Nets whose driver is a constant of the netlist itself are left alone by repair_design; over B's 0.8 ns their
 # loads take ties of their own (kit.tcl). The test controls are still free here.
