@@ -480,5 +480,102 @@ with what the flow does about each.
    * - CK-9
      - The current macros' unused port-1 clock pins are clocked too.
      - minor
-     - Open: the RTL ties those pins; the tree then has 16 macro sinks.
-     - tree-stage log
+     - Closed by PA-1: every macro port is clocked through a gate enabled
+       by its chip select, and the unused port 1 follows port 0's gated
+       clock, so it no longer runs in every cycle.
+     - breakdown of run bd-1, sign-off power of the next full run
+
+Power and area review
+---------------------
+
+The block was built again for power and cell area, at the same clock,
+outline, pins, macros and power grid, on the locked bench. The breakdown
+of release 1.1 (run bd-1) named the causes: the macro clock pins (46 mW
+of 173), the delay-oriented technology mapping (234,500 um2 of logic),
+placement's repeaters on the long buses (62,400 um2 with upsizing) and
+the clock tree (27 mW, 32,000 um2). Each row is a change made or a
+candidate dropped, with the figure that decided it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - row
+     - case
+     - result
+     - change or reason
+     - figures from
+   * - PA-1
+     - Both ports of all ten macros are clocked in every cycle, and the
+       macro's Liberty charges 13.8 pJ at each edge whether or not the
+       port is selected; the ports are selected 0 to 38% of the time.
+     - made
+     - A clock gate per macro port, enabled by the port's registered chip
+       select (RTL, ``octa_sram``). 16 gates; setup at the global route
+       +0.191 ns against +0.049 ns.
+     - runs bd-1, place-16
+   * - PA-2
+     - Synthesis maps all logic for 6 ns with ``map -D``; moving the
+       target to 8 to 12 ns changed the area by 0.3%.
+     - made
+     - The arithmetic arrays and register files are mapped with ``amap``
+       and sized to 9 ns; 22,500 um2 less at synthesis, setup +0.066 ns
+       at the global route. Mapping the whole design so saved 31,600 um2
+       but missed by 1.06 ns, and adding the correlator's readers and
+       queue missed by 1.04 ns.
+     - runs place-16, place-17
+   * - PA-3
+     - Placement's repair puts 1,108 buf_12 repeaters on the buses along
+       the macro rows.
+     - made
+     - buf_8 at most in placement's repair_design: 7,200 um2 less at the
+       same 0.8 ns, setup +0.026 ns at the global route.
+     - run place-17
+   * - PA-4
+     - The wire capacitance is fitted to an old routed block, and the
+       global route reads setup 0.5 ns worse than the routed extraction.
+     - dropped
+     - A new fit to full-11's routed nets came within 5% of the figures
+       in use on every layer, so the estimates are not the cause.
+     - run place-16
+   * - PA-5
+     - clkbuf_16 leaves of 16 registers take 13 mW and 14,600 um2.
+     - dropped
+     - With clkbuf_8 leaves the clock-pin slew at tt came to 141 ps on
+       placement estimates, where release 1.1's leaves read 92 ps and
+       routed to 99 ps, against the 150 ps limit.
+     - run place-16
+   * - PA-6
+     - Each gate clone drives one leaf; one clone for four leaves would
+       save about 4,700 um2.
+     - dropped
+     - The clone's net reached a leaf 1.0 ns late at ss, over the 0.8 ns
+       clock limit, and the balance needed 2,314 delay stages.
+     - run place-17
+   * - PA-7
+     - Cells with slack could be downsized after the route.
+     - dropped
+     - ``repair_timing -recover_power`` took 15,700 um2 off full-11's
+       routed block but left 3,248 transition misses and cut setup from
+       +0.692 to +0.347 ns.
+     - run place-16
+   * - PA-8
+     - The ``clk_pix`` tree: a shorter trunk and fewer levels from the
+       west port, the port registers on a branch off the root (CK-1), a
+       balance from a global route of the clock nets (CK-6).
+     - not tried
+     - Above the leaves the tree holds 7.8 mW and 5,600 um2 (trunk
+       0.2 mW, repeaters 2.4 mW, nodes 5.2 mW), so these serve skew and
+       insertion rather than the goals, and they stay open under CK-1
+       and CK-6.
+     - run bd-1
+   * - PA-9
+     - Antenna repair at the global route could shorten the repair
+       stage, whose six antenna rounds took 76 of its 85 minutes in run
+       full-11.
+     - dropped
+     - In run ant-1 it added 4,006 diodes and jumpers before the detailed
+       route, about 10,000 um2 against 2,185 um2 of diodes in the final
+       block, and still left 83 nets. It works against the area goal.
+     - runs ant-1, full-11
+
