@@ -571,8 +571,8 @@ candidate dropped, with the figure that decided it.
      - run bd-1
    * - PA-9
      - Antenna repair at the global route could shorten the repair
-       stage, whose six antenna rounds took 76 of its 85 minutes in run
-       full-11.
+       stage, whose incremental route with six antenna rounds took 76 of
+       its 85 minutes in run full-11.
      - dropped
      - In run ant-1 it added 4,006 diodes and jumpers before the detailed
        route, about 10,000 um2 against 2,185 um2 of diodes in the final
