@@ -462,7 +462,9 @@ with what the flow does about each.
        keep no met4 straps, and congestion.
      - serious (estimate)
      - Open: one balance stage at the highest node whose subtree is early,
-       with delay cells, instead of stages at every leaf.
+       with delay cells, instead of stages at every leaf. Tried in run
+       place-18 (258 delay cells for 1,392, spread 0.359 ns for 0.520 on
+       estimates), not yet routed.
      - sign-off IR check of run full-7
    * - CK-7
      - The clock gates' enables reach a few hundred clones along a band,

@@ -55,6 +55,7 @@ full-11    f1d7ae2     sign-off   +0.692     0            +0.031  0           0 
 bd-1       see record  breakdown                                                           511,720
 place-16   08d49f1     global     +0.191     0            +0.074  0                        510,349
 place-17   6444e3b     global     +0.026     0            +0.045  0                        482,723
+place-18   see record  global     +0.037     0            +0.071  0                        476,795
 =========  ==========  =========  =========  ===========  ======  ==========  ===========  ========================
 
 full-1's timing is sign-off's, on extracted parasitics of a detailed route
