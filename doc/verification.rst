@@ -137,12 +137,17 @@ and the reset check passed 4 of 4 on each.
 Mutants
 -------
 
-Sign-off's mutants check catches 25 of 30 mutants over all modules on this
-bench, against a bar of 26, and 19 of 20 in control logic (bar 14), in run
-mut-11 (``signoff run --only mutants`` on the bench of commit b09f950). The
-mutant runs simulate the design as Yosys writes it, without the RTL
-assertions, start every register at 1 (``+verilator+rand+reset+1``) and
-stop a run after 17 s of CPU time.
+Sign-off's mutants check catches 26 of 30 mutants over all modules on this
+bench, against a bar of 26, and 17 of 20 in control logic (bar 14), on the
+RTL of commit 08d49f1 with the macro clock gates (``signoff run --only
+mutants``, record ``runs/proof-2.rst``). In release 1.1 the same bench
+caught 25 of 30 and 19 of 20 (run mut-11). The RTL change moved the draw:
+release 1.1's survivors 12, 20, 26 and 27 are now 13, 21, 27 and 28, its
+survivor 23 is no longer drawn, and the gate enables of two macro ports
+were drawn in the control logic (107 and 108). The mutant runs simulate
+the design as Yosys writes it, without the RTL assertions, start every
+register at 1 (``+verilator+rand+reset+1``) and stop a run after 17 s of
+CPU time.
 
 The ``copy_pending`` mutant, a survivor up to release 1.0, is caught by the
 registers run. With its hold term ``copy_pending & ~launch`` inverted,
@@ -161,20 +166,13 @@ run full-10's netlists with this bench). In a copy of the bench with the
 bound at 240 ns the mutant passes, and a bound under 128 ns cannot be
 tested, because the bench then plans the reference too late.
 
-Sign-off's proofs of the release-1.0 survivors were read in run full-10 and
-again in mut-11. Its bounded equivalence proof (``dprove`` with a frame
-limit of 2, under ``prlimit --cpu=20``) stopped at its frame limit after
-0.01 s on survivors 26 and 27 in full-10 and left an empty log on the
-others, and on all five in full-11.
-Its set-aside analysis (``pdr`` under ``prlimit --cpu=15``) found a
-counterexample in frame 18 for ``copy_pending`` and was cut off after 7 to
-13 s on the other five. Sign-off removes its models after the run, so that
-counterexample could not be replayed. The same 15 s limit stood in a copy
-of the configuration with ``patience = 40`` (run mut-11p), although
-patience scales every tool's time-out elsewhere, so sign-off's analysis
-cannot decide these five, and the README's open items hold a ``tool:`` row.
+Sign-off's own analysis of survivors runs ``pdr`` under a fixed
+``prlimit --cpu=15`` that ``patience`` does not scale (runs full-10,
+mut-11 and mut-11p), so it cannot decide them. With the bar now met this
+no longer opens the check, but every survivor still needs an answer, and
+the bench is locked.
 
-``tests/mutants/prove.sh`` (``make mutant_proofs``) stands in. It applies
+``tests/mutants/prove.sh`` (``make mutant_proofs``) gives it. It applies
 each survivor's mutation to a copy of the RTL as a patch and proves with
 ABC's ``dprove`` that the outputs of a scope never differ from the
 original's, with both copies on the same free inputs, the reset asserted in
@@ -191,8 +189,8 @@ and passes only on a counterexample, which comes in frame 3.
    * - survivor, as drawn
      - what it changes
      - why no test at the ports sees it
-     - own proof (run proof-1)
-   * - 12: REF0L, ``port0_write`` stuck at 0 in ``~port0_write``
+     - own proof (run proof-2)
+   * - 13: REF0L, ``port0_write`` stuck at 0 in ``~port0_write``
      - A port-0 read of REF0L in the cycle of a write to it is no longer
        suppressed. The write mask is not involved (``wmask0`` is tied high).
      - A read and a write of one macro never meet, for any input. The
@@ -204,54 +202,85 @@ and passes only on a counterexample, which comes in frame 3.
        after its last read. The framing run sends a reference at exactly
        that spacing.
      - Fails at the A-line buffers' scope in 3 s: with free inputs a read
-       and a write meet in the first cycle. The claim rests on the framing
-       and the read schedule, which would need the input stage, the peak
-       tracker and the differential unit over about 1,000 cycles. Listed
-       miss.
-   * - 20: ``u_input.ref_sob_q`` without reset
+       and a write meet in the first cycle after reset. The claim rests on
+       the framing and the read schedule, which would need the input stage,
+       the peak tracker and the differential unit over about 1,000 cycles.
+       Listed miss.
+   * - 21: ``u_input.ref_sob_q`` without reset
      - The register keeps loading ``ref_sob`` while the pixel domain is in
        reset.
      - The framing reads it only together with ``ref_sol_q``, which is
        reset. Both load at the same edges, so they differ only inside the
        reset, while ``ref_sol_q`` is 0.
-     - Proved at the input stage's scope in 3 to 4 s.
-   * - 23: correlator clock gate, test pin stuck at 1
-     - The gated clock of the window, the staging register, the products
-       and the sums runs in every cycle.
-     - The gate opens a cycle after the unit becomes busy, and the load
-       condition of every gated register implies that it was busy in the
-       cycle before. The products load at every gated edge, but the sums
-       take them only under ``product_valid``, whose edges were open in the
-       RTL too, so only power changes. At the ports the test pin is
-       ``scan_en``, which is 0 in functional mode.
-     - Undecided after 1,820 s at the scope of the input stage, correlator
-       and peak tracker (PDR at frame 48). At the correlator's own scope it
-       fails: if ``correlate`` and ``cur_amp_valid`` rise in the first cycle
-       after reset, the amplitude copies load while the gate is still
-       closed. The input stage starts ``correlate`` a cycle after
-       ``cur_start`` and the first amplitude a cycle later, but that order
-       is not proved. Listed miss.
-   * - 26: ``u_peak.pending_sob``, hold path inverted
+     - Proved at the input stage's scope in 3 s.
+   * - 27: ``u_peak.pending_sob``, hold path inverted
      - The register toggles in every cycle in which it is not loaded.
      - It is loaded at ``cur_done`` and read by the launch 22 edges later,
        with no load between (accepted A-lines are at least 1,040 cycles
        apart), so it has toggled an even number of times.
-     - Proved at the peak tracker's scope in 28 to 38 s.
-   * - 27: ``u_peak.launch`` without reset
+     - Proved at the peak tracker's scope in 29 s.
+   * - 28: ``u_peak.launch`` without reset
      - ``launch`` falls at the first edge inside a pixel reset, not at once.
      - Its readers (warp, differential unit and A-line count) are held by
        the same synchronized reset, which lasts two edges beyond
        ``rst_pix_n``, and ``launch`` has loaded 0 at the first edge inside
        the reset.
-     - Undecided after 1,837 s at the scope of the peak tracker and every
-       reader of ``launch`` (18,253 latches with one step per clock phase).
-       Listed miss.
+     - Undecided after 1,838 s at the scope of the peak tracker and every
+       reader of ``launch`` (18,199 latches with one step per clock
+       phase). Listed miss.
+   * - 100: ``slide_allowed``, range term inverted
+     - While the window's reference is still being written, the slide-in
+       reader no longer waits for the write progress at positions 0 to
+       1,023, and at positions outside them it waits until ``written``
+       passes their low ten bits.
+     - A window is loaded only after staging has read the top of its span,
+       which waits on the same write progress, and the reader runs at most
+       eight positions ahead of the first shift, so it never reaches an
+       unwritten word of a complete reference. After a fly-back with a
+       centre below -LAGS/2 the mutant holds the first, negative positions
+       until near the end of the reference instead of queueing zero codes
+       at once. By a count of the latencies the queue still holds its first
+       code before the first shift, by a few cycles at the earliest pairing.
+     - Fails at the correlator's scope in 14 s: a window loaded in the first
+       cycle after reset, before any reference write, lets the mutant read
+       position 0. Every scope with the read requests as outputs also sees
+       the later reads after a fly-back. Listed miss.
+   * - 107: CUR1L, ``macro_csb0`` stuck at 0 in ``~macro_csb0`` (port-0
+       clock gate)
+     - The gate of CUR1L's port-0 clock is always open, so the macro sees
+       every rising edge, as in release 1.1. Port 1 of a current macro
+       follows port 0's gated clock, so it runs too.
+     - A deselected port ignores its clock edge. Its outputs, unknown after
+       every edge in the kit's simulation model, are used only in the cycle
+       that ``port0_read_q`` marks, three cycles after the read request,
+       and then hold the data of that read. Only the clock power of the
+       macro changes.
+     - Fails at one A-line buffer's scope at the first rising edge, on the
+       macro's clock pin. The macros are cut out of every scope, so no
+       scope can decide a change that only reaches a macro pin. Listed
+       miss.
+   * - 108: REF1H, ``macro_csb1`` stuck at 0 in ``~macro_csb1`` (port-1
+       clock gate)
+     - The gate of REF1H's port-1 clock is always open.
+     - As for 107, with ``port1_read_q``.
+     - Fails at one A-line buffer's scope at the first rising edge, on the
+       macro's clock pin. Listed miss.
 
-Survivor 27's and 23's scopes release the reset only at a rising edge after
-at least one edge in reset, as the reset synchronizer does. Constants that
-the RTL leaves unknown (out-of-range selects) are taken as 0 in both
-copies. Proof-1 ran on the RTL of commit f1d7ae2, with 900 s limits for 12,
-20 and 26 and 1,800 s for 23 and 27.
+Survivors 28, 100, 107 and 108 run at scopes with clock steps, which
+release the reset only at a rising edge after at least one edge in reset,
+as the reset synchronizer does. In these scopes a register without reset
+keeps the shared start value until its own first edge (run proof-2
+corrects a start state that was shared in the first step only). Constants
+that the RTL leaves unknown (out-of-range selects) are taken as 0 in both
+copies. Proof-2 ran on the RTL of commit 08d49f1 with 1,800 s limits.
+
+For 107, a copy of the script with a formal rewrite of the kit's
+simulation model in place of CUR1L found one difference at the ports of
+the buffer. When ``scan_mode`` rises for the cycle in which a read request
+reaches the macro, the macro is deselected, and in the cycle that
+``port0_read_q`` marks the RTL returns the word held from before and the
+mutant an unknown word. Scan mode is outside functional operation. With
+``scan_mode`` tied to 0 that model had no verdict after 1,856 s.
 
 A plain simulation of the bench with the RTL assertions, started from all
 ones, used to stop at 5 ns on the correlator's slide-in assertion. The
@@ -277,4 +306,5 @@ built without RTL assertions like them) with "cycle 2: valid/sol/sob/shift
 first falling edge after the reset has acted, which the result check
 includes.
 
-The miss stands in the README's open items, with the reasons above.
+The listed misses (13, 28, 100, 107 and 108) stand in the README, with the
+reasons above.

@@ -47,11 +47,13 @@ def concat(specs):
 register_types = re.compile(r"\$(dff|dffe|adff|adffe|aldff|aldffe|sdff|sdffe|sdffce|dffsr|dffsre|dlatch|adlatch|dlatchsr)$")
 registers = {}
 kinds = {}
+cells = {}
 cell_type = None
 for index, line in enumerate(body):
     words = line.split()
     if words[:1] == ["cell"]:
         cell_type = words[1]
+        cell_line = index
         parameters = []
     elif words[:1] == ["end"]:
         cell_type = None
@@ -59,6 +61,7 @@ for index, line in enumerate(body):
         parameters.append(line.strip())
     elif cell_type and register_types.match(cell_type) and words[:2] == ["connect", "\\Q"]:
         registers[" ".join(words[2:])] = index
+        cells[" ".join(words[2:])] = cell_line
         kinds[" ".join(words[2:])] = (cell_type, tuple(sorted(parameters)))
 
 # A register of the mutated copy reads its namesake in the original copy in
@@ -81,6 +84,38 @@ for spec in sorted(registers):
     raw = "\\start_raw_%d" % shared
     body[registers[twin]] = "    connect \\Q " + raw
     wires.append("  wire width %d %s" % (width, raw))
+
+    # With clock steps, clk2fflogic holds a register's own free start value
+    # until its first edge, which a gated register may not see for many steps.
+    # A register without reset is therefore built here the way clk2fflogic
+    # builds it, but holding the shared value.
+    if clock_steps == "1" and kinds[twin][0] == "$dff":
+        stop_cell = next(i for i in range(cells[twin], len(body)) if body[i].split()[:1] == ["end"])
+        pins = {}
+        for line in body[cells[twin]:stop_cell]:
+            words = line.split()
+            if words[:1] in (["connect"], ["parameter"]):
+                pins[words[1]] = " ".join(words[2:])
+        rising = pins["\\CLK_POLARITY"] not in ("0", "1'0")
+        first = cells[twin]
+        while body[first - 1].lstrip().startswith("attribute"):
+            first -= 1
+        body[first:stop_cell + 1] = [""] * (stop_cell + 1 - first)
+        names = ["\\start_%s_%d" % (part, shared) for part in ("clock", "data", "state", "edge", "low")]
+        wires += ["  wire %s" % names[0], "  wire width %d %s" % (width, names[1]),
+                  "  wire width %d %s" % (width, names[2]), "  wire %s" % names[3], "  wire %s" % names[4]]
+        for name, source, size in ((names[0], pins["\\CLK"], 1), (names[1], pins["\\D"], width), (names[2], twin, width)):
+            added += ["  cell $ff %s_cell" % name, "    parameter \\WIDTH %d" % size,
+                      "    connect \\D " + source, "    connect \\Q " + name, "  end"]
+        added += ["  cell $not %s_cell" % names[4], "    parameter \\A_SIGNED 0", "    parameter \\A_WIDTH 1",
+                  "    parameter \\Y_WIDTH 1", "    connect \\A " + (names[0] if rising else pins["\\CLK"]),
+                  "    connect \\Y " + names[4], "  end"]
+        added += ["  cell $and %s_cell" % names[3], "    parameter \\A_SIGNED 0", "    parameter \\B_SIGNED 0",
+                  "    parameter \\A_WIDTH 1", "    parameter \\B_WIDTH 1", "    parameter \\Y_WIDTH 1",
+                  "    connect \\A " + names[4], "    connect \\B " + (pins["\\CLK"] if rising else names[0]),
+                  "    connect \\Y " + names[3], "  end"]
+        added += ["  cell $mux %s_cell" % raw, "    parameter \\WIDTH %d" % width, "    connect \\A " + names[2],
+                  "    connect \\B " + names[1], "    connect \\S " + names[3], "    connect \\Y " + raw, "  end"]
     added += [
         "  cell $mux \\start_share_%d" % shared,
         "    parameter \\WIDTH %d" % width,

@@ -37,23 +37,28 @@ files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1])
 # scope give equal outputs of the top. Memory read data is a scope input too,
 # which holds because the read requests are scope outputs. The SRAM macros
 # are cut out the same way, their pins becoming scope inputs and outputs.
-#  12: the A-line buffers. The claim also rests on the input framing and the
+#  13: the A-line buffers. The claim also rests on the input framing and the
 #      read schedule, which this scope leaves free.
-#  20: the input stage, where ref_sob_q is read.
-#  23: input stage, correlator and peak tracker, because the gated registers
-#      are idle only for the orders of correlate, loads and amplitudes that
-#      the peak tracker and the input stage produce.
-#  26: the peak tracker, where pending_sob is loaded and read.
-#  27: the peak tracker and every reader of launch (warp, differential and
+#  21: the input stage, where ref_sob_q is read.
+#  27: the peak tracker, where pending_sob is loaded and read.
+#  28: the peak tracker and every reader of launch (warp, differential and
 #      settings), because launch differs while the reset is asserted.
+# 100: the correlator, where the slide-in reader waits for the reference
+#      writes. The claim rests on the order of window loads and writes, which
+#      this scope leaves free.
+# 107, 108: one A-line buffer, with the mutated macro chosen by the mutated
+#      copy's parameter. Only a macro clock pin changes, and it is a scope
+#      output, so no scope that cuts out the macros can prove these two.
 # Clock steps (1) keep the gated clocks and model one step per clock phase.
 #   number  scope  parameters  mutated copy's parameters  clock steps
 survivors=(
-  "12 octa_memories      -        -                   0"
-  "20 octa_input         -        -                   0"
-  "23 octa_track_scope   LAGS=14  -                   1"
-  "26 octa_peak          LAGS=14  -                   0"
-  "27 octa_launch_scope  LAGS=14  -                   1"
+  "13  octa_memories      -            -                     0"
+  "21  octa_input         -            -                     0"
+  "27  octa_peak          LAGS=14      -                     0"
+  "28  octa_launch_scope  LAGS=14      -                     1"
+  "100 octa_correlator    LAGS=14      -                     1"
+  "107 octa_aline_buffer  READ_PORT=0  LO_GATE0_ALWAYS_ON=1  1"
+  "108 octa_aline_buffer  -            HI_GATE1_ALWAYS_ON=1  1"
 )
 if [ $self_test -eq 1 ]; then
   survivors=("0 octa_regs - - 0")

@@ -164,26 +164,24 @@ Neither level is signed off. Release 1.1 (commit f1d7ae2, run full-11)
 ships from the same routed databases as release 1.0, with one open item on
 both levels, the mutant bar.
 
-Mutants. 25 of 30 against 26 (sign-off's mutants check in run full-11).
-The `copy_pending` survivor of release 1.0 is caught since the interface
-specification bounds a write to a quiet port and the registers run holds
-eight such writes to it (record `runs/mut-11.rst`). Sign-off's set-aside
-analysis of the other five runs `pdr` under `prlimit --cpu=15`, also with
-`patience = 40`, and is cut off after 5 to 13 s on each, so they count as
-survivors and the open items above hold a `tool:` row. The project's own
-proofs stand in (`tests/mutants/prove.sh`, record `runs/proof-1.rst`):
+Mutants. On the RTL with the macro clock gates (commit 08d49f1) sign-off's
+mutants check passes: 26 of 30 against 26, and 17 of 20 in control logic
+against 14. In release 1.1 it caught 25 of 30, with a `tool:` row. The RTL
+change moved the draw, and every survivor is answered by the project's own
+proofs (`tests/mutants/prove.sh`, record `runs/proof-2.rst`) or listed with
+its reason:
 
 | survivor | status |
 |---|---|
-| 0, `u_regs.copy_pending` hold term | caught by the bench (registers run) |
-| 12, REF0L read not suppressed under a write | listed miss: the proof fails at the A-line buffers' scope, whose free inputs let a read and a write meet; the framing argument is not proved |
-| 20, `u_input.ref_sob_q` without reset | proved at the input stage's scope |
-| 23, correlator clock gate test pin at 1 | listed miss: undecided after 1,800 s at the scope of input stage, correlator and peak tracker, and false at the correlator's own scope |
-| 26, `u_peak.pending_sob` hold path inverted | proved at the peak tracker's scope |
-| 27, `u_peak.launch` without reset | listed miss: undecided after 1,800 s at the scope of the peak tracker and its readers |
+| 13, REF0L read not suppressed under a write (12 in release 1.1) | listed miss: the proof fails at the A-line buffers' scope, whose free inputs let a read and a write meet; the framing argument is not proved |
+| 21, `u_input.ref_sob_q` without reset (20) | proved at the input stage's scope |
+| 27, `u_peak.pending_sob` hold path inverted (26) | proved at the peak tracker's scope |
+| 28, `u_peak.launch` without reset (27) | listed miss: undecided after 1,800 s at the scope of the peak tracker and its readers |
+| 100, `slide_allowed` range term inverted (control) | listed miss: fails at the correlator's scope; after a fly-back with a low centre the mutant changes the read timing, and no run shows whether the queue still fills in time |
+| 107, CUR1L port-0 clock gate always open (control) | listed miss: only the macro clock pin changes, and the macros are cut out of every scope; with a model of the macro in scope the mutant differs only when `scan_mode` rises during a read |
+| 108, REF1H port-1 clock gate always open (control) | listed miss: as 107 |
 
-Even with 20 and 26 set aside the bar is decided only by sign-off, which
-would draw new mutants for them, so both levels stay SIGNOFF OPEN.
+The bench is locked, so none of these gets a new test.
 
 Antennas. The detailed route leaves about 650 nets over a ratio, and the
 repair round's antenna rounds route them all again, which takes 25
