@@ -57,6 +57,7 @@ place-16   08d49f1     global     +0.191     0            +0.074  0             
 place-17   6444e3b     global     +0.026     0            +0.045  0                        482,723
 place-18   see record  global     +0.037     0            +0.071  0                        476,795
 proof-2    a3c67ac     proofs
+full-12    08d49f1     sign-off   +0.907     0            +0.054  0           0            513,600
 =========  ==========  =========  =========  ===========  ======  ==========  ===========  ========================
 
 full-1's timing is sign-off's, on extracted parasitics of a detailed route

@@ -12,20 +12,26 @@ one pixel per cycle. Ten 512x32 SRAMs hold three reference and two current
 A-lines. The block is not signed off. The ten macros stand unrotated in
 two rows, the current row north and the reference row south.
 
-Release 1.1 is commit f1d7ae2. Run full-11 built both levels from a
-clean clone of it with one `make -j2 signoff`, with nothing else running
-on the machine, and the make ended with status 0 in 4 h 27 min. Both
-levels read SIGNOFF OPEN: every check passes but the mutant bar, where 25
-of 30 mutants are caught against 26. Sign-off's analysis of the five
-survivors runs under a fixed 15 s CPU limit that patience does not reach,
-so the bar was a `tool:` row in release 1.1's `signoff/pending`, and the project's own
-proofs stand in (`make mutant_proofs`): survivors 20 and 26 are proved,
-and 12, 23 and 27 stay listed misses. The project's own checks all pass on
-both levels. After the make, `signoff run --release` ran on A and then
-on B, and each fails on the mutant bar alone (29 and 30 checks pass,
-record `runs/release-1.1.rst`).
-So release 1.1 is not signed off. Its layout, constraints and RTL are
-those of release 1.0.
+Release 1.1 is commit f1d7ae2 (run full-11, record
+`runs/release-1.1.rst`). Both levels read SIGNOFF OPEN on the mutant bar
+alone, and `signoff run --release` failed on it for A and B.
+
+Release 1.2 is not made yet. It rebuilds the block for power and cell area
+at the same clock, outline, pins, macros and power grid, on the locked
+bench. The breakdown of release 1.1 (run bd-1) put 46 mW of 173 on the
+macro clock pins, which ran in every cycle whatever the chip selects did,
+and most of the cell area in delay-mapped logic and in placement's bus
+repeaters. So each macro port is now clocked through a gate enabled by its
+chip select (commit 08d49f1, run full-12), and the arithmetic arrays are
+mapped for area with buf_8 bus repeaters (commit 6444e3b, run full-13).
+Power came down from 172.94 to 139.48 mW, under the 155 mW goal. Cell
+area came down from 511,720 to 485,200 um2 in full-13, which still misses
+the 460,000 um2 goal, an open item after three attempts (design review,
+Power and area review). The RTL change also moved the mutant draw, and
+sign-off's mutants check now passes (26 of 30, control 17 of 20). Both
+runs ran beside each other and beside trials, so neither is the clean
+release run. Their sign-offs read FAIL on the cell-area goal alone,
+because the open-items list then held no row for it.
 
 | final layout of A, without fill (run full-11) | placed A (run full-11) |
 |---|---|
