@@ -58,6 +58,7 @@ place-17   6444e3b     global     +0.026     0            +0.045  0             
 place-18   see record  global     +0.037     0            +0.071  0                        476,795
 proof-2    a3c67ac     proofs
 full-12    08d49f1     sign-off   +0.907     0            +0.054  0           0            513,600
+full-13    6444e3b     sign-off   +0.632     0            +0.036  0           0            485,200
 =========  ==========  =========  =========  ===========  ======  ==========  ===========  ========================
 
 full-1's timing is sign-off's, on extracted parasitics of a detailed route

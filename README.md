@@ -33,9 +33,9 @@ runs ran beside each other and beside trials, so neither is the clean
 release run. Their sign-offs read FAIL on the cell-area goal alone,
 because the open-items list then held no row for it.
 
-| final layout of A, without fill (run full-11) | placed A (run full-11) |
+| final layout of A, without fill (run full-13) | placed A (run full-13) |
 |---|---|
-| ![final layout of A, run full-11](runs/full-11/layout.png) | ![placed A, run full-11](runs/full-11/placed.png) |
+| ![final layout of A, run full-13](runs/full-13/layout.png) | ![placed A, run full-13](runs/full-13/placed.png) |
 
 The final picture leaves out fill and taps, the met1 rails and signal
 met1 and met2. It shows the rows, the ten macros, the cells, signal met3
