@@ -42,14 +42,55 @@ met1 and met2. It shows the rows, the ten macros, the cells, signal met3
 and met4, the met4 and met5 straps, and the clock nets of `clk_pix` (trunk
 dark, leaves light) and `clk_reg` in their own colours.
 
+## Power and area against release 1.1
+
+Runs full-12 and full-13 are candidates for release 1.2, each a clean
+clone and one `make -j2 signoff`, but run beside each other and beside
+trials. Figures are sign-off's for A unless named; the breakdown is
+`scripts/breakdown.py` on each run (tables of full-11 in
+`runs/bd-1/breakdown.rst`).
+
+| figure | goal | release 1.1 (full-11) | full-12 (08d49f1) | full-13 (6444e3b) |
+|---|---|---|---|---|
+| power (mW) | at most 155.0 | 172.94 | 139.48 | 139.57 |
+| clock network / sequential / combinational (mW) | | 27.15 / 24.57 / 25.05 | 27.43 / 24.62 / 24.83 | 28.62 / 24.69 / 23.66 |
+| macros, Liberty part + 5 mW each (mW) | | 46.17 + 50 | 12.60 + 50 | 12.60 + 50 |
+| cell area (um2) | at most 460,000 | 511,720 | 513,600 | 485,200 |
+| registers / synthesized logic / synthesized buffers and inverters (um2) | | 167,945 / 196,682 / 37,815 | 167,945 / 196,642 / 37,871 | 167,945 / 191,372 / 20,604 |
+| placement's buffers and upsizing (um2) | | 62,418 | 61,652 | 56,402 |
+| clock tree, delay cells, gates and clones (um2) | | 32,394 | 33,872 | 35,079 |
+| hold buffers (um2) | | 2,552 | 3,173 | 2,392 |
+| synthesized / placed cells | | 53,206 / 60,083 | 53,238 / 60,299 | 49,725 / 57,222 |
+| `clk_pix` insertion at ss, mean (ns) | | 6.94 | 6.79 | 7.09 |
+| register arrival spread at ss (ns) | | 0.66 | 0.67 | 0.64 |
+| setup WNS at ss (ns) | >= 0 | +0.692 | +0.907 | +0.632 |
+| hold WNS at ff (ns) | >= 0 | +0.031 | +0.054 | +0.036 |
+| B ECO cells added or resized | at most 1,500 | 166 | 121 | 146 |
+| mutants, all / control | 26 of 30, 14 of 20 | 25 / 19 | 26 / 17 | 26 / 17 |
+
+The power goal is met. The cell-area goal is missed by 25,200 um2 (5.5%)
+after three attempts, recorded in the design review's Power and area
+review: area mapping of the whole design (31,600 um2 less at synthesis,
+but 1.06 ns short at the global route, run place-16), area mapping of the
+arithmetic arrays with buf_8 bus repeaters (full-13), and a smaller clock
+tree, where four-leaf gate clones broke the 0.8 ns clock limit and a
+balance at the tree nodes saved 5,900 um2 at the global route without
+being routed yet (runs place-17 and place-18). What holds the rest is
+the 6,247 scan flops that the RTL fixes (168,000 um2), the mapped logic
+(212,000 um2), the repeaters of the buses along the 6 mm macro rows
+(56,000 um2) and the clock tree (35,000 um2). Sign-off on both runs read
+FAIL on that goal alone because `tb/pending` then held no row for it.
+The make times are not release figures, since the runs shared the
+machine.
+
 ## Targets and results
 
-Figures name the run that produced them; runs are recorded in `runs/`.
-Full-11 ran the flow of commit f1d7ae2 (release 1.1) in a clean clone
-(record `runs/full-11.rst`); the commits after it change documents and
-records only. Both levels' databases, netlists and DEFs in full-11 are
-byte for byte those of run full-10 (release 1.0), and the GDS differ only
-in their time stamps.
+The table below gives release 1.1's figures. Figures name the run that
+produced them; runs are recorded in `runs/`. Full-11 ran the flow of
+commit f1d7ae2 (release 1.1) in a clean clone (record `runs/full-11.rst`).
+Both levels' databases, netlists and DEFs in full-11 are byte for byte
+those of run full-10 (release 1.0), and the GDS differ only in their time
+stamps.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
