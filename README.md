@@ -113,7 +113,7 @@ stamps.
 | DRC and LVS | clean | A and B: DRC and LVS clean | full-11 | met |
 | equivalence, RTL match | final netlist equal to the synthesized one, and matching the RTL | A and B pass (the RTL match proves all but 155 of 19,402 compare points, which pass 20,000 random cycles) | full-11 | met |
 | gate-level simulation | the bench on both netlists, from random starts and all ones | A and B pass | full-11 | met |
-| mutants | 26 of 30, 14 of 20 in control logic | 25 of 30, 19 of 20; of the five survivors, 20 and 26 proved by the own check, 12, 23 and 27 listed misses | full-11, proof-1 | open (tool: row) |
+| mutants | 26 of 30, 14 of 20 in control logic | 25 of 30, 19 of 20 in release 1.1 (tool: row); 26 of 30 and 17 of 20 on the gated-clock RTL, survivors answered in run proof-2 | full-11, full-12, full-13, proof-2 | met from full-12 |
 | coverage | 90% lines and branches | 98.8% lines, 96.8% branches | full-11 | met |
 | CI time | about 20 minutes | 9 of 9 steps passed in 767 s (commit e9f66b6), 963 s (commit bfe7991) 1,434 s (commit d4f0bda, with run full-9 and a routing trial beside it) 956 s (commit faec69e, with run full-10 beside it) and 837 s (commit 342ed53, beside A's release run of full-11), clean clones, empty HOME | CI | met |
 
@@ -134,17 +134,20 @@ rows give OPEN.
 
 | key | figure or reason |
 |---|---|
-| `octa:goals:power_mw`, `octa_b:goals:power_mw` | 172.94 mW (A) and 172.99 mW (B) in run full-11, against 155.0 |
-| `octa:goals:cell_area_um2`, `octa_b:goals:cell_area_um2` | 511,720 um2 (A) and 512,930 um2 (B) in run full-11, against 460,000 |
-| `octa:mutants`, `octa_b:mutants` | tool: 25 of 30 caught (bar 26). Sign-off's set-aside analysis of survivors 12, 20, 23, 26 and 27 runs pdr under a fixed 15 s CPU limit that patience does not scale, so all five count as survivors. The own check `make mutant_proofs` stands in: 20 and 26 are proved, 12 fails at the A-line buffers' scope and 23 and 27 are undecided after 1,800 s, so those three stay listed misses |
+| `octa:goals:cell_area_um2`, `octa_b:goals:cell_area_um2` | 513,600 um2 in run full-12 and 485,200 um2 in run full-13 (A), against 460,000; missed after three attempts |
+
+The power goal is met in full-12 and full-13 (139.5 mW), and the mutants
+check passes on the present RTL, so release 1.1's rows for both are gone.
+Release 1.2 itself, a clean-clone `make signoff` with nothing beside it
+and `signoff run --release` on A and B, has not run.
 
 ## RTL freeze
 
 RTL freeze was declared at commit c6759f5, the RTL of every run from
 place-3 to full-6 and rc-1. Since then an RTL change needs a reason from a
-report, a review or a failing test, named in its commit. Four such changes
-were made, all in run rtl-1 and all through the bench (16 of 16 runs,
-1,040 cycles per A-line, the 12-cycle loop assertion of DR-7):
+report, a review or a failing test, named in its commit. Five such changes
+were made, four in run rtl-1 and one for power, all through the bench (16
+of 16 runs, 1,040 cycles per A-line, the 12-cycle loop assertion of DR-7):
 
 | commit | reason | change |
 |---|---|---|
@@ -152,6 +155,7 @@ were made, all in run rtl-1 and all through the bench (16 of 16 runs,
 | 07d5358 | rc-1's worst routed path, the port-1 readers' compander | absolute values in the transport stage, both candidate sums beside the compare |
 | dcc6fb1 | full-6's worst path (11.6 ns of data into the correlator's window) | an amplitude copy per lag pair, the window load decided a cycle early |
 | c814934 | the worst remaining family on rc-1's placement | the differential unit's reference Booth selects recoded ahead of the register |
+| 08d49f1 | breakdown bd-1: the macro clock pins took 46 mW, both ports clocked in every cycle, selected 0 to 38% of the time | a clock gate on each macro port, enabled by its chip select (locked bench 16 of 16, sign-off's equivalence in runs full-12 and full-13) |
 
 The outline stays the one fixed at freeze (die area at most
 7,466,531 um2, a goal in both limits files).
@@ -211,7 +215,10 @@ it start anyway, for a look at where the router leaves its violations.
 
 Neither level is signed off. Release 1.1 (commit f1d7ae2, run full-11)
 ships from the same routed databases as release 1.0, with one open item on
-both levels, the mutant bar.
+both levels, the mutant bar. Release 1.2 is not made: its candidate runs
+full-12 and full-13 meet the power goal and every other check but the
+cell-area goal, and the clean release run with nothing beside it has not
+run.
 
 Mutants. On the RTL with the macro clock gates (commit 08d49f1) sign-off's
 mutants check passes: 26 of 30 against 26, and 17 of 20 in control logic
@@ -232,23 +239,28 @@ its reason:
 
 The bench is locked, so none of these gets a new test.
 
+Cell area. 485,200 um2 against 460,000 after three attempts (see Power
+and area against release 1.1). The balance at the tree nodes of run
+place-18 (patch in its record) is the next step, 5,900 um2 at the global
+route, but it has not been routed or signed off.
+
 Antennas. The detailed route leaves about 650 nets over a ratio, and the
-repair round's antenna rounds route them all again, which takes 25
-minutes and is where new transition misses come from. Repair at the
-global route left 83 in a trial, at the cost of 3,696 diodes placed after
-the last timing repair (run ant-1); it is not in the flow.
+repair round's antenna rounds route them all again; with them the
+incremental route took 76 of the repair stage's 85 minutes in full-11.
+Repair at the global route left 83 in a trial, at the cost of 3,696
+diodes (run ant-1), which would work against the area goal; it is not in
+the flow.
 
-Clock balance. Register arrivals spread 0.66 ns at ss after routing
-(0.43 ns on the tree stage's estimates). The repair mends the hold misses
-that this makes, and port registers stay within 0.198 ns of the mean, but
-the design review's proposals (CK-1 to CK-9) for a port-register branch
-off the root and balance from a global route of the clock nets are not
-done.
+Clock balance. Register arrivals spread 0.64 ns at ss after routing in
+full-13. The repair mends the hold misses that this makes, and port
+registers stay within 0.27 ns of the mean, but the design review's
+proposals for a port-register branch off the root (CK-1) and balance from
+a global route of the clock nets (CK-6) are not done.
 
-Estimates. The global route reads setup 0.5 ns worse at ss than the
-extraction after the detailed route (full-10: +0.049 against +0.577 ns).
-The wire capacitance in `flow/lib/wire_cap.tcl` has not been fitted again
-to a routed block with whole clock nets.
+Estimates. The global route reads setup about 0.5 ns worse at ss than the
+extraction after the detailed route (full-13: +0.026 against +0.543 ns).
+A new fit of the wire capacitance to full-11's routed nets came within 5%
+of the figures in use (run place-16), so the cause lies elsewhere.
 
 Views. `make views_check` read every view of both levels back without a
 fault on full-10.
