@@ -50,5 +50,17 @@ B ECO cells added or resized           166           121
 The gates take 34 mW off the macros, as the breakdown of run bd-1 gave
 from the chip-select duty, and cost 1,900 um2 (16 gates, their clones and
 the macro leaves). The rest of the block is within 1% of release 1.1.
-Revision B's ECO added or resized 121 cells with no flop and no hold
-buffer over its bar; its sign-off is recorded below when it ends.
+
+Revision B's ECO added or resized 121 cells (125 with the fix step's, by
+``scripts/check_eco_b.py``: 40 added, 85 resized), no flop, hold buffers
+0.62% of the cell area. B's sign-off reads FAIL with 29 checks passed and
+the cell-area goal failed alone (514,447 um2), for the same reason as A.
+B's figures: power 139.52 mW, setup +0.907 ns, hold +0.214 / +0.103 /
++0.036 ns at ss / tt / ff, IR drop 1.79%, frozen check 0 changes.
+
+The make ended at 04:29:54 UTC with status 2, because both sign-off
+statuses were 1. Its own checks all passed: views of A and B with 0
+faults, scan shift 8 of 8 chains and the reset check 4 of 4 on both
+netlists, B's ECO budget, and the floorplan check on both levels
+(starting utilization 45.0%).
+

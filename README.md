@@ -115,7 +115,7 @@ stamps.
 | gate-level simulation | the bench on both netlists, from random starts and all ones | A and B pass | full-11 | met |
 | mutants | 26 of 30, 14 of 20 in control logic | 25 of 30, 19 of 20 in release 1.1 (tool: row); 26 of 30 and 17 of 20 on the gated-clock RTL, survivors answered in run proof-2 | full-11, full-12, full-13, proof-2 | met from full-12 |
 | coverage | 90% lines and branches | 98.8% lines, 96.8% branches | full-11 | met |
-| CI time | about 20 minutes | 9 of 9 steps passed in 767 s (commit e9f66b6), 963 s (commit bfe7991) 1,434 s (commit d4f0bda, with run full-9 and a routing trial beside it) 956 s (commit faec69e, with run full-10 beside it) and 837 s (commit 342ed53, beside A's release run of full-11), clean clones, empty HOME | CI | met |
+| CI time | about 20 minutes | 9 of 9 steps passed in 767 s (commit e9f66b6), 963 s (commit bfe7991) 1,434 s (commit d4f0bda, with run full-9 and a routing trial beside it) 956 s (commit faec69e, with run full-10 beside it) 837 s (commit 342ed53, beside A's release run of full-11) and 795 s (commit 921c698, beside the sign-offs of full-12 and full-13), clean clones, empty HOME | CI | met |
 
 The block is flat, so no flat-timing script across levels is needed.
 `runs/signoff.csv` holds both levels' figures from full-11's sign-offs.
