@@ -50,6 +50,37 @@ The area mapping took 22,000 um2 off the synthesized logic and buffers,
 and the smaller repeaters 5,000 um2 off placement's repair. The tree came
 out 1,200 um2 larger, with 1,392 delay cells against 1,089 in full-12,
 and the clock network 1.2 mW higher. The cell area is 5.2% under release
-1.1 and 5.5% over the goal. Revision B's ECO added or resized 146 cells
-(bar 1,500), no flop, no hold buffer over its bar; its sign-off ran after
-this record was written.
+1.1 and 5.5% over the goal.
+
+Revision B
+----------
+
+B's ECO added or resized 146 cells (152 with its fix step's, by
+``scripts/check_eco_b.py``: 64 added, 88 resized), no flop, hold buffers
+0.49% of the cell area. B's sign-off reads FAIL with 28 checks passed and
+two failed: the cell-area goal (486,214 um2) and the transition limit.
+
+::
+
+    slew/func/ss_100C_1v60 2 pins over; worst fix_buffer_210314/A 1.069 ns (at most 0.8), _45118_/Y 1.069 ns (at most 0.8)
+    SIGNOFF FAIL octa_b (not signed off): 28 passed; failed: electrical, goals
+
+B's fix step had split that net once, and its first half, from a weak
+driver to the new buffer, routed to 1.07 ns. The step split only once and
+reported the two pins in its own figures after extraction ("fix:extracted
+2 slew"). ``flow/octa/fix.sh`` now repeats the split on its own result, up
+to three rounds. On a copy of full-13's B folder the second round split
+the net again, and the extraction after it showed no transition over
+0.8 ns at ss. Sign-off's electrical and slack checks on that database
+(``--only electrical,slack``, B's finish step run again, A's final
+database as in full-13) pass: 19 of 19 and 39 of 39 items, setup +0.629
+ns, hold +0.016 ns. The rest of B's sign-off was not run on it. Other B
+figures from full-13:
+power 139.61 mW, setup +0.629 ns, hold +0.203 / +0.067 / +0.016 ns at ss /
+tt / ff, IR drop 1.76%, frozen check passes.
+
+The make ended at 05:06:10 UTC with status 2, as both sign-off statuses
+were 1. Its own checks all passed: views of A and B with 0 faults, scan
+shift 8 of 8 chains and the reset check 4 of 4 on both netlists, B's ECO
+budget, and the floorplan check on both levels (starting utilization
+44.7%).

@@ -14,15 +14,23 @@ extract() {
     done
 }
 
+# A split can leave its first half over the limit once routed (run full-13's B: a weak driver reached its new
+# buffer at 1.07 ns), so the split repeats on the result until no net is over or the rounds run out.
+rounds=3
 extract "$from" ss_100C_1v60
-status=0
-FIX_FROM=$from FIX_LIMIT=$limit openroad -exit -no_init -threads "$threads" -log "$dir/fix.log" flow/octa/fix.tcl \
-    || status=$?
-if [ $status -eq 4 ]; then
-    cp "$dir/$from.odb" "$dir/fix.odb"
-    exit 0
-elif [ $status -ne 0 ]; then
-    exit $status
-fi
-flow/lib/eco_route.sh "$dir/fix_placed.odb" "$dir/fix.odb" "$dir/fix_route" "$dir/fix_route.log" "$threads"
-extract fix "$corners"
+for round in $(seq 1 $rounds); do
+    status=0
+    FIX_FROM=$from FIX_LIMIT=$limit openroad -exit -no_init -threads "$threads" -log "$dir/fix_$round.log" \
+        flow/octa/fix.tcl || status=$?
+    if [ $status -eq 4 ]; then
+        if [ "$from" != fix ]; then
+            cp "$dir/$from.odb" "$dir/fix.odb"
+        fi
+        exit 0
+    elif [ $status -ne 0 ]; then
+        exit $status
+    fi
+    flow/lib/eco_route.sh "$dir/fix_placed.odb" "$dir/fix.odb" "$dir/fix_route" "$dir/fix_route.log" "$threads"
+    extract fix "$corners"
+    from=fix
+done

@@ -79,7 +79,11 @@ being routed yet (runs place-17 and place-18). What holds the rest is
 the 6,247 scan flops that the RTL fixes (168,000 um2), the mapped logic
 (212,000 um2), the repeaters of the buses along the 6 mm macro rows
 (56,000 um2) and the clock tree (35,000 um2). Sign-off on both runs read
-FAIL on that goal alone because `tb/pending` then held no row for it.
+FAIL on that goal because `tb/pending` then held no row for it, and
+full-13's B also failed the 0.8 ns transition limit on one net that its
+fix step had split once; `flow/octa/fix.sh` now repeats the split, and
+sign-off's electrical and slack checks pass on full-13's B with the second
+split (record `runs/full-13.rst`).
 The make times are not release figures, since the runs shared the
 machine.
 
@@ -217,7 +221,8 @@ Neither level is signed off. Release 1.1 (commit f1d7ae2, run full-11)
 ships from the same routed databases as release 1.0, with one open item on
 both levels, the mutant bar. Release 1.2 is not made: its candidate runs
 full-12 and full-13 meet the power goal and every other check but the
-cell-area goal, and the clean release run with nothing beside it has not
+cell-area goal (and, in full-13's B, one transition that the repeated fix
+step now mends), and the clean release run with nothing beside it has not
 run.
 
 Mutants. On the RTL with the macro clock gates (commit 08d49f1) sign-off's
