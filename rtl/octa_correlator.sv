@@ -104,6 +104,9 @@ module octa_correlator #(
   logic                      shift;
   logic                      product_valid;
   logic                      product_first;
+  logic signed [11:0]        lag_base;
+  logic                      lags_inside;
+  logic                      product_take;
   logic [15:0]               product [LAGS];
 
   // clock gate, open while staging, loading or correlating
@@ -234,6 +237,20 @@ module octa_correlator #(
     end
   end
 
+  // Every lag sums over the same current pixels: those whose LAGS reference
+  // positions x + c - H to x + c + H - 1 all lie inside 0..1023. lag_base is
+  // the position of lag 0 for the pixel that the window serves, x + c - H.
+  // No reset: it is set at every window load, before the window is used.
+  always_ff @(posedge clk) begin
+    if (load) begin
+      lag_base <= 12'(load_centre) - 12'(H);
+    end else if (shift) begin
+      lag_base <= lag_base + 12'sd1;
+    end
+  end
+
+  assign lags_inside = (lag_base >= 12'sd0) && (lag_base <= 12'(1024 - LAGS));
+
   always_comb begin
     for (int j = 0; j < SPAN; j++) begin
       selected[0][j] = staged[j];
@@ -347,6 +364,7 @@ module octa_correlator #(
       amplitude_valid <= 1'b0;
       product_valid   <= 1'b0;
       product_first   <= 1'b0;
+      product_take    <= 1'b0;
     end else begin
       done_delay      <= {done_delay[1:0], cur_done};
       amplitude_valid <= cur_amp_valid;
@@ -362,6 +380,7 @@ module octa_correlator #(
       end
       product_valid <= shift;
       product_first <= shift && first_pending;
+      product_take  <= shift && lags_inside;
     end
   end
 
@@ -374,7 +393,8 @@ module octa_correlator #(
   end
 
   // products and sums
-  // No reset: a sum starts from the first product of its A-line.
+  // No reset: a sum starts from the first product of its A-line. A product
+  // whose pixel has a lag position outside the reference adds 0.
   for (genvar g = 0; g < LAGS / GROUP; g++) begin : g_group
     logic [7:0]  group_window [GROUP];
     logic [15:0] group_product [GROUP];
@@ -397,11 +417,7 @@ module octa_correlator #(
   always_ff @(posedge gated_clk) begin
     if (product_valid) begin
       for (int i = 0; i < LAGS; i++) begin
-        if (product_first) begin
-          sums[i] <= 26'(product[i]);
-        end else begin
-          sums[i] <= sums[i] + 26'(product[i]);
-        end
+        sums[i] <= (product_first ? 26'd0 : sums[i]) + (product_take ? 26'(product[i]) : 26'd0);
       end
     end
   end

@@ -59,6 +59,7 @@ module octa_regs (
   logic [15:0] status_shift;
   logic [2:0]  clear_pending;
   logic        copy_pending;
+  logic        running;
   logic        launch;
   logic        copy_ack_sync;
   logic        pixel_ready_sync;
@@ -130,23 +131,29 @@ module octa_regs (
 
   // Settings copy. A pixel side that is not ready keeps a copy pending, so
   // it gets one as soon as it is back. A write in the launch cycle is not in
-  // the snapshot and stays pending.
-  assign launch = copy_pending & ~copy_req & ~copy_ack_sync & pixel_ready_sync;
+  // the snapshot and stays pending. No copy launches while the register reset
+  // is asserted: running is cleared by it and sets in the first cycle after
+  // its release, since the synchronized lines from the pixel side are not
+  // reset and a launch then would reload the held data under a capture.
+  assign launch = running & copy_pending & ~copy_req & ~copy_ack_sync & pixel_ready_sync;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      running       <= 1'b0;
       copy_pending  <= 1'b1;
       copy_req      <= 1'b0;
       clear_pending <= 3'd0;
     end else begin
+      running       <= 1'b1;
       copy_pending  <= (copy_pending & ~launch) | write | ~pixel_ready_sync;
       copy_req      <= (copy_req | launch) & ~copy_ack_sync & pixel_ready_sync;
       clear_pending <= (launch ? 3'd0 : clear_pending) | ((write && reg_addr == ADDR_STATUS) ? reg_wdata[2:0] : 3'd0);
     end
   end
 
-  // Held data changes only at a launch and is never reset, so a reset can
-  // never change it under a capture on the pixel side.
+  // Held data changes only at a launch, which needs the register side out of
+  // reset and no copy in flight, and is never reset, so it stays still from
+  // a launch until the pixel side can no longer capture it, through a reset.
   always_ff @(posedge clk) begin
     if (launch) begin
       copy_data <= {clear_pending, centre_init, centre_hi, centre_lo, mode};

@@ -40,6 +40,7 @@ module octa_settings (
   logic [15:0] alines;
   logic [15:0] shift;
   logic        status_launch;
+  logic        running;
 
   // handshake lines from the register side
   octa_sync #(
@@ -97,13 +98,20 @@ module octa_settings (
   end
 
   // status copy, sent again as soon as the last one is acknowledged
-  assign status_launch = ~status_req & ~status_ack_sync & register_ready_sync;
+  // No copy launches while the pixel reset is asserted: running is cleared by
+  // it and sets in the first cycle after its release, since the synchronized
+  // lines from the register side are not reset. The request rises only in the
+  // cycle after a launch. The held data changes only at a launch and is never
+  // reset, so it stays still under a capture.
+  assign status_launch = running & ~status_req & ~status_ack_sync & register_ready_sync;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      running    <= 1'b0;
       status_req <= 1'b0;
     end else begin
-      status_req <= ~status_ack_sync & register_ready_sync;
+      running    <= 1'b1;
+      status_req <= running & ~status_ack_sync & register_ready_sync;
     end
   end
 
