@@ -160,6 +160,13 @@ module octa_regs (
     end
   end
 
+  // launch guard
+  always_ff @(posedge clk) begin
+    if (launch) begin
+      assert (rst_n && !copy_req && !copy_ack_sync);
+    end
+  end
+
   // status copy from the pixel side
   assign status_capture = status_req_sync & register_ready & ~status_ack;
 

@@ -121,4 +121,11 @@ module octa_settings (
     end
   end
 
+  // launch guard
+  always_ff @(posedge clk) begin
+    if (status_launch) begin
+      assert (rst_n && !status_req && !status_ack_sync);
+    end
+  end
+
 endmodule
