@@ -41,7 +41,8 @@ Plan review
        after one reset alone.
      - serious
      - Whole-file copies with a four-phase handshake, aborted on both sides
-       by either reset, held data never reset while in flight.
+       by either reset. The held data is never reset and loads only while
+       its sending side is out of reset and no copy is in flight.
      - ``test=resets``, ``test=sweep_reg``, ``test=sweep_pix``, ``test=minreset``
    * - DR-4
      - A clock tree built to 1.2 ns cannot meet revision B's 0.8 ns, which

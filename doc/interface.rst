@@ -61,7 +61,8 @@ pixel reset ended. An accepted A-line breaks when ``cur_valid`` is low, or
 ``STATUS.CUR_FRAME``:
 
 - a ``cur_sol`` that is not accepted (its pixels are not written),
-- an accepted A-line that breaks (no results, the centre does not move),
+- an accepted A-line that breaks (no results, the centre does not move,
+  and the next A-line is paired as usual),
 - a cycle with ``cur_valid`` high outside an accepted A-line (ignored).
 
 Reference stream framing is the same with ``ref_*`` and ``STATUS.REF_FRAME``,
@@ -115,8 +116,8 @@ stable, and holds them until ``reg_ack`` rises. The block samples the
 request, does the access, and raises ``reg_ack`` in the next cycle, with
 ``reg_rdata`` valid for a read. The host then drops ``reg_req``, and the
 block drops ``reg_ack`` in the cycle after it sees ``reg_req`` low. A new
-request is taken only once ``reg_ack`` is low again. ``reg_rdata`` is 0 while ``reg_ack`` is
-low.
+request is taken only once ``reg_ack`` is low again. ``reg_rdata`` is 0
+while ``reg_ack`` is low and while a write is acknowledged.
 
 =======  ===============  ======  =======  ====================================================
 address  name             access  reset    fields
@@ -133,6 +134,7 @@ address  name             access  reset    fields
 0x0A     ``SHIFT``        R       0        shift word of the last A-line that produced results
 =======  ===============  ======  =======  ====================================================
 
+Bits that the table does not list read 0, and writes to them are ignored.
 Signed fields read back sign-extended to 16 bits. Other addresses read 0,
 and writes to them or to read-only registers change nothing. Every write
 that is acknowledged, to any address, sends a settings copy.
@@ -156,15 +158,21 @@ register counts.
 Status. ``STATUS``, ``ALINES`` and ``SHIFT`` are copies of pixel-side
 values and follow them within 1 us. A W1C write travels with the next
 settings copy, and an error that happens in the same pixel cycle as the
-clear leaves its bit set. ``ALINES`` counts at the launch of each A-line's
-result pipeline, 40 cycles before its first result pixel.
+clear leaves its bit set. ``ALINES`` counts, and ``SHIFT`` takes the
+A-line's shift word, at the launch of each A-line's result pipeline, 40
+cycles before its first result pixel.
 
 Resets
 ------
 
 Both resets are asserted asynchronously and released synchronously, each
 through a two-flop synchronizer in its own clock domain. Both clocks must
-run while either reset is asserted. The minimum length of each reset,
+run while either reset is asserted. ``clk_pix`` may stop while no A-line
+arrives, but not during a reset. The pixel side then resumes where it
+stopped, and a write made meanwhile is in force within 1 us after the
+clock restarts. Either clock may run up to 2% (``clk_pix``) or 5%
+(``clk_reg``) below its nominal frequency. Bounds given in cycles then hold
+in cycles. The minimum length of each reset,
 alone or together, is 4 cycles of ``clk_reg`` (160 ns). That covers the
 synchronizer of the reset into the other domain (3 cycles of the slower
 clock) and the abort of a handshake in progress on both sides.
@@ -172,13 +180,15 @@ clock) and the abort of a handshake in progress on both sides.
 ``rst_pix_n`` alone resets the whole pixel domain: the input stage, the
 correlator, the peak tracker, the warp, the differential unit, the pixel
 side of both crossings and the pixel-side status. Result outputs go to 0
-at once. The centre register restarts at c0 with the next reference.
-The register file, ``reg_ack`` and read access are not affected. As the
-reset ends, the pixel side asks for a settings copy. Until that copy
-arrives, references are ignored, so the first A-line with results is the
-first whose reference arrived after the copy. ``STATUS``, ``ALINES`` and
-``SHIFT`` read 0 once the pixel side's first status copy after the reset
-has arrived.
+at once. The centre register restarts at clamp(c0) with the first
+reference after the copy. If that reference breaks, the next one without
+``ref_sob`` is staged around 0. The register file, ``reg_ack`` and read
+access are not affected. As the reset ends, the pixel side asks for a
+settings copy, which arrives within 1 us unless ``rst_reg_n`` is asserted
+meanwhile. Until that copy arrives, references are ignored, so the first
+A-line with results is the first whose reference arrived after the copy.
+``STATUS``, ``ALINES`` and ``SHIFT`` read 0 within 1 us after the reset
+ends.
 
 ``rst_reg_n`` alone resets the register file to its reset values,
 ``reg_ack`` to 0, and the register side of both crossings. No request is
@@ -186,8 +196,8 @@ taken while it is asserted or during the two cycles of its synchronizer.
 The pixel side keeps its shadow settings and goes on working with them.
 When the reset ends, the register side sends the defaults, which take
 effect at the next boundaries as for a write. A copy that was in flight is
-aborted on both sides, and the pixel side keeps its previous shadow
-settings until the defaults arrive.
+aborted on both sides. Until the defaults arrive, the pixel side keeps its
+previous shadow settings or takes the aborted copy whole.
 
 No port accepts a transfer while the logic behind it is in reset: the
 streams are ignored while ``rst_pix_n`` or its synchronizer holds the pixel
@@ -201,7 +211,8 @@ Order of events on one resource
 =========================================  ==================================================================
 events                                     outcome
 =========================================  ==================================================================
-two writes to one register                 the later wins; the pixel side may see only the later
+two writes to one register                 the later wins; the pixel side may see only the later; two W1C
+                                           writes to ``STATUS`` each clear their bits
 register write and an A-line boundary      the boundary sees the write only if the copy arrived at least one
                                            cycle earlier; otherwise the next boundary does
 W1C clear and a new error in one cycle     the bit stays set

@@ -131,8 +131,8 @@ an 8-bit log amplitude without a multiplier:
 1. a = max(\|I\|, \|Q\|), b = min(\|I\|, \|Q\|), M = a + (b >> 1). M fits in
    16 bits (at most 49,152).
 2. The code is the leading-one log LG(M) = 16 e + f, where e is the position
-   of the leading one of M and f the four bits below it (zero-filled when
-   e < 4). LG(0) = 0. The code is at most 255.
+   of the leading one of M and f the four bits below it (the bits below
+   bit 0 are 0, so LG(3) = 24). LG(0) = 0. The code is at most 255.
 
 Stage 1 (absolute values, compare and select) and stage 2 (the add, the
 leading-one detect and the shift) are registered. With the add in stage 1
@@ -153,10 +153,15 @@ Correlator bank
 
 For a correlated A-line with centre c, the sums are
 
-    S[i] = sum over x = 0..1023 of A_cur[x] * A_ref[x + c + i - H],  i = 0..LAGS-1,
+    S[i] = sum over x in X(c) of A_cur[x] * A_ref[x + c + i - H],  i = 0..LAGS-1,
 
-where A_cur and A_ref are companded amplitudes and A_ref[q] = 0 for q
-outside 0..1023. Each S is 26 bits unsigned and cannot overflow.
+where A_cur and A_ref are companded amplitudes and X(c) holds the current
+pixels whose LAGS reference positions x + c - H to x + c + H - 1 all lie
+inside 0..1023, that is H - c <= x <= 1024 - c - H, intersected with
+0..1023. Every lag therefore sums the same number of products. Note that
+the companded amplitudes have a mean about ten times their speckle
+deviation, so a lag with more products than its neighbours would win on the
+mean alone. Each S is 26 bits unsigned and cannot overflow.
 
 We use the direct form. The window W is a LAGS-entry shift register of
 reference amplitudes. While current pixel x is multiplied, W[i] holds
@@ -169,7 +174,9 @@ one amplitude register to all LAGS multipliers and the 8 x 8 multiply left
 data, 3.5 ns of it in the fanout buffers), so each now has its own cycle. The
 copies sit in separate instances so that synthesis does not merge them. The
 products are registered and then accumulated, so the accumulators hold the
-last pixel three cycles after its amplitude.
+last pixel three cycles after its amplitude. A counter set to c - H at the
+window load and stepped with the window gives the position of lag 0, and a
+product whose pixel lies outside X(c) adds 0.
 
 The slide-in values come from port 1 of the reference buffer through a
 prefetch queue of 8 entries: a reader issues the reads for positions
@@ -195,7 +202,7 @@ Staging reads a location only when the reference write of that location was
 requested at least two cycles earlier, so port 1 never reads the word that
 port 0 writes. It has its own port-1 read path and compander, because in the
 same cycles the correlator reads another reference buffer. Positions
-outside 0..1023 stage as 0.
+outside 0..1023 stage as 0 with the same latency.
 
 The base b of reference j is sampled at its ``ref_sol`` (in the input
 register's cycle):
@@ -244,8 +251,8 @@ and sets ``NO_REF``.
 A current A-line m is correlated when, at its accepted ``cur_sol``, a loaded
 and unused window is tagged with a reference whose ``ref_sol`` age is in the
 window of the A-line timing (1,036 to 1,044 cycles) and which was received
-completely. Otherwise A-line m has no reference: it sets ``NO_REF``,
-produces no results, and C does not move.
+completely. Otherwise A-line m has no reference: it produces no results, C
+does not move, and it sets ``NO_REF`` if it ends well.
 
 The 12-cycle loop, counted from the cycle L in which pixel 1023 of A-line
 m-1 is at the north port, in back-to-back operation:
@@ -471,7 +478,13 @@ shadow at the A-line boundary that the interface specification names.
 Status crosses back the same way, with a new copy as soon as the last one
 is acknowledged. A reset on either side aborts a handshake in progress on
 both sides: each reset reaches the other domain through a synchronizer, and
-the held data is loaded only while no copy is in flight and is never reset.
+the held data is loaded only while its sending side is out of reset and
+no copy is in flight, and is never reset. A flop that the sending side's
+reset clears, and that sets in the first cycle after the release, qualifies
+the load, because the synchronized handshake lines are not reset. The held
+data then stays still from its launch until the far side can no longer
+capture it, and the far side keeps its previous value or takes the aborted
+copy whole.
 The outcome therefore never depends on how many writes came before.
 
 Floorplan

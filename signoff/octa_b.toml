@@ -71,7 +71,7 @@ reason = "four-phase request and acknowledge of the settings and status copies, 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.copy_data", "u_settings.status_data"]
-reason = "held data of a copy, loaded only while no copy is in flight and captured after the synchronized request"
+reason = "held data of a copy, loaded only while its sending side is out of reset and no copy is in flight, and captured after the synchronized request"
 
 # Feed points of the chip top at the ends of every met5 strap, printed by flow/octa/feed_points.tcl from the
 # power grid database; rerun it whenever the floorplan or the grid changes.

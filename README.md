@@ -102,9 +102,9 @@ stamps.
 | size | about 38,000 cells, LAGS 12 to 20 | 38,232 at LAGS 14 (first synthesis, which set LAGS); 53,206 with the present synthesis, 60,083 placed | first synthesis, full-10 | LAGS set; the count is an estimate |
 | outline | strip about 5:1 from 45% starting utilization; die area at most 7,466,531 um2 | 6,102.30 x 1,223.56 um (4.99:1), 7,466,530 um2; 44.97% at the start, 46.4% at sign-off | full-11 | met |
 | routing | signals on met1 to met4, no overflow, no violation | global route 0 tracks over before and after its repair; A and B: no violation, no open | full-11 | met |
-| setup at ss, 12.019 ns, 360 ps uncertainty, 5% OCV | WNS >= 0 | A +0.692 ns, B +0.686 ns | full-11 | met |
-| hold at every corner, 40 ps (A), 60 ps (B) | WNS >= 0 | A +0.185 / +0.086 / +0.031 ns, B +0.174 / +0.095 / +0.035 ns at ss / tt / ff | full-11 | met |
-| clock | 0.8 ns transition at ss, 0.5 ns at macros; clock-pin slew at tt 150 ps; port registers within 0.5 ns of the mean | A and B: clock pins 99 ps; port registers within 0.198 ns of the mean; register arrivals spread 0.66 ns; `clk_pix` insertion 6.43 to 7.33 ns at ss, 3.68 to 4.18 at tt, 2.48 to 2.75 at ff | full-11 | met |
+| setup at ss, 12.019 ns, 360 ps uncertainty, 5% OCV | WNS >= 0 | A +0.692 ns, B +0.686 ns | full-11 | met, estimate: the SRAM has only a typical Liberty view, used at every corner with a 10% derate |
+| hold at every corner, 40 ps (A), 60 ps (B) | WNS >= 0 | A +0.185 / +0.086 / +0.031 ns, B +0.174 / +0.095 / +0.035 ns at ss / tt / ff | full-11 | met, estimate: the SRAM has only a typical Liberty view, used at every corner with a 10% derate |
+| clock | 0.8 ns transition at ss, 0.5 ns at macros; clock-pin slew at tt 150 ps; port registers within 0.5 ns of the mean | A and B: clock pins 99 ps; port registers within 0.198 ns of the mean; register arrivals spread 0.66 ns; `clk_pix` insertion 6.43 to 7.33 ns at ss, 3.68 to 4.18 at tt, 2.48 to 2.75 at ff | full-11 | met, estimate: the SRAM has only a typical Liberty view, used at every corner with a 10% derate |
 | max transition | 1.2 ns (A), 0.8 ns (B) | A and B: none over at any corner (B after its fix step split 2 nets) | full-11 | met |
 | B ECO | at most 1,500 cells added or resized, no flop added, hold buffers under 8% | 166 cells added or resized by the ECO (42 added, 124 resized), 168 by sign-off with the fix step's two buffers, 170 with the route's two antenna diodes (`scripts/check_eco_b.py`), no flop, one hold buffer (10 um2; 0.50% of cell area with the tree's delay cells); sign-off's frozen and size checks pass | full-11 | met |
 | I/O budgets | 5.4 / 6.0 / 4.8 / 16 ns | in the SDC; the sdc and constrained checks pass | full-11 | met |
@@ -112,7 +112,7 @@ stamps.
 | scan | 8 chains (7 on `clk_pix`, 1 on `clk_reg`), shift through every chain | A and B: 8 of 8 chains (875, six of 874 and 128 flops) | `scripts/scan_shift.sh` on full-11 | met |
 | reset | no control output unknown after reset (four-state) | A and B: 4 of 4 | `scripts/reset_xcheck.sh` on full-11 | met |
 | hand-off views | both levels, read back by the tools that use them | A and B: 0 faults (`make views_check`: LEF and Liberty in a chip top, netlist, SPEF and SDC of both modes at 3 corners, GDS) | full-11 | met |
-| static IR drop | 3% per rail, SRAM at 5 mW, fed at both ends of the met5 straps | A and B 2.01%; power 172.9 mW (A) on the workload | full-11 | met |
+| static IR drop | 3% per rail, SRAM at 5 mW, fed at both ends of the met5 straps | A and B 2.01%; power 172.9 mW (A) on the workload | full-11 | met, estimate: each SRAM taken at 5 mW, and its typical Liberty view at every corner |
 | antennas | none | A and B: none | full-11 | met |
 | DRC and LVS | clean | A and B: DRC and LVS clean | full-11 | met |
 | equivalence, RTL match | final netlist equal to the synthesized one, and matching the RTL | A and B pass (the RTL match proves all but 155 of 19,402 compare points, which pass 20,000 random cycles) | full-11 | met |
