@@ -4,6 +4,7 @@ package octa_model_pkg;
   localparam int PIXELS = 1024;
   localparam int LAGS = 14;
   localparam int HALF = LAGS / 2;
+  localparam int LAGS_MAX = 20;
 
   localparam int CUR_SPACING = 1040;
   localparam int REF_SPACING = 1032;
@@ -22,7 +23,7 @@ package octa_model_pkg;
   typedef int amp_t [PIXELS];
   typedef int sample_t [PIXELS];
   typedef logic [15:0] result_t [PIXELS];
-  typedef longint sums_t [LAGS];
+  typedef longint sums_t [LAGS_MAX];
 
   typedef struct {
     bit track;
@@ -124,48 +125,52 @@ package octa_model_pkg;
       amp[x] = compand(line[x]);
   endfunction
 
-  // Correlator bank
+  // Correlator bank, at any even lag count from 12 to LAGS_MAX. Every lag sums over the same
+  // current pixels, those whose lag positions x + c - H to x + c + H - 1 all lie inside the A-line.
   function automatic void correlate(input amp_t current, input amp_t reference, input int centre,
-                                    output sums_t sums);
-    for (int i = 0; i < LAGS; i++) begin
-      longint total = 0;
-      for (int x = 0; x < PIXELS; x++) begin
-        int q = x + centre + i - HALF;
-        if (q >= 0 && q < PIXELS)
-          total += longint'(current[x] * reference[q]);
+                                    output sums_t sums, input int lags = LAGS);
+    int half = lags / 2;
+    foreach (sums[i])
+      sums[i] = 0;
+    for (int x = 0; x < PIXELS; x++) begin
+      if (x + centre - half >= 0 && x + centre + half - 1 < PIXELS) begin
+        for (int i = 0; i < lags; i++)
+          sums[i] += longint'(current[x] * reference[x + centre + i - half]);
       end
-      sums[i] = total;
     end
   endfunction
 
   // Arg-max in rank order 0, -1, 1, -2, 2, ...
-  function automatic int arg_max(input sums_t sums);
-    int best = HALF;
-    for (int rank = 1; rank < LAGS; rank++) begin
+  function automatic int arg_max(input sums_t sums, input int lags = LAGS);
+    int half = lags / 2;
+    int best = half;
+    for (int rank = 1; rank < lags; rank++) begin
       int lag = (rank % 2 == 1) ? -((rank + 1) / 2) : rank / 2;
-      if (sums[lag + HALF] > sums[best])
-        best = lag + HALF;
+      if (sums[lag + half] > sums[best])
+        best = lag + half;
     end
     return best;
   endfunction
 
   // Peak tracker, giving step, fraction and shift word of one A-line
-  function automatic peak_t track(input sums_t sums, input int centre, input settings_t mode);
+  function automatic peak_t track(input sums_t sums, input int centre, input settings_t mode,
+                                  input int lags = LAGS);
     peak_t peak;
+    int half = lags / 2;
     longint n;
     longint d;
     longint magnitude;
     peak.sums = sums;
-    peak.best = arg_max(sums);
-    peak.p_arg = peak.best - HALF;
-    peak.p_min = max_int(-HALF, min_int(mode.lo - centre, HALF - 1));
-    peak.p_max = min_int(HALF - 1, max_int(mode.hi - centre, -HALF));
+    peak.best = arg_max(sums, lags);
+    peak.p_arg = peak.best - half;
+    peak.p_min = max_int(-half, min_int(mode.lo - centre, half - 1));
+    peak.p_max = min_int(half - 1, max_int(mode.hi - centre, -half));
     peak.step = min_int(max_int(peak.p_arg, peak.p_min), peak.p_max);
     if (!mode.track)
       peak.step = 0;
 
     peak.fraction = 0;
-    if (mode.track && mode.fraction && peak.step == peak.p_arg && peak.best != 0 && peak.best != LAGS - 1) begin
+    if (mode.track && mode.fraction && peak.step == peak.p_arg && peak.best != 0 && peak.best != lags - 1) begin
       d = 2 * sums[peak.best] - sums[peak.best - 1] - sums[peak.best + 1];
       n = sums[peak.best + 1] - sums[peak.best - 1];
       if (d > 0) begin
@@ -179,14 +184,14 @@ package octa_model_pkg;
   endfunction
 
   function automatic peak_t correlate_and_track(input aline_t current, input aline_t reference,
-                                                input int centre, input settings_t mode);
+                                                input int centre, input settings_t mode, input int lags = LAGS);
     amp_t current_amp;
     amp_t reference_amp;
     sums_t sums;
     amplitudes(current, current_amp);
     amplitudes(reference, reference_amp);
-    correlate(current_amp, reference_amp, centre, sums);
-    return track(sums, centre, mode);
+    correlate(current_amp, reference_amp, centre, sums, lags);
+    return track(sums, centre, mode, lags);
   endfunction
 
   function automatic int saturate16(int value);
