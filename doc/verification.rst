@@ -28,7 +28,9 @@ run                 what it covers
                     the shortest spacing after a paired one
 ``limits``          limits moved around the centre, clamped step, c0 during a B-scan, MODE,
                     lo above hi
-``corners``         compander probes, blank pairs, ties, end lags, centre at 255 and -256
+``corners``         compander probes, blank pairs, ties, end lags, centre at 255 and -256,
+                    back-to-back B-scans of tissue at +30.3 and -120.6 pixels, both ends of the
+                    summed pixels
 ``registers``       ID, read-back, unmapped addresses, W1C, fast host, c0 with ``clk_pix``
                     stopped, the 1 us bound of a settings write and the bound of a write to a
                     quiet port (see below)
@@ -38,10 +40,9 @@ run                 what it covers
 
 The twelve runs took 11.6 s together in run full-11 (9.4 s in run tb-5,
 before the quiet-port passes), against the 40 s that sign-off allows for
-all of them.
-
-The vectors in ``tests/cases/`` are speckle A-line pairs with known shifts,
-written by ``tests/cases/make_alines.py``.
+all of them. With the far-shift B-scans, the end probes and the model
+self-check at five lag counts, sign-off's bench check gives 6.9 s
+(``rtl_simulation_s``), and the corners run is the longest at about 1 s.
 
 Every output is checked in every cycle, not only while something is present.
 The result port is compared with the model at each falling edge of
@@ -87,6 +88,46 @@ buffer, which is the least that legal framing allows (497 in the workload).
 The RTL assertion on port 0 watches it. The margin was read by a monitor
 bound into a copy of the bench, since the bench itself must not look inside
 the design.
+
+Vectors and model self-check
+----------------------------
+
+The vectors in ``tests/cases/`` are written by ``tests/cases/make_alines.py``
+from fixed seeds:
+
+- twelve speckle A-line pairs with known shifts from -250.25 to +251.5 pixels,
+  one of them an identical copy (``alines_*.hex``),
+- two B-scans of 14 A-lines (``scans*.hex``). Every A-line is fresh layered
+  speckle with grains about 2.5 pixels long, and its reference is the same
+  window moved by +30.3 or -120.6 pixels with cubic interpolation.
+
+Before every run the bench checks the model on all of them at each legal lag
+count (12, 14, 16, 18 and 20), because the model's correlator and peak
+tracker take the lag count as an argument. Each pair is correlated around its
+shift rounded to a whole pixel. Each B-scan starts there and moves the centre
+by every A-line's step, as the engine does. Every shift word must lie within
+4/16 pixel of the true shift, and the identical pair must give shift 0 and no
+decorrelation at any pixel. The worst error is 0.2375 pixel, in the +30.3
+B-scan, because the parabolic fit pulls towards the nearest whole pixel
+(30.06 to 30.19 at 14 lags).
+
+The corners run sends both B-scans to the engine back to back, with
+CENTRE_LO -256, CENTRE_HI 255, CENTRE_INIT at the rounded shift, ``cur_sob``
+and ``ref_sob`` on the first A-line, and each reference starting exactly
+1,040 cycles before its A-line. Besides the usual comparison with the model,
+every shift word must lie within one pixel of the true shift. Two one-line
+B-scans then probe both ends of the summed pixels, the current pixels whose
+lag positions all lie inside the A-line. The current A-line has a
+weak pixel just inside the low end (centre -10) or the high end (centre 20)
+and a strong one just outside it, against a single reference pixel, so the
+shift word must be exactly two pixels below the centre.
+
+With the sums taken over all 1,024 pixels and zero fill outside the A-line,
+the model self-check fails on the far pairs (251.5 read as 242.0 at 20 lags)
+and on the B-scans, and the engine's shift words walk from the true shift to
+near 0 (from the fourth A-line at +30.3, from the second at -120.6). Copies of
+the correlator with either end of the summed pixels moved by one pixel fail
+the end probes.
 
 Reset and scan simulations
 --------------------------

@@ -1096,9 +1096,17 @@ module octa_tb;
   endtask
 
   // data
+  localparam int SCANS = 2;
+  localparam int SCAN_ALINES = 14;
+  localparam int SCAN_FIRST = BLANK_CURRENT + 1;
+
   word_t cur_vectors [PAIRS * PIXELS];
   word_t ref_vectors [PAIRS * PIXELS];
   logic [31:0] pair_words [PAIRS];
+  word_t scan_cur_vectors [SCANS * SCAN_ALINES * PIXELS];
+  word_t scan_ref_vectors [SCANS * SCAN_ALINES * PIXELS];
+  logic [31:0] scan_words [SCANS];
+  real scan_shift [SCANS];
 
   function automatic word_t pixel_word(int i, int q);
     return {16'(i), 16'(q)};
@@ -1145,50 +1153,107 @@ module octa_tb;
     void'(ref_driver.add_source(current_line));
     void'(cur_driver.add_source(current_line));
     void'(ref_driver.add_source(reference_line));
+
+    // B-scans of shifted tissue, from SCAN_FIRST on
+    $readmemh("tests/cases/scans_cur.hex", scan_cur_vectors);
+    $readmemh("tests/cases/scans_ref.hex", scan_ref_vectors);
+    $readmemh("tests/cases/scans.hex", scan_words);
+    for (int a = 0; a < SCANS * SCAN_ALINES; a++) begin
+      for (int x = 0; x < PIXELS; x++) begin
+        current_line[x] = scan_cur_vectors[a * PIXELS + x];
+        reference_line[x] = scan_ref_vectors[a * PIXELS + x];
+      end
+      void'(cur_driver.add_source(current_line));
+      void'(ref_driver.add_source(reference_line));
+    end
+    foreach (scan_words[b])
+      scan_shift[b] = real'(signed'(scan_words[b])) / 1000.0;
   endtask
 
-  // model self-check on the vectors: known shifts, and zero decorrelation for identical A-lines
+  function automatic int nearest_pixel(real shift);
+    return int'($floor(shift + 0.5));
+  endfunction
+
+  function automatic void source_lines(int source, output aline_t current_line, output aline_t reference_line);
+    for (int x = 0; x < PIXELS; x++) begin
+      current_line[x] = cur_driver.word(source, x);
+      reference_line[x] = ref_driver.word(source, x);
+    end
+  endfunction
+
+  // error of a model shift word in pixels, failing above 4/16
+  function automatic real model_shift_error(string name, int lags, logic [15:0] shift, real truth);
+    real found = real'(int'(signed'(shift))) / 16.0;
+    real error = found > truth ? found - truth : truth - found;
+    if (verbose)
+      $display("model: %s at %0d lags, shift %0.4f found as %0.4f", name, lags, truth, found);
+    if (error > 0.25)
+      fail($sformatf("model self-check: %s at %0d lags, shift %0.4f found as %0.4f", name, lags, truth, found));
+    return error;
+  endfunction
+
+  // Model self-check at every lag count the RTL allows: known shifts, far ones included, and zero
+  // decorrelation for identical A-lines. The B-scans carry the centre from A-line to A-line by the step.
   task automatic check_model();
+    int lag_counts [5] = '{12, 14, 16, 18, 20};
     aline_t current_line;
     aline_t reference_line;
+    amp_t current_amp;
+    amp_t reference_amp;
+    sums_t sums;
     settings_t modes;
     peak_t peak;
     result_t result;
-    int worst = 0;
+    real error;
+    real worst = 0.0;
     modes = default_settings();
     modes.lo = -256;
     modes.hi = 255;
+
+    // vector pairs, each around its own shift
     for (int p = 0; p < PAIRS; p++) begin
-      int centre;
-      int error;
-      for (int x = 0; x < PIXELS; x++) begin
-        current_line[x] = cur_driver.word(p, x);
-        reference_line[x] = ref_driver.word(p, x);
-      end
-      centre = (pair_shift[p] + 8) >>> 4;
-      peak = correlate_and_track(current_line, reference_line, centre, modes);
-      error = int'(signed'(peak.shift)) - pair_shift[p];
-      if (verbose)
-        $display("model: pair %0d, shift %0d/16, found %0d/16 from centre %0d", p, pair_shift[p], int'(signed'(peak.shift)), centre);
-      if (error < 0)
-        error = -error;
-      // far shifts lose against the overlap slope of the zero-filled sums, so they are only reported
-      if (pair_shift[p] > 16 * HALF || pair_shift[p] < -16 * HALF)
-        continue;
-      if (error > worst)
-        worst = error;
-      if (error > 4)
-        fail($sformatf("model self-check: pair %0d shift %0d/16 found as %0d/16", p, pair_shift[p], int'(signed'(peak.shift))));
-      if (pair_identical[p]) begin
-        aline_results(current_line, reference_line, peak.shift, result);
-        if (peak.shift !== 16'h0000)
-          fail("model self-check: identical A-lines give a shift");
-        foreach (result[x])
-          if (result[x][15:8] != 0)
-            fail($sformatf("model self-check: identical A-lines give decorrelation %0d at pixel %0d", result[x][15:8], x));
+      int centre = (pair_shift[p] + 8) >>> 4;
+      source_lines(p, current_line, reference_line);
+      amplitudes(current_line, current_amp);
+      amplitudes(reference_line, reference_amp);
+      foreach (lag_counts[n]) begin
+        correlate(current_amp, reference_amp, centre, sums, lag_counts[n]);
+        peak = track(sums, centre, modes, lag_counts[n]);
+        error = model_shift_error($sformatf("pair %0d", p), lag_counts[n], peak.shift, real'(pair_shift[p]) / 16.0);
+        if (error > worst)
+          worst = error;
+        if (pair_identical[p]) begin
+          aline_results(current_line, reference_line, peak.shift, result);
+          if (peak.shift !== 16'h0000)
+            fail($sformatf("model self-check: identical A-lines give a shift at %0d lags", lag_counts[n]));
+          foreach (result[x])
+            if (result[x][15:8] != 0)
+              fail($sformatf("model self-check: identical A-lines give decorrelation %0d at pixel %0d", result[x][15:8], x));
+        end
       end
     end
-    $display("model: shifts inside the lag range found within %0d/16 pixel, identical A-lines fully correlated", worst);
+
+    // B-scans, tracked from the nearest whole pixel
+    for (int b = 0; b < SCANS; b++) begin
+      int centres [5];
+      foreach (centres[n])
+        centres[n] = nearest_pixel(scan_shift[b]);
+      for (int m = 0; m < SCAN_ALINES; m++) begin
+        source_lines(SCAN_FIRST + b * SCAN_ALINES + m, current_line, reference_line);
+        amplitudes(current_line, current_amp);
+        amplitudes(reference_line, reference_amp);
+        foreach (lag_counts[n]) begin
+          correlate(current_amp, reference_amp, centres[n], sums, lag_counts[n]);
+          peak = track(sums, centres[n], modes, lag_counts[n]);
+          error = model_shift_error($sformatf("B-scan %0d A-line %0d", b, m), lag_counts[n], peak.shift, scan_shift[b]);
+          if (error > worst)
+            worst = error;
+          centres[n] += peak.step;
+        end
+      end
+    end
+    $display("model: %0d vector pairs and %0d B-scans of %0d A-lines at 12 to 20 lags, shifts found within %0.4f pixel, identical A-lines fully correlated",
+             PAIRS, SCANS, SCAN_ALINES, worst);
   endtask
 
   // tests
@@ -1637,6 +1702,82 @@ module octa_tb;
     read_status_registers();
   endtask
 
+  // shift words on the result port until the pixel side is idle
+  task automatic collect_shift_words(output logic [15:0] words [$]);
+    words.delete();
+    while (!pixel_side_idle()) begin
+      @(negedge clk_pix);
+      if (res_shift)
+        words.push_back(res_data);
+    end
+  endtask
+
+  // Back-to-back B-scans of fresh speckle tissue shifted far from zero, each starting with the centre on
+  // the nearest whole pixel. Every shift word must stay within a pixel of the true shift.
+  task automatic test_far_shifts();
+    longint first;
+    logic [15:0] words [$];
+    int centres [2] = '{-10, 20};
+
+    for (int b = 0; b < SCANS; b++) begin
+      string found = "";
+      wait_idle();
+      reg_write(ADDR_MODE, 16'h0003);
+      reg_write(ADDR_LO, 16'hFF00);
+      reg_write(ADDR_HI, 16'h00FF);
+      reg_write(ADDR_INIT, sign16(nearest_pixel(scan_shift[b])));
+      #(1.5 * SETTLE_NS);
+
+      first = cycle + 1100;
+      for (int m = 0; m < SCAN_ALINES; m++)
+        plan_aline(first + m * CUR_SPACING, SCAN_FIRST + b * SCAN_ALINES + m, m == 0, 0);
+      collect_shift_words(words);
+
+      if (words.size() != SCAN_ALINES)
+        fail($sformatf("B-scan at %0.3f pixels: %0d shift words, expected %0d", scan_shift[b], words.size(), SCAN_ALINES));
+      foreach (words[m]) begin
+        real shift = real'(int'(signed'(words[m]))) / 16.0;
+        found = {found, $sformatf(" %0.4f", shift)};
+        if (shift > scan_shift[b] + 1.0 || shift < scan_shift[b] - 1.0)
+          fail($sformatf("B-scan at %0.3f pixels: A-line %0d shift word %0.4f pixels", scan_shift[b], m, shift));
+      end
+      $display("B-scan at %0.3f pixels, shift words:%s", scan_shift[b], found);
+    end
+
+    // Ends of the summed pixels. The current A-line has a weak pixel just inside the low end (centre -10)
+    // or the high end (centre 20) and a strong one just outside it, against one reference pixel. Only the
+    // inner pixel may count, which gives a step of -2 with no fraction. The outer one would win at -1 or -3.
+    foreach (centres[e]) begin
+      aline_t current_line;
+      aline_t reference_line;
+      int inner;
+      int outer;
+      int source;
+      for (int x = 0; x < PIXELS; x++) begin
+        current_line[x] = 0;
+        reference_line[x] = 0;
+      end
+      inner = e == 0 ? HALF - centres[e] : PIXELS - centres[e] - HALF;
+      outer = e == 0 ? inner - 1 : inner + 1;
+      current_line[inner] = pixel_word(2000, 0);
+      current_line[outer] = pixel_word(20000, 0);
+      reference_line[inner + centres[e] - 2] = pixel_word(20000, 1000);
+      void'(cur_driver.add_source(current_line));
+      source = ref_driver.add_source(reference_line);
+
+      wait_idle();
+      reg_write(ADDR_INIT, sign16(centres[e]));
+      #(1.5 * SETTLE_NS);
+      plan_aline(cycle + 1100, source, 1, 0);
+      collect_shift_words(words);
+      if (words.size() != 1 || words[0] !== sign16(16 * (centres[e] - 2)))
+        fail($sformatf("summed pixels end at centre %0d: %0d shift words, the first %0d/16, expected %0d/16", centres[e],
+                       words.size(), words.size() > 0 ? int'(signed'(words[0])) : 0, 16 * (centres[e] - 2)));
+    end
+    read_status_registers();
+    read_settings_registers();
+  endtask
+
   // Compander probes, one per bit k of min(|I|, |Q|) >> 1. The current A-line holds a ruler at pixel 500
   // and a probe at pixel 520 with |I| = |Q| = 2^(k+1), whose code is one step above the ruler's. The
   // reference matches the ruler at lag 0 and the probe at lag +2, so the shift word is +2 pixels only
@@ -1947,6 +2088,7 @@ module octa_tb;
       "corners": begin
         test_compander();
         test_corners();
+        test_far_shifts();
       end
       "registers": begin
         test_registers();
