@@ -894,8 +894,11 @@ module octa_tb;
   endtask
 
   // resets
+  realtime pixel_reset_time = 0;
+
   function automatic void pixel_reset_asserted();
     pix_reset_seen = 1;
+    pixel_reset_time = $realtime;
     cur_frame.reset();
     ref_frame.reset();
     tracker.reset();
@@ -909,12 +912,13 @@ module octa_tb;
     add_copy(default_settings(), 1, $realtime, $realtime);
   endfunction
 
-  function automatic void pixel_reset_released(realtime asserted);
+  // The held status copy stays still through the reset, so the zero status can be read only after the release.
+  function automatic void pixel_reset_released();
     realtime t = $realtime;
     for (int b = 0; b < 3; b++)
-      status_bits[b].change(asserted, t, 0, 0);
-    alines_history.change(asserted, t, 0, 0);
-    shift_history.change(asserted, t, 0, 0);
+      status_bits[b].change(t, t, 0, 0);
+    alines_history.change(t, t, 0, 0);
+    shift_history.change(t, t, 0, 0);
     add_copy(reg_file, 0, t, t + SETTLE_NS);
     if (rst_reg_n)
       copy_quiet_from = t + SETTLE_NS;
@@ -965,7 +969,7 @@ module octa_tb;
     #(length);
     if (pixel) begin
       rst_pix_n = 1;
-      pixel_reset_released(asserted);
+      pixel_reset_released();
     end
     if (register) begin
       rst_reg_n = 1;
@@ -987,7 +991,7 @@ module octa_tb;
     #(3.3 * REG_PERIOD);
     wait_reset_slot(0.0);
     rst_pix_n = 1;
-    pixel_reset_released(0.0);
+    pixel_reset_released();
     #(2 * SETTLE_NS);
   endtask
 
@@ -1327,7 +1331,7 @@ module octa_tb;
     plan_cur(released + 3, 2, 1);
     #(300.0);
     rst_pix_n = 1;
-    pixel_reset_released(asserted);
+    pixel_reset_released();
     wait_cycle(released + 3 + PIXELS + 200);
     reg_read(ADDR_STATUS);
     wait_idle();
@@ -1388,7 +1392,7 @@ module octa_tb;
     end
   endtask
 
-  // a reset edge in each cycle of the settings copy after a CENTRE_INIT write
+  // a reset edge in each cycle of the settings copy after a CENTRE_INIT write, then in the launch windows
   localparam logic [15:0] INIT_OLD = 16'hFFD5;
   localparam logic [15:0] INIT_NEW = 16'h002A;
 
@@ -1396,6 +1400,7 @@ module octa_tb;
     longint observe;
     int taken;
     int source;
+    realtime start;
 
     observe = 0;
     for (int i = 0; i < points; i++) begin
@@ -1406,9 +1411,14 @@ module octa_tb;
       reg_write(ADDR_INIT, INIT_OLD);
       #(1.5 * SETTLE_NS);
       taken = takes;
+      start = $realtime;
       source = i % 2 == 0 ? 0 : 3;
       fork
-        reg_write(ADDR_INIT, INIT_NEW);
+        begin
+          reg_write(ADDR_INIT, INIT_NEW);
+          if (pixel)
+            read_count_in_reset(start);
+        end
         begin
           wait (takes != taken);
           #(i * step + 0.5);
@@ -1435,6 +1445,114 @@ module octa_tb;
       reg_read(ADDR_MODE);
     end
     wait_idle();
+    read_status_registers();
+
+    if (pixel)
+      sweep_status_launch(points);
+    else
+      sweep_settings_launch(points);
+  endtask
+
+  // ALINES read inside a pixel reset, after the register side has taken any status copy that was in flight
+  task automatic read_count_in_reset(input realtime since);
+    wait (pixel_reset_time > since);
+    if ($realtime < pixel_reset_time + 90.0)
+      #(pixel_reset_time + 90.0 - $realtime);
+    reg_read(ADDR_ALINES);
+  endtask
+
+  // rst_reg_n from 1 to 38 ns after a settings copy's launch, which is at the clk_reg edge after the write is taken
+  task automatic sweep_settings_launch(input int points);
+    longint observe;
+    int taken;
+    int source;
+    real offset;
+
+    for (int i = 0; i < points; i++) begin
+      wait_idle();
+      reg_write(ADDR_MODE, 16'h0002);
+      reg_write(ADDR_INIT, INIT_OLD);
+      #(1.5 * SETTLE_NS);
+      taken = takes;
+      offset = REG_PERIOD + 1.0 + i * 37.0 / (points - 1);
+      source = i % 2 == 0 ? 3 : 0;
+      fork
+        reg_write(ADDR_INIT, INIT_NEW);
+        begin
+          wait (takes != taken);
+          #(offset);
+          pulse_resets(0, 1, RESET_MIN_NS);
+        end
+        begin
+          // a reference with sob inside the reset, then a current A-line that must see the defaults
+          wait (takes != taken);
+          #(offset + 60.0);
+          observe = cycle + 2;
+          plan_ref(observe, source, 1);
+          plan_cur(observe + CUR_SPACING, source, 1);
+        end
+      join
+      reg_read(ADDR_INIT);
+      reg_read(ADDR_MODE);
+    end
+    wait_idle();
+    read_settings_registers();
+  endtask
+
+  // Pixel reset of at least `length`, released 16 ns before a clk_reg edge, returning the second clk_reg edge after
+  // the release. Status copies then follow each other every six clk_reg cycles, and the register side first
+  // samples each request at that edge or a multiple of six edges later. Only the aim rests on this timing of the
+  // crossing's synchronizers, never a check.
+  task automatic pixel_reset_aligned(input real length, output longint sample);
+    realtime asserted;
+    realtime release_time;
+    longint edge_index;
+
+    while (!clear_of_edges($realtime))
+      #0.1;
+    asserted = $realtime;
+    rst_pix_n = 0;
+    pixel_reset_asserted();
+    edge_index = longint'($ceil((asserted + length + 16.0 - REG_ORIGIN) / REG_PERIOD));
+    release_time = REG_ORIGIN + edge_index * REG_PERIOD - 16.0;
+    while (!clear_of_edges(release_time))
+      release_time += 0.1;
+    #(release_time - $realtime);
+    rst_pix_n = 1;
+    pixel_reset_released();
+    sample = edge_index + 1;
+    if (verbose)
+      $display("pixel reset from %0.3f to %0.3f ns, status requests sampled from clk_reg edge %0d", asserted, $realtime,
+               sample);
+  endtask
+
+  // rst_pix_n 2 to 66 ns after the register side first samples a status request, with ALINES at 1 for over a
+  // microsecond, so a 0 read inside the reset is a zero status that arrived too early
+  task automatic sweep_status_launch(input int points);
+    longint observe;
+    longint sample;
+    longint next_sample;
+    realtime target;
+    int source;
+
+    pixel_reset_aligned(RESET_MIN_NS, sample);
+    for (int i = 0; i < points; i++) begin
+      source = i % 2 == 0 ? 0 : 3;
+      observe = cycle_at(ref_open_time) + 2;
+      plan_ref(observe, source, 1);
+      plan_cur(observe + CUR_SPACING, source, 1);
+      wait_idle();
+      #(SETTLE_NS);
+
+      next_sample = sample + 6 * longint'($ceil(($realtime - (REG_ORIGIN + sample * REG_PERIOD)) / (6 * REG_PERIOD)));
+      target = REG_ORIGIN + next_sample * REG_PERIOD + 2.0 + i * 64.0 / (points - 1);
+      #(target - $realtime);
+      fork
+        pixel_reset_aligned(RESET_MIN_NS, sample);
+        read_count_in_reset(target - 1.0);
+      join
+    end
+    #(2 * SETTLE_NS);
     read_status_registers();
   endtask
 
@@ -1827,7 +1945,7 @@ module octa_tb;
       length += 0.1;
     #(length);
     rst_pix_n = 1;
-    pixel_reset_released(asserted);
+    pixel_reset_released();
   endtask
 
   // B-scans back to back, writes that meet a settings copy in flight, and a pixel reset at a launch
