@@ -21,8 +21,10 @@ run                 what it covers
                     while ``reg_ack`` is up with read data, an access and an A-line start in the
                     first cycle after each reset ends
 ``minreset``        160 ns resets, register, pixel and both, at random points (seeds 3 and 11)
-``sweep_reg``       ``rst_reg_n`` at 12 points across one settings copy
-``sweep_pix``       ``rst_pix_n`` at 12 points across one settings copy
+``sweep_reg``       ``rst_reg_n`` at 12 points across one settings copy, then 1 to 38 ns after
+                    the launch of 12 more (see below)
+``sweep_pix``       ``rst_pix_n`` at 12 points across one settings copy, then 2 to 66 ns after
+                    the register side first samples each of 12 status copies (see below)
 ``framing``         short A-line, second sol, short gap, early sol, extra valid, broken,
                     missing and late references, with their status bits, and three references at
                     the shortest spacing after a paired one
@@ -87,6 +89,33 @@ buffer, which is the least that legal framing allows (497 in the workload).
 The RTL assertion on port 0 watches it. The margin was read by a monitor
 bound into a copy of the bench, since the bench itself must not look inside
 the design.
+
+The two sweeps also put a reset inside the window in which a copy is in
+flight. A settings copy is launched at the ``clk_reg`` edge after its write
+is taken, so ``sweep_reg`` can place ``rst_reg_n`` 1 to 38 ns after the
+launch. A reference with sob inside that reset must then see the old
+CENTRE_INIT or the aborted copy's, and the current A-line after it the
+default MODE. Status copies follow each other every six ``clk_reg`` cycles,
+so ``sweep_pix`` releases each pixel reset 16 ns before a ``clk_reg`` edge
+and places the next one 2 to 66 ns after the register side first samples a
+request (14 to 80 ns after its launch). ``ALINES``, at 1 for over a
+microsecond, is read inside that reset and must not be 0, because the zero
+status may arrive only after the release. The 12 settings points read it
+the same way. Only the aim depends on the synchronizer timing. A monitor in
+a copy of the bench showed all 12 aimed resets landing in the window, and
+the register side taking the aborted status copy whole in each.
+
+In both directions the RTL's launch guards assert that the held data is
+never loaded while the sending side is in reset or a copy is in flight. In
+the register direction only the guard can see that fault, because without
+delays the pixel side takes a copy at most 36 ns after its launch, before
+the first ``clk_reg`` edge of the reset (40 ns after the launch) could
+reload the held data. On a copy of the RTL whose ``launch`` and
+``status_launch`` ignore the local reset, the register guard fires in every
+register reset of the resets, minreset and ``sweep_reg`` runs, and the
+status guard in the pixel reset of start-up in every run. Let go on past
+its first failures, ``sweep_pix`` then also reads ``ALINES`` as 0 inside 15
+of its 25 pixel resets, all 12 aimed ones among them.
 
 Reset and scan simulations
 --------------------------
