@@ -582,3 +582,54 @@ candidate dropped, with the figure that decided it.
        block, and still left 83 nets. It works against the area goal.
      - runs ant-1, full-11
 
+
+Registration and crossing review
+--------------------------------
+
+Two faults were found in the laid-out RTL by working cases through the
+specification and the RTL. Both were mended in the RTL, the model and the
+specification together, and the block was laid out again from synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RX-1
+     - LAGS 14, c0 = 30, limits -256 to 255: a B-scan of 14 back-to-back
+       A-lines of fresh speckle tissue moved by +30.3 pixels gave shift
+       words of 30.0 for three A-lines, then 23.0, 16.0, 9.0, 2.0 and
+       about 0 for the rest. With zero fill outside the A-line, lag i
+       summed 1024 - \|c + i - H\| products, and the mean amplitude made
+       the lag nearest zero offset win. The vector pairs at 251.5 and
+       -250.25 read 242.0 and -241.0 at LAGS 20. Misregistered static
+       tissue reads as flow.
+     - serious
+     - Every lag sums over the same current pixels, those whose LAGS
+       reference positions lie inside 0..1023 (a counter of lag 0's
+       position, set at the window load, gates the products). The model
+       follows, and its self-check covers every pair at every LAGS.
+     - ``test=corners`` (B-scans at +30.3 and -120.6 pixels, probes of
+       both ends of the summed pixels), the model self-check in every
+       run, run full-14
+   * - RX-2
+     - CENTRE_LO written and its copy launched at ``clk_reg`` edge E,
+       ``rst_reg_n`` falling 25 ns later: the copy's held data was loaded
+       again with the defaults at E + 40 ns, while the pixel side could
+       still capture the aborted request up to E + 44 ns, so 32 flops
+       that are not synchronizers could miss setup or take the defaults
+       during the reset. The status copy did the same during the pixel
+       reset. ``launch`` and ``status_launch`` were built from flops that
+       the reset forces and from synchronizer outputs that it does not.
+     - serious
+     - A flop that the sending side's reset clears, and that sets in the
+       first cycle after the release, qualifies each launch (and the
+       status request). RTL assertions check that held data loads only
+       out of reset and with no copy in flight.
+     - ``test=sweep_reg`` and ``test=sweep_pix`` (resets 1 to 66 ns into
+       a copy in each direction), ``test=resets``, ``test=minreset``,
+       run full-14
