@@ -22,7 +22,8 @@ run                 what it covers
                     first cycle after each reset ends
 ``minreset``        160 ns resets, register, pixel and both, at random points (seeds 3 and 11)
 ``sweep_reg``       ``rst_reg_n`` at 12 points across one settings copy, then 1 to 38 ns after
-                    the launch of 12 more (see below)
+                    the launch of 12 more, then a copy of two fields met by a reference with sob,
+                    with ``rst_reg_n`` at 8 points and without it at 10 (see below)
 ``sweep_pix``       ``rst_pix_n`` at 12 points across one settings copy, then 2 to 66 ns after
                     the register side first samples each of 12 status copies (see below)
 ``framing``         short A-line, second sol, short gap, early sol, extra valid, broken,
@@ -32,7 +33,7 @@ run                 what it covers
                     lo above hi
 ``corners``         compander probes, blank pairs, ties, end lags, centre at 255 and -256,
                     back-to-back B-scans of tissue at +30.3 and -120.6 pixels, both ends of the
-                    summed pixels
+                    summed pixels, window load probes at offsets from -7 to 6
 ``registers``       ID, read-back, unmapped addresses, W1C, fast host, c0 with ``clk_pix``
                     stopped, the 1 us bound of a settings write and the bound of a write to a
                     quiet port (see below)
@@ -43,8 +44,9 @@ run                 what it covers
 The twelve runs took 11.6 s together in run full-11 (9.4 s in run tb-5,
 before the quiet-port passes), against the 40 s that sign-off allows for
 all of them. With the far-shift B-scans, the end probes and the model
-self-check at five lag counts, sign-off's bench check gives 6.9 s
-(``rtl_simulation_s``), and the corners run is the longest at about 1 s.
+self-check at five lag counts, sign-off's bench check gave 6.9 s
+(``rtl_simulation_s``). With the window load probes and the two-field
+copies it gives 7.6 to 8.0 s, and the corners run is the longest at 1.4 s.
 
 Every output is checked in every cycle, not only while something is present.
 The result port is compared with the model at each falling edge of
@@ -83,6 +85,33 @@ host's. Eight more passes write to a quiet port, each a register cycle
 later in phase, and hold the write to two cycles of ``clk_reg`` and four of
 ``clk_pix`` (128 ns), with the reference planned in the cycle the write is
 taken.
+
+The window load probes check that each window is taken from the right
+staged positions. They form one B-scan of 16 A-lines from c0 = 30 whose
+steps reach -7 and +6, so that windows are loaded at offsets from -7 to 6.
+Each current A-line has a single pixel, at x = 0, so only the window as
+loaded enters the sums. Its reference is bright (code 228) everywhere except the window span, which
+is 0 apart from one weak marker (code 175) at a chosen lag. A window entry
+taken from a staged position outside the span then wins the arg-max, and an
+entry that loses the marker leaves all sums at 0 and the step at 0. Over
+the B-scan the marker lies on 16 of the 27 staged positions that a window
+can use. Each shift word must equal the next centre, 16 (C + p), besides
+the usual comparison with the model.
+
+The two-field copy checks that the pixel side takes a settings copy whole.
+With CENTRE_INIT 10 and CENTRE_HI 63 in force, a rewrite of CENTRE_INIT
+launches a copy, and CENTRE_HI 30 and CENTRE_INIT 40 are written while it is
+in flight, so that both leave in the next copy. A reference with sob then
+sees 10 (the old settings) or clamp(40, -64, 30) = 30 (the new copy), and a
+mixed word would give 40. In ``sweep_reg`` the reference comes inside a
+``rst_reg_n`` placed 0.5 ns after each of 8 ``clk_reg`` edges from 80 ns
+after the last write is taken, which aborts the copy before, at and after
+its launch, so the interface specification's rule for a copy aborted by a
+register reset is checked. Ten more passes have no reset and put the
+reference's sol in each pixel cycle from the seventh after that write,
+across the launch and the capture. Each pass starts where the next pixel
+edge comes 6.5 to 7.2 ns after a ``clk_reg`` edge, so that every reset
+edge of the sweep lies between a ``clk_reg`` edge and the next pixel edge.
 
 The references at the shortest spacing put the fourth one's first write
 472 cycles after the differential unit's last read of that half of the same

@@ -1564,6 +1564,80 @@ module octa_tb;
     read_settings_registers();
   endtask
 
+  // A settings copy that carries a new CENTRE_HI (30) and a new CENTRE_INIT (40) together, sent with
+  // CENTRE_INIT 10 and CENTRE_HI 63 in force. A rewrite of the old CENTRE_INIT launches a first copy, and
+  // both new values are written while it is in flight, so that they wait for it and leave in one copy.
+  // The sequence starts where the next pixel edge comes 6.5 to 7.2 ns after a clk_reg edge. The edges
+  // of the following dozen register cycles then keep at least 2.5 ns ahead of the pixel edges after
+  // them, which leaves room for a reset edge in between. Returns the take time of the last write.
+  task automatic two_field_copy(output realtime taken);
+    wait_idle();
+    reg_write(ADDR_MODE, 16'h0003);
+    reg_write(ADDR_LO, 16'hFFC0);
+    reg_write(ADDR_HI, 16'd63);
+    reg_write(ADDR_INIT, 16'd10);
+    #(1.5 * SETTLE_NS);
+    do
+      @(negedge clk_reg);
+    while (pix_period - phase_of($realtime + REG_PERIOD / 2, pix_origin, pix_period) < 6.5 ||
+           pix_period - phase_of($realtime + REG_PERIOD / 2, pix_origin, pix_period) > 7.2);
+    reg_write_fast(ADDR_INIT, 16'd10);
+    reg_write_fast(ADDR_HI, 16'd30);
+    reg_write_fast(ADDR_INIT, 16'd40);
+    taken = last_take_time;
+  endtask
+
+  // The two-field copy met by a reference with sob. Any reference must see CENTRE_INIT 10 with the old
+  // limits or clamp(40, -64, 30) = 30 from the new copy whole, and never 40 from a mixed word.
+  // First rst_reg_n comes 0.5 ns after each of `points` clk_reg edges from 80 ns after the last write is
+  // taken, with the reference inside the reset, so that the copy is aborted before, at and after its
+  // launch. Then without a reset the reference's sol comes in each of `samples` pixel cycles from the
+  // seventh after the write is taken, which spans the launch and the capture of the copy.
+  task automatic sweep_copy_abort(input int points, input int samples);
+    longint observe;
+    realtime taken;
+    realtime target;
+    real length;
+    int source;
+
+    for (int i = 0; i < points; i++) begin
+      two_field_copy(taken);
+      target = taken + (i + 2) * REG_PERIOD + 0.5;
+      while (!clear_of_edges(target))
+        target += 0.1;
+      length = RESET_MIN_NS;
+      while (!clear_of_edges(target + length))
+        length += 0.1;
+      #(target - $realtime);
+      source = i % 2 == 0 ? BLANK : 3;
+      fork
+        pulse_resets(0, 1, length);
+        begin
+          #60.0;
+          observe = cycle + 2;
+          plan_ref(observe, source, 1);
+          plan_cur(observe + CUR_SPACING, source, 1);
+        end
+      join
+      if (verbose)
+        $display("two-field copy %0d: last write taken at %0.3f ns, rst_reg_n at %0.3f ns", i, taken, target);
+      reg_read(ADDR_INIT);
+    end
+
+    for (int i = 0; i < samples; i++) begin
+      two_field_copy(taken);
+      observe = cycle_at(taken) + 7 + i;
+      if (verbose)
+        $display("two-field copy sample %0d: last write taken at %0.3f ns, reference with sob in cycle %0d", i,
+                 taken, observe);
+      source = i % 2 == 0 ? BLANK : 3;
+      plan_ref(observe, source, 1);
+      plan_cur(observe + CUR_SPACING, source, 1);
+    end
+    wait_idle();
+    read_settings_registers();
+  endtask
+
   // Pixel reset of at least `length`, released 16 ns before a clk_reg edge, returning the second clk_reg edge after
   // the release. Status copies then follow each other every six clk_reg cycles, and the register side first
   // samples each request at that edge or a multiple of six edges later. Only the aim rests on this timing of the
@@ -1896,6 +1970,58 @@ module octa_tb;
     read_settings_registers();
   endtask
 
+  // Window load probes, one B-scan whose steps reach both ends of the lag range, so that windows are
+  // taken at offsets from -H to H-1 out of the staged span. Each current A-line has a single pixel, at
+  // x = 0, which meets only the loaded window. Its reference holds one weak marker inside the window
+  // span, at lag `markers[m]`, and is bright everywhere else, so a window entry taken from a staged
+  // position outside the span wins the arg-max, and one that loses the marker moves the step to 0.
+  // Over the B-scan the marker lands on 16 of the 27 staged positions that a window can use. The centre
+  // stays at H or above, so pixel 0 is summed, and every shift word must be the next centre exactly.
+  task automatic test_window_load();
+    int markers [16] = '{12, 4, 11, 1, 0, 0, 2, 11, 11, 10, 13, 13, 12, 2, 2, 6};
+    int centre;
+    int source;
+    longint first;
+    logic [15:0] expected [$];
+    logic [15:0] words [$];
+
+    wait_idle();
+    reg_write(ADDR_MODE, 16'h0003);
+    reg_write(ADDR_LO, 16'hFFC0);
+    reg_write(ADDR_HI, 16'h003F);
+    reg_write(ADDR_INIT, 16'd30);
+    #(1.5 * SETTLE_NS);
+
+    centre = 30;
+    first = cycle + 1100;
+    foreach (markers[m]) begin
+      aline_t current_line;
+      aline_t reference_line;
+      for (int x = 0; x < PIXELS; x++) begin
+        current_line[x] = 0;
+        reference_line[x] = pixel_word(20000, 1000);
+      end
+      current_line[0] = pixel_word(20000, 0);
+      for (int i = 0; i < LAGS; i++)
+        reference_line[centre - HALF + i] = 0;
+      reference_line[centre - HALF + markers[m]] = pixel_word(2000, 0);
+      void'(cur_driver.add_source(current_line));
+      source = ref_driver.add_source(reference_line);
+      plan_aline(first + m * CUR_SPACING, source, m == 0, 0);
+      centre += markers[m] - HALF;
+      expected.push_back(sign16(16 * centre));
+    end
+    collect_shift_words(words);
+
+    if (words.size() != expected.size())
+      fail($sformatf("window load probes: %0d shift words, expected %0d", words.size(), expected.size()));
+    foreach (words[m])
+      if (m < expected.size() && words[m] !== expected[m])
+        fail($sformatf("window load probe %0d: shift word %0d, expected %0d", m, int'(signed'(words[m])),
+                       int'(signed'(expected[m]))));
+    read_status_registers();
+  endtask
+
   // Compander probes, one per bit k of min(|I|, |Q|) >> 1. The current A-line holds a ruler at pixel 500
   // and a probe at pixel 520 with |I| = |Q| = 2^(k+1), whose code is one step above the ruler's. The
   // reference matches the ruler at lag 0 and the probe at lag +2, so the shift word is +2 pixels only
@@ -2199,7 +2325,10 @@ module octa_tb;
       "workload": test_workload();
       "resets": test_resets();
       "minreset": test_minimum_resets();
-      "sweep_reg": test_sweep(0, 12, REG_PERIOD + 1.7);
+      "sweep_reg": begin
+        test_sweep(0, 12, REG_PERIOD + 1.7);
+        sweep_copy_abort(8, 10);
+      end
       "sweep_pix": test_sweep(1, 12, 0.75 * REG_PERIOD + 0.9);
       "framing": test_framing();
       "limits": test_limits();
@@ -2207,6 +2336,7 @@ module octa_tb;
         test_compander();
         test_corners();
         test_far_shifts();
+        test_window_load();
       end
       "registers": begin
         test_registers();
