@@ -238,12 +238,15 @@ Mutants
 
 Sign-off's mutants check catches 26 of 30 mutants over all modules on this
 bench, against a bar of 26, and 17 of 20 in control logic (bar 14), on the
-RTL of commit 08d49f1 with the macro clock gates (``signoff run --only
-mutants``, record ``runs/proof-2.rst``). In release 1.1 the same bench
-caught 25 of 30 and 19 of 20 (run mut-11). The RTL change moved the draw:
-release 1.1's survivors 12, 20, 26 and 27 are now 13, 21, 27 and 28, its
-survivor 23 is no longer drawn, and the gate enables of two macro ports
-were drawn in the control logic (107 and 108). The mutant runs simulate
+RTL of commit 0ca393e (``signoff run --only mutants``, record
+``runs/tb-6.rst``). The survivors are those of the RTL of commit 08d49f1
+(record ``runs/proof-2.rst``), where the draw numbered them 13, 21, 27, 28,
+100, 107 and 108; on the present RTL the draw numbers 27 and 28 as 28 and
+29, and the tables below keep the numbers of commit 08d49f1. The window
+load probes and the two-field settings copy catch the two mutants that the
+present RTL added to the draw (a window entry loaded from the wrong staged
+place, and the CENTRE_INIT shadow taken without a capture). In release 1.1
+the bench caught 25 of 30 and 19 of 20 (run mut-11). The mutant runs simulate
 the design as Yosys writes it, without the RTL assertions, start every
 register at 1 (``+verilator+rand+reset+1``) and stop a run after 17 s of
 CPU time.
@@ -268,8 +271,7 @@ tested, because the bench then plans the reference too late.
 Sign-off's own analysis of survivors runs ``pdr`` under a fixed
 ``prlimit --cpu=15`` that ``patience`` does not scale (runs full-10,
 mut-11 and mut-11p), so it cannot decide them. With the bar now met this
-no longer opens the check, but every survivor still needs an answer, and
-the bench is locked.
+no longer opens the check, but every survivor still needs an answer.
 
 ``tests/mutants/prove.sh`` (``make mutant_proofs``) gives it. It applies
 each survivor's mutation to a copy of the RTL as a patch and proves with
