@@ -75,5 +75,16 @@ reset or in each pixel cycle after the write; the legal centres are 10 and
 30, and the mutant gives 40 (``A-line 28 shift word ... 528, expected
 160``). The other survivors are those of run proof-2.
 
-Not run here: gate-level simulation (in full-14's sign-off), the survivor
-proofs of ``tests/mutants`` on the new RTL.
+The survivor proofs (``make mutant_proofs`` at commit 93a7c1f, whose
+self-test and survivor 100 patches follow the new ``octa_regs`` and
+``octa_correlator``) give the verdicts of run proof-2 on the new RTL: the
+self-test finds its counterexample, 21 and 27 (of commit 08d49f1's draw)
+are proved, 28 is undecided after 930 s, and 13, 100, 107 and 108 fail at
+their scopes, so the make ends with status 2 and those stay listed misses::
+
+    survivor 21  PROVED         2s  scope octa_input, ABC dprove, limit 900s and 4 GB
+    survivor 27  PROVED        26s  scope octa_peak, ABC dprove, limit 900s and 4 GB
+    survivor 28  UNDECIDED    930s  scope octa_launch_scope, ABC dprove, limit 900s and 4 GB
+    survivor 100 FAILED        11s  scope octa_correlator, ABC dprove, limit 900s and 4 GB
+
+Gate-level simulation was not run here; it runs in run full-14's sign-off.
