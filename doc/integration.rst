@@ -110,8 +110,8 @@ fed.
 ==========  ============  ===========  ==================================
 revision    static drop   block power  run
 ==========  ============  ===========  ==================================
-A           2.01%         172.9 mW     full-11, sign-off's IR check
-B           2.01%         173.0 mW     full-11, sign-off's IR check
+A           1.83%         139.7 mW     full-14, sign-off's IR check
+B           1.83%         139.8 mW     full-14, sign-off's IR check
 ==========  ============  ===========  ==================================
 
 The drop is sign-off's worst figure over both supplies. Block power is
@@ -131,13 +131,14 @@ latency the chip top must balance against.
 ==========  ====================  ====================  ====================
 clock       ss_100C_1v60          tt_025C_1v80          ff_n40C_1v95
 ==========  ====================  ====================  ====================
-clk_pix     6.43 to 7.33 ns       3.68 to 4.18 ns       2.48 to 2.75 ns
-clk_reg     1.04 to 1.22 ns       0.59 to 0.69 ns       0.40 to 0.47 ns
+clk_pix     6.60 to 7.51 ns       3.77 to 4.30 ns       2.53 to 2.82 ns
+clk_reg     1.43 to 1.56 ns       0.81 to 0.89 ns       0.55 to 0.60 ns
 ==========  ====================  ====================  ====================
 
 The figures are the minimum and maximum clock tree paths of revision A's
-Liberty views in run full-11 (release 1.1), read back by ``make views_check``. B's tree
-is A's, and its views give the same figures within 1 ps.
+Liberty views in run full-14, read back by the views check of ``make
+signoff``. B's tree is A's, and its views give the same figures within
+10 ps.
 
 In scan shift both clocks run at 20 MHz, ``scan_mode`` and ``scan_en`` are
 held high, and the eight chains (seven on ``clk_pix``, one on ``clk_reg``)

@@ -229,9 +229,9 @@ of one chain, drops one from another and ties one scan input low, and
 passes only if exactly those chains fail. ``make scan_shift`` runs it and
 its self-test on the final netlist.
 
-Both checks ran on the final netlists of A and B in run full-11 (release
-1.1): the scan check shifted all 8 chains (875, six of 874 and 128 flops)
-and the reset check passed 4 of 4 on each.
+Both checks ran on the final netlists of A and B in run full-14: the scan
+check shifted all 8 chains (877, six of 876 and 129 flops) and the reset
+check passed 4 of 4 on each.
 
 Mutants
 -------
