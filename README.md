@@ -247,10 +247,13 @@ draw on commit 08d49f1; the present draw numbers 27 and 28 as 28 and 29.
 | 107, CUR1L port-0 clock gate always open (control) | listed miss: only the macro clock pin changes, and the macros are cut out of every scope; with a model of the macro in scope the mutant differs only when `scan_mode` rises during a read |
 | 108, REF1H port-1 clock gate always open (control) | listed miss: as 107 |
 
-No new test answers 13, 28, 100, 107 or 108. For 13, 107 and 108 the
-reason above says why no test at the ports sees them. For 28 and 100 a
-test was not tried; for 100, a test of the slide-in after a fly-back with
-a centre below -LAGS is the next step.
+No new test answers 13, 28, 100, 107 or 108, although the bench is no
+longer locked. For 13, 107 and 108 the reason above says why no test at
+the ports sees them. For 28 (`launch` loads 0 at the first edge inside
+the reset, and its readers are held by the same reset) and 100 (a count
+of the latencies puts the first slide-in code in the queue before the
+first shift) the reasons in the verification notes, Mutants, are hand
+arguments, not runs, and no test was tried in this revision.
 
 Bench weaknesses. Without delays, only the RTL launch guard sees a settings
 copy loaded during the register reset, because the pixel side has already
