@@ -64,6 +64,12 @@ at ff, and of A +0.017 ns against sign-off's +0.067. The flow's timing and
 sign-off's differ by about 50 ps at ff on both levels; the cause was not
 examined in this run.
 
-Not run: ``signoff run --release`` on either level (the cell-area goal
-stays open, so it would fail), the release 1.2 bars, and a clean-clone
-make with nothing beside it.
+Afterwards ``signoff run --release`` ran on both levels of the same
+databases at commit bab2473 (documents only since 0a2a61d), into folders
+of their own, beside a CI run. Both fail on the cell-area goal alone,
+which a release may not leave open; every other check passes::
+
+    SIGNOFF FAIL octa (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL octa_b (not signed off): 30 passed; failed: goals; not applicable: rebuilt, levels, faults
+
+Not run: a clean-clone make with nothing beside it, which a release needs.

@@ -25,8 +25,9 @@ capture on the far side (RX-2). Commits a1f8280 and 0ca393e mend both, the
 model and bench follow (run tb-6), and run full-14 laid the block out again
 from synthesis, with B's ECO made again on A's new database. In full-14
 both levels read SIGNOFF OPEN, with every check passed but the cell-area
-goal, which stays open (record `runs/full-14.rst`). Neither level is
-signed off. The figures in this README are full-14's unless a run is
+goal, which stays open (record `runs/full-14.rst`). `signoff run
+--release` on the same databases fails on that goal alone for A and B.
+Neither level is signed off. The figures in this README are full-14's unless a run is
 named; its sign-off ran at commit 0a2a61d, on the layout of commit
 0ca393e.
 
@@ -122,7 +123,7 @@ that produced them; runs are recorded in `runs/`.
 | mutants | 26 of 30, 14 of 20 in control logic | 26 of 30 and 17 of 20; survivors answered in runs proof-2 and tb-6 | full-14, tb-6 | met |
 | coverage | 90% lines and branches | 99.8% lines, 99.3% branches | tb-6, full-14 | met |
 | power and cell area goals | at most 155.0 mW; at most 460,000 um2 | 139.71 mW; 490,931 um2 (A), 491,744 um2 (B) | full-14 | power met, estimate: each SRAM taken at 5 mW, and its typical Liberty view; cell area open |
-| CI time | about 20 minutes | 9 of 9 steps passed in 515 s (commit cd93d38, beside run full-14's route), clean clone, empty HOME; earlier 767 to 1,434 s | CI | met |
+| CI time | about 20 minutes | 9 of 9 steps passed in 515 s (commit cd93d38, beside run full-14's route) and 515 s (commit bab2473, beside both levels' release runs), clean clones, empty HOME; earlier 767 to 1,434 s | CI | met |
 
 The block is flat, so no flat-timing script across levels is needed.
 `runs/signoff.csv` holds both levels' figures from full-14's sign-offs.
