@@ -41,12 +41,9 @@ run                 what it covers
                     double writes during a copy, a pixel reset in the cycle of a launch
 ==================  =============================================================================
 
-The twelve runs took 11.6 s together in run full-11 (9.4 s in run tb-5,
-before the quiet-port passes), against the 40 s that sign-off allows for
-all of them. With the far-shift B-scans, the end probes and the model
-self-check at five lag counts, sign-off's bench check gave 6.9 s
-(``rtl_simulation_s``). With the window load probes and the two-field
-copies it gives 7.6 to 8.0 s, and the corners run is the longest at 1.4 s.
+The twelve runs take 7.6 to 8.0 s together in sign-off's bench check
+(``rtl_simulation_s``, run tb-6), against the 40 s that sign-off allows for
+all of them, and the corners run is the longest at 1.4 s.
 
 Every output is checked in every cycle, not only while something is present.
 The result port is compared with the model at each falling edge of
@@ -140,12 +137,8 @@ never loaded while the sending side is in reset or a copy is in flight. In
 the register direction only the guard can see that fault, because without
 delays the pixel side takes a copy at most 36 ns after its launch, before
 the first ``clk_reg`` edge of the reset (40 ns after the launch) could
-reload the held data. On a copy of the RTL whose ``launch`` and
-``status_launch`` ignore the local reset, the register guard fires in every
-register reset of the resets, minreset and ``sweep_reg`` runs, and the
-status guard in the pixel reset of start-up in every run. Let go on past
-its first failures, ``sweep_pix`` then also reads ``ALINES`` as 0 inside 15
-of its 25 pixel resets, all 12 aimed ones among them.
+reload the held data. Run tb-6 records the guards and the ``ALINES``
+reads failing on RTL whose launches ignore the local reset.
 
 Vectors and model self-check
 ----------------------------
@@ -180,12 +173,9 @@ weak pixel just inside the low end (centre -10) or the high end (centre 20)
 and a strong one just outside it, against a single reference pixel, so the
 shift word must be exactly two pixels below the centre.
 
-With the sums taken over all 1,024 pixels and zero fill outside the A-line,
-the model self-check fails on the far pairs (251.5 read as 242.0 at 20 lags)
-and on the B-scans, and the engine's shift words walk from the true shift to
-near 0 (from the fourth A-line at +30.3, from the second at -120.6). Copies of
-the correlator with either end of the summed pixels moved by one pixel fail
-the end probes.
+Run tb-6 records the self-check, the B-scans and the end probes failing on
+a correlator and model that sum over all 1,024 pixels with zero fill, or
+that move either end of the summed pixels by one.
 
 Reset and scan simulations
 --------------------------
