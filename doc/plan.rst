@@ -153,22 +153,40 @@ Correlator bank
 
 For a correlated A-line with centre c, the sums are
 
-    S[i] = sum over x in X(c) of A_cur[x] * A_ref[x + c + i - H],  i = 0..LAGS-1,
+    S[i] = sum over x in X(c) of (A_cur[x] - M) * A_ref[x + c + i - H],  i = 0..LAGS-1,
 
 where A_cur and A_ref are companded amplitudes and X(c) holds the current
 pixels whose LAGS reference positions x + c - H to x + c + H - 1 all lie
 inside 0..1023, that is H - c <= x <= 1024 - c - H, intersected with
-0..1023. Every lag therefore sums the same number of products. Note that
-the companded amplitudes have a mean about ten times their speckle
-deviation, so a lag with more products than its neighbours would win on the
-mean alone. Each S is 26 bits unsigned and cannot overflow.
+0..1023. M is the mean amplitude of the last complete current A-line,
+floor(sum of its 1,024 amplitudes / 1,024), and 150 until the first one
+after the pixel reset. Every current A-line that receives all 1,024 pixels
+sets M for the next one, whether it correlates or not, and a broken A-line
+leaves M as it was.
+
+Both terms matter because the companded amplitudes have a mean about ten
+times their speckle deviation. With raw amplitudes, a lag with more
+products than its neighbours would win on the mean alone, so every lag sums
+the same number of products. Tissue is also brightest near its surface and
+fades with depth. A lag whose reference positions lie one pixel shallower
+then gains about the sum of A_cur times the slope of the mean profile,
+which across the window outweighs the speckle peak, and the arg-max would
+run to the shallow end lag. With M taken off the current amplitude the
+score follows the covariance of the two A-lines instead. The mean of the
+previous A-line is used because the sums run while the current A-line
+arrives, and its own mean is known only at the end.
+
+Each S lies within +-1,024 * 255 * 255 and fits 27 bits signed. The bank
+keeps S + 2^26 (offset binary), so the peak tracker compares and subtracts
+unsigned values, and its differences are those of S.
 
 We use the direct form. The window W is a LAGS-entry shift register of
 reference amplitudes. While current pixel x is multiplied, W[i] holds
 A_ref[x + c + i - H]. After each pixel the window shifts by one and takes
 A_ref[x + c + H] at the top (the slide-in). Each group of two lags
-(``octa_lag_products``) registers its own copy of the current amplitude, and
-the window shifts in the cycle after the amplitude arrives. The broadcast of
+(``octa_lag_products``) registers its own copy of the current amplitude less
+M, a 9-bit signed value, and the window shifts in the cycle after the
+amplitude arrives. The broadcast of
 one amplitude register to all LAGS multipliers and the 8 x 8 multiply left
 7 ps of setup slack on rc-1's placed database at the slow corner (11.16 ns of
 data, 3.5 ns of it in the fanout buffers), so each now has its own cycle. The
@@ -176,7 +194,9 @@ copies sit in separate instances so that synthesis does not merge them. The
 products are registered and then accumulated, so the accumulators hold the
 last pixel three cycles after its amplitude. A counter set to c - H at the
 window load and stepped with the window gives the position of lag 0, and a
-product whose pixel lies outside X(c) adds 0.
+product whose pixel lies outside X(c) adds 0. M is kept on the free clock,
+beside an 18-bit total of the amplitudes that restarts with pixel 0 of
+every current A-line and is copied, shifted down by 10, with pixel 1023.
 
 The slide-in values come from port 1 of the reference buffer through a
 prefetch queue of 8 entries: a reader issues the reads for positions
@@ -274,7 +294,7 @@ L+12       window and reader start
 Pixel 0 of A-line m is at the port in cycle L+17 at the earliest and
 reaches the multipliers in cycle L+21. The first slide-in is needed at the
 end of cycle L+21, and the reader, started in cycle L+13, delivers it in
-cycle L+19. The arg-max had two stages at first; two 26-bit
+cycle L+19. The arg-max had two stages at first, but two
 compare-and-select levels in one stage missed the slow corner by 2.2 ns
 after placement (run place-2), so it has three.
 

@@ -103,7 +103,7 @@ module octa #(
   logic signed [8:0]              stage_base;
   logic signed [$clog2(LAGS)-1:0] load_offset;
   logic signed [8:0]              load_centre;
-  logic [LAGS-1:0][25:0]          sums;
+  logic [LAGS-1:0][26:0]          sums;
 
   logic        copy_req;
   logic [31:0] copy_data;
@@ -204,6 +204,7 @@ module octa #(
     .clk           (clk_pix),
     .rst_n         (pix_rst_n),
     .scan_en       (scan_en),
+    .cur_start     (cur_start),
     .cur_amp       (cur_amp),
     .cur_amp_valid (cur_amp_valid),
     .cur_done      (cur_done),

@@ -1,7 +1,8 @@
 // Correlator bank: reference window, multiply-accumulates, staging and slide-in
 //
-// Each current amplitude is multiplied against the LAGS-entry window W and the
-// products are summed per lag. After every pixel W shifts down by one and takes
+// Each current amplitude, less the mean amplitude of the last complete current
+// A-line, is multiplied against the LAGS-entry window W and the products are
+// summed per lag. After every pixel W shifts down by one and takes
 // the next reference amplitude from a prefetch queue, which a port-1 reader
 // fills from the window's reference buffer. While a reference is written, a
 // second reader stages its 2 LAGS amplitudes around the base, and a window load
@@ -14,6 +15,7 @@ module octa_correlator #(
   input  logic                             rst_n,
   input  logic                             scan_en,
 
+  input  logic                             cur_start,
   input  logic [7:0]                       cur_amp,
   input  logic                             cur_amp_valid,
   input  logic                             cur_done,
@@ -32,7 +34,7 @@ module octa_correlator #(
   input  logic signed [8:0]                load_centre,
   output logic                             stage_ready,
   output logic [1:0]                       window_buf,
-  output logic [LAGS-1:0][25:0]            sums,
+  output logic [LAGS-1:0][26:0]            sums,
 
   output logic                             stage_rd_en,
   output logic [1:0]                       stage_rd_buf,
@@ -51,6 +53,8 @@ module octa_correlator #(
   localparam int QUEUE_DEPTH = 8;
   localparam int SLIDE_READS = 1023;
   localparam int GROUP       = 2;
+  localparam logic [7:0]  MEAN_INIT  = 8'd150;
+  localparam logic [26:0] SUM_OFFSET = 27'h400_0000;
 
   if (!((LAGS % 2 == 0) && (LAGS >= 12) && (LAGS <= 20))) begin : g_lags_check
     // an unknown module stops elaboration for an illegal LAGS
@@ -107,7 +111,12 @@ module octa_correlator #(
   logic signed [11:0]        lag_base;
   logic                      lags_inside;
   logic                      product_take;
-  logic [15:0]               product [LAGS];
+  logic [1:0]                start_delay;
+  logic [17:0]               amplitude_total;
+  logic [17:0]               amplitude_total_next;
+  logic [7:0]                amplitude_mean;
+  logic signed [8:0]         centred_amp;
+  logic signed [16:0]        product [LAGS];
 
   // clock gate, open while staging, loading or correlating
   assign busy = correlate || active || staging || stage_ready;
@@ -392,12 +401,36 @@ module octa_correlator #(
     end
   end
 
+  // mean amplitude of the last complete current A-line
+  // Pixel 0's amplitude arrives two cycles after cur_start and pixel 1023's
+  // two cycles after cur_done, so a broken A-line never reaches the copy.
+  assign amplitude_total_next = (start_delay[1] ? 18'd0 : amplitude_total) + 18'(cur_amp);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_delay     <= '0;
+      amplitude_total <= '0;
+      amplitude_mean  <= MEAN_INIT;
+    end else begin
+      start_delay <= {start_delay[0], cur_start};
+      if (cur_amp_valid) begin
+        amplitude_total <= amplitude_total_next;
+      end
+      if (cur_amp_valid && done_delay[1]) begin
+        amplitude_mean <= amplitude_total_next[17:10];
+      end
+    end
+  end
+
+  assign centred_amp = signed'({1'b0, cur_amp}) - signed'({1'b0, amplitude_mean});
+
   // products and sums
   // No reset: a sum starts from the first product of its A-line. A product
-  // whose pixel has a lag position outside the reference adds 0.
+  // whose pixel has a lag position outside the reference adds 0. The sums
+  // are kept offset by 2^26, so that they stay unsigned and order as S does.
   for (genvar g = 0; g < LAGS / GROUP; g++) begin : g_group
     logic [7:0]  group_window [GROUP];
-    logic [15:0] group_product [GROUP];
+    logic signed [16:0] group_product [GROUP];
 
     for (genvar j = 0; j < GROUP; j++) begin : g_lag
       assign group_window[j]     = window[g*GROUP+j];
@@ -408,7 +441,7 @@ module octa_correlator #(
       .WIDTH (GROUP)
     ) u_products (
       .clk       (gated_clk),
-      .amplitude (cur_amp),
+      .amplitude (centred_amp),
       .window    (group_window),
       .product   (group_product)
     );
@@ -417,7 +450,7 @@ module octa_correlator #(
   always_ff @(posedge gated_clk) begin
     if (product_valid) begin
       for (int i = 0; i < LAGS; i++) begin
-        sums[i] <= (product_first ? 26'd0 : sums[i]) + (product_take ? 26'(product[i]) : 26'd0);
+        sums[i] <= (product_first ? SUM_OFFSET : sums[i]) + (product_take ? {{10{product[i][16]}}, product[i]} : 27'd0);
       end
     end
   end

@@ -3,14 +3,14 @@ module octa_fraction_divider (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        start,
-  input  logic [26:0] numerator,
-  input  logic [26:0] denominator,
+  input  logic [27:0] numerator,
+  input  logic [27:0] denominator,
   output logic [3:0]  quotient,
   output logic        done
 );
 
-  logic [27:0] remainder;
-  logic [28:0] difference;
+  logic [28:0] remainder;
+  logic [29:0] difference;
   logic [3:0]  steps;
 
   assign difference = {1'b0, remainder} - {2'b00, denominator};
@@ -29,7 +29,7 @@ module octa_fraction_divider (
       end else begin
         steps <= {steps[2:0], 1'b0};
         if (steps != '0) begin
-          quotient <= {quotient[2:0], !difference[28]};
+          quotient <= {quotient[2:0], !difference[29]};
         end
       end
     end
@@ -40,7 +40,7 @@ module octa_fraction_divider (
     if (start) begin
       remainder <= {1'b0, numerator};
     end else if (steps != '0) begin
-      remainder <= difference[28] ? {remainder[26:0], 1'b0} : 28'({difference[27:0], 1'b0});
+      remainder <= difference[29] ? {remainder[27:0], 1'b0} : 29'({difference[28:0], 1'b0});
     end
   end
 

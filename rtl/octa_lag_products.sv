@@ -1,14 +1,14 @@
-// Products of a group of lags against the current amplitude
+// Products of a group of lags against the current amplitude less the mean
 module octa_lag_products #(
   parameter int WIDTH = 2
 ) (
-  input  logic        clk,
-  input  logic [7:0]  amplitude,
-  input  logic [7:0]  window [WIDTH],
-  output logic [15:0] product [WIDTH]
+  input  logic               clk,
+  input  logic signed [8:0]  amplitude,
+  input  logic [7:0]         window [WIDTH],
+  output logic signed [16:0] product [WIDTH]
 );
 
-  logic [7:0] amplitude_copy;
+  logic signed [8:0] amplitude_copy;
 
   // Every group keeps a copy of the amplitude, so that the broadcast along the
   // bank and the multiply each get a cycle. The copies are in separate
@@ -19,7 +19,7 @@ module octa_lag_products #(
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < WIDTH; i++) begin
-      product[i] <= window[i] * amplitude_copy;
+      product[i] <= signed'({1'b0, window[i]}) * amplitude_copy;
     end
   end
 

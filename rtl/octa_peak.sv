@@ -29,7 +29,7 @@ module octa_peak #(
 
   input  logic                           stage_ready,
   input  logic [1:0]                     window_buf,
-  input  logic [LAGS-1:0][25:0]          sums,
+  input  logic [LAGS-1:0][26:0]          sums,
   output logic                           correlate,
   output logic signed [8:0]              stage_base,
   output logic                           load,
@@ -101,17 +101,17 @@ module octa_peak #(
   logic signed [STEP_WIDTH:0]    step_max;
 
   logic [4:0]                    done_delay;
-  logic [25:0]                   leaf_value [LAGS];
+  logic [26:0]                   leaf_value [LAGS];
   logic [PAIRS-1:0]              pair_pick;
-  logic [25:0]                   pair_value [PAIRS];
+  logic [26:0]                   pair_value [PAIRS];
   logic [PAIRS-1:0]              pair_pick_q;
-  logic [25:0]                   pair_value_q [PAIRS];
+  logic [26:0]                   pair_value_q [PAIRS];
   logic                          pair_valid;
   logic [CANDIDATES-1:0]         group_pick;
-  logic [25:0]                   group_value [CANDIDATES];
+  logic [26:0]                   group_value [CANDIDATES];
   logic [CANDIDATES-1:0]         candidate_pair;
   logic [CANDIDATES-1:0]         candidate_pick;
-  logic [25:0]                   candidate_value [CANDIDATES];
+  logic [26:0]                   candidate_value [CANDIDATES];
   logic [STEP_WIDTH-1:0]         candidate_index [CANDIDATES];
   logic                          candidate_valid;
   logic [CANDIDATES-1:0]         above [CANDIDATES];
@@ -129,15 +129,15 @@ module octa_peak #(
   logic                          fraction_allowed;
 
   logic [STEP_WIDTH-1:0]         select;
-  logic [25:0]                   sums_at_select;
-  logic [25:0]                   selected_sum;
+  logic [26:0]                   sums_at_select;
+  logic [26:0]                   selected_sum;
   logic [4:0]                    phase;
-  logic [25:0]                   peak_sum;
-  logic [25:0]                   left_gap;
-  logic [25:0]                   right_gap;
-  logic [26:0]                   curvature;
-  logic signed [26:0]            slope;
-  logic [26:0]                   numerator;
+  logic [26:0]                   peak_sum;
+  logic [26:0]                   left_gap;
+  logic [26:0]                   right_gap;
+  logic [27:0]                   curvature;
+  logic signed [27:0]            slope;
+  logic [27:0]                   numerator;
   logic                          slope_negative;
   logic [3:0]                    quotient;
   logic                          quotient_done;
@@ -318,7 +318,7 @@ module octa_peak #(
   end
 
   // No reset: pairs and candidates are read only after their valid flags.
-  // Two compare-and-select levels of 26 bits in one stage missed the slow
+  // Two compare-and-select levels in one stage missed the slow
   // corner by 2.2 ns after placement, so the pairs are registered.
   always_ff @(posedge clk) begin
     if (done_delay[4]) begin
@@ -468,11 +468,11 @@ module octa_peak #(
   end
 
   // divide |N| by D, sign kept aside
-  assign numerator = slope[26] ? 27'(-slope) : 27'(slope);
+  assign numerator = slope[27] ? 28'(-slope) : 28'(slope);
 
   always_ff @(posedge clk) begin
     if (phase[4]) begin
-      slope_negative <= slope[26];
+      slope_negative <= slope[27];
     end
   end
 
