@@ -5,6 +5,7 @@ package octa_model_pkg;
   localparam int LAGS = 14;
   localparam int HALF = LAGS / 2;
   localparam int LAGS_MAX = 20;
+  localparam int MEAN_RESET = 150;
 
   localparam int CUR_SPACING = 1040;
   localparam int REF_SPACING = 1032;
@@ -125,9 +126,18 @@ package octa_model_pkg;
       amp[x] = compand(line[x]);
   endfunction
 
+  // integer mean amplitude of a complete current A-line
+  function automatic int mean_amplitude(input amp_t amp);
+    int total = 0;
+    foreach (amp[x])
+      total += amp[x];
+    return total / PIXELS;
+  endfunction
+
   // Correlator bank, at any even lag count from 12 to LAGS_MAX. Every lag sums over the same
-  // current pixels, those whose lag positions x + c - H to x + c + H - 1 all lie inside the A-line.
-  function automatic void correlate(input amp_t current, input amp_t reference, input int centre,
+  // current pixels, those whose lag positions x + c - H to x + c + H - 1 all lie inside the A-line,
+  // and each current amplitude enters less `mean`, the mean of the last complete current A-line.
+  function automatic void correlate(input amp_t current, input amp_t reference, input int centre, input int mean,
                                     output sums_t sums, input int lags = LAGS);
     int half = lags / 2;
     foreach (sums[i])
@@ -135,7 +145,7 @@ package octa_model_pkg;
     for (int x = 0; x < PIXELS; x++) begin
       if (x + centre - half >= 0 && x + centre + half - 1 < PIXELS) begin
         for (int i = 0; i < lags; i++)
-          sums[i] += longint'(current[x] * reference[x + centre + i - half]);
+          sums[i] += longint'((current[x] - mean) * reference[x + centre + i - half]);
       end
     end
   endfunction
@@ -183,14 +193,14 @@ package octa_model_pkg;
     return peak;
   endfunction
 
-  function automatic peak_t correlate_and_track(input aline_t current, input aline_t reference,
-                                                input int centre, input settings_t mode, input int lags = LAGS);
+  function automatic peak_t correlate_and_track(input aline_t current, input aline_t reference, input int centre,
+                                                input int mean, input settings_t mode, input int lags = LAGS);
     amp_t current_amp;
     amp_t reference_amp;
     sums_t sums;
     amplitudes(current, current_amp);
     amplitudes(reference, reference_amp);
-    correlate(current_amp, reference_amp, centre, sums, lags);
+    correlate(current_amp, reference_amp, centre, mean, sums, lags);
     return track(sums, centre, mode, lags);
   endfunction
 
@@ -365,13 +375,14 @@ package octa_model_pkg;
     endfunction
   endclass
 
-  // Centre register, staging, window loads and pairing of current A-lines with references.
-  // Times are pixel cycles. `problem` names a schedule whose outcome the rules leave open.
+  // Centre register, staging, window loads, pairing of current A-lines with references, and the
+  // mean amplitude M. Times are pixel cycles. `problem` names a schedule whose outcome the rules leave open.
   class octa_tracker;
     int centre;
     int centre_alt;
     bit centre_known;
     bit first_ref;
+    int mean;
 
     bit staging;
     int staging_ref;
@@ -406,6 +417,7 @@ package octa_model_pkg;
       centre_alt = 0;
       centre_known = 0;
       first_ref = 1;
+      mean = MEAN_RESET;
       staging = 0;
       window = 0;
       window_used = 0;
@@ -567,6 +579,13 @@ package octa_model_pkg;
       user_ended = 1;
       user_step = step;
       user_end = now;
+    endfunction
+
+    // last pixel of a current A-line, paired or not, which sets M for the next one
+    function void cur_complete(input aline_t line);
+      amp_t amp;
+      amplitudes(line, amp);
+      mean = mean_amplitude(amp);
     endfunction
   endclass
 

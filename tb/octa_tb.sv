@@ -396,6 +396,7 @@ module octa_tb;
     int reference;
     int centre;
     int centre_other;
+    int mean;
     settings_t modes [$];
     bit modes_unknown;
     aline_buffer buffer;
@@ -484,7 +485,8 @@ module octa_tb;
     entry.centre[0] = current.centre;
     entry.centre[1] = current.centre_other;
     for (int c = 0; c < entry.count; c++) begin
-      entry.peak[c] = correlate_and_track(current.buffer.data, references[current.reference].data, entry.centre[c], modes);
+      entry.peak[c] = correlate_and_track(current.buffer.data, references[current.reference].data, entry.centre[c],
+                                          current.mean, modes);
       aline_results(current.buffer.data, references[current.reference].data, entry.peak[c].shift, entry.pixels[c]);
       entry.shift[c] = entry.peak[c].shift;
       entry.alive[c] = 1;
@@ -513,6 +515,7 @@ module octa_tb;
       current.modes = found;
       current.modes_unknown = found_unknown;
       current.reference = tracker.cur_start(cycle, current.centre, current.centre_other);
+      current.mean = tracker.mean;
       if (current.reference < 0)
         status_bits[NO_REF].change($realtime, $realtime + (PIXELS + 16) * pix_period, 1, 0);
       if (verbose)
@@ -522,6 +525,8 @@ module octa_tb;
       current.buffer.data[cur_frame.index] = cur_data;
     if (cur_frame.done && current.reference >= 0)
       finish_current();
+    if (cur_frame.done)
+      tracker.cur_complete(current.buffer.data);
     if (cur_frame.broken) begin
       if (current.reference >= 0)
         tracker.cur_end(cycle, 0);
@@ -1112,6 +1117,21 @@ module octa_tb;
   logic [31:0] scan_words [SCANS];
   real scan_shift [SCANS];
 
+  localparam int TISSUE_SCANS = 6;
+  localparam int TISSUE_ALINES = 76;
+  localparam int TISSUE_FIRST = SCAN_FIRST + SCANS * SCAN_ALINES;
+  localparam int SWEEP_CENTRES = 3;
+  localparam int SWEEP_STEPS = 33;
+
+  word_t tissue_cur_vectors [TISSUE_ALINES * PIXELS];
+  word_t tissue_ref_vectors [TISSUE_ALINES * PIXELS];
+  logic [31:0] tissue_words [2 * TISSUE_SCANS];
+  real tissue_shift [TISSUE_SCANS];
+  int tissue_lines [TISSUE_SCANS];
+  word_t sweep_cur_vectors [SWEEP_CENTRES * PIXELS];
+  word_t sweep_ref_vectors [SWEEP_CENTRES * SWEEP_STEPS * PIXELS];
+  logic [31:0] sweep_words [SWEEP_CENTRES];
+
   function automatic word_t pixel_word(int i, int q);
     return {16'(i), 16'(q)};
   endfunction
@@ -1172,10 +1192,37 @@ module octa_tb;
     end
     foreach (scan_words[b])
       scan_shift[b] = real'(signed'(scan_words[b])) / 1000.0;
+
+    // B-scans of fading tissue, from TISSUE_FIRST on
+    $readmemh("tests/cases/tissue_cur.hex", tissue_cur_vectors);
+    $readmemh("tests/cases/tissue_ref.hex", tissue_ref_vectors);
+    $readmemh("tests/cases/tissue.hex", tissue_words);
+    for (int a = 0; a < TISSUE_ALINES; a++) begin
+      for (int x = 0; x < PIXELS; x++) begin
+        current_line[x] = tissue_cur_vectors[a * PIXELS + x];
+        reference_line[x] = tissue_ref_vectors[a * PIXELS + x];
+      end
+      void'(cur_driver.add_source(current_line));
+      void'(ref_driver.add_source(reference_line));
+    end
+    for (int b = 0; b < TISSUE_SCANS; b++) begin
+      tissue_shift[b] = real'(signed'(tissue_words[2 * b])) / 1000.0;
+      tissue_lines[b] = int'(tissue_words[2 * b + 1]);
+    end
+
+    // fraction sweep, read by the model self-check only
+    $readmemh("tests/cases/sweep_cur.hex", sweep_cur_vectors);
+    $readmemh("tests/cases/sweep_ref.hex", sweep_ref_vectors);
+    $readmemh("tests/cases/sweep.hex", sweep_words);
   endtask
 
   function automatic int nearest_pixel(real shift);
     return int'($floor(shift + 0.5));
+  endfunction
+
+  // the shift rounded, half away from zero (-1.5 gives -2)
+  function automatic int rounded_pixel(real shift);
+    return int'(shift);
   endfunction
 
   function automatic void source_lines(int source, output aline_t current_line, output aline_t reference_line);
@@ -1185,21 +1232,23 @@ module octa_tb;
     end
   endfunction
 
-  // error of a model shift word in pixels, failing above 4/16
-  function automatic real model_shift_error(string name, int lags, logic [15:0] shift, real truth);
+  // error of a model shift word in pixels, failing above `bound`
+  function automatic real model_shift_error(string name, int lags, logic [15:0] shift, real truth, real bound = 0.25);
     real found = real'(int'(signed'(shift))) / 16.0;
     real error = found > truth ? found - truth : truth - found;
     if (verbose)
       $display("model: %s at %0d lags, shift %0.4f found as %0.4f", name, lags, truth, found);
-    if (error > 0.25)
+    if (error > bound)
       fail($sformatf("model self-check: %s at %0d lags, shift %0.4f found as %0.4f", name, lags, truth, found));
     return error;
   endfunction
 
   // Model self-check at every lag count the RTL allows: known shifts, far ones included, and zero
-  // decorrelation for identical A-lines. The B-scans carry the centre from A-line to A-line by the step.
+  // decorrelation for identical A-lines. The B-scans carry the centre and M from A-line to A-line as
+  // the engine does, with M at its reset value for the first A-line.
   task automatic check_model();
     int lag_counts [5] = '{12, 14, 16, 18, 20};
+    int sweep_lags [3] = '{12, 14, 20};
     aline_t current_line;
     aline_t reference_line;
     amp_t current_amp;
@@ -1210,29 +1259,38 @@ module octa_tb;
     result_t result;
     real error;
     real worst = 0.0;
+    real tissue_worst [5] = '{default: 0.0};
+    real centre_worst [5] = '{default: 0.0};
+    real sweep_worst [3] = '{default: 0.0};
+    string figures;
     modes = default_settings();
     modes.lo = -256;
     modes.hi = 255;
 
-    // vector pairs, each around its own shift
+    // vector pairs, each around its own shift, as the first A-line after reset and after a like one
     for (int p = 0; p < PAIRS; p++) begin
       int centre = (pair_shift[p] + 8) >>> 4;
+      int means [2];
       source_lines(p, current_line, reference_line);
       amplitudes(current_line, current_amp);
       amplitudes(reference_line, reference_amp);
+      means = '{MEAN_RESET, mean_amplitude(current_amp)};
       foreach (lag_counts[n]) begin
-        correlate(current_amp, reference_amp, centre, sums, lag_counts[n]);
-        peak = track(sums, centre, modes, lag_counts[n]);
-        error = model_shift_error($sformatf("pair %0d", p), lag_counts[n], peak.shift, real'(pair_shift[p]) / 16.0);
-        if (error > worst)
-          worst = error;
-        if (pair_identical[p]) begin
-          aline_results(current_line, reference_line, peak.shift, result);
-          if (peak.shift !== 16'h0000)
-            fail($sformatf("model self-check: identical A-lines give a shift at %0d lags", lag_counts[n]));
-          foreach (result[x])
-            if (result[x][15:8] != 0)
-              fail($sformatf("model self-check: identical A-lines give decorrelation %0d at pixel %0d", result[x][15:8], x));
+        foreach (means[j]) begin
+          correlate(current_amp, reference_amp, centre, means[j], sums, lag_counts[n]);
+          peak = track(sums, centre, modes, lag_counts[n]);
+          error = model_shift_error($sformatf("pair %0d with M %0d", p, means[j]), lag_counts[n], peak.shift,
+                                    real'(pair_shift[p]) / 16.0);
+          if (error > worst)
+            worst = error;
+          if (pair_identical[p]) begin
+            aline_results(current_line, reference_line, peak.shift, result);
+            if (peak.shift !== 16'h0000)
+              fail($sformatf("model self-check: identical A-lines give a shift at %0d lags", lag_counts[n]));
+            foreach (result[x])
+              if (result[x][15:8] != 0)
+                fail($sformatf("model self-check: identical A-lines give decorrelation %0d at pixel %0d", result[x][15:8], x));
+          end
         end
       end
     end
@@ -1240,6 +1298,7 @@ module octa_tb;
     // B-scans, tracked from the nearest whole pixel
     for (int b = 0; b < SCANS; b++) begin
       int centres [5];
+      int mean = MEAN_RESET;
       foreach (centres[n])
         centres[n] = nearest_pixel(scan_shift[b]);
       for (int m = 0; m < SCAN_ALINES; m++) begin
@@ -1247,17 +1306,87 @@ module octa_tb;
         amplitudes(current_line, current_amp);
         amplitudes(reference_line, reference_amp);
         foreach (lag_counts[n]) begin
-          correlate(current_amp, reference_amp, centres[n], sums, lag_counts[n]);
+          correlate(current_amp, reference_amp, centres[n], mean, sums, lag_counts[n]);
           peak = track(sums, centres[n], modes, lag_counts[n]);
           error = model_shift_error($sformatf("B-scan %0d A-line %0d", b, m), lag_counts[n], peak.shift, scan_shift[b]);
           if (error > worst)
             worst = error;
           centres[n] += peak.step;
         end
+        mean = mean_amplitude(current_amp);
       end
     end
     $display("model: %0d vector pairs and %0d B-scans of %0d A-lines at 12 to 20 lags, shifts found within %0.4f pixel, identical A-lines fully correlated",
              PAIRS, SCANS, SCAN_ALINES, worst);
+
+    // Fading-tissue B-scans, tracked from the rounded shift. Every shift word and every next centre
+    // must lie within a pixel of the true shift.
+    begin
+      int first = 0;
+      for (int b = 0; b < TISSUE_SCANS; b++) begin
+        int centres [5];
+        int mean = MEAN_RESET;
+        foreach (centres[n])
+          centres[n] = rounded_pixel(tissue_shift[b]);
+        for (int m = 0; m < tissue_lines[b]; m++) begin
+          string name = $sformatf("fading tissue at %0.3f, A-line %0d", tissue_shift[b], m);
+          source_lines(TISSUE_FIRST + first + m, current_line, reference_line);
+          amplitudes(current_line, current_amp);
+          amplitudes(reference_line, reference_amp);
+          foreach (lag_counts[n]) begin
+            real offset;
+            correlate(current_amp, reference_amp, centres[n], mean, sums, lag_counts[n]);
+            peak = track(sums, centres[n], modes, lag_counts[n]);
+            error = model_shift_error(name, lag_counts[n], peak.shift, tissue_shift[b], 1.0);
+            if (error > tissue_worst[n])
+              tissue_worst[n] = error;
+            centres[n] += peak.step;
+            offset = real'(centres[n]) - tissue_shift[b];
+            if (offset < 0.0)
+              offset = -offset;
+            if (offset > centre_worst[n])
+              centre_worst[n] = offset;
+            if (offset > 1.0)
+              fail($sformatf("model self-check: %s at %0d lags, centre %0d", name, lag_counts[n], centres[n]));
+          end
+          mean = mean_amplitude(current_amp);
+        end
+        first += tissue_lines[b];
+      end
+    end
+    figures = "";
+    foreach (lag_counts[n])
+      figures = {figures, $sformatf(" %0d: %0.4f (centre %0.1f)", lag_counts[n], tissue_worst[n], centre_worst[n])};
+    $display("model: %0d fading-tissue B-scans, %0d A-lines, worst error by lag count,%s", TISSUE_SCANS, TISSUE_ALINES,
+             figures);
+
+    // Fraction sweep, each reference against its own centre, with M the mean of the current A-line
+    for (int c = 0; c < SWEEP_CENTRES; c++) begin
+      int centre = int'(signed'(sweep_words[c]));
+      int mean;
+      for (int x = 0; x < PIXELS; x++)
+        current_line[x] = sweep_cur_vectors[c * PIXELS + x];
+      amplitudes(current_line, current_amp);
+      mean = mean_amplitude(current_amp);
+      for (int k = 0; k < SWEEP_STEPS; k++) begin
+        real truth = real'(centre) + real'(k - SWEEP_STEPS / 2) / 16.0;
+        for (int x = 0; x < PIXELS; x++)
+          reference_line[x] = sweep_ref_vectors[(c * SWEEP_STEPS + k) * PIXELS + x];
+        amplitudes(reference_line, reference_amp);
+        foreach (sweep_lags[n]) begin
+          correlate(current_amp, reference_amp, centre, mean, sums, sweep_lags[n]);
+          peak = track(sums, centre, modes, sweep_lags[n]);
+          error = model_shift_error($sformatf("fraction sweep at %0.4f", truth), sweep_lags[n], peak.shift, truth);
+          if (error > sweep_worst[n])
+            sweep_worst[n] = error;
+        end
+      end
+    end
+    figures = "";
+    foreach (sweep_lags[n])
+      figures = {figures, $sformatf(" %0d: %0.4f", sweep_lags[n], sweep_worst[n])};
+    $display("model: fraction sweep, %0d shifts around each of %0d centres, worst error by lag count,%s", SWEEP_STEPS,
+             SWEEP_CENTRES, figures);
   endtask
 
   // tests
@@ -1939,6 +2068,8 @@ module octa_tb;
     // Ends of the summed pixels. The current A-line has a weak pixel just inside the low end (centre -10)
     // or the high end (centre 20) and a strong one just outside it, against one reference pixel. Only the
     // inner pixel may count, which gives a step of -2 with no fraction. The outer one would win at -1 or -3.
+    // A blank current A-line without a reference goes first and sets M to 0, so that the zero pixels of
+    // the probe add nothing to the lags that see the reference pixel.
     foreach (centres[e]) begin
       aline_t current_line;
       aline_t reference_line;
@@ -1960,7 +2091,9 @@ module octa_tb;
       wait_idle();
       reg_write(ADDR_INIT, sign16(centres[e]));
       #(1.5 * SETTLE_NS);
-      plan_aline(cycle + 1100, source, 1, 0);
+      first = cycle + 1100;
+      plan_cur(first, BLANK, 1);
+      plan_aline(first + 2 * CUR_SPACING, source, 1, 0);
       collect_shift_words(words);
       if (words.size() != 1 || words[0] !== sign16(16 * (centres[e] - 2)))
         fail($sformatf("summed pixels end at centre %0d: %0d shift words, the first %0d/16, expected %0d/16", centres[e],
@@ -2053,6 +2186,7 @@ module octa_tb;
   task automatic test_compander();
     longint first;
     int source;
+    int probe_means [2] = '{0, 255};
 
     first = cycle + 1100;
     for (int k = 0; k < 15; k++) begin
@@ -2064,9 +2198,14 @@ module octa_tb;
         current_line[x] = cur_driver.word(source, x);
         reference_line[x] = ref_driver.word(source, x);
       end
-      peak = correlate_and_track(current_line, reference_line, 0, default_settings());
-      if (peak.shift !== 16'd32)
-        fail($sformatf("model self-check: compander probe %0d gives shift %0d, expected 32", k, int'(signed'(peak.shift))));
+      // Both reference pixels lie inside every lag's span, so M takes the same from every sum, and the
+      // probe must give 32 whatever A-line came before it.
+      foreach (probe_means[j]) begin
+        peak = correlate_and_track(current_line, reference_line, 0, probe_means[j], default_settings());
+        if (peak.shift !== 16'd32)
+          fail($sformatf("model self-check: compander probe %0d with M %0d gives shift %0d, expected 32", k,
+                         probe_means[j], int'(signed'(peak.shift))));
+      end
       plan_aline(first + k * CUR_SPACING, source, 1, random_offset());
     end
     wait_idle();
