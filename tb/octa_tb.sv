@@ -2103,6 +2103,107 @@ module octa_tb;
     read_settings_registers();
   endtask
 
+  // M after an A-line without a reference, a broken one and a pixel reset. The probe has one current
+  // pixel (code a) at the low end of the summed pixels for centre -10 and one reference pixel that lag -2
+  // sees there. Lags -1 and above see the reference pixel outside the summed pixels, and lags -3 and
+  // below see it against zero pixels, each adding -M times its code. The shift word is then
+  // 16 (-10 - 2) + floor(8 M / (2 a - M)), so it shows M.
+  task automatic test_mean();
+    aline_t current_line;
+    aline_t reference_line;
+    logic [15:0] words [$];
+    longint first;
+    int centre = -10;
+    int inner = HALF - centre;
+    int level_source;
+    int level;
+    int probe;
+    int code;
+    int expected;
+    string found = "";
+
+    for (int x = 0; x < PIXELS; x++) begin
+      current_line[x] = pixel_word(300, 0);
+      reference_line[x] = 0;
+    end
+    level_source = cur_driver.add_source(current_line);
+    void'(ref_driver.add_source(reference_line));
+    level = compand(current_line[0]);
+    for (int x = 0; x < PIXELS; x++)
+      current_line[x] = 0;
+    current_line[inner] = pixel_word(2000, 0);
+    reference_line[inner + centre - 2] = pixel_word(20000, 1000);
+    void'(cur_driver.add_source(current_line));
+    probe = ref_driver.add_source(reference_line);
+    code = compand(current_line[inner]);
+
+    // a level A-line without a reference, then a broken blank one
+    wait_idle();
+    reg_write(ADDR_INIT, sign16(centre));
+    #(1.5 * SETTLE_NS);
+    first = cycle + 1100;
+    plan_cur(first, level_source, 1);
+    plan_burst(1, first + CUR_SPACING, BLANK, 0, 1, 600, -1);
+    plan_aline(first + 2 * CUR_SPACING, probe, 1, 0);
+    collect_shift_words(words);
+    expected = 16 * (centre - 2) + (8 * level) / (2 * code - level);
+    if (words.size() != 1 || words[0] !== sign16(expected))
+      fail($sformatf("M after a broken A-line: %0d shift words, the first %0d/16, expected %0d/16 (M %0d)", words.size(),
+                     words.size() > 0 ? int'(signed'(words[0])) : 0, expected, level));
+    foreach (words[m])
+      found = {found, $sformatf(" %0d/16", int'(signed'(words[m])))};
+    status_check_and_clear();
+
+    // M back at its reset value
+    pulse_resets(1, 0, RESET_MIN_NS);
+    #(2 * SETTLE_NS);
+    plan_aline(cycle + 1100, probe, 1, 0);
+    collect_shift_words(words);
+    expected = 16 * (centre - 2) + (8 * MEAN_RESET) / (2 * code - MEAN_RESET);
+    if (words.size() != 1 || words[0] !== sign16(expected))
+      fail($sformatf("M after a pixel reset: %0d shift words, the first %0d/16, expected %0d/16", words.size(),
+                     words.size() > 0 ? int'(signed'(words[0])) : 0, expected));
+    foreach (words[m])
+      found = {found, $sformatf(" %0d/16", int'(signed'(words[m])))};
+    $display("M probes after a broken A-line (M %0d) and a pixel reset (M %0d), shift words:%s", level, MEAN_RESET, found);
+    read_status_registers();
+  endtask
+
+  // A back-to-back B-scan of fresh fading tissue at -1.5 pixels from CENTRE_INIT -2, as the first
+  // A-lines after the start-up reset (M at 150). On raw amplitude products the slope of the tissue's
+  // mean profile pulls the arg-max to the shallow end lag, and the centre runs away by H pixels a line.
+  // Every shift word must stay within a pixel of the true shift.
+  task automatic test_fading_tissue();
+    longint first;
+    logic [15:0] words [$];
+    string found = "";
+    real truth = tissue_shift[0];
+
+    wait_idle();
+    reg_write(ADDR_MODE, 16'h0003);
+    reg_write(ADDR_LO, 16'hFF00);
+    reg_write(ADDR_HI, 16'h00FF);
+    reg_write(ADDR_INIT, sign16(rounded_pixel(truth)));
+    #(1.5 * SETTLE_NS);
+
+    first = cycle + 1100;
+    for (int m = 0; m < tissue_lines[0]; m++)
+      plan_aline(first + m * CUR_SPACING, TISSUE_FIRST + m, m == 0, 0);
+    collect_shift_words(words);
+
+    if (words.size() != tissue_lines[0])
+      fail($sformatf("fading tissue at %0.3f pixels: %0d shift words, expected %0d", truth, words.size(),
+                     tissue_lines[0]));
+    foreach (words[m]) begin
+      real shift = real'(int'(signed'(words[m]))) / 16.0;
+      found = {found, $sformatf(" %0.4f", shift)};
+      if (shift > truth + 1.0 || shift < truth - 1.0)
+        fail($sformatf("fading tissue at %0.3f pixels: A-line %0d shift word %0.4f pixels", truth, m, shift));
+    end
+    $display("fading tissue at %0.3f pixels, shift words:%s", truth, found);
+    read_status_registers();
+  endtask
+
   // Window load probes, one B-scan whose steps reach both ends of the lag range, so that windows are
   // taken at offsets from -H to H-1 out of the staged span. Each current A-line has a single pixel, at
   // x = 0, which meets only the loaded window. Its reference holds one weak marker inside the window
@@ -2472,9 +2573,11 @@ module octa_tb;
       "framing": test_framing();
       "limits": test_limits();
       "corners": begin
+        test_fading_tissue();
         test_compander();
         test_corners();
         test_far_shifts();
+        test_mean();
         test_window_load();
       end
       "registers": begin
