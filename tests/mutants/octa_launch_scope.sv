@@ -19,7 +19,7 @@ module octa_launch_scope #(
 
   input  logic                           stage_ready,
   input  logic [1:0]                     window_buf,
-  input  logic [LAGS-1:0][25:0]          sums,
+  input  logic [LAGS-1:0][26:0]          sums,
   output logic                           correlate,
   output logic signed [8:0]              stage_base,
   output logic                           load,

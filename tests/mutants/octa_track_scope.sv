@@ -70,7 +70,7 @@ module octa_track_scope #(
   logic signed [8:0]              stage_base;
   logic signed [$clog2(LAGS)-1:0] load_offset;
   logic signed [8:0]              load_centre;
-  logic [LAGS-1:0][25:0]          sums;
+  logic [LAGS-1:0][26:0]          sums;
 
   octa_input u_input (
     .clk             (clk),
@@ -114,6 +114,7 @@ module octa_track_scope #(
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
+    .cur_start     (cur_start),
     .cur_amp       (cur_amp),
     .cur_amp_valid (cur_amp_valid),
     .cur_done      (cur_done),
