@@ -1137,7 +1137,7 @@ module octa_tb;
   endfunction
 
   // one current impulse at pixel 500, reference impulses at 500 plus each absolute shift
-  function automatic int add_impulses(int offsets [$], int heights [$]);
+  function automatic int add_impulses(int offsets [$], int heights [$], int quadrature = 1000);
     aline_t current_line;
     aline_t reference_line;
     for (int x = 0; x < PIXELS; x++) begin
@@ -1146,7 +1146,7 @@ module octa_tb;
     end
     current_line[500] = pixel_word(20000, -3000);
     foreach (offsets[i])
-      reference_line[500 + offsets[i]] = pixel_word(heights[i], 1000);
+      reference_line[500 + offsets[i]] = pixel_word(heights[i], quadrature);
     void'(cur_driver.add_source(current_line));
     return ref_driver.add_source(reference_line);
   endfunction
@@ -1972,8 +1972,12 @@ module octa_tb;
     int end_low;
     int beyond;
     int fraction;
+    int half_left;
+    int five_left;
+    int one_left;
 
-    // absolute shifts, following the centre 0, 0, 0, -1, 0, 1, -2, -2, H-3, -3
+    // absolute shifts, following the centre 0, 0, 0, -1, 0, 1, -2, -2, H-3, -3, -3, -3, then 0, -2 and -4
+    // for the last three, whose fractions -8, -5 and -1 reach warp phases 8, 5 and 1
     tie_a = add_impulses('{-1, 1}, '{20000, 20000});
     step_up = add_impulses('{0}, '{20000});
     tie_b = add_impulses('{1, -2}, '{20000, 20000});
@@ -1983,9 +1987,13 @@ module octa_tb;
     end_low = add_impulses('{-3}, '{20000});
     beyond = add_impulses('{HALF}, '{20000});
     fraction = add_impulses('{-3, -2}, '{20000, 5000});
+    half_left = add_impulses('{-3, -2}, '{20000, 20000});
+    five_left = add_impulses('{-5, -4}, '{2000, 20000});
+    one_left = add_impulses('{-7, -6}, '{22, 20000}, 0);
 
     first = cycle + 1100;
-    sources = '{BLANK, BLANK_CURRENT, tie_a, step_up, tie_b, tie_c, tie_d, end_high, end_low, beyond, fraction, 0};
+    sources = '{BLANK, BLANK_CURRENT, tie_a, step_up, tie_b, tie_c, tie_d, end_high, end_low, beyond, fraction, 0,
+                half_left, five_left, one_left};
     void'(plan_scan(first, sources));
     wait_idle();
     read_status_registers();
@@ -2202,6 +2210,12 @@ module octa_tb;
     end
     $display("fading tissue at %0.3f pixels, shift words:%s", truth, found);
     read_status_registers();
+
+    // default limits and c0 again for the tests that follow
+    reg_write(ADDR_LO, sign16(-64));
+    reg_write(ADDR_HI, 16'd63);
+    reg_write(ADDR_INIT, 16'd0);
+    #(1.5 * SETTLE_NS);
   endtask
 
   // Window load probes, one B-scan whose steps reach both ends of the lag range, so that windows are
