@@ -46,7 +46,8 @@ files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1])
 # 100: the correlator, where the slide-in reader waits for the reference
 #      writes. The claim rests on the order of window loads and writes, which
 #      this scope leaves free.
-# 107, 108: one A-line buffer, with the mutated macro chosen by the mutated
+# 108: the peak tracker, where slope_negative is loaded and read.
+# 107, 109: one A-line buffer, with the mutated macro chosen by the mutated
 #      copy's parameter. Only a macro clock pin changes, and it is a scope
 #      output, so no scope that cuts out the macros can prove these two.
 # Clock steps (1) keep the gated clocks and model one step per clock phase.
@@ -58,7 +59,8 @@ survivors=(
   "28  octa_launch_scope  LAGS=14      -                     1"
   "100 octa_correlator    LAGS=14      -                     1"
   "107 octa_aline_buffer  READ_PORT=0  LO_GATE0_ALWAYS_ON=1  1"
-  "108 octa_aline_buffer  -            HI_GATE1_ALWAYS_ON=1  1"
+  "108 octa_peak          LAGS=14      -                     0"
+  "109 octa_aline_buffer  -            HI_GATE1_ALWAYS_ON=1  1"
 )
 if [ $self_test -eq 1 ]; then
   survivors=("0 octa_regs - - 0")

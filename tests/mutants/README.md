@@ -1,12 +1,12 @@
 # Survivor proofs
 
-Seven mutants survive the bench, and sign-off's own analysis proves none of
+Eight mutants survive the bench, and sign-off's own analysis proves none of
 them equivalent within its time limit. `prove.sh` stands in for it with a
 proof per survivor that the mutated RTL gives the same outputs as the
 original.
 
 ```
-tests/mutants/prove.sh BUILD              # survivors 13, 21, 27, 28, 100, 107 and 108
+tests/mutants/prove.sh BUILD              # survivors 13, 21, 27, 28, 100, 107, 108 and 109
 tests/mutants/prove.sh BUILD 21 27        # a subset
 tests/mutants/prove.sh --self-test BUILD  # survivor 0, must give a counterexample
 ```
