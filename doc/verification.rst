@@ -4,7 +4,8 @@ Verification
 The bench and the reference model were written from the specification, apart
 from the RTL. The model (``model/octa_model_pkg.sv``) computes every
 result of an A-line pair bit-exactly and follows the centre, staging,
-window-load and pairing rules as a small state machine driven by A-line
+window-load and pairing rules, and the mean amplitude M of the last
+complete current A-line, as a small state machine driven by A-line
 events. The bench (``tb/octa_tb.sv``) drives both streams and the register
 port, and checks every result pixel, every shift word, the result framing
 and latencies, and every register read against it.
@@ -31,9 +32,12 @@ run                 what it covers
                     the shortest spacing after a paired one
 ``limits``          limits moved around the centre, clamped step, c0 during a B-scan, MODE,
                     lo above hi
-``corners``         compander probes, blank pairs, ties, end lags, centre at 255 and -256,
-                    back-to-back B-scans of tissue at +30.3 and -120.6 pixels, both ends of the
-                    summed pixels, window load probes at offsets from -7 to 6
+``corners``         a back-to-back B-scan of fading tissue at -1.5 pixels, compander probes,
+                    blank pairs, ties, end lags, fractions of -8, -5 and -1 sixteenths (warp
+                    phases 8, 5 and 1), centre at 255 and -256, back-to-back B-scans of
+                    tissue at +30.3 and -120.6 pixels, both ends of the summed pixels, M after an
+                    A-line without a reference, a broken one and a pixel reset, window load
+                    probes at offsets from -7 to 6
 ``registers``       ID, read-back, unmapped addresses, W1C, fast host, c0 with ``clk_pix``
                     stopped, the 1 us bound of a settings write and the bound of a write to a
                     quiet port (see below)
@@ -41,9 +45,10 @@ run                 what it covers
                     double writes during a copy, a pixel reset in the cycle of a launch
 ==================  =============================================================================
 
-The twelve runs take 7.6 to 8.0 s together in sign-off's bench check
-(``rtl_simulation_s``, run tb-6), against the 40 s that sign-off allows for
-all of them, and the corners run is the longest at 1.4 s.
+The twelve runs take 9.3 to 9.4 s together in sign-off's bench check
+(``rtl_simulation_s``, run tb-7, with a layout running on the same
+machine), against the 40 s that sign-off allows for all of them, and the
+corners run is the longest at 1.8 s.
 
 Every output is checked in every cycle, not only while something is present.
 The result port is compared with the model at each falling edge of
@@ -151,31 +156,80 @@ from fixed seeds:
 - two B-scans of 14 A-lines (``scans*.hex``). Every A-line is fresh layered
   speckle with grains about 2.5 pixels long, and its reference is the same
   window moved by +30.3 or -120.6 pixels with cubic interpolation.
+- six B-scans of fading tissue (``tissue*.hex``), 16 A-lines at -1.5 pixels
+  and 12 each at +0.75, +3.3, -6.2, +45.6 and -150.3. The tissue fills the
+  A-line from pixel 0 and is brightest near the top. Pixel x is white complex
+  speckle with deviation A (0.05 + 0.4 exp(-x/300) + the sum over 2 to 5
+  layers l of exp(-((x - l)/40)^2) exp(-x/900)), where A is 1,000 to 7,000
+  per A-line. The reference is the same A-line moved by the shift with cubic
+  interpolation and zero outside it, plus noise of deviation 30 on I and Q.
+- a fraction sweep (``sweep*.hex``). For each of the centres 0, 17 and -90,
+  one A-line of the same tissue with grains about 2.5 pixels long is moved by
+  the centre plus k/16 pixels, k = -16 to 16.
 
-Before every run the bench checks the model on all of them at each legal lag
-count (12, 14, 16, 18 and 20), because the model's correlator and peak
-tracker take the lag count as an argument. Each pair is correlated around its
-shift rounded to a whole pixel. Each B-scan starts there and moves the centre
-by every A-line's step, as the engine does. Every shift word must lie within
-4/16 pixel of the true shift, and the identical pair must give shift 0 and no
-decorrelation at any pixel. The worst error is 0.2375 pixel, in the +30.3
-B-scan, because the parabolic fit pulls towards the nearest whole pixel
-(30.06 to 30.19 at 14 lags).
+Before every run the bench checks the model on all of them, because the
+model's correlator and peak tracker take the lag count as an argument. The
+pairs, the speckle B-scans and the fading-tissue B-scans are checked at each
+legal lag count (12, 14, 16, 18 and 20), and the sweep at 12, 14 and 20. Each
+pair is correlated around its shift rounded to a whole pixel, once with M at
+150 (the first A-line after reset) and once with M the mean of its own
+current A-line (an A-line after a like one). Each B-scan starts from its
+rounded shift, with M at 150, and carries the centre by every A-line's step
+and M from A-line to A-line, as the engine does. Each sweep reference is
+correlated around its centre with M the mean of the sweep's current A-line.
 
-The corners run sends both B-scans to the engine back to back, with
-CENTRE_LO -256, CENTRE_HI 255, CENTRE_INIT at the rounded shift, ``cur_sob``
-and ``ref_sob`` on the first A-line, and each reference starting exactly
-1,040 cycles before its A-line. Besides the usual comparison with the model,
-every shift word must lie within one pixel of the true shift. Two one-line
-B-scans then probe both ends of the summed pixels, the current pixels whose
-lag positions all lie inside the A-line. The current A-line has a
-weak pixel just inside the low end (centre -10) or the high end (centre 20)
-and a strong one just outside it, against a single reference pixel, so the
-shift word must be exactly two pixels below the centre.
+=================================  ==========================  =====================================
+vectors                            bound                       worst error (pixel)
+=================================  ==========================  =====================================
+pairs and speckle B-scans          4/16 of the true shift      0.1875 at every lag count
+fading-tissue B-scans              1 pixel, for the shift      0.4000 at every lag count, the next
+                                   word and the next centre    centre 0.5 from the true shift
+fraction sweep                     4/16 of the true shift      0.1875 at 12, 14 and 20 lags
+=================================  ==========================  =====================================
 
-Run tb-6 records the self-check, the B-scans and the end probes failing on
-a correlator and model that sum over all 1,024 pixels with zero fill, or
-that move either end of the summed pixels by one.
+The identical pair must also give shift 0 and no decorrelation at any pixel,
+with either M. The fading-tissue B-scans start from the shift rounded half
+away from zero (-2 for -1.5). Their worst error is in the +45.6 B-scan
+(45.94 and 46.0). On white speckle the correlation peak is about one pixel
+wide, so the parabolic fit finds little fraction, and +0.75, +3.3 and -6.2
+read as 1.0, 3.0 and -6.0 at every lag count. The sweep therefore uses tissue
+with grains, whose peak spans its neighbours.
+
+The corners run begins with the fading-tissue B-scan at -1.5 pixels as the
+first A-lines after the start-up reset, so M is 150 for the first of them.
+MODE 3, CENTRE_LO -256, CENTRE_HI 255 and CENTRE_INIT -2 are written 1.5 us
+before it. The 16 A-lines run back to back, ``cur_sol`` of A-line m in cycle
+k + 1,040 m with ``cur_sob`` and ``ref_sob`` on the first, and each reference
+starts exactly 1,040 cycles before its A-line. Besides the usual comparison
+with the model, every shift word must lie within one pixel of -1.5. The
+engine gives -1.44 to -1.63.
+
+The corners run also sends both speckle B-scans to the engine in the same
+way, with CENTRE_INIT at the rounded shift, and every shift word must lie
+within one pixel of the true shift. Two one-line B-scans then probe both ends
+of the summed pixels, the current pixels whose lag positions all lie inside
+the A-line. The current A-line has a weak pixel just inside the low end
+(centre -10) or the high end (centre 20) and a strong one just outside it,
+against a single reference pixel, so the shift word must be exactly two
+pixels below the centre. Each probe follows a blank current A-line without a
+reference, which sets M to 0, so the zero pixels of the probe add nothing to
+the sums.
+
+The M probes check the rules for M at the ports. A probe A-line has one
+current pixel of code a = 175 at the low end of the summed pixels for centre
+-10 and one reference pixel that lag -2 sees there. The lags from -1 up see
+the reference pixel outside the summed pixels and add 0, and the lags from -3
+down see it against zero pixels and add -M times its code. The shift word is
+then 16 (-10 - 2) + floor(8 M / (2 a - M)). The first probe follows a level
+A-line (code 130 at every pixel) without a reference and a broken blank
+A-line of 600 pixels, and must give -188/16 (M 130). The second follows a
+pixel reset of 160 ns and must give -186/16 (M 150).
+
+Run tb-6 records the self-check, the speckle B-scans and the end probes
+failing on a correlator and model that sum over all 1,024 pixels with zero
+fill, or that move either end of the summed pixels by one. Run tb-7 records
+the self-check, the fading-tissue B-scan and the M probes failing on raw
+amplitude products.
 
 Reset and scan simulations
 --------------------------
@@ -227,16 +281,16 @@ Mutants
 -------
 
 Sign-off's mutants check catches 26 of 30 mutants over all modules on this
-bench, against a bar of 26, and 17 of 20 in control logic (bar 14), on the
-RTL of commit 0ca393e (``signoff run --only mutants``, record
-``runs/tb-6.rst``). The survivors are those of the RTL of commit 08d49f1
-(record ``runs/proof-2.rst``), where the draw numbered them 13, 21, 27, 28,
-100, 107 and 108; on the present RTL the draw numbers 27 and 28 as 28 and
-29, and the tables below keep the numbers of commit 08d49f1. The window
-load probes and the two-field settings copy catch the two mutants that the
-present RTL added to the draw (a window entry loaded from the wrong staged
-place, and the CENTRE_INIT shadow taken without a capture). In release 1.1
-the bench caught 25 of 30 and 19 of 20 (run mut-11). The mutant runs simulate
+bench, against a bar of 26, and 16 of 20 in control logic (bar 14), on the
+RTL of commit 1ea3f60 (``signoff run --only mutants``, record
+``runs/tb-7.rst``). The survivors are numbered as that draw numbers them:
+13, 21, 27, 28, 100, 107, 108 and 109. Survivor 109 is the one that runs
+proof-2 and tb-6 call 108. Survivor 108 is new with the mean-subtracted
+correlator, and the proof below shows that no input can reveal it. The
+window load probes and the two-field settings copy catch two mutants that
+the RTL of commit 0ca393e added to the draw (a window entry loaded from the
+wrong staged place, and the CENTRE_INIT shadow taken without a capture). In
+release 1.1 the bench caught 25 of 30 and 19 of 20 (run mut-11). The mutant runs simulate
 the design as Yosys writes it, without the RTL assertions, start every
 register at 1 (``+verilator+rand+reset+1``) and stop a run after 17 s of
 CPU time.
@@ -280,7 +334,7 @@ and passes only on a counterexample, which comes in frame 3.
    * - survivor, as drawn
      - what it changes
      - why no test at the ports sees it
-     - own proof (run proof-2)
+     - own proof (run tb-7)
    * - 13: REF0L, ``port0_write`` stuck at 0 in ``~port0_write``
      - A port-0 read of REF0L in the cycle of a write to it is no longer
        suppressed. The write mask is not involved (``wmask0`` is tied high).
@@ -292,7 +346,7 @@ and passes only on a counterexample, which comes in frame 3.
        most 1,044 cycles before k, each half is written at least 472 cycles
        after its last read. The framing run sends a reference at exactly
        that spacing.
-     - Fails at the A-line buffers' scope in 3 s: with free inputs a read
+     - Fails at the A-line buffers' scope in 1 s: with free inputs a read
        and a write meet in the first cycle after reset. The claim rests on
        the framing and the read schedule, which would need the input stage,
        the peak tracker and the differential unit over about 1,000 cycles.
@@ -303,22 +357,22 @@ and passes only on a counterexample, which comes in frame 3.
      - The framing reads it only together with ``ref_sol_q``, which is
        reset. Both load at the same edges, so they differ only inside the
        reset, while ``ref_sol_q`` is 0.
-     - Proved at the input stage's scope in 3 s.
+     - Proved at the input stage's scope in 2 s.
    * - 27: ``u_peak.pending_sob``, hold path inverted
      - The register toggles in every cycle in which it is not loaded.
      - It is loaded at ``cur_done`` and read by the launch 22 edges later,
        with no load between (accepted A-lines are at least 1,040 cycles
        apart), so it has toggled an even number of times.
-     - Proved at the peak tracker's scope in 29 s.
+     - Proved at the peak tracker's scope in 20 s.
    * - 28: ``u_peak.launch`` without reset
      - ``launch`` falls at the first edge inside a pixel reset, not at once.
      - Its readers (warp, differential unit and A-line count) are held by
        the same synchronized reset, which lasts two edges beyond
        ``rst_pix_n``, and ``launch`` has loaded 0 at the first edge inside
        the reset.
-     - Undecided after 1,838 s at the scope of the peak tracker and every
-       reader of ``launch`` (18,199 latches with one step per clock
-       phase). Listed miss.
+     - Undecided after 924 s (limit 900 s) at the scope of the peak tracker
+       and every reader of ``launch`` (18,199 latches with one step per
+       clock phase), and after 1,838 s in run proof-2. Listed miss.
    * - 100: ``slide_allowed``, range term inverted
      - While the window's reference is still being written, the slide-in
        reader no longer waits for the write progress at positions 0 to
@@ -332,7 +386,7 @@ and passes only on a counterexample, which comes in frame 3.
        until near the end of the reference instead of queueing zero codes
        at once. By a count of the latencies the queue still holds its first
        code before the first shift, by a few cycles at the earliest pairing.
-     - Fails at the correlator's scope in 14 s: a window loaded in the first
+     - Fails at the correlator's scope in 12 s: a window loaded in the first
        cycle after reset, before any reference write, lets the mutant read
        position 0. Every scope with the read requests as outputs also sees
        the later reads after a fly-back. Listed miss.
@@ -350,20 +404,30 @@ and passes only on a counterexample, which comes in frame 3.
        macro's clock pin. The macros are cut out of every scope, so no
        scope can decide a change that only reaches a macro pin. Listed
        miss.
-   * - 108: REF1H, ``macro_csb1`` stuck at 0 in ``~macro_csb1`` (port-1
+   * - 108: ``u_peak.phase[4]`` inverted as the condition of
+       ``slope_negative <= slope[27]``
+     - The sign of N is loaded in every cycle except the divider's start,
+       so it keeps the previous A-line's sign for one cycle after the start
+       and takes the new one at the next edge.
+     - The sign is read only with the quotient, which the divider gives
+       four cycles after its start, and ``slope`` holds from one A-line's
+       fit to the next, at least 1,040 cycles apart.
+     - Proved at the peak tracker's scope in 44 s.
+   * - 109: REF1H, ``macro_csb1`` stuck at 0 in ``~macro_csb1`` (port-1
        clock gate)
      - The gate of REF1H's port-1 clock is always open.
      - As for 107, with ``port1_read_q``.
      - Fails at one A-line buffer's scope at the first rising edge, on the
        macro's clock pin. Listed miss.
 
-Survivors 28, 100, 107 and 108 run at scopes with clock steps, which
+Survivors 28, 100, 107 and 109 run at scopes with clock steps, which
 release the reset only at a rising edge after at least one edge in reset,
 as the reset synchronizer does. In these scopes a register without reset
 keeps the shared start value until its own first edge (run proof-2
 corrects a start state that was shared in the first step only). Constants
 that the RTL leaves unknown (out-of-range selects) are taken as 0 in both
-copies. Proof-2 ran on the RTL of commit 08d49f1 with 1,800 s limits.
+copies. Proof-2 ran on the RTL of commit 08d49f1 with 1,800 s limits, and
+run tb-7 on that of commit 1ea3f60 with 900 s limits.
 
 For 107, a copy of the script with a formal rewrite of the kit's
 simulation model in place of CUR1L found one difference at the ports of
@@ -397,5 +461,5 @@ built without RTL assertions like them) with "cycle 2: valid/sol/sob/shift
 first falling edge after the reset has acted, which the result check
 includes.
 
-The listed misses (13, 28, 100, 107 and 108) stand in the README, with the
+The listed misses (13, 28, 100, 107 and 109) stand in the README, with the
 reasons above.
