@@ -61,6 +61,7 @@ full-12    08d49f1     sign-off   +0.907     0            +0.054  0           0 
 full-13    6444e3b     sign-off   +0.632     0            +0.036  0           0            485,200
 tb-6       62a9419     mutants
 full-14    0ca393e     sign-off   +0.558     0            +0.067  0           0            490,931
+tb-7       4329de9     mutants
 =========  ==========  =========  =========  ===========  ======  ==========  ===========  ========================
 
 full-1's timing is sign-off's, on extracted parasitics of a detailed route
@@ -180,4 +181,5 @@ Records: ``place-1.rst``, ``place-2.rst``, ``place-3.rst``, ``grt-1.rst``,
 B's ECO trial b-eco-2), ``full-5.rst``, ``repair-2.rst``, ``full-6.rst``, ``rc-1.rst``, ``cts-3.rst``, ``place-15.rst``, ``rtl-1.rst``,
 ``grt-2.rst``, ``eco-1.rst``, ``full-7.rst``, ``grt-3.rst``, ``views-1.rst``,
 ``tb-5.rst``, ``full-8.rst``, ``fix-1.rst``, ``ant-1.rst``, ``full-9.rst``, ``b-eco-3.rst``, ``b-fix-1.rst``, ``b-fix-2.rst``, ``full-10.rst``, ``release-1.0.rst``,
-``mut-11.rst``, ``proof-1.rst``, ``full-11.rst``, ``release-1.1.rst``, ``tb-6.rst``, ``full-14.rst``.
+``mut-11.rst``, ``proof-1.rst``, ``full-11.rst``, ``release-1.1.rst``, ``tb-6.rst``, ``full-14.rst``,
+``tb-7.rst``.
