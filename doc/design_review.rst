@@ -586,8 +586,8 @@ candidate dropped, with the figure that decided it.
 Registration and crossing review
 --------------------------------
 
-Two faults were found in the laid-out RTL by working cases through the
-specification and the RTL. Both were mended in the RTL, the model and the
+Three faults were found in the laid-out RTL by working cases through the
+specification and the RTL. Each was mended in the RTL, the model and the
 specification together, and the block was laid out again from synthesis.
 
 .. list-table::
@@ -633,3 +633,20 @@ specification together, and the block was laid out again from synthesis.
      - ``test=sweep_reg`` and ``test=sweep_pix`` (resets 1 to 66 ns into
        a copy in each direction), ``test=resets``, ``test=minreset``,
        run full-14
+   * - RX-3
+     - LAGS 14, MODE 3, limits -256 to 255, c0 = -2: a B-scan of 16
+       back-to-back A-lines of fresh tissue that fills the A-line from
+       pixel 0 and fades with depth, moved by -1.5 pixels, gave about -1.6
+       for eight A-lines, then -9.0 (the shallow end lag), -9.75, -17.0
+       and on to -48.0. With the same pixels in every lag, a lag one pixel
+       shallower gained the current amplitudes times the slope of the mean
+       profile, which outweighed the speckle peak. Before RX-1's fix the
+       pull towards zero offset hid this for small shifts.
+     - serious
+     - The current amplitude less M, the mean amplitude of the last
+       complete current A-line, enters the products, so the lag scores
+       follow the covariance of the two A-lines. The sums grow to 27 bits,
+       kept offset by 2^26. The model follows, and its self-check covers
+       fading tissue at small and far shifts at every LAGS.
+     - ``test=corners`` (a B-scan of fading tissue at -1.5 pixels), the
+       model self-check in every run, runs tb-7 and full-15
