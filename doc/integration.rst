@@ -110,8 +110,8 @@ fed.
 ==========  ============  ===========  ==================================
 revision    static drop   block power  run
 ==========  ============  ===========  ==================================
-A           1.83%         139.7 mW     full-14, sign-off's IR check
-B           1.83%         139.8 mW     full-14, sign-off's IR check
+A           1.76%         140.6 mW     full-15, sign-off's IR check
+B           1.76%         140.6 mW     full-15, sign-off's IR check
 ==========  ============  ===========  ==================================
 
 The drop is sign-off's worst figure over both supplies. Block power is
@@ -131,14 +131,14 @@ latency the chip top must balance against.
 ==========  ====================  ====================  ====================
 clock       ss_100C_1v60          tt_025C_1v80          ff_n40C_1v95
 ==========  ====================  ====================  ====================
-clk_pix     6.60 to 7.51 ns       3.77 to 4.30 ns       2.53 to 2.82 ns
-clk_reg     1.43 to 1.56 ns       0.81 to 0.89 ns       0.55 to 0.60 ns
+clk_pix     6.70 to 7.44 ns       3.83 to 4.28 ns       2.58 to 2.82 ns
+clk_reg     1.43 to 1.59 ns       0.81 to 0.90 ns       0.55 to 0.61 ns
 ==========  ====================  ====================  ====================
 
 The figures are the minimum and maximum clock tree paths of revision A's
-Liberty views in run full-14, read back by the views check of ``make
+Liberty views in run full-15, read back by the views check of ``make
 signoff``. B's tree is A's, and its views give the same figures within
-10 ps.
+25 ps.
 
 In scan shift both clocks run at 20 MHz, ``scan_mode`` and ``scan_en`` are
 held high, and the eight chains (seven on ``clk_pix``, one on ``clk_reg``)

@@ -273,9 +273,9 @@ of one chain, drops one from another and ties one scan input low, and
 passes only if exactly those chains fail. ``make scan_shift`` runs it and
 its self-test on the final netlist.
 
-Both checks ran on the final netlists of A and B in run full-14: the scan
-check shifted all 8 chains (877, six of 876 and 129 flops) and the reset
-check passed 4 of 4 on each.
+Both checks ran on the final netlists of A and B in run full-15: the scan
+check shifted all 8 chains (five of 888, two of 887 and 129 flops) and the
+reset check passed 4 of 4 on each.
 
 Mutants
 -------
@@ -308,7 +308,7 @@ eight such writes, each one register cycle later in phase than the last and
 seen by a reference with sob two pixel cycles past the bound. The mutant
 fails the third of them (A-line 22 of the registers run), and the RTL passes
 all twelve runs, also on both netlists (sign-off's gatesim, 24 of 24, on
-run full-10's netlists with this bench). In a copy of the bench with the
+run full-15's netlists). In a copy of the bench with the
 bound at 240 ns the mutant passes, and a bound under 128 ns cannot be
 tested, because the bench then plans the reference too late.
 
