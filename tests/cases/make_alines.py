@@ -38,7 +38,7 @@ SCAN_SEED = 2080
 SCAN_ALINES = 14
 SCAN_LAYERS = 5
 SCAN_KERNEL = (0.2, 0.6, 1.0, 0.6, 0.2)
-SCANS = [30.3, -120.6]
+SCANS = [30.3, -120.6, 60.4]
 
 # B-scans of fading tissue, which fills the A-line from pixel 0 and is brightest near the
 # top. Every A-line is fresh white speckle, and its reference is the same A-line moved by
