@@ -1105,7 +1105,7 @@ module octa_tb;
   endtask
 
   // data
-  localparam int SCANS = 2;
+  localparam int SCANS = 3;
   localparam int SCAN_ALINES = 14;
   localparam int SCAN_FIRST = BLANK_CURRENT + 1;
 
@@ -1299,6 +1299,7 @@ module octa_tb;
     for (int b = 0; b < SCANS; b++) begin
       int centres [5];
       int mean = MEAN_RESET;
+      real scan_worst [5] = '{default: 0.0};
       foreach (centres[n])
         centres[n] = nearest_pixel(scan_shift[b]);
       for (int m = 0; m < SCAN_ALINES; m++) begin
@@ -1309,12 +1310,19 @@ module octa_tb;
           correlate(current_amp, reference_amp, centres[n], mean, sums, lag_counts[n]);
           peak = track(sums, centres[n], modes, lag_counts[n]);
           error = model_shift_error($sformatf("B-scan %0d A-line %0d", b, m), lag_counts[n], peak.shift, scan_shift[b]);
-          if (error > worst)
-            worst = error;
+          if (error > scan_worst[n])
+            scan_worst[n] = error;
           centres[n] += peak.step;
         end
         mean = mean_amplitude(current_amp);
       end
+      figures = "";
+      foreach (lag_counts[n]) begin
+        figures = {figures, $sformatf(" %0d: %0.4f", lag_counts[n], scan_worst[n])};
+        if (scan_worst[n] > worst)
+          worst = scan_worst[n];
+      end
+      $display("model: B-scan at %0.3f pixels, worst error by lag count,%s", scan_shift[b], figures);
     end
     $display("model: %0d vector pairs and %0d B-scans of %0d A-lines at 12 to 20 lags, shifts found within %0.4f pixel, identical A-lines fully correlated",
              PAIRS, SCANS, SCAN_ALINES, worst);
