@@ -35,9 +35,9 @@ run                 what it covers
 ``corners``         a back-to-back B-scan of fading tissue at -1.5 pixels, compander probes,
                     blank pairs, ties, end lags, fractions of -8, -5 and -1 sixteenths (warp
                     phases 8, 5 and 1), centre at 255 and -256, back-to-back B-scans of
-                    tissue at +30.3 and -120.6 pixels, both ends of the summed pixels, M after an
-                    A-line without a reference, a broken one and a pixel reset, window load
-                    probes at offsets from -7 to 6
+                    tissue at +30.3, -120.6 and +60.4 pixels, both ends of the summed pixels, M
+                    after an A-line without a reference, a broken one and a pixel reset, window
+                    load probes at offsets from -7 to 6
 ``registers``       ID, read-back, unmapped addresses, W1C, fast host, c0 with ``clk_pix``
                     stopped, the 1 us bound of a settings write and the bound of a write to a
                     quiet port (see below)
@@ -45,10 +45,10 @@ run                 what it covers
                     double writes during a copy, a pixel reset in the cycle of a launch
 ==================  =============================================================================
 
-The twelve runs take 9.3 to 9.4 s together in sign-off's bench check
-(``rtl_simulation_s``, run tb-7, with a layout running on the same
+The twelve runs take 10.2 s together in sign-off's bench check
+(``rtl_simulation_s``, run tb-8, with other jobs running on the same
 machine), against the 40 s that sign-off allows for all of them, and the
-corners run is the longest at 1.8 s.
+corners run is the longest at 2.6 s.
 
 Every output is checked in every cycle, not only while something is present.
 The result port is compared with the model at each falling edge of
@@ -153,9 +153,9 @@ from fixed seeds:
 
 - twelve speckle A-line pairs with known shifts from -250.25 to +251.5 pixels,
   one of them an identical copy (``alines_*.hex``),
-- two B-scans of 14 A-lines (``scans*.hex``). Every A-line is fresh layered
+- three B-scans of 14 A-lines (``scans*.hex``). Every A-line is fresh layered
   speckle with grains about 2.5 pixels long, and its reference is the same
-  window moved by +30.3 or -120.6 pixels with cubic interpolation.
+  window moved by +30.3, -120.6 or +60.4 pixels with cubic interpolation.
 - six B-scans of fading tissue (``tissue*.hex``), 16 A-lines at -1.5 pixels
   and 12 each at +0.75, +3.3, -6.2, +45.6 and -150.3. The tissue fills the
   A-line from pixel 0 and is brightest near the top. Pixel x is white complex
@@ -188,12 +188,14 @@ fraction sweep                     4/16 of the true shift      0.1875 at 12, 14 
 =================================  ==========================  =====================================
 
 The identical pair must also give shift 0 and no decorrelation at any pixel,
-with either M. The fading-tissue B-scans start from the shift rounded half
-away from zero (-2 for -1.5). Their worst error is in the +45.6 B-scan
-(45.94 and 46.0). On white speckle the correlation peak is about one pixel
-wide, so the parabolic fit finds little fraction, and +0.75, +3.3 and -6.2
-read as 1.0, 3.0 and -6.0 at every lag count. The sweep therefore uses tissue
-with grains, whose peak spans its neighbours.
+with either M. The self-check prints the worst error of each speckle B-scan
+by lag count. It is 0.175 pixel for +30.3 and 0.15 for -120.6 and +60.4, the
+same at every lag count. The fading-tissue B-scans start from the shift
+rounded half away from zero (-2 for -1.5). Their worst error is in the +45.6
+B-scan (45.94 and 46.0). On white speckle the correlation peak is about one
+pixel wide, so the parabolic fit finds little fraction, and +0.75, +3.3 and
+-6.2 read as 1.0, 3.0 and -6.0 at every lag count. The sweep therefore uses
+tissue with grains, whose peak spans its neighbours.
 
 The corners run begins with the fading-tissue B-scan at -1.5 pixels as the
 first A-lines after the start-up reset, so M is 150 for the first of them.
@@ -204,9 +206,10 @@ starts exactly 1,040 cycles before its A-line. Besides the usual comparison
 with the model, every shift word must lie within one pixel of -1.5. The
 engine gives -1.44 to -1.63.
 
-The corners run also sends both speckle B-scans to the engine in the same
-way, with CENTRE_INIT at the rounded shift, and every shift word must lie
-within one pixel of the true shift. Two one-line B-scans then probe both ends
+The corners run also sends the three speckle B-scans to the engine in the
+same way, with CENTRE_INIT at the rounded shift, and every shift word must lie
+within one pixel of the true shift. The engine gives 30.13 to 30.19, -120.75
+to -120.69 and 60.25 to 60.31. Two one-line B-scans then probe both ends
 of the summed pixels, the current pixels whose lag positions all lie inside
 the A-line. The current A-line has a weak pixel just inside the low end
 (centre -10) or the high end (centre 20) and a strong one just outside it,
