@@ -186,10 +186,10 @@ A_ref[x + c + i - H]. After each pixel the window shifts by one and takes
 A_ref[x + c + H] at the top (the slide-in). Each group of two lags
 (``octa_lag_products``) registers its own copy of the current amplitude less
 M, a 9-bit signed value, and the window shifts in the cycle after the
-amplitude arrives. The broadcast of
-one amplitude register to all LAGS multipliers and the 8 x 8 multiply left
-7 ps of setup slack on rc-1's placed database at the slow corner (11.16 ns of
-data, 3.5 ns of it in the fanout buffers), so each now has its own cycle. The
+amplitude arrives. The broadcast of one amplitude register to all LAGS
+multipliers and the multiply left 7 ps of setup slack on rc-1's placed
+database at the slow corner (11.16 ns of data, 3.5 ns of it in the fanout
+buffers), so each now has its own cycle. The
 copies sit in separate instances so that synthesis does not merge them. The
 products are registered and then accumulated, so the accumulators hold the
 last pixel three cycles after its amplitude. A counter set to c - H at the
