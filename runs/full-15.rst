@@ -76,5 +76,30 @@ The flow's own extraction and sign-off now agree on hold at ff to the
 picosecond on both levels (A +0.087, B +0.070 ns). In full-14 they differed
 by about 50 ps; the cause was not examined in either run.
 
-Not run: ``signoff run --release`` on these databases, and a clean-clone
-make with nothing beside it.
+Sign-off again at commit 0ee6de5
+--------------------------------
+
+Run tb-8 then added a third speckle B-scan (+60.4 pixels) to the bench,
+so the sign-off ran again on the same databases at commit 0ee6de5, with
+nothing of the layout rebuilt. Beside it ran ``signoff run --release`` on
+both levels (commit e2a80d6, into folders of their own) and a CI run. Four
+sign-offs at once ran the machine out of memory, and the kernel killed the
+release run of B and the make's sign-off of B (about 10 GB each). B's
+sign-off was then run alone by ``make signoff_b`` (2,166 s). The make's own checks
+passed again (views, scan, reset, B's budget, floorplan), but the make
+ended with status 2 after 4,462 s, because it reads B's status of the killed
+run. A's figures equal those of the first sign-off, and both levels read
+as before::
+
+    SIGNOFF OPEN octa (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN octa_b (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
+
+``runs/signoff.csv`` holds the figures of these two sign-offs. The release
+run of A fails on the cell-area goal alone, as in full-14::
+
+    FAIL  goals        4 of 5 items passed, 0 s
+            fail cell_area_um2: 5.0299e+05 (at most 4.6e+05) [open: ...]
+    SIGNOFF FAIL octa (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults
+
+Not run: the release run of B, which was killed and not started again, and
+a clean-clone make with nothing beside it.

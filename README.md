@@ -19,7 +19,7 @@ record `runs/full-15.rst`) and read SIGNOFF OPEN: every check passes but
 the cell-area goal, 502,990 um2 on A against 460,000, which stays open
 after three attempts. Neither level is signed off. Power is 140.57 mW on
 A, under its 155 mW goal. The figures in this README are full-15's unless
-a run is named; its sign-off ran at commit 7b88ba0, on the layout of
+a run is named; its sign-off ran at commit 0ee6de5, on the layout of
 commit 1ea3f60.
 
 The last release is 1.1 (commit f1d7ae2, run full-11, record
@@ -90,7 +90,7 @@ are not release figures, since each shared the machine.
 ## Targets and results
 
 The table gives run full-15's figures, the layout of commit 1ea3f60 signed
-off at commit 7b88ba0 (record `runs/full-15.rst`). Figures name the run
+off at commit 0ee6de5 (record `runs/full-15.rst`). Figures name the run
 that produced them; runs are recorded in `runs/`.
 
 | target | specification | measured | run | state |
@@ -114,10 +114,10 @@ that produced them; runs are recorded in `runs/`.
 | DRC and LVS | clean | A and B: DRC and LVS clean | full-15 | met |
 | equivalence, RTL match | final netlist equal to the synthesized one, and matching the RTL | A and B pass (the RTL match proves all but 174 of 19,721 compare points, which pass 20,000 random cycles) | full-15 | met |
 | gate-level simulation | the bench on both netlists, from random starts and all ones | A and B pass (24 of 24) | full-15 | met |
-| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30 and 16 of 20; survivors answered in runs proof-2, tb-6 and tb-7 | full-15, tb-7 | met |
+| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30 and 16 of 20; survivors answered in runs proof-2, tb-6 and tb-7 | full-15, tb-7, tb-8 | met |
 | coverage | 90% lines and branches | 100% lines, 99.76% branches | tb-7, full-15 | met |
 | power and cell area goals | at most 155.0 mW; at most 460,000 um2 | 140.57 mW; 502,990 um2 (A), 503,931 um2 (B) | full-15 | power met, estimate: each SRAM taken at 5 mW, and its typical Liberty view; cell area open |
-| CI time | about 20 minutes | 9 of 9 steps passed in 824 s (commit 7b88ba0, beside run full-15's sign-off), clean clone, empty HOME; earlier 515 to 1,434 s | CI | met |
+| CI time | about 20 minutes | 9 of 9 steps passed in 824 s (commit 7b88ba0, beside run full-15's sign-off) and 990 s (commit e2a80d6, beside two sign-offs and two release runs), clean clones, empty HOME; earlier 515 to 1,434 s | CI | met |
 
 The block is flat, so no flat-timing script across levels is needed.
 `runs/signoff.csv` holds both levels' figures from full-15's sign-offs.
@@ -219,9 +219,11 @@ it start anyway, for a look at where the router leaves its violations.
 
 Neither level is signed off. Run full-15, the layout of the present RTL,
 passes every check on both levels but the cell-area goal, which is open.
-Its make shared the machine with the bench runs of tb-7 and a CI run, so
-its make time is not a release figure, and `signoff run --release` was
-not run on its databases. Release 1.1 (commit f1d7ae2, run full-11) ships
+Its makes shared the machine with the bench runs of tb-7 and tb-8, CI
+runs and release runs, so their times are not release figures. `signoff
+run --release` failed on the cell-area goal alone for A (29 checks
+passed); the release run of B was killed when the machine ran out of
+memory and was not started again. Release 1.1 (commit f1d7ae2, run full-11) ships
 from the same routed databases as release 1.0, with one open item on both
 levels, the mutant bar, and holds faults RX-1 and RX-2. Release 1.2 is not
 made.
@@ -260,9 +262,10 @@ mutant runs leave assertions out. The status sweep and the two-field copy
 aim their resets by the handshake's present timing, so a change of the
 synchronizers would turn their hits into chance. The engine is tested at
 LAGS 14 only, since the bench may not override parameters; LAGS 12 to 20
-are covered by the model self-check alone (run tb-7: worst error 0.1875
-pixel against the 4/16 bound on the speckle vectors, 0.40 pixel against
-the 1-pixel bound on the fading tissue). The committed fading-tissue seed
+are covered by the model self-check alone (runs tb-7 and tb-8: worst
+error 0.1875 pixel against the 4/16 bound on the speckle vectors, the
++60.4 B-scan included, and 0.40 pixel against the 1-pixel bound on the
+fading tissue). The committed fading-tissue seed
 was chosen because its -1.5 B-scan runs away on the pre-mend RTL at every
 LAGS; the first seed tried stayed on its shift at LAGS 12 to 16 under raw
 products.
