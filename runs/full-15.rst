@@ -101,5 +101,9 @@ run of A fails on the cell-area goal alone, as in full-14::
             fail cell_area_um2: 5.0299e+05 (at most 4.6e+05) [open: ...]
     SIGNOFF FAIL octa (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults
 
-Not run: the release run of B, which was killed and not started again, and
-a clean-clone make with nothing beside it.
+The release run of B was started again alone at commit df1acd7
+(documents only since 0ee6de5) and fails on the cell-area goal alone::
+
+    SIGNOFF FAIL octa_b (not signed off): 30 passed; failed: goals; not applicable: rebuilt, levels, faults
+
+Not run: a clean-clone make with nothing beside it.
