@@ -100,8 +100,8 @@ place-4, it gives 52,654 cells and 399,566 um2.
 unit                          module                   work
 ============================  =======================  =================================================================
 input stage                   ``octa_input``           port registers on both streams, framing checks, buffer writes,
-                                                       compander on the current stream
-compander                     ``octa_compander``       magnitude and 8-bit log code of the current stream, two stages
+                                                       companders on both streams
+compander                     ``octa_compander``       magnitude and 8-bit log code of each input stream, two stages
 correlator bank               ``octa_correlator``,     reference window, LAGS multiply-accumulates in groups of two lags,
                               ``octa_lag_products``,   staging of the next window, slide-in reads on port 1 with their own
                               ``octa_port_reader``     compander stages
@@ -158,11 +158,11 @@ For a correlated A-line with centre c, the sums are
 where A_cur and A_ref are companded amplitudes and X(c) holds the current
 pixels whose LAGS reference positions x + c - H to x + c + H - 1 all lie
 inside 0..1023, that is H - c <= x <= 1024 - c - H, intersected with
-0..1023. M is the mean amplitude of the last complete current A-line,
-floor(sum of its 1,024 amplitudes / 1,024), and 150 until the first one
-after the pixel reset. Every current A-line that receives all 1,024 pixels
-sets M for the next one, whether it correlates or not, and a broken A-line
-leaves M as it was.
+0..1023. M is the mean amplitude of the A-line's own reference,
+floor(sum of its 1,024 companded amplitudes / 1,024). It is formed while
+the reference is written and kept with its reference buffer. A correlated
+A-line's reference was received completely at least 13 cycles before its
+``cur_sol`` (age 1,036 or more), so M is known before the first product.
 
 Both terms matter because the companded amplitudes have a mean about ten
 times their speckle deviation. With raw amplitudes, a lag with more
@@ -172,9 +172,12 @@ fades with depth. A lag whose reference positions lie one pixel shallower
 then gains about the sum of A_cur times the slope of the mean profile,
 which across the window outweighs the speckle peak, and the arg-max would
 run to the shallow end lag. With M taken off the current amplitude the
-score follows the covariance of the two A-lines instead. The mean of the
-previous A-line is used because the sums run while the current A-line
-arrives, and its own mean is known only at the end.
+score follows the covariance of the two A-lines instead. The reference is
+the same tissue as the current A-line, so its mean is close to the current
+A-line's own, which is known only after the sums have run. A mean taken
+from another A-line would not do. After a dark A-line (noise alone, or a
+blanked sweep) it is far below the tissue's mean, and the first tissue
+A-line would again run to the shallow end lag.
 
 Each S lies within +-1,024 * 255 * 255 and fits 27 bits signed. The bank
 keeps S + 2^26 (offset binary), so the peak tracker compares and subtracts
@@ -194,9 +197,13 @@ copies sit in separate instances so that synthesis does not merge them. The
 products are registered and then accumulated, so the accumulators hold the
 last pixel three cycles after its amplitude. A counter set to c - H at the
 window load and stepped with the window gives the position of lag 0, and a
-product whose pixel lies outside X(c) adds 0. M is kept on the free clock,
-beside an 18-bit total of the amplitudes that restarts with pixel 0 of
-every current A-line and is copied, shifted down by 10, with pixel 1023.
+product whose pixel lies outside X(c) adds 0. A second compander in the
+input stage turns each reference pixel into its amplitude as it is written.
+An 18-bit total restarts with pixel 0 of every reference and is copied,
+shifted down by 10, into the M register of that reference buffer with
+pixel 1023. A broken reference leaves its buffer's M unchanged, since its
+A-line is never correlated. The pairing ``cur_sol`` copies the M of the
+window's buffer into the register that the lag groups subtract.
 
 The slide-in values come from port 1 of the reference buffer through a
 prefetch queue of 8 entries: a reader issues the reads for positions

@@ -1,8 +1,8 @@
 // Correlator bank: reference window, multiply-accumulates, staging and slide-in
 //
-// Each current amplitude, less the mean amplitude of the last complete current
-// A-line, is multiplied against the LAGS-entry window W and the products are
-// summed per lag. After every pixel W shifts down by one and takes
+// Each current amplitude, less the mean amplitude of its own reference, is
+// multiplied against the LAGS-entry window W and the products are summed per
+// lag. After every pixel W shifts down by one and takes
 // the next reference amplitude from a prefetch queue, which a port-1 reader
 // fills from the window's reference buffer. While a reference is written, a
 // second reader stages its 2 LAGS amplitudes around the base, and a window load
@@ -15,7 +15,6 @@ module octa_correlator #(
   input  logic                             rst_n,
   input  logic                             scan_en,
 
-  input  logic                             cur_start,
   input  logic [7:0]                       cur_amp,
   input  logic                             cur_amp_valid,
   input  logic                             cur_done,
@@ -23,7 +22,10 @@ module octa_correlator #(
 
   input  logic                             ref_start,
   input  logic [1:0]                       ref_start_buf,
+  input  logic                             ref_done,
   input  logic                             ref_broken,
+  input  logic [7:0]                       ref_amp,
+  input  logic                             ref_amp_valid,
   input  logic                             ref_wr_en,
   input  logic [9:0]                       ref_wr_addr,
 
@@ -53,7 +55,6 @@ module octa_correlator #(
   localparam int QUEUE_DEPTH = 8;
   localparam int SLIDE_READS = 1023;
   localparam int GROUP       = 2;
-  localparam logic [7:0]  MEAN_INIT  = 8'd150;
   localparam logic [26:0] SUM_OFFSET = 27'h400_0000;
 
   if (!((LAGS % 2 == 0) && (LAGS >= 12) && (LAGS <= 20))) begin : g_lags_check
@@ -111,9 +112,11 @@ module octa_correlator #(
   logic signed [11:0]        lag_base;
   logic                      lags_inside;
   logic                      product_take;
-  logic [1:0]                start_delay;
-  logic [17:0]               amplitude_total;
-  logic [17:0]               amplitude_total_next;
+  logic [1:0]                ref_start_delay;
+  logic [1:0]                ref_done_delay;
+  logic [17:0]               reference_total;
+  logic [17:0]               reference_total_next;
+  logic [7:0]                reference_mean [3];
   logic [7:0]                amplitude_mean;
   logic signed [8:0]         centred_amp;
   logic signed [16:0]        product [LAGS];
@@ -401,24 +404,45 @@ module octa_correlator #(
     end
   end
 
-  // mean amplitude of the last complete current A-line
-  // Pixel 0's amplitude arrives two cycles after cur_start and pixel 1023's
-  // two cycles after cur_done, so a broken A-line never reaches the copy.
-  assign amplitude_total_next = (start_delay[1] ? 18'd0 : amplitude_total) + 18'(cur_amp);
+  // mean amplitude of each reference, kept with its buffer
+  // Pixel 0's amplitude arrives two cycles after ref_start and pixel 1023's
+  // two cycles after ref_done, so a broken reference never reaches the copy.
+  // stage_buf still names the buffer then, since the next ref_sol comes at
+  // least 8 cycles after pixel 1023.
+  assign reference_total_next = (ref_start_delay[1] ? 18'd0 : reference_total) + 18'(ref_amp);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_delay     <= '0;
-      amplitude_total <= '0;
-      amplitude_mean  <= MEAN_INIT;
+      ref_start_delay <= '0;
+      ref_done_delay  <= '0;
+      reference_total <= '0;
+      reference_mean  <= '{default: '0};
     end else begin
-      start_delay <= {start_delay[0], cur_start};
-      if (cur_amp_valid) begin
-        amplitude_total <= amplitude_total_next;
+      ref_start_delay <= {ref_start_delay[0], ref_start};
+      ref_done_delay  <= {ref_done_delay[0], ref_done};
+      if (ref_amp_valid) begin
+        reference_total <= reference_total_next;
       end
-      if (cur_amp_valid && done_delay[1]) begin
-        amplitude_mean <= amplitude_total_next[17:10];
+      if (ref_amp_valid && ref_done_delay[1]) begin
+        reference_mean[stage_buf] <= reference_total_next[17:10];
       end
+    end
+  end
+
+  // M of the paired reference, in place for pixel 0's amplitude a cycle later
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      amplitude_mean <= '0;
+    end else if (correlate) begin
+      amplitude_mean <= reference_mean[window_buf];
+    end
+  end
+
+  // A paired reference ended at least 13 cycles before its cur_sol, so its
+  // mean is never still on the way.
+  always_ff @(posedge clk) begin
+    if (correlate) begin
+      assert (!((ref_done_delay != '0) && (stage_buf == window_buf)));
     end
   end
 

@@ -1,8 +1,8 @@
 // Input stage of both streams.
 // Port registers sample the current and reference streams, and a framing
 // unit per stream accepts sols, writes the pixels into the buffers and
-// reports starts, completions, breaks and framing errors. The current
-// stream also goes through a compander for the correlator.
+// reports starts, completions, breaks and framing errors. Both streams
+// also go through a compander for the correlator.
 module octa_input (
   input  logic        clk,
   input  logic        rst_n,
@@ -39,6 +39,8 @@ module octa_input (
   output logic        ref_start_sob,
   output logic        ref_done,
   output logic        ref_broken,
+  output logic [7:0]  ref_amp,
+  output logic        ref_amp_valid,
 
   output logic        cur_frame_error,
   output logic        ref_frame_error
@@ -53,6 +55,7 @@ module octa_input (
   logic        ref_sol_q;
   logic        ref_sob_q;
   logic [1:0]  amp_valid_q;
+  logic [1:0]  ref_amp_valid_q;
 
   // port registers, sol counts only with a pixel
   always_ff @(posedge clk or negedge rst_n) begin
@@ -145,5 +148,23 @@ module octa_input (
   end
 
   assign cur_amp_valid = amp_valid_q[1];
+
+  // reference amplitude, for its mean
+  octa_compander u_ref_compander (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .pixel (ref_data_q),
+    .code  (ref_amp)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ref_amp_valid_q <= 2'b00;
+    end else begin
+      ref_amp_valid_q <= {ref_amp_valid_q[0], ref_wr_en};
+    end
+  end
+
+  assign ref_amp_valid = ref_amp_valid_q[1];
 
 endmodule
