@@ -5,7 +5,6 @@ package octa_model_pkg;
   localparam int LAGS = 14;
   localparam int HALF = LAGS / 2;
   localparam int LAGS_MAX = 20;
-  localparam int MEAN_RESET = 150;
 
   localparam int CUR_SPACING = 1040;
   localparam int REF_SPACING = 1032;
@@ -126,7 +125,7 @@ package octa_model_pkg;
       amp[x] = compand(line[x]);
   endfunction
 
-  // integer mean amplitude of a complete current A-line
+  // integer mean of the 1,024 amplitudes of an A-line
   function automatic int mean_amplitude(input amp_t amp);
     int total = 0;
     foreach (amp[x])
@@ -136,7 +135,7 @@ package octa_model_pkg;
 
   // Correlator bank, at any even lag count from 12 to LAGS_MAX. Every lag sums over the same
   // current pixels, those whose lag positions x + c - H to x + c + H - 1 all lie inside the A-line,
-  // and each current amplitude enters less `mean`, the mean of the last complete current A-line.
+  // and each current amplitude enters less `mean`, which is M, the mean amplitude of the paired reference.
   function automatic void correlate(input amp_t current, input amp_t reference, input int centre, input int mean,
                                     output sums_t sums, input int lags = LAGS);
     int half = lags / 2;
@@ -193,14 +192,15 @@ package octa_model_pkg;
     return peak;
   endfunction
 
+  // one correlated A-line, with M taken from its own reference
   function automatic peak_t correlate_and_track(input aline_t current, input aline_t reference, input int centre,
-                                                input int mean, input settings_t mode, input int lags = LAGS);
+                                                input settings_t mode, input int lags = LAGS);
     amp_t current_amp;
     amp_t reference_amp;
     sums_t sums;
     amplitudes(current, current_amp);
     amplitudes(reference, reference_amp);
-    correlate(current_amp, reference_amp, centre, mean, sums, lags);
+    correlate(current_amp, reference_amp, centre, mean_amplitude(reference_amp), sums, lags);
     return track(sums, centre, mode, lags);
   endfunction
 
@@ -375,14 +375,13 @@ package octa_model_pkg;
     endfunction
   endclass
 
-  // Centre register, staging, window loads, pairing of current A-lines with references, and the
-  // mean amplitude M. Times are pixel cycles. `problem` names a schedule whose outcome the rules leave open.
+  // Centre register, staging, window loads and pairing of current A-lines with references. Times
+  // are pixel cycles. `problem` names a schedule whose outcome the rules leave open.
   class octa_tracker;
     int centre;
     int centre_alt;
     bit centre_known;
     bit first_ref;
-    int mean;
 
     bit staging;
     int staging_ref;
@@ -417,7 +416,6 @@ package octa_model_pkg;
       centre_alt = 0;
       centre_known = 0;
       first_ref = 1;
-      mean = MEAN_RESET;
       staging = 0;
       window = 0;
       window_used = 0;
@@ -579,13 +577,6 @@ package octa_model_pkg;
       user_ended = 1;
       user_step = step;
       user_end = now;
-    endfunction
-
-    // last pixel of a current A-line, paired or not, which sets M for the next one
-    function void cur_complete(input aline_t line);
-      amp_t amp;
-      amplitudes(line, amp);
-      mean = mean_amplitude(amp);
     endfunction
   endclass
 
