@@ -396,7 +396,6 @@ module octa_tb;
     int reference;
     int centre;
     int centre_other;
-    int mean;
     settings_t modes [$];
     bit modes_unknown;
     aline_buffer buffer;
@@ -486,7 +485,7 @@ module octa_tb;
     entry.centre[1] = current.centre_other;
     for (int c = 0; c < entry.count; c++) begin
       entry.peak[c] = correlate_and_track(current.buffer.data, references[current.reference].data, entry.centre[c],
-                                          current.mean, modes);
+                                          modes);
       aline_results(current.buffer.data, references[current.reference].data, entry.peak[c].shift, entry.pixels[c]);
       entry.shift[c] = entry.peak[c].shift;
       entry.alive[c] = 1;
@@ -515,7 +514,6 @@ module octa_tb;
       current.modes = found;
       current.modes_unknown = found_unknown;
       current.reference = tracker.cur_start(cycle, current.centre, current.centre_other);
-      current.mean = tracker.mean;
       if (current.reference < 0)
         status_bits[NO_REF].change($realtime, $realtime + (PIXELS + 16) * pix_period, 1, 0);
       if (verbose)
@@ -525,8 +523,6 @@ module octa_tb;
       current.buffer.data[cur_frame.index] = cur_data;
     if (cur_frame.done && current.reference >= 0)
       finish_current();
-    if (cur_frame.done)
-      tracker.cur_complete(current.buffer.data);
     if (cur_frame.broken) begin
       if (current.reference >= 0)
         tracker.cur_end(cycle, 0);
@@ -1132,6 +1128,19 @@ module octa_tb;
   word_t sweep_ref_vectors [SWEEP_CENTRES * SWEEP_STEPS * PIXELS];
   logic [31:0] sweep_words [SWEEP_CENTRES];
 
+  // B-scans of two dark and eight fading-tissue A-lines
+  localparam int DARK_SCANS = 12;
+  localparam int DARK_LINES = 10;
+  localparam int DARK_LEAD = 2;
+  localparam int DARK_FIRST = TISSUE_FIRST + TISSUE_ALINES;
+
+  word_t dark_cur_vectors [DARK_SCANS * DARK_LINES * PIXELS];
+  word_t dark_ref_vectors [DARK_SCANS * DARK_LINES * PIXELS];
+  logic [31:0] dark_words [3 * DARK_SCANS];
+  real dark_shift [DARK_SCANS];
+  int dark_init [DARK_SCANS];
+  real dark_noise [DARK_SCANS];
+
   function automatic word_t pixel_word(int i, int q);
     return {16'(i), 16'(q)};
   endfunction
@@ -1210,6 +1219,24 @@ module octa_tb;
       tissue_lines[b] = int'(tissue_words[2 * b + 1]);
     end
 
+    // B-scans after dark A-lines, from DARK_FIRST on
+    $readmemh("tests/cases/dark_cur.hex", dark_cur_vectors);
+    $readmemh("tests/cases/dark_ref.hex", dark_ref_vectors);
+    $readmemh("tests/cases/dark.hex", dark_words);
+    for (int a = 0; a < DARK_SCANS * DARK_LINES; a++) begin
+      for (int x = 0; x < PIXELS; x++) begin
+        current_line[x] = dark_cur_vectors[a * PIXELS + x];
+        reference_line[x] = dark_ref_vectors[a * PIXELS + x];
+      end
+      void'(cur_driver.add_source(current_line));
+      void'(ref_driver.add_source(reference_line));
+    end
+    for (int b = 0; b < DARK_SCANS; b++) begin
+      dark_shift[b] = real'(signed'(dark_words[3 * b])) / 1000.0;
+      dark_init[b] = int'(signed'(dark_words[3 * b + 1]));
+      dark_noise[b] = real'(dark_words[3 * b + 2]) / 1000.0;
+    end
+
     // fraction sweep, read by the model self-check only
     $readmemh("tests/cases/sweep_cur.hex", sweep_cur_vectors);
     $readmemh("tests/cases/sweep_ref.hex", sweep_ref_vectors);
@@ -1244,8 +1271,8 @@ module octa_tb;
   endfunction
 
   // Model self-check at every lag count the RTL allows: known shifts, far ones included, and zero
-  // decorrelation for identical A-lines. The B-scans carry the centre and M from A-line to A-line as
-  // the engine does, with M at its reset value for the first A-line.
+  // decorrelation for identical A-lines. Every A-line takes M from its own reference, and the B-scans
+  // carry the centre from A-line to A-line as the engine does.
   task automatic check_model();
     int lag_counts [5] = '{12, 14, 16, 18, 20};
     int sweep_lags [3] = '{12, 14, 20};
@@ -1267,30 +1294,27 @@ module octa_tb;
     modes.lo = -256;
     modes.hi = 255;
 
-    // vector pairs, each around its own shift, as the first A-line after reset and after a like one
+    // vector pairs, each around its own shift
     for (int p = 0; p < PAIRS; p++) begin
       int centre = (pair_shift[p] + 8) >>> 4;
-      int means [2];
+      int mean;
       source_lines(p, current_line, reference_line);
       amplitudes(current_line, current_amp);
       amplitudes(reference_line, reference_amp);
-      means = '{MEAN_RESET, mean_amplitude(current_amp)};
+      mean = mean_amplitude(reference_amp);
       foreach (lag_counts[n]) begin
-        foreach (means[j]) begin
-          correlate(current_amp, reference_amp, centre, means[j], sums, lag_counts[n]);
-          peak = track(sums, centre, modes, lag_counts[n]);
-          error = model_shift_error($sformatf("pair %0d with M %0d", p, means[j]), lag_counts[n], peak.shift,
-                                    real'(pair_shift[p]) / 16.0);
-          if (error > worst)
-            worst = error;
-          if (pair_identical[p]) begin
-            aline_results(current_line, reference_line, peak.shift, result);
-            if (peak.shift !== 16'h0000)
-              fail($sformatf("model self-check: identical A-lines give a shift at %0d lags", lag_counts[n]));
-            foreach (result[x])
-              if (result[x][15:8] != 0)
-                fail($sformatf("model self-check: identical A-lines give decorrelation %0d at pixel %0d", result[x][15:8], x));
-          end
+        correlate(current_amp, reference_amp, centre, mean, sums, lag_counts[n]);
+        peak = track(sums, centre, modes, lag_counts[n]);
+        error = model_shift_error($sformatf("pair %0d", p), lag_counts[n], peak.shift, real'(pair_shift[p]) / 16.0);
+        if (error > worst)
+          worst = error;
+        if (pair_identical[p]) begin
+          aline_results(current_line, reference_line, peak.shift, result);
+          if (peak.shift !== 16'h0000)
+            fail($sformatf("model self-check: identical A-lines give a shift at %0d lags", lag_counts[n]));
+          foreach (result[x])
+            if (result[x][15:8] != 0)
+              fail($sformatf("model self-check: identical A-lines give decorrelation %0d at pixel %0d", result[x][15:8], x));
         end
       end
     end
@@ -1298,7 +1322,6 @@ module octa_tb;
     // B-scans, tracked from the nearest whole pixel
     for (int b = 0; b < SCANS; b++) begin
       int centres [5];
-      int mean = MEAN_RESET;
       real scan_worst [5] = '{default: 0.0};
       foreach (centres[n])
         centres[n] = nearest_pixel(scan_shift[b]);
@@ -1307,14 +1330,13 @@ module octa_tb;
         amplitudes(current_line, current_amp);
         amplitudes(reference_line, reference_amp);
         foreach (lag_counts[n]) begin
-          correlate(current_amp, reference_amp, centres[n], mean, sums, lag_counts[n]);
+          correlate(current_amp, reference_amp, centres[n], mean_amplitude(reference_amp), sums, lag_counts[n]);
           peak = track(sums, centres[n], modes, lag_counts[n]);
           error = model_shift_error($sformatf("B-scan %0d A-line %0d", b, m), lag_counts[n], peak.shift, scan_shift[b]);
           if (error > scan_worst[n])
             scan_worst[n] = error;
           centres[n] += peak.step;
         end
-        mean = mean_amplitude(current_amp);
       end
       figures = "";
       foreach (lag_counts[n]) begin
@@ -1333,7 +1355,6 @@ module octa_tb;
       int first = 0;
       for (int b = 0; b < TISSUE_SCANS; b++) begin
         int centres [5];
-        int mean = MEAN_RESET;
         foreach (centres[n])
           centres[n] = rounded_pixel(tissue_shift[b]);
         for (int m = 0; m < tissue_lines[b]; m++) begin
@@ -1343,7 +1364,7 @@ module octa_tb;
           amplitudes(reference_line, reference_amp);
           foreach (lag_counts[n]) begin
             real offset;
-            correlate(current_amp, reference_amp, centres[n], mean, sums, lag_counts[n]);
+            correlate(current_amp, reference_amp, centres[n], mean_amplitude(reference_amp), sums, lag_counts[n]);
             peak = track(sums, centres[n], modes, lag_counts[n]);
             error = model_shift_error(name, lag_counts[n], peak.shift, tissue_shift[b], 1.0);
             if (error > tissue_worst[n])
@@ -1357,7 +1378,6 @@ module octa_tb;
             if (offset > 1.0)
               fail($sformatf("model self-check: %s at %0d lags, centre %0d", name, lag_counts[n], centres[n]));
           end
-          mean = mean_amplitude(current_amp);
         end
         first += tissue_lines[b];
       end
@@ -1368,21 +1388,21 @@ module octa_tb;
     $display("model: %0d fading-tissue B-scans, %0d A-lines, worst error by lag count,%s", TISSUE_SCANS, TISSUE_ALINES,
              figures);
 
-    // Fraction sweep, each reference against its own centre, with M the mean of the current A-line
+    check_model_after_dark(modes);
+
+    // Fraction sweep, each reference against its own centre
     for (int c = 0; c < SWEEP_CENTRES; c++) begin
       int centre = int'(signed'(sweep_words[c]));
-      int mean;
       for (int x = 0; x < PIXELS; x++)
         current_line[x] = sweep_cur_vectors[c * PIXELS + x];
       amplitudes(current_line, current_amp);
-      mean = mean_amplitude(current_amp);
       for (int k = 0; k < SWEEP_STEPS; k++) begin
         real truth = real'(centre) + real'(k - SWEEP_STEPS / 2) / 16.0;
         for (int x = 0; x < PIXELS; x++)
           reference_line[x] = sweep_ref_vectors[(c * SWEEP_STEPS + k) * PIXELS + x];
         amplitudes(reference_line, reference_amp);
         foreach (sweep_lags[n]) begin
-          correlate(current_amp, reference_amp, centre, mean, sums, sweep_lags[n]);
+          correlate(current_amp, reference_amp, centre, mean_amplitude(reference_amp), sums, sweep_lags[n]);
           peak = track(sums, centre, modes, sweep_lags[n]);
           error = model_shift_error($sformatf("fraction sweep at %0.4f", truth), sweep_lags[n], peak.shift, truth);
           if (error > sweep_worst[n])
@@ -1395,6 +1415,106 @@ module octa_tb;
       figures = {figures, $sformatf(" %0d: %0.4f", sweep_lags[n], sweep_worst[n])};
     $display("model: fraction sweep, %0d shifts around each of %0d centres, worst error by lag count,%s", SWEEP_STEPS,
              SWEEP_CENTRES, figures);
+  endtask
+
+  // distance of a next centre from the true shift, failing above a pixel
+  function automatic real model_centre_error(string name, int lags, int centre, real truth);
+    real offset = real'(centre) - truth;
+    if (offset < 0.0)
+      offset = -offset;
+    if (offset > 1.0)
+      fail($sformatf("model self-check: %s at %0d lags, centre %0d", name, lags, centre));
+    return offset;
+  endfunction
+
+  // Fading tissue after dark A-lines, at every lag count. First each B-scan runs as the engine runs
+  // it, from its CENTRE_INIT through its two dark A-lines. Blank A-lines give equal sums and leave the
+  // centre in place, but noise alone moves it by arbitrary steps and can leave the true shift outside
+  // the lag range of the first tissue A-lines, where no M helps. The bound of a pixel, for the shift
+  // word and the next centre, holds for every tissue A-line whose lag range holds the true shift, and
+  // the others are counted. Then every tissue A-line is taken as the first after blank A-lines, from
+  // the rounded shift plus and minus 3, which is where M from the previous current A-line would be 0.
+  task automatic check_model_after_dark(input settings_t modes);
+    int lag_counts [5] = '{12, 14, 16, 18, 20};
+    aline_t current_line;
+    aline_t reference_line;
+    amp_t current_amp;
+    amp_t reference_amp;
+    sums_t sums;
+    peak_t peak;
+    real error;
+    real scan_worst [5] = '{default: 0.0};
+    real scan_centre_worst [5] = '{default: 0.0};
+    int outside [5] = '{default: 0};
+    real first_worst [5] = '{default: 0.0};
+    real first_centre_worst [5] = '{default: 0.0};
+    string figures;
+
+    for (int b = 0; b < DARK_SCANS; b++) begin
+      int centres [5];
+      foreach (centres[n])
+        centres[n] = dark_init[b];
+      for (int m = 0; m < DARK_LINES; m++) begin
+        string name = $sformatf("after-dark B-scan %0d (%0.3f pixels, noise %0.1f, CENTRE_INIT %0d), A-line %0d", b,
+                                dark_shift[b], dark_noise[b], dark_init[b], m);
+        source_lines(DARK_FIRST + b * DARK_LINES + m, current_line, reference_line);
+        amplitudes(current_line, current_amp);
+        amplitudes(reference_line, reference_amp);
+        foreach (lag_counts[n]) begin
+          int half = lag_counts[n] / 2;
+          bit in_range = dark_shift[b] >= real'(centres[n] - half) && dark_shift[b] <= real'(centres[n] + half - 1);
+          correlate(current_amp, reference_amp, centres[n], mean_amplitude(reference_amp), sums, lag_counts[n]);
+          peak = track(sums, centres[n], modes, lag_counts[n]);
+          if (m >= DARK_LEAD) begin
+            if (in_range) begin
+              error = model_shift_error(name, lag_counts[n], peak.shift, dark_shift[b], 1.0);
+              if (error > scan_worst[n])
+                scan_worst[n] = error;
+              error = model_centre_error(name, lag_counts[n], centres[n] + peak.step, dark_shift[b]);
+              if (error > scan_centre_worst[n])
+                scan_centre_worst[n] = error;
+            end else begin
+              outside[n]++;
+            end
+          end
+          centres[n] += peak.step;
+        end
+      end
+    end
+
+    for (int b = 0; b < DARK_SCANS; b++) begin
+      for (int m = DARK_LEAD; m < DARK_LINES; m++) begin
+        source_lines(DARK_FIRST + b * DARK_LINES + m, current_line, reference_line);
+        amplitudes(current_line, current_amp);
+        amplitudes(reference_line, reference_amp);
+        for (int side = -3; side <= 3; side += 6) begin
+          int centre = rounded_pixel(dark_shift[b]) + side;
+          string name = $sformatf("tissue A-line %0d of after-dark B-scan %0d (%0.3f pixels) first after blank ones from %0d",
+                                  m, b, dark_shift[b], centre);
+          foreach (lag_counts[n]) begin
+            correlate(current_amp, reference_amp, centre, mean_amplitude(reference_amp), sums, lag_counts[n]);
+            peak = track(sums, centre, modes, lag_counts[n]);
+            error = model_shift_error(name, lag_counts[n], peak.shift, dark_shift[b], 1.0);
+            if (error > first_worst[n])
+              first_worst[n] = error;
+            error = model_centre_error(name, lag_counts[n], centre + peak.step, dark_shift[b]);
+            if (error > first_centre_worst[n])
+              first_centre_worst[n] = error;
+          end
+        end
+      end
+    end
+
+    figures = "";
+    foreach (lag_counts[n])
+      figures = {figures, $sformatf(" %0d: %0.4f (centre %0.1f, %0d outside)", lag_counts[n], scan_worst[n],
+                                    scan_centre_worst[n], outside[n])};
+    $display("model: %0d B-scans after dark A-lines, worst error by lag count,%s", DARK_SCANS, figures);
+    figures = "";
+    foreach (lag_counts[n])
+      figures = {figures, $sformatf(" %0d: %0.4f (centre %0.1f)", lag_counts[n], first_worst[n], first_centre_worst[n])};
+    $display("model: %0d tissue A-lines first after blank ones, from either side, worst error by lag count,%s",
+             DARK_SCANS * (DARK_LINES - DARK_LEAD), figures);
   endtask
 
   // tests
@@ -2084,8 +2204,8 @@ module octa_tb;
     // Ends of the summed pixels. The current A-line has a weak pixel just inside the low end (centre -10)
     // or the high end (centre 20) and a strong one just outside it, against one reference pixel. Only the
     // inner pixel may count, which gives a step of -2 with no fraction. The outer one would win at -1 or -3.
-    // A blank current A-line without a reference goes first and sets M to 0, so that the zero pixels of
-    // the probe add nothing to the lags that see the reference pixel.
+    // The reference has a single pixel, so its M is 0 and the zero pixels of the probe add nothing to the
+    // lags that see it. A blank current A-line without a reference goes first.
     foreach (centres[e]) begin
       aline_t current_line;
       aline_t reference_line;
@@ -2119,74 +2239,180 @@ module octa_tb;
     read_settings_registers();
   endtask
 
-  // M after an A-line without a reference, a broken one and a pixel reset. The probe has one current
-  // pixel (code a) at the low end of the summed pixels for centre -10 and one reference pixel that lag -2
-  // sees there. Lags -1 and above see the reference pixel outside the summed pixels, and lags -3 and
-  // below see it against zero pixels, each adding -M times its code. The shift word is then
-  // 16 (-10 - 2) + floor(8 M / (2 a - M)), so it shows M.
-  task automatic test_mean();
+  // M probes. A probe A-line has one current pixel of code a at the low end of the summed pixels for its
+  // centre c, and a reference at a level of code l everywhere but one marker pixel, which lag -2 sees
+  // there. Every lag takes the same level term, lags -1 and above see the marker outside the summed
+  // pixels, and lags -3 and below see it against zero pixels, each adding -M times the marker's excess
+  // over the level. The shift word is then 16 (c - 2) + floor(8 M / (2 a - M)), so it shows M. The
+  // reference's own mean is l, and nothing else may move it.
+  function automatic int add_mean_probe(int centre, int level, output int expected, output int mean);
     aline_t current_line;
     aline_t reference_line;
-    logic [15:0] words [$];
-    longint first;
-    int centre = -10;
+    amp_t reference_amp;
+    peak_t peak;
     int inner = HALF - centre;
-    int level_source;
-    int level;
-    int probe;
     int code;
-    int expected;
-    string found = "";
-
     for (int x = 0; x < PIXELS; x++) begin
-      current_line[x] = pixel_word(300, 0);
-      reference_line[x] = 0;
-    end
-    level_source = cur_driver.add_source(current_line);
-    void'(ref_driver.add_source(reference_line));
-    level = compand(current_line[0]);
-    for (int x = 0; x < PIXELS; x++)
       current_line[x] = 0;
+      reference_line[x] = pixel_word(level, 0);
+    end
     current_line[inner] = pixel_word(2000, 0);
     reference_line[inner + centre - 2] = pixel_word(20000, 1000);
-    void'(cur_driver.add_source(current_line));
-    probe = ref_driver.add_source(reference_line);
     code = compand(current_line[inner]);
+    amplitudes(reference_line, reference_amp);
+    mean = mean_amplitude(reference_amp);
+    expected = 16 * (centre - 2) + (8 * mean) / (2 * code - mean);
+    peak = correlate_and_track(current_line, reference_line, centre, default_settings());
+    if (peak.shift !== sign16(expected))
+      fail($sformatf("model self-check: M probe at centre %0d with M %0d gives %0d/16, expected %0d/16", centre, mean,
+                     int'(signed'(peak.shift)), expected));
+    void'(cur_driver.add_source(current_line));
+    return ref_driver.add_source(reference_line);
+  endfunction
 
-    // a level A-line without a reference, then a broken blank one
+  function automatic void check_mean_words(string name, logic [15:0] words [$], int expected [$], int means [$],
+                                           inout string found);
+    if (words.size() != expected.size())
+      fail($sformatf("M probes %s: %0d shift words, expected %0d", name, words.size(), expected.size()));
+    foreach (words[m]) begin
+      found = {found, $sformatf(" %0d/16", int'(signed'(words[m])))};
+      if (m < expected.size() && words[m] !== sign16(expected[m]))
+        fail($sformatf("M probes %s: probe %0d gives %0d/16, expected %0d/16 (M %0d)", name, m, int'(signed'(words[m])),
+                       expected[m], means[m]));
+    end
+  endfunction
+
+  task automatic test_mean();
+    aline_t bright_line;
+    logic [15:0] words [$];
+    int levels [4] = '{300, 120, 600, 60};
+    int probes [4];
+    int expected [$];
+    int means [$];
+    int centre = -4;
+    int bright;
+    int alone;
+    int alone_expected;
+    int alone_mean;
+    longint first;
+    string found;
+
+    for (int x = 0; x < PIXELS; x++)
+      bright_line[x] = pixel_word(20000, 0);
+    void'(cur_driver.add_source(bright_line));
+    bright = ref_driver.add_source(bright_line);
+    foreach (levels[m]) begin
+      int word;
+      int mean;
+      probes[m] = add_mean_probe(centre - 2 * m, levels[m], word, mean);
+      expected.push_back(word);
+      means.push_back(mean);
+    end
+    alone = add_mean_probe(-10, levels[0], alone_expected, alone_mean);
+
+    // A bright current A-line without a reference, then four probes back to back at four levels, each
+    // stepping the centre down by 2. Every reference after the first starts 4 cycles ahead of the
+    // cur_sol before its own, so that at each pairing the next reference is already being written.
+    // The centre stays above -LAGS, so that staging has a bound.
     wait_idle();
     reg_write(ADDR_INIT, sign16(centre));
     #(1.5 * SETTLE_NS);
     first = cycle + 1100;
-    plan_cur(first, level_source, 1);
-    plan_burst(1, first + CUR_SPACING, BLANK, 0, 1, 600, -1);
-    plan_aline(first + 2 * CUR_SPACING, probe, 1, 0);
+    plan_cur(first, bright, 1);
+    foreach (probes[m])
+      plan_aline(first + (m + 1) * CUR_SPACING, probes[m], m == 0, m == 0 ? 0 : -4);
     collect_shift_words(words);
-    expected = 16 * (centre - 2) + (8 * level) / (2 * code - level);
-    if (words.size() != 1 || words[0] !== sign16(expected))
-      fail($sformatf("M after a broken A-line: %0d shift words, the first %0d/16, expected %0d/16 (M %0d)", words.size(),
-                     words.size() > 0 ? int'(signed'(words[0])) : 0, expected, level));
-    foreach (words[m])
-      found = {found, $sformatf(" %0d/16", int'(signed'(words[m])))};
+    found = "";
+    check_mean_words("after a bright current A-line", words, expected, means, found);
+    $display("M probes after a bright current A-line (M %0d %0d %0d %0d), shift words:%s", means[0], means[1], means[2],
+             means[3], found);
     status_check_and_clear();
 
-    // M back at its reset value
+    // a blank current A-line without a reference and a bright reference that breaks after 600 pixels
+    reg_write(ADDR_INIT, sign16(-10));
+    #(1.5 * SETTLE_NS);
+    first = cycle + 1100;
+    plan_cur(first, BLANK, 1);
+    plan_burst(0, first, bright, 1, 1, 600, -1);
+    plan_aline(first + 2 * CUR_SPACING, alone, 1, 0);
+    collect_shift_words(words);
+    found = "";
+    check_mean_words("after a blank A-line and a broken reference", words, '{alone_expected}, '{alone_mean}, found);
+    status_check_and_clear();
+
+    // a pixel reset
     pulse_resets(1, 0, RESET_MIN_NS);
     #(2 * SETTLE_NS);
-    plan_aline(cycle + 1100, probe, 1, 0);
+    plan_aline(cycle + 1100, alone, 1, 0);
     collect_shift_words(words);
-    expected = 16 * (centre - 2) + (8 * MEAN_RESET) / (2 * code - MEAN_RESET);
-    if (words.size() != 1 || words[0] !== sign16(expected))
-      fail($sformatf("M after a pixel reset: %0d shift words, the first %0d/16, expected %0d/16", words.size(),
-                     words.size() > 0 ? int'(signed'(words[0])) : 0, expected));
-    foreach (words[m])
-      found = {found, $sformatf(" %0d/16", int'(signed'(words[m])))};
-    $display("M probes after a broken A-line (M %0d) and a pixel reset (M %0d), shift words:%s", level, MEAN_RESET, found);
+    check_mean_words("after a pixel reset", words, '{alone_expected}, '{alone_mean}, found);
+    $display("M probes after a blank A-line and a broken reference, and after a pixel reset (M %0d), shift words:%s",
+             alone_mean, found);
     read_status_registers();
   endtask
 
+  // Back-to-back B-scans at -6.5 pixels from CENTRE_INIT -10, each of two blank A-lines and one tissue
+  // A-line. Every tissue A-line of the after-dark vectors at -6.5 comes once, so each meets the
+  // correlator as the first after blank A-lines, where the mean of the previous current A-line would
+  // be 0. The blank A-lines must leave the centre at -10, and every tissue A-line must give a shift
+  // word within a pixel of -6.5.
+  task automatic test_after_dark();
+    real truth = -6.5;
+    int init = -10;
+    int tissue [$];
+    logic [15:0] words [$];
+    longint first;
+    string found = "";
+
+    for (int b = 0; b < DARK_SCANS; b++)
+      if (dark_words[3 * b] == 32'hFFFF_E69C)
+        for (int m = DARK_LEAD; m < DARK_LINES; m++)
+          tissue.push_back(DARK_FIRST + b * DARK_LINES + m);
+    if (tissue.size() == 0)
+      fail("after-dark B-scans: no vectors at -6.5 pixels");
+
+    wait_idle();
+    reg_write(ADDR_MODE, 16'h0003);
+    reg_write(ADDR_LO, 16'hFF00);
+    reg_write(ADDR_HI, 16'h00FF);
+    reg_write(ADDR_INIT, sign16(init));
+    #(1.5 * SETTLE_NS);
+
+    first = cycle + 1100;
+    foreach (tissue[i]) begin
+      longint k = first + 3 * i * CUR_SPACING;
+      plan_aline(k, BLANK, 1, 0);
+      plan_aline(k + CUR_SPACING, BLANK, 0, 0);
+      plan_aline(k + 2 * CUR_SPACING, tissue[i], 0, 0);
+    end
+    collect_shift_words(words);
+
+    if (words.size() != 3 * tissue.size())
+      fail($sformatf("after-dark B-scans: %0d shift words, expected %0d", words.size(), 3 * tissue.size()));
+    foreach (words[m]) begin
+      real shift = real'(int'(signed'(words[m]))) / 16.0;
+      if (m % 3 != 2) begin
+        if (words[m] !== sign16(16 * init))
+          fail($sformatf("after-dark B-scans: blank A-line %0d shift word %0.4f pixels, expected %0d", m, shift, init));
+      end else begin
+        found = {found, $sformatf(" %0.4f", shift)};
+        if (shift > truth + 1.0 || shift < truth - 1.0)
+          fail($sformatf("after-dark B-scans: tissue A-line %0d shift word %0.4f pixels, true shift %0.3f", m / 3, shift,
+                         truth));
+      end
+    end
+    $display("after blank A-lines at %0.3f pixels from CENTRE_INIT %0d, tissue shift words:%s", truth, init, found);
+    read_status_registers();
+
+    // default limits and c0 again for the tests that follow
+    reg_write(ADDR_LO, sign16(-64));
+    reg_write(ADDR_HI, 16'd63);
+    reg_write(ADDR_INIT, 16'd0);
+    #(1.5 * SETTLE_NS);
+  endtask
+
   // A back-to-back B-scan of fresh fading tissue at -1.5 pixels from CENTRE_INIT -2, as the first
-  // A-lines after the start-up reset (M at 150). On raw amplitude products the slope of the tissue's
+  // A-lines after the start-up reset. On raw amplitude products the slope of the tissue's
   // mean profile pulls the arg-max to the shallow end lag, and the centre runs away by H pixels a line.
   // Every shift word must stay within a pixel of the true shift.
   task automatic test_fading_tissue();
@@ -2227,12 +2453,13 @@ module octa_tb;
   endtask
 
   // Window load probes, one B-scan whose steps reach both ends of the lag range, so that windows are
-  // taken at offsets from -H to H-1 out of the staged span. Each current A-line has a single pixel, at
-  // x = 0, which meets only the loaded window. Its reference holds one weak marker inside the window
-  // span, at lag `markers[m]`, and is bright everywhere else, so a window entry taken from a staged
-  // position outside the span wins the arg-max, and one that loses the marker moves the step to 0.
-  // Over the B-scan the marker lands on 16 of the 27 staged positions that a window can use. The centre
-  // stays at H or above, so pixel 0 is summed, and every shift word must be the next centre exactly.
+  // taken at offsets from -H to H-1 out of the staged span. Each reference holds one weak marker inside
+  // the window span, at lag `markers[m]`, and is bright everywhere else, so a window entry taken from a
+  // staged position outside the span wins the arg-max, and one that loses the marker moves the step to 0.
+  // The current A-line has a brighter pixel at x = 0 and every other pixel at the code M of its
+  // reference, so only pixel 0 adds to the sums and it meets only the loaded window. Over the B-scan the
+  // marker lands on 16 of the 27 staged positions that a window can use. The centre stays at H or above,
+  // so pixel 0 is summed, and every shift word must be the next centre exactly.
   task automatic test_window_load();
     int markers [16] = '{12, 4, 11, 1, 0, 0, 2, 11, 11, 10, 13, 13, 12, 2, 2, 6};
     int centre;
@@ -2253,14 +2480,22 @@ module octa_tb;
     foreach (markers[m]) begin
       aline_t current_line;
       aline_t reference_line;
-      for (int x = 0; x < PIXELS; x++) begin
-        current_line[x] = 0;
+      amp_t reference_amp;
+      int mean;
+      word_t level;
+      for (int x = 0; x < PIXELS; x++)
         reference_line[x] = pixel_word(20000, 1000);
-      end
-      current_line[0] = pixel_word(20000, 0);
       for (int i = 0; i < LAGS; i++)
         reference_line[centre - HALF + i] = 0;
       reference_line[centre - HALF + markers[m]] = pixel_word(2000, 0);
+      amplitudes(reference_line, reference_amp);
+      mean = mean_amplitude(reference_amp);
+      level = pixel_word((16 + mean % 16) << (mean / 16 - 4), 0);
+      if (compand(level) != mean)
+        fail($sformatf("window load probe %0d: no pixel of code %0d", m, mean));
+      for (int x = 0; x < PIXELS; x++)
+        current_line[x] = level;
+      current_line[0] = pixel_word(32767, 32767);
       void'(cur_driver.add_source(current_line));
       source = ref_driver.add_source(reference_line);
       plan_aline(first + m * CUR_SPACING, source, m == 0, 0);
@@ -2310,6 +2545,9 @@ module octa_tb;
     longint first;
     int source;
     int probe_means [2] = '{0, 255};
+    amp_t current_amp;
+    amp_t reference_amp;
+    sums_t sums;
 
     first = cycle + 1100;
     for (int k = 0; k < 15; k++) begin
@@ -2322,9 +2560,12 @@ module octa_tb;
         reference_line[x] = ref_driver.word(source, x);
       end
       // Both reference pixels lie inside every lag's span, so M takes the same from every sum, and the
-      // probe must give 32 whatever A-line came before it.
+      // probe must give 32 at any M, not only at its own reference's 0.
+      amplitudes(current_line, current_amp);
+      amplitudes(reference_line, reference_amp);
       foreach (probe_means[j]) begin
-        peak = correlate_and_track(current_line, reference_line, 0, probe_means[j], default_settings());
+        correlate(current_amp, reference_amp, 0, probe_means[j], sums);
+        peak = track(sums, 0, default_settings());
         if (peak.shift !== 16'd32)
           fail($sformatf("model self-check: compander probe %0d with M %0d gives shift %0d, expected 32", k,
                          probe_means[j], int'(signed'(peak.shift))));
@@ -2606,7 +2847,10 @@ module octa_tb;
         test_registers();
         test_settings_bound();
       end
-      "boundaries": test_boundaries();
+      "boundaries": begin
+        test_after_dark();
+        test_boundaries();
+      end
       default: fail({"unknown test ", test_name});
     endcase
 
