@@ -2103,9 +2103,11 @@ module octa_tb;
     int half_left;
     int five_left;
     int one_left;
+    int four_left;
+    int one_right;
 
-    // absolute shifts, following the centre 0, 0, 0, -1, 0, 1, -2, -2, H-3, -3, -3, -3, then 0, -2 and -4
-    // for the last three, whose fractions -8, -5 and -1 reach warp phases 8, 5 and 1
+    // absolute shifts, following the centre 0, 0, 0, -1, 0, 1, -2, -2, H-3, -3, -3, -3, then 0, -2, -4, -6
+    // and -8 for the last five, whose fractions -8, -5, -1, -4 and +1 reach warp phases 8, 5, 1, 4 and 15
     tie_a = add_impulses('{-1, 1}, '{20000, 20000});
     step_up = add_impulses('{0}, '{20000});
     tie_b = add_impulses('{1, -2}, '{20000, 20000});
@@ -2118,10 +2120,12 @@ module octa_tb;
     half_left = add_impulses('{-3, -2}, '{20000, 20000});
     five_left = add_impulses('{-5, -4}, '{2000, 20000});
     one_left = add_impulses('{-7, -6}, '{22, 20000}, 0);
+    four_left = add_impulses('{-9, -8}, '{1344, 20000});
+    one_right = add_impulses('{-9, -8}, '{20000, 22}, 0);
 
     first = cycle + 1100;
     sources = '{BLANK, BLANK_CURRENT, tie_a, step_up, tie_b, tie_c, tie_d, end_high, end_low, beyond, fraction, 0,
-                half_left, five_left, one_left};
+                half_left, five_left, one_left, four_left, one_right};
     void'(plan_scan(first, sources));
     wait_idle();
     read_status_registers();

@@ -62,6 +62,8 @@ module octa_track_scope #(
   logic        ref_start_sob;
   logic        ref_done;
   logic        ref_broken;
+  logic [7:0]  ref_amp;
+  logic        ref_amp_valid;
 
   logic                           correlate;
   logic                           load;
@@ -104,6 +106,8 @@ module octa_track_scope #(
     .ref_start_sob   (ref_start_sob),
     .ref_done        (ref_done),
     .ref_broken      (ref_broken),
+    .ref_amp         (ref_amp),
+    .ref_amp_valid   (ref_amp_valid),
     .cur_frame_error (cur_frame_error),
     .ref_frame_error (ref_frame_error)
   );
@@ -114,14 +118,16 @@ module octa_track_scope #(
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
-    .cur_start     (cur_start),
     .cur_amp       (cur_amp),
     .cur_amp_valid (cur_amp_valid),
     .cur_done      (cur_done),
     .cur_broken    (cur_broken),
     .ref_start     (ref_start),
     .ref_start_buf (ref_start_buf),
+    .ref_done      (ref_done),
     .ref_broken    (ref_broken),
+    .ref_amp       (ref_amp),
+    .ref_amp_valid (ref_amp_valid),
     .ref_wr_en     (ref_wr_en),
     .ref_wr_addr   (ref_wr_addr),
     .correlate     (correlate),
