@@ -4,9 +4,9 @@ Verification
 The bench and the reference model were written from the specification, apart
 from the RTL. The model (``model/octa_model_pkg.sv``) computes every
 result of an A-line pair bit-exactly and follows the centre, staging,
-window-load and pairing rules, and the mean amplitude M of the last
-complete current A-line, as a small state machine driven by A-line
-events. The bench (``tb/octa_tb.sv``) drives both streams and the register
+window-load and pairing rules as a small state machine driven by A-line
+events. It takes M of every correlated A-line from that A-line's own
+reference. The bench (``tb/octa_tb.sv``) drives both streams and the register
 port, and checks every result pixel, every shift word, the result framing
 and latencies, and every register read against it.
 
@@ -33,22 +33,23 @@ run                 what it covers
 ``limits``          limits moved around the centre, clamped step, c0 during a B-scan, MODE,
                     lo above hi
 ``corners``         a back-to-back B-scan of fading tissue at -1.5 pixels, compander probes,
-                    blank pairs, ties, end lags, fractions of -8, -5 and -1 sixteenths (warp
-                    phases 8, 5 and 1), centre at 255 and -256, back-to-back B-scans of
-                    tissue at +30.3, -120.6 and +60.4 pixels, both ends of the summed pixels, M
-                    after an A-line without a reference, a broken one and a pixel reset, window
-                    load probes at offsets from -7 to 6
+                    blank pairs, ties, end lags, fractions of -8, -5, -1, -4 and +1 sixteenths
+                    (warp phases 8, 5, 1, 4 and 15), centre at 255 and -256, back-to-back
+                    B-scans of tissue at +30.3, -120.6 and +60.4 pixels, both ends of the
+                    summed pixels, M probes of level references (see below), window load probes
+                    at offsets from -7 to 6
 ``registers``       ID, read-back, unmapped addresses, W1C, fast host, c0 with ``clk_pix``
                     stopped, the 1 us bound of a settings write and the bound of a write to a
                     quiet port (see below)
-``boundaries``      B-scans back to back without fly-back, two consecutive A-lines with sob,
+``boundaries``      32 B-scans of two blank A-lines and one tissue A-line at -6.5 pixels,
+                    B-scans back to back without fly-back, two consecutive A-lines with sob,
                     double writes during a copy, a pixel reset in the cycle of a launch
 ==================  =============================================================================
 
-The twelve runs take 10.2 s together in sign-off's bench check
-(``rtl_simulation_s``, run tb-8, with other jobs running on the same
+The twelve runs take 11.6 s together in sign-off's bench check
+(``rtl_simulation_s``, run tb-9, with other jobs running on the same
 machine), against the 40 s that sign-off allows for all of them, and the
-corners run is the longest at 2.6 s.
+corners run is the longest at 2.7 s.
 
 Every output is checked in every cycle, not only while something is present.
 The result port is compared with the model at each falling edge of
@@ -91,9 +92,11 @@ taken.
 The window load probes check that each window is taken from the right
 staged positions. They form one B-scan of 16 A-lines from c0 = 30 whose
 steps reach -7 and +6, so that windows are loaded at offsets from -7 to 6.
-Each current A-line has a single pixel, at x = 0, so only the window as
-loaded enters the sums. Its reference is bright (code 228) everywhere except the window span, which
-is 0 apart from one weak marker (code 175) at a chosen lag. A window entry
+Each reference is bright (code 228) everywhere except the window span, which
+is 0 apart from one weak marker (code 175) at a chosen lag, and its M is
+225. The current A-line has a pixel of code 248 at x = 0 and every other
+pixel at code 225, so only pixel 0 adds to the sums and it meets only the
+window as loaded. A window entry
 taken from a staged position outside the span then wins the arg-max, and an
 entry that loses the marker leaves all sums at 0 and the step at 0. Over
 the B-scan the marker lies on 16 of the 27 staged positions that a window
@@ -163,6 +166,12 @@ from fixed seeds:
   layers l of exp(-((x - l)/40)^2) exp(-x/900)), where A is 1,000 to 7,000
   per A-line. The reference is the same A-line moved by the shift with cubic
   interpolation and zero outside it, plus noise of deviation 30 on I and Q.
+- twelve B-scans after dark A-lines (``dark*.hex``, seed 4160). Each has two
+  dark A-lines, current and reference alike, ahead of eight A-lines of the
+  fading tissue above. The dark A-lines are blank, or noise alone of
+  deviation 3 on I and Q. For each of the shifts -6.5, +3.4 and -44.7 and
+  each kind of dark A-line, one B-scan has CENTRE_INIT at the shift rounded
+  half away from zero plus 3 and one at minus 3.
 - a fraction sweep (``sweep*.hex``). For each of the centres 0, 17 and -90,
   one A-line of the same tissue with grains about 2.5 pixels long is moved by
   the centre plus k/16 pixels, k = -16 to 16.
@@ -170,25 +179,38 @@ from fixed seeds:
 Before every run the bench checks the model on all of them, because the
 model's correlator and peak tracker take the lag count as an argument. The
 pairs, the speckle B-scans and the fading-tissue B-scans are checked at each
-legal lag count (12, 14, 16, 18 and 20), and the sweep at 12, 14 and 20. Each
-pair is correlated around its shift rounded to a whole pixel, once with M at
-150 (the first A-line after reset) and once with M the mean of its own
-current A-line (an A-line after a like one). Each B-scan starts from its
-rounded shift, with M at 150, and carries the centre by every A-line's step
-and M from A-line to A-line, as the engine does. Each sweep reference is
-correlated around its centre with M the mean of the sweep's current A-line.
+legal lag count (12, 14, 16, 18 and 20), and the sweep at 12, 14 and 20.
+Every correlation takes M from its own reference. Each pair is correlated
+around its shift rounded to a whole pixel. Each B-scan starts from its
+rounded shift and carries the centre by every A-line's step, as the engine
+does. Each sweep reference is correlated around its centre.
+
+The after-dark B-scans are checked twice at every lag count. First each
+runs as the engine runs it, from its CENTRE_INIT through the two dark
+A-lines. Blank A-lines give equal sums and leave the centre in place. Noise
+alone moves it by arbitrary steps, and can leave the true shift outside the
+lag range of the first tissue A-lines, where no M can help. The bound
+therefore holds for every tissue A-line whose lag range C - H to C + H - 1
+holds the true shift, and the others are counted. Then each of the 96
+tissue A-lines is taken as the first after blank A-lines, from the rounded
+shift plus and minus 3. That is the case in which M from the previous
+current A-line would be 0.
 
 =================================  ==========================  =====================================
 vectors                            bound                       worst error (pixel)
 =================================  ==========================  =====================================
-pairs and speckle B-scans          4/16 of the true shift      0.1875 at every lag count
-fading-tissue B-scans              1 pixel, for the shift      0.4000 at every lag count, the next
-                                   word and the next centre    centre 0.5 from the true shift
+pairs and speckle B-scans          4/16 of the true shift      0.1750 at every lag count
+fading-tissue B-scans              1 pixel, for the shift      0.3375 at 12 lags, 0.4000 at 14 to 20,
+                                   word and the next centre    the next centre 0.5
+after-dark B-scans, as run         1 pixel, for the shift      0.4000 at every lag count, the next
+                                   word and the next centre,   centre 0.5. Outside the lag range:
+                                   inside the lag range        12, 2, 2, 2 and 1 tissue A-lines
+after-dark tissue A-lines, each    1 pixel, for the shift      0.4000 at every lag count, the next
+first after blank ones             word and the next centre    centre 0.5
 fraction sweep                     4/16 of the true shift      0.1875 at 12, 14 and 20 lags
 =================================  ==========================  =====================================
 
-The identical pair must also give shift 0 and no decorrelation at any pixel,
-with either M. The self-check prints the worst error of each speckle B-scan
+The identical pair must also give shift 0 and no decorrelation at any pixel. The self-check prints the worst error of each speckle B-scan
 by lag count. It is 0.175 pixel for +30.3 and 0.15 for -120.6 and +60.4, the
 same at every lag count. The fading-tissue B-scans start from the shift
 rounded half away from zero (-2 for -1.5). Their worst error is in the +45.6
@@ -198,8 +220,7 @@ pixel wide, so the parabolic fit finds little fraction, and +0.75, +3.3 and
 tissue with grains, whose peak spans its neighbours.
 
 The corners run begins with the fading-tissue B-scan at -1.5 pixels as the
-first A-lines after the start-up reset, so M is 150 for the first of them.
-MODE 3, CENTRE_LO -256, CENTRE_HI 255 and CENTRE_INIT -2 are written 1.5 us
+first A-lines after the start-up reset. MODE 3, CENTRE_LO -256, CENTRE_HI 255 and CENTRE_INIT -2 are written 1.5 us
 before it. The 16 A-lines run back to back, ``cur_sol`` of A-line m in cycle
 k + 1,040 m with ``cur_sob`` and ``ref_sob`` on the first, and each reference
 starts exactly 1,040 cycles before its A-line. Besides the usual comparison
@@ -214,25 +235,55 @@ of the summed pixels, the current pixels whose lag positions all lie inside
 the A-line. The current A-line has a weak pixel just inside the low end
 (centre -10) or the high end (centre 20) and a strong one just outside it,
 against a single reference pixel, so the shift word must be exactly two
-pixels below the centre. Each probe follows a blank current A-line without a
-reference, which sets M to 0, so the zero pixels of the probe add nothing to
-the sums.
+pixels below the centre. The reference has a single pixel, so its M is 0
+and the zero pixels of the probe add nothing to the sums. Each probe follows
+a blank current A-line without a reference.
 
-The M probes check the rules for M at the ports. A probe A-line has one
-current pixel of code a = 175 at the low end of the summed pixels for centre
--10 and one reference pixel that lag -2 sees there. The lags from -1 up see
-the reference pixel outside the summed pixels and add 0, and the lags from -3
-down see it against zero pixels and add -M times its code. The shift word is
-then 16 (-10 - 2) + floor(8 M / (2 a - M)). The first probe follows a level
-A-line (code 130 at every pixel) without a reference and a broken blank
-A-line of 600 pixels, and must give -188/16 (M 130). The second follows a
-pixel reset of 160 ns and must give -186/16 (M 150).
+The M probes check at the ports that M is the mean of the paired reference
+and of nothing else. A probe A-line has one current pixel of code a = 175 at
+the low end of the summed pixels for its centre c. Its reference is at a
+level of code l at every pixel but one marker (code 228), which lag -2 sees
+there, so M is l. Every lag takes the same level term. The lags from -1 up
+see the marker outside the summed pixels, and the lags from -3 down see it
+against zero pixels and add -M times its excess over the level. The shift
+word is then 16 (c - 2) + floor(8 M / (2 a - M)).
+
+=======================================================  ==================  ======================
+sequence                                                 M of the probes     shift words (1/16)
+=======================================================  ==================  ======================
+a bright current A-line (code 227) without a reference,  130, 110, 146, 94   -92, -125, -155, -190
+then four probes back to back from c = -4
+a blank current A-line without a reference and a bright  130                 -188
+reference broken after 600 pixels, then a probe at -10
+a pixel reset of 160 ns, then the same probe             130                 -188
+=======================================================  ==================  ======================
+
+In the back-to-back probes each reference after the first starts 4 cycles
+ahead of the ``cur_sol`` before its own, so at each pairing the next
+reference is already being written into another buffer. A mean taken from
+the buffer being written, or from the previous current A-line, gives other
+words. These probes replace those of the earlier rule, which read M after a
+level current A-line without a reference, a broken current A-line and a
+pixel reset (150).
+
+The boundaries run begins with 32 B-scans back to back, each of two blank
+A-lines and one tissue A-line at -6.5 pixels, from CENTRE_INIT -10 with
+MODE 3, CENTRE_LO -256 and CENTRE_HI 255. Every tissue A-line of the
+after-dark vectors at -6.5 comes once, as the first after blank A-lines.
+The shift words of the blank A-lines must be -160 (the centre stays at -10),
+and every tissue shift word must lie within one pixel of -6.5. The engine
+gives -6.69 to -6.31. The after-dark B-scans as generated, with eight tissue
+A-lines after the dark ones, would not show the earlier rule's fault on
+these vectors, because only their first tissue A-line sees M of a blank
+A-line and none of the four at -6.5 runs away.
 
 Run tb-6 records the self-check, the speckle B-scans and the end probes
 failing on a correlator and model that sum over all 1,024 pixels with zero
 fill, or that move either end of the summed pixels by one. Run tb-7 records
 the self-check, the fading-tissue B-scan and the M probes failing on raw
-amplitude products.
+amplitude products. Run tb-9 records the after-dark engine test and the new
+M probes failing on the RTL with M from the previous current A-line, and
+the self-check failing with M at 0 for the tissue A-lines after blank ones.
 
 Reset and scan simulations
 --------------------------
@@ -276,7 +327,10 @@ of one chain, drops one from another and ties one scan input low, and
 passes only if exactly those chains fail. ``make scan_shift`` runs it and
 its self-test on the final netlist.
 
-Both checks ran on the final netlists of A and B in run full-15: the scan
+On the RTL of commit 27bcc6d the reset check does not compile, because
+Icarus rejects the reset of the correlator's three M registers written as
+one assignment pattern (``'{default: '0}``), so the check and its self-test
+fail (run tb-9). Both checks ran on the final netlists of A and B in run full-15: the scan
 check shifted all 8 chains (five of 888, two of 887 and 129 flops) and the
 reset check passed 4 of 4 on each.
 
@@ -285,10 +339,11 @@ Mutants
 
 Sign-off's mutants check catches 26 of 30 mutants over all modules on this
 bench, against a bar of 26, and 16 of 20 in control logic (bar 14), on the
-RTL of commit 1ea3f60 (``signoff run --only mutants``, record
-``runs/tb-7.rst``). The survivors are numbered as that draw numbers them:
-13, 21, 27, 28, 100, 107, 108 and 109. Survivor 109 is the one that runs
-proof-2 and tb-6 call 108. Survivor 108 is new with the mean-subtracted
+RTL of commit 27bcc6d (``signoff run --only mutants``, record
+``runs/tb-9.rst``). The survivors are numbered as the draw of run tb-7
+numbers them: 13, 21, 27, 28, 100, 107, 108 and 109. The draw of run tb-9
+calls 21 survivor 20, and none of its mutants lies in the logic of M.
+Survivor 109 is the one that runs proof-2 and tb-6 call 108. Survivor 108 is new with the mean-subtracted
 correlator, and the proof below shows that no input can reveal it. The
 window load probes and the two-field settings copy catch two mutants that
 the RTL of commit 0ca393e added to the draw (a window entry loaded from the
@@ -389,7 +444,7 @@ and passes only on a counterexample, which comes in frame 3.
        until near the end of the reference instead of queueing zero codes
        at once. By a count of the latencies the queue still holds its first
        code before the first shift, by a few cycles at the earliest pairing.
-     - Fails at the correlator's scope in 12 s: a window loaded in the first
+     - Fails at the correlator's scope (774 s in run tb-9): a window loaded in the first
        cycle after reset, before any reference write, lets the mutant read
        position 0. Every scope with the read requests as outputs also sees
        the later reads after a fly-back. Listed miss.
