@@ -416,7 +416,9 @@ module octa_correlator #(
       ref_start_delay <= '0;
       ref_done_delay  <= '0;
       reference_total <= '0;
-      reference_mean  <= '{default: '0};
+      for (int b = 0; b < 3; b++) begin
+        reference_mean[b] <= '0;
+      end
     end else begin
       ref_start_delay <= {ref_start_delay[0], ref_start};
       ref_done_delay  <= {ref_done_delay[0], ref_done};
