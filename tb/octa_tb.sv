@@ -1427,13 +1427,12 @@ module octa_tb;
     return offset;
   endfunction
 
-  // Fading tissue after dark A-lines, at every lag count. First each B-scan runs as the engine runs
-  // it, from its CENTRE_INIT through its two dark A-lines. Blank A-lines give equal sums and leave the
-  // centre in place, but noise alone moves it by arbitrary steps and can leave the true shift outside
-  // the lag range of the first tissue A-lines, where no M helps. The bound of a pixel, for the shift
-  // word and the next centre, holds for every tissue A-line whose lag range holds the true shift, and
-  // the others are counted. Then every tissue A-line is taken as the first after blank A-lines, from
-  // the rounded shift plus and minus 3, which is where M from the previous current A-line would be 0.
+  // Fading tissue after dark A-lines, at every lag count. The first tissue A-line of each B-scan carries
+  // the sob, so its window load sets the centre to CENTRE_INIT clamped to the limits whatever the dark
+  // A-lines did to it. Each B-scan therefore starts there and runs its eight tissue A-lines, and every
+  // shift word and every next centre must lie within a pixel of the true shift. Then every tissue A-line
+  // is taken as the first after blank A-lines, from the rounded shift plus and minus 3, which is where M
+  // from the previous current A-line would be 0.
   task automatic check_model_after_dark(input settings_t modes);
     int lag_counts [5] = '{12, 14, 16, 18, 20};
     aline_t current_line;
@@ -1445,7 +1444,6 @@ module octa_tb;
     real error;
     real scan_worst [5] = '{default: 0.0};
     real scan_centre_worst [5] = '{default: 0.0};
-    int outside [5] = '{default: 0};
     real first_worst [5] = '{default: 0.0};
     real first_centre_worst [5] = '{default: 0.0};
     string figures;
@@ -1453,31 +1451,23 @@ module octa_tb;
     for (int b = 0; b < DARK_SCANS; b++) begin
       int centres [5];
       foreach (centres[n])
-        centres[n] = dark_init[b];
-      for (int m = 0; m < DARK_LINES; m++) begin
+        centres[n] = clamp(dark_init[b], modes.lo, modes.hi);
+      for (int m = DARK_LEAD; m < DARK_LINES; m++) begin
         string name = $sformatf("after-dark B-scan %0d (%0.3f pixels, noise %0.1f, CENTRE_INIT %0d), A-line %0d", b,
                                 dark_shift[b], dark_noise[b], dark_init[b], m);
         source_lines(DARK_FIRST + b * DARK_LINES + m, current_line, reference_line);
         amplitudes(current_line, current_amp);
         amplitudes(reference_line, reference_amp);
         foreach (lag_counts[n]) begin
-          int half = lag_counts[n] / 2;
-          bit in_range = dark_shift[b] >= real'(centres[n] - half) && dark_shift[b] <= real'(centres[n] + half - 1);
           correlate(current_amp, reference_amp, centres[n], mean_amplitude(reference_amp), sums, lag_counts[n]);
           peak = track(sums, centres[n], modes, lag_counts[n]);
-          if (m >= DARK_LEAD) begin
-            if (in_range) begin
-              error = model_shift_error(name, lag_counts[n], peak.shift, dark_shift[b], 1.0);
-              if (error > scan_worst[n])
-                scan_worst[n] = error;
-              error = model_centre_error(name, lag_counts[n], centres[n] + peak.step, dark_shift[b]);
-              if (error > scan_centre_worst[n])
-                scan_centre_worst[n] = error;
-            end else begin
-              outside[n]++;
-            end
-          end
+          error = model_shift_error(name, lag_counts[n], peak.shift, dark_shift[b], 1.0);
+          if (error > scan_worst[n])
+            scan_worst[n] = error;
           centres[n] += peak.step;
+          error = model_centre_error(name, lag_counts[n], centres[n], dark_shift[b]);
+          if (error > scan_centre_worst[n])
+            scan_centre_worst[n] = error;
         end
       end
     end
@@ -1507,9 +1497,9 @@ module octa_tb;
 
     figures = "";
     foreach (lag_counts[n])
-      figures = {figures, $sformatf(" %0d: %0.4f (centre %0.1f, %0d outside)", lag_counts[n], scan_worst[n],
-                                    scan_centre_worst[n], outside[n])};
-    $display("model: %0d B-scans after dark A-lines, worst error by lag count,%s", DARK_SCANS, figures);
+      figures = {figures, $sformatf(" %0d: %0.4f (centre %0.1f)", lag_counts[n], scan_worst[n], scan_centre_worst[n])};
+    $display("model: %0d B-scans after dark A-lines, tissue from the sob on, worst error by lag count,%s", DARK_SCANS,
+             figures);
     figures = "";
     foreach (lag_counts[n])
       figures = {figures, $sformatf(" %0d: %0.4f (centre %0.1f)", lag_counts[n], first_worst[n], first_centre_worst[n])};
@@ -2355,11 +2345,11 @@ module octa_tb;
     read_status_registers();
   endtask
 
-  // Back-to-back B-scans at -6.5 pixels from CENTRE_INIT -10, each of two blank A-lines and one tissue
-  // A-line. Every tissue A-line of the after-dark vectors at -6.5 comes once, so each meets the
-  // correlator as the first after blank A-lines, where the mean of the previous current A-line would
-  // be 0. The blank A-lines must leave the centre at -10, and every tissue A-line must give a shift
-  // word within a pixel of -6.5.
+  // Back-to-back B-scans at -6.5 pixels from CENTRE_INIT -10, each of one tissue A-line with the sob
+  // followed by two blank A-lines that end it. Every tissue A-line of the after-dark vectors at -6.5
+  // comes once, so each meets the correlator as the first after blank A-lines, where the mean of the
+  // previous current A-line would be 0. Every tissue A-line must give a shift word within a pixel of
+  // -6.5, and the blank A-lines must keep the centre on the tissue.
   task automatic test_after_dark();
     real truth = -6.5;
     int init = -10;
@@ -2385,19 +2375,25 @@ module octa_tb;
     first = cycle + 1100;
     foreach (tissue[i]) begin
       longint k = first + 3 * i * CUR_SPACING;
-      plan_aline(k, BLANK, 1, 0);
+      plan_aline(k, BLANK, 0, 0);
       plan_aline(k + CUR_SPACING, BLANK, 0, 0);
-      plan_aline(k + 2 * CUR_SPACING, tissue[i], 0, 0);
+      plan_aline(k + 2 * CUR_SPACING, tissue[i], 1, 0);
     end
     collect_shift_words(words);
 
+    // The blank A-lines leave the centre where the tissue A-line before them put it, and the first two
+    // follow the pixel reset, so their reference takes c0.
     if (words.size() != 3 * tissue.size())
       fail($sformatf("after-dark B-scans: %0d shift words, expected %0d", words.size(), 3 * tissue.size()));
     foreach (words[m]) begin
       real shift = real'(int'(signed'(words[m]))) / 16.0;
-      if (m % 3 != 2) begin
+      if (m < 2) begin
         if (words[m] !== sign16(16 * init))
           fail($sformatf("after-dark B-scans: blank A-line %0d shift word %0.4f pixels, expected %0d", m, shift, init));
+      end else if (m % 3 != 2) begin
+        if (words[m][3:0] != 0 || shift > truth + 1.0 || shift < truth - 1.0)
+          fail($sformatf("after-dark B-scans: blank A-line %0d shift word %0.4f pixels, the centre left the tissue at %0.3f",
+                         m, shift, truth));
       end else begin
         found = {found, $sformatf(" %0.4f", shift)};
         if (shift > truth + 1.0 || shift < truth - 1.0)
@@ -2409,6 +2405,56 @@ module octa_tb;
     read_status_registers();
 
     // default limits and c0 again for the tests that follow
+    reg_write(ADDR_LO, sign16(-64));
+    reg_write(ADDR_HI, 16'd63);
+    reg_write(ADDR_INIT, 16'd0);
+    #(1.5 * SETTLE_NS);
+  endtask
+
+  // The twelve after-dark B-scans back to back, arranged as a host runs them. The two dark A-lines end the
+  // B-scan before, the first tissue A-line carries the sob, and CENTRE_INIT of the next B-scan is written
+  // during the tissue A-lines of this one. The lead-in dark A-lines of the first B-scan carry a sob of
+  // their own. Every tissue shift word must lie within a pixel of the true shift.
+  task automatic test_dark_scans();
+    logic [15:0] words [$];
+    longint first;
+
+    wait_idle();
+    reg_write(ADDR_MODE, 16'h0003);
+    reg_write(ADDR_LO, 16'hFF00);
+    reg_write(ADDR_HI, 16'h00FF);
+    reg_write(ADDR_INIT, sign16(dark_init[0]));
+    #(1.5 * SETTLE_NS);
+
+    first = cycle + 1100;
+    for (int a = 0; a < DARK_SCANS * DARK_LINES; a++)
+      plan_aline(first + a * CUR_SPACING, DARK_FIRST + a, a == 0 || a % DARK_LINES == DARK_LEAD, 0);
+    fork
+      collect_shift_words(words);
+      for (int b = 1; b < DARK_SCANS; b++) begin
+        wait_cycle(first + ((b - 1) * DARK_LINES + DARK_LEAD + 2) * CUR_SPACING + 100);
+        traffic_write(ADDR_INIT, sign16(dark_init[b]));
+      end
+    join
+
+    if (words.size() != DARK_SCANS * DARK_LINES)
+      fail($sformatf("after-dark B-scans back to back: %0d shift words, expected %0d", words.size(),
+                     DARK_SCANS * DARK_LINES));
+    for (int b = 0; b < DARK_SCANS && (b + 1) * DARK_LINES <= words.size(); b++) begin
+      string found = "";
+      for (int m = DARK_LEAD; m < DARK_LINES; m++) begin
+        real shift = real'(int'(signed'(words[b * DARK_LINES + m]))) / 16.0;
+        found = {found, $sformatf(" %0.4f", shift)};
+        if (shift > dark_shift[b] + 1.0 || shift < dark_shift[b] - 1.0)
+          fail($sformatf("after-dark B-scan %0d (%0.3f pixels, noise %0.1f, CENTRE_INIT %0d): tissue A-line %0d shift word %0.4f pixels",
+                         b, dark_shift[b], dark_noise[b], dark_init[b], m - DARK_LEAD, shift));
+      end
+      $display("after-dark B-scan %0d at %0.3f pixels, noise %0.1f, CENTRE_INIT %0d, tissue shift words:%s", b,
+               dark_shift[b], dark_noise[b], dark_init[b], found);
+    end
+    read_status_registers();
+
+    // default limits and c0 again
     reg_write(ADDR_LO, sign16(-64));
     reg_write(ADDR_HI, 16'd63);
     reg_write(ADDR_INIT, 16'd0);
@@ -2838,7 +2884,10 @@ module octa_tb;
       end
       "sweep_pix": test_sweep(1, 12, 0.75 * REG_PERIOD + 0.9);
       "framing": test_framing();
-      "limits": test_limits();
+      "limits": begin
+        test_limits();
+        test_dark_scans();
+      end
       "corners": begin
         test_fading_tissue();
         test_compander();
