@@ -31,7 +31,7 @@ run                 what it covers
                     missing and late references, with their status bits, and three references at
                     the shortest spacing after a paired one
 ``limits``          limits moved around the centre, clamped step, c0 during a B-scan, MODE,
-                    lo above hi
+                    lo above hi, the twelve after-dark B-scans back to back (see below)
 ``corners``         a back-to-back B-scan of fading tissue at -1.5 pixels, compander probes,
                     blank pairs, ties, end lags, fractions of -8, -5, -1, -4 and +1 sixteenths
                     (warp phases 8, 5, 1, 4 and 15), centre at 255 and -256, back-to-back
@@ -41,15 +41,15 @@ run                 what it covers
 ``registers``       ID, read-back, unmapped addresses, W1C, fast host, c0 with ``clk_pix``
                     stopped, the 1 us bound of a settings write and the bound of a write to a
                     quiet port (see below)
-``boundaries``      32 B-scans of two blank A-lines and one tissue A-line at -6.5 pixels,
+``boundaries``      32 B-scans of one tissue A-line at -6.5 pixels and two blank A-lines,
                     B-scans back to back without fly-back, two consecutive A-lines with sob,
                     double writes during a copy, a pixel reset in the cycle of a launch
 ==================  =============================================================================
 
-The twelve runs take 11.6 s together in sign-off's bench check
+The twelve runs take 16.4 s together in sign-off's bench check
 (``rtl_simulation_s``, run tb-9, with other jobs running on the same
 machine), against the 40 s that sign-off allows for all of them, and the
-corners run is the longest at 2.7 s.
+boundaries, corners and limits runs are the longest at 2.8 to 3.0 s.
 
 Every output is checked in every cycle, not only while something is present.
 The result port is compared with the model at each falling edge of
@@ -185,16 +185,15 @@ around its shift rounded to a whole pixel. Each B-scan starts from its
 rounded shift and carries the centre by every A-line's step, as the engine
 does. Each sweep reference is correlated around its centre.
 
-The after-dark B-scans are checked twice at every lag count. First each
-runs as the engine runs it, from its CENTRE_INIT through the two dark
-A-lines. Blank A-lines give equal sums and leave the centre in place. Noise
-alone moves it by arbitrary steps, and can leave the true shift outside the
-lag range of the first tissue A-lines, where no M can help. The bound
-therefore holds for every tissue A-line whose lag range C - H to C + H - 1
-holds the true shift, and the others are counted. Then each of the 96
-tissue A-lines is taken as the first after blank A-lines, from the rounded
-shift plus and minus 3. That is the case in which M from the previous
-current A-line would be 0.
+The after-dark B-scans are checked twice at every lag count. A host sends
+them with ``cur_sob`` and ``ref_sob`` on the first tissue A-line, so the
+dark A-lines end the B-scan before and the window load of the first tissue
+A-line sets the centre to CENTRE_INIT clamped to the limits, whatever the
+dark A-lines did to it. First each B-scan therefore starts from its
+CENTRE_INIT at the first tissue A-line and runs its eight tissue A-lines,
+each held to the bound. Then each of the 96 tissue A-lines is taken as the
+first after blank A-lines, from the rounded shift plus and minus 3. That is
+the case in which M from the previous current A-line would be 0.
 
 =================================  ==========================  =====================================
 vectors                            bound                       worst error (pixel)
@@ -202,9 +201,8 @@ vectors                            bound                       worst error (pixe
 pairs and speckle B-scans          4/16 of the true shift      0.1750 at every lag count
 fading-tissue B-scans              1 pixel, for the shift      0.3375 at 12 lags, 0.4000 at 14 to 20,
                                    word and the next centre    the next centre 0.5
-after-dark B-scans, as run         1 pixel, for the shift      0.4000 at every lag count, the next
-                                   word and the next centre,   centre 0.5. Outside the lag range:
-                                   inside the lag range        12, 2, 2, 2 and 1 tissue A-lines
+after-dark B-scans, from the sob   1 pixel, for the shift      0.4000 at every lag count, the next
+                                   word and the next centre    centre 0.5
 after-dark tissue A-lines, each    1 pixel, for the shift      0.4000 at every lag count, the next
 first after blank ones             word and the next centre    centre 0.5
 fraction sweep                     4/16 of the true shift      0.1875 at 12, 14 and 20 lags
@@ -266,24 +264,38 @@ words. These probes replace those of the earlier rule, which read M after a
 level current A-line without a reference, a broken current A-line and a
 pixel reset (150).
 
-The boundaries run begins with 32 B-scans back to back, each of two blank
-A-lines and one tissue A-line at -6.5 pixels, from CENTRE_INIT -10 with
-MODE 3, CENTRE_LO -256 and CENTRE_HI 255. Every tissue A-line of the
-after-dark vectors at -6.5 comes once, as the first after blank A-lines.
-The shift words of the blank A-lines must be -160 (the centre stays at -10),
-and every tissue shift word must lie within one pixel of -6.5. The engine
-gives -6.69 to -6.31. The after-dark B-scans as generated, with eight tissue
-A-lines after the dark ones, would not show the earlier rule's fault on
-these vectors, because only their first tissue A-line sees M of a blank
-A-line and none of the four at -6.5 runs away.
+The limits run ends with the twelve after-dark B-scans back to back, 120
+A-lines with ``cur_sol`` of A-line m in cycle k + 1,040 m and its reference
+exactly 1,040 cycles earlier, with MODE 3, CENTRE_LO -256 and CENTRE_HI 255.
+The first tissue A-line of each B-scan carries the sob, and the two dark
+A-lines ahead of it end the B-scan before (those of the first B-scan carry
+a sob of their own). CENTRE_INIT of each B-scan is written during the
+third tissue A-line of the one before, seven A-lines ahead of the
+reference that samples it. Every tissue shift word must lie within one
+pixel of the true shift. The engine gives -6.75 to -6.31, 3.00 to 3.06 and
+-45.00 for the B-scans at -6.5, +3.4 and -44.7 (run tb-9).
+
+On these vectors that test does not show the earlier rule's fault by its
+own bound, because only the first tissue A-line of a B-scan sees M of a
+dark A-line and none of the twelve runs away. The boundaries run therefore
+begins with 32 B-scans back to back at -6.5 pixels from CENTRE_INIT -10,
+each of one tissue A-line with the sob and two blank A-lines, and every
+tissue A-line of the after-dark vectors at -6.5 comes once, as the first
+after blank A-lines. Every tissue shift word must lie within one pixel of
+-6.5, and the blank A-lines must give whole-pixel words within one pixel of
+-6.5 (the centre stays on the tissue), except the first two, which follow
+the pixel reset and must give -160. The engine gives -6.69 to -6.31 (run
+tb-9).
 
 Run tb-6 records the self-check, the speckle B-scans and the end probes
 failing on a correlator and model that sum over all 1,024 pixels with zero
 fill, or that move either end of the summed pixels by one. Run tb-7 records
 the self-check, the fading-tissue B-scan and the M probes failing on raw
-amplitude products. Run tb-9 records the after-dark engine test and the new
-M probes failing on the RTL with M from the previous current A-line, and
-the self-check failing with M at 0 for the tissue A-lines after blank ones.
+amplitude products. Run tb-9 records the boundaries run's after-dark test
+and the new M probes failing on the RTL with M from the previous current
+A-line, the back-to-back after-dark B-scans failing there only in the
+comparison with the model, and the self-check failing with M at 0 for the
+tissue A-lines after blank ones.
 
 Reset and scan simulations
 --------------------------
@@ -327,10 +339,8 @@ of one chain, drops one from another and ties one scan input low, and
 passes only if exactly those chains fail. ``make scan_shift`` runs it and
 its self-test on the final netlist.
 
-On the RTL of commit 27bcc6d the reset check does not compile, because
-Icarus rejects the reset of the correlator's three M registers written as
-one assignment pattern (``'{default: '0}``), so the check and its self-test
-fail (run tb-9). Both checks ran on the final netlists of A and B in run full-15: the scan
+On the RTL of commit 438a64a the reset check passes 4 of 4 and its
+self-test sees ``res_valid`` unknown (run tb-9). Both checks ran on the final netlists of A and B in run full-15: the scan
 check shifted all 8 chains (five of 888, two of 887 and 129 flops) and the
 reset check passed 4 of 4 on each.
 
@@ -339,7 +349,7 @@ Mutants
 
 Sign-off's mutants check catches 26 of 30 mutants over all modules on this
 bench, against a bar of 26, and 16 of 20 in control logic (bar 14), on the
-RTL of commit 27bcc6d (``signoff run --only mutants``, record
+RTL of commit 438a64a (``signoff run --only mutants``, record
 ``runs/tb-9.rst``). The survivors are numbered as the draw of run tb-7
 numbers them: 13, 21, 27, 28, 100, 107, 108 and 109. The draw of run tb-9
 calls 21 survivor 20, and none of its mutants lies in the logic of M.
