@@ -586,7 +586,7 @@ candidate dropped, with the figure that decided it.
 Registration and crossing review
 --------------------------------
 
-Three faults were found in the laid-out RTL by working cases through the
+Four faults were found in the laid-out RTL by working cases through the
 specification and the RTL. Each was mended in the RTL, the model and the
 specification together, and the block was laid out again from synthesis.
 
@@ -650,3 +650,22 @@ specification together, and the block was laid out again from synthesis.
        fading tissue at small and far shifts at every LAGS.
      - ``test=corners`` (a B-scan of fading tissue at -1.5 pixels), the
        model self-check in every run, runs tb-7 and full-15
+   * - RX-4
+     - LAGS 14, MODE 3, limits -256 to 255: a B-scan of fading tissue at
+       -19.5 pixels from c0 = -23, right after two dark A-lines of noise
+       alone, gave -30.0 (the shallow end lag), -31.44, -30.06, -35.06,
+       -29.0 and -25.25, and only the seventh A-line read -19.5. M came
+       from the previous current A-line, so after a dark one it lay far
+       under the tissue's mean and the mean profile led the sums again,
+       as in RX-3.
+     - serious
+     - M is the mean amplitude of the A-line's own reference, which is
+       the same tissue. A compander on the reference stream feeds an
+       18-bit total that is copied into an M register per reference buffer
+       with pixel 1023, and the pairing ``cur_sol`` takes the window
+       buffer's M. The model follows, and its self-check covers tissue
+       right after blank and noise A-lines from either side at every LAGS.
+     - ``test=boundaries`` (32 B-scans at -6.5 pixels from c0 = -10, each
+       right after blank A-lines), ``test=limits`` (twelve B-scans after
+       dark A-lines, back to back), the model self-check in every run,
+       runs tb-9 and full-16

@@ -110,8 +110,8 @@ fed.
 ==========  ============  ===========  ==================================
 revision    static drop   block power  run
 ==========  ============  ===========  ==================================
-A           1.76%         140.6 mW     full-15, sign-off's IR check
-B           1.76%         140.6 mW     full-15, sign-off's IR check
+A           1.86%         142.1 mW     full-16, sign-off's IR check
+B           1.86%         142.1 mW     full-16, sign-off's IR check
 ==========  ============  ===========  ==================================
 
 The drop is sign-off's worst figure over both supplies. Block power is
@@ -131,14 +131,14 @@ latency the chip top must balance against.
 ==========  ====================  ====================  ====================
 clock       ss_100C_1v60          tt_025C_1v80          ff_n40C_1v95
 ==========  ====================  ====================  ====================
-clk_pix     6.70 to 7.44 ns       3.83 to 4.28 ns       2.58 to 2.82 ns
-clk_reg     1.43 to 1.59 ns       0.81 to 0.90 ns       0.55 to 0.61 ns
+clk_pix     6.40 to 7.19 ns       3.67 to 4.10 ns       2.47 to 2.69 ns
+clk_reg     1.34 to 1.57 ns       0.77 to 0.89 ns       0.52 to 0.60 ns
 ==========  ====================  ====================  ====================
 
 The figures are the minimum and maximum clock tree paths of revision A's
-Liberty views in run full-15, read back by the views check of ``make
-signoff``. B's tree is A's, and its views give the same figures within
-25 ps.
+Liberty views in run full-16, read back by the views check that ``make
+signoff`` runs. B's tree is A's, and its views give the same figures within
+15 ps.
 
 In scan shift both clocks run at 20 MHz, ``scan_mode`` and ``scan_en`` are
 held high, and the eight chains (seven on ``clk_pix``, one on ``clk_reg``)

@@ -64,6 +64,8 @@ full-14    0ca393e     sign-off   +0.558     0            +0.067  0           0 
 tb-7       4329de9     mutants
 full-15    1ea3f60     sign-off   +0.476     0            +0.087  0           0            502,990
 tb-8       9c91856     mutants
+tb-9       e1c112c     mutants
+full-16    27bcc6d     sign-off   +0.236     0            +0.053  0           0            508,928
 =========  ==========  =========  =========  ===========  ======  ==========  ===========  ========================
 
 full-1's timing is sign-off's, on extracted parasitics of a detailed route
@@ -184,4 +186,4 @@ B's ECO trial b-eco-2), ``full-5.rst``, ``repair-2.rst``, ``full-6.rst``, ``rc-1
 ``grt-2.rst``, ``eco-1.rst``, ``full-7.rst``, ``grt-3.rst``, ``views-1.rst``,
 ``tb-5.rst``, ``full-8.rst``, ``fix-1.rst``, ``ant-1.rst``, ``full-9.rst``, ``b-eco-3.rst``, ``b-fix-1.rst``, ``b-fix-2.rst``, ``full-10.rst``, ``release-1.0.rst``,
 ``mut-11.rst``, ``proof-1.rst``, ``full-11.rst``, ``release-1.1.rst``, ``tb-6.rst``, ``full-14.rst``,
-``tb-7.rst``, ``full-15.rst``, ``tb-8.rst``.
+``tb-7.rst``, ``full-15.rst``, ``tb-8.rst``, ``tb-9.rst``, ``full-16.rst``.

@@ -6,7 +6,7 @@ A-line (1,024 complex depth pixels) from the spectral block on the north edge
 and the matching A-line of the previous repeated B-scan from the frame-store
 controller on the south edge, one A-line period early. For each A-line it
 measures the axial shift with a bank of 14 correlators of amplitude, less
-the previous A-line's mean, against the reference, fits the peak to 1/16
+the mean amplitude of the reference, against the reference, fits the peak to 1/16
 pixel, resamples the current A-line with a four-tap cubic kernel, and emits
 an 8-bit decorrelation and an 8-bit amplitude per pixel, one pixel per
 cycle. Ten 512x32 SRAMs hold three reference and two current A-lines. The
@@ -14,28 +14,30 @@ ten macros stand unrotated in two rows, the current row north and the
 reference row south. Revision B is A's routed database with a hold and
 transition ECO on top.
 
-Both levels are laid out from the RTL of commit 1ea3f60 (run full-15,
-record `runs/full-15.rst`) and read SIGNOFF OPEN: every check passes but
-the cell-area goal, 502,990 um2 on A against 460,000, which stays open
-after three attempts. Neither level is signed off. Power is 140.57 mW on
-A, under its 155 mW goal. The figures in this README are full-15's unless
-a run is named; its sign-off ran at commit 0ee6de5, on the layout of
-commit 1ea3f60.
+Both levels are laid out from the RTL of commit 27bcc6d (run full-16,
+record `runs/full-16.rst`), whose netlist commit 438a64a reproduces byte
+for byte, and read SIGNOFF OPEN: every check passes but the cell-area
+goal, 508,928 um2 on A against 460,000, which stays open after three
+attempts. Neither level is signed off. Power is 142.05 mW on A, under its
+155 mW goal. The figures in this README are full-16's unless a run is
+named; its sign-off ran at commit e1c112c, on the layout of commit
+27bcc6d.
 
 The last release is 1.1 (commit f1d7ae2, run full-11, record
 `runs/release-1.1.rst`), which read SIGNOFF OPEN on the mutant bar alone.
 It holds two faults that later RTL mends, RX-1 and RX-2 (design review,
-Registration and crossing review); RX-3 came to light with RX-1's fix. Release
+Registration and crossing review); RX-3 came to light with RX-1's fix and
+RX-4 with RX-3's. Release
 1.2 is not made. Since release 1.1 each macro port is clocked through a
 gate enabled by its chip select (commit 08d49f1, run full-12), and the
 arithmetic arrays are mapped for area with buf_8 bus repeaters (commit
-6444e3b, run full-13). Power came down from 172.94 to 140.57 mW. Cell
-area came down from 511,720 to 485,200 um2 in full-13 and is 502,990 um2
+6444e3b, run full-13). Power came down from 172.94 to 142.05 mW. Cell
+area came down from 511,720 to 485,200 um2 in full-13 and is 508,928 um2
 with the mends (design review, Power and area review).
 
-| final layout of A, without fill (run full-15) | placed A (run full-15) |
+| final layout of A, without fill (run full-16) | placed A (run full-16) |
 |---|---|
-| ![final layout of A, run full-15](runs/full-15/layout.png) | ![placed A, run full-15](runs/full-15/placed.png) |
+| ![final layout of A, run full-16](runs/full-16/layout.png) | ![placed A, run full-16](runs/full-16/placed.png) |
 
 The final picture leaves out fill and taps, the met1 rails and signal
 met1 and met2. It shows the rows, the ten macros, the cells, signal met3
@@ -46,32 +48,34 @@ dark, leaves light) and `clk_reg` in their own colours.
 
 Runs full-12 and full-13 were the candidates for release 1.2, each a
 clean clone and one `make -j2 signoff`, run beside each other and beside
-trials; full-14 and full-15 are the layouts of the mended RTL. Figures are
+trials; full-14, full-15 and full-16 are the layouts of the mended RTL. Figures are
 sign-off's for A unless named; the breakdown is `scripts/breakdown.py` on
-each run (tables of full-11 in `runs/bd-1/breakdown.rst`, of full-14 and
-full-15 in `runs/full-14/` and `runs/full-15/`).
+each run (tables of full-11 in `runs/bd-1/breakdown.rst`, of full-14,
+full-15 and full-16 in `runs/full-14/`, `runs/full-15/` and `runs/full-16/`).
 
-| figure | goal | release 1.1 (full-11) | full-12 (08d49f1) | full-13 (6444e3b) | full-14 (0ca393e) | full-15 (1ea3f60) |
-|---|---|---|---|---|---|---|
-| power (mW) | at most 155.0 | 172.94 | 139.48 | 139.57 | 139.71 | 140.57 |
-| clock network / sequential / combinational (mW) | | 27.15 / 24.57 / 25.05 | 27.43 / 24.62 / 24.83 | 28.62 / 24.69 / 23.66 | 28.01 / 24.97 / 24.13 | 29.33 / 25.06 / 23.58 |
-| macros, Liberty part + 5 mW each (mW) | | 46.17 + 50 | 12.60 + 50 | 12.60 + 50 | 12.60 + 50 | 12.60 + 50 |
-| cell area (um2) | at most 460,000 | 511,720 | 513,600 | 485,200 | 490,931 | 502,990 |
-| registers / synthesized logic / synthesized buffers and inverters (um2) | | 167,945 / 196,682 / 37,815 | 167,945 / 196,642 / 37,871 | 167,945 / 191,372 / 20,604 | 168,354 / 193,648 / 21,282 | 170,632 / 201,872 / 22,095 |
-| placement's buffers and upsizing (um2) | | 62,418 | 61,652 | 56,402 | 58,278 | 58,177 |
-| clock tree, delay cells, gates and clones (um2) | | 32,394 | 33,872 | 35,079 | 34,153 | 35,944 |
-| hold buffers (um2) | | 2,552 | 3,173 | 2,392 | 2,452 | 2,502 |
-| synthesized / placed cells | | 53,206 / 60,083 | 53,238 / 60,299 | 49,725 / 57,222 | 50,472 / 60,406 | 52,708 / 62,762 |
-| `clk_pix` insertion at ss, mean (ns) | | 6.94 | 6.79 | 7.09 | 6.82 to 7.51 (range) | 6.90 to 7.44 (range) |
-| register arrival spread at ss (ns) | | 0.66 | 0.67 | 0.64 | 0.69 | 0.55 |
-| setup WNS at ss (ns) | >= 0 | +0.692 | +0.907 | +0.632 | +0.558 | +0.476 |
-| hold WNS at ff (ns) | >= 0 | +0.031 | +0.054 | +0.036 | +0.067 | +0.087 |
-| B ECO cells added or resized | at most 1,500 | 166 | 121 | 146 | 120 | 118 |
-| mutants, all / control | 26 of 30, 14 of 20 | 25 / 19 | 26 / 17 | 26 / 17 | 26 / 17 | 26 / 16 |
+| figure | goal | release 1.1 (full-11) | full-12 (08d49f1) | full-13 (6444e3b) | full-14 (0ca393e) | full-15 (1ea3f60) | full-16 (27bcc6d) |
+|---|---|---|---|---|---|---|---|
+| power (mW) | at most 155.0 | 172.94 | 139.48 | 139.57 | 139.71 | 140.57 | 142.05 |
+| clock network / sequential / combinational (mW) | | 27.15 / 24.57 / 25.05 | 27.43 / 24.62 / 24.83 | 28.62 / 24.69 / 23.66 | 28.01 / 24.97 / 24.13 | 29.33 / 25.06 / 23.58 | 30.07 / 25.30 / 24.09 |
+| macros, Liberty part + 5 mW each (mW) | | 46.17 + 50 | 12.60 + 50 | 12.60 + 50 | 12.60 + 50 | 12.60 + 50 | 12.60 + 50 |
+| cell area (um2) | at most 460,000 | 511,720 | 513,600 | 485,200 | 490,931 | 502,990 | 508,928 |
+| registers / synthesized logic / synthesized buffers and inverters (um2) | | 167,945 / 196,682 / 37,815 | 167,945 / 196,642 / 37,871 | 167,945 / 191,372 / 20,604 | 168,354 / 193,648 / 21,282 | 170,632 / 201,872 / 22,095 | 172,687 / 203,947 / 22,503 |
+| placement's buffers and upsizing (um2) | | 62,418 | 61,652 | 56,402 | 58,278 | 58,177 | 58,924 |
+| clock tree, delay cells, gates and clones (um2) | | 32,394 | 33,872 | 35,079 | 34,153 | 35,944 | 36,728 |
+| hold buffers (um2) | | 2,552 | 3,173 | 2,392 | 2,452 | 2,502 | 2,492 |
+| synthesized / placed cells | | 53,206 / 60,083 | 53,238 / 60,299 | 49,725 / 57,222 | 50,472 / 60,406 | 52,708 / 62,762 | 53,340 / 61,267 |
+| `clk_pix` insertion at ss, mean (ns) | | 6.94 | 6.79 | 7.09 | 6.82 to 7.51 (range) | 6.90 to 7.44 (range) | 6.63 to 7.19 (range) |
+| register arrival spread at ss (ns) | | 0.66 | 0.67 | 0.64 | 0.69 | 0.55 | 0.56 |
+| setup WNS at ss (ns) | >= 0 | +0.692 | +0.907 | +0.632 | +0.558 | +0.476 | +0.236 |
+| hold WNS at ff (ns) | >= 0 | +0.031 | +0.054 | +0.036 | +0.067 | +0.087 | +0.053 |
+| B ECO cells added or resized | at most 1,500 | 166 | 121 | 146 | 120 | 118 | 154 |
+| mutants, all / control | 26 of 30, 14 of 20 | 25 / 19 | 26 / 17 | 26 / 17 | 26 / 17 | 26 / 16 | 26 / 16 |
 
-The power goal is met. The cell-area goal is missed by 42,990 um2 (9.3%)
-in full-15, whose RTL adds the mean subtraction, signed products and wider
-sums (81 flops and 12,059 um2 over full-14), by 30,931 um2 in full-14,
+The power goal is met. The cell-area goal is missed by 48,928 um2 (10.6%)
+in full-16, whose RTL adds a compander on the reference stream and an M
+register per reference buffer (66 flops and 5,938 um2 over full-15), by
+42,990 um2 in full-15, whose RTL adds the mean subtraction, signed products
+and wider sums (81 flops and 12,059 um2 over full-14), by 30,931 um2 in full-14,
 whose RTL has 15 more flops and the lag-range compare, and by 25,200 um2
 in full-13, after three attempts recorded in the design
 review's Power and area review: area mapping of the whole design (31,600
@@ -80,47 +84,47 @@ place-16), area mapping of the arithmetic arrays with buf_8 bus repeaters
 (full-13), and a smaller clock tree, where four-leaf gate clones broke
 the 0.8 ns clock limit and a balance at the tree nodes saved 5,900 um2 at
 the global route without being routed yet (runs place-17 and place-18).
-What holds the rest in full-15 is the 6,343 scan flops that the RTL fixes
-(170,600 um2), the mapped logic (224,000 um2), the repeaters of the buses
-along the 6 mm macro rows (58,000 um2) and the clock tree (36,000 um2).
+What holds the rest in full-16 is the 6,409 scan flops that the RTL fixes
+(172,700 um2), the mapped logic (226,000 um2), the repeaters of the buses
+along the 6 mm macro rows (59,000 um2) and the clock tree (37,000 um2).
 Full-12 and full-13 read FAIL on that goal because `tb/pending` then held
-no row for it; full-14 and full-15 read OPEN. The make times of these runs
+no row for it; full-14, full-15 and full-16 read OPEN. The make times of these runs
 are not release figures, since each shared the machine.
 
 ## Targets and results
 
-The table gives run full-15's figures, the layout of commit 1ea3f60 signed
-off at commit 0ee6de5 (record `runs/full-15.rst`). Figures name the run
+The table gives run full-16's figures, the layout of commit 27bcc6d signed
+off at commit e1c112c (record `runs/full-16.rst`). Figures name the run
 that produced them; runs are recorded in `runs/`.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| throughput | 1,040 cycles per A-line | 1,040 (`bench_cycles_per_aline`) | full-15 | met |
-| size | about 38,000 cells, LAGS 12 to 20 | 38,232 at LAGS 14 (first synthesis, which set LAGS); 52,708 with the present synthesis, 62,762 placed | first synthesis, full-15 | LAGS set; the count is an estimate |
-| outline | strip about 5:1 from 45% starting utilization; die area at most 7,466,531 um2 | 6,102.30 x 1,223.56 um (4.99:1), 7,466,530 um2; 44.9% at the start, 46.3% placed after routing, without fill | full-15 | met |
-| routing | signals on met1 to met4, no overflow, no violation | global route 0 tracks over before and after its repair; A and B: no violation, no open | full-15 | met |
-| setup at ss, 12.019 ns, 360 ps uncertainty, 5% OCV | WNS >= 0 | A +0.476 ns, B +0.456 ns | full-15 | met, estimate: the SRAM has only a typical Liberty view, used at every corner with a 10% derate |
-| hold at every corner, 40 ps (A), 60 ps (B) | WNS >= 0 | A +0.322 / +0.171 / +0.087 ns, B +0.301 / +0.151 / +0.070 ns at ss / tt / ff | full-15 | met, estimate: the SRAM has only a typical Liberty view, used at every corner with a 10% derate |
-| clock | 0.8 ns transition at ss, 0.5 ns at macros; clock-pin slew at tt 150 ps; port registers within 0.5 ns of the mean | A and B: clock pins 96 ps; port registers within 0.160 ns (A) and 0.165 ns (B) of the mean; register arrivals spread 0.55 ns; `clk_pix` insertion 6.90 to 7.44 ns at ss, 3.93 to 4.28 at tt, 2.60 to 2.82 at ff | full-15 | met, estimate: the SRAM has only a typical Liberty view, used at every corner with a 10% derate |
-| max transition | 1.2 ns (A), 0.8 ns (B) | A and B: none over at any corner (B after its fix step split 3 nets) | full-15 | met |
-| B ECO | at most 1,500 cells added or resized, no flop added, hold buffers under 8% | 118 cells added or resized by the ECO, 121 by sign-off, 126 with the fix step's three buffers and the routes' antenna diodes (`scripts/check_eco_b.py`: 59 added, 67 resized), no flop, no hold buffer added (0.49% of cell area with the tree's delay cells); sign-off's frozen and size checks pass | full-15 | met |
-| I/O budgets | 5.4 / 6.0 / 4.8 / 16 ns | in the SDC; the sdc and constrained checks pass | full-15 | met |
-| pins | north current, south reference and results, west port, clocks, resets, scan; east empty | `scripts/check_floorplan.tcl` passes on A and B | full-15 | met |
-| scan | 8 chains (7 on `clk_pix`, 1 on `clk_reg`), shift through every chain | A and B: 8 of 8 chains (five of 888, two of 887 and 129 flops) | `scripts/scan_shift.sh` on full-15 | met |
-| reset | no control output unknown after reset (four-state) | A and B: 4 of 4 | `scripts/reset_xcheck.sh` on full-15 | met |
-| hand-off views | both levels, read back by the tools that use them | A and B: 0 faults (LEF and Liberty in a chip top, netlist, SPEF and SDC of both modes at 3 corners, GDS) | full-15 | met |
-| static IR drop | 3% per rail, SRAM at 5 mW, fed at both ends of the met5 straps | A 1.76%, B 1.76%; power 140.6 mW (A) on the workload | full-15 | met, estimate: each SRAM taken at 5 mW, and its typical Liberty view at every corner |
-| antennas | none | A and B: none | full-15 | met |
-| DRC and LVS | clean | A and B: DRC and LVS clean | full-15 | met |
-| equivalence, RTL match | final netlist equal to the synthesized one, and matching the RTL | A and B pass (the RTL match proves all but 174 of 19,721 compare points, which pass 20,000 random cycles) | full-15 | met |
-| gate-level simulation | the bench on both netlists, from random starts and all ones | A and B pass (24 of 24) | full-15 | met |
-| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30 and 16 of 20; survivors answered in runs proof-2, tb-6 and tb-7 | full-15, tb-7, tb-8 | met |
-| coverage | 90% lines and branches | 100% lines, 99.76% branches | tb-7, full-15 | met |
-| power and cell area goals | at most 155.0 mW; at most 460,000 um2 | 140.57 mW; 502,990 um2 (A), 503,931 um2 (B) | full-15 | power met, estimate: each SRAM taken at 5 mW, and its typical Liberty view; cell area open |
+| throughput | 1,040 cycles per A-line | 1,040 (`bench_cycles_per_aline`) | full-16 | met |
+| size | about 38,000 cells, LAGS 12 to 20 | 38,232 at LAGS 14 (first synthesis, which set LAGS); 53,340 with the present synthesis, 61,267 placed | first synthesis, full-16 | LAGS set; the count is an estimate |
+| outline | strip about 5:1 from 45% starting utilization; die area at most 7,466,531 um2 | 6,102.30 x 1,223.56 um (4.99:1), 7,466,530 um2; 44.9% at the start, 46.4% placed after routing, without fill | full-16 | met |
+| routing | signals on met1 to met4, no overflow, no violation | global route 0 tracks over before and after its repair; A and B: no violation, no open | full-16 | met |
+| setup at ss, 12.019 ns, 360 ps uncertainty, 5% OCV | WNS >= 0 | A +0.236 ns, B +0.222 ns | full-16 | met, estimate: the SRAM has only a typical Liberty view, used at every corner with a 10% derate |
+| hold at every corner, 40 ps (A), 60 ps (B) | WNS >= 0 | A +0.179 / +0.093 / +0.053 ns, B +0.160 / +0.083 / +0.038 ns at ss / tt / ff | full-16 | met, estimate: the SRAM has only a typical Liberty view, used at every corner with a 10% derate |
+| clock | 0.8 ns transition at ss, 0.5 ns at macros; clock-pin slew at tt 150 ps; port registers within 0.5 ns of the mean | A and B: clock pins 96 ps; port registers within 0.329 ns (A) and 0.313 ns (B) of the mean; register arrivals spread 0.56 ns; `clk_pix` insertion 6.63 to 7.19 ns at ss, 3.78 to 4.10 at tt, 2.50 to 2.69 at ff | full-16 | met, estimate: the SRAM has only a typical Liberty view, used at every corner with a 10% derate |
+| max transition | 1.2 ns (A), 0.8 ns (B) | A and B: none over at any corner (A after its fix step split 2 nets, B after its fix step added 4 buffers) | full-16 | met |
+| B ECO | at most 1,500 cells added or resized, no flop added, hold buffers under 8% | 154 cells added or resized by the ECO, 158 by sign-off, 159 with the fix step's buffers and the routes' antenna diodes (`scripts/check_eco_b.py`: 51 added, 108 resized), no flop, no hold buffer added (0.49% of cell area with the tree's delay cells); sign-off's frozen and size checks pass | full-16 | met |
+| I/O budgets | 5.4 / 6.0 / 4.8 / 16 ns | in the SDC; the sdc and constrained checks pass | full-16 | met |
+| pins | north current, south reference and results, west port, clocks, resets, scan; east empty | `scripts/check_floorplan.tcl` passes on A and B | full-16 | met |
+| scan | 8 chains (7 on `clk_pix`, 1 on `clk_reg`), shift through every chain | A and B: 8 of 8 chains (one of 898, six of 897 and 129 flops) | `scripts/scan_shift.sh` on full-16 | met |
+| reset | no control output unknown after reset (four-state) | RTL of 438a64a, A and B: 4 of 4 | `scripts/reset_xcheck.sh` on tb-9 and full-16 | met |
+| hand-off views | both levels, read back by the tools that use them | A and B: 0 faults (LEF and Liberty in a chip top, netlist, SPEF and SDC of both modes at 3 corners, GDS) | full-16 | met |
+| static IR drop | 3% per rail, SRAM at 5 mW, fed at both ends of the met5 straps | A 1.86%, B 1.86%; power 142.1 mW (A) on the workload | full-16 | met, estimate: each SRAM taken at 5 mW, and its typical Liberty view at every corner |
+| antennas | none | A and B: none | full-16 | met |
+| DRC and LVS | clean | A and B: DRC and LVS clean | full-16 | met |
+| equivalence, RTL match | final netlist equal to the synthesized one, and matching the RTL | A and B pass (the RTL match proves all but 175 of 6,469 register next states, and 64 random runs of 20,000 cycles show no difference) | full-16 | met |
+| gate-level simulation | the bench on both netlists, from random starts and all ones | A and B pass (24 of 24) | full-16 | met |
+| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30 and 16 of 20; survivors answered in runs proof-2, tb-6, tb-7 and tb-9 | full-16, tb-9 | met |
+| coverage | 90% lines and branches | 100% lines, 99.76% branches | tb-9, full-16 | met |
+| power and cell area goals | at most 155.0 mW; at most 460,000 um2 | 142.05 mW; 508,928 um2 (A), 509,959 um2 (B) | full-16 | power met, estimate: each SRAM taken at 5 mW, and its typical Liberty view; cell area open |
 | CI time | about 20 minutes | 9 of 9 steps passed in 518 s (commit 5301949, alone), 824 s (commit 7b88ba0, beside run full-15's sign-off) and 990 s (commit e2a80d6, beside two sign-offs and two release runs), clean clones, empty HOME; earlier 515 to 1,434 s | CI | met |
 
 The block is flat, so no flat-timing script across levels is needed.
-`runs/signoff.csv` holds both levels' figures from full-15's sign-offs.
+`runs/signoff.csv` holds both levels' figures from full-16's sign-offs.
 
 ## Open items
 
@@ -134,9 +138,9 @@ list only, so there is no `signoff/pending`.
 
 | key | figure or reason |
 |---|---|
-| `octa:goals:cell_area_um2`, `octa_b:goals:cell_area_um2` | 502,990 um2 (A) and 503,931 um2 (B) in run full-15, 485,200 um2 (A) in run full-13 before the mends, against 460,000; missed after three attempts. `tb/pending`, which is locked, still gives full-12's and full-13's figures |
+| `octa:goals:cell_area_um2`, `octa_b:goals:cell_area_um2` | 508,928 um2 (A) and 509,959 um2 (B) in run full-16, 485,200 um2 (A) in run full-13 before the mends, against 460,000; missed after three attempts. `tb/pending`, which is locked, still gives full-12's and full-13's figures |
 
-The power goal is met (140.57 mW in full-15), and the mutants check
+The power goal is met (142.05 mW in full-16), and the mutants check
 passes on the present RTL. Release 1.2, a clean-clone `make signoff` with
 nothing beside it and `signoff run --release` on A and B, has not run;
 with the cell-area goal open, the release runs would fail.
@@ -145,8 +149,8 @@ with the cell-area goal open, the release runs would fail.
 
 RTL freeze was declared at commit c6759f5, the RTL of every run from
 place-3 to full-6 and rc-1. Since then an RTL change needs a reason from a
-report, a review or a failing test, named in its commit. Eight such changes
-were made, four in run rtl-1, one for power and three for faults found in the
+report, a review or a failing test, named in its commit. Nine such changes
+were made, four in run rtl-1, one for power and four for faults found in the
 laid-out RTL, all through the bench (1,040 cycles per A-line, the 12-cycle
 loop assertion of DR-7):
 
@@ -160,6 +164,7 @@ loop assertion of DR-7):
 | a1f8280 | design review RX-1: tissue shifted by more than a few pixels was measured at the end lag nearest zero, and the tracked centre walked to 0 | every lag sums over the same current pixels, those whose lag positions all lie inside the reference (bench 12 of 12 with the model and vectors changed to match, run full-14) |
 | a1f8280, 0ca393e | design review RX-2: the settings and status crossings reloaded their held data during the sender's reset, under a capture on the far side | each launch qualified by a flop that the sender's reset clears and that sets after its release; launch guard assertions (bench 12 of 12, run full-14) |
 | 1ea3f60 | design review RX-3: tissue that fades with depth pulled the arg-max to the shallow end lag, and the tracked centre ran away by H pixels a line | the current amplitude less the mean amplitude of the last complete current A-line enters the products, sums 27 bits offset by 2^26 (bench 12 of 12 with the model and vectors changed to match, run tb-7; layout run full-15) |
+| 27bcc6d, 438a64a | design review RX-4: the first tissue A-line after a dark A-line was scored with M near 0 and ran to the shallow end lag, and the centre left the tissue for several A-lines | M is the mean amplitude of the A-line's own reference, formed as the reference is written and kept per reference buffer; 438a64a writes the reset of the M registers as a loop for Icarus, with a byte-identical netlist (bench 12 of 12 with the model, bench and vectors changed to match, run tb-9; layout run full-16) |
 
 The outline stays the one fixed at freeze (die area at most
 7,466,531 um2, a goal in both limits files).
@@ -217,23 +222,27 @@ it start anyway, for a look at where the router leaves its violations.
 
 ## Not done
 
-Neither level is signed off. Run full-15, the layout of the present RTL,
+Neither level is signed off. Run full-16, the layout of the present RTL,
 passes every check on both levels but the cell-area goal, which is open.
-Its makes shared the machine with the bench runs of tb-7 and tb-8, CI
-runs and release runs, so their times are not release figures. `signoff
-run --release` fails on the cell-area goal alone for A (29 checks
-passed) and B (30 passed). Release 1.1 (commit f1d7ae2, run full-11) ships
+Its make shared the machine with the bench runs of tb-9, and its
+sign-offs ran by hand, with the commands of `make signoff` but not the
+target, since the target would have rebuilt every stage after the
+text-only RTL change of 438a64a (see its record). `signoff run --release`
+was not run on full-16; on full-15 it failed on the cell-area goal alone
+for A (29 checks passed) and B (30 passed). Release 1.1 (commit f1d7ae2, run full-11) ships
 from the same routed databases as release 1.0, with one open item on both
 levels, the mutant bar, and holds faults RX-1 and RX-2. Release 1.2 is not
 made.
 
-Mutants. On the present RTL (commit 1ea3f60) sign-off's mutants check
+Mutants. On the present RTL (commit 438a64a) sign-off's mutants check
 passes: 26 of 30 against 26, and 16 of 20 in control logic against 14
-(runs tb-7 and full-15). In release 1.1 it caught 25 of 30, with a `tool:`
+(runs tb-9 and full-16). No mutant of the present draw lies in the new M
+logic, so the tests of M are shown to fail only on the RTL before it. In release 1.1 it caught 25 of 30, with a `tool:`
 row. Every survivor is answered by the project's own proofs
 (`tests/mutants/prove.sh`, records `runs/proof-2.rst`, `runs/tb-6.rst` and
-`runs/tb-7.rst`, the last on the present RTL) or listed with its reason.
-The numbers are those of the present draw.
+`runs/tb-7.rst`; survivors 21 and 100 again in `runs/tb-9.rst`, on the
+present RTL) or listed with its reason. The numbers are those of the
+present draw, except that the draw calls 21 mutant 20.
 
 | survivor | status |
 |---|---|
@@ -261,33 +270,34 @@ mutant runs leave assertions out. The status sweep and the two-field copy
 aim their resets by the handshake's present timing, so a change of the
 synchronizers would turn their hits into chance. The engine is tested at
 LAGS 14 only, since the bench may not override parameters; LAGS 12 to 20
-are covered by the model self-check alone (runs tb-7 and tb-8: worst
-error 0.1875 pixel against the 4/16 bound on the speckle vectors, the
-+60.4 B-scan included, and 0.40 pixel against the 1-pixel bound on the
-fading tissue). The committed fading-tissue seed
-was chosen because its -1.5 B-scan runs away on the pre-mend RTL at every
-LAGS; the first seed tried stayed on its shift at LAGS 12 to 16 under raw
+are covered by the model self-check alone (run tb-9: worst error 0.175
+pixel against the 4/16 bound on the speckle vectors, the +60.4 B-scan
+included, 0.1875 on the fraction sweep, 0.40 pixel against the 1-pixel bound on the fading tissue and
+on the tissue after dark A-lines, at every LAGS). The committed fading-tissue seed
+was chosen because its -1.5 B-scan runs away on the RTL before RX-3's
+mend at every LAGS; the first seed tried stayed on its shift at LAGS 12 to 16 under raw
 products.
 
-Registration after a dark A-line. M is the mean of the previous current
-A-line, so an A-line that follows a much darker one (noise only, or a blank
-A-line with M = 0) is scored nearly as with raw amplitudes, and at high
-LAGS its arg-max can again run to the shallow end lag and take the centre
-off the tissue. A numerical model of the specification, kept outside the
-repository, shows this when M lies far below the A-line's own mean. It has
-not been run on the engine or on the project's model, and the bench's
-vectors have no tissue A-line right after a dark one. The peak tracker has
-no confidence test either, so a dark A-line may itself step the centre at
-random.
+Dark A-lines inside a B-scan. The peak tracker has no confidence test, so
+a dark A-line (noise alone) inside a B-scan may step the centre at random,
+and tissue after it can then lie outside the lag range. At the start of a
+B-scan the sob reloads the centre from c0, so dark A-lines ahead of it do
+not matter, and that is the case the bench holds to a pixel. Of the
+after-dark tests, only the boundaries run's B-scans at -6.5 pixels and the
+self-check of each tissue A-line as the first after blank ones fail by
+their own bound on the earlier rule for M. The twelve back-to-back
+after-dark B-scans of the limits run fail there only through the
+comparison with the model (run tb-9). The limits run now takes about
+1.95 ms of simulated time against the bench's 2.5 ms watchdog.
 
-Cell area. 502,990 um2 in full-15 (485,200 in full-13, before the mends)
+Cell area. 508,928 um2 in full-16 (485,200 in full-13, before the mends)
 against 460,000 after three attempts (see Power and area against release
 1.1). The
 balance at the tree nodes of run place-18 is the next step, 5,900 um2 at
 the global route, but it has not been routed or signed off. Its patch,
 `runs/place-18/node_balance.patch`, is outside the flow and CI; it was made
 for the tree script of commit 6444e3b and applies unchanged at commit
-7b88ba0.
+438a64a (`git apply --check`).
 
 Antennas. The detailed route leaves about 650 nets over a ratio, and the
 repair round's antenna rounds route them all again; with them the
@@ -296,20 +306,22 @@ Repair at the global route left 83 in a trial, at the cost of 3,696
 diodes (run ant-1), which would work against the area goal; it is not in
 the flow.
 
-Clock balance. Register arrivals spread 0.55 ns at ss after routing in
-full-15 (0.69 ns in full-14). The repair mends the hold misses that this
-makes, and port registers stay within 0.17 ns of the mean, but the design review's
+Clock balance. Register arrivals spread 0.56 ns at ss after routing in
+full-16 (0.55 ns in full-15). The repair mends the hold misses that this
+makes, and port registers stay within 0.33 ns of the mean, but the design review's
 proposals for a port-register branch off the root (CK-1) and balance from
 a global route of the clock nets (CK-6) are not done.
 
 Estimates. The global route reads setup about 0.5 ns worse at ss than the
-extraction after the detailed route (full-15: -0.002 against +0.519 ns).
+extraction after the detailed route (full-15: -0.002 against +0.519 ns;
+full-16: +0.001 at the end of the global route's repair against +0.209 ns
+at the start of the routed repair).
 A new fit of the wire capacitance to full-11's routed nets came within 5%
 of the figures in use (run place-16), so the cause lies elsewhere. At ff
 the flow's own extraction read hold about 50 ps lower than sign-off in
 full-14 (A +0.017 against +0.067 ns, B -0.003 against +0.046 ns), and
-equal to the picosecond in full-15 (A +0.087, B +0.070 ns); the cause of
-the difference was not examined.
+equal to the picosecond in full-15 (A +0.087, B +0.070 ns) and for B in
+full-16 (+0.038 ns); the cause of the difference was not examined.
 
 Views. The views of both levels were read back without a fault in
-full-15's own checks.
+full-16's own checks.
