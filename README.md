@@ -121,7 +121,7 @@ that produced them; runs are recorded in `runs/`.
 | mutants | 26 of 30, 14 of 20 in control logic | 26 of 30 and 16 of 20; survivors answered in runs proof-2, tb-6, tb-7 and tb-9 | full-16, tb-9 | met |
 | coverage | 90% lines and branches | 100% lines, 99.76% branches | tb-9, full-16 | met |
 | power and cell area goals | at most 155.0 mW; at most 460,000 um2 | 142.05 mW; 508,928 um2 (A), 509,959 um2 (B) | full-16 | power met, estimate: each SRAM taken at 5 mW, and its typical Liberty view; cell area open |
-| CI time | about 20 minutes | 9 of 9 steps passed in 518 s (commit 5301949, alone), 824 s (commit 7b88ba0, beside run full-15's sign-off) and 990 s (commit e2a80d6, beside two sign-offs and two release runs), clean clones, empty HOME; earlier 515 to 1,434 s | CI | met |
+| CI time | about 20 minutes | 9 of 9 steps passed in 366 s (commit 19016a6, alone), 518 s (commit 5301949, alone), 824 s (commit 7b88ba0, beside run full-15's sign-off) and 990 s (commit e2a80d6, beside two sign-offs and two release runs), clean clones, empty HOME; earlier 515 to 1,434 s | CI | met |
 
 The block is flat, so no flat-timing script across levels is needed.
 `runs/signoff.csv` holds both levels' figures from full-16's sign-offs.
