@@ -88,6 +88,12 @@ states, and 64 random runs of 20,000 cycles show no difference. The
 flow's own extraction of B reads +0.038 ns of hold at ff, as sign-off
 does.
 
-Not run: a make of the whole flow at 438a64a (synthesis only, compared),
-``make signoff`` as a target, and ``signoff run --release``, which would
-fail on the cell-area goal.
+``signoff run --release`` then ran on both levels at commit f41e65b
+(documents only since e1c112c), side by side, into folders of their own
+(1,970 s and 2,066 s). Both fail on the cell-area goal alone::
+
+    SIGNOFF FAIL octa (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL octa_b (not signed off): 30 passed; failed: goals; not applicable: rebuilt, levels, faults
+
+Not run: a make of the whole flow at 438a64a (synthesis only, compared)
+and ``make signoff`` as a target.

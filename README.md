@@ -228,8 +228,8 @@ Its make shared the machine with the bench runs of tb-9, and its
 sign-offs ran by hand, with the commands of `make signoff` but not the
 target, since the target would have rebuilt every stage after the
 text-only RTL change of 438a64a (see its record). `signoff run --release`
-was not run on full-16; on full-15 it failed on the cell-area goal alone
-for A (29 checks passed) and B (30 passed). Release 1.1 (commit f1d7ae2, run full-11) ships
+on full-16's databases, at commit f41e65b, fails on the cell-area goal
+alone for A (29 checks passed) and B (30 passed). Release 1.1 (commit f1d7ae2, run full-11) ships
 from the same routed databases as release 1.0, with one open item on both
 levels, the mutant bar, and holds faults RX-1 and RX-2. Release 1.2 is not
 made.
