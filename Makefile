@@ -32,6 +32,8 @@ SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_LEF_KIT := $(KIT)/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
 SRAM_LIB_KIT := $(KIT)/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
 SRAM_LEF := $(BUILD_DIR)/lib/$(SRAM).lef
+CELL_LEF_KIT := $(KIT)/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+CELL_LEF := $(BUILD_DIR)/lib/sky130_fd_sc_hd.lef
 SRAM_LIB := $(BUILD_DIR)/lib/$(SRAM).lib
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
@@ -50,6 +52,7 @@ endef
 
 TOOLS := $(shell (yosys -V; openroad -version) | sha256sum | cut -c1-12)
 $(eval $(call stage_key,lib,$(call key,$(SRAM_LEF_KIT) $(SRAM_LIB_KIT),slew-antenna)))
+$(eval $(call stage_key,cell_lef,$(call key,$(CELL_LEF_KIT) $(CELL_LIB) flow/lib/antenna_lef.py,antenna)))
 $(eval $(call stage_key,synth,$(call key,$(DESIGN_JSON) $(RTL) flow/synth.tcl $(CELL_LIB),$(ABC_DELAY_PS)-$(TOOLS))))
 $(eval $(call stage_key,floorplan,$(call key,flow/octa/floorplan.tcl $(FLOW_LIB) constraints/octa_func.sdc,$(TOOLS))))
 $(eval $(call stage_key,pdn,$(call key,flow/octa/pdn.tcl $(FLOW_LIB),$(TOOLS))))
@@ -78,6 +81,12 @@ $(SRAM_LIB) $(SRAM_LEF) &: $(BUILD_DIR)/lib.key
 	sed '/max_transition *: *0\.04 *;/d' $(SRAM_LIB_KIT) > $(SRAM_LIB)
 	awk '{ print } /DIRECTION INPUT *;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $(SRAM_LEF_KIT) > $(SRAM_LEF)
 
+# Run-time copy of the cell LEF: the antenna diode loses the gate area that the kit gives it, which made
+# check_antennas take each added diode for gate area (flow/lib/antenna_lef.py says more).
+$(CELL_LEF): $(BUILD_DIR)/cell_lef.key
+	@mkdir -p $(@D)
+	python3 flow/lib/antenna_lef.py $(CELL_LEF_KIT) $(CELL_LIB) $@
+
 synth: $(BUILD_DIR)/synth.v
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.key $(SRAM_LIB)
 	@date +%s > $(BUILD_DIR)/synth.start
@@ -87,7 +96,7 @@ $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.key $(SRAM_LIB)
 	@echo "synth: $$(( $$(date +%s) - $$(cat $(BUILD_DIR)/synth.start) )) s"
 
 floorplan: $(BUILD_DIR)/floorplan.odb
-$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.key $(BUILD_DIR)/synth.v $(SRAM_LEF)
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.key $(BUILD_DIR)/synth.v $(SRAM_LEF) $(CELL_LEF)
 	@date +%s > $(BUILD_DIR)/floorplan.start
 	$(OPENROAD) -log $(BUILD_DIR)/floorplan.log flow/octa/floorplan.tcl
 	@echo "floorplan: $$(( $$(date +%s) - $$(cat $(BUILD_DIR)/floorplan.start) )) s"

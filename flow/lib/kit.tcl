@@ -13,9 +13,11 @@ set ::corners {
 set ::slow_corner ss_100C_1v60
 set ::fast_corner ff_n40C_1v95
 
-proc read_kit_lef {sram_lef} {
+# The cell and macro LEFs are the run-time copies that the make writes into the build folder, with the antenna
+# areas that check_antennas judges by.
+proc read_kit_lef {cell_lef sram_lef} {
     read_lef [file join $::cell_dir techlef sky130_fd_sc_hd__nom.tlef]
-    read_lef [file join $::cell_dir lef sky130_fd_sc_hd.lef]
+    read_lef $cell_lef
     read_lef $sram_lef
 }
 

@@ -445,6 +445,11 @@ foreach clock_port {clk_pix clk_reg} {
 }
 puts "cts: $leaf_count leaf buffers, $::node_count node buffers, $::repeater_count repeaters, $gate_count clock gates added"
 
+# Clones share their gate's test-enable tie, whose net would then run between clones hundreds of microns apart,
+# with no diffusion but the tie's to protect the gates: each load of a tie gets a tie cell of its own beside it.
+repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
+
 global_connect
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

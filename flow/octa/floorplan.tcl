@@ -1,7 +1,7 @@
 # octa: outline, macro rows, rows and taps, gap keep-outs, pins
 source [file join flow octa setup.tcl]
 
-read_kit_lef $::sram_lef
+read_kit_lef $::cell_lef $::sram_lef
 read_kit_liberty $::sram_lib
 read_verilog [file join $::build synth.v]
 link_design octa

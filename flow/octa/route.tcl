@@ -55,8 +55,16 @@ if {$step eq "global"} {
     puts $channel $overflow
     close $channel
 
-    # Antenna diodes are left to the detailed route. At this stage, repair_antennas' own incremental route
-    # stops on GRT-0232 wherever any overflow is left.
+    # antennas
+    # A wire into a gate that is over a ratio on the guides gets a jumper to the layer above beside the gate,
+    # which leaves the gate only a short stub of the long layer, or else diodes, judged 30% under the limits for
+    # the difference between guides and detailed wires. Its incremental route stops (GRT-0232) where overflow is
+    # left, so it runs only on a global route without any. A wire on met4, the top signal layer, can have no
+    # jumper; the rounds of diodes after the detailed route, and the fix stage's split, are left for those.
+    if {$overflow == 0} {
+        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+        check_antennas -report_file [file join $::build grt_antennas.rpt]
+    }
     global_connect
     check_placement -verbose
     estimate_parasitics -global_routing

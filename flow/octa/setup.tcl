@@ -9,6 +9,7 @@ set ::build $::env(BUILD_DIR)
 set ::stage_dir [expr {[info exists ::env(STAGE_DIR)] ? $::env(STAGE_DIR) : $::build}]
 set ::sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set ::sram_lef [file join $::build lib $::sram_master.lef]
+set ::cell_lef [file join $::build lib sky130_fd_sc_hd.lef]
 set ::sram_lib [file join $::build lib $::sram_master.lib]
 set ::sdc_file constraints/octa_func.sdc
 set ::clock_tree_built 0
