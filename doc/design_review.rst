@@ -576,11 +576,13 @@ candidate dropped, with the figure that decided it.
      - Antenna repair at the global route could shorten the repair
        stage, whose incremental route with six antenna rounds took 76 of
        its 85 minutes in run full-11.
-     - dropped
-     - In run ant-1 it added 4,006 diodes and jumpers before the detailed
-       route, about 10,000 um2 against 2,185 um2 of diodes in the final
-       block, and still left 83 nets. It works against the area goal.
-     - runs ant-1, full-11
+     - done for AN-1
+     - Run ant-1's figures were judged with the diode's gate area (AN-1)
+       and do not stand. With the diode as diffusion only, the repair is
+       what meets the rule, and it is in the flow: 521 jumpers and 7,313
+       diodes on the guides of run full-17, about 18,300 um2, which works
+       against the area goal.
+     - runs ant-1, full-11, full-17
 
 
 Registration and crossing review
@@ -669,3 +671,43 @@ specification together, and the block was laid out again from synthesis.
        right after blank A-lines), ``test=limits`` (twelve B-scans after
        dark A-lines, back to back), the model self-check in every run,
        runs tb-9 and full-16
+
+
+Antenna review
+--------------
+
+A measurement of the GDS of both levels at commit 8e9fff4 (run full-16's
+layout), outside this repository, found about 70 nets over the technology
+LEF's antenna limits where the flow's check_antennas and sign-off's found
+none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - evidence
+   * - AN-1
+     - The kit's LEF gives the antenna diode's pin a gate area equal to
+       its diffusion area. check_antennas counted each diode that the
+       repair rounds placed as gate area too, so one diode cut a net's
+       ratio about fourfold and the rounds stopped with nets still two to
+       four times over the limit: on full-16's layout, with the diode as
+       diffusion only, 77 nets, among them the first register of four
+       scan chains (16,068 against 4,191 on met3), long repeater spans
+       into one gate (8,242 against 2,774) and the test-enable tie that
+       the tree stage's clock-gate clones shared (6,666 against 2,774).
+     - serious
+     - A run-time copy of the cell LEF without the diode's gate area
+       (``flow/lib/antenna_lef.py``), read by every stage, so the flow
+       and sign-off judge a diode as diffusion only. ``repair_antennas``
+       on the global route (jumpers, else diodes); the rounds of diodes
+       after the detailed route and the fix stage's split as before; a
+       tie of its own for each clock-gate clone.
+     - the flow's check with the copy on full-16's final DEF (the
+       measurement's twelve worst nets within 1.4% of its figures); run
+       full-17
+

@@ -110,8 +110,8 @@ fed.
 ==========  ============  ===========  ==================================
 revision    static drop   block power  run
 ==========  ============  ===========  ==================================
-A           1.86%         142.1 mW     full-16, sign-off's IR check
-B           1.86%         142.1 mW     full-16, sign-off's IR check
+A           1.83%         142.4 mW     full-17, sign-off's IR check
+B           1.83%         142.5 mW     full-17, sign-off's IR check
 ==========  ============  ===========  ==================================
 
 The drop is sign-off's worst figure over both supplies. Block power is
@@ -131,12 +131,12 @@ latency the chip top must balance against.
 ==========  ====================  ====================  ====================
 clock       ss_100C_1v60          tt_025C_1v80          ff_n40C_1v95
 ==========  ====================  ====================  ====================
-clk_pix     6.40 to 7.19 ns       3.67 to 4.10 ns       2.47 to 2.69 ns
+clk_pix     6.47 to 7.27 ns       3.73 to 4.16 ns       2.50 to 2.72 ns
 clk_reg     1.34 to 1.57 ns       0.77 to 0.89 ns       0.52 to 0.60 ns
 ==========  ====================  ====================  ====================
 
 The figures are the minimum and maximum clock tree paths of revision A's
-Liberty views in run full-16, read back by the views check that ``make
+Liberty views in run full-17, read back by the views check that ``make
 signoff`` runs. B's tree is A's, and its views give the same figures within
 15 ps.
 

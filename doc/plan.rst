@@ -764,11 +764,25 @@ is left few nets between 0.8 and 1.2 ns. The detailed route then runs
 once. The repair stage after it extracts each corner, repairs what is
 left with few cells, and routes again only the nets that gained or lost a
 pin or reach a changed cell, from an incremental global route started
-ahead of every edit (run full-7: 166 cells, 553 nets). Antenna diodes go
-in after that detailed route, beside each gate pin that check_antennas
-finds over a ratio, in rounds with their own incremental routes until
-none is left or six rounds have run (full-7: 718 nets, then 31, 5 and 3,
-ending with 2). The route sessions close the macro outlines on met1 and
+ahead of every edit (run full-7: 166 cells, 553 nets).
+
+Antennas are judged by the technology LEF's rules on a run-time copy of
+the cell LEF in which the antenna diode has no gate area (the kit gives
+its pin a gate area equal to its diffusion area, and a diode has no
+gate), so that a diode counts as diffusion only and raises the allowed
+ratio by about 170 for each one, as the layout's own devices do; each
+SRAM input pin has a gate area of 0.06 um2 in the macro's run-time LEF.
+The SRAM's LEF states no metal inside the macro, so what the macro's own
+wiring adds to a net into its pins is not judged. Each clock-gate clone
+that the tree stage makes gets a test-enable tie of its own. The global route gets
+``repair_antennas`` at a 30% margin: a jumper to the layer above beside a
+gate where it can, else diodes (run full-17: 521 jumpers and 7,313
+diodes, 6 nets left on the guides). After the detailed route, diodes go
+in beside each gate pin that check_antennas still finds over a ratio, in
+rounds with their own incremental routes until none is left or six rounds
+have run (full-17: 83 nets after the detailed route, 87 after the repair
+round's edits, then 9, 4, 2, 1 and 1; the fix stage split the last). The
+route sessions close the macro outlines on met1 and
 met2, where the macros' own obstructions stop short of the outline. The
 antenna rounds reroute their nets and leave new transition misses, so the
 repair runs up to three rounds and stops at the first that finds nothing

@@ -340,7 +340,7 @@ passes only if exactly those chains fail. ``make scan_shift`` runs it and
 its self-test on the final netlist.
 
 On the RTL of commit 438a64a the reset check passes 4 of 4 and its
-self-test sees ``res_valid`` unknown (run tb-9). Both checks ran on the final netlists of A and B in run full-16: the scan
+self-test sees ``res_valid`` unknown (run tb-9). Both checks ran on the final netlists of A and B in run full-17: the scan
 check shifted all 8 chains (one of 898, six of 897 and 129 flops) and the
 reset check passed 4 of 4 on each.
 
@@ -376,7 +376,7 @@ eight such writes, each one register cycle later in phase than the last and
 seen by a reference with sob two pixel cycles past the bound. The mutant
 fails the third of them (A-line 22 of the registers run), and the RTL passes
 all twelve runs, also on both netlists (sign-off's gatesim, 24 of 24, on
-run full-16's netlists). In a copy of the bench with the
+run full-17's netlists). In a copy of the bench with the
 bound at 240 ns the mutant passes, and a bound under 128 ns cannot be
 tested, because the bench then plans the reference too late.
 

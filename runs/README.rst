@@ -66,6 +66,7 @@ full-15    1ea3f60     sign-off   +0.476     0            +0.087  0           0 
 tb-8       9c91856     mutants
 tb-9       e1c112c     mutants
 full-16    27bcc6d     sign-off   +0.236     0            +0.053  0           0            508,928
+full-17    8508e9c     sign-off   +0.173     0            +0.066  0           0            525,542
 =========  ==========  =========  =========  ===========  ======  ==========  ===========  ========================
 
 full-1's timing is sign-off's, on extracted parasitics of a detailed route
@@ -174,6 +175,13 @@ of memory (see its record). Its figures are A's sign-off, hold the worst
 corner (ff, with 40 ps); B's are setup +0.686, hold +0.035 ns and 512,930
 um2. ``release-1.0.rst`` holds the release bars' runs on its databases.
 
+full-16 and the runs before it judged antennas with the kit's cell LEF,
+which gives the antenna diode a gate area, so their antenna figures count
+each diode as gate; on full-16's layout the present check finds 77 nets
+(design review, AN-1). full-17 is the first run judged with the diode as
+diffusion only; its figures are A's sign-off, hold the worst corner (ff,
+with 40 ps).
+
 tb-5 runs only sign-off's lock, design, bench, coverage and mutants checks
 on the bench of commit 8cf935c, so it has no timing or layout figures. It
 catches 24 of 30 mutants over all modules and 19 of 20 in control logic,
@@ -186,4 +194,5 @@ B's ECO trial b-eco-2), ``full-5.rst``, ``repair-2.rst``, ``full-6.rst``, ``rc-1
 ``grt-2.rst``, ``eco-1.rst``, ``full-7.rst``, ``grt-3.rst``, ``views-1.rst``,
 ``tb-5.rst``, ``full-8.rst``, ``fix-1.rst``, ``ant-1.rst``, ``full-9.rst``, ``b-eco-3.rst``, ``b-fix-1.rst``, ``b-fix-2.rst``, ``full-10.rst``, ``release-1.0.rst``,
 ``mut-11.rst``, ``proof-1.rst``, ``full-11.rst``, ``release-1.1.rst``, ``tb-6.rst``, ``full-14.rst``,
-``tb-7.rst``, ``full-15.rst``, ``tb-8.rst``, ``tb-9.rst``, ``full-16.rst``.
+``tb-7.rst``, ``full-15.rst``, ``tb-8.rst``, ``tb-9.rst``, ``full-16.rst``,
+``full-17.rst``.

@@ -14,30 +14,37 @@ ten macros stand unrotated in two rows, the current row north and the
 reference row south. Revision B is A's routed database with a hold and
 transition ECO on top.
 
-Both levels are laid out from the RTL of commit 27bcc6d (run full-16,
-record `runs/full-16.rst`), whose netlist commit 438a64a reproduces byte
-for byte, and read SIGNOFF OPEN: every check passes but the cell-area
-goal, 508,928 um2 on A against 460,000, which stays open after three
-attempts. Neither level is signed off. Power is 142.05 mW on A, under its
-155 mW goal. The figures in this README are full-16's unless a run is
-named; its sign-off ran at commit e1c112c, on the layout of commit
-27bcc6d.
+Both levels are laid out by the flow of commit 8508e9c from the RTL of
+commit 438a64a (run full-17, record `runs/full-17.rst`) and read SIGNOFF
+OPEN: every check passes but the cell-area goal, 525,542 um2 on A
+against 460,000, which stays open after three attempts. Neither level is
+signed off. Power is 142.41 mW on A, under its 155 mW goal. Antennas are
+judged with the antenna diode counted as diffusion only (design review,
+Antenna review): full-16's layout of the same RTL, whose antenna check
+passed in sign-off, has 77 nets over the limits by that measure, and
+full-17 none. The
+figures in this README are full-17's unless a run is named; its
+sign-offs ran on the layout of commit 8508e9c, with documents only
+changed after it.
 
 The last release is 1.1 (commit f1d7ae2, run full-11, record
 `runs/release-1.1.rst`), which read SIGNOFF OPEN on the mutant bar alone.
 It holds two faults that later RTL mends, RX-1 and RX-2 (design review,
 Registration and crossing review); RX-3 came to light with RX-1's fix and
-RX-4 with RX-3's. Release
+RX-4 with RX-3's. It was laid out with the antenna check that counted
+each diode as gate (AN-1), and its GDS was not measured again, so it may
+hold antenna violations like full-16's. Release
 1.2 is not made. Since release 1.1 each macro port is clocked through a
 gate enabled by its chip select (commit 08d49f1, run full-12), and the
 arithmetic arrays are mapped for area with buf_8 bus repeaters (commit
-6444e3b, run full-13). Power came down from 172.94 to 142.05 mW. Cell
-area came down from 511,720 to 485,200 um2 in full-13 and is 508,928 um2
-with the mends (design review, Power and area review).
+6444e3b, run full-13). Power came down from 172.94 to 142.41 mW. Cell
+area came down from 511,720 to 485,200 um2 in full-13, was 508,928 um2
+with the mends (full-16) and is 525,542 um2 with the antenna diodes
+(design review, Power and area review and Antenna review).
 
-| final layout of A, without fill (run full-16) | placed A (run full-16) |
+| final layout of A, without fill (run full-17) | placed A (run full-17) |
 |---|---|
-| ![final layout of A, run full-16](runs/full-16/layout.png) | ![placed A, run full-16](runs/full-16/placed.png) |
+| ![final layout of A, run full-17](runs/full-17/layout.png) | ![placed A, run full-17](runs/full-17/placed.png) |
 
 The final picture leaves out fill and taps, the met1 rails and signal
 met1 and met2. It shows the rows, the ten macros, the cells, signal met3
@@ -48,31 +55,37 @@ dark, leaves light) and `clk_reg` in their own colours.
 
 Runs full-12 and full-13 were the candidates for release 1.2, each a
 clean clone and one `make -j2 signoff`, run beside each other and beside
-trials; full-14, full-15 and full-16 are the layouts of the mended RTL. Figures are
+trials; full-14, full-15, full-16 and full-17 are the layouts of the mended RTL, full-17 with antennas judged
+with the diode as diffusion only. Figures are
 sign-off's for A unless named; the breakdown is `scripts/breakdown.py` on
 each run (tables of full-11 in `runs/bd-1/breakdown.rst`, of full-14,
-full-15 and full-16 in `runs/full-14/`, `runs/full-15/` and `runs/full-16/`).
+full-15, full-16 and full-17 in `runs/full-14/` to `runs/full-17/`).
 
-| figure | goal | release 1.1 (full-11) | full-12 (08d49f1) | full-13 (6444e3b) | full-14 (0ca393e) | full-15 (1ea3f60) | full-16 (27bcc6d) |
-|---|---|---|---|---|---|---|---|
-| power (mW) | at most 155.0 | 172.94 | 139.48 | 139.57 | 139.71 | 140.57 | 142.05 |
-| clock network / sequential / combinational (mW) | | 27.15 / 24.57 / 25.05 | 27.43 / 24.62 / 24.83 | 28.62 / 24.69 / 23.66 | 28.01 / 24.97 / 24.13 | 29.33 / 25.06 / 23.58 | 30.07 / 25.30 / 24.09 |
-| macros, Liberty part + 5 mW each (mW) | | 46.17 + 50 | 12.60 + 50 | 12.60 + 50 | 12.60 + 50 | 12.60 + 50 | 12.60 + 50 |
-| cell area (um2) | at most 460,000 | 511,720 | 513,600 | 485,200 | 490,931 | 502,990 | 508,928 |
-| registers / synthesized logic / synthesized buffers and inverters (um2) | | 167,945 / 196,682 / 37,815 | 167,945 / 196,642 / 37,871 | 167,945 / 191,372 / 20,604 | 168,354 / 193,648 / 21,282 | 170,632 / 201,872 / 22,095 | 172,687 / 203,947 / 22,503 |
-| placement's buffers and upsizing (um2) | | 62,418 | 61,652 | 56,402 | 58,278 | 58,177 | 58,924 |
-| clock tree, delay cells, gates and clones (um2) | | 32,394 | 33,872 | 35,079 | 34,153 | 35,944 | 36,728 |
-| hold buffers (um2) | | 2,552 | 3,173 | 2,392 | 2,452 | 2,502 | 2,492 |
-| synthesized / placed cells | | 53,206 / 60,083 | 53,238 / 60,299 | 49,725 / 57,222 | 50,472 / 60,406 | 52,708 / 62,762 | 53,340 / 61,267 |
-| `clk_pix` insertion at ss, mean (ns) | | 6.94 | 6.79 | 7.09 | 6.82 to 7.51 (range) | 6.90 to 7.44 (range) | 6.63 to 7.19 (range) |
-| register arrival spread at ss (ns) | | 0.66 | 0.67 | 0.64 | 0.69 | 0.55 | 0.56 |
-| setup WNS at ss (ns) | >= 0 | +0.692 | +0.907 | +0.632 | +0.558 | +0.476 | +0.236 |
-| hold WNS at ff (ns) | >= 0 | +0.031 | +0.054 | +0.036 | +0.067 | +0.087 | +0.053 |
-| B ECO cells added or resized | at most 1,500 | 166 | 121 | 146 | 120 | 118 | 154 |
-| mutants, all / control | 26 of 30, 14 of 20 | 25 / 19 | 26 / 17 | 26 / 17 | 26 / 17 | 26 / 16 | 26 / 16 |
+| figure | goal | release 1.1 (full-11) | full-12 (08d49f1) | full-13 (6444e3b) | full-14 (0ca393e) | full-15 (1ea3f60) | full-16 (27bcc6d) | full-17 (8508e9c) |
+|---|---|---|---|---|---|---|---|---|
+| power (mW) | at most 155.0 | 172.94 | 139.48 | 139.57 | 139.71 | 140.57 | 142.05 | 142.41 |
+| clock network / sequential / combinational (mW) | | 27.15 / 24.57 / 25.05 | 27.43 / 24.62 / 24.83 | 28.62 / 24.69 / 23.66 | 28.01 / 24.97 / 24.13 | 29.33 / 25.06 / 23.58 | 30.07 / 25.30 / 24.09 | 30.15 / 25.29 / 24.37 |
+| macros, Liberty part + 5 mW each (mW) | | 46.17 + 50 | 12.60 + 50 | 12.60 + 50 | 12.60 + 50 | 12.60 + 50 | 12.60 + 50 | 12.60 + 50 |
+| cell area (um2) | at most 460,000 | 511,720 | 513,600 | 485,200 | 490,931 | 502,990 | 508,928 | 525,542 |
+| registers / synthesized logic / synthesized buffers and inverters (um2) | | 167,945 / 196,682 / 37,815 | 167,945 / 196,642 / 37,871 | 167,945 / 191,372 / 20,604 | 168,354 / 193,648 / 21,282 | 170,632 / 201,872 / 22,095 | 172,687 / 203,947 / 22,503 | 172,687 / 203,947 / 22,503 |
+| placement's buffers and upsizing (um2) | | 62,418 | 61,652 | 56,402 | 58,278 | 58,177 | 58,924 | 58,924 |
+| clock tree, delay cells, gates and clones (um2) | | 32,394 | 33,872 | 35,079 | 34,153 | 35,944 | 36,728 | 36,728 |
+| hold buffers (um2) | | 2,552 | 3,173 | 2,392 | 2,452 | 2,502 | 2,492 | 2,472 |
+| antenna diodes (um2) | | 2,185 | | | 2,210 | 2,107 | 2,057 | 18,588 |
+| synthesized / placed cells | | 53,206 / 60,083 | 53,238 / 60,299 | 49,725 / 57,222 | 50,472 / 60,406 | 52,708 / 62,762 | 53,340 / 61,267 | 53,340 / 67,884 |
+| `clk_pix` insertion at ss, mean (ns) | | 6.94 | 6.79 | 7.09 | 6.82 to 7.51 (range) | 6.90 to 7.44 (range) | 6.63 to 7.19 (range) | 6.76 to 7.27 (range) |
+| register arrival spread at ss (ns) | | 0.66 | 0.67 | 0.64 | 0.69 | 0.55 | 0.56 | 0.51 |
+| setup WNS at ss (ns) | >= 0 | +0.692 | +0.907 | +0.632 | +0.558 | +0.476 | +0.236 | +0.173 |
+| hold WNS at ff (ns) | >= 0 | +0.031 | +0.054 | +0.036 | +0.067 | +0.087 | +0.053 | +0.066 |
+| B ECO cells added or resized | at most 1,500 | 166 | 121 | 146 | 120 | 118 | 154 | 147 |
+| mutants, all / control | 26 of 30, 14 of 20 | 25 / 19 | 26 / 17 | 26 / 17 | 26 / 17 | 26 / 16 | 26 / 16 | 26 / 16 |
 
-The power goal is met. The cell-area goal is missed by 48,928 um2 (10.6%)
-in full-16, whose RTL adds a compander on the reference stream and an M
+The antenna-diode row is left blank where a run has no breakdown table.
+The power
+goal is met. The cell-area goal is missed by 65,542 um2 (14.2%) in
+full-17, whose layout of the same netlist adds 6,606 antenna diodes
+(16,531 um2) once a diode counts as diffusion only (design review, AN-1),
+by 48,928 um2 (10.6%) in full-16, whose RTL adds a compander on the reference stream and an M
 register per reference buffer (66 flops and 5,938 um2 over full-15), by
 42,990 um2 in full-15, whose RTL adds the mean subtraction, signed products
 and wider sums (81 flops and 12,059 um2 over full-14), by 30,931 um2 in full-14,
@@ -84,47 +97,48 @@ place-16), area mapping of the arithmetic arrays with buf_8 bus repeaters
 (full-13), and a smaller clock tree, where four-leaf gate clones broke
 the 0.8 ns clock limit and a balance at the tree nodes saved 5,900 um2 at
 the global route without being routed yet (runs place-17 and place-18).
-What holds the rest in full-16 is the 6,409 scan flops that the RTL fixes
+What holds the rest in full-17 is the 6,409 scan flops that the RTL fixes
 (172,700 um2), the mapped logic (226,000 um2), the repeaters of the buses
-along the 6 mm macro rows (59,000 um2) and the clock tree (37,000 um2).
+along the 6 mm macro rows (59,000 um2), the clock tree (37,000 um2) and
+the antenna diodes (18,600 um2).
 Full-12 and full-13 read FAIL on that goal because `tb/pending` then held
-no row for it; full-14, full-15 and full-16 read OPEN. The make times of these runs
+no row for it; full-14 to full-17 read OPEN. The make times of these runs
 are not release figures, since each shared the machine.
 
 ## Targets and results
 
-The table gives run full-16's figures, the layout of commit 27bcc6d signed
-off at commit e1c112c (record `runs/full-16.rst`). Figures name the run
+The table gives run full-17's figures, the layout of commit 8508e9c
+(record `runs/full-17.rst`). Figures name the run
 that produced them; runs are recorded in `runs/`.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| throughput | 1,040 cycles per A-line | 1,040 (`bench_cycles_per_aline`) | full-16 | met |
-| size | about 38,000 cells, LAGS 12 to 20 | 38,232 at LAGS 14 (first synthesis, which set LAGS); 53,340 with the present synthesis, 61,267 placed | first synthesis, full-16 | LAGS set; the count is an estimate |
-| outline | strip about 5:1 from 45% starting utilization; die area at most 7,466,531 um2 | 6,102.30 x 1,223.56 um (4.99:1), 7,466,530 um2; 44.9% at the start, 46.4% placed after routing, without fill | full-16 | met |
-| routing | signals on met1 to met4, no overflow, no violation | global route 0 tracks over before and after its repair; A and B: no violation, no open | full-16 | met |
-| setup at ss, 12.019 ns, 360 ps uncertainty, 5% OCV | WNS >= 0 | A +0.236 ns, B +0.222 ns | full-16 | met, estimate: the SRAM has only a typical Liberty view, used at every corner with a 10% derate |
-| hold at every corner, 40 ps (A), 60 ps (B) | WNS >= 0 | A +0.179 / +0.093 / +0.053 ns, B +0.160 / +0.083 / +0.038 ns at ss / tt / ff | full-16 | met, estimate: the SRAM has only a typical Liberty view, used at every corner with a 10% derate |
-| clock | 0.8 ns transition at ss, 0.5 ns at macros; clock-pin slew at tt 150 ps; port registers within 0.5 ns of the mean | A and B: clock pins 96 ps; port registers within 0.329 ns (A) and 0.313 ns (B) of the mean; register arrivals spread 0.56 ns; `clk_pix` insertion 6.63 to 7.19 ns at ss, 3.78 to 4.10 at tt, 2.50 to 2.69 at ff | full-16 | met, estimate: the SRAM has only a typical Liberty view, used at every corner with a 10% derate |
-| max transition | 1.2 ns (A), 0.8 ns (B) | A and B: none over at any corner (A after its fix step split 2 nets, B after its fix step added 4 buffers) | full-16 | met |
-| B ECO | at most 1,500 cells added or resized, no flop added, hold buffers under 8% | 154 cells added or resized by the ECO, 158 by sign-off, 159 with the fix step's buffers and the routes' antenna diodes (`scripts/check_eco_b.py`: 51 added, 108 resized), no flop, no hold buffer added (0.49% of cell area with the tree's delay cells); sign-off's frozen and size checks pass | full-16 | met |
-| I/O budgets | 5.4 / 6.0 / 4.8 / 16 ns | in the SDC; the sdc and constrained checks pass | full-16 | met |
-| pins | north current, south reference and results, west port, clocks, resets, scan; east empty | `scripts/check_floorplan.tcl` passes on A and B | full-16 | met |
-| scan | 8 chains (7 on `clk_pix`, 1 on `clk_reg`), shift through every chain | A and B: 8 of 8 chains (one of 898, six of 897 and 129 flops) | `scripts/scan_shift.sh` on full-16 | met |
-| reset | no control output unknown after reset (four-state) | RTL of 438a64a, A and B: 4 of 4 | `scripts/reset_xcheck.sh` on tb-9 and full-16 | met |
-| hand-off views | both levels, read back by the tools that use them | A and B: 0 faults (LEF and Liberty in a chip top, netlist, SPEF and SDC of both modes at 3 corners, GDS) | full-16 | met |
-| static IR drop | 3% per rail, SRAM at 5 mW, fed at both ends of the met5 straps | A 1.86%, B 1.86%; power 142.1 mW (A) on the workload | full-16 | met, estimate: each SRAM taken at 5 mW, and its typical Liberty view at every corner |
-| antennas | none | A and B: none | full-16 | met |
-| DRC and LVS | clean | A and B: DRC and LVS clean | full-16 | met |
-| equivalence, RTL match | final netlist equal to the synthesized one, and matching the RTL | A and B pass (the RTL match proves all but 175 of 6,469 register next states, and 64 random runs of 20,000 cycles show no difference) | full-16 | met |
-| gate-level simulation | the bench on both netlists, from random starts and all ones | A and B pass (24 of 24) | full-16 | met |
-| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30 and 16 of 20; survivors answered in runs proof-2, tb-6, tb-7 and tb-9 | full-16, tb-9 | met |
-| coverage | 90% lines and branches | 100% lines, 99.76% branches | tb-9, full-16 | met |
-| power and cell area goals | at most 155.0 mW; at most 460,000 um2 | 142.05 mW; 508,928 um2 (A), 509,959 um2 (B) | full-16 | power met, estimate: each SRAM taken at 5 mW, and its typical Liberty view; cell area open |
+| throughput | 1,040 cycles per A-line | 1,040 (`bench_cycles_per_aline`) | full-17 | met |
+| size | about 38,000 cells, LAGS 12 to 20 | 38,232 at LAGS 14 (first synthesis, which set LAGS); 53,340 with the present synthesis, 67,884 placed (7,428 of them antenna diodes) | first synthesis, full-17 | LAGS set; the count is an estimate |
+| outline | strip about 5:1 from 45% starting utilization; die area at most 7,466,531 um2 | 6,102.30 x 1,223.56 um (4.99:1), 7,466,530 um2; 44.9% at the start, 46.6% placed after routing, without fill | full-17 | met |
+| routing | signals on met1 to met4, no overflow, no violation | global route 0 tracks over before and after its repair; A and B: no violation, no open | full-17 | met |
+| setup at ss, 12.019 ns, 360 ps uncertainty, 5% OCV | WNS >= 0 | A +0.173 ns, B +0.180 ns | full-17 | met, estimate: the SRAM has only a typical Liberty view, used at every corner with a 10% derate |
+| hold at every corner, 40 ps (A), 60 ps (B) | WNS >= 0 | A +0.210 / +0.144 / +0.066 ns, B +0.190 / +0.125 / +0.049 ns at ss / tt / ff | full-17 | met, estimate: the SRAM has only a typical Liberty view, used at every corner with a 10% derate |
+| clock | 0.8 ns transition at ss, 0.5 ns at macros; clock-pin slew at tt 150 ps; port registers within 0.5 ns of the mean | A and B: clock pins 96 ps; port registers within 0.242 ns (A) and 0.243 ns (B) of the mean; register arrivals spread 0.51 ns; `clk_pix` insertion 6.76 to 7.27 ns at ss, 3.86 to 4.16 at tt, 2.54 to 2.72 at ff | full-17 | met, estimate: the SRAM has only a typical Liberty view, used at every corner with a 10% derate |
+| max transition | 1.2 ns (A), 0.8 ns (B) | A and B: none over at any corner (A after its fix step split 1 net, B after its fix step added 3 buffers) | full-17 | met |
+| B ECO | at most 1,500 cells added or resized, no flop added, hold buffers under 8% | 147 cells added or resized by the ECO, 150 by sign-off, 151 with the fix step's buffers and the routes' antenna diode (`scripts/check_eco_b.py`: 65 added, 86 resized), no flop, no hold buffer added (0.47% of cell area with the tree's delay cells); sign-off's frozen and size checks pass | full-17 | met |
+| I/O budgets | 5.4 / 6.0 / 4.8 / 16 ns | in the SDC; the sdc and constrained checks pass | full-17 | met |
+| pins | north current, south reference and results, west port, clocks, resets, scan; east empty | `scripts/check_floorplan.tcl` passes on A and B | full-17 | met |
+| scan | 8 chains (7 on `clk_pix`, 1 on `clk_reg`), shift through every chain | A and B: 8 of 8 chains (one of 898, six of 897 and 129 flops) | `scripts/scan_shift.sh` on full-17 | met |
+| reset | no control output unknown after reset (four-state) | RTL of 438a64a, A and B: 4 of 4 | `scripts/reset_xcheck.sh` on tb-9 and full-17 | met |
+| hand-off views | both levels, read back by the tools that use them | A and B: 0 faults (LEF and Liberty in a chip top, netlist, SPEF and SDC of both modes at 3 corners, GDS) | full-17 | met |
+| static IR drop | 3% per rail, SRAM at 5 mW, fed at both ends of the met5 straps | A 1.83%, B 1.83%; power 142.4 mW (A) on the workload | full-17 | met, estimate: each SRAM taken at 5 mW, and its typical Liberty view at every corner |
+| antennas | none | A and B: none by check_antennas, in the flow and in sign-off, with the antenna diode counted as diffusion only (the run-time copy of the cell LEF in the databases) and each SRAM input at 0.06 um2 of gate; 7,428 diodes (A) and 521 jumpers. Full-16's layout reads 77 nets by the same check. The metal inside the SRAMs is not judged, since their LEF states none | full-17 | met, by check_antennas; the GDS itself was not measured here |
+| DRC and LVS | clean | A and B: DRC and LVS clean | full-17 | met |
+| equivalence, RTL match | final netlist equal to the synthesized one, and matching the RTL | A and B pass (the RTL match proves all but 175 of 6,469 register next states, and 64 random runs of 20,000 cycles show no difference) | full-17 | met |
+| gate-level simulation | the bench on both netlists, from random starts and all ones | A and B pass (24 of 24) | full-17 | met |
+| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30 and 16 of 20; survivors answered in runs proof-2, tb-6, tb-7 and tb-9 | full-17, tb-9 | met |
+| coverage | 90% lines and branches | 100% lines, 99.76% branches | tb-9, full-17 | met |
+| power and cell area goals | at most 155.0 mW; at most 460,000 um2 | 142.41 mW; 525,542 um2 (A), 526,650 um2 (B) | full-17 | power met, estimate: each SRAM taken at 5 mW, and its typical Liberty view; cell area open |
 | CI time | about 20 minutes | 9 of 9 steps passed in 366 s (commit 19016a6, alone), 518 s (commit 5301949, alone), 824 s (commit 7b88ba0, beside run full-15's sign-off) and 990 s (commit e2a80d6, beside two sign-offs and two release runs), clean clones, empty HOME; earlier 515 to 1,434 s | CI | met |
 
 The block is flat, so no flat-timing script across levels is needed.
-`runs/signoff.csv` holds both levels' figures from full-16's sign-offs.
+`runs/signoff.csv` holds both levels' figures from full-17's sign-offs.
 
 ## Open items
 
@@ -138,9 +152,9 @@ list only, so there is no `signoff/pending`.
 
 | key | figure or reason |
 |---|---|
-| `octa:goals:cell_area_um2`, `octa_b:goals:cell_area_um2` | 508,928 um2 (A) and 509,959 um2 (B) in run full-16, 485,200 um2 (A) in run full-13 before the mends, against 460,000; missed after three attempts. `tb/pending`, which is locked, still gives full-12's and full-13's figures |
+| `octa:goals:cell_area_um2`, `octa_b:goals:cell_area_um2` | 525,542 um2 (A) and 526,650 um2 (B) in run full-17, 508,928 um2 (A) in run full-16 before the antenna diodes, 485,200 um2 (A) in run full-13 before the mends, against 460,000; missed after three attempts. `tb/pending`, which is locked, still gives full-12's and full-13's figures |
 
-The power goal is met (142.05 mW in full-16), and the mutants check
+The power goal is met (142.41 mW in full-17), and the mutants check
 passes on the present RTL. Release 1.2, a clean-clone `make signoff` with
 nothing beside it and `signoff run --release` on A and B, has not run;
 with the cell-area goal open, the release runs would fail.
@@ -222,14 +236,16 @@ it start anyway, for a look at where the router leaves its violations.
 
 ## Not done
 
-Neither level is signed off. Run full-16, the layout of the present RTL,
-passes every check on both levels but the cell-area goal, which is open.
-Its make shared the machine with the bench runs of tb-9, and its
-sign-offs ran by hand, with the commands of `make signoff` but not the
-target, since the target would have rebuilt every stage after the
-text-only RTL change of 438a64a (see its record). `signoff run --release`
-on full-16's databases, at commit f41e65b, fails on the cell-area goal
-alone for A (29 checks passed) and B (30 passed). Release 1.1 (commit f1d7ae2, run full-11) ships
+Neither level is signed off. Run full-17, the layout of the present RTL
+and flow, passes every check on both levels but the cell-area goal, which
+is open. Its make shared the machine with a make of full-16's flow and a
+global-route trial, and its sign-offs ran by hand with the commands of
+`make signoff` but not the target (see its record). `signoff run
+--release` has not run on full-17's databases; on full-16's, at commit
+f41e65b, it failed on the cell-area goal alone for A (29 checks passed)
+and B (30 passed), but full-16's layout breaks the antenna rule on 77
+nets by the present check (design review, AN-1), which its sign-off did
+not see. Release 1.1 (commit f1d7ae2, run full-11) ships
 from the same routed databases as release 1.0, with one open item on both
 levels, the mutant bar, and holds faults RX-1 and RX-2. Release 1.2 is not
 made.
@@ -290,8 +306,9 @@ after-dark B-scans of the limits run fail there only through the
 comparison with the model (run tb-9). The limits run now takes about
 1.95 ms of simulated time against the bench's 2.5 ms watchdog.
 
-Cell area. 508,928 um2 in full-16 (485,200 in full-13, before the mends)
-against 460,000 after three attempts (see Power and area against release
+Cell area. 525,542 um2 in full-17, of which 18,588 um2 are antenna
+diodes (508,928 in full-16 before them, 485,200 in full-13 before the
+mends), against 460,000 after three attempts (see Power and area against release
 1.1). The
 balance at the tree nodes of run place-18 is the next step, 5,900 um2 at
 the global route, but it has not been routed or signed off. Its patch,
@@ -299,23 +316,31 @@ the global route, but it has not been routed or signed off. Its patch,
 for the tree script of commit 6444e3b and applies unchanged at commit
 438a64a (`git apply --check`).
 
-Antennas. The detailed route leaves about 650 nets over a ratio, and the
-repair round's antenna rounds route them all again; with them the
-incremental route took 76 of the repair stage's 85 minutes in full-11.
-Repair at the global route left 83 in a trial, at the cost of 3,696
-diodes (run ant-1), which would work against the area goal; it is not in
-the flow.
+Antennas. check_antennas in the flow and in sign-off reads the
+databases, whose cell LEF is the run-time copy without the diode's gate
+area, so both judge a diode as diffusion only (design review, AN-1). The
+global route's repair at a 30% margin places 7,313 diodes and 521
+jumpers, and the detailed route then leaves 83 nets, which the repair
+round's rounds and one split close (run full-17). A margin of 10% placed
+4,561 diodes and left 10 nets on the guides in a trial that was not
+routed; fewer diodes are the next step for the area goal. Two things are
+not judged: the metal inside the SRAMs on their input pins, which their
+LEF does not state (each input counts as a 0.06 um2 gate), and the GDS
+itself, which no check here measures; on full-16's layout the present
+check reproduced a measurement of its GDS to within 1.4% on its twelve
+worst nets. Met4, the top signal layer, can have no jumper, so a long
+met4 run into a gate relies on diodes and the fix stage's split.
 
-Clock balance. Register arrivals spread 0.56 ns at ss after routing in
-full-16 (0.55 ns in full-15). The repair mends the hold misses that this
-makes, and port registers stay within 0.33 ns of the mean, but the design review's
+Clock balance. Register arrivals spread 0.51 ns at ss after routing in
+full-17 (0.56 ns in full-16). The repair mends the hold misses that this
+makes, and port registers stay within 0.25 ns of the mean, but the design review's
 proposals for a port-register branch off the root (CK-1) and balance from
 a global route of the clock nets (CK-6) are not done.
 
 Estimates. The global route reads setup about 0.5 ns worse at ss than the
 extraction after the detailed route (full-15: -0.002 against +0.519 ns;
 full-16: +0.001 at the end of the global route's repair against +0.209 ns
-at the start of the routed repair).
+at the start of the routed repair; full-17: -0.087 against +0.194 ns).
 A new fit of the wire capacitance to full-11's routed nets came within 5%
 of the figures in use (run place-16), so the cause lies elsewhere. At ff
 the flow's own extraction read hold about 50 ps lower than sign-off in
@@ -324,4 +349,4 @@ equal to the picosecond in full-15 (A +0.087, B +0.070 ns) and for B in
 full-16 (+0.038 ns); the cause of the difference was not examined.
 
 Views. The views of both levels were read back without a fault in
-full-16's own checks.
+full-17's own checks.
