@@ -135,7 +135,7 @@ that produced them; runs are recorded in `runs/`.
 | mutants | 26 of 30, 14 of 20 in control logic | 26 of 30 and 16 of 20; survivors answered in runs proof-2, tb-6, tb-7 and tb-9 | full-17, tb-9 | met |
 | coverage | 90% lines and branches | 100% lines, 99.76% branches | tb-9, full-17 | met |
 | power and cell area goals | at most 155.0 mW; at most 460,000 um2 | 142.41 mW; 525,542 um2 (A), 526,650 um2 (B) | full-17 | power met, estimate: each SRAM taken at 5 mW, and its typical Liberty view; cell area open |
-| CI time | about 20 minutes | 9 of 9 steps passed in 366 s (commit 19016a6, alone), 518 s (commit 5301949, alone), 824 s (commit 7b88ba0, beside run full-15's sign-off) and 990 s (commit e2a80d6, beside two sign-offs and two release runs), clean clones, empty HOME; earlier 515 to 1,434 s | CI | met |
+| CI time | about 20 minutes | 9 of 9 steps passed in 959 s (commit 8508e9c, beside run full-17's B sign-off), 366 s (commit 19016a6, alone), 518 s (commit 5301949, alone), 824 s (commit 7b88ba0, beside run full-15's sign-off) and 990 s (commit e2a80d6, beside two sign-offs and two release runs), clean clones, empty HOME; earlier 515 to 1,434 s | CI | met |
 
 The block is flat, so no flat-timing script across levels is needed.
 `runs/signoff.csv` holds both levels' figures from full-17's sign-offs.
@@ -211,7 +211,7 @@ project's sign-off; only `SIGNOFF PASS` counts as signed off.
 | command | what it does |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place` | the flow through placement, a database per stage under `build/octa/` |
-| `make scan`, `cts`, `grt`, `route` | scan stitching by placement, clock tree, global and detailed routing |
+| `make scan`, `cts`, `grt`, `route` | scan stitching by placement, clock tree (with a test-enable tie for each clock-gate clone), global routing with its repair and antenna repair (jumpers, else diodes), and detailed routing; every stage reads the run-time cell LEF without the antenna diode's gate area (`flow/lib/antenna_lef.py`) |
 | `make repair` | extraction of the routed block at every corner, repair of transitions, setup and hold on those parasitics, an incremental route of the changed nets only, then antenna diodes in rounds until none is left; up to `REPAIR_ROUNDS` rounds (default 3), ending at the first round that finds nothing to repair |
 | `make fix` | a buffer halfway along each data net that the repair rounds leave over the 1.2 ns transition limit or an antenna ratio on the extraction, and a detailed route of the changed nets (`flow/octa/fix.sh`, which B's stage runs too at 0.8 ns) |
 | `make clock_report` | insertion, skew, port-register spread and the non-common clock delay of the 100 worst setup paths, on the tree stage or, with `CLOCK_DB` and `CLOCK_SPEF`, on a routed block (`CLOCK_CORNER`) |
